@@ -1,0 +1,23 @@
+# Cyllene-P2PC slice partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 140000                 # twice the planned 70,000
+
+[limits]
+ir_drop_pct = 1.0              # the slice's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
