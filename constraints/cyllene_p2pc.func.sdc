@@ -1,0 +1,86 @@
+# cyllene_p2pc, functional mode (ps, fF)
+
+# clk
+create_clock -name clk -period 709 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# reg_clk, asynchronous to clk
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+set_clock_uncertainty -setup 21 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Functional mode holds the scan enable and the clock gates' test enable low.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the reset synchronizers in the reset paths.
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {hdr*_ready verdict*_valid verdict*_data*}]
+set_load 10 [get_ports {inv_ready inv_done_* reg_ack reg_rdata* scan_out*}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach sram {fakeram7_64x256 fakeram7_2048x39 fakeram7_256x256} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+}
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set register_side [at_mean_arrival reg_clk]
+
+# headers and verdicts from the abutting header block
+set header_inputs [get_ports {hdr*_valid hdr*_data* hdr*_tag* verdict*_ready}]
+set_input_delay {*}$outside -max 250 $header_inputs
+set_input_delay {*}$outside -min 0 $header_inputs
+set header_outputs [get_ports {hdr*_ready verdict*_valid verdict*_data*}]
+set_output_delay {*}$outside -max 285 $header_outputs
+set_output_delay {*}$outside -min 0 $header_outputs
+
+# egress retires
+set retire_inputs [get_ports {retire*_valid retire*_tag*}]
+set_input_delay {*}$outside -max 355 $retire_inputs
+set_input_delay {*}$outside -min 0 $retire_inputs
+
+# invalidations from the management unit
+set invalidation_inputs [get_ports {inv_valid inv_data* inv_done_ready}]
+set_input_delay {*}$outside -max 390 $invalidation_inputs
+set_input_delay {*}$outside -min 0 $invalidation_inputs
+set invalidation_outputs [get_ports {inv_ready inv_done_valid inv_done_id*}]
+set_output_delay {*}$outside -max 390 $invalidation_outputs
+set_output_delay {*}$outside -min 0 $invalidation_outputs
+
+# register port on reg_clk
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$register_side -max 1600 $register_inputs
+set_input_delay {*}$register_side -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register_side -max 1600 $register_outputs
+set_output_delay {*}$register_side -min 0 $register_outputs
+
+# test ports
+set test_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -max 250 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 285 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Both resets are asserted asynchronously and released through two-stage synchronizers, one in each
+# slice and one in each clock domain of the top, so their paths keep a bound of one clk period.
+set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Hold is not checked on the asynchronous resets, since their release is synchronized.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# The register handshake crosses between reg_clk and clk on level request and acknowledge signals
+# through two-stage synchronizers, and the address, data and read data stay stable while the level
+# that qualifies them crosses. One clk period bounds the skew between those bits and the level.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold is not checked across the asynchronous clocks, since every crossing is synchronized or qualified.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
