@@ -1,0 +1,73 @@
+# Synthesis (gatesyn) and equivalence (eqcheck) recipes, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Liberty that synthesis reads, in its order, for the equivalence jobs
+CELL_LIBS := $(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_RVT_SS_nldm_*)) \
+             $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+MACRO_LIBS_p2pc_slice := $(ASAP7_LIB)/fakeram7_64x256.lib
+MACRO_LIBS_cyllene_p2pc := $(MACRO_LIBS_p2pc_slice) $(ASAP7_LIB)/fakeram7_2048x39.lib $(ASAP7_LIB)/fakeram7_256x256.lib
+CLOCKS_p2pc_slice := 'clk'
+CLOCKS_cyllene_p2pc := 'clk', 'reg_clk'
+
+# The top reads the placed slice's slow timing view once it exists, else keeps the slice a black box.
+SLICE_VIEW ?= none
+
+# synthesis
+SLICE_SYNTH := $(BUILD)/p2pc_slice/synth
+TOP_SYNTH := $(BUILD)/cyllene_p2pc/synth
+
+.PHONY: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)/p2pc_slice.v
+synth-top: $(TOP_SYNTH)/cyllene_p2pc.v
+
+$(SLICE_SYNTH)/p2pc_slice.v: tools/synth.tcl constraints/p2pc_slice.func.sdc $(RTL_FILES)
+	rm -rf $(SLICE_SYNTH)
+	mkdir -p $(SLICE_SYNTH)
+	$(GATESYN) tools/synth.tcl p2pc_slice $(SLICE_SYNTH) constraints/p2pc_slice.func.sdc none $(RTL_FILES) \
+	    > $(SLICE_SYNTH)/synth.log 2>&1 || (tail -20 $(SLICE_SYNTH)/synth.log; exit 1)
+	@grep -h "FLOW-040\|threshold mix" $(SLICE_SYNTH)/synth.log
+
+$(TOP_SYNTH)/cyllene_p2pc.v: tools/synth.tcl constraints/cyllene_p2pc.func.sdc $(RTL_FILES) $(filter-out none,$(SLICE_VIEW))
+	rm -rf $(TOP_SYNTH)
+	mkdir -p $(TOP_SYNTH)
+	$(GATESYN) tools/synth.tcl cyllene_p2pc $(TOP_SYNTH) constraints/cyllene_p2pc.func.sdc $(SLICE_VIEW) $(RTL_FILES) \
+	    > $(TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
+	@grep -h "FLOW-040\|threshold mix" $(TOP_SYNTH)/synth.log
+
+# equivalence of a level's netlist with its RTL
+# eqcheck refuses paths through links and inputs in its working folder, so each job runs in the real
+# folder under build/ with its inputs copied one folder below. Only exit 0 passes.
+EQ_NETLIST_p2pc_slice ?= $(SLICE_SYNTH)/p2pc_slice.v
+EQ_NETLIST_cyllene_p2pc ?= $(TOP_SYNTH)/cyllene_p2pc.v
+
+.PHONY: eqcheck equivalence eqcheck-slice eqcheck-top
+eqcheck equivalence: eqcheck-slice eqcheck-top
+eqcheck-slice: $(EQ_NETLIST_p2pc_slice)
+	$(call equivalence,p2pc_slice,$(SLICE_SYNTH),$(EQ_NETLIST_p2pc_slice))
+eqcheck-top: $(EQ_NETLIST_cyllene_p2pc)
+	$(call equivalence,cyllene_p2pc,$(TOP_SYNTH),$(EQ_NETLIST_cyllene_p2pc))
+
+# $(1) top, $(2) synthesis folder with the reference and stages, $(3) netlist
+# With two clocks the control rule is off, so glitches and crossings are left to the crossing check.
+define equivalence
+	rm -rf $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	cp $(2)/reference/$(1).v $(BUILD)/$(1)/eqcheck/in/reference.v
+	cp $(2)/reference/$(1).v.boxes $(BUILD)/$(1)/eqcheck/in/reference.v.boxes
+	cp $(3) $(BUILD)/$(1)/eqcheck/in/netlist.v
+	cp -r $(2)/stages $(BUILD)/$(1)/eqcheck/in/stages
+	sed -e "s|@TOP@|$(1)|g" \
+	    -e "s|@LIBERTY@|$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),'$(realpath $(lib))',)|" \
+	    -e "s|,]|]|" \
+	    -e "s|@CLOCKS@|$(CLOCKS_$(1))|" \
+	    tools/eqcheck/job.yaml.in > $(BUILD)/$(1)/eqcheck/job.yaml
+	$(if $(findstring reg_clk,$(CLOCKS_$(1))),cat tools/eqcheck/two_clocks.yaml >> $(BUILD)/$(1)/eqcheck/job.yaml)
+	cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || (tail -5 run.log; echo "eqcheck $(1): not proved equivalent"; exit 1)
+	@grep -h "Verdict" $(BUILD)/$(1)/eqcheck/run.log
+endef
