@@ -27,25 +27,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Header, verdict and retire ports face the switch's header block through the top level. The top
-# spends about 20 ps between its south pins and ours (a port buffer and a few um of wire), so each
-# of the top's budgets (250, 285 and 355 ps) grows by 20 ps here.
+# spends up to 15 ps between its south pins and ours (a port buffer and a few um of wire, since the
+# slice sits at the south edge), so each of the top's budgets (250, 285 and 355 ps) grows by 15 ps.
 set south_inputs [get_ports {hdr*_valid hdr*_data* hdr*_tag* verdict*_ready}]
-set_input_delay {*}$outside -max 270 $south_inputs
+set_input_delay {*}$outside -max 265 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set retire_inputs [get_ports {retire*_valid retire*_tag*}]
-set_input_delay {*}$outside -max 375 $retire_inputs
+set_input_delay {*}$outside -max 370 $retire_inputs
 set_input_delay {*}$outside -min 0 $retire_inputs
 set south_outputs [get_ports {hdr*_ready verdict*_valid verdict*_data*}]
-set_output_delay {*}$outside -max 305 $south_outputs
+set_output_delay {*}$outside -max 300 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
-# Walker, fill, fence, event and enable ports are registered on both sides of the top's transport
-# stage in the north strip, so the 688 ps left after uncertainty are split evenly, 350 ps outside.
+# Walker, fill, fence, event and enable ports run from flop to flop between the slice and the top's
+# transport stage in the north strip. The long wire is on the top's side, so the top takes 400 ps of
+# the 688 ps left after uncertainty, and the slice keeps 288 ps for a flop next to its pin.
 set north_inputs [get_ports {fill_valid fill_data* fence_start fence_lift fence_data* check_enable}]
-set_input_delay {*}$outside -max 350 $north_inputs
+set_input_delay {*}$outside -max 400 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set north_outputs [get_ports {walk_valid walk_data* fence_done events* stray_retire*}]
-set_output_delay {*}$outside -max 350 $north_outputs
+set_output_delay {*}$outside -max 400 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # test ports

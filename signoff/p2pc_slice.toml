@@ -7,76 +7,76 @@ def = "build/p2pc_slice/route/p2pc_slice.def"
 gds = "build/p2pc_slice/route/p2pc_slice.gds"
 
 # Port budgets of the partition, derived from the top's in its constraints: header, verdict and
-# retire ports take the top's budget plus 20 ps of top wiring, and the walker-facing ports share a
-# flop-to-flop cycle with the top's transport stage, 350 ps outside.
+# retire ports take the top's budget plus 15 ps of top wiring, and the walker-facing ports leave
+# 400 ps of a flop-to-flop cycle to the top's side of the transport stage.
 [[timing.port]]
 name = "hdr*"
 modes = ["func"]
-input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.305]
+input_ns = [0.0, 0.265]
+output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "verdict*"
 modes = ["func"]
-input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.305]
+input_ns = [0.0, 0.265]
+output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "retire*"
 modes = ["func"]
-input_ns = [0.0, 0.375]
+input_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "walk_*"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "fence_*"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "events*"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "stray_retire*"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "check_enable"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
