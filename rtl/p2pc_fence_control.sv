@@ -1,0 +1,131 @@
+// Fence control: one invalidation at a time. An accepted command becomes a fence (requester and
+// page range), which the walker sees one cycle before fence_start leaves for the slices. After a
+// quiet period of eight cycles we wait for fence_done from every slice, lift the fence and return
+// the command's id; only then is the next command accepted.
+module p2pc_fence_control
+  import p2pc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  // invalidation port
+  input  logic                 inv_valid,
+  output logic                 inv_ready,
+  input  logic [INV_W-1:0]     inv_data,
+  output logic                 inv_done_valid,
+  input  logic                 inv_done_ready,
+  output logic [7:0]           inv_done_id,
+
+  // fence
+  output logic                 fence_active,
+  output fence_t               fence,
+  output logic                 fence_start,
+  output logic                 fence_lift,
+  input  logic [SLICES-1:0]    fence_done
+);
+
+  localparam int QUIET_CYCLES = 8;
+
+  typedef enum logic [2:0] {
+    FENCE_IDLE,
+    FENCE_FORM,
+    FENCE_START,
+    FENCE_WAIT,
+    FENCE_DONE
+  } fence_state_t;
+
+  fence_state_t state;
+  inv_command_t command;
+  logic         accept;
+  logic [3:0]   quiet_count;
+
+  assign accept = inv_valid && inv_ready;
+  assign inv_done_id = command.id;
+
+  p2pc_load_register #(
+    .WIDTH(INV_W)
+  ) u_command (
+    .clk    (clk),
+    .enable (accept),
+    .scan_en(scan_en),
+    .d      (inv_data),
+    .q      (command)
+  );
+
+  // page range, saturating at the top page
+  logic              all_pages;
+  logic [PAGE_W:0]   last_sum;
+  fence_t            fence_next;
+
+  assign all_pages = command.operation != INV_OP_PAGES || command.page_count == '0;
+  assign last_sum = {1'b0, command.first_page} + (PAGE_W + 1)'(command.page_count - 1'b1);
+
+  assign fence_next.requester = command.requester;
+  assign fence_next.first_page = all_pages ? '0 : command.first_page;
+  assign fence_next.last_page = (all_pages || last_sum[PAGE_W]) ? '1 : last_sum[PAGE_W-1:0];
+
+  p2pc_load_register #(
+    .WIDTH(FENCE_W)
+  ) u_fence (
+    .clk    (clk),
+    .enable (state == FENCE_FORM),
+    .scan_en(scan_en),
+    .d      (fence_next),
+    .q      (fence)
+  );
+
+  // sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= FENCE_IDLE;
+      inv_ready <= 1'b0;
+      inv_done_valid <= 1'b0;
+      fence_active <= 1'b0;
+      fence_start <= 1'b0;
+      fence_lift <= 1'b0;
+      quiet_count <= '0;
+    end else begin
+      fence_start <= 1'b0;
+      fence_lift <= 1'b0;
+      case (state)
+        FENCE_IDLE: begin
+          inv_ready <= !accept;
+          if (accept) begin
+            state <= FENCE_FORM;
+          end
+        end
+        FENCE_FORM: begin
+          fence_active <= 1'b1;
+          state <= FENCE_START;
+        end
+        FENCE_START: begin
+          fence_start <= 1'b1;
+          quiet_count <= '0;
+          state <= FENCE_WAIT;
+        end
+        FENCE_WAIT: begin
+          if (quiet_count != 4'(QUIET_CYCLES)) begin
+            quiet_count <= quiet_count + 1'b1;
+          end else if (&fence_done) begin
+            fence_lift <= 1'b1;
+            fence_active <= 1'b0;
+            inv_done_valid <= 1'b1;
+            state <= FENCE_DONE;
+          end
+        end
+        FENCE_DONE: begin
+          if (inv_done_ready) begin
+            inv_done_valid <= 1'b0;
+            inv_ready <= 1'b1;
+            state <= FENCE_IDLE;
+          end
+        end
+        default: begin
+          state <= FENCE_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,228 @@
+// Register block in the clk domain: control, status, table access and counter reads. An access
+// arrives as a one-cycle pulse from the register port and is answered by access_done, one cycle
+// later for a register and after the walker's table_done for a table command.
+module p2pc_reg_block
+  import p2pc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  // access from the register port
+  input  logic                 access_valid,
+  input  logic                 access_write,
+  input  logic [15:0]          access_address,
+  input  logic [31:0]          access_write_data,
+  output logic                 access_done,
+  output logic [31:0]          access_read_data,
+
+  // control and status
+  output logic                 check_enable,
+  input  logic [PORTS-1:0]     stray_retire,
+  input  logic                 fence_active,
+
+  // counters
+  output logic [2:0]           counter_port,
+  output logic [2:0]           counter_kind,
+  input  logic [31:0]          counter_value,
+
+  // table commands to the walker
+  output logic                 table_start,
+  output logic                 table_range,
+  output logic                 table_write,
+  output logic [11:0]          table_select,
+  output logic [RANGE_W-1:0]   table_write_data,
+  input  logic                 table_done,
+  input  logic [RANGE_W-1:0]   table_read_data
+);
+
+  // address decode
+  logic is_control;
+  logic is_status;
+  logic is_index_select;
+  logic is_index_data0;
+  logic is_index_data1;
+  logic is_index_command;
+  logic is_range_select;
+  logic [3:0] is_range_data;
+  logic is_range_command;
+  logic is_counter;
+
+  assign is_control = access_address == REG_CONTROL;
+  assign is_status = access_address == REG_STATUS;
+  assign is_index_select = access_address == REG_INDEX_SELECT;
+  assign is_index_data0 = access_address == REG_INDEX_DATA0;
+  assign is_index_data1 = access_address == REG_INDEX_DATA1;
+  assign is_index_command = access_address == REG_INDEX_COMMAND;
+  assign is_range_select = access_address == REG_RANGE_SELECT;
+  assign is_range_data[0] = access_address == REG_RANGE_DATA0;
+  assign is_range_data[1] = access_address == REG_RANGE_DATA1;
+  assign is_range_data[2] = access_address == REG_RANGE_DATA2;
+  assign is_range_data[3] = access_address == REG_RANGE_DATA3;
+  assign is_range_command = access_address == REG_RANGE_COMMAND;
+  assign is_counter = access_address[15:8] == REG_COUNTER_BASE[15:8] && access_address[1:0] == 2'b00
+                      && access_address[4:2] < 3'(EVENT_W);
+
+  assign counter_port = access_address[7:5];
+  assign counter_kind = access_address[4:2];
+
+  logic register_write;
+  logic command_valid;
+  logic command_start;
+
+  assign register_write = access_valid && access_write;
+  assign command_valid = access_write_data == 32'(TABLE_COMMAND_WRITE)
+                         || access_write_data == 32'(TABLE_COMMAND_READ);
+  assign command_start = register_write && (is_index_command || is_range_command) && command_valid;
+
+  // control and status
+  logic [PORTS-1:0] stray;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_enable <= 1'b0;
+      stray <= '0;
+    end else begin
+      if (register_write && is_control) begin
+        check_enable <= access_write_data[0];
+      end
+      if (register_write && is_status) begin
+        stray <= (stray & ~access_write_data[PORTS-1:0]) | stray_retire;
+      end else begin
+        stray <= stray | stray_retire;
+      end
+    end
+  end
+
+  // table registers
+  logic [11:0]        index_select;
+  logic [INDEX_W-1:0] index_data;
+  logic [10:0]        range_select;
+  logic [31:0]        range_data [4];
+  logic               index_read_done;
+  logic               range_read_done;
+
+  assign index_read_done = table_done && !table_range && !table_write;
+  assign range_read_done = table_done && table_range && !table_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_select <= '0;
+      range_select <= '0;
+    end else begin
+      if (register_write && is_index_select) begin
+        index_select <= access_write_data[11:0];
+      end
+      if (register_write && is_range_select) begin
+        range_select <= access_write_data[10:0];
+      end
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH(32)
+  ) u_index_data0 (
+    .clk    (clk),
+    .enable (rst || index_read_done || (register_write && is_index_data0)),
+    .scan_en(scan_en),
+    .d      (rst ? 32'd0 : (index_read_done ? table_read_data[31:0] : access_write_data)),
+    .q      (index_data[31:0])
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_data[INDEX_W-1:32] <= '0;
+    end else if (index_read_done) begin
+      index_data[INDEX_W-1:32] <= table_read_data[INDEX_W-1:32];
+    end else if (register_write && is_index_data1) begin
+      index_data[INDEX_W-1:32] <= access_write_data[INDEX_W-33:0];
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_range_data
+    p2pc_load_register #(
+      .WIDTH(32)
+    ) u_range_data (
+      .clk    (clk),
+      .enable (rst || range_read_done || (register_write && is_range_data[w])),
+      .scan_en(scan_en),
+      .d      (rst ? 32'd0 : (range_read_done ? table_read_data[32 * w +: 32] : access_write_data)),
+      .q      (range_data[w])
+    );
+  end
+
+  // table command
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_start <= 1'b0;
+      table_range <= 1'b0;
+      table_write <= 1'b0;
+    end else begin
+      table_start <= command_start;
+      if (command_start) begin
+        table_range <= is_range_command;
+        table_write <= access_write_data == 32'(TABLE_COMMAND_WRITE);
+      end
+    end
+  end
+
+  assign table_select = table_range ? {1'b0, range_select} : index_select;
+  assign table_write_data = table_range ? {range_data[3], range_data[2], range_data[1], range_data[0]}
+                                        : {{(RANGE_W - INDEX_W){1'b0}}, index_data};
+
+  // read data
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (!access_write) begin
+      if (is_control) begin
+        read_value[0] = check_enable;
+      end
+      if (is_status) begin
+        read_value[PORTS-1:0] = stray;
+        read_value[PORTS] = fence_active;
+      end
+      if (is_index_select) begin
+        read_value[11:0] = index_select;
+      end
+      if (is_index_data0) begin
+        read_value = index_data[31:0];
+      end
+      if (is_index_data1) begin
+        read_value[INDEX_W-33:0] = index_data[INDEX_W-1:32];
+      end
+      if (is_range_select) begin
+        read_value[10:0] = range_select;
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (is_range_data[w]) begin
+          read_value = range_data[w];
+        end
+      end
+      if (is_counter) begin
+        read_value = counter_value;
+      end
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH(32)
+  ) u_read_data (
+    .clk    (clk),
+    .enable (access_valid),
+    .scan_en(scan_en),
+    .d      (read_value),
+    .q      (access_read_data)
+  );
+
+  // A table command is answered when the walker is done with it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= (access_valid && !command_start) || table_done;
+    end
+  end
+
+endmodule

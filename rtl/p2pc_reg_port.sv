@@ -1,0 +1,203 @@
+// Register port. The reg_clk side holds a host request as a level, which is synchronized into clk;
+// the clk side captures the held address and data, confirms that the level stays up long enough to
+// trust them, runs the access and answers with an acknowledge level synchronized back. reg_ack
+// pulses once, and both levels return low before the next request is taken.
+module p2pc_reg_port (
+  input  logic        reg_clk,
+  input  logic        reg_rst,
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // host side, on reg_clk
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // register block side, on clk
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_write_data,
+  input  logic        access_done,
+  input  logic [31:0] access_read_data
+);
+
+  localparam int HELD_W = 1 + 16 + 32;
+
+  // reg_clk side
+  typedef enum logic [1:0] {
+    HOST_SETTLE,
+    HOST_WAIT_IDLE,
+    HOST_IDLE,
+    HOST_WAIT_ACK
+  } host_state_t;
+
+  host_state_t       host_state;
+  logic              settle_count;
+  logic              request_level;
+  logic              acknowledge_level;
+  logic              acknowledge_seen;
+  logic              host_capture;
+  logic              host_answer;
+  logic [HELD_W-1:0] host_held;
+
+  p2pc_sync #(
+    .WIDTH(1)
+  ) u_acknowledge_sync (
+    .clk     (reg_clk),
+    .rst     (reg_rst),
+    .async_in(acknowledge_level),
+    .sync_out(acknowledge_seen)
+  );
+
+  assign host_capture = host_state == HOST_IDLE && reg_req;
+  assign host_answer = host_state == HOST_WAIT_ACK && acknowledge_seen;
+
+  // After a reset the synchronizer shows its reset value for two cycles, so the state waits them out
+  // before it trusts the acknowledge to be low.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      host_state <= HOST_SETTLE;
+      settle_count <= 1'b0;
+      request_level <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= host_answer;
+      case (host_state)
+        HOST_SETTLE: begin
+          settle_count <= 1'b1;
+          if (settle_count) begin
+            host_state <= HOST_WAIT_IDLE;
+          end
+        end
+        HOST_WAIT_IDLE: begin
+          if (!acknowledge_seen) begin
+            host_state <= HOST_IDLE;
+          end
+        end
+        HOST_IDLE: begin
+          if (reg_req) begin
+            request_level <= 1'b1;
+            host_state <= HOST_WAIT_ACK;
+          end
+        end
+        HOST_WAIT_ACK: begin
+          if (acknowledge_seen) begin
+            request_level <= 1'b0;
+            host_state <= HOST_WAIT_IDLE;
+          end
+        end
+        default: begin
+          host_state <= HOST_SETTLE;
+        end
+      endcase
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH(HELD_W)
+  ) u_host_held (
+    .clk    (reg_clk),
+    .enable (host_capture),
+    .scan_en(scan_en),
+    .d      ({reg_write, reg_addr, reg_wdata}),
+    .q      (host_held)
+  );
+
+  // access_read_data is held from access_done until the next access, which cannot start before
+  // this capture.
+  p2pc_load_register #(
+    .WIDTH(32)
+  ) u_read_data (
+    .clk    (reg_clk),
+    .enable (host_answer || reg_rst),
+    .scan_en(scan_en),
+    .d      (reg_rst ? 32'd0 : access_read_data),
+    .q      (reg_rdata)
+  );
+
+  // clk side
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_CONFIRM,
+    CORE_BUSY,
+    CORE_ACK
+  } core_state_t;
+
+  core_state_t core_state;
+  logic [1:0]  confirm_count;
+  logic        request_seen;
+  logic        core_capture;
+
+  p2pc_sync #(
+    .WIDTH(1)
+  ) u_request_sync (
+    .clk     (clk),
+    .rst     (rst),
+    .async_in(request_level),
+    .sync_out(request_seen)
+  );
+
+  assign core_capture = core_state == CORE_IDLE && request_seen;
+
+  // The held fields are captured as soon as the request is seen. A reset of the reg_clk side can
+  // change them at that moment, so the access runs only if the request is still seen three cycles
+  // later, which covers the synchronizer's delay.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_state <= CORE_IDLE;
+      confirm_count <= '0;
+      acknowledge_level <= 1'b0;
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= 1'b0;
+      case (core_state)
+        CORE_IDLE: begin
+          confirm_count <= '0;
+          if (request_seen) begin
+            core_state <= CORE_CONFIRM;
+          end
+        end
+        CORE_CONFIRM: begin
+          confirm_count <= confirm_count + 1'b1;
+          if (!request_seen) begin
+            core_state <= CORE_IDLE;
+          end else if (confirm_count == 2'd2) begin
+            access_valid <= 1'b1;
+            core_state <= CORE_BUSY;
+          end
+        end
+        CORE_BUSY: begin
+          if (access_done) begin
+            acknowledge_level <= 1'b1;
+            core_state <= CORE_ACK;
+          end
+        end
+        CORE_ACK: begin
+          if (!request_seen) begin
+            acknowledge_level <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+        default: begin
+          core_state <= CORE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH(HELD_W)
+  ) u_core_held (
+    .clk    (clk),
+    .enable (core_capture),
+    .scan_en(scan_en),
+    .d      (host_held),
+    .q      ({access_write, access_address, access_write_data})
+  );
+
+endmodule

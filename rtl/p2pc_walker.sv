@@ -1,0 +1,583 @@
+// Walker of the four slices. Walk requests wait in one queue per slice and are taken round-robin
+// into the probe of both requester index tables. The index entry gives the range list, which is
+// read one row group (eight ranges) a cycle and compared in a stage of its own; the first covering
+// range in list order answers the walk on the fill bus. Register table commands take the SRAM
+// ports ahead of walks, and a walk of the fenced requester answers stale.
+module p2pc_walker
+  import p2pc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+
+  // walk requests from the slices
+  input  logic          [SLICES-1:0]  walk_valid,
+  input  walk_request_t [SLICES-1:0]  walk,
+
+  // fill bus, one response a cycle
+  output logic          [SLICES-1:0]  fill_valid,
+  output fill_t                       fill,
+
+  // standing fence
+  input  logic                        fence_active,
+  input  logic [RID_W-1:0]            fence_requester,
+
+  // table commands
+  input  logic                        table_start,
+  input  logic                        table_range,
+  input  logic                        table_write,
+  input  logic [11:0]                 table_select,
+  input  logic [RANGE_W-1:0]          table_write_data,
+  output logic                        table_done,
+  output logic [RANGE_W-1:0]          table_read_data
+);
+
+  localparam int SLICE_W = $clog2(SLICES);
+  localparam int LIST_DEPTH = 4;
+  localparam int RANGE_MACROS = 4;
+  localparam int ROW_RANGES = 8;
+
+  // A walk never wraps, so its end page is the start page or the next one and one bit holds it.
+  typedef struct packed {
+    logic              write;
+    logic              next_page;
+    logic [PAGE_W-1:0] start_page;
+    logic [RID_W-1:0]  requester;
+    logic [MQ_W-1:0]   entry;
+  } queued_walk_t;
+
+  typedef struct packed {
+    logic [SLICE_W-1:0] slice;
+    queued_walk_t       request;
+  } walk_origin_t;
+
+  typedef struct packed {
+    walk_origin_t origin;
+    logic         found;
+    logic [10:0]  first_range;
+    logic [2:0]   last_position;
+    logic [1:0]   extra_groups;
+  } range_list_t;
+
+  typedef struct packed {
+    walk_origin_t origin;
+    logic         found;
+    logic [2:0]   lower;
+    logic [2:0]   upper;
+    logic         last;
+  } group_read_t;
+
+  // request queues
+  queued_walk_t [SLICES-1:0] head;
+  logic         [SLICES-1:0] head_valid;
+  logic         [SLICES-1:0] pop;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_queue
+    queued_walk_t incoming;
+
+    assign incoming.write = walk[s].write;
+    assign incoming.next_page = walk[s].end_page[0] ^ walk[s].start_page[0];
+    assign incoming.start_page = walk[s].start_page;
+    assign incoming.requester = walk[s].requester;
+    assign incoming.entry = walk[s].entry;
+
+    p2pc_walk_queue #(
+      .WIDTH ($bits(queued_walk_t)),
+      .DEPTH (MQ_ENTRIES),
+      .BYPASS(1'b1)
+    ) u_queue (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .push      (walk_valid[s]),
+      .push_data (incoming),
+      .pop       (pop[s]),
+      .head_valid(head_valid[s]),
+      .head_data (head[s])
+    );
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!rst && walk_valid[s]) begin
+        assert (walk[s].end_page == walk[s].start_page + PAGE_W'(incoming.next_page))
+        else $error("walk request of slice %0d spans more than two pages", s);
+      end
+    end
+`endif
+  end
+
+  // round-robin over the queue heads
+  logic [SLICE_W-1:0] turn;
+  logic               grant_valid;
+  logic [SLICE_W-1:0] grant;
+
+  always_comb begin
+    grant_valid = 1'b0;
+    grant = turn;
+    for (int k = SLICES - 1; k >= 0; k--) begin
+      if (head_valid[turn + SLICE_W'(k)]) begin
+        grant_valid = 1'b1;
+        grant = turn + SLICE_W'(k);
+      end
+    end
+  end
+
+  // probe register
+  logic         probe_valid;
+  logic         probe_issue;
+  logic         probe_load;
+  walk_origin_t probe;
+  walk_origin_t probe_next;
+
+  assign probe_load = grant_valid && (!probe_valid || probe_issue);
+  assign probe_next.slice = grant;
+  assign probe_next.request = head[grant];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_pop
+    assign pop[s] = probe_load && grant == SLICE_W'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_valid <= 1'b0;
+      turn <= '0;
+    end else begin
+      probe_valid <= probe_load || (probe_valid && !probe_issue);
+      if (probe_load) begin
+        turn <= grant + 1'b1;
+      end
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH($bits(walk_origin_t))
+  ) u_probe (
+    .clk    (clk),
+    .enable (probe_load),
+    .scan_en(scan_en),
+    .d      (probe_next),
+    .q      (probe)
+  );
+
+  // Probes stop while the lists in flight could overrun the list queue.
+  logic                        index_command;
+  logic                        list_pop;
+  logic [$clog2(LIST_DEPTH):0] list_used;
+
+  assign index_command = table_start && !table_range;
+  assign probe_issue = probe_valid && !index_command && list_used < ($clog2(LIST_DEPTH) + 1)'(LIST_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_used <= '0;
+    end else begin
+      list_used <= list_used + ($clog2(LIST_DEPTH) + 1)'(probe_issue) - ($clog2(LIST_DEPTH) + 1)'(list_pop);
+    end
+  end
+
+  // index tables
+  logic [1:0]             index_enable;
+  logic [1:0]             index_write;
+  logic [10:0]            index_address [2];
+  logic [INDEX_W-1:0]     index_read [2];
+
+  assign index_address[0] = index_command ? table_select[10:0] : index_hash0(probe.request.requester);
+  assign index_address[1] = index_command ? table_select[10:0] : index_hash1(probe.request.requester);
+
+  for (genvar t = 0; t < 2; t++) begin : g_index
+    assign index_enable[t] = probe_issue || (index_command && table_select[11] == t[0]);
+    assign index_write[t] = index_command && table_write && table_select[11] == t[0];
+
+    p2pc_sram_2048x39 u_sram (
+      .clk       (clk),
+      .enable    (index_enable[t]),
+      .write     (index_write[t]),
+      .address   (index_address[t]),
+      .write_data(table_write_data[INDEX_W-1:0]),
+      .read_data (index_read[t])
+    );
+  end
+
+  // index read register
+  logic                 lookup_valid;
+  walk_origin_t         lookup;
+  logic                 command_wait;
+  logic                 index_capture;
+  logic [2*INDEX_W-1:0] index_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= probe_issue;
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH($bits(walk_origin_t))
+  ) u_lookup (
+    .clk    (clk),
+    .enable (probe_issue),
+    .scan_en(scan_en),
+    .d      (probe),
+    .q      (lookup)
+  );
+
+  assign index_capture = lookup_valid || (command_wait && !table_range);
+
+  p2pc_load_register #(
+    .WIDTH(2 * INDEX_W)
+  ) u_index_held (
+    .clk    (clk),
+    .enable (index_capture),
+    .scan_en(scan_en),
+    .d      ({index_read[1], index_read[0]}),
+    .q      (index_held)
+  );
+
+  // index compare
+  logic         list_valid_in;
+  walk_origin_t listed;
+  index_entry_t index_entry [2];
+  logic [1:0]   index_match;
+  logic [10:0]  first_range;
+  logic [3:0]   count_minus_one;
+  logic [4:0]   list_span;
+  range_list_t  list_in;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_valid_in <= 1'b0;
+    end else begin
+      list_valid_in <= lookup_valid;
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH($bits(walk_origin_t))
+  ) u_listed (
+    .clk    (clk),
+    .enable (lookup_valid),
+    .scan_en(scan_en),
+    .d      (lookup),
+    .q      (listed)
+  );
+
+  assign index_entry[0] = index_held[INDEX_W-1:0];
+  assign index_entry[1] = index_held[2*INDEX_W-1:INDEX_W];
+
+  for (genvar t = 0; t < 2; t++) begin : g_index_match
+    assign index_match[t] = index_entry[t].valid && index_entry[t].requester == listed.request.requester;
+  end
+
+  assign first_range = index_match[0] ? index_entry[0].first_range : index_entry[1].first_range;
+  assign count_minus_one = index_match[0] ? index_entry[0].count_minus_one : index_entry[1].count_minus_one;
+  assign list_span = {2'b00, first_range[2:0]} + {1'b0, count_minus_one};
+
+  assign list_in.origin = listed;
+  assign list_in.found = |index_match;
+  assign list_in.first_range = first_range;
+  assign list_in.last_position = list_span[2:0];
+  assign list_in.extra_groups = list_span[4:3];
+
+  // list queue
+  logic        list_valid;
+  range_list_t list_head;
+
+  p2pc_walk_queue #(
+    .WIDTH ($bits(range_list_t)),
+    .DEPTH (LIST_DEPTH),
+    .BYPASS(1'b0)
+  ) u_list_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (list_valid_in),
+    .push_data (list_in),
+    .pop       (list_pop),
+    .head_valid(list_valid),
+    .head_data (list_head)
+  );
+
+  // group issue
+  logic        range_command;
+  logic        range_write_cycle;
+  logic        range_busy;
+  logic        range_issue;
+  logic        group_last;
+  logic [1:0]  group;
+  logic [7:0]  range_row;
+  group_read_t issue;
+
+  assign range_command = table_start && table_range;
+  assign range_busy = range_command || range_write_cycle;
+  assign range_issue = list_valid && !range_busy;
+  assign group_last = !list_head.found || group == list_head.extra_groups;
+  assign list_pop = range_issue && group_last;
+  assign range_row = list_head.first_range[10:3] + {6'd0, group};
+
+  assign issue.origin = list_head.origin;
+  assign issue.found = list_head.found;
+  assign issue.lower = (group == 2'd0) ? list_head.first_range[2:0] : 3'd0;
+  assign issue.upper = group_last ? list_head.last_position : 3'd7;
+  assign issue.last = group_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group <= '0;
+    end else if (list_pop) begin
+      group <= '0;
+    end else if (range_issue) begin
+      group <= group + 1'b1;
+    end
+  end
+
+  // range table
+  logic                 read_valid;
+  group_read_t          read_op;
+  logic                 range_capture;
+  logic [RANGE_MACROS-1:0] range_enable;
+  logic [RANGE_MACROS-1:0] range_write;
+  logic [7:0]           range_address;
+  logic [255:0]         range_write_data [RANGE_MACROS];
+  logic [255:0]         range_read [RANGE_MACROS];
+  logic [255:0]         range_held [RANGE_MACROS];
+
+  assign range_address = range_busy ? table_select[10:3] : range_row;
+
+  for (genvar m = 0; m < RANGE_MACROS; m++) begin : g_range
+    logic command_here;
+
+    assign command_here = table_select[2:1] == m[1:0];
+    assign range_enable[m] = (range_issue && list_head.found) || (range_busy && command_here);
+    assign range_write[m] = range_write_cycle && command_here;
+    assign range_write_data[m] = table_select[0] ? {table_write_data, range_held[m][RANGE_W-1:0]}
+                                                 : {range_held[m][255:RANGE_W], table_write_data};
+
+    p2pc_sram_256x256 u_sram (
+      .clk       (clk),
+      .enable    (range_enable[m]),
+      .write     (range_write[m]),
+      .address   (range_address),
+      .write_data(range_write_data[m]),
+      .read_data (range_read[m])
+    );
+
+    p2pc_load_register #(
+      .WIDTH(256)
+    ) u_held (
+      .clk    (clk),
+      .enable (range_capture),
+      .scan_en(scan_en),
+      .d      (range_read[m]),
+      .q      (range_held[m])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= range_issue;
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH($bits(group_read_t))
+  ) u_read_op (
+    .clk    (clk),
+    .enable (range_issue),
+    .scan_en(scan_en),
+    .d      (issue),
+    .q      (read_op)
+  );
+
+  assign range_capture = (read_valid && read_op.found) || (command_wait && table_range);
+
+  // range compare, eight ranges a cycle
+  logic                       compare_valid;
+  group_read_t                compare_op;
+  range_entry_t               candidate [ROW_RANGES];
+  logic [ROW_RANGES-1:0]      in_list;
+  logic [ROW_RANGES-1:0]      covers;
+  logic [ROW_RANGES-1:0]      permits;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= read_valid;
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH($bits(group_read_t))
+  ) u_compare_op (
+    .clk    (clk),
+    .enable (read_valid),
+    .scan_en(scan_en),
+    .d      (read_op),
+    .q      (compare_op)
+  );
+
+  assign in_list = {ROW_RANGES{compare_op.found}} & (8'hFF << compare_op.lower) & (8'hFF >> (3'd7 - compare_op.upper));
+
+  for (genvar k = 0; k < ROW_RANGES; k++) begin : g_compare
+    logic above_base;
+    logic below_limit;
+    logic at_limit;
+
+    assign candidate[k] = range_held[k / 2][RANGE_W * (k % 2) +: RANGE_W];
+    assign above_base = compare_op.origin.request.start_page >= candidate[k].base_page;
+    assign below_limit = compare_op.origin.request.start_page < candidate[k].limit_page;
+    assign at_limit = compare_op.origin.request.start_page == candidate[k].limit_page;
+    assign covers[k] = in_list[k] && candidate[k].valid
+                       && candidate[k].requester == compare_op.origin.request.requester
+                       && above_base
+                       && (below_limit || (at_limit && !compare_op.origin.request.next_page));
+    assign permits[k] = compare_op.origin.request.write ? candidate[k].write_permit : candidate[k].read_permit;
+  end
+
+  // compare results and a copy of the row group for the select
+  logic                             select_valid;
+  logic                             select_last;
+  walk_origin_t                     select_origin;
+  logic [ROW_RANGES-1:0]            select_covers;
+  logic [ROW_RANGES-1:0]            select_permits;
+  logic [ROW_RANGES*RANGE_W-1:0]    select_ranges;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      select_last <= 1'b0;
+      select_covers <= '0;
+      select_permits <= '0;
+    end else begin
+      select_valid <= compare_valid;
+      select_last <= compare_op.last;
+      select_covers <= covers;
+      select_permits <= permits;
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH($bits(walk_origin_t))
+  ) u_select_origin (
+    .clk    (clk),
+    .enable (compare_valid),
+    .scan_en(scan_en),
+    .d      (compare_op.origin),
+    .q      (select_origin)
+  );
+
+  p2pc_load_register #(
+    .WIDTH(ROW_RANGES * RANGE_W)
+  ) u_select_ranges (
+    .clk    (clk),
+    .enable (compare_valid && compare_op.found),
+    .scan_en(scan_en),
+    .d      ({range_held[3], range_held[2], range_held[1], range_held[0]}),
+    .q      (select_ranges)
+  );
+
+  // first covering range in list order
+  logic [ROW_RANGES-1:0] first_cover;
+  logic                  any_cover;
+  logic                  granted;
+  range_entry_t          selected;
+  logic                  answered;
+  logic                  respond;
+  logic                  stale;
+  fill_t                 response;
+
+  assign first_cover = select_covers & (~select_covers + 1'b1);
+  assign any_cover = |select_covers;
+  assign granted = |(first_cover & select_permits);
+
+  always_comb begin
+    selected = '0;
+    for (int k = 0; k < ROW_RANGES; k++) begin
+      selected = selected | (select_ranges[RANGE_W * k +: RANGE_W] & {RANGE_W{first_cover[k]}});
+    end
+  end
+
+  // Later row groups of an answered walk are read anyway and dropped here.
+  assign respond = select_valid && !answered && (any_cover || select_last);
+  assign stale = fence_active && fence_requester == select_origin.request.requester;
+
+  always_comb begin
+    response.range = selected;
+    response.entry = select_origin.request.entry;
+    if (stale) begin
+      response.result = FILL_STALE;
+    end else if (!any_cover) begin
+      response.result = FILL_NO_RANGE;
+    end else if (granted) begin
+      response.result = FILL_GRANTED;
+    end else begin
+      response.result = FILL_NO_PERMIT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answered <= 1'b0;
+    end else if (select_valid) begin
+      answered <= !select_last && (answered || respond);
+    end
+  end
+
+  // fill bus register
+  logic               response_valid;
+  logic [SLICE_W-1:0] response_slice;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_valid <= 1'b0;
+      response_slice <= '0;
+    end else begin
+      response_valid <= respond;
+      if (respond) begin
+        response_slice <= select_origin.slice;
+      end
+    end
+  end
+
+  p2pc_load_register #(
+    .WIDTH(FILL_W)
+  ) u_response (
+    .clk    (clk),
+    .enable (respond),
+    .scan_en(scan_en),
+    .d      (response),
+    .q      (fill)
+  );
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_fill_valid
+    assign fill_valid[s] = response_valid && response_slice == SLICE_W'(s);
+  end
+
+  // Table commands: a read takes the port at the start and its data lands in the read registers one
+  // cycle later; a range write then writes the merged row two cycles after the start.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_wait <= 1'b0;
+      range_write_cycle <= 1'b0;
+      table_done <= 1'b0;
+    end else begin
+      command_wait <= table_start && !(index_command && table_write);
+      range_write_cycle <= command_wait && table_range && table_write;
+      table_done <= (index_command && table_write) || (command_wait && !table_write) || range_write_cycle;
+    end
+  end
+
+  always_comb begin
+    if (table_range) begin
+      table_read_data = table_select[0] ? range_held[table_select[2:1]][255:RANGE_W]
+                                        : range_held[table_select[2:1]][RANGE_W-1:0];
+    end else begin
+      table_read_data = {{(RANGE_W - INDEX_W){1'b0}}, index_entry[table_select[11]]};
+    end
+  end
+
+endmodule
