@@ -1,0 +1,643 @@
+Cyllene-P2PC design plan
+========================
+
+Cyllene-P2PC is the peer-to-peer permission checker of a GPU-fabric PCIe 6.0 switch with eight GPU-facing x16
+ports. Each port hands it the header of every request it receives, and the checker answers with a verdict: go
+direct to a peer port, when a range of the requester covers the request with the right permit, or go upstream.
+Direct requests are counted until their egress reports them retired, so a host invalidation can wait until no
+request issued under an old range is still in flight. The block runs at 1.41 GHz (709 ps) in ASAP7.
+
+The top level ``cyllene_p2pc`` holds four copies of the hardened partition ``p2pc_slice``, one per pair of
+ports, and its own logic: the walker that looks up ranges in the host's tables, the fence control that runs
+invalidations, the register block and the statistics. A slice caches ranges in ``BANKS`` banks (planned 4,
+accepted 2 to 5), each a 4-way cache of 64 sets in two 64x256 SRAMs. A hit gives its verdict in 7 cycles. A miss
+asks the walker and replays when the range comes back. The behaviour seen at the ports and registers, with every
+format and rule that verification needs, is in the Cyllene-P2PC interface document. This plan explains how the
+design meets it and derives the sizes and margins of the implementation.
+
+
+Levels and first-cut sizes
+--------------------------
+
+Every figure below is a first-cut estimate made before synthesis. The first synthesis replaces the cell counts,
+and the outlines and budgets derived from them are then worked out again. The measured column is filled in from
+the run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - figure
+     - first cut
+     - measured
+   * - ``BANKS``
+     - 4
+     - not yet measured (first synthesis)
+   * - slice cells
+     - 70,000 (a bank about 12,700)
+     - not yet measured (first synthesis)
+   * - top cells of its own
+     - 25,000
+     - not yet measured (first synthesis)
+   * - slice flops
+     - 15,000
+     - not yet measured (first synthesis)
+   * - top flops of its own
+     - 6,000
+     - not yet measured (first synthesis)
+
+The signed-off ceilings are 140,000 cells for the slice and 50,000 for the top. Sign-off on our machine fits
+about 110,000 synthesized cells a level, which is the practical bound. If the first synthesis of the slice came
+out above it, ``BANKS`` would go down, since each bank is about 12,700 cells.
+
+
+Slice
+-----
+
+A slice serves ports 2s and 2s+1 with one ingress lane each. Every header passes the same pipeline, checked or
+not, so the order of each requester holds without extra logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - stage
+     - edge
+     - work
+   * - I0
+     - 0
+     - the header is taken into a two-entry skid buffer, so ``hdrN_ready`` comes from a flop
+   * - I1
+     - 1
+     - decode, start and end page with the 12-bit add and its carry, ``wrap``, bank and set, into a window of
+       two decoded headers
+   * - I2
+     - 2
+     - per-bank arbitration between the lanes, replays and maintenance. The granted slot drives the SRAM
+       address, which the macro registers at the end of the cycle
+   * - B0
+     -
+     - both SRAMs of the bank are read, and the set's valid bits are sampled in the same cycle
+   * - B1
+     - 3
+     - the 512 read bits are registered next to the macro pins
+   * - B2
+     - 4
+     - per way: valid, requester equal, start page at or above base, end page at or below limit, permit. The
+       ordering compare of port and requester against the miss queue
+   * - B3
+     - 5
+     - way select, the decision rules with the fence override, the epoch stamp, registered as a verdict or a
+       miss-queue allocation
+   * - B4
+     - 6
+     - the miss-queue entry is written and the walk request sent, off the hit path
+   * - O0
+     - 6, 7
+     - the verdict is written into its port's output queue and moves into the ``verdictN`` register
+
+The edge column counts from the edge that accepts the header, so a hit without conflict has its verdict valid
+at edge 7, one cycle inside the limit of 8.
+
+Ingress and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane decodes the two headers of its skid buffer and keeps the two oldest decoded headers in a window. At
+I2 it offers the older one to its bank and the younger one to any other bank. A header therefore never passes
+an older one of the same bank, and since the bank is a hash of the requester, never one of the same requester.
+A lane can issue two headers in one cycle, which lets it catch up after it lost an arbitration.
+
+Each bank has its own arbiter (``p2pc_lane_arbiter``). In stepping A0 it gives lane 0 priority over lane 1. It
+is a module of its own with its requests and grants as plain nets, because stepping A1 turns it into a
+round-robin arbiter built from spare cells. A bank cycle that a replay, a fill or a scan takes is marked by
+``bank_hold`` from flops one cycle ahead, and the arbiter grants nothing to that bank then.
+
+A header enters I2 only with an output-queue credit of its port (16 a port, returned when its verdict leaves)
+and a reserved miss-queue entry (12 a slice, returned when it leaves B3 without allocating, or when its entry
+frees). Both come from registered counts, so the grant logic stays a few gates deep in front of the SRAM
+address. With the credits taken up front the bank pipelines never stall. A missing credit holds the lane, and
+``hdrN_ready`` falls once the skid buffer is full.
+
+Banks
+~~~~~
+
+A bank holds its entries in two 64x256 SRAMs, ways 0 and 1 in one and ways 2 and 3 in the other, way w at bits
+[128 x (w mod 2) +: 128]. The 256 valid bits and a 3-bit tree pseudo-LRU for each set are flops, so reset clears
+the bank without touching the SRAMs. The valid bits are sampled in the cycle of the SRAM read. A write between a
+lookup's read and its compare therefore cannot make stale data look valid.
+
+B2 carries the widest logic of the slice: for each of the four ways a 16-bit equal compare, two 52-bit magnitude
+compares and the permit, plus the ordering compare. B3 selects the way, applies the decision rules in their
+order and registers either a result for the output queue or an allocation for the miss queue. A direct result
+carries the slice's current epoch.
+
+Miss queue and ordering
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One miss queue of 12 entries serves all banks of the slice. An entry holds the decoded header, its chain
+link, its walk state and the fill that came back for it. Entries of one (port, requester) pair form a chain in
+arrival order.
+
+The ordering compare runs in B2, in one cycle, for every bank at once. It compares port and requester with the
+12 entries and with the allocations still in B3 and B4, which it sees through a bypass. A header that finds an
+older open entry of its chain joins the queue behind it, whatever its own outcome. A miss without one
+allocates an entry. B3 only registers the allocation. B4 writes the entry and sends the walk request, so the
+wide entry write and the 160 um wire to the north band are off the hit path.
+
+An entry is decided at B3 only when it is the oldest open entry of its chain. Replays of one chain go back to
+back into their bank, ahead of new headers, so a requester that streams after one miss catches up at one header a
+cycle. A header that joined a chain walks only if its replay misses.
+
+Fills and the kill scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A granted fill is written with a read-modify-write, because the SRAMs have no bit mask. Each bank runs one at a
+time. It reads the row of the entry's set, merges the range into the first invalid way, else into the
+pseudo-LRU victim, writes the row and sets the valid bit in the same cycle. The read and the write each take a
+bank cycle that no lane or replay uses. A fill that has waited 16 cycles forces its cycle. The entry frees after
+the write and its replay. ``FILL_NO_RANGE`` and ``FILL_NO_PERMIT`` only mark the entry, and ``FILL_STALE`` only
+wakes it, and each entry then replays.
+
+At ``fence_start`` the slice cancels every fill of the fenced requester that waits in the slice, and those
+entries replay as on ``FILL_STALE``. A fill whose read-modify-write has begun finishes its write. Each bank then
+scans: it reads all 64 sets and clears the valid bit of each way of the fenced requester whose range overlaps
+the fence. A pending scan takes any idle bank cycle and forces one bank cycle in eight, so it ends within 512
+cycles under any load.
+
+Output side and fence state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has an output queue of 16 verdicts that takes up to ``BANKS`` results a cycle from B3, with its head
+in the ``verdictN`` register. Beside it sits the port's tag table of 256 entries {outstanding, epoch} and its two
+9-bit drain counters. A direct result counts its epoch up at B3, and its tag is marked outstanding with that
+epoch when it leaves. A retire clears the tag and counts its epoch down. Nine bits suffice, because a port
+cannot have more than 256 direct requests between B3 and their retires, one for each tag.
+
+The slice holds one epoch bit and the fence registers. At ``fence_start`` it flips the epoch and loads the
+fence in the same cycle, so every direct verdict formed before is counted under the old epoch and every one
+formed after is checked against the fence. ``fence_done`` rises when the scans of all banks are done and the
+old-epoch counters of both ports are 0. Event strobes and stray-retire strobes are registered at the verdict
+transfer and at the retire. Every walker-facing port has a register inside the slice.
+
+
+Top level
+---------
+
+Walker
+~~~~~~
+
+The walker keeps a queue of 12 walk requests for each slice and takes them round-robin. A walk probes both
+index SRAMs (rows ``index_hash0`` and ``index_hash1`` of the requester), and the entry with the valid bit and
+the requester gives the list. It then reads the list a row group a cycle, eight ranges from the four 256x256
+macros, and compares the eight ranges in a stage of their own after the read register. It stops at the first
+row group that holds a covering range. The first covering range in list order is the result. The walker
+overlaps the index probe of the next walk with the range reads of the current one.
+
+Software places a list of more than eight ranges at a multiple of eight, so a walk reads at most two row
+groups. The walker still walks any placement, more slowly. A register table command takes the SRAM port
+between two walks, ahead of any walk that waits, so a walk sees an entry wholly old or wholly new.
+
+While a fence stands, the walker turns every response of the fenced requester into ``FILL_STALE``. It applies
+this where a response enters the transport stages, so a response formed before the fence but sent after
+``fence_start`` is caught too.
+
+Transport
+~~~~~~~~~
+
+The walker column and the slices are up to 260 um apart. Walk requests, fills, the fence signals,
+``check_enable``, ``fence_done``, events and stray-retire strobes cross the north routing strip through a
+register stage near the walker column and one above each slice. Fills and ``fence_start`` use the same stages,
+so they reach each slice in the order in which they left. The fill bus is registered once above each slice,
+because one bus fans out to four partitions across the die.
+
+Fence control
+~~~~~~~~~~~~~
+
+The fence control takes one invalidation at a time. It registers the command at the east-column pins, forms the
+fence (``last_page`` with a saturating add), sends ``fence_start`` with the fence to all slices and starts the
+walker's stale marking. It ignores ``fence_done`` for 8 cycles after ``fence_start``, longer than the transport
+round trip, so a level left over from the previous fence cannot end the new one. When all four slices report
+done it sends ``fence_lift``, ends the stale marking and returns ``inv_done_valid``. Only after the completion's
+transfer does it raise ``inv_ready`` again.
+
+Register block and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block lives in the ``clk`` domain, next to the walker, so table commands reach the SRAM ports
+directly. The ``reg_clk`` side in the west column captures a request, raises a request level, and waits for an
+acknowledge level. Both levels cross through two-flop synchronizers (``p2pc_sync``). The request fields are held
+stable by the ``reg_clk`` side from before the request level rises until the acknowledge is seen, so they need
+no synchronizer of their own. The ``clk`` side carries out the access, then raises the acknowledge with the read
+data held stable. The ``reg_clk`` side pulses ``reg_ack`` with that data and lowers its request, and the ``clk``
+side lowers the acknowledge. The ``reg_clk`` side starts no new access before it has seen the acknowledge low.
+This four-phase return also puts the crossing back into a known phase after either reset alone.
+
+Statistics
+~~~~~~~~~~
+
+Forty 32-bit counters (five events for each of eight ports) count the event strobes of the slices. They sit
+next to the register block, and a read takes a whole counter in one cycle.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 12 32
+
+   * - macro
+     - size (um)
+     - count
+     - power
+     - use
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2 x ``BANKS`` a slice, 32 in all
+     - 3.5 mW
+     - bank entries, two ways a row
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 2, top
+     - 5 mW
+     - requester index, one table each
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 4, top
+     - 6 mW
+     - range table, 2,048 ranges
+
+Each macro sits behind a wrapper (``p2pc_sram_*``). Read data appears 218 ps after the clock in the kit's
+Liberty, which is typical only, so SRAM paths carry a 10% derate (about 240 ps) and every figure that rests on
+these views is an estimate. The read data is registered in the next cycle next to the pins. The address and
+write inputs need 50 ps of setup, 55 ps with the derate.
+
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - item
+     - ps
+     - note
+   * - clock period at SS, 0.63 V, 100 C
+     - 709
+     -
+   * - setup uncertainty
+     - 21
+     -
+   * - 5% derate of a full-cycle path
+     - 35
+     -
+   * - flop clock-to-output and setup
+     - 90
+     - first cut
+   * - skew between local leaves
+     - 40
+     - first cut
+   * - logic and wire between flops
+     - about 520
+     -
+
+The stages that come closest are I2, where the arbitration from registered state, the slot multiplexer and the
+wire to the macro address pins must arrive 55 ps before the edge, and B2 with its 52-bit compares and the
+ordering compare. B0 has 709 - 21 - 240 - 25 - 40, about 380 ps, for the wire from the macro pins to the B1
+register, which therefore sits next to the pins.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, at both levels. The slices sit on the die's
+south edge with their pins directly above the matching top pins, so the wire from a top pin to its slice pin is
+a few microns with no buffer. We allow 15 ps for it. The slice sees the outside world that much later, so its
+input and output delays are the top's plus 15 ps, and the slice keeps the top's budget less the wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 14 30
+
+   * - interface
+     - top
+     - wire
+     - slice
+     - left inside the slice
+   * - header and verdict ready in
+     - 250
+     - 15
+     - 265
+     - 423 ps from pin to the first flop
+   * - retire in
+     - 355
+     - 15
+     - 370
+     - 318 ps from pin to the first flop
+   * - ready and verdict out
+     - 285
+     - 15
+     - 300
+     - 388 ps from the clock to the pin
+   * - walker-facing, each way
+     - flop to flop
+     -
+     - 350
+     - 338 ps
+
+The last column is 709 - 21 ps less the slice's delay. The walker-facing ports run from a transport flop in the
+strip above the slice to a port register inside it, and we split the cycle evenly between the two sides. The
+hold check uses minimum delays of 0 at the mean edge, so hold delay covers only skew and derate.
+
+
+Floorplan
+---------
+
+The outline is a 2.5:1 rectangle with every functional bus on the long south edge, which faces the switch's
+header-processing block. The walker needs its two 2048x39 macros, 166.6 um tall, which cannot turn. We therefore
+give the top logic a full-height column in the middle of the die, between slices 1 and 2. A band above the slices
+would have to be as tall as those macros and would make the die about 40% larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - column, west to east
+     - width (um)
+     - content
+   * - west column
+     - 30
+     - register port (``reg_clk`` side), clock and reset entry, scan pins
+   * - slice 0
+     - 116
+     -
+   * - channel
+     - 12
+     - top power straps and a few top nets
+   * - slice 1
+     - 116
+     -
+   * - walker column
+     - 150
+     - walker, index and range SRAMs, fence control, register block, statistics
+   * - slice 2
+     - 116
+     -
+   * - channel
+     - 12
+     -
+   * - slice 3
+     - 116
+     -
+   * - east column
+     - 30
+     - invalidation pins and their registers
+   * - total
+     - 698
+     - 700 with the core margin
+
+The height is the slice's 251 um, the north routing strip of 25 um and a core margin of about 2 um on each
+side, 280 um in all. 700 x 280 um is exactly 2.5:1.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The eight 64x256 macros stand in two columns of four, against the west edge (mirrored, pins facing east) and
+against the east edge (pins facing west). Bank b takes two stacked macros, with its pipeline in the centre beside
+their pins. Ingress, crossbar, output queues and tag tables sit in a south band next to the pins, and the miss
+queue and fill interface in a north band next to the walker-facing pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - step
+     - value
+     - note
+   * - cells, 70,000 at about 0.12 um2
+     - 8,400 um2
+     - first cut
+   * - with spares, taps and clock buffers (4%)
+     - 8,740 um2
+     -
+   * - area for cells at 62% utilization
+     - 14,090 um2
+     -
+   * - macro column, 4 x 46.8 tall and 33.25 wide
+     - 187.2 x 33.25 um
+     -
+   * - with 5 um keep-out on the pin side and 2 um at each end
+     - 191.2 x 38.25 um
+     -
+   * - centre between the columns at a width of 116 um
+     - 39.5 x 191.2 um
+     - 7,550 um2 for cells
+   * - bands for the rest, 6,540 um2 over 116 um
+     - 56.4 um
+     - south band about 34, north band about 22
+   * - height, 191.2 + 56.4
+     - 247.6 um
+     - 251 with the boundary
+
+The slice is therefore about 116 x 251 um. The width follows from the die: four slices, two channels, the walker
+column and the two side columns must fit 2.5 times the die height. Utilization is standard-cell area (logic,
+buffers, clock tree, spares, taps, no fill) over the core area less macros and keep-outs, measured on the routed
+layout by a project script, 62% within 2 points.
+
+Walker column
+~~~~~~~~~~~~~
+
+The two 2048x39 macros stand side by side (40.7 um) and the four 256x256 macros in two columns of two (66.5 x
+168 um), all in the north part of the column with their pins facing the walker logic. With keep-outs they take
+about 125 um of the 150 um width and 172 um of height. The walker, fence control, register block and counters,
+about 25,000 cells or 4,840 um2 at 62%, fit in the band of about 75 um below them and the remaining strip beside
+them.
+
+North routing strip
+~~~~~~~~~~~~~~~~~~~
+
+The strip is 25 um high and runs over the whole die. It carries the transport stages and is the only place
+where signals run east and west between the walker column and the slices. At its busiest point, above slice 1
+beside the walker column, it carries the fill bus (135), the fence (122), the walk requests of slices 0 and 1
+(2 x 126) and their events, strobes and ``fence_done`` (2 x 13), about 535 wires. Horizontal tracks in 25 um
+are about 520 on M4 (48 nm pitch) and 390 on M6 (64 nm), about 640 at 70% use, and M2 is left to the transport
+flops. Only M7 crosses a partition, running north to south, and it carries power.
+
+Pins
+~~~~
+
+The south edge follows the pin order of the header-processing block: slices 0 to 3 from west to east, and within
+each slice port 2s and then port 2s+1. Each port has its header (``hdrN_valid``, ``hdrN_ready``,
+``hdrN_data`` bits ascending, ``hdrN_tag`` bits ascending), its retire (``retireN_valid``, ``retireN_tag``) and
+its verdict (``verdictN_valid``, ``verdictN_ready``, ``verdictN_data``), 173 pins in all. The invalidation pins
+(108) follow east of slice 3. All four slices are placed R0, so their south pins keep the same ascending order and
+sit directly above the top's pins. A slice has 346 south pins on 116 um, a pitch of 0.34 um, about one in seven
+M5 tracks. The register port, clocks, resets and scan pins are on the west edge.
+
+A slice has its walker-facing pins, about 400, and its clock pin on its north edge, under the strip. Its supply
+pins are its M6 straps.
+
+
+Power grid
+----------
+
+The slices have M1 and M2 rails following the cell rows, and M5 and M6 straps (first cut: M5 0.12 um and M6
+0.288 um wide, each at a 5.4 um pitch), with their supply pins on M6. The SRAMs connect from their M4 pins to
+the M5 straps above them. The top has the same rails and straps in its own areas, and M7 straps over the whole
+die at a 10.8 um pitch, joined to the slices' M6 pins wherever they cross. M8 and M9 form a mesh that only
+carries power. It is fed from a bump array on M9 at a 40 um pitch, VDD and VSS alternating, 17 x 7 = 119 bumps
+over 700 x 280 um.
+
+The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The top gets 2%
+for the path from the bumps through M9, M8 and M7 to the slices' M6 pins, since it carries the whole die's
+current over the longer distances. The slice gets 1% for the short, dense path from its pins through M6 and M5 to
+the rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - first-cut power
+     - mW
+     - note
+   * - SRAMs of a slice, 8 x 3.5
+     - 28
+     -
+   * - logic of a slice
+     - 25
+     - 15,000 flops with their clock, 70,000 cells at 10% activity, some of it clock-gated
+   * - slice
+     - 53
+     - 76 mA at 0.7 V
+   * - SRAMs of the top, 4 x 6 + 2 x 5
+     - 34
+     -
+   * - logic of the top
+     - 11
+     -
+   * - die
+     - 257
+     - about 370 mA
+
+As a first check of the slice's share, an M1 and M2 rail pair between two M5 straps 5.4 um apart carries about
+1.4 uA a micron and drops about 0.15 mV in its middle. The M5 and M6 segments between crossings add about 0.2 and
+0.3 mV. The slice then stays near 1 mV, well inside its 7 mV (1% of 0.7 V). Each VDD bump feeds about 6 mA, and
+the top's share depends on the M8 and M9 widths that the grid script sets. The sign-off IR analysis gives the
+measured figures, with the SRAM powers above, and they go to ``runs/``.
+
+
+Clocking
+--------
+
+``clk`` enters on the west edge and runs as a trunk along the north strip to the die centre in the walker
+column. There it splits, at equal length, to the four slice clock pins: 196 um to a point between slices 0 and 1
+(and between 2 and 3), then 64 um to each clock pin. The top's own leaves, in the walker column, the strip and
+the side columns, are balanced against the slices' internal insertion delay, so every port register sees the
+same mean arrival. Port registers sit next to their pins on local leaves within 30 ps of that mean. SRAM clock
+pins hang on the register tree, not on a separate macro tree.
+
+``reg_clk`` enters on the west edge and has a small tree of its own in the west column. The only paths between
+the domains are the request and acknowledge levels and the held request fields, constrained by a maximum delay
+and checked by the clock-crossing check.
+
+Both resets enter on the west edge. Each domain releases its reset through ``p2pc_reset_sync``, and each slice
+has its own for ``rst_n``. All other flops take the synchronized reset through D, because the kit's scan flops
+have no reset pin.
+
+
+Scan and spares
+---------------
+
+Full scan uses the kit's scan flops and clock gates with a test enable. A slice has eight chains of about 1,900
+flops. At the top, chains 0 to 7 run through slices 0, 1, 2 and 3 in turn and then through the top's own ``clk``
+flops, about 8,300 flops a chain, which shift in 83 us at 10 ns. Chain 8 holds the ``reg_clk`` domain. Chains
+stay within one clock domain, and no chain ends on the first stage of a synchronizer. In mode ``shift``,
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables every clock gate.
+
+Spare groups of gates and scan flops make about 1.5% of the instances at each level. Every flop must be within
+25 um of a group, which a square grid of groups at a 25 um pitch over the areas with flops guarantees even in
+Manhattan distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - spare instances
+     - groups
+     - each group
+   * - slice
+     - 1,050 (1.5% of 70,000)
+     - about 30 on the logic area of 14,000 um2
+     - about 35 cells, two of them scan flops
+   * - top
+     - 375 (1.5% of 25,000)
+     - about 70 on the walker column, strip and side columns
+     - about 5 cells, one of them a scan flop
+
+Spare flops sit on existing clock leaves and scan chains with their inputs tied. Stepping A1 uses them for a
+round-robin arbiter in each bank (one flop and a few gates a bank) and for the sticky fenced bit in ``STATUS``
+(one flop, an OR of the slices' fenced events and a write-one-to-clear), so the arbiter's inputs and both events
+exist as nets in A0.
+
+
+Throughput and load
+-------------------
+
+At 95% hits and 1.7 headers a cycle a slice sees about 0.085 misses a cycle. Each miss costs three more bank
+cycles (fill read, fill write, replay), so the four banks are busy about 49% of the time. Bank conflicts between
+the lanes are what limits throughput. Blocked at the head of each lane, with fills served first, a slice would
+reach only 1.62 to 1.68 headers a cycle. The two-header window lets a lane that lost an arbitration issue to
+another bank, and fills use idle bank cycles, so we expect about 1.8 at four banks and about 1.5 at two. The
+workload run measures the figure (``slice_throughput``) against the limit of 1.7.
+
+A header holds its miss-queue reservation for about four cycles, from I2 to B3, which is about 6.8 entries at
+1.7 headers a cycle. A miss holds its entry for about 23 cycles, about 2 entries more. That leaves a small margin
+in 12 entries, so the walk round trip from B4 to the fill write must stay within 18 cycles for a list in one row
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - walk round trip, first-cut allocation
+     - cycles
+   * - walk request register and transport to the walker column
+     - 3
+   * - walker queue and round-robin
+     - 1
+   * - index read and compare
+     - 3
+   * - range read (one row group) and compare
+     - 3
+   * - result and fill register
+     - 1
+   * - transport to the slice and its fill register
+     - 3
+   * - read-modify-write in idle bank cycles
+     - 4
+   * - total
+     - 18
+
+A miss with an idle walker therefore gives its verdict about 30 cycles after it was accepted. The four slices
+send about 0.35 walks a cycle. With lists of at most two row groups, the range port allows 0.5 walks a cycle, so
+the walker runs at about 70% load. The fill bus carries one response a cycle and runs at the same 35%.
+
+
+SLVT budget
+-----------
+
+Synthesis maps to RVT cells first, so flops and clock buffers are RVT, then uses LVT, and SLVT only where a path
+needs it, within 28% of the cells at each level. We expect SLVT mainly in I2, B2, the ordering compare and the
+walker's range compare, about 10 to 15% of the cells at first cut. A project script counts the fraction on the
+netlist, and the measured figure goes to ``runs/``.
+
+
+Verification
+------------
+
+The top-level testbench is written from the interface document and checks every verdict against a reference
+model that predicts decisions from the tables, the fence and the enable bit. Its runs are listed, with the
+cases each covers, in the Cyllene-P2PC design review. The fence, drain and ordering rules are also model-checked
+with two Murphi models (``model/messages.m`` for the messages between slices, walker, fence control and egress,
+and ``model/pipeline.m`` for one slice's bank pipeline and miss queue cycle by cycle), run by ``make model``.
