@@ -288,57 +288,57 @@ plan (section Port budgets).
    * - ``walk_valid``
      - out
      - 1
-     - 350 ps
+     - 400 ps
      - walk request, one cycle each
    * - ``walk_data``
      - out
      - 125
-     - 350 ps
+     - 400 ps
      - walk request
    * - ``fill_valid``
      - in
      - 1
-     - 350 ps
+     - 400 ps
      - walk response for this slice, one cycle each
    * - ``fill_data``
      - in
      - 134
-     - 350 ps
+     - 400 ps
      - walk response
    * - ``fence_start``
      - in
      - 1
-     - 350 ps
+     - 400 ps
      - one-cycle pulse, a fence begins
    * - ``fence_lift``
      - in
      - 1
-     - 350 ps
+     - 400 ps
      - one-cycle pulse, the fence ends
    * - ``fence_data``
      - in
      - 120
-     - 350 ps
+     - 400 ps
      - the fence, valid with ``fence_start`` and held until ``fence_lift``
    * - ``fence_done``
      - out
      - 1
-     - 350 ps
+     - 400 ps
      - level, scans done and old epoch drained
    * - ``check_enable``
      - in
      - 1
-     - 350 ps
+     - 400 ps
      - level, ``CONTROL.enable``
    * - ``events0``, ``events1``
      - out
      - 5
-     - 350 ps
+     - 400 ps
      - event strobes of ports 0 and 1
    * - ``stray_retire0``, ``stray_retire1``
      - out
      - 1
-     - 350 ps
+     - 400 ps
      - strobe, a retire of a tag that is not outstanding
 
 The top sends a slice at most one fill a cycle and exactly one fill for each walk request. A slice has at most

@@ -342,11 +342,13 @@ input and output delays are the top's plus 15 ps, and the slice keeps the top's 
    * - walker-facing, each way
      - flop to flop
      -
-     - 350
-     - 338 ps
+     - 400
+     - 288 ps
 
 The last column is 709 - 21 ps less the slice's delay. The walker-facing ports run from a transport flop in the
-strip above the slice to a port register inside it, and we split the cycle evenly between the two sides. The
+strip above the slice to a port register inside it. The longer wire is on the top's side, from the strip down to
+the slice's north edge, so the top takes 400 ps of the cycle and the slice keeps 288 ps for a short wire from its
+pin to the register. The
 hold check uses minimum delays of 0 at the mean edge, so hold delay covers only skew and derate.
 
 
