@@ -1,0 +1,32 @@
+# Kit views at the slow corner, for both levels
+
+set tech_lef [file join $platform lef asap7_tech_1x_201209.lef]
+read_lef $tech_lef
+foreach vt {R L SL} {
+  read_lef [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach macro $macro_masters {
+  read_lef [file join $platform lef $macro.lef]
+}
+foreach view $block_views {
+  read_lef [dict get $view lef]
+}
+
+foreach vt {RVT LVT SLVT} {
+  foreach library [lsort [glob [file join $platform lib NLDM asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]] {
+    read_liberty $library
+  }
+}
+foreach macro $macro_masters {
+  read_liberty [file join $platform lib NLDM $macro.lib]
+}
+foreach view $block_views {
+  read_liberty [dict get $view lib]
+}
+
+# Sizing and buffering keep to the cells that synthesis may use, and never pick the
+# flop without a scan twin or the fractional drive strengths, which crowd the pins.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC_*}
+
+source [file join $platform setRC.tcl]
+set_extraction_rules_file [file join $platform rcx_patterns.rules]

@@ -1,0 +1,158 @@
+# cyllene_p2pc floorplan: slices, walker column, taps, grid, pins and scan flops
+
+source [file join [file dirname [info script]] setup.tcl]
+read_verilog $netlist
+link_design $design
+set block [ord::get_db_block]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+set slices [instances_of p2pc_slice]
+set indexes [instances_of fakeram7_2048x39]
+set ranges [instances_of fakeram7_256x256]
+lassign [master_size [lindex $slices 0]] slice_width slice_height
+lassign [master_size [lindex $indexes 0]] index_width index_height
+lassign [master_size [lindex $ranges 0]] range_width range_height
+
+# Outline
+# West to east: register and clock column, slices 0 and 1, the walker column, slices 2 and
+# 3, invalidation column. The height is the slices' plus the north strip, and the width
+# follows from the 2.5:1 outline; what is left over widens the walker's middle channel.
+set walker_width [expr {2 * $macro_halo + 2 * $index_width + 2 * $range_width \
+  + 2 * $walker_side_channel + $walker_middle_channel}]
+set least_width [expr {$west_column + 4 * $slice_width + 2 * $slice_channel + $walker_width + $east_column}]
+set die_height [expr {$slice_height + $strip_height + 2 * $core_margin}]
+set die_width [expr {max($aspect * $die_height, $least_width + 2 * $core_margin)}]
+set die_height [expr {$die_width / $aspect}]
+
+set row_height 0.27
+set site_width 0.054
+set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height))}]
+set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width))}]
+initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+source [file join $platform openRoad make_tracks.tcl]
+align_tracks
+
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / 1000.0}]
+set core_y [expr {[$core yMin] / 1000.0}]
+set core_right [expr {[$core xMax] / 1000.0}]
+set walker_width [expr {$walker_width + ($core_right - $core_x) - $least_width}]
+set walker_middle_channel [expr {$walker_middle_channel + ($core_right - $core_x) - $least_width}]
+puts [format "floorplan: die %.2f x %.2f um, slices %.2f x %.2f um, walker column %.2f um" \
+  $die_width $die_height $slice_width $slice_height $walker_width]
+
+# Slices and walker column
+# All slices are R0 so that their south pins keep the ascending order. The SRAMs hang from
+# the north strip: index macros on the outside with pins facing in, the range table in
+# two stacks whose pins face the middle channel, where the range compare sits.
+# Slice corners sit on a 0.432 um grid, the common pitch of sites and M5 tracks, so that
+# their pins stay on the top's tracks.
+proc on_grid {value} {
+  return [expr {round($value / 0.432) * 0.432}]
+}
+set first_x [on_grid [expr {$core_x + $west_column}]]
+set walker_x [expr {$first_x + 2 * $slice_width + $slice_channel}]
+set third_x [on_grid [expr {$walker_x + $walker_width}]]
+set slice_x [list $first_x [on_grid [expr {$first_x + $slice_width + $slice_channel}]] \
+  $third_x [on_grid [expr {$third_x + $slice_width + $slice_channel}]]]
+foreach slice $slices position $slice_x {
+  place_macro -macro_name [$slice getName] -location [list $position $core_y] -orientation R0 -exact
+  $slice setPlacementStatus FIRM
+}
+
+set macro_top [expr {$core_y + $slice_height - $macro_halo}]
+set x [expr {$walker_x + $macro_halo}]
+place_macro -macro_name [[lindex $indexes 0] getName] -location [list $x [expr {$macro_top - $index_height}]] -orientation MY
+set x [expr {$x + $index_width + $walker_side_channel}]
+foreach range [lrange $ranges 0 1] level {1 2} {
+  place_macro -macro_name [$range getName] -location [list $x [expr {$macro_top - $level * $range_height}]] -orientation MY
+}
+set x [expr {$x + $range_width + $walker_middle_channel}]
+foreach range [lrange $ranges 2 3] level {1 2} {
+  place_macro -macro_name [$range getName] -location [list $x [expr {$macro_top - $level * $range_height}]] -orientation R0
+}
+set x [expr {$x + $range_width + $walker_side_channel}]
+place_macro -macro_name [[lindex $indexes 1] getName] -location [list $x [expr {$macro_top - $index_height}]] -orientation R0
+foreach sram [concat $indexes $ranges] {
+  $sram setPlacementStatus FIRM
+}
+
+# Rows, halos and taps
+# Row pieces too short for a tap, as in the 12 um channels between slices, are dropped, so
+# those channels carry wires only.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+set_routing_layers -signal $min_layer-$max_layer
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+# Pins
+# Each south pin stands under the slice pin that its port feeds, so the top's pin order is
+# the slices' order, slice 0 at the west.
+foreach slice $slices {
+  set slice_bottom [[$slice getBBox] yMin]
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getBBox] yMin] != $slice_bottom} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] 0]
+      place_pin -pin_name [$bterm getName] -layer $south_pin_layer -location $location -force_to_die_boundary
+    }
+  }
+}
+
+set east_x [expr {$core_right - $east_column}]
+set invalidation_pins [concat inv_valid [port_bits inv_data*] inv_ready inv_done_valid \
+  [port_bits inv_done_id*] inv_done_ready]
+place_pin_row $invalidation_pins bottom $south_pin_layer [expr {$east_x + 2.0}] [expr {$core_right - 2.0}]
+
+set west_pins [concat reg_req reg_write [port_bits reg_addr*] [port_bits reg_wdata*] reg_ack \
+  [port_bits reg_rdata*] reg_clk reg_rst_n clk rst_n test_mode scan_en [port_bits scan_in*] [port_bits scan_out*]]
+place_pin_row $west_pins left $west_pin_layer [expr {$core_y + 20.0}] [expr {$core_y + $slice_height - 20.0}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a pin: $unplaced"
+}
+
+# Scan flops
+# The chains leave the last slice on nets of their own, because the top's clk flops are
+# stitched in between them and the scan output ports after placement.
+scan_swap scan_en
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set slice_output ""
+  foreach iterm [[port_net "scan_out\[$index\]"] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set slice_output $iterm
+    }
+  }
+  if {$slice_output eq ""} {
+    error "scan_out\[$index\] is not driven by a slice"
+  }
+  $slice_output disconnect
+  $slice_output connect [odb::dbNet_create $block "slice_scan_out_$index"]
+}
+
+save_stage [file join $build floorplan] floorplan

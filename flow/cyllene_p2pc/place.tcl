@@ -1,0 +1,59 @@
+# cyllene_p2pc placement: global placement, spares, scan chains, repair and legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+set folder [file join $build place]
+set start [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "floorplan"}]
+switch $start {
+  floorplan { read_db [file join $build floorplan floorplan.odb] }
+  global { read_db [file join $folder global.odb] }
+  scan { read_db [file join $folder scan.odb] }
+  default { error "no placement step $start" }
+}
+read_sdc $sdc
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set block [ord::get_db_block]
+
+# Global placement
+if {$start eq "floorplan"} {
+  global_placement -timing_driven -density $density
+  save_stage $folder global
+}
+
+# Spares and scan chains
+# Chains 0 to 7 come out of the slices and go on through the top's clk flops; chain 8
+# holds the reg_clk flops. Spare flops are clocked by clk, but the groups are spread over
+# the flops of both clocks.
+if {$start in {floorplan global}} {
+  set core_flops [scan_flops_of_clock clk]
+  set register_flops [scan_flops_of_clock reg_clk]
+  set sites [spare_sites [concat $core_flops $register_flops] $spare_pitch $spare_reach]
+  set gates_per_group [spare_gates_per_group $sites $spare_share $spare_flops $spare_least_gates]
+  set spare_flop_list [insert_spares $sites $spare_gates $gates_per_group $spare_flops \
+    [port_net clk] [port_net scan_en] TIELOx1_ASAP7_75t_R]
+
+  set chains [scan_order [concat $core_flops $spare_flop_list] $scan_chains $scan_band]
+  set chain_index 0
+  foreach chain $chains {
+    set head [$block findNet "slice_scan_out_$chain_index"]
+    set chain [scan_avoid_sync_end $chain $sync_first_stage]
+    set length [scan_stitch $chain $head "scan_out\[$chain_index\]" BUFx2_ASAP7_75t_R]
+    puts "scan: chain $chain_index, slices then $length flops"
+    incr chain_index
+  }
+
+  set chain [lindex [scan_order $register_flops 1 $scan_band] 0]
+  set chain [scan_avoid_sync_end $chain $sync_first_stage]
+  set length [scan_stitch $chain [port_net "scan_in\[8\]"] "scan_out\[8\]" BUFx2_ASAP7_75t_R]
+  puts "scan: chain 8 of $length flops"
+  save_stage $folder scan
+}
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+save_stage $folder placed
+report_stage $folder placed

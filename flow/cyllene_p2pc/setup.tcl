@@ -1,0 +1,52 @@
+# cyllene_p2pc: inputs and settings by stage
+
+set design cyllene_p2pc
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set platform $::env(PLATFORM_DIR)
+set netlist $::env(NETLIST)
+set sdc $::env(SDC)
+set build [file join $root build $design]
+set slice_folder [file join $root build p2pc_slice place]
+set macro_masters {fakeram7_2048x39 fakeram7_256x256}
+set block_views [list [dict create lef [file join $slice_folder p2pc_slice.lef] lib [file join $slice_folder p2pc_slice_ss.lib]]]
+
+set_thread_count 6
+source [file join $root flow common libraries.tcl]
+source [file join $root flow common pins.tcl]
+source [file join $root flow common scan.tcl]
+source [file join $root flow common spares.tcl]
+source [file join $root flow common stage.tcl]
+
+# floorplan
+set site asap7sc7p5t
+set aspect 2.5
+set core_margin 1.08
+set strip_height 25.0
+set slice_channel 12.0
+set west_column 20.0
+set east_column 20.0
+set walker_side_channel 10.0
+set walker_middle_channel 24.0
+set macro_halo 2.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set south_pin_layer M5
+set west_pin_layer M4
+
+# routing
+set min_layer M2
+set max_layer M7
+
+# placement
+set density 0.60
+set scan_chains 8
+set scan_band 10.0
+set sync_first_stage {stage1}
+set spare_share 0.015
+set spare_pitch 30.0
+set spare_reach 25.0
+set spare_gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set spare_flops 2
+set spare_least_gates 4

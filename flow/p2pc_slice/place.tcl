@@ -1,0 +1,53 @@
+# p2pc_slice placement: global placement, spares, scan chains, repair and legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+set folder [file join $build place]
+set start [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "floorplan"}]
+switch $start {
+  floorplan { read_db [file join $build floorplan floorplan.odb] }
+  global { read_db [file join $folder global.odb] }
+  scan { read_db [file join $folder scan.odb] }
+  default { error "no placement step $start" }
+}
+read_sdc $sdc
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set block [ord::get_db_block]
+
+# Global placement
+if {$start eq "floorplan"} {
+  global_placement -timing_driven -density $density
+  save_stage $folder global
+}
+
+# Spares and scan chains
+# Spare groups go where the flops are, after the first placement, so that every flop has
+# one within reach. They are stitched with the other flops of their clock.
+if {$start in {floorplan global}} {
+  set flops [scan_flops_of_clock $scan_clock]
+  set sites [spare_sites $flops $spare_pitch $spare_reach]
+  set gates_per_group [spare_gates_per_group $sites $spare_share $spare_flops $spare_least_gates]
+  set clock_net [port_net $scan_clock]
+  set spare_flop_list [insert_spares $sites $spare_gates $gates_per_group $spare_flops \
+    $clock_net [port_net scan_en] TIELOx1_ASAP7_75t_R]
+
+  set chains [scan_order [concat $flops $spare_flop_list] $scan_chains $scan_band]
+  set chain_index 0
+  foreach chain $chains {
+    set chain [scan_avoid_sync_end $chain $sync_first_stage]
+    set length [scan_stitch $chain [port_net "scan_in\[$chain_index\]"] "scan_out\[$chain_index\]" BUFx2_ASAP7_75t_R]
+    puts "scan: chain $chain_index of $length flops"
+    incr chain_index
+  }
+  save_stage $folder scan
+}
+
+# Repair and legalization
+# repair_design also builds the buffer tree of scan_en, which now reaches every flop.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+save_stage $folder placed
+report_stage $folder placed

@@ -1,0 +1,48 @@
+# p2pc_slice: inputs and settings by stage
+
+set design p2pc_slice
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set platform $::env(PLATFORM_DIR)
+set netlist $::env(NETLIST)
+set sdc $::env(SDC)
+set build [file join $root build $design]
+set macro_masters {fakeram7_64x256}
+set block_views {}
+
+set_thread_count 6
+source [file join $root flow common libraries.tcl]
+source [file join $root flow common pins.tcl]
+source [file join $root flow common scan.tcl]
+source [file join $root flow common spares.tcl]
+source [file join $root flow common stage.tcl]
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.62
+set growth 0.10
+set spare_share 0.015
+set aspect [expr {251.0 / 116.0}]
+set macro_halo 2.0
+set core_margin 1.08
+set south_share 0.6
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer M5
+
+# routing
+set min_layer M2
+set max_layer M6
+
+# placement
+set density 0.70
+set scan_clock clk
+set scan_chains 8
+set scan_band 10.0
+set sync_first_stage {stage1}
+set spare_pitch 30.0
+set spare_reach 25.0
+set spare_gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set spare_flops 2
+set spare_least_gates 4
