@@ -1,0 +1,126 @@
+Cyllene-P2PC design review
+==========================
+
+The plan was reviewed twice by readers who had no part in it and worked concrete cases through it. Rows R1 to
+R12 come from the review of the plan before design work, and rows S1 to S4 from the second review of the plan
+and the interface document. Each fix is carried by the Cyllene-P2PC design plan and the Cyllene-P2PC interface
+document. No requirement was eased. Testbench runs are named by their ``test=`` argument, and the Murphi models
+run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A miss that resolved direct from the walk response skipped the epoch stamp, the drain count and the fence
+       override. An invalidation then completed while that request was in flight, and its retire wrapped a
+       drain counter to 511, so a later fence never lifted.
+     - serious
+     - A walk response only fills or marks its entry, which replays, so every verdict is formed at B3. A fenced
+       requester resolves upstream at B3, hit or miss, without a walk.
+     - ``test=fence_drain``, ``model/messages.m``
+   * - R2
+     - Two fills to one row lost a way, because the second read the row before the first wrote it back, and it
+       brought a killed entry back. A fill write between a lookup's SRAM read and its valid check gave a hit on
+       stale data.
+     - serious
+     - One fill read-modify-write a bank at a time. Valid bits are sampled in the cycle of the SRAM read.
+     - ``test=miss_fill`` (back-to-back fills to one set after an invalidation), ``model/pipeline.m``
+   * - R3
+     - Allocation at B3 with pipelines that never stall let two misses meet one free miss-queue entry, and a
+       header was lost.
+     - serious
+     - Every header reserves an entry at I2 and returns it if it leaves B3 without allocating.
+     - ``test=queue_full`` with an assertion that the queue never overflows
+   * - R4
+     - The kill scan starved under a single requester streaming one header a cycle, and completion never came.
+     - serious
+     - A pending scan forces one bank cycle in eight, so it ends within 512 cycles a bank.
+     - ``test=fence_drain`` under a streaming requester, with an assertion on the completion time
+   * - R5
+     - A retire after a core reset alone, or of a tag never issued, drove a drain counter below zero.
+     - serious
+     - The tag table holds outstanding and epoch bits. A retire of a tag that is not outstanding changes no
+       counter and sets a sticky status bit.
+     - ``test=core_reset`` with retires of earlier tags after it, ``test=registers`` for the sticky bit
+   * - R6
+     - After one miss, a streaming requester stayed at one header in five cycles, because its chain replayed one
+       entry at a time while new headers kept joining it.
+     - serious
+     - Replays of a chain go back to back, and an entry resolves only when no older entry of its chain is open.
+     - ``test=order`` (single-requester stream with one miss recovers to one header a cycle),
+       ``model/pipeline.m``
+   * - R7
+     - Counting fills and the miss-queue reservation, throughput fell to 1.62 to 1.68 headers a slice a cycle,
+       below the 1.7 required.
+     - serious
+     - Each lane offers two headers, the younger to another bank. Fills use idle bank cycles, forced after 16.
+       The walk round trip stays within 18 cycles.
+     - ``test=workload``, figure ``slice_throughput`` of at least 1.7
+   * - R8
+     - B3 held the ordering compare, the free-entry choice, the allocation and a 160 um wire, about 600 ps
+       against 520.
+     - serious
+     - The ordering compare moves to B2 with a bypass for allocations in flight. B3 registers the allocation and
+       B4 writes the entry. The queue logic sits at mid-height of the slice.
+     - placed timing of the slice at SS, in ``runs/``
+   * - R9
+     - The port budgets seemed to leave no room for 400 ps of clock insertion, and a minimum input delay of 0
+       seemed to need 250 ps of hold delay on every bit.
+     - serious as raised
+     - None needed once the reference is stated: port delays count from the mean clock arrival at the port
+       registers, which sit on local leaves within 30 ps of that mean. Hold delay covers skew and derate only.
+     - sign-off timing and clock checks at both levels, flat timing script
+   * - R10
+     - The walker ran at 98% load when lists of 16 ranges start off a multiple of eight, so every walk read
+       three row groups.
+     - serious
+     - Software starts a list of more than eight ranges at a multiple of eight, and a walk stops at the first
+       row group with a covering range. The hardware still walks any list.
+     - ``test=workload`` with 16-range lists, walker load in its run record
+   * - R11
+     - The kit's scan flops have no reset pin, so flops with an asynchronous reset either leave the chains or
+       need a multiplexer.
+     - minor
+     - Functional flops take the synchronized reset through D. Only the reset synchronizers use the kit's
+       resettable flop, off the chains and bypassed by ``test_mode``.
+     - scan shift simulation through every chain, ``test=core_reset`` and ``test=reg_reset`` at the minimum
+       reset lengths
+   * - R12
+     - The slice's cell ceiling of 140,000 is above what sign-off fits on this machine, about 110,000
+       synthesized cells a level.
+     - minor
+     - None to the ceiling. The plan states the practical bound, and ``BANKS`` would go down if the first
+       synthesis came out above it.
+     - cell count of the first synthesis, in ``runs/``
+   * - S1
+     - A fill that left the walker before the fence wrote an old range into a bank behind the kill scan, so
+       after completion the page still went direct.
+     - serious
+     - Fills and the fence share the transport stages. Waiting fills of the fenced requester are cancelled at
+       ``fence_start``, and a read-modify-write that has begun finishes before the bank's scan reads any set.
+     - ``test=fence_fill_race``, ``model/messages.m``
+   * - S2
+     - A request that wraps past the top of the address space passed the range check, because its end page
+       wrapped to a low value.
+     - serious
+     - The carry out of the end-page add marks the request, which resolves ``DEC_NO_RANGE`` and never walks.
+     - ``test=wrap``
+   * - S3
+     - After a core reset, an invalidation completed while direct requests issued before the reset were still
+       in flight, because the reset had cleared their drain counts.
+     - serious
+     - Fixed in the specification: ``rst_n`` stays asserted until the switch has retired or discarded every
+       direct request issued before the reset.
+     - ``test=core_reset``
+   * - S4
+     - With two overlapping valid ranges of one requester, the verdict depended on which of them was cached.
+     - minor
+     - Fixed in the specification: the valid ranges of one requester must not overlap, and software keeps this
+       true during table updates. The verdict for overlapping ranges is not specified.
+     - none, because no verdict is specified for such tables
