@@ -6,9 +6,8 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Liberty that synthesis reads, in its order, for the equivalence jobs
-CELL_LIBS := $(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_RVT_SS_nldm_*)) \
-             $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+# Liberty of the equivalence jobs, with the flops of every threshold that layout may use
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
 MACRO_LIBS_p2pc_slice := $(ASAP7_LIB)/fakeram7_64x256.lib
 MACRO_LIBS_cyllene_p2pc := $(MACRO_LIBS_p2pc_slice) $(ASAP7_LIB)/fakeram7_2048x39.lib $(ASAP7_LIB)/fakeram7_256x256.lib
 CLOCKS_p2pc_slice := 'clk'
@@ -39,27 +38,31 @@ $(TOP_SYNTH)/cyllene_p2pc.v: tools/synth.tcl constraints/cyllene_p2pc.func.sdc $
 	    > $(TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
 	@grep -h "FLOW-040\|threshold mix" $(TOP_SYNTH)/synth.log
 
-# equivalence of a level's netlist with its RTL
-# eqcheck refuses paths through links and inputs in its working folder, so each job runs in the real
-# folder under build/ with its inputs copied one folder below. Only exit 0 passes.
-EQ_NETLIST_p2pc_slice ?= $(SLICE_SYNTH)/p2pc_slice.v
-EQ_NETLIST_cyllene_p2pc ?= $(TOP_SYNTH)/cyllene_p2pc.v
+# equivalence of a level's last netlist with its RTL
+# The last netlist is the placed one where tools/pnr.mk names a placed DEF, else the synthesized one.
+# A placed netlist holds the scan chains, so scan_en is held at 0 and scan_out is taken off both
+# designs. eqcheck refuses paths through links and inputs in its working folder, so each job runs in
+# the real folder under build/ with its inputs copied one folder below. Only exit 0 passes.
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS_p2pc_slice := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+MACRO_LEFS_cyllene_p2pc := $(MACRO_LEFS_p2pc_slice) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
+                           $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(SLICE_LEF)
+BOXES_p2pc_slice :=
+BOXES_cyllene_p2pc := --blackbox p2pc_slice
 
 .PHONY: eqcheck equivalence eqcheck-slice eqcheck-top
 eqcheck equivalence: eqcheck-slice eqcheck-top
-eqcheck-slice: $(EQ_NETLIST_p2pc_slice)
-	$(call equivalence,p2pc_slice,$(SLICE_SYNTH),$(EQ_NETLIST_p2pc_slice))
-eqcheck-top: $(EQ_NETLIST_cyllene_p2pc)
-	$(call equivalence,cyllene_p2pc,$(TOP_SYNTH),$(EQ_NETLIST_cyllene_p2pc))
+eqcheck-slice: $(SLICE_SYNTH)/p2pc_slice.v $(PLACED_DEF_p2pc_slice)
+	$(call equivalence,p2pc_slice,$(SLICE_SYNTH),$(PLACED_DEF_p2pc_slice))
+eqcheck-top: $(TOP_SYNTH)/cyllene_p2pc.v $(PLACED_DEF_cyllene_p2pc)
+	$(call equivalence,cyllene_p2pc,$(TOP_SYNTH),$(PLACED_DEF_cyllene_p2pc))
 
-# $(1) top, $(2) synthesis folder with the reference and stages, $(3) netlist
+# $(1) top, $(2) its synthesis folder, $(3) its placed DEF or nothing
 # With two clocks the control rule is off, so glitches and crossings are left to the crossing check.
 define equivalence
 	rm -rf $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/eqcheck/in
-	cp $(2)/reference/$(1).v $(BUILD)/$(1)/eqcheck/in/reference.v
-	cp $(2)/reference/$(1).v.boxes $(BUILD)/$(1)/eqcheck/in/reference.v.boxes
-	cp $(3) $(BUILD)/$(1)/eqcheck/in/netlist.v
 	cp -r $(2)/stages $(BUILD)/$(1)/eqcheck/in/stages
 	sed -e "s|@TOP@|$(1)|g" \
 	    -e "s|@LIBERTY@|$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),'$(realpath $(lib))',)|" \
@@ -67,7 +70,23 @@ define equivalence
 	    -e "s|@CLOCKS@|$(CLOCKS_$(1))|" \
 	    tools/eqcheck/job.yaml.in > $(BUILD)/$(1)/eqcheck/job.yaml
 	$(if $(findstring reg_clk,$(CLOCKS_$(1))),cat tools/eqcheck/two_clocks.yaml >> $(BUILD)/$(1)/eqcheck/job.yaml)
+	$(if $(3),$(call placed_inputs,$(1),$(3)),$(call synthesized_inputs,$(1),$(2)))
 	cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	    || (tail -5 run.log; echo "eqcheck $(1): not proved equivalent"; exit 1)
 	@grep -h "Verdict" $(BUILD)/$(1)/eqcheck/run.log
+endef
+
+define synthesized_inputs
+cp $(2)/reference/$(1).v $(BUILD)/$(1)/eqcheck/in/reference.v && \
+	cp $(2)/reference/$(1).v.boxes $(BUILD)/$(1)/eqcheck/in/reference.v.boxes&& \
+	cp $(2)/$(1).v $(BUILD)/$(1)/eqcheck/in/netlist.v
+endef
+
+define placed_inputs
+LEFS="$(PLATFORM_LEFS) $(MACRO_LEFS_$(1))" DEF=$(2) NETLIST=$(BUILD)/$(1)/eqcheck/placed.v \
+	    openroad -no_init -exit tools/eqcheck/netlist_from_def.tcl > $(BUILD)/$(1)/eqcheck/export.log 2>&1 && \
+	python3 tools/eqcheck/drop_outputs.py $(BUILD)/$(1)/eqcheck/placed.v $(BUILD)/$(1)/eqcheck/in/netlist.v $(1) scan_out && \
+	$(GATESYN) ref --top $(1) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),--lib $(lib)) $(BOXES_$(1)) \
+	    --remove-port scan_out -o $(BUILD)/$(1)/eqcheck/in/reference.v $(RTL_FILES) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1 && \
+	cat tools/eqcheck/scan.yaml >> $(BUILD)/$(1)/eqcheck/job.yaml
 endef

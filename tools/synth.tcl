@@ -94,7 +94,8 @@ close $report
 puts [format "threshold mix: %d cells, %.1f%% SLVT" $total $slvt_percent]
 
 # The specification allows SLVT in at most 28% of the cells.
-if {$slvt_percent > 28.0} {
-    puts "Error: SLVT share [format %.1f $slvt_percent]% is over the 28% limit"
+set slvt_limit 28.0
+if {$slvt_percent > $slvt_limit} {
+    puts [format "Error: SLVT share %.1f%% is over the limit of %.1f%%" $slvt_percent $slvt_limit]
     exit 1
 }
