@@ -204,7 +204,7 @@ this where a response enters the transport stages, so a response formed before t
 Transport
 ~~~~~~~~~
 
-The walker column and the slices are up to 260 um apart. Walk requests, fills, the fence signals,
+The walker column and the slices are up to 270 um apart. Walk requests, fills, the fence signals,
 ``check_enable``, ``fence_done``, events and stray-retire strobes cross the north routing strip through a
 register stage near the walker column and one above each slice. Fills and ``fence_start`` use the same stages,
 so they reach each slice in the order in which they left. The fill bus is registered once above each slice,
@@ -368,7 +368,7 @@ would have to be as tall as those macros and would make the die about 40% larger
      - width (um)
      - content
    * - west column
-     - 30
+     - 20
      - register port (``reg_clk`` side), clock and reset entry, scan pins
    * - slice 0
      - 116
@@ -380,7 +380,7 @@ would have to be as tall as those macros and would make the die about 40% larger
      - 116
      -
    * - walker column
-     - 150
+     - about 165
      - walker, index and range SRAMs, fence control, register block, statistics
    * - slice 2
      - 116
@@ -392,14 +392,15 @@ would have to be as tall as those macros and would make the die about 40% larger
      - 116
      -
    * - east column
-     - 30
+     - 20
      - invalidation pins and their registers
    * - total
-     - 698
-     - 700 with the core margin
+     - 693
+     - 695 with the core margin of 1.08 um on each side
 
-The height is the slice's 251 um, the north routing strip of 25 um and a core margin of about 2 um on each
-side, 280 um in all. 700 x 280 um is exactly 2.5:1.
+The height is the slice's 251 um, the north routing strip of 25 um and the core margins, about 278 um in all.
+The width is then 2.5 times the height, about 695 um. The walker column needs at least 155 um for its macros and
+channels, and it takes whatever the outline leaves beyond that, about 165 um.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -419,41 +420,40 @@ queue and fill interface in a north band next to the walker-facing pins.
    * - cells, 70,000 at about 0.12 um2
      - 8,400 um2
      - first cut
-   * - with spares, taps and clock buffers (4%)
-     - 8,740 um2
+   * - with scan flops, repair buffers and clock tree (10%) and spares (1.5%)
+     - 9,380 um2
      -
    * - area for cells at 62% utilization
-     - 14,090 um2
+     - 15,130 um2
      -
    * - macro column, 4 x 46.8 tall and 33.25 wide
      - 187.2 x 33.25 um
      -
-   * - with 5 um keep-out on the pin side and 2 um at each end
-     - 191.2 x 38.25 um
+   * - with a 2 um halo
+     - 191.2 x 35.25 um
+     - 6,740 um2 each
+   * - core area, cells and two columns
+     - 28,610 um2
      -
-   * - centre between the columns at a width of 116 um
-     - 39.5 x 191.2 um
-     - 7,550 um2 for cells
-   * - bands for the rest, 6,540 um2 over 116 um
-     - 56.4 um
-     - south band about 34, north band about 22
-   * - height, 191.2 + 56.4
-     - 247.6 um
-     - 251 with the boundary
+   * - outline at 116:251
+     - 115 x 249 um
+     - about 116 x 251 after rounding to rows and sites
 
-The slice is therefore about 116 x 251 um. The width follows from the die: four slices, two channels, the walker
-column and the two side columns must fit 2.5 times the die height. Utilization is standard-cell area (logic,
+The centre between the two columns, about 45 um wide, holds the bank pipelines. What is left of the height
+above and below the columns, about 58 um, holds the south band (about 35 um) and the north band. The aspect
+follows from the die: four slices, two channels, the walker column and the two side columns must fit 2.5 times
+the die height, and the slice height sets the die height. Utilization is standard-cell area (logic,
 buffers, clock tree, spares, taps, no fill) over the core area less macros and keep-outs, measured on the routed
 layout by a project script, 62% within 2 points.
 
 Walker column
 ~~~~~~~~~~~~~
 
-The two 2048x39 macros stand side by side (40.7 um) and the four 256x256 macros in two columns of two (66.5 x
-168 um), all in the north part of the column with their pins facing the walker logic. With keep-outs they take
-about 125 um of the 150 um width and 172 um of height. The walker, fence control, register block and counters,
-about 25,000 cells or 4,840 um2 at 62%, fit in the band of about 75 um below them and the remaining strip beside
-them.
+All six macros hang from the north edge of the column, next to the strip. The two 2048x39 macros stand on the
+outside with their pins facing in. The four 256x256 macros stand in two stacks of two (168 um tall) with their
+pins facing a middle channel of at least 24 um, where the range compare sits. Macros, halos and channels take
+at least 155 um of width and about 170 um of height. The walker, fence control, register block and counters,
+about 25,000 cells or 4,840 um2 at 62%, fit in the band of about 80 um below them and in the middle channel.
 
 North routing strip
 ~~~~~~~~~~~~~~~~~~~
@@ -532,8 +532,8 @@ Clocking
 --------
 
 ``clk`` enters on the west edge and runs as a trunk along the north strip to the die centre in the walker
-column. There it splits, at equal length, to the four slice clock pins: 196 um to a point between slices 0 and 1
-(and between 2 and 3), then 64 um to each clock pin. The top's own leaves, in the walker column, the strip and
+column. There it splits, at equal length, to the four slice clock pins: about 205 um to a point between slices 0
+and 1 (and between 2 and 3), then 64 um to each clock pin. The top's own leaves, in the walker column, the strip and
 the side columns, are balanced against the slices' internal insertion delay, so every port register sees the
 same mean arrival. Port registers sit next to their pins on local leaves within 30 ps of that mean. SRAM clock
 pins hang on the register tree, not on a separate macro tree.
@@ -556,26 +556,13 @@ flops, about 8,300 flops a chain, which shift in 83 us at 10 ns. Chain 8 holds t
 stay within one clock domain, and no chain ends on the first stage of a synchronizer. In mode ``shift``,
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables every clock gate.
 
-Spare groups of gates and scan flops make about 1.5% of the instances at each level. Every flop must be within
-25 um of a group, which a square grid of groups at a 25 um pitch over the areas with flops guarantees even in
-Manhattan distance.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - level
-     - spare instances
-     - groups
-     - each group
-   * - slice
-     - 1,050 (1.5% of 70,000)
-     - about 30 on the logic area of 14,000 um2
-     - about 35 cells, two of them scan flops
-   * - top
-     - 375 (1.5% of 25,000)
-     - about 70 on the walker column, strip and side columns
-     - about 5 cells, one of them a scan flop
+Spare groups of gates and scan flops make about 1.5% of the instances at each level, about 1,050 in a slice
+and 375 at the top. Every flop must be within 25 um of a group. The groups stand on a square grid at a 30 um
+pitch, wherever a flop is within reach, which puts every point within 21 um of a grid point. A flop still out of
+reach gets a group of its own. Each group holds two scan flops, a tie cell and a mix of simple gates
+(NAND2, NOR2, inverters, AOI22, OAI22, AND2, OR2, XOR2, AO22 and a buffer), with as many gates as the 1.5% share
+allows and at least four. A slice has about 36 grid points with flops in reach, so about 26 gates a group. The
+top has more, smaller groups.
 
 Spare flops sit on existing clock leaves and scan chains with their inputs tied. Stepping A1 uses them for a
 round-robin arbiter in each bank (one flop and a few gates a bank) and for the sticky fenced bit in ``STATUS``
