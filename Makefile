@@ -8,8 +8,10 @@ BUILD ?= build
 RTL_FILES := rtl/p2pc_pkg.sv $(filter-out rtl/p2pc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIGNOFF ?= signoff
 
-include tools/synth.mk
+# The layout include comes first, because the synthesis and equivalence rules take the placed DEFs
+# and the slice's views that it names.
 -include tools/pnr.mk
+include tools/synth.mk
 
 # layout
 # tools/pnr.mk gives the placement recipes and names each level's placed DEF and netlist.
