@@ -13,8 +13,9 @@ MACRO_LIBS_cyllene_p2pc := $(MACRO_LIBS_p2pc_slice) $(ASAP7_LIB)/fakeram7_2048x3
 CLOCKS_p2pc_slice := 'clk'
 CLOCKS_cyllene_p2pc := 'clk', 'reg_clk'
 
-# The top reads the placed slice's slow timing view once it exists, else keeps the slice a black box.
-SLICE_VIEW ?= none
+# The top reads the placed slice's slow timing view where layout names one, else keeps the slice a
+# black box.
+SLICE_VIEW ?= $(or $(SLICE_LIB),none)
 
 # synthesis
 SLICE_SYNTH := $(BUILD)/p2pc_slice/synth
@@ -46,7 +47,7 @@ $(TOP_SYNTH)/cyllene_p2pc.v: tools/synth.tcl constraints/cyllene_p2pc.func.sdc $
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS_p2pc_slice := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
-MACRO_LEFS_cyllene_p2pc := $(MACRO_LEFS_p2pc_slice) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
+MACRO_LEFS_cyllene_p2pc = $(MACRO_LEFS_p2pc_slice) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
                            $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(SLICE_LEF)
 BOXES_p2pc_slice :=
 BOXES_cyllene_p2pc := --blackbox p2pc_slice
