@@ -421,7 +421,7 @@ Verdict
      - Fmt[1] for a memory request, else 0
    * - ``walked``
      - 15
-     - 1 when a lookup of this header missed (see Decision rules)
+     - 1 when a walk was sent for this header (see Decision rules)
    * - ``requester_low``
      - 23:16
      - Requester ID bits 7:0, for every header
@@ -611,9 +611,11 @@ A walk response never forms a verdict itself, and only a granted range is cached
 ``FILL_GRANTED`` finds the range gone (evicted by later fills, or cleared by a kill scan), it misses and walks
 again.
 
-``walked`` is 1 when at least one pass of the header through B3 (its first, or a replay) reached rule 7, and 0
-otherwise. A header decided at its first pass by rules 1 to 6, or one that waited only for order and then hit,
-has ``walked`` = 0.
+``walked`` is 1 when a walk request was sent for the header, after its first lookup or after a replay that
+missed. A header that joined a chain does not walk at that point, so it has ``walked`` = 0 if its replay hits,
+even when its first lookup missed. Since the cache contents decide this, the testbench can predict ``walked``
+only where it knows them, for example for the first header of a requester after reset (1) and for a header that
+follows a completed walk of the same range (0).
 
 With the tables unchanged since the ranges were cached, rules 5 to 7 give the same outcome as the table: the
 covering range of the requester's list, if any, decides between ``DEC_DIRECT`` and ``DEC_NO_PERMIT``, and
