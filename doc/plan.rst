@@ -142,7 +142,9 @@ The ordering compare runs in B2, in one cycle, for every bank at once. It compar
 12 entries and with the allocations still in B3 and B4, which it sees through a bypass. A header that finds an
 older open entry of its chain joins the queue behind it, whatever its own outcome. A miss without one
 allocates an entry. B3 only registers the allocation. B4 writes the entry and sends the walk request, so the
-wide entry write and the 160 um wire to the north band are off the hit path.
+wide entry write and the wire to the queue are off the hit path. The queue logic sits at mid-height of the
+slice's centre, between the banks, so no bank's B2 is more than about 100 um from it. Its walk request and fill
+registers sit in the north band, next to the walker-facing pins.
 
 An entry is decided at B3 only when it is the oldest open entry of its chain. Replays of one chain go back to
 back into their bank, ahead of new headers, so a requester that streams after one miss catches up at one header a
@@ -225,10 +227,12 @@ Register block and crossing
 
 The register block lives in the ``clk`` domain, next to the walker, so table commands reach the SRAM ports
 directly. The ``reg_clk`` side in the west column captures a request, raises a request level, and waits for an
-acknowledge level. Both levels cross through two-flop synchronizers (``p2pc_sync``). The request fields are held
-stable by the ``reg_clk`` side from before the request level rises until the acknowledge is seen, so they need
-no synchronizer of their own. The ``clk`` side carries out the access, then raises the acknowledge with the read
-data held stable. The ``reg_clk`` side pulses ``reg_ack`` with that data and lowers its request, and the ``clk``
+acknowledge level. Both levels cross through two-flop synchronizers (``p2pc_sync``). The ``reg_clk`` side
+captures the request fields at the edge that raises the request level and holds them until the acknowledge
+returns, so they need no synchronizer of their own. The ``clk`` side takes them when it first sees the level and
+uses them only if the level is still up three cycles later, because a reset of the ``reg_clk`` side alone can
+change them in between. It carries out the access, then raises the acknowledge with the read data held
+stable. The ``reg_clk`` side pulses ``reg_ack`` with that data and lowers its request, and the ``clk``
 side lowers the acknowledge. The ``reg_clk`` side starts no new access before it has seen the acknowledge low.
 This four-phase return also puts the crossing back into a known phase after either reset alone.
 
@@ -348,8 +352,8 @@ input and output delays are the top's plus 15 ps, and the slice keeps the top's 
 The last column is 709 - 21 ps less the slice's delay. The walker-facing ports run from a transport flop in the
 strip above the slice to a port register inside it. The longer wire is on the top's side, from the strip down to
 the slice's north edge, so the top takes 400 ps of the cycle and the slice keeps 288 ps for a short wire from its
-pin to the register. The
-hold check uses minimum delays of 0 at the mean edge, so hold delay covers only skew and derate.
+pin to the register. The hold check uses minimum delays of 0 at the mean edge, so hold delay covers only skew
+and derate.
 
 
 Floorplan
@@ -375,7 +379,7 @@ would have to be as tall as those macros and would make the die about 40% larger
      -
    * - channel
      - 12
-     - top power straps and a few top nets
+     - wires only, no cell rows
    * - slice 1
      - 116
      -
@@ -407,8 +411,9 @@ Slice outline
 
 The eight 64x256 macros stand in two columns of four, against the west edge (mirrored, pins facing east) and
 against the east edge (pins facing west). Bank b takes two stacked macros, with its pipeline in the centre beside
-their pins. Ingress, crossbar, output queues and tag tables sit in a south band next to the pins, and the miss
-queue and fill interface in a north band next to the walker-facing pins.
+their pins. Ingress, crossbar, output queues and tag tables sit in a south band next to the pins. The miss
+queue sits at mid-height of the centre, and the walk and fill registers in a north band next to the
+walker-facing pins.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +492,8 @@ The slices have M1 and M2 rails following the cell rows, and M5 and M6 straps (f
 0.288 um wide, each at a 5.4 um pitch), with their supply pins on M6. The SRAMs connect from their M4 pins to
 the M5 straps above them. The top has the same rails and straps in its own areas, and M7 straps over the whole
 die at a 10.8 um pitch, joined to the slices' M6 pins wherever they cross. M8 and M9 form a mesh that only
-carries power. It is fed from a bump array on M9 at a 40 um pitch, VDD and VSS alternating, 17 x 7 = 119 bumps
-over 700 x 280 um.
+carries power (first cut: 1.6 um straps at a 21.6 um pitch). It is fed from a bump array on M9 at a 40 um pitch,
+VDD and VSS alternating, 17 x 7 = 119 bumps over 695 x 278 um.
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The top gets 2%
 for the path from the bumps through M9, M8 and M7 to the slices' M6 pins, since it carries the whole die's
@@ -610,7 +615,8 @@ group.
 
 A miss with an idle walker therefore gives its verdict about 30 cycles after it was accepted. The four slices
 send about 0.35 walks a cycle. With lists of at most two row groups, the range port allows 0.5 walks a cycle, so
-the walker runs at about 70% load. The fill bus carries one response a cycle and runs at the same 35%.
+the walker runs at about 70% load. The fill bus carries at most one response a cycle, so it is busy about 35% of
+the time.
 
 
 SLVT budget
@@ -618,8 +624,8 @@ SLVT budget
 
 Synthesis maps to RVT cells first, so flops and clock buffers are RVT, then uses LVT, and SLVT only where a path
 needs it, within 28% of the cells at each level. We expect SLVT mainly in I2, B2, the ordering compare and the
-walker's range compare, about 10 to 15% of the cells at first cut. A project script counts the fraction on the
-netlist, and the measured figure goes to ``runs/``.
+walker's range compare, about 10 to 15% of the cells at first cut. The fraction is measured on the netlist of
+each level and recorded in ``runs/``.
 
 
 Verification
