@@ -243,8 +243,8 @@ Slice ports
 
 The slice has the same header, verdict and retire ports as the top, for N = 0 and 1. Its walker-facing ports
 are registered inside the slice, and the top drives and samples them from the flops of its transport stage, so
-every path across the boundary runs from flop to flop. The slice budgets are first-cut figures derived in the
-plan (section Port budgets).
+every path across the boundary runs from flop to flop. Every slice port except the scan ports is on ``clk``.
+The budgets are first-cut figures derived in the Cyllene-P2PC design plan, section Port budgets.
 
 .. list-table::
    :header-rows: 1
