@@ -474,15 +474,26 @@ Pins
 ~~~~
 
 The south edge follows the pin order of the header-processing block: slices 0 to 3 from west to east, and within
-each slice port 2s and then port 2s+1. Each port has its header (``hdrN_valid``, ``hdrN_ready``,
-``hdrN_data`` bits ascending, ``hdrN_tag`` bits ascending), its retire (``retireN_valid``, ``retireN_tag``) and
-its verdict (``verdictN_valid``, ``verdictN_ready``, ``verdictN_data``), 173 pins in all. The invalidation pins
+each slice port 2s and then port 2s+1. Each port has its header (``hdrN_valid``, ``hdrN_data`` bits ascending,
+``hdrN_tag`` bits ascending, ``hdrN_ready``), its retire (``retireN_valid``, ``retireN_tag``) and its verdict
+(``verdictN_valid``, ``verdictN_data``, ``verdictN_ready``), 173 pins in all. The invalidation pins
 (108) follow east of slice 3. All four slices are placed R0, so their south pins keep the same ascending order and
 sit directly above the top's pins. A slice has 346 south pins on 116 um, a pitch of 0.34 um, about one in seven
 M5 tracks. The register port, clocks, resets and scan pins are on the west edge.
 
-A slice has its walker-facing pins, about 400, and its clock pin on its north edge, under the strip. Its supply
-pins are its M6 straps.
+A slice has all its other pins on its north edge, under the strip: the walk and fill pins west of the clock
+pin, which sits in the middle, and the fence, events, enable, reset and scan pins east of it, about 420 in all.
+Its supply pins are its M6 straps.
+
+Channels
+~~~~~~~~
+
+No signal needs to cross between two slices at their sides, because every slice pin is on its south or north
+edge. The scan links from one slice to the next and the reset run along the strip. The 12 um channels between
+slices 0 and 1 and between slices 2 and 3 therefore hold no cell rows. They keep the slices' boundaries apart
+for the top's power straps and for routing access to the pins near the slices' corners, and a top net that has
+to run from the strip to the south edge still finds about 330 tracks on M3 (36 nm pitch). A narrower channel
+would save under 1% of the die width, so we keep them at the limit of 12 um.
 
 
 Power grid
