@@ -493,7 +493,7 @@ edge. The scan links from one slice to the next and the reset run along the stri
 slices 0 and 1 and between slices 2 and 3 therefore hold no cell rows. They keep the slices' boundaries apart
 for the top's power straps and for routing access to the pins near the slices' corners, and a top net that has
 to run from the strip to the south edge still finds about 330 tracks on M3 (36 nm pitch). A narrower channel
-would save under 1% of the die width, so we keep them at the limit of 12 um.
+would save under 2% of the die width, so we keep them at the limit of 12 um.
 
 
 Power grid
