@@ -972,8 +972,8 @@ Where requests meet
    * - a lookup and a fill on one set
      - the lookup sees the set wholly before or wholly after the fill, because valid bits are sampled in the
        cycle of the SRAM read and the fill writes the row and sets the valid bit in a bank cycle of its own.
-       A lookup before the fill misses. One range can end up in two ways of a set, which give the same verdict
-       and are both cleared by a scan
+       A lookup that reads the set before the fill does not see the new range. One range can end up in two ways
+       of a set, which give the same verdict and are both cleared by a scan
    * - two fills on one row
      - one read-modify-write a bank at a time, so the second reads the row after the first has written it. It
        takes the first invalid way, else the pseudo-LRU victim
