@@ -1,0 +1,557 @@
+// Miss queue of one slice, shared by all banks.
+// An entry holds a header that missed or that found an older open entry of its (port, requester) chain, and
+// replays it into its bank once every older entry of the chain has replayed ahead of it. A per-entry row of the
+// age matrix names the older open entries of the same chain, so the order check at B3 is one row read. The queue
+// also issues walk requests one a cycle, keeps the walker's fill responses until the bank's fill engine takes
+// them, and cancels waiting fills of a fenced requester.
+module p2pc_miss_queue
+  import p2pc_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
+
+  // ordering compare at B2
+  input  logic [BANKS-1:0]                    order_port,
+  input  logic [BANKS-1:0][RID_W-1:0]         order_requester,
+  output logic [BANKS-1:0][MQ_ENTRIES-1:0]    order_match,
+  output logic [MQ_ENTRIES-1:0]               open_entries,
+
+  // B3: order check of a replay, allocation and entry update
+  input  logic [BANKS-1:0][MQ_W-1:0]          older_entry,
+  output logic [BANKS-1:0]                    has_older,
+  input  logic [BANKS-1:0]                    alloc_request,
+  output logic [BANKS-1:0][MQ_W-1:0]          alloc_entry,
+  input  logic [BANKS-1:0]                    update_valid,
+  input  logic [BANKS-1:0][1:0]               update_action,
+  input  logic [BANKS-1:0][MQ_W-1:0]          update_entry,
+
+  // B4: entry write
+  input  logic [BANKS-1:0]                    write_valid,
+  input  logic [BANKS-1:0][MQ_W-1:0]          write_entry,
+  input  logic [BANKS-1:0]                    write_walk,
+  input  logic [BANKS-1:0][MQ_ENTRIES-1:0]    write_older,
+  input  logic [BANKS-1:0]                    write_port,
+  input  logic [BANKS-1:0][RID_W-1:0]         write_requester,
+  input  logic [BANKS-1:0][TAG_W-1:0]         write_tag,
+  input  logic [BANKS-1:0][PAGE_W-1:0]        write_start_page,
+  input  logic [BANKS-1:0]                    write_crosses,
+  input  logic [BANKS-1:0]                    write_write,
+  input  logic [BANKS-1:0]                    write_wrap,
+  input  logic [BANKS-1:0]                    write_checked,
+
+  // replay choice and entry read at I2
+  output logic [BANKS-1:0]                    replay_ready,
+  output logic [BANKS-1:0][MQ_W-1:0]          replay_entry,
+  input  logic [BANKS-1:0]                    replay_grant,
+  input  logic [BANKS-1:0][MQ_W-1:0]          read_entry,
+  output logic [BANKS-1:0]                    read_port,
+  output logic [BANKS-1:0][RID_W-1:0]         read_requester,
+  output logic [BANKS-1:0][TAG_W-1:0]         read_tag,
+  output logic [BANKS-1:0][PAGE_W-1:0]        read_start_page,
+  output logic [BANKS-1:0]                    read_crosses,
+  output logic [BANKS-1:0]                    read_write,
+  output logic [BANKS-1:0]                    read_wrap,
+  output logic [BANKS-1:0]                    read_checked,
+  output logic [BANKS-1:0]                    read_walked,
+  output logic [BANKS-1:0][1:0]               read_mark,
+
+  // fill responses and the banks' fill engines
+  input  logic                                fill_valid,
+  input  fill_t                               fill,
+  input  logic [BANKS-1:0]                    engine_ready,
+  output logic [BANKS-1:0]                    load_valid,
+  output logic [MQ_W-1:0]                     load_entry,
+  output range_entry_t                        load_range,
+  output logic [SET_W-1:0]                    load_set,
+  input  logic [BANKS-1:0]                    fill_done,
+  input  logic [BANKS-1:0][MQ_W-1:0]          fill_done_entry,
+  input  logic [BANKS-1:0]                    fill_cancel,
+  input  logic [BANKS-1:0][MQ_W-1:0]          fill_cancel_entry,
+  input  logic                                cancel_start,
+  input  logic [RID_W-1:0]                    cancel_requester,
+
+  // walker
+  output logic                                walk_valid,
+  output walk_request_t                       walk
+);
+
+  localparam int N = MQ_ENTRIES;
+
+  // update actions from B3
+  localparam logic [1:0] ACTION_FREE    = 2'd0;
+  localparam logic [1:0] ACTION_WALK    = 2'd1;
+  localparam logic [1:0] ACTION_REQUEUE = 2'd2;
+
+  // marks left by a walk response
+  localparam logic [1:0] MARK_NONE      = 2'd0;
+  localparam logic [1:0] MARK_NO_RANGE  = 2'd1;
+  localparam logic [1:0] MARK_NO_PERMIT = 2'd2;
+
+  typedef enum logic [2:0] {
+    STATE_READY     = 3'd0,
+    STATE_WALK_SEND = 3'd1,
+    STATE_WALK_WAIT = 3'd2,
+    STATE_FILL_WAIT = 3'd3,
+    STATE_FILL_BUSY = 3'd4
+  } entry_state_t;
+
+  // entry control
+  logic [N-1:0]             busy;
+  logic [N-1:0]             open;
+  logic [N-1:0]             inflight;
+  logic [N-1:0]             walked;
+  entry_state_t             state [N];
+  logic [1:0]               mark [N];
+  logic [BANK_W-1:0]        owner [N];
+  logic [N-1:0]             older [N];
+
+  // entry payload, behind clock gates
+  typedef struct packed {
+    logic              port;
+    logic [RID_W-1:0]  requester;
+    logic [TAG_W-1:0]  tag;
+    logic [PAGE_W-1:0] start_page;
+    logic              crosses;
+    logic              write;
+    logic              wrap;
+    logic              checked;
+  } entry_header_t;
+
+  typedef struct packed {
+    logic [PAGE_W-1:0] base_page;
+    logic [PAGE_W-1:0] limit_page;
+    logic [2:0]        peer;
+    logic              read_permit;
+    logic              write_permit;
+  } entry_fill_t;
+
+  entry_header_t            header [N];
+  entry_fill_t              response [N];
+
+  // ordering compare
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < N; i++) begin
+        order_match[b][i] = open[i]
+                          && header[i].port == order_port[b]
+                          && header[i].requester == order_requester[b];
+      end
+    end
+  end
+
+  assign open_entries = open;
+
+  // order check of a replay
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      has_older[b] = |older[older_entry[b]];
+    end
+  end
+
+  // allocation: bank b takes the k-th free entry, k = requests of the lower banks
+  logic [N-1:0] free_rank [BANKS];
+
+  always_comb begin
+    logic [N-1:0] remaining;
+    remaining = ~busy;
+    for (int k = 0; k < BANKS; k++) begin
+      free_rank[k] = '0;
+      for (int i = N - 1; i >= 0; i--) begin
+        if (remaining[i]) begin
+          free_rank[k] = '0;
+          free_rank[k][i] = 1'b1;
+        end
+      end
+      remaining = remaining & ~free_rank[k];
+    end
+  end
+
+  logic [BANKS-1:0][N-1:0] alloc_onehot;
+
+  always_comb begin
+    logic [BANK_W-1:0] rank;
+    rank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      alloc_onehot[b] = '0;
+      alloc_entry[b] = '0;
+      if (alloc_request[b]) begin
+        alloc_onehot[b] = free_rank[rank];
+        for (int i = 0; i < N; i++) begin
+          if (free_rank[rank][i]) begin
+            alloc_entry[b] = MQ_W'(i);
+          end
+        end
+        rank = rank + 1'b1;
+      end
+    end
+  end
+
+  // entries freed, written and updated this cycle
+  logic [N-1:0] free_now;
+  logic [N-1:0] walk_now;
+  logic [N-1:0] requeue_now;
+  logic [N-1:0] alloc_now;
+  logic [N-1:0] write_now;
+  logic [N-1:0] grant_now;
+  logic [N-1:0] fill_done_now;
+  logic [N-1:0] engine_cancel_now;
+
+  always_comb begin
+    free_now = '0;
+    walk_now = '0;
+    requeue_now = '0;
+    alloc_now = '0;
+    grant_now = '0;
+    fill_done_now = '0;
+    engine_cancel_now = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (update_valid[b] && update_action[b] == ACTION_FREE) begin
+        free_now[update_entry[b]] = 1'b1;
+      end
+      if (update_valid[b] && update_action[b] == ACTION_WALK) begin
+        walk_now[update_entry[b]] = 1'b1;
+      end
+      if (update_valid[b] && update_action[b] == ACTION_REQUEUE) begin
+        requeue_now[update_entry[b]] = 1'b1;
+      end
+      alloc_now = alloc_now | alloc_onehot[b];
+      if (replay_grant[b]) begin
+        grant_now[replay_entry[b]] = 1'b1;
+      end
+      if (fill_done[b]) begin
+        fill_done_now[fill_done_entry[b]] = 1'b1;
+      end
+      if (fill_cancel[b]) begin
+        engine_cancel_now[fill_cancel_entry[b]] = 1'b1;
+      end
+    end
+  end
+
+  logic [BANK_W-1:0] write_bank [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      write_now[i] = 1'b0;
+      write_bank[i] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (write_valid[b] && write_entry[b] == MQ_W'(i)) begin
+          write_now[i] = 1'b1;
+          write_bank[i] = BANK_W'(b);
+        end
+      end
+    end
+  end
+
+  // replay choice: ready, not in flight, and every older entry of the chain already in flight
+  logic [N-1:0] replay_candidate;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      replay_candidate[i] = open[i]
+                          && state[i] == STATE_READY
+                          && !inflight[i]
+                          && !(|(older[i] & ~inflight));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      replay_ready[b] = 1'b0;
+      replay_entry[b] = '0;
+      for (int i = N - 1; i >= 0; i--) begin
+        if (replay_candidate[i] && owner[i] == BANK_W'(b)) begin
+          replay_ready[b] = 1'b1;
+          replay_entry[b] = MQ_W'(i);
+        end
+      end
+    end
+  end
+
+  // entry read for the replay in I2
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_port[b] = header[read_entry[b]].port;
+      read_requester[b] = header[read_entry[b]].requester;
+      read_tag[b] = header[read_entry[b]].tag;
+      read_start_page[b] = header[read_entry[b]].start_page;
+      read_crosses[b] = header[read_entry[b]].crosses;
+      read_write[b] = header[read_entry[b]].write;
+      read_wrap[b] = header[read_entry[b]].wrap;
+      read_checked[b] = header[read_entry[b]].checked;
+      read_walked[b] = walked[read_entry[b]];
+      read_mark[b] = mark[read_entry[b]];
+    end
+  end
+
+  // walk issue, one a cycle
+  logic              walk_pick_valid;
+  logic [MQ_W-1:0]   walk_pick;
+  logic [N-1:0]      walk_sent_now;
+
+  always_comb begin
+    walk_pick_valid = 1'b0;
+    walk_pick = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (open[i] && state[i] == STATE_WALK_SEND) begin
+        walk_pick_valid = 1'b1;
+        walk_pick = MQ_W'(i);
+      end
+    end
+    walk_sent_now = '0;
+    if (walk_pick_valid) begin
+      walk_sent_now[walk_pick] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_valid <= 1'b0;
+    end else begin
+      walk_valid <= walk_pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_pick_valid) begin
+      walk.entry <= walk_pick;
+      walk.requester <= header[walk_pick].requester;
+      walk.start_page <= header[walk_pick].start_page;
+      walk.end_page <= header[walk_pick].start_page + PAGE_W'(header[walk_pick].crosses);
+      walk.write <= header[walk_pick].write;
+    end
+  end
+
+  // fill responses
+  logic [N-1:0] fill_granted_now;
+  logic [N-1:0] fill_mark_now;
+  logic [N-1:0] fill_stale_now;
+  logic         fill_fenced;
+
+  assign fill_fenced = cancel_start && fill.range.requester == cancel_requester;
+
+  always_comb begin
+    fill_granted_now = '0;
+    fill_mark_now = '0;
+    fill_stale_now = '0;
+    if (fill_valid) begin
+      case (fill.result)
+        FILL_GRANTED: begin
+          if (fill_fenced) begin
+            fill_stale_now[fill.entry] = 1'b1;
+          end else begin
+            fill_granted_now[fill.entry] = 1'b1;
+          end
+        end
+        FILL_NO_RANGE,
+        FILL_NO_PERMIT: begin
+          fill_mark_now[fill.entry] = 1'b1;
+        end
+        default: begin
+          fill_stale_now[fill.entry] = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // cancellation of waiting fills at the start of a fence
+  logic [N-1:0] fill_cancel_now;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      fill_cancel_now[i] = cancel_start
+                         && state[i] == STATE_FILL_WAIT
+                         && header[i].requester == cancel_requester;
+    end
+  end
+
+  // fill engine load, one bank a cycle
+  logic [N-1:0] load_candidate;
+  logic         load_pick_valid;
+  logic [MQ_W-1:0] load_pick;
+  logic [N-1:0] load_now;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      load_candidate[i] = state[i] == STATE_FILL_WAIT
+                        && engine_ready[owner[i]]
+                        && !cancel_start;
+    end
+    load_pick_valid = 1'b0;
+    load_pick = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (load_candidate[i]) begin
+        load_pick_valid = 1'b1;
+        load_pick = MQ_W'(i);
+      end
+    end
+    load_now = '0;
+    load_valid = '0;
+    if (load_pick_valid) begin
+      load_now[load_pick] = 1'b1;
+      load_valid[owner[load_pick]] = 1'b1;
+    end
+  end
+
+  assign load_entry = load_pick;
+  assign load_set = set_of(header[load_pick].start_page, header[load_pick].requester);
+
+  always_comb begin
+    load_range = '0;
+    load_range.valid = 1'b1;
+    load_range.requester = header[load_pick].requester;
+    load_range.base_page = response[load_pick].base_page;
+    load_range.limit_page = response[load_pick].limit_page;
+    load_range.peer = response[load_pick].peer;
+    load_range.read_permit = response[load_pick].read_permit;
+    load_range.write_permit = response[load_pick].write_permit;
+  end
+
+  // entry control state
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (rst) begin
+        busy[i] <= 1'b0;
+        open[i] <= 1'b0;
+        inflight[i] <= 1'b0;
+        walked[i] <= 1'b0;
+        state[i] <= STATE_READY;
+        mark[i] <= MARK_NONE;
+        owner[i] <= '0;
+        older[i] <= '0;
+      end else begin
+        // column clear of freed entries
+        older[i] <= older[i] & ~free_now;
+
+        if (alloc_now[i]) begin
+          busy[i] <= 1'b1;
+        end
+
+        if (write_now[i]) begin
+          open[i] <= 1'b1;
+          inflight[i] <= 1'b0;
+          walked[i] <= write_walk[write_bank[i]];
+          state[i] <= write_walk[write_bank[i]] ? STATE_WALK_SEND : STATE_READY;
+          mark[i] <= MARK_NONE;
+          owner[i] <= write_bank[i];
+          older[i] <= write_older[write_bank[i]] & ~free_now;
+        end
+
+        if (grant_now[i]) begin
+          inflight[i] <= 1'b1;
+        end
+
+        if (requeue_now[i]) begin
+          inflight[i] <= 1'b0;
+        end
+
+        if (walk_now[i]) begin
+          inflight[i] <= 1'b0;
+          walked[i] <= 1'b1;
+          mark[i] <= MARK_NONE;
+          state[i] <= STATE_WALK_SEND;
+        end
+
+        if (walk_sent_now[i]) begin
+          state[i] <= STATE_WALK_WAIT;
+        end
+
+        if (fill_granted_now[i]) begin
+          state[i] <= STATE_FILL_WAIT;
+        end
+
+        if (fill_mark_now[i]) begin
+          state[i] <= STATE_READY;
+          mark[i] <= fill.result == FILL_NO_PERMIT ? MARK_NO_PERMIT : MARK_NO_RANGE;
+        end
+
+        if (fill_stale_now[i] || fill_cancel_now[i] || engine_cancel_now[i] || fill_done_now[i]) begin
+          state[i] <= STATE_READY;
+        end
+
+        if (load_now[i]) begin
+          state[i] <= STATE_FILL_BUSY;
+        end
+
+        if (free_now[i]) begin
+          busy[i] <= 1'b0;
+          open[i] <= 1'b0;
+          inflight[i] <= 1'b0;
+          walked[i] <= 1'b0;
+          state[i] <= STATE_READY;
+          mark[i] <= MARK_NONE;
+          older[i] <= '0;
+        end
+      end
+    end
+  end
+
+  // entry payload
+  for (genvar i = 0; i < N; i++) begin : g_payload
+    logic          header_clk;
+    logic          fill_clk;
+    entry_header_t header_q;
+    entry_fill_t   response_q;
+
+    p2pc_clock_gate u_header_gate (
+      .clk        (clk),
+      .enable     (write_now[i]),
+      .test_enable(scan_en),
+      .gated_clk  (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_q.port <= write_port[write_bank[i]];
+      header_q.requester <= write_requester[write_bank[i]];
+      header_q.tag <= write_tag[write_bank[i]];
+      header_q.start_page <= write_start_page[write_bank[i]];
+      header_q.crosses <= write_crosses[write_bank[i]];
+      header_q.write <= write_write[write_bank[i]];
+      header_q.wrap <= write_wrap[write_bank[i]];
+      header_q.checked <= write_checked[write_bank[i]];
+    end
+
+    assign header[i] = header_q;
+
+    p2pc_clock_gate u_fill_gate (
+      .clk        (clk),
+      .enable     (fill_granted_now[i]),
+      .test_enable(scan_en),
+      .gated_clk  (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      response_q.base_page <= fill.range.base_page;
+      response_q.limit_page <= fill.range.limit_page;
+      response_q.peer <= fill.range.peer;
+      response_q.read_permit <= fill.range.read_permit;
+      response_q.write_permit <= fill.range.write_permit;
+    end
+
+    assign response[i] = response_q;
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int i = 0; i < N; i++) begin
+        if (fill_valid && fill.entry == MQ_W'(i)) begin
+          fill_expected: assert (open[i] && state[i] == STATE_WALK_WAIT);
+        end
+        if (write_now[i]) begin
+          write_allocated: assert (busy[i] && !open[i]);
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (alloc_request[b]) begin
+          no_overflow: assert (alloc_onehot[b] != '0);
+        end
+        if (update_valid[b]) begin
+          update_replaying: assert (open[update_entry[b]] && inflight[update_entry[b]]);
+        end
+      end
+      free_alloc_apart: assert ((free_now & alloc_now) == '0);
+    end
+  end
+
+endmodule
