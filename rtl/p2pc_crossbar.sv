@@ -3,7 +3,8 @@
 // Each lane offers its older header to its bank and its younger one to another bank. An offer needs an
 // output credit of its port and a free miss-queue reservation, both taken from registered at-least flags,
 // so the requests, the bank arbiters and the slot mux that drives the SRAM address stay a few gates deep.
-// When reservations are short they go to the older headers first, then lane 0 before lane 1.
+// When reservations are short they go to the older headers first, and the lane that comes first alternates
+// every cycle, so that the round-robin bank arbiters of the next stepping are not undone here.
 module p2pc_crossbar
   import p2pc_pkg::*;
 (
@@ -41,7 +42,23 @@ module p2pc_crossbar
   end
 
   // miss-queue reservations in priority order
-  assign offer = {younger_offer[1], younger_offer[0], older_offer[1], older_offer[0]};
+  logic turn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= !turn;
+    end
+  end
+
+  always_comb begin
+    if (turn) begin
+      offer = {younger_offer[0], younger_offer[1], older_offer[0], older_offer[1]};
+    end else begin
+      offer = {younger_offer[1], younger_offer[0], older_offer[1], older_offer[0]};
+    end
+  end
 
   always_comb begin
     logic [1:0] ahead;
@@ -52,8 +69,15 @@ module p2pc_crossbar
     end
   end
 
-  assign older_request = reserved[1:0];
-  assign younger_request = reserved[3:2];
+  always_comb begin
+    if (turn) begin
+      older_request = {reserved[0], reserved[1]};
+      younger_request = {reserved[2], reserved[3]};
+    end else begin
+      older_request = reserved[1:0];
+      younger_request = reserved[3:2];
+    end
+  end
 
   // bank arbiters
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
