@@ -5,11 +5,19 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Without a window the display controls are not available, so the supply wires, which
-# would hide the cells, are taken out of this scratch copy instead.
-foreach net [[ord::get_db_block] getNets] {
+# Without a window the display controls are not available, so the supply wires and pins,
+# which would hide the cells, are taken out of this scratch copy instead.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
   if {[$net isSpecial]} {
     $net destroySWires
   }
 }
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+save_image -width $::env(WIDTH) $::env(IMAGE)

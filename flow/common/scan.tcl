@@ -95,22 +95,35 @@ proc scan_flops_of_clock {clock} {
   return $flops
 }
 
-# Orders one domain's flops into chains by place: vertical strips of equal count, each
-# walked south to north in bands of band_height, alternating direction
-proc scan_order {flops chains band_height} {
+# Chains that start and end on one edge: vertical strips of equal count, each walked from
+# the north down its west half and back up its east half
+proc scan_order_loops {flops chains} {
   set by_x [lsort -real -index 1 [lmap inst $flops {list $inst {*}[inst_centre $inst]}]]
   set count [llength $by_x]
   set ordered {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set strip [lrange $by_x $first $last]
+    set strip [lrange $by_x [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set middle [expr {[llength $strip] / 2}]
+    set down [lsort -real -decreasing -index 2 [lrange $strip 0 [expr {$middle - 1}]]]
+    set up [lsort -real -index 2 [lrange $strip $middle end]]
+    lappend ordered [lmap entry [concat $down $up] {lindex $entry 0}]
+  }
+  return $ordered
+}
+
+# Chains that run from east to west: horizontal bands of equal count, each walked in columns
+# of the given width from the east, alternately up and down
+proc scan_order_sweeps {flops chains column_width} {
+  set by_y [lsort -real -index 2 [lmap inst $flops {list $inst {*}[inst_centre $inst]}]]
+  set count [llength $by_y]
+  set ordered {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $by_y [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
     set keyed {}
-    foreach entry $strip {
+    foreach entry $band {
       lassign $entry inst x y
-      set band [expr {int(floor($y / $band_height))}]
-      set along [expr {$band % 2 == 0 ? $x : -$x}]
-      lappend keyed [list $inst $band $along]
+      set column [expr {-int(floor($x / $column_width))}]
+      lappend keyed [list $inst $column [expr {$column % 2 == 0 ? $y : -$y}]]
     }
     set keyed [lsort -real -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]

@@ -21,8 +21,9 @@ if {$start eq "floorplan"} {
 
 # Spares and scan chains
 # Chains 0 to 7 come out of the slices and go on through the top's clk flops; chain 8
-# holds the reg_clk flops. Spare flops are clocked by clk, but the groups are spread over
-# the flops of both clocks.
+# holds the reg_clk flops. Each runs from east to west, towards the scan ports on the west
+# edge. Spare flops are clocked by clk, but the groups are spread over the flops of both
+# clocks.
 if {$start in {floorplan global}} {
   set core_flops [scan_flops_of_clock clk]
   set register_flops [scan_flops_of_clock reg_clk]
@@ -31,7 +32,7 @@ if {$start in {floorplan global}} {
   set spare_flop_list [insert_spares $sites $spare_gates $gates_per_group $spare_flops \
     [port_net clk] [port_net scan_en] TIELOx1_ASAP7_75t_R]
 
-  set chains [scan_order [concat $core_flops $spare_flop_list] $scan_chains $scan_band]
+  set chains [scan_order_sweeps [concat $core_flops $spare_flop_list] $scan_chains $scan_column]
   set chain_index 0
   foreach chain $chains {
     set head [$block findNet "slice_scan_out_$chain_index"]
@@ -41,7 +42,7 @@ if {$start in {floorplan global}} {
     incr chain_index
   }
 
-  set chain [lindex [scan_order $register_flops 1 $scan_band] 0]
+  set chain [lindex [scan_order_sweeps $register_flops 1 $scan_column] 0]
   set chain [scan_avoid_sync_end $chain $sync_first_stage]
   set length [scan_stitch $chain [port_net "scan_in\[8\]"] "scan_out\[8\]" BUFx2_ASAP7_75t_R]
   puts "scan: chain 8 of $length flops"

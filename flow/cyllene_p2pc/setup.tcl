@@ -5,8 +5,8 @@ set root [file normalize [file join [file dirname [info script]] .. ..]]
 set platform $::env(PLATFORM_DIR)
 set netlist $::env(NETLIST)
 set sdc $::env(SDC)
-set build [file join $root build $design]
-set slice_folder [file join $root build p2pc_slice place]
+set build [file join $::env(BUILD_ROOT) $design]
+set slice_folder [file join $::env(BUILD_ROOT) p2pc_slice place]
 set macro_masters {fakeram7_2048x39 fakeram7_256x256}
 set block_views [list [dict create lef [file join $slice_folder p2pc_slice.lef] lib [file join $slice_folder p2pc_slice_ss.lib]]]
 
@@ -40,7 +40,7 @@ set max_layer M7
 # placement
 set density 0.60
 set scan_chains 8
-set scan_band 10.0
+set scan_column 10.0
 set sync_first_stage {stage1}
 set spare_share 0.015
 set spare_pitch 30.0

@@ -21,7 +21,8 @@ if {$start eq "floorplan"} {
 
 # Spares and scan chains
 # Spare groups go where the flops are, after the first placement, so that every flop has
-# one within reach. They are stitched with the other flops of their clock.
+# one within reach. They are stitched with the other flops of their clock. The scan ports
+# are on the north edge, so each chain runs down a strip of the slice and back up.
 if {$start in {floorplan global}} {
   set flops [scan_flops_of_clock $scan_clock]
   set sites [spare_sites $flops $spare_pitch $spare_reach]
@@ -30,7 +31,7 @@ if {$start in {floorplan global}} {
   set spare_flop_list [insert_spares $sites $spare_gates $gates_per_group $spare_flops \
     $clock_net [port_net scan_en] TIELOx1_ASAP7_75t_R]
 
-  set chains [scan_order [concat $flops $spare_flop_list] $scan_chains $scan_band]
+  set chains [scan_order_loops [concat $flops $spare_flop_list] $scan_chains]
   set chain_index 0
   foreach chain $chains {
     set chain [scan_avoid_sync_end $chain $sync_first_stage]

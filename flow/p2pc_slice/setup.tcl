@@ -5,7 +5,7 @@ set root [file normalize [file join [file dirname [info script]] .. ..]]
 set platform $::env(PLATFORM_DIR)
 set netlist $::env(NETLIST)
 set sdc $::env(SDC)
-set build [file join $root build $design]
+set build [file join $::env(BUILD_ROOT) $design]
 set macro_masters {fakeram7_64x256}
 set block_views {}
 
@@ -37,7 +37,6 @@ set max_layer M6
 set density 0.70
 set scan_clock clk
 set scan_chains 8
-set scan_band 10.0
 set sync_first_stage {stage1}
 set spare_pitch 30.0
 set spare_reach 25.0
