@@ -6,26 +6,33 @@ IMAGE_TOOL ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
-SLICE_NETLIST ?= build/p2pc_slice/synth/p2pc_slice.v
-TOP_NETLIST ?= build/cyllene_p2pc/synth/cyllene_p2pc.v
+BUILD ?= build
+SLICE_NETLIST ?= $(BUILD)/p2pc_slice/synth/p2pc_slice.v
+TOP_NETLIST ?= $(BUILD)/cyllene_p2pc/synth/cyllene_p2pc.v
 SLICE_SDC ?= constraints/p2pc_slice.func.sdc
 TOP_SDC ?= constraints/cyllene_p2pc.func.sdc
 
-SLICE_DIR := build/p2pc_slice
-TOP_DIR := build/cyllene_p2pc
+SLICE_DIR := $(BUILD)/p2pc_slice
+TOP_DIR := $(BUILD)/cyllene_p2pc
+
+# what the equivalence and early checks take from the layout
+PLACED_DEF_p2pc_slice := $(SLICE_DIR)/place/placed.def
+PLACED_DEF_cyllene_p2pc := $(TOP_DIR)/place/placed.def
+SLICE_LEF := $(SLICE_DIR)/place/p2pc_slice.lef
+SLICE_LIB := $(SLICE_DIR)/place/p2pc_slice_ss.lib
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SLICE_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 TOP_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
-  $(SLICE_DIR)/place/p2pc_slice.lef
+  $(SLICE_LEF)
 
 # Each step runs in its own session, logs beside its results, and shows the log's end if it fails.
 # PLACE_FROM=global or scan starts placement again from that saved step.
 define pnr_step
 	mkdir -p $(dir $(2))
-	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) \
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) \
 	  $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
@@ -34,25 +41,28 @@ $(SLICE_DIR)/floorplan/floorplan.odb: $(SLICE_NETLIST) $(FLOW_COMMON) flow/p2pc_
   flow/p2pc_slice/floorplan.tcl flow/p2pc_slice/pdn.tcl
 	$(call pnr_step,flow/p2pc_slice/floorplan.tcl,$(SLICE_DIR)/floorplan/floorplan.log,$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_DIR)/place/placed.odb: $(SLICE_DIR)/floorplan/floorplan.odb $(SLICE_SDC) flow/p2pc_slice/place.tcl
+$(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/placed.def &: $(SLICE_DIR)/floorplan/floorplan.odb $(SLICE_SDC) flow/p2pc_slice/place.tcl
 	$(call pnr_step,flow/p2pc_slice/place.tcl,$(SLICE_DIR)/place/place.log,$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_DIR)/place/p2pc_slice.lef $(SLICE_DIR)/place/p2pc_slice_ss.lib &: $(SLICE_DIR)/place/placed.odb flow/p2pc_slice/views.tcl
+$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_DIR)/place/placed.odb flow/p2pc_slice/views.tcl
 	$(call pnr_step,flow/p2pc_slice/views.tcl,$(SLICE_DIR)/place/views.log,$(SLICE_NETLIST),$(SLICE_SDC))
 
 # top
-$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_NETLIST) $(SLICE_DIR)/place/p2pc_slice.lef $(SLICE_DIR)/place/p2pc_slice_ss.lib \
+$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
   $(FLOW_COMMON) flow/cyllene_p2pc/setup.tcl flow/cyllene_p2pc/floorplan.tcl flow/cyllene_p2pc/pdn.tcl
 	$(call pnr_step,flow/cyllene_p2pc/floorplan.tcl,$(TOP_DIR)/floorplan/floorplan.log,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_DIR)/place/placed.odb: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) flow/cyllene_p2pc/place.tcl
+$(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/placed.def &: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) flow/cyllene_p2pc/place.tcl
 	$(call pnr_step,flow/cyllene_p2pc/place.tcl,$(TOP_DIR)/place/place.log,$(TOP_NETLIST),$(TOP_SDC))
 
-# pictures, drawn from the DEF by the open tool without a window
-%/placed.png: %/placed.odb scripts/layout_image.tcl
+# pictures, drawn from the DEF by the open tool without a window at a width where the cells
+# show, then scaled down to a small file
+IMAGE_SCALER ?= magick
+%/placed.png: %/placed.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(if $(findstring cyllene,$*),$(TOP_LEFS),$(SLICE_LEFS))" DEF=$*/placed.def \
-	  IMAGE=$@ RESOLUTION=$(if $(findstring cyllene,$*),0.5,0.2) $(IMAGE_TOOL) -exit scripts/layout_image.tcl > $*/image.log 2>&1 \
-	  || { tail -20 $*/image.log; exit 1; }
+	  IMAGE=$*/placed_full.png WIDTH=$(if $(findstring cyllene,$*),2400,1000) \
+	  $(IMAGE_TOOL) -exit scripts/layout_image.tcl > $*/image.log 2>&1 || { tail -20 $*/image.log; exit 1; }
+	$(IMAGE_SCALER) $*/placed_full.png -resize $(if $(findstring cyllene,$*),1200x,500x) -colors 32 $@
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
