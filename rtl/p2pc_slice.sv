@@ -180,9 +180,10 @@ module p2pc_slice
     assign verdict_taken[p] = verdict_valid[p] && verdict_ready[p];
 
     p2pc_credit_counter #(
-      .LIMIT   (OUTQ_DEPTH),
-      .TAKE_MAX(2),
-      .GIVE_MAX(1)
+      .LIMIT     (OUTQ_DEPTH),
+      .TAKE_MAX  (2),
+      .GIVE_MAX  (1),
+      .EARLY_GIVE(1'b0)
     ) u_output_credit (
       .clk     (clk),
       .rst     (rst),
@@ -202,9 +203,10 @@ module p2pc_slice
   assign granted = 3'(older_grant[0]) + 3'(older_grant[1]) + 3'(younger_grant[0]) + 3'(younger_grant[1]);
 
   p2pc_credit_counter #(
-    .LIMIT   (MQ_ENTRIES),
-    .TAKE_MAX(4),
-    .GIVE_MAX(BANKS)
+    .LIMIT     (MQ_ENTRIES),
+    .TAKE_MAX  (4),
+    .GIVE_MAX  (BANKS),
+    .EARLY_GIVE(1'b1)
   ) u_reservation (
     .clk     (clk),
     .rst     (rst),

@@ -320,9 +320,10 @@ module p2pc_slice_front_tb;
   end
 
   p2pc_credit_counter #(
-    .LIMIT   (MQ_ENTRIES),
-    .TAKE_MAX(4),
-    .GIVE_MAX(BANKS)
+    .LIMIT     (MQ_ENTRIES),
+    .TAKE_MAX  (4),
+    .GIVE_MAX  (BANKS),
+    .EARLY_GIVE(1'b1)
   ) u_reservation (
     .clk     (clk),
     .rst     (rst),
