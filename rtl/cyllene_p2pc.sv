@@ -331,6 +331,7 @@ module cyllene_p2pc
   logic                       fence_start;
   logic                       fence_lift;
   logic                       fence_active;
+  logic                       invalidation_busy;
   fence_t                     fence;
   logic          [SLICES-1:0] fence_done;
   logic                       check_enable;
@@ -404,6 +405,7 @@ module cyllene_p2pc
     .inv_done_valid(inv_done_valid),
     .inv_done_ready(inv_done_ready),
     .inv_done_id   (inv_done_id),
+    .busy          (invalidation_busy),
     .fence_active  (fence_active),
     .fence         (fence),
     .fence_start   (fence_start),
@@ -466,7 +468,7 @@ module cyllene_p2pc
     .access_read_data (access_read_data),
     .check_enable     (check_enable),
     .stray_retire     (stray_retire),
-    .fence_active     (fence_active),
+    .invalidation_busy(invalidation_busy),
     .counter_port     (counter_port),
     .counter_kind     (counter_kind),
     .counter_value    (counter_value),

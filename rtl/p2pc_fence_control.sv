@@ -16,6 +16,7 @@ module p2pc_fence_control
   output logic                 inv_done_valid,
   input  logic                 inv_done_ready,
   output logic [7:0]           inv_done_id,
+  output logic                 busy,
 
   // fence
   output logic                 fence_active,
@@ -42,6 +43,7 @@ module p2pc_fence_control
 
   assign accept = inv_valid && inv_ready;
   assign inv_done_id = command.id;
+  assign busy = state != FENCE_IDLE;
 
   p2pc_load_register #(
     .WIDTH(INV_W)

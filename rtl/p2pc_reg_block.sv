@@ -19,7 +19,7 @@ module p2pc_reg_block
   // control and status
   output logic                 check_enable,
   input  logic [PORTS-1:0]     stray_retire,
-  input  logic                 fence_active,
+  input  logic                 invalidation_busy,
 
   // counters
   output logic [2:0]           counter_port,
@@ -71,8 +71,8 @@ module p2pc_reg_block
   logic command_start;
 
   assign register_write = access_valid && access_write;
-  assign command_valid = access_write_data == 32'(TABLE_COMMAND_WRITE)
-                         || access_write_data == 32'(TABLE_COMMAND_READ);
+  assign command_valid = access_write_data[1:0] == TABLE_COMMAND_WRITE
+                         || access_write_data[1:0] == TABLE_COMMAND_READ;
   assign command_start = register_write && (is_index_command || is_range_command) && command_valid;
 
   // control and status
@@ -161,7 +161,7 @@ module p2pc_reg_block
       table_start <= command_start;
       if (command_start) begin
         table_range <= is_range_command;
-        table_write <= access_write_data == 32'(TABLE_COMMAND_WRITE);
+        table_write <= access_write_data[1:0] == TABLE_COMMAND_WRITE;
       end
     end
   end
@@ -181,7 +181,7 @@ module p2pc_reg_block
       end
       if (is_status) begin
         read_value[PORTS-1:0] = stray;
-        read_value[PORTS] = fence_active;
+        read_value[PORTS] = invalidation_busy;
       end
       if (is_index_select) begin
         read_value[11:0] = index_select;
