@@ -30,6 +30,7 @@ module p2pc_fence_control
 
   typedef enum logic [2:0] {
     FENCE_IDLE,
+    FENCE_SUM,
     FENCE_FORM,
     FENCE_START,
     FENCE_WAIT,
@@ -55,13 +56,22 @@ module p2pc_fence_control
     .q      (command)
   );
 
-  // page range, saturating at the top page
+  // page range, saturating at the top page; the sum takes a cycle of its own
   logic              all_pages;
   logic [PAGE_W:0]   last_sum;
   fence_t            fence_next;
 
   assign all_pages = command.operation != INV_OP_PAGES || command.page_count == '0;
-  assign last_sum = {1'b0, command.first_page} + (PAGE_W + 1)'(command.page_count - 1'b1);
+
+  p2pc_load_register #(
+    .WIDTH(PAGE_W + 1)
+  ) u_last_sum (
+    .clk    (clk),
+    .enable (state == FENCE_SUM),
+    .scan_en(scan_en),
+    .d      ({1'b0, command.first_page} + (PAGE_W + 1)'(command.page_count - 1'b1)),
+    .q      (last_sum)
+  );
 
   assign fence_next.requester = command.requester;
   assign fence_next.first_page = all_pages ? '0 : command.first_page;
@@ -94,8 +104,11 @@ module p2pc_fence_control
         FENCE_IDLE: begin
           inv_ready <= !accept;
           if (accept) begin
-            state <= FENCE_FORM;
+            state <= FENCE_SUM;
           end
+        end
+        FENCE_SUM: begin
+          state <= FENCE_FORM;
         end
         FENCE_FORM: begin
           fence_active <= 1'b1;

@@ -1,6 +1,7 @@
 // Register block in the clk domain: control, status, table access and counter reads. An access
-// arrives as a one-cycle pulse from the register port and is answered by access_done, one cycle
-// later for a register and after the walker's table_done for a table command.
+// arrives as a one-cycle pulse from the register port, with its address held steady, and is answered
+// by access_done: two cycles later for a register, whose read data and the counter value are
+// registered on the way, and after the walker's table_done for a table command.
 module p2pc_reg_block
   import p2pc_pkg::*;
 (
@@ -171,6 +172,8 @@ module p2pc_reg_block
                                         : {{(RANGE_W - INDEX_W){1'b0}}, index_data};
 
   // read data
+  // The held address selects the counter a cycle ahead, and the read data is taken one cycle after
+  // the access.
   logic [31:0] read_value;
 
   always_comb begin
@@ -206,11 +209,14 @@ module p2pc_reg_block
     end
   end
 
+  logic read_step;
+  logic command_busy;
+
   p2pc_load_register #(
     .WIDTH(32)
   ) u_read_data (
     .clk    (clk),
-    .enable (access_valid),
+    .enable (read_step),
     .scan_en(scan_en),
     .d      (read_value),
     .q      (access_read_data)
@@ -219,9 +225,17 @@ module p2pc_reg_block
   // A table command is answered when the walker is done with it.
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_step <= 1'b0;
+      command_busy <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      access_done <= (access_valid && !command_start) || table_done;
+      read_step <= access_valid;
+      if (command_start) begin
+        command_busy <= 1'b1;
+      end else if (table_done) begin
+        command_busy <= 1'b0;
+      end
+      access_done <= (read_step && !command_busy) || table_done;
     end
   end
 

@@ -110,6 +110,7 @@ module p2pc_walker
   logic [SLICE_W-1:0] turn;
   logic               grant_valid;
   logic [SLICE_W-1:0] grant;
+  logic [SLICES-1:0]  grant_hot;
 
   always_comb begin
     grant_valid = 1'b0;
@@ -122,6 +123,10 @@ module p2pc_walker
     end
   end
 
+  for (genvar s = 0; s < SLICES; s++) begin : g_grant
+    assign grant_hot[s] = grant_valid && grant == SLICE_W'(s);
+  end
+
   // probe register
   logic         probe_valid;
   logic         probe_issue;
@@ -131,10 +136,16 @@ module p2pc_walker
 
   assign probe_load = grant_valid && (!probe_valid || probe_issue);
   assign probe_next.slice = grant;
-  assign probe_next.request = head[grant];
+
+  always_comb begin
+    probe_next.request = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      probe_next.request = probe_next.request | (head[k] & {$bits(queued_walk_t){grant_hot[k]}});
+    end
+  end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_pop
-    assign pop[s] = probe_load && grant == SLICE_W'(s);
+    assign pop[s] = probe_load && grant_hot[s];
   end
 
   always_ff @(posedge clk) begin
@@ -161,7 +172,7 @@ module p2pc_walker
 
   // Probes stop while the lists in flight could overrun the list queue.
   logic                        index_command;
-  logic                        list_pop;
+  logic                        list_done;
   logic [$clog2(LIST_DEPTH):0] list_used;
 
   assign index_command = table_start && !table_range;
@@ -171,7 +182,7 @@ module p2pc_walker
     if (rst) begin
       list_used <= '0;
     end else begin
-      list_used <= list_used + ($clog2(LIST_DEPTH) + 1)'(probe_issue) - ($clog2(LIST_DEPTH) + 1)'(list_pop);
+      list_used <= list_used + ($clog2(LIST_DEPTH) + 1)'(probe_issue) - ($clog2(LIST_DEPTH) + 1)'(list_done);
     end
   end
 
@@ -281,8 +292,28 @@ module p2pc_walker
   assign list_in.extra_groups = list_span[4:3];
 
   // list queue
+  // A list that finds the queue empty and the range port free reads its first row group straight from
+  // the index compare, and only its further groups wait in the queue.
+  logic        range_command;
+  logic        range_write_cycle;
+  logic        range_busy;
+  logic        direct_issue;
+  logic        list_push;
+  range_list_t list_rest;
   logic        list_valid;
+  logic        list_pop;
   range_list_t list_head;
+
+  assign range_command = table_start && table_range;
+  assign range_busy = range_command || range_write_cycle;
+  assign direct_issue = list_valid_in && !list_valid && !range_busy;
+  assign list_push = list_valid_in && !(direct_issue && (!list_in.found || list_in.extra_groups == 2'd0));
+
+  assign list_rest.origin = list_in.origin;
+  assign list_rest.found = list_in.found;
+  assign list_rest.first_range = {list_in.first_range[10:3] + 1'b1, 3'd0};
+  assign list_rest.last_position = list_in.last_position;
+  assign list_rest.extra_groups = list_in.extra_groups - 1'b1;
 
   p2pc_walk_queue #(
     .WIDTH ($bits(range_list_t)),
@@ -292,42 +323,51 @@ module p2pc_walker
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .push      (list_valid_in),
-    .push_data (list_in),
+    .push      (list_push),
+    .push_data (direct_issue ? list_rest : list_in),
     .pop       (list_pop),
     .head_valid(list_valid),
     .head_data (list_head)
   );
 
   // group issue
-  logic        range_command;
-  logic        range_write_cycle;
-  logic        range_busy;
+  logic        head_issue;
   logic        range_issue;
   logic        group_last;
   logic [1:0]  group;
   logic [7:0]  range_row;
   group_read_t issue;
 
-  assign range_command = table_start && table_range;
-  assign range_busy = range_command || range_write_cycle;
-  assign range_issue = list_valid && !range_busy;
+  assign head_issue = list_valid && !range_busy;
+  assign range_issue = direct_issue || head_issue;
   assign group_last = !list_head.found || group == list_head.extra_groups;
-  assign list_pop = range_issue && group_last;
-  assign range_row = list_head.first_range[10:3] + {6'd0, group};
+  assign list_pop = head_issue && group_last;
+  assign list_done = list_pop || (direct_issue && !list_push);
 
-  assign issue.origin = list_head.origin;
-  assign issue.found = list_head.found;
-  assign issue.lower = (group == 2'd0) ? list_head.first_range[2:0] : 3'd0;
-  assign issue.upper = group_last ? list_head.last_position : 3'd7;
-  assign issue.last = group_last;
+  always_comb begin
+    if (direct_issue) begin
+      range_row = list_in.first_range[10:3];
+      issue.origin = list_in.origin;
+      issue.found = list_in.found;
+      issue.lower = list_in.first_range[2:0];
+      issue.upper = (list_in.extra_groups == 2'd0) ? list_in.last_position : 3'd7;
+      issue.last = !list_in.found || list_in.extra_groups == 2'd0;
+    end else begin
+      range_row = list_head.first_range[10:3] + {6'd0, group};
+      issue.origin = list_head.origin;
+      issue.found = list_head.found;
+      issue.lower = (group == 2'd0) ? list_head.first_range[2:0] : 3'd0;
+      issue.upper = group_last ? list_head.last_position : 3'd7;
+      issue.last = group_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       group <= '0;
     end else if (list_pop) begin
       group <= '0;
-    end else if (range_issue) begin
+    end else if (head_issue) begin
       group <= group + 1'b1;
     end
   end
@@ -349,7 +389,7 @@ module p2pc_walker
     logic command_here;
 
     assign command_here = table_select[2:1] == m[1:0];
-    assign range_enable[m] = (range_issue && list_head.found) || (range_busy && command_here);
+    assign range_enable[m] = (range_issue && issue.found) || (range_busy && command_here);
     assign range_write[m] = range_write_cycle && command_here;
     assign range_write_data[m] = table_select[0] ? {table_write_data, range_held[m][RANGE_W-1:0]}
                                                  : {range_held[m][255:RANGE_W], table_write_data};

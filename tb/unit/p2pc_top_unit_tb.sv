@@ -780,8 +780,8 @@ module p2pc_top_unit_tb;
     walk(0, REQ_A, 'h250, 0, 0);
     wait_walks();
     $display("  round trip, slice walk_valid to slice fill_valid: %0d cycles", latency_max);
-    if (latency_max > 10) begin
-      fail("walk round trip above 10 cycles between the slice pins");
+    if (latency_max > 9) begin
+      fail("walk round trip above 9 cycles between the slice pins");
     end
     walk(1, REQ_A, 'h150, 0, 1);
     walk(2, REQ_A, 'h3FF, 1, 1);
