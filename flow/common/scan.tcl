@@ -59,6 +59,7 @@ proc scan_swap {scan_enable_port} {
       }
     }
     set dont_touch [$inst isDoNotTouch]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
     dict for {pin net} $nets {
@@ -67,6 +68,9 @@ proc scan_swap {scan_enable_port} {
     [$scan_flop findITerm SE] connect $scan_enable
     if {$dont_touch} {
       $scan_flop setDoNotTouch 1
+    }
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
     }
     incr swapped
   }

@@ -26,6 +26,11 @@ proc report_stage {folder name} {
     tee -file $report -append $command
   }
 
+  # Congestion from a trial route of a copy, which leaves the design as it is
+  tee -variable routability {check_routability -allow_congestion -report_file [file join $folder $name.congestion.rpt]}
+  set crowded -1
+  regexp {([0-9.]+)% of the die asks for over 100%} $routability -> crowded
+
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] * 1e-6}]
@@ -62,6 +67,7 @@ proc report_stage {folder name} {
   puts $channel [format "core_area_um2 %.1f" $core_area]
   puts $channel [format "macro_area_um2 %.1f" $macro_area]
   puts $channel [format "slvt_pct %.1f" [expr {100.0 * [dict get $vt_count SL] / max($cells, 1)}]]
+  puts $channel [format "crowded_pct %.1f" $crowded]
   puts $channel [format "hold_ns %.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
   puts $channel [format "wns_ns %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
   puts $channel [format "tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]

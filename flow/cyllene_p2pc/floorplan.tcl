@@ -127,6 +127,58 @@ set west_pins [concat reg_req reg_write [port_bits reg_addr*] [port_bits reg_wda
   [port_bits reg_rdata*] reg_clk reg_rst_n clk rst_n test_mode scan_en [port_bits scan_in*] [port_bits scan_out*]]
 place_pin_row $west_pins left $west_pin_layer [expr {$core_y + 20.0}] [expr {$core_y + $slice_height - 20.0}]
 
+# Transport stages
+# A slice's transport stage is the flops that drive or take its north pins, directly or
+# through buffers, leaving out the nets that reach ports or other slices (clock, reset, test
+# and scan). Each slice's stage is kept in the north strip above it, so the slice side
+# of every stage is short and the long wire is left to the walker and fence control side.
+proc stage_flops {net depth} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend flops $inst
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+          lappend flops {*}[stage_flops [$pin getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set die_top [[$block getDieArea] yMax]
+foreach slice $slices {
+  set box [$slice getBBox]
+  set members {}
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getBBox] yMax] != [$box yMax]} {
+      continue
+    }
+    set blocks 0
+    foreach term [$net getITerms] {
+      incr blocks [[[$term getInst] getMaster] isBlock]
+    }
+    if {[llength [$net getBTerms]] == 0 && $blocks == 1} {
+      lappend members {*}[stage_flops $net 2]
+    }
+  }
+  set region [odb::dbRegion_create $block "[$slice getName]_stage"]
+  odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [[$block getCoreArea] yMax]
+  set group [odb::dbGroup_create $region "[$slice getName]_stage"]
+  foreach inst [lsort -unique $members] {
+    $group addInst $inst
+  }
+  puts "floorplan: [llength [lsort -unique $members]] transport flops above [$slice getName]"
+}
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

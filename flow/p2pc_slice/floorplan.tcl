@@ -6,8 +6,10 @@ link_design $design
 set block [ord::get_db_block]
 
 # Outline from the cell area
-# The core is sized so that the cells after scan replacement, spares, repair and the clock
-# tree fill the rows that the SRAMs and their halos leave to the utilization target.
+# The core is sized so that the cells after scan replacement, spares, repair, the clock tree
+# and hold buffers fill the rows that the SRAMs and their halos leave to the utilization
+# target. The growth allowance is what a trial took from scan netlist to placement (6%) and
+# what timing repair and hold buffers add after it.
 set cell_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
