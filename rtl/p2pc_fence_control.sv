@@ -37,31 +37,71 @@ module p2pc_fence_control
     FENCE_DONE
   } fence_state_t;
 
-  fence_state_t state;
-  inv_command_t command;
+  // the command without its id, which waits in done_id_n
+  typedef struct packed {
+    logic [15:0]       page_count;
+    logic [PAGE_W-1:0] first_page;
+    logic [RID_W-1:0]  requester;
+    logic [3:0]        operation;
+  } fence_command_t;
+
+  fence_state_t   state;
+  fence_command_t command;
   logic         accept;
   logic [3:0]   quiet_count;
+  logic         ready_n;
+  logic         done_valid_n;
+  logic [7:0]   done_id_n;
 
+  // The invalidation outputs are kept inverted in their flops, whose only output is inverted, so each
+  // flop drives its pin without a gate in between.
+  assign inv_ready = !ready_n;
+  assign inv_done_valid = !done_valid_n;
+  assign inv_done_id = ~done_id_n;
   assign accept = inv_valid && inv_ready;
-  assign inv_done_id = command.id;
   assign busy = state != FENCE_IDLE;
 
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      done_id_n <= ~inv_data[7:0];
+    end
+  end
+
   p2pc_load_register #(
-    .WIDTH(INV_W)
+    .WIDTH($bits(fence_command_t))
   ) u_command (
     .clk    (clk),
     .enable (accept),
     .scan_en(scan_en),
-    .d      (inv_data),
+    .d      (inv_data[INV_W-1:8]),
     .q      (command)
   );
 
   // page range, saturating at the top page; the sum takes a cycle of its own
-  logic              all_pages;
-  logic [PAGE_W:0]   last_sum;
-  fence_t            fence_next;
+  // The count only reaches the low 16 bits, so the upper 36 bits add the carry alone, as AND trees.
+  localparam int UPPER_W = PAGE_W - 16;
+
+  logic               all_pages;
+  logic [16:0]        lower_sum;
+  logic [UPPER_W-1:0] upper_first;
+  logic [UPPER_W-1:0] upper_next;
+  logic [PAGE_W:0]    sum;
+  logic [PAGE_W:0]    last_sum;
+  fence_t             fence_next;
 
   assign all_pages = command.operation != INV_OP_PAGES || command.page_count == '0;
+  assign lower_sum = {1'b0, command.first_page[15:0]} + {1'b0, command.page_count - 16'd1};
+  assign upper_first = command.first_page[PAGE_W-1:16];
+
+  always_comb begin
+    for (int i = 0; i < UPPER_W; i++) begin
+      upper_next[i] = upper_first[i] ^ (&(upper_first | ~((UPPER_W'(1) << i) - UPPER_W'(1))));
+    end
+  end
+
+  assign sum[PAGE_W] = lower_sum[16] && (&upper_first);
+  assign sum[PAGE_W-1:16] = lower_sum[16] ? upper_next : upper_first;
+  assign sum[15:0] = lower_sum[15:0];
 
   p2pc_load_register #(
     .WIDTH(PAGE_W + 1)
@@ -69,7 +109,7 @@ module p2pc_fence_control
     .clk    (clk),
     .enable (state == FENCE_SUM),
     .scan_en(scan_en),
-    .d      ({1'b0, command.first_page} + (PAGE_W + 1)'(command.page_count - 1'b1)),
+    .d      (sum),
     .q      (last_sum)
   );
 
@@ -91,8 +131,8 @@ module p2pc_fence_control
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= FENCE_IDLE;
-      inv_ready <= 1'b0;
-      inv_done_valid <= 1'b0;
+      ready_n <= 1'b1;
+      done_valid_n <= 1'b1;
       fence_active <= 1'b0;
       fence_start <= 1'b0;
       fence_lift <= 1'b0;
@@ -102,7 +142,7 @@ module p2pc_fence_control
       fence_lift <= 1'b0;
       case (state)
         FENCE_IDLE: begin
-          inv_ready <= !accept;
+          ready_n <= accept;
           if (accept) begin
             state <= FENCE_SUM;
           end
@@ -125,14 +165,14 @@ module p2pc_fence_control
           end else if (&fence_done) begin
             fence_lift <= 1'b1;
             fence_active <= 1'b0;
-            inv_done_valid <= 1'b1;
+            done_valid_n <= 1'b0;
             state <= FENCE_DONE;
           end
         end
         FENCE_DONE: begin
           if (inv_done_ready) begin
-            inv_done_valid <= 1'b0;
-            inv_ready <= 1'b1;
+            done_valid_n <= 1'b1;
+            ready_n <= 1'b0;
             state <= FENCE_IDLE;
           end
         end

@@ -13,6 +13,14 @@ module p2pc_stats
 
   logic [31:0] count [PORTS][EVENT_W];
 
+  // Each bit flips when every bit below it is one, written as AND trees so that the increment stays
+  // shallow.
+  function automatic logic [15:0] increment(input logic [15:0] value);
+    for (int i = 0; i < 16; i++) begin
+      increment[i] = value[i] ^ (&(value | ~((16'd1 << i) - 16'd1)));
+    end
+  endfunction
+
   // Each counter is two 16-bit halves. A registered flag says that the low half is all ones, so the
   // high half steps in the same cycle as the low half wraps and the value stays whole.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -36,7 +44,7 @@ module p2pc_stats
         .clk    (clk),
         .enable (rst || step),
         .scan_en(scan_en),
-        .d      (rst ? 16'd0 : count[p][k][15:0] + 16'd1),
+        .d      (rst ? 16'd0 : increment(count[p][k][15:0])),
         .q      (count[p][k][15:0])
       );
 
@@ -46,7 +54,7 @@ module p2pc_stats
         .clk    (clk),
         .enable (rst || (step && low_full)),
         .scan_en(scan_en),
-        .d      (rst ? 16'd0 : count[p][k][31:16] + 16'd1),
+        .d      (rst ? 16'd0 : increment(count[p][k][31:16])),
         .q      (count[p][k][31:16])
       );
     end

@@ -23,18 +23,32 @@ module p2pc_walk_queue #(
   logic                 store;
   logic                 take;
   logic [WIDTH-1:0]     storage [DEPTH];
+  logic [WIDTH-1:0]     stored_head;
 
-  assign empty = count == '0;
+  logic [POINTER_W:0] count_next;
+
+  // empty comes from a flop, since it selects the bypass across the whole width
   assign take = pop && !empty;
+  assign count_next = count + (POINTER_W + 1)'(store) - (POINTER_W + 1)'(take);
+
+  // A pointer past the last entry reads 0, so the read has one meaning at any depth.
+  always_comb begin
+    stored_head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_W'(i)) begin
+        stored_head = storage[i];
+      end
+    end
+  end
 
   // head
   if (BYPASS) begin : g_bypass
     assign head_valid = !empty || push;
-    assign head_data = empty ? push_data : storage[read_pointer];
+    assign head_data = empty ? push_data : stored_head;
     assign store = push && !(empty && pop);
   end else begin : g_registered
     assign head_valid = !empty;
-    assign head_data = storage[read_pointer];
+    assign head_data = stored_head;
     assign store = push;
   end
 
@@ -44,6 +58,7 @@ module p2pc_walk_queue #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      empty <= 1'b1;
     end else begin
       if (store) begin
         write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
@@ -51,7 +66,8 @@ module p2pc_walk_queue #(
       if (take) begin
         read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (POINTER_W + 1)'(store) - (POINTER_W + 1)'(take);
+      count <= count_next;
+      empty <= count_next == '0;
     end
   end
 

@@ -336,6 +336,7 @@ module p2pc_walker
   logic        group_last;
   logic [1:0]  group;
   logic [7:0]  range_row;
+  logic [7:0]  following_row;
   group_read_t issue;
 
   assign head_issue = list_valid && !range_busy;
@@ -353,7 +354,7 @@ module p2pc_walker
       issue.upper = (list_in.extra_groups == 2'd0) ? list_in.last_position : 3'd7;
       issue.last = !list_in.found || list_in.extra_groups == 2'd0;
     end else begin
-      range_row = list_head.first_range[10:3] + {6'd0, group};
+      range_row = (group == 2'd0) ? list_head.first_range[10:3] : following_row;
       issue.origin = list_head.origin;
       issue.found = list_head.found;
       issue.lower = (group == 2'd0) ? list_head.first_range[2:0] : 3'd0;
@@ -362,13 +363,20 @@ module p2pc_walker
     end
   end
 
+  // The row after the one just read, for the next group of the head's list
   always_ff @(posedge clk) begin
     if (rst) begin
       group <= '0;
-    end else if (list_pop) begin
-      group <= '0;
-    end else if (head_issue) begin
-      group <= group + 1'b1;
+      following_row <= '0;
+    end else begin
+      if (list_pop) begin
+        group <= '0;
+      end else if (head_issue) begin
+        group <= group + 1'b1;
+      end
+      if (head_issue) begin
+        following_row <= range_row + 1'b1;
+      end
     end
   end
 
