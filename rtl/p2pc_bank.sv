@@ -35,14 +35,14 @@ module p2pc_bank
   output logic [MQ_W-1:0]             older_entry,
   input  logic                        has_older,
   output logic                        alloc_request,
-  input  logic [MQ_W-1:0]             alloc_entry,
+  input  logic [MQ_ENTRIES-1:0]       alloc_onehot,
   output logic                        update_valid,
   output logic [1:0]                  update_action,
   output logic [MQ_W-1:0]             update_entry,
 
   // miss queue: B4
   output logic                        write_valid,
-  output logic [MQ_W-1:0]             write_entry,
+  output logic [MQ_ENTRIES-1:0]       write_onehot,
   output logic                        write_walk,
   output logic [MQ_ENTRIES-1:0]       write_older,
   output logic                        write_port,
@@ -57,6 +57,7 @@ module p2pc_bank
   // miss queue: replays
   input  logic                        replay_ready,
   input  logic [MQ_W-1:0]             replay_entry,
+  input  logic [SET_W-1:0]            replay_set,
   output logic                        replay_grant,
   output logic [MQ_W-1:0]             read_entry,
   input  logic                        read_port,
@@ -140,6 +141,7 @@ module p2pc_bank
   // held cycle, chosen a cycle ahead
   op_t              held_op;
   logic [MQ_W-1:0]  held_entry;
+  logic [SET_W-1:0] held_set;
 
   // fill engine
   engine_state_t    engine_state;
@@ -173,7 +175,7 @@ module p2pc_bank
   logic             s2_match_b3;
   logic             s2_fence_hit;
   logic             s3_alloc;
-  logic [MQ_W-1:0]  s3_entry;
+  logic [N-1:0]     s3_entry;
   logic             s3_walk;
   logic [N-1:0]     s3_older;
   // B4 reads only the fields of a queue entry; synthesis drops the rest
@@ -271,41 +273,49 @@ module p2pc_bank
     end
   end
 
-  // the arbiter grants nothing in a held cycle
-  always_comb begin
-    if (held) begin
-      op_now = held_exec;
-    end else if (slot.valid) begin
-      op_now = OP_LOOKUP;
-    end else begin
-      op_now = idle_op;
-    end
-  end
+  // Engine and scan state follow these flags rather than op_now, so the late slot valid
+  // reaches them through two gates at most.
+  logic idle;
+  logic fill_read_now;
+  logic fill_write_now;
+  logic scan_now;
 
-  // replay entry read
-  assign read_entry = held_entry;
+  assign idle = !held && !slot.valid;
+  assign fill_read_now = held_exec == OP_FILL_READ || (idle && idle_op == OP_FILL_READ);
+  assign fill_write_now = held_exec == OP_FILL_WRITE || (idle && idle_op == OP_FILL_WRITE);
+  assign scan_now = held_exec == OP_SCAN || (idle && idle_op == OP_SCAN);
 
-  logic [SET_W-1:0] replay_set;
+  // Everything but a new header is chosen from registers, and the slot's valid picks between the two
+  // at the last gate before the SRAM address and the B0 register. The arbiter grants nothing in a held cycle.
+  logic             lookup_now;
+  op_t              other_op;
+  logic [SET_W-1:0] other_set;
+  logic             other_read;
   logic [SET_W-1:0] op_set;
 
-  assign replay_set = set_of(read_start_page, read_requester);
+  assign lookup_now = slot.valid && !held;
+  assign other_op = held ? held_exec : idle_op;
+  assign op_now = lookup_now ? OP_LOOKUP : other_op;
 
   always_comb begin
-    case (op_now)
-      OP_LOOKUP: begin
-        op_set = slot.set;
-      end
+    case (other_op)
       OP_REPLAY: begin
-        op_set = replay_set;
+        other_set = held_set;
       end
       OP_SCAN: begin
-        op_set = scan_set;
+        other_set = scan_set;
       end
       default: begin
-        op_set = engine_set;
+        other_set = engine_set;
       end
     endcase
   end
+
+  assign other_read = other_op == OP_REPLAY || other_op == OP_FILL_READ || other_op == OP_SCAN;
+  assign op_set = lookup_now ? slot.set : other_set;
+
+  // replay entry read
+  assign read_entry = held_entry;
 
   // SRAM access
   logic               sram_read;
@@ -314,14 +324,11 @@ module p2pc_bank
   logic [255:0]       sram_write_data;
   logic [255:0]       sram_read_data [2];
 
-  assign sram_read = (op_now == OP_LOOKUP && slot.checked)
-                  || op_now == OP_REPLAY
-                  || op_now == OP_FILL_READ
-                  || op_now == OP_SCAN;
+  assign sram_read = lookup_now ? slot.checked : other_read;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      sram_write[h] = op_now == OP_FILL_WRITE && engine_way[1] == h[0];
+      sram_write[h] = fill_write_now && engine_way[1] == h[0];
       sram_enable[h] = sram_read || sram_write[h];
     end
   end
@@ -347,14 +354,15 @@ module p2pc_bank
   logic force_fill;
   op_t  held_next;
 
+  // An idle cycle may serve the same engine in this cycle, and the held cycle then carries the
+  // next step or stays empty. That costs a cycle at most and keeps the late slot valid out of bank_hold.
   assign force_scan = scan_pending
                    && !rmw_active
-                   && scan_wait >= 3'(SCAN_PERIOD - 1)
-                   && op_now != OP_SCAN;
+                   && scan_wait >= 3'(SCAN_PERIOD - 1);
 
   assign force_fill = engine_wait >= 5'(FILL_PATIENCE - 1)
-                   && ((engine_state == ENGINE_READ && fill_read_allowed && op_now != OP_FILL_READ)
-                    || (engine_state == ENGINE_WRITE && op_now != OP_FILL_WRITE));
+                   && ((engine_state == ENGINE_READ && fill_read_allowed)
+                    || engine_state == ENGINE_WRITE);
 
   always_comb begin
     replay_grant = 1'b0;
@@ -374,9 +382,11 @@ module p2pc_bank
     if (rst) begin
       held_op <= OP_NONE;
       held_entry <= '0;
+      held_set <= '0;
     end else begin
       held_op <= held_next;
       held_entry <= replay_entry;
+      held_set <= replay_set;
     end
   end
 
@@ -393,8 +403,30 @@ module p2pc_bank
                       && engine_state == ENGINE_READ
                       && engine_range.requester == fence.requester;
 
-  assign fill_done = op_now == OP_FILL_WRITE;
-  assign fill_done_entry = engine_entry;
+  // The valid bit, the pseudo-LRU and the queue entry follow the SRAM write a cycle later. A lookup samples
+  // valid bits in B0, a cycle after its SRAM read, so it still sees row and valid bit of one and the same
+  // moment, and the next fill chooses its victim in B0 as well.
+  logic             fill_wrote;
+  logic [MQ_W-1:0]  fill_wrote_entry;
+  logic [SET_W-1:0] fill_wrote_set;
+  logic [1:0]       fill_wrote_way;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_wrote <= 1'b0;
+    end else begin
+      fill_wrote <= fill_write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_wrote_entry <= engine_entry;
+    fill_wrote_set <= engine_set;
+    fill_wrote_way <= engine_way;
+  end
+
+  assign fill_done = fill_wrote;
+  assign fill_done_entry = fill_wrote_entry;
   assign fill_cancel = engine_cancel;
   assign fill_cancel_entry = engine_entry;
 
@@ -414,7 +446,7 @@ module p2pc_bank
           if (engine_cancel) begin
             engine_state <= ENGINE_IDLE;
             engine_wait <= '0;
-          end else if (op_now == OP_FILL_READ) begin
+          end else if (fill_read_now) begin
             engine_state <= ENGINE_ROW;
             engine_wait <= '0;
           end else if (fill_read_allowed && engine_wait != 5'h1F) begin
@@ -427,7 +459,7 @@ module p2pc_bank
           end
         end
         default: begin
-          if (op_now == OP_FILL_WRITE) begin
+          if (fill_write_now) begin
             engine_state <= ENGINE_IDLE;
             engine_wait <= '0;
           end else if (engine_wait != 5'h1F) begin
@@ -444,8 +476,8 @@ module p2pc_bank
       engine_set <= load_set;
       engine_range <= load_range;
     end
-    if (op_now == OP_FILL_READ) begin
-      engine_way <= victim_of(valid_bits[engine_set], plru[engine_set]);
+    if (s0_op == OP_FILL_READ) begin
+      engine_way <= victim_of(valid_bits[s0.set], plru[s0.set]);
     end
   end
 
@@ -479,7 +511,7 @@ module p2pc_bank
       scan_wait <= '0;
       scan_drain <= '0;
     end else begin
-      if (op_now == OP_SCAN) begin
+      if (scan_now) begin
         scan_set <= scan_set + 1'b1;
         scan_wait <= '0;
         if (scan_set == SET_W'(NSETS - 1)) begin
@@ -502,40 +534,46 @@ module p2pc_bank
   //--------------------------------------------------------------------------
 
   stage_header_t s0_next;
+  stage_header_t s0_slot;
+  stage_header_t s0_other;
 
   always_comb begin
-    s0_next = '0;
-    case (op_now)
-      OP_LOOKUP: begin
-        s0_next.checked = slot.checked;
-        s0_next.port = slot.port;
-        s0_next.tag = slot.tag;
-        s0_next.requester = slot.requester;
-        s0_next.start_page = slot.start_page;
-        s0_next.crosses = slot.end_page[0] ^ slot.start_page[0];
-        s0_next.wrap = slot.wrap;
-        s0_next.write = slot.write;
-        s0_next.set = slot.set;
-      end
+    s0_slot = '0;
+    s0_slot.checked = slot.checked;
+    s0_slot.port = slot.port;
+    s0_slot.tag = slot.tag;
+    s0_slot.requester = slot.requester;
+    s0_slot.start_page = slot.start_page;
+    s0_slot.crosses = slot.end_page[0] ^ slot.start_page[0];
+    s0_slot.wrap = slot.wrap;
+    s0_slot.write = slot.write;
+    s0_slot.set = slot.set;
+  end
+
+  always_comb begin
+    s0_other = '0;
+    case (other_op)
       OP_REPLAY: begin
-        s0_next.checked = read_checked;
-        s0_next.port = read_port;
-        s0_next.tag = read_tag;
-        s0_next.requester = read_requester;
-        s0_next.start_page = read_start_page;
-        s0_next.crosses = read_crosses;
-        s0_next.wrap = read_wrap;
-        s0_next.write = read_write;
-        s0_next.set = replay_set;
-        s0_next.entry = held_entry;
-        s0_next.walked = read_walked;
-        s0_next.mark = read_mark;
+        s0_other.checked = read_checked;
+        s0_other.port = read_port;
+        s0_other.tag = read_tag;
+        s0_other.requester = read_requester;
+        s0_other.start_page = read_start_page;
+        s0_other.crosses = read_crosses;
+        s0_other.wrap = read_wrap;
+        s0_other.write = read_write;
+        s0_other.set = held_set;
+        s0_other.entry = held_entry;
+        s0_other.walked = read_walked;
+        s0_other.mark = read_mark;
       end
       default: begin
-        s0_next.set = op_set;
+        s0_other.set = other_set;
       end
     endcase
   end
+
+  assign s0_next = lookup_now ? s0_slot : s0_other;
 
   logic s0_clk;
 
@@ -647,12 +685,7 @@ module p2pc_bank
   assign key_b3 = s2_op == OP_LOOKUP && s2.port == s1.port && s2.requester == s1.requester;
   assign key_b4 = s3_alloc && s3.port == s1.port && s3.requester == s1.requester;
 
-  always_comb begin
-    match_b4 = '0;
-    if (key_b4) begin
-      match_b4[s3_entry] = 1'b1;
-    end
-  end
+  assign match_b4 = key_b4 ? s3_entry : '0;
 
   logic s2_clk;
 
@@ -697,7 +730,7 @@ module p2pc_bank
   always_comb begin
     older_now = s2_match & open_entries;
     if (s2_match_b3 && s3_alloc) begin
-      older_now[s3_entry] = 1'b1;
+      older_now = older_now | s3_entry;
     end
   end
 
@@ -794,7 +827,7 @@ module p2pc_bank
 
   always_ff @(posedge s3_clk) begin
     s3 <= s2;
-    s3_entry <= alloc_entry;
+    s3_entry <= alloc_onehot;
     s3_walk <= !joined;
     s3_older <= older_now;
     s3_touch_way <= hit_way;
@@ -815,7 +848,7 @@ module p2pc_bank
   //--------------------------------------------------------------------------
 
   assign write_valid = s3_alloc;
-  assign write_entry = s3_entry;
+  assign write_onehot = s3_entry;
   assign write_walk = s3_walk;
   assign write_older = s3_older;
   assign write_port = s3.port;
@@ -841,9 +874,9 @@ module p2pc_bank
         valid_bits[s] <= '0;
         plru[s] <= '0;
       end else begin
-        if (op_now == OP_FILL_WRITE && engine_set == SET_W'(s)) begin
-          valid_bits[s][engine_way] <= 1'b1;
-          plru[s] <= touch_of(plru[s], engine_way);
+        if (fill_wrote && fill_wrote_set == SET_W'(s)) begin
+          valid_bits[s][fill_wrote_way] <= 1'b1;
+          plru[s] <= touch_of(plru[s], fill_wrote_way);
         end else if (s3_touch && s3.set == SET_W'(s)) begin
           plru[s] <= touch_of(plru[s], s3_touch_way);
         end
@@ -862,7 +895,7 @@ module p2pc_bank
     if (!rst) begin
       no_grant_when_held: assert (!(held && slot.valid));
       end_page_in_range: assert (!slot.valid || slot.end_page == slot.start_page + PAGE_W'(slot.end_page[0] ^ slot.start_page[0]));
-      fill_apart_from_scan: assert (!(op_now == OP_FILL_WRITE && scan_clear));
+      fill_apart_from_scan: assert (!(fill_wrote && scan_clear));
       load_when_idle: assert (!load_valid || engine_state == ENGINE_IDLE);
     end
   end

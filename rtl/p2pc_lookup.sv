@@ -71,12 +71,12 @@ module p2pc_lookup
   logic [BANKS-1:0][MQ_W-1:0]       older_entry;
   logic [BANKS-1:0]                 has_older;
   logic [BANKS-1:0]                 alloc_request;
-  logic [BANKS-1:0][MQ_W-1:0]       alloc_entry;
+  logic [BANKS-1:0][MQ_ENTRIES-1:0] alloc_onehot;
   logic [BANKS-1:0]                 update_valid;
   logic [BANKS-1:0][1:0]            update_action;
   logic [BANKS-1:0][MQ_W-1:0]       update_entry;
   logic [BANKS-1:0]                 write_valid;
-  logic [BANKS-1:0][MQ_W-1:0]       write_entry;
+  logic [BANKS-1:0][MQ_ENTRIES-1:0] write_onehot;
   logic [BANKS-1:0]                 write_walk;
   logic [BANKS-1:0][MQ_ENTRIES-1:0] write_older;
   logic [BANKS-1:0]                 write_port;
@@ -89,6 +89,7 @@ module p2pc_lookup
   logic [BANKS-1:0]                 write_checked;
   logic [BANKS-1:0]                 replay_ready;
   logic [BANKS-1:0][MQ_W-1:0]       replay_entry;
+  logic [BANKS-1:0][SET_W-1:0]      replay_set;
   logic [BANKS-1:0]                 replay_grant;
   logic [BANKS-1:0][MQ_W-1:0]       read_entry;
   logic [BANKS-1:0]                 read_port;
@@ -133,12 +134,12 @@ module p2pc_lookup
       .older_entry      (older_entry[b]),
       .has_older        (has_older[b]),
       .alloc_request    (alloc_request[b]),
-      .alloc_entry      (alloc_entry[b]),
+      .alloc_onehot     (alloc_onehot[b]),
       .update_valid     (update_valid[b]),
       .update_action    (update_action[b]),
       .update_entry     (update_entry[b]),
       .write_valid      (write_valid[b]),
-      .write_entry      (write_entry[b]),
+      .write_onehot     (write_onehot[b]),
       .write_walk       (write_walk[b]),
       .write_older      (write_older[b]),
       .write_port       (write_port[b]),
@@ -151,6 +152,7 @@ module p2pc_lookup
       .write_checked    (write_checked[b]),
       .replay_ready     (replay_ready[b]),
       .replay_entry     (replay_entry[b]),
+      .replay_set       (replay_set[b]),
       .replay_grant     (replay_grant[b]),
       .read_entry       (read_entry[b]),
       .read_port        (read_port[b]),
@@ -186,12 +188,12 @@ module p2pc_lookup
     .older_entry      (older_entry),
     .has_older        (has_older),
     .alloc_request    (alloc_request),
-    .alloc_entry      (alloc_entry),
+    .alloc_onehot     (alloc_onehot),
     .update_valid     (update_valid),
     .update_action    (update_action),
     .update_entry     (update_entry),
     .write_valid      (write_valid),
-    .write_entry      (write_entry),
+    .write_onehot     (write_onehot),
     .write_walk       (write_walk),
     .write_older      (write_older),
     .write_port       (write_port),
@@ -204,6 +206,7 @@ module p2pc_lookup
     .write_checked    (write_checked),
     .replay_ready     (replay_ready),
     .replay_entry     (replay_entry),
+    .replay_set       (replay_set),
     .replay_grant     (replay_grant),
     .read_entry       (read_entry),
     .read_port        (read_port),
@@ -227,6 +230,7 @@ module p2pc_lookup
     .fill_done_entry  (fill_done_entry),
     .fill_cancel      (fill_cancel),
     .fill_cancel_entry(fill_cancel_entry),
+    .cancel_soon      (fence_start),
     .cancel_start     (fence_begin),
     .cancel_requester (fence.requester),
     .walk_valid       (walk_valid),

@@ -21,14 +21,14 @@ module p2pc_miss_queue
   input  logic [BANKS-1:0][MQ_W-1:0]          older_entry,
   output logic [BANKS-1:0]                    has_older,
   input  logic [BANKS-1:0]                    alloc_request,
-  output logic [BANKS-1:0][MQ_W-1:0]          alloc_entry,
+  output logic [BANKS-1:0][MQ_ENTRIES-1:0]    alloc_onehot,
   input  logic [BANKS-1:0]                    update_valid,
   input  logic [BANKS-1:0][1:0]               update_action,
   input  logic [BANKS-1:0][MQ_W-1:0]          update_entry,
 
   // B4: entry write
   input  logic [BANKS-1:0]                    write_valid,
-  input  logic [BANKS-1:0][MQ_W-1:0]          write_entry,
+  input  logic [BANKS-1:0][MQ_ENTRIES-1:0]    write_onehot,
   input  logic [BANKS-1:0]                    write_walk,
   input  logic [BANKS-1:0][MQ_ENTRIES-1:0]    write_older,
   input  logic [BANKS-1:0]                    write_port,
@@ -43,6 +43,7 @@ module p2pc_miss_queue
   // replay choice and entry read at I2
   output logic [BANKS-1:0]                    replay_ready,
   output logic [BANKS-1:0][MQ_W-1:0]          replay_entry,
+  output logic [BANKS-1:0][SET_W-1:0]         replay_set,
   input  logic [BANKS-1:0]                    replay_grant,
   input  logic [BANKS-1:0][MQ_W-1:0]          read_entry,
   output logic [BANKS-1:0]                    read_port,
@@ -68,6 +69,7 @@ module p2pc_miss_queue
   input  logic [BANKS-1:0][MQ_W-1:0]          fill_done_entry,
   input  logic [BANKS-1:0]                    fill_cancel,
   input  logic [BANKS-1:0][MQ_W-1:0]          fill_cancel_entry,
+  input  logic                                cancel_soon,
   input  logic                                cancel_start,
   input  logic [RID_W-1:0]                    cancel_requester,
 
@@ -103,7 +105,7 @@ module p2pc_miss_queue
   logic [N-1:0]             walked;
   entry_state_t             state [N];
   logic [1:0]               mark [N];
-  logic [BANK_W-1:0]        owner [N];
+  logic [BANKS-1:0]         owner [N];
   logic [N-1:0]             older [N];
 
   // entry payload, behind clock gates
@@ -150,38 +152,35 @@ module p2pc_miss_queue
   end
 
   // allocation: bank b takes the k-th free entry, k = requests of the lower banks
+  // Ranks come from a count of the free entries below each one, not a chain of priority encoders, to keep
+  // the path short next to the B3 decision.
   logic [N-1:0] free_rank [BANKS];
 
   always_comb begin
-    logic [N-1:0] remaining;
-    remaining = ~busy;
+    logic [BANK_W:0] below;
     for (int k = 0; k < BANKS; k++) begin
       free_rank[k] = '0;
-      for (int i = N - 1; i >= 0; i--) begin
-        if (remaining[i]) begin
-          free_rank[k] = '0;
-          free_rank[k][i] = 1'b1;
+    end
+    for (int i = 0; i < N; i++) begin
+      below = '0;
+      for (int j = 0; j < i; j++) begin
+        if (!busy[j] && below != (BANK_W + 1)'(BANKS)) begin
+          below = below + 1'b1;
         end
       end
-      remaining = remaining & ~free_rank[k];
+      for (int k = 0; k < BANKS; k++) begin
+        free_rank[k][i] = !busy[i] && below == (BANK_W + 1)'(k);
+      end
     end
   end
-
-  logic [BANKS-1:0][N-1:0] alloc_onehot;
 
   always_comb begin
     logic [BANK_W-1:0] rank;
     rank = '0;
     for (int b = 0; b < BANKS; b++) begin
       alloc_onehot[b] = '0;
-      alloc_entry[b] = '0;
       if (alloc_request[b]) begin
         alloc_onehot[b] = free_rank[rank];
-        for (int i = 0; i < N; i++) begin
-          if (free_rank[rank][i]) begin
-            alloc_entry[b] = MQ_W'(i);
-          end
-        end
         rank = rank + 1'b1;
       end
     end
@@ -228,18 +227,33 @@ module p2pc_miss_queue
     end
   end
 
-  logic [BANK_W-1:0] write_bank [N];
+  // B4 writes, selected by one-hot entry so the payload multiplexers are AND-OR
+  logic [BANKS-1:0]  write_select [N];
+  logic              write_walk_of [N];
+  logic [N-1:0]      write_older_of [N];
+  entry_header_t     write_header_of [N];
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      write_now[i] = 1'b0;
-      write_bank[i] = '0;
+      write_walk_of[i] = 1'b0;
+      write_older_of[i] = '0;
+      write_header_of[i] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (write_valid[b] && write_entry[b] == MQ_W'(i)) begin
-          write_now[i] = 1'b1;
-          write_bank[i] = BANK_W'(b);
+        write_select[i][b] = write_valid[b] && write_onehot[b][i];
+        if (write_select[i][b]) begin
+          write_walk_of[i] = write_walk_of[i] | write_walk[b];
+          write_older_of[i] = write_older_of[i] | write_older[b];
+          write_header_of[i].port = write_header_of[i].port | write_port[b];
+          write_header_of[i].requester = write_header_of[i].requester | write_requester[b];
+          write_header_of[i].tag = write_header_of[i].tag | write_tag[b];
+          write_header_of[i].start_page = write_header_of[i].start_page | write_start_page[b];
+          write_header_of[i].crosses = write_header_of[i].crosses | write_crosses[b];
+          write_header_of[i].write = write_header_of[i].write | write_write[b];
+          write_header_of[i].wrap = write_header_of[i].wrap | write_wrap[b];
+          write_header_of[i].checked = write_header_of[i].checked | write_checked[b];
         end
       end
+      write_now[i] = |write_select[i];
     end
   end
 
@@ -255,14 +269,30 @@ module p2pc_miss_queue
     end
   end
 
+  // the set goes with the choice, so the held cycle drives the SRAM address from a register
+  logic [SET_W-1:0] entry_set [N];
+
   always_comb begin
+    for (int i = 0; i < N; i++) begin
+      entry_set[i] = set_of(header[i].start_page, header[i].requester);
+    end
+  end
+
+  always_comb begin
+    logic [N-1:0] bank_candidate;
+    logic [N-1:0] first;
     for (int b = 0; b < BANKS; b++) begin
-      replay_ready[b] = 1'b0;
+      for (int i = 0; i < N; i++) begin
+        bank_candidate[i] = replay_candidate[i] && owner[i][b];
+      end
+      first = bank_candidate & ~(bank_candidate - 1'b1);
+      replay_ready[b] = |bank_candidate;
       replay_entry[b] = '0;
-      for (int i = N - 1; i >= 0; i--) begin
-        if (replay_candidate[i] && owner[i] == BANK_W'(b)) begin
-          replay_ready[b] = 1'b1;
-          replay_entry[b] = MQ_W'(i);
+      replay_set[b] = '0;
+      for (int i = 0; i < N; i++) begin
+        if (first[i]) begin
+          replay_entry[b] = replay_entry[b] | MQ_W'(i);
+          replay_set[b] = replay_set[b] | entry_set[i];
         end
       end
     end
@@ -286,21 +316,25 @@ module p2pc_miss_queue
 
   // walk issue, one a cycle
   logic              walk_pick_valid;
-  logic [MQ_W-1:0]   walk_pick;
+  logic [N-1:0]      walk_waiting;
   logic [N-1:0]      walk_sent_now;
+  walk_request_t     walk_next;
 
   always_comb begin
-    walk_pick_valid = 1'b0;
-    walk_pick = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (open[i] && state[i] == STATE_WALK_SEND) begin
-        walk_pick_valid = 1'b1;
-        walk_pick = MQ_W'(i);
-      end
+    for (int i = 0; i < N; i++) begin
+      walk_waiting[i] = open[i] && state[i] == STATE_WALK_SEND;
     end
-    walk_sent_now = '0;
-    if (walk_pick_valid) begin
-      walk_sent_now[walk_pick] = 1'b1;
+    walk_pick_valid = |walk_waiting;
+    walk_sent_now = walk_waiting & ~(walk_waiting - 1'b1);
+    walk_next = '0;
+    for (int i = 0; i < N; i++) begin
+      if (walk_sent_now[i]) begin
+        walk_next.entry = walk_next.entry | MQ_W'(i);
+        walk_next.requester = walk_next.requester | header[i].requester;
+        walk_next.start_page = walk_next.start_page | header[i].start_page;
+        walk_next.end_page[0] = walk_next.end_page[0] | header[i].crosses;
+        walk_next.write = walk_next.write | header[i].write;
+      end
     end
   end
 
@@ -312,15 +346,22 @@ module p2pc_miss_queue
     end
   end
 
+  // The end page is the start page plus the carry kept in the entry, added behind the register.
+  logic [PAGE_W-1:0] walk_start_page;
+  logic              walk_crosses;
+
   always_ff @(posedge clk) begin
     if (walk_pick_valid) begin
-      walk.entry <= walk_pick;
-      walk.requester <= header[walk_pick].requester;
-      walk.start_page <= header[walk_pick].start_page;
-      walk.end_page <= header[walk_pick].start_page + PAGE_W'(header[walk_pick].crosses);
-      walk.write <= header[walk_pick].write;
+      walk.entry <= walk_next.entry;
+      walk.requester <= walk_next.requester;
+      walk_start_page <= walk_next.start_page;
+      walk_crosses <= walk_next.end_page[0];
+      walk.write <= walk_next.write;
     end
   end
+
+  assign walk.start_page = walk_start_page;
+  assign walk.end_page = walk_start_page + PAGE_W'(walk_crosses);
 
   // fill responses
   logic [N-1:0] fill_granted_now;
@@ -366,45 +407,68 @@ module p2pc_miss_queue
   end
 
   // fill engine load, one bank a cycle
-  logic [N-1:0] load_candidate;
-  logic         load_pick_valid;
-  logic [MQ_W-1:0] load_pick;
-  logic [N-1:0] load_now;
+  // The choice is registered and the bank takes the entry's fill a cycle later. No choice is made in the
+  // cycle before a fence begins or in that cycle, so a fill that the fence cancels never reaches an engine.
+  logic [N-1:0]      load_candidate;
+  logic [N-1:0]      load_now;
+  logic [N-1:0]      load_chosen;
+  logic [BANKS-1:0]  load_bank;
+  entry_fill_t       load_response;
+  logic [RID_W-1:0]  load_requester;
+  logic [PAGE_W-1:0] load_start_page;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       load_candidate[i] = state[i] == STATE_FILL_WAIT
-                        && engine_ready[owner[i]]
+                        && |(owner[i] & engine_ready & ~load_bank)
+                        && !cancel_soon
                         && !cancel_start;
     end
-    load_pick_valid = 1'b0;
-    load_pick = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (load_candidate[i]) begin
-        load_pick_valid = 1'b1;
-        load_pick = MQ_W'(i);
+    load_now = load_candidate & ~(load_candidate - 1'b1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_chosen <= '0;
+      load_bank <= '0;
+    end else begin
+      load_chosen <= load_now;
+      load_bank <= '0;
+      for (int i = 0; i < N; i++) begin
+        if (load_now[i]) begin
+          load_bank <= owner[i];
+        end
       end
-    end
-    load_now = '0;
-    load_valid = '0;
-    if (load_pick_valid) begin
-      load_now[load_pick] = 1'b1;
-      load_valid[owner[load_pick]] = 1'b1;
     end
   end
 
-  assign load_entry = load_pick;
-  assign load_set = set_of(header[load_pick].start_page, header[load_pick].requester);
+  always_comb begin
+    load_entry = '0;
+    load_response = '0;
+    load_requester = '0;
+    load_start_page = '0;
+    for (int i = 0; i < N; i++) begin
+      if (load_chosen[i]) begin
+        load_entry = load_entry | MQ_W'(i);
+        load_response = load_response | response[i];
+        load_requester = load_requester | header[i].requester;
+        load_start_page = load_start_page | header[i].start_page;
+      end
+    end
+  end
+
+  assign load_valid = load_bank;
+  assign load_set = set_of(load_start_page, load_requester);
 
   always_comb begin
     load_range = '0;
     load_range.valid = 1'b1;
-    load_range.requester = header[load_pick].requester;
-    load_range.base_page = response[load_pick].base_page;
-    load_range.limit_page = response[load_pick].limit_page;
-    load_range.peer = response[load_pick].peer;
-    load_range.read_permit = response[load_pick].read_permit;
-    load_range.write_permit = response[load_pick].write_permit;
+    load_range.requester = load_requester;
+    load_range.base_page = load_response.base_page;
+    load_range.limit_page = load_response.limit_page;
+    load_range.peer = load_response.peer;
+    load_range.read_permit = load_response.read_permit;
+    load_range.write_permit = load_response.write_permit;
   end
 
   // entry control state
@@ -430,11 +494,11 @@ module p2pc_miss_queue
         if (write_now[i]) begin
           open[i] <= 1'b1;
           inflight[i] <= 1'b0;
-          walked[i] <= write_walk[write_bank[i]];
-          state[i] <= write_walk[write_bank[i]] ? STATE_WALK_SEND : STATE_READY;
+          walked[i] <= write_walk_of[i];
+          state[i] <= write_walk_of[i] ? STATE_WALK_SEND : STATE_READY;
           mark[i] <= MARK_NONE;
-          owner[i] <= write_bank[i];
-          older[i] <= write_older[write_bank[i]] & ~free_now;
+          owner[i] <= write_select[i];
+          older[i] <= write_older_of[i] & ~free_now;
         end
 
         if (grant_now[i]) begin
@@ -501,14 +565,7 @@ module p2pc_miss_queue
     );
 
     always_ff @(posedge header_clk) begin
-      header_q.port <= write_port[write_bank[i]];
-      header_q.requester <= write_requester[write_bank[i]];
-      header_q.tag <= write_tag[write_bank[i]];
-      header_q.start_page <= write_start_page[write_bank[i]];
-      header_q.crosses <= write_crosses[write_bank[i]];
-      header_q.write <= write_write[write_bank[i]];
-      header_q.wrap <= write_wrap[write_bank[i]];
-      header_q.checked <= write_checked[write_bank[i]];
+      header_q <= write_header_of[i];
     end
 
     assign header[i] = header_q;

@@ -85,6 +85,8 @@ module p2pc_lookup_tb;
   int  fence_changed = -1000;
   int  last_fill_race = 0;
   bit  race_next_fence = 1'b0;
+  bit  race_late = 1'b0;
+  walk_job_t last_job;
   bit  issuing = 1'b0;
   int  direct_count = 0;
   int  fenced_count = 0;
@@ -358,6 +360,7 @@ module p2pc_lookup_tb;
         if (walk_jobs[j].due <= cycle) begin
           fill = respond(walk_jobs[j].request);
           fill_valid = 1'b1;
+          last_job = walk_jobs[j];
           walk_jobs.delete(j);
           break;
         end
@@ -377,6 +380,12 @@ module p2pc_lookup_tb;
                 fence_pending.last_page = fill.range.limit_page;
                 race_next_fence = 1'b0;
                 races++;
+                // the late variant sends the granted fill one edge after the fence start
+                if (race_late) begin
+                  walk_jobs.push_front(last_job);
+                  fill_valid = 1'b0;
+                  fill = '0;
+                end
                 last_fill_race = cycle;
               end
             end
@@ -581,12 +590,13 @@ module p2pc_lookup_tb;
     walk_delay_max = 14;
     issue_percent = 70;
     issuing = 1'b1;
-    for (int f = 0; f < 6; f++) begin
+    for (int f = 0; f < 8; f++) begin
       fence_pending = '0;
       fence_pending.requester = requester_id[$urandom_range(REQUESTERS - 1)];
       fence_pending.first_page = table_range[0][0].base_page;
       fence_pending.last_page = '1;
       race_next_fence = f % 2 == 1;
+      race_late = f % 4 == 3;
       fence_request = 1;
       run_cycles(300);
       while (fence_phase != FENCE_IDLE || fence_request > 0) begin
@@ -608,7 +618,7 @@ module p2pc_lookup_tb;
     drain("disabled");
     check_enable = 1'b1;
 
-    if (errors == 0 && fences_done == 6) begin
+    if (errors == 0 && fences_done == 8) begin
       $display("LOOKUP UNIT PASS");
     end else begin
       $display("LOOKUP UNIT FAIL errors %0d fences %0d", errors, fences_done);
