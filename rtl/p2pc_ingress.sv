@@ -32,6 +32,31 @@ module p2pc_ingress
     logic [BANKS-1:0] bank;
   } decoded_t;
 
+  // Carry of offset + Length - 1 out of the 10-bit DW offset, with Length 0 standing for 1024 DW. For
+  // Length 1 to 1023 the carry is set when offset + Length + 1023 reaches 2048. One row of adders with the
+  // constant turns the three operands into two and a prefix tree forms the carry, because a ripple chain
+  // here does not fit in I1.
+  function automatic logic page_carry(input logic [9:0] offset, input logic [9:0] length);
+    logic [10:0] generate_bits;
+    logic [10:0] propagate_bits;
+    logic [10:0] sum_bits;
+    logic [10:0] carry_bits;
+    sum_bits = {1'b0, ~(offset ^ length)};
+    carry_bits = {offset | length, 1'b0};
+    generate_bits = sum_bits & carry_bits;
+    propagate_bits = sum_bits | carry_bits;
+    for (int span = 1; span < 11; span = span * 2) begin
+      for (int i = 10; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    if (length == 10'd0) begin
+      return offset != 10'd0;
+    end
+    return generate_bits[10];
+  endfunction
+
   // the header fields that the check does not use are left unread
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic decoded_t decode(input logic [HDR_W-1:0] data, input logic [TAG_W-1:0] tag);
@@ -42,9 +67,12 @@ module p2pc_ingress
     logic [9:0]        length;
     logic [RID_W-1:0]  requester;
     logic              memory;
-    logic [61:0]       address_dw;
+    logic [PAGE_W-1:0] page_3dw;
+    logic [PAGE_W-1:0] page_4dw;
+    logic              carry_3dw;
+    logic              carry_4dw;
     logic [PAGE_W-1:0] start_page;
-    logic [10:0]       offset_sum;
+    logic              carry;
     logic [PAGE_W:0]   end_sum;
 
     format = data[HDR_DW0+29 +: 3];
@@ -54,17 +82,14 @@ module p2pc_ingress
     requester = data[HDR_DW1+16 +: RID_W];
     memory = (kind == 5'b00000) && !format[2];
 
-    // DW address, 4DW or 3DW form
-    if (format[0]) begin
-      address_dw = {data[HDR_DW2 +: 32], data[HDR_DW3+2 +: 30]};
-    end else begin
-      address_dw = {32'd0, data[HDR_DW2+2 +: 30]};
-    end
-    start_page = address_dw[61:10];
-
-    // last DW is at offset + Length - 1, where Length 0 stands for 1024 DW and wraps to 1023 here
-    offset_sum = {1'b0, address_dw[9:0]} + {1'b0, length - 10'd1};
-    end_sum = {1'b0, start_page} + {{PAGE_W{1'b0}}, offset_sum[10]};
+    // both address forms in parallel, chosen by Fmt[0] at the end
+    page_3dw = {32'd0, data[HDR_DW2+12 +: 20]};
+    page_4dw = {data[HDR_DW2 +: 32], data[HDR_DW3+12 +: 20]};
+    carry_3dw = page_carry(data[HDR_DW2+2 +: 10], length);
+    carry_4dw = page_carry(data[HDR_DW3+2 +: 10], length);
+    start_page = format[0] ? page_4dw : page_3dw;
+    carry = format[0] ? carry_4dw : carry_3dw;
+    end_sum = {1'b0, start_page} + {{PAGE_W{1'b0}}, carry};
 
     result.slot.valid = 1'b1;
     result.slot.checked = memory && (address_type == 2'b10);
@@ -108,9 +133,13 @@ module p2pc_ingress
   assign accept = hdr_valid && hdr_ready;
   assign hdr_ready = ready_q && !rst;
 
-  // decode both skid entries in order
-  assign head_decoded = decode(skid_data[skid_read], skid_tag[skid_read]);
-  assign second_decoded = decode(skid_data[!skid_read], skid_tag[!skid_read]);
+  // decode both skid entries where they stand, then put them in order
+  decoded_t [1:0] entry_decoded;
+
+  assign entry_decoded[0] = decode(skid_data[0], skid_tag[0]);
+  assign entry_decoded[1] = decode(skid_data[1], skid_tag[1]);
+  assign head_decoded = entry_decoded[skid_read];
+  assign second_decoded = entry_decoded[!skid_read];
 
   // window refill after this cycle's grants
   assign keep_older = window_valid[0] && !older_grant;
@@ -124,25 +153,24 @@ module p2pc_ingress
       skid_pop = room;
     end
 
-    window_next = window;
     window_valid_next = '0;
     window_load = '0;
     if (keep_older && keep_younger) begin
       window_valid_next = 2'b11;
     end else if (keep_older || keep_younger) begin
-      window_next[0] = keep_older ? window[0] : window[1];
-      window_next[1] = head_decoded;
       window_valid_next = {skid_pop != 2'd0, 1'b1};
       window_load[0] = !keep_older;
       window_load[1] = skid_pop != 2'd0;
     end else begin
-      window_next[0] = head_decoded;
-      window_next[1] = second_decoded;
       window_valid_next = {skid_pop == 2'd2, skid_pop != 2'd0};
       window_load[0] = skid_pop != 2'd0;
       window_load[1] = skid_pop == 2'd2;
     end
   end
+
+  // The data selects use the grants alone, because they fan out to every bit of the window.
+  assign window_next[0] = keep_younger ? window[1] : head_decoded;
+  assign window_next[1] = (keep_older || keep_younger) ? head_decoded : second_decoded;
 
   // skid pointers and ready
   assign skid_count_next = skid_count + {1'b0, accept} - skid_pop;

@@ -167,14 +167,10 @@ module p2pc_slice
   end
 
   // credits
-  localparam int RETURN_W = $clog2(BANKS + 1);
-
-  logic [1:0][3:0]     output_credit;
-  logic [3:0]          reservation;
-  logic [BANKS-1:0]    mq_return;
-  logic [RETURN_W-1:0] returned;
-  logic [2:0]          granted;
-  logic [1:0]          verdict_taken;
+  logic [1:0][3:0]  output_credit;
+  logic [3:0]       reservation;
+  logic [BANKS-1:0] mq_return;
+  logic [1:0]       verdict_taken;
 
   for (genvar p = 0; p < 2; p++) begin : g_output_credit
     assign verdict_taken[p] = verdict_valid[p] && verdict_ready[p];
@@ -187,20 +183,11 @@ module p2pc_slice
     ) u_output_credit (
       .clk     (clk),
       .rst     (rst),
-      .take    ({1'b0, older_grant[p]} + {1'b0, younger_grant[p]}),
+      .take    ({older_grant[p], younger_grant[p]}),
       .give    (verdict_taken[p]),
       .at_least(output_credit[p])
     );
   end
-
-  always_comb begin
-    returned = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      returned = returned + RETURN_W'(mq_return[b]);
-    end
-  end
-
-  assign granted = 3'(older_grant[0]) + 3'(older_grant[1]) + 3'(younger_grant[0]) + 3'(younger_grant[1]);
 
   p2pc_credit_counter #(
     .LIMIT     (MQ_ENTRIES),
@@ -210,8 +197,8 @@ module p2pc_slice
   ) u_reservation (
     .clk     (clk),
     .rst     (rst),
-    .take    (granted),
-    .give    (returned),
+    .take    ({older_grant, younger_grant}),
+    .give    (mq_return),
     .at_least(reservation)
   );
 

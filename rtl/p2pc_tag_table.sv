@@ -37,6 +37,7 @@ module p2pc_tag_table
   logic [TAG_W-1:0]              retire_tag_q;
   logic                          retire_hit;
   logic                          retire_epoch;
+  logic [1:0]                    release_q;
   logic [1:0][FORMED_W-1:0]      formed;
   logic [1:0][DRAIN_W-1:0]       drain;
   logic [1:0][DRAIN_W-1:0]       drain_next;
@@ -71,7 +72,7 @@ module p2pc_tag_table
         if (issue_q && (issue_tag_q == TAG_W'(t))) begin
           outstanding[t] <= 1'b1;
           tag_epoch[t] <= issue_epoch_q;
-        end else if (retire_hit && (retire_tag_q == TAG_W'(t))) begin
+        end else if (retire_q && (retire_tag_q == TAG_W'(t))) begin
           outstanding[t] <= 1'b0;
         end
       end
@@ -88,13 +89,22 @@ module p2pc_tag_table
     end
   end
 
+  // The count down of a retire waits a cycle behind the 256-way read, which only delays fence_done.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_q <= '0;
+      stray <= 1'b0;
+    end else begin
+      release_q[0] <= retire_hit && !retire_epoch;
+      release_q[1] <= retire_hit && retire_epoch;
+      stray <= retire_q && !outstanding[retire_tag_q];
+    end
+  end
+
   // drain counters
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      drain_next[e] = drain[e] + DRAIN_W'(formed[e]);
-      if (retire_hit && (retire_epoch == 1'(e))) begin
-        drain_next[e] = drain_next[e] - DRAIN_W'(1);
-      end
+      drain_next[e] = drain[e] + DRAIN_W'(formed[e]) - DRAIN_W'(release_q[e]);
     end
   end
 
@@ -102,19 +112,18 @@ module p2pc_tag_table
     if (rst) begin
       drain <= '0;
       drained <= 2'b11;
-      stray <= 1'b0;
     end else begin
       drain <= drain_next;
       drained[0] <= drain_next[0] == '0;
       drained[1] <= drain_next[1] == '0;
-      stray <= retire_q && !outstanding[retire_tag_q];
     end
   end
 
   // a retire only ever follows a counted direct verdict
   always_ff @(posedge clk) begin
-    if (!rst && retire_hit) begin
-      assert ((drain[retire_epoch] != '0) || (formed[retire_epoch] != '0));
+    if (!rst) begin
+      assert (!release_q[0] || (drain[0] != '0) || (formed[0] != '0));
+      assert (!release_q[1] || (drain[1] != '0) || (formed[1] != '0));
     end
   end
 

@@ -263,7 +263,6 @@ module p2pc_slice_front_tb;
   verdict_t [1:0]           verdict;
   logic [1:0]               verdict_epoch;
   logic [1:0]               verdict_taken;
-  logic [2:0]               returned;
 
   for (genvar p = 0; p < 2; p++) begin : g_lane
     p2pc_ingress #(
@@ -293,7 +292,7 @@ module p2pc_slice_front_tb;
     ) u_output_credit (
       .clk     (clk),
       .rst     (rst),
-      .take    ({1'b0, older_grant[p]} + {1'b0, younger_grant[p]}),
+      .take    ({older_grant[p], younger_grant[p]}),
       .give    (verdict_taken[p]),
       .at_least(output_credit[p])
     );
@@ -312,13 +311,6 @@ module p2pc_slice_front_tb;
     );
   end
 
-  always_comb begin
-    returned = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      returned = returned + 3'(mq_return[b]);
-    end
-  end
-
   p2pc_credit_counter #(
     .LIMIT     (MQ_ENTRIES),
     .TAKE_MAX  (4),
@@ -327,8 +319,8 @@ module p2pc_slice_front_tb;
   ) u_reservation (
     .clk     (clk),
     .rst     (rst),
-    .take    (3'(older_grant[0]) + 3'(older_grant[1]) + 3'(younger_grant[0]) + 3'(younger_grant[1])),
-    .give    (returned),
+    .take    ({older_grant, younger_grant}),
+    .give    (mq_return),
     .at_least(reservation)
   );
 
