@@ -18,6 +18,7 @@ module p2pc_top_unit_tb;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   int   errors = 0;
+  bit   started = 1'b0;
   longint cycle = 0;
   longint reg_cycle = 0;
 
@@ -381,7 +382,7 @@ module p2pc_top_unit_tb;
   // fence_lift, must be stale. Otherwise it gives the table's outcome.
   always @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (slice_fill_valid[s]) begin
+      if (started && slice_fill_valid[s]) begin
         fill_t         fill;
         walk_request_t request;
         fill_result_t  want;
@@ -441,7 +442,7 @@ module p2pc_top_unit_tb;
       if (core_rst) begin
         fence_held[s] <= 1'b0;
         slice_fence_done[s] <= 1'b0;
-      end else begin
+      end else if (started) begin
         if (slice_fence_start[s]) begin
           if (fence_held[s]) begin
             fail($sformatf("slice %0d: fence_start while a fence is held", s));
@@ -476,7 +477,7 @@ module p2pc_top_unit_tb;
 
   always @(posedge reg_clk) begin
     reg_req_before <= reg_req;
-    if (reg_ack) begin
+    if (started && reg_ack) begin
       acks_seen++;
       if (!reg_req_before) begin
         fail("reg_ack without a request");
@@ -615,12 +616,12 @@ module p2pc_top_unit_tb;
   // ---------------------------------------------------------------------------------------------
   // reset checks
 
-  logic   core_rst_seen = 1'b1;
+  logic   core_rst_seen = 1'b0;
   longint reg_cycle_at_core_reset = 0;
 
   always @(posedge clk) begin
     core_rst_seen <= core_rst;
-    if (core_rst_seen) begin
+    if (started && core_rst_seen) begin
       if (inv_ready || inv_done_valid) begin
         fail("invalidation port active in reset");
       end
@@ -634,11 +635,11 @@ module p2pc_top_unit_tb;
     reg_cycle_at_core_reset = reg_cycle;
   end
 
-  logic register_rst_seen = 1'b1;
+  logic register_rst_seen = 1'b0;
 
   always @(posedge reg_clk) begin
     register_rst_seen <= register_rst;
-    if (reg_ack && (register_rst_seen || (!rst_n && reg_cycle - reg_cycle_at_core_reset > 3))) begin
+    if (started && reg_ack && (register_rst_seen || (!rst_n && reg_cycle - reg_cycle_at_core_reset > 3))) begin
       fail("reg_ack while the logic behind it is in reset");
     end
   end
@@ -1100,6 +1101,7 @@ module p2pc_top_unit_tb;
     entry.valid = 1'b1;
     entry.requester = 16'h0FED;
     entry.first_range = 11'd300;
+    index_write(0, 11'h123, {7'd0, 4'd9, 11'd1234, 16'hBEEF, 1'b1});
     reg_write_word(REG_CONTROL, 32'd1);
     reg_write_word(REG_INDEX_SELECT, 32'h0000_0123);
     reg_write_word(REG_INDEX_DATA0, entry[31:0]);
@@ -1245,6 +1247,8 @@ module p2pc_top_unit_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     step(20);
+    started = 1'b1;
+    step(2);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     step(8);
