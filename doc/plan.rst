@@ -375,36 +375,36 @@ would have to be as tall as those macros and would make the die about 40% larger
      - 20
      - register port (``reg_clk`` side), clock and reset entry, scan pins
    * - slice 0
-     - 116
+     - 117
      -
    * - channel
      - 12
      - wires only, no cell rows
    * - slice 1
-     - 116
+     - 117
      -
    * - walker column
-     - about 165
+     - about 169
      - walker, index and range SRAMs, fence control, register block, statistics
    * - slice 2
-     - 116
+     - 117
      -
    * - channel
      - 12
      -
    * - slice 3
-     - 116
+     - 117
      -
    * - east column
      - 20
      - invalidation pins and their registers
    * - total
-     - 693
-     - 695 with the core margin of 1.08 um on each side
+     - 701
+     - 703 with the core margin of 1.08 um on each side
 
-The height is the slice's 251 um, the north routing strip of 25 um and the core margins, about 278 um in all.
-The width is then 2.5 times the height, about 695 um. The walker column needs at least 155 um for its macros and
-channels, and it takes whatever the outline leaves beyond that, about 165 um.
+The height is the slice's 254 um, the north routing strip of 25 um and the core margins, about 281 um in all.
+The width is then 2.5 times the height, about 703 um. The walker column needs at least 155 um for its macros and
+channels, and it takes whatever the outline leaves beyond that, about 169 um.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -425,11 +425,11 @@ walker-facing pins.
    * - cells, 70,000 at about 0.12 um2
      - 8,400 um2
      - first cut
-   * - with scan flops, repair buffers and clock tree (10%) and spares (1.5%)
-     - 9,380 um2
-     -
+   * - with scan flops, repair buffers and clock tree (18%) and spares (1.5%)
+     - 10,060 um2
+     - the growth seen from synthesis to the routed layout
    * - area for cells at 62% utilization
-     - 15,130 um2
+     - 16,230 um2
      -
    * - macro column, 4 x 46.8 tall and 33.25 wide
      - 187.2 x 33.25 um
@@ -438,14 +438,14 @@ walker-facing pins.
      - 191.2 x 35.25 um
      - 6,740 um2 each
    * - core area, cells and two columns
-     - 28,610 um2
+     - 29,710 um2
      -
-   * - outline at 116:251
-     - 115 x 249 um
-     - about 116 x 251 after rounding to rows and sites
+   * - outline at a height to width of 251:116
+     - 117 x 254 um
+     - rounded to rows and sites
 
-The centre between the two columns, about 45 um wide, holds the bank pipelines. What is left of the height
-above and below the columns, about 58 um, holds the south band (about 35 um) and the north band. The aspect
+The centre between the two columns, about 47 um wide, holds the bank pipelines. What is left of the height
+above and below the columns, about 62 um, holds the south band (about 38 um) and the north band. The aspect
 follows from the die: four slices, two channels, the walker column and the two side columns must fit 2.5 times
 the die height, and the slice height sets the die height. Utilization is standard-cell area (logic,
 buffers, clock tree, spares, taps, no fill) over the core area less macros and keep-outs, measured on the routed
@@ -478,7 +478,7 @@ each slice port 2s and then port 2s+1. Each port has its header (``hdrN_valid``,
 ``hdrN_tag`` bits ascending, ``hdrN_ready``), its retire (``retireN_valid``, ``retireN_tag``) and its verdict
 (``verdictN_valid``, ``verdictN_data``, ``verdictN_ready``), 173 pins in all. The invalidation pins
 (108) follow east of slice 3. All four slices are placed R0, so their south pins keep the same ascending order and
-sit directly above the top's pins. A slice has 346 south pins on 116 um, a pitch of 0.34 um, about one in seven
+sit directly above the top's pins. A slice has 346 south pins on 117 um, a pitch of 0.34 um, about one in seven
 M5 tracks. The register port, clocks, resets and scan pins are on the west edge.
 
 A slice has all its other pins on its north edge, under the strip: the walk and fill pins west of the clock
@@ -504,7 +504,7 @@ The slices have M1 and M2 rails following the cell rows, and M5 and M6 straps (f
 the M5 straps above them. The top has the same rails and straps in its own areas, and M7 straps over the whole
 die at a 10.8 um pitch, joined to the slices' M6 pins wherever they cross. M8 and M9 form a mesh that only
 carries power (first cut: 1.6 um straps at a 21.6 um pitch). It is fed from a bump array on M9 at a 40 um pitch,
-VDD and VSS alternating, 17 x 7 = 119 bumps over 695 x 278 um.
+VDD and VSS alternating, 17 x 7 = 119 bumps over 703 x 281 um.
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The top gets 2%
 for the path from the bumps through M9, M8 and M7 to the slices' M6 pins, since it carries the whole die's
@@ -548,8 +548,8 @@ Clocking
 --------
 
 ``clk`` enters on the west edge and runs as a trunk along the north strip to the die centre in the walker
-column. There it splits, at equal length, to the four slice clock pins: about 205 um to a point between slices 0
-and 1 (and between 2 and 3), then 64 um to each clock pin. The top's own leaves, in the walker column, the strip and
+column. There it splits, at equal length, to the four slice clock pins: about 207 um to a point between slices 0
+and 1 (and between 2 and 3), then 65 um to each clock pin. The top's own leaves, in the walker column, the strip and
 the side columns, are balanced against the slices' internal insertion delay, so every port register sees the
 same mean arrival. Port registers sit next to their pins on local leaves within 30 ps of that mean. SRAM clock
 pins hang on the register tree, not on a separate macro tree.
