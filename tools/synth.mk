@@ -61,6 +61,8 @@ eqcheck-top: $(TOP_SYNTH)/cyllene_p2pc.v $(PLACED_DEF_cyllene_p2pc)
 
 # $(1) top, $(2) its synthesis folder, $(3) its placed DEF or nothing
 # With two clocks the control rule is off, so glitches and crossings are left to the crossing check.
+# Where the RTL leaves a value open (x, an undriven net, a case without its default), the reference
+# holds x there, and any value of the netlist may match it.
 define equivalence
 	rm -rf $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/eqcheck/in
@@ -72,6 +74,8 @@ define equivalence
 	    tools/eqcheck/job.yaml.in > $(BUILD)/$(1)/eqcheck/job.yaml
 	$(if $(findstring reg_clk,$(CLOCKS_$(1))),cat tools/eqcheck/two_clocks.yaml >> $(BUILD)/$(1)/eqcheck/job.yaml)
 	$(if $(3),$(call placed_inputs,$(1),$(3)),$(call synthesized_inputs,$(1),$(2)))
+	if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " $(BUILD)/$(1)/eqcheck/reference.findings; then \
+	    sed -i "s/^golden_x: free/golden_x: dont_care/" $(BUILD)/$(1)/eqcheck/job.yaml; fi
 	cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	    || (tail -5 run.log; echo "eqcheck $(1): not proved equivalent"; exit 1)
 	@grep -h "Verdict" $(BUILD)/$(1)/eqcheck/run.log
@@ -79,7 +83,8 @@ endef
 
 define synthesized_inputs
 cp $(2)/reference/$(1).v $(BUILD)/$(1)/eqcheck/in/reference.v && \
-	cp $(2)/reference/$(1).v.boxes $(BUILD)/$(1)/eqcheck/in/reference.v.boxes&& \
+	cp $(2)/reference.findings $(BUILD)/$(1)/eqcheck/reference.findings && \
+	cp $(2)/reference/$(1).v.boxes $(BUILD)/$(1)/eqcheck/in/reference.v.boxes && \
 	cp $(2)/$(1).v $(BUILD)/$(1)/eqcheck/in/netlist.v
 endef
 
@@ -88,6 +93,7 @@ LEFS="$(PLATFORM_LEFS) $(MACRO_LEFS_$(1))" DEF=$(2) NETLIST=$(BUILD)/$(1)/eqchec
 	    openroad -no_init -exit tools/eqcheck/netlist_from_def.tcl > $(BUILD)/$(1)/eqcheck/export.log 2>&1 && \
 	python3 tools/eqcheck/drop_outputs.py $(BUILD)/$(1)/eqcheck/placed.v $(BUILD)/$(1)/eqcheck/in/netlist.v $(1) scan_out && \
 	$(GATESYN) ref --top $(1) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),--lib $(lib)) $(BOXES_$(1)) \
-	    --remove-port scan_out -o $(BUILD)/$(1)/eqcheck/in/reference.v $(RTL_FILES) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1 && \
+	    --remove-port scan_out --findings $(BUILD)/$(1)/eqcheck/reference.findings \
+	    -o $(BUILD)/$(1)/eqcheck/in/reference.v $(RTL_FILES) > $(BUILD)/$(1)/eqcheck/reference.log 2>&1 && \
 	cat tools/eqcheck/scan.yaml >> $(BUILD)/$(1)/eqcheck/job.yaml
 endef
