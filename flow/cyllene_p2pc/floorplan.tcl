@@ -179,6 +179,40 @@ foreach slice $slices {
   puts "floorplan: [llength [lsort -unique $members]] transport flops above [$slice getName]"
 }
 
+# Invalidation interface
+# The invalidation ports have the longest budgets from outside (390 ps), so the flops that
+# take or drive them stay in the south of the east column beside their pins, with the rest
+# of their module, the instances that share their name prefix. The fence then leaves that
+# module from a register, so its long way to the slices is wire alone.
+set port_flops {}
+foreach cell [concat \
+    [get_fanout -from [get_ports {inv_valid inv_data* inv_done_ready}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {inv_ready inv_done_valid inv_done_id*}] -startpoints_only -only_cells]] {
+  if {[get_full_name $cell] ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+    lappend port_flops [get_full_name $cell]
+  }
+}
+set prefix [lindex $port_flops 0]
+foreach name $port_flops {
+  while {[string first $prefix $name] != 0} {
+    set prefix [string range $prefix 0 end-1]
+  }
+}
+set prefix [string range $prefix 0 [string last . $prefix]]
+if {$prefix eq ""} {
+  error "the invalidation flops share no module"
+}
+set region [odb::dbRegion_create $block invalidation]
+odb::dbBox_create $region [expr {int($east_x * 1000)}] [$core yMin] [$core xMax] \
+  [expr {[$core yMin] + int($slice_height * 1000 / 3)}]
+set group [odb::dbGroup_create $region invalidation]
+foreach inst [$block getInsts] {
+  if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+  }
+}
+puts "floorplan: [llength [$group getInsts]] cells of $prefix in the east column"
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -44,8 +44,14 @@ if {$start in {floorplan global}} {
 
 # Repair and legalization
 # repair_design also builds the buffer tree of scan_en, which now reaches every flop.
+# Setup repair sizes and buffers only, so every logic cone stays as synthesized for the
+# equivalence check; the slack before it is logged to show what the wires alone cost.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+puts [format "placement: worst slack after repair_design %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 optimize_mirroring
