@@ -1,9 +1,9 @@
 // One bank of the range cache: four ways in two 64x256 SRAMs, valid bits and pseudo-LRU in flops.
-// Each cycle the bank starts one operation at I2: a new header from the lane arbiter, or, in a cycle that it
-// holds, a replay, a fill read or write, or a kill-scan read; idle cycles go to pending fills and scans. B2
-// compares the four ways and the fence and asks the miss queue for older entries of the chain, B3 registers
-// the verdict or the allocation, and B4 writes the queue entry. A fill is a read-modify-write of one row,
-// one at a time, and the kill scan waits for a started fill to write and blocks new ones until it ends.
+// Each cycle the bank starts one operation at I2: a new header from its lane arbiter or, in a cycle it holds,
+// a replay, a fill read or write or a kill-scan read, and idle cycles go to pending fills and scans. B2 compares
+// the ways and the fence and asks the miss queue for older entries of the chain, B3 registers the verdict or
+// the allocation, and B4 writes the queue entry. A fill is a read-modify-write of one row, one at a time, and
+// the kill scan reads no row while a fill's read-modify-write is under way.
 module p2pc_bank
   import p2pc_pkg::*;
 (
@@ -230,7 +230,11 @@ module p2pc_bank
   op_t  op_now;
 
   assign rmw_active = engine_state == ENGINE_ROW || engine_state == ENGINE_WRITE;
-  assign fill_read_allowed = engine_state == ENGINE_READ && !scan_busy && !fence_begin;
+  // A fill reads no row in the two cycles after a scan read, so its victim sample in B0 comes after the
+  // scan's valid-bit clear, and a scan reads no row while a fill's read-modify-write is under way.
+  logic [1:0] scan_recent;
+
+  assign fill_read_allowed = engine_state == ENGINE_READ && scan_recent == '0 && !fence_begin;
   assign scan_read_allowed = scan_pending && !rmw_active;
   assign held = held_op != OP_NONE;
 
@@ -261,15 +265,30 @@ module p2pc_bank
     endcase
   end
 
+  // scan and fill reads take turns at idle cycles
+  logic scan_turn;
+
   always_comb begin
     if (engine_state == ENGINE_WRITE) begin
       idle_op = OP_FILL_WRITE;
-    end else if (scan_read_allowed) begin
+    end else if (scan_read_allowed && (scan_turn || !fill_read_allowed)) begin
       idle_op = OP_SCAN;
     end else if (fill_read_allowed) begin
       idle_op = OP_FILL_READ;
     end else begin
       idle_op = OP_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_turn <= 1'b0;
+      scan_recent <= '0;
+    end else begin
+      if (idle && scan_read_allowed && fill_read_allowed) begin
+        scan_turn <= !scan_turn;
+      end
+      scan_recent <= {scan_recent[0], scan_now};
     end
   end
 
@@ -360,9 +379,11 @@ module p2pc_bank
                    && !rmw_active
                    && scan_wait >= 3'(SCAN_PERIOD - 1);
 
-  assign force_fill = engine_wait >= 5'(FILL_PATIENCE - 1)
-                   && ((engine_state == ENGINE_READ && fill_read_allowed)
-                    || engine_state == ENGINE_WRITE);
+  // While a scan is pending a fill starts only in idle cycles, and once started it writes at once, so the
+  // scan keeps its bank cycle in eight.
+  assign force_fill = (engine_state == ENGINE_READ && fill_read_allowed && !scan_pending
+                       && engine_wait >= 5'(FILL_PATIENCE - 1))
+                   || (engine_state == ENGINE_WRITE && (scan_pending || engine_wait >= 5'(FILL_PATIENCE - 1)));
 
   always_comb begin
     replay_grant = 1'b0;

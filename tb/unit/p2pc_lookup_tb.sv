@@ -93,6 +93,8 @@ module p2pc_lookup_tb;
   int  walked_count = 0;
 
   int  races = 0;
+  int  fills_in_scan = 0;
+  int  first_pass = 0;
   int  cancels = 0;
   logic [PAGE_W-1:0] stream_page = '0;
 
@@ -236,6 +238,14 @@ module p2pc_lookup_tb;
     end
     head = pending[found];
     pending.delete(found);
+    // The slot is sampled at the edge after its falling edge, and B3 registers the result three edges later.
+    if (cycle - head.issued < 4) begin
+      $display("ERROR cycle %0d: tag %0d verdict after %0d cycles", cycle, outcome.verdict.tag, cycle - head.issued);
+      errors++;
+    end
+    if (cycle - head.issued == 4) begin
+      first_pass++;
+    end
     resolved++;
     if (head.header.tag != outcome.verdict.tag) begin
       $display("ERROR cycle %0d: order, port %0d requester %0d expected tag %0d got %0d",
@@ -489,6 +499,9 @@ module p2pc_lookup_tb;
   always @(negedge clk) begin
     if (!rst) begin
       cancels += $countones(dut.u_miss_queue.fill_cancel_now) + int'(dut.u_miss_queue.fill_fenced && fill_valid);
+      for (int b = 0; b < BANKS; b++) begin
+        fills_in_scan += int'(dut.scan_busy[b] && dut.fill_done[b]);
+      end
     end
   end
 
@@ -514,8 +527,8 @@ module p2pc_lookup_tb;
       errors++;
       pending.delete();
     end
-    $display("%s: issued %0d resolved %0d walks %0d direct %0d fenced %0d walked %0d at cycle %0d", phase, issued,
-             resolved, walks, direct_count, fenced_count, walked_count, cycle);
+    $display("%s: issued %0d resolved %0d (%0d three edges after the slot) walks %0d direct %0d fenced %0d walked %0d at cycle %0d",
+             phase, issued, resolved, first_pass, walks, direct_count, fenced_count, walked_count, cycle);
   endtask
 
   // a single requester streams one page; after its first miss the chain must catch up to a verdict a cycle
@@ -590,7 +603,8 @@ module p2pc_lookup_tb;
     walk_delay_max = 14;
     issue_percent = 70;
     issuing = 1'b1;
-    for (int f = 0; f < 8; f++) begin
+    for (int f = 0; f < 10; f++) begin
+      issue_percent = f >= 8 ? 100 : 70;
       fence_pending = '0;
       fence_pending.requester = requester_id[$urandom_range(REQUESTERS - 1)];
       fence_pending.first_page = table_range[0][0].base_page;
@@ -605,7 +619,8 @@ module p2pc_lookup_tb;
       run_cycles(100);
     end
     drain("fence");
-    $display("fence: %0d fills met a fence start, %0d waiting fills cancelled", races, cancels);
+    $display("fence: %0d fills met a fence start, %0d waiting fills cancelled, %0d fills written during scans",
+             races, cancels, fills_in_scan);
     if (races == 0 || cancels == 0) begin
       $display("ERROR fence: the fill and fence race was not exercised");
       errors++;
@@ -618,7 +633,7 @@ module p2pc_lookup_tb;
     drain("disabled");
     check_enable = 1'b1;
 
-    if (errors == 0 && fences_done == 8) begin
+    if (errors == 0 && fences_done == 10) begin
       $display("LOOKUP UNIT PASS");
     end else begin
       $display("LOOKUP UNIT FAIL errors %0d fences %0d", errors, fences_done);
