@@ -1,6 +1,10 @@
 include = "signoff/cyllene_p2pc.limits.toml"
 design = "design.json"
 
+# where the slice's views are; an early run points this at the placed slice's
+[vars]
+slice_views = "build/p2pc_slice/route"
+
 [files]
 synth = "build/cyllene_p2pc/synth/cyllene_p2pc.v"
 def = "build/cyllene_p2pc/route/cyllene_p2pc.def"
@@ -31,9 +35,9 @@ model = ["models/fakeram7_2048x39.sv"]
 # the hardened slice, placed four times
 [[macro]]
 name = "p2pc_slice"
-lef = "build/p2pc_slice/route/p2pc_slice.lef"
-gds = "build/p2pc_slice/route/p2pc_slice.gds"
-lib = { slow = "build/p2pc_slice/route/p2pc_slice_ss.lib", typical = "build/p2pc_slice/route/p2pc_slice_tt.lib", fast = "build/p2pc_slice/route/p2pc_slice_ff.lib" }
+lef = "$slice_views/p2pc_slice.lef"
+gds = "$slice_views/p2pc_slice.gds"
+lib = { slow = "$slice_views/p2pc_slice_ss.lib", typical = "$slice_views/p2pc_slice_tt.lib", fast = "$slice_views/p2pc_slice_ff.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -46,6 +50,16 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, and the tester drives both resets on its own clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.acknowledge_level"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_host_held.q", "u_reg_block.u_read_data.q"]
+reason = "address, write data and read data stay stable while the level that qualifies them crosses, and the capturing clock gate opens only on that level synchronized"
 
 [[inserted]]
 hold = { scan_en = 0 }
