@@ -33,12 +33,17 @@ bench-top:
 EARLY_p2pc_slice = $(or $(PLACED_DEF_p2pc_slice),$(SLICE_SYNTH)/p2pc_slice.v)
 EARLY_cyllene_p2pc = $(or $(PLACED_DEF_cyllene_p2pc),$(TOP_SYNTH)/cyllene_p2pc.v)
 
+# The top's early run reads the placed slice's views once all three corners are written.
+SLICE_VIEW_DIR = $(patsubst %/,%,$(dir $(SLICE_LIB)))
+SLICE_VIEWS = $(wildcard $(foreach corner,ss tt ff,$(SLICE_VIEW_DIR)/p2pc_slice_$(corner).lib))
+EARLY_SLICE_VIEWS = $(if $(filter 3,$(words $(SLICE_VIEWS))),-D slice_views=$(SLICE_VIEW_DIR))
+
 .PHONY: early early-slice early-top
 early: early-slice early-top
 early-slice: $(EARLY_p2pc_slice)
 	$(SIGNOFF) run signoff/p2pc_slice.toml --early $< --out $(BUILD)/signoff/early-p2pc_slice
 early-top: $(EARLY_cyllene_p2pc)
-	$(SIGNOFF) run signoff/cyllene_p2pc.toml --early $< --out $(BUILD)/signoff/early-cyllene_p2pc
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml --early $< $(EARLY_SLICE_VIEWS) --out $(BUILD)/signoff/early-cyllene_p2pc
 
 # protocol models
 .PHONY: model
