@@ -5,9 +5,10 @@ proc point_distance {a b} {
 }
 
 # Group sites: the grid points of the given pitch that have a flop within reach, moved onto
-# the nearest flop, then one more site for every flop still out of reach.
+# the nearest flop, then one more site for every flop still out of reach. A site is x, y and
+# the placement group of its flop, so that spares beside grouped flops may stand in their region.
 proc spare_sites {flops pitch reach} {
-  set points [lmap flop $flops {inst_centre $flop}]
+  set points [lmap flop $flops {list {*}[inst_centre $flop] [$flop getGroup]}]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set x_low [tcl::mathfunc::min {*}$xs]
@@ -72,7 +73,7 @@ proc insert_spares {sites gate_list gates_per_group flops_per_group clock_net sc
   set count 0
   set group 0
   foreach site $sites {
-    lassign $site x y
+    lassign $site x y flop_group
     set location [list [expr {int($x * 1000)}] [expr {int($y * 1000)}]]
 
     set tie [odb::dbInst_create $block [$db findMaster $tie_master] "spare_${group}_tie"]
@@ -81,6 +82,7 @@ proc insert_spares {sites gate_list gates_per_group flops_per_group clock_net sc
     $tie setLocation {*}$location
     $tie setPlacementStatus PLACED
     $tie setDoNotTouch 1
+    set members [list $tie]
     incr count
 
     for {set index 0} {$index < $gates_per_group} {incr index} {
@@ -94,6 +96,7 @@ proc insert_spares {sites gate_list gates_per_group flops_per_group clock_net sc
       $inst setLocation {*}$location
       $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
+      lappend members $inst
       incr count
     }
 
@@ -105,7 +108,13 @@ proc insert_spares {sites gate_list gates_per_group flops_per_group clock_net sc
       $flop setLocation {*}$location
       $flop setPlacementStatus PLACED
       lappend spare_flops $flop
+      lappend members $flop
       incr count
+    }
+    if {$flop_group ne "NULL"} {
+      foreach member $members {
+        $flop_group addInst $member
+      }
     }
     incr group
   }
