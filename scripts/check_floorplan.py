@@ -443,7 +443,7 @@ class Checker:
                             return "flop", inst
                         if master == "p2pc_slice" and pin == f"scan_in[{index}]":
                             return "slice", inst
-                        if re.match(r"(BUF|HB)", master) and pin == "A":
+                        if re.match(r"(BUF|HB|INV)", master) and pin == "A":
                             stack.append(net_of.get((inst, "Y")))
                 return None, None
 
