@@ -147,8 +147,9 @@ def bbox(component, macros):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, tolerance=1e-6):
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and
+            a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
 
 
 def is_tap(master):

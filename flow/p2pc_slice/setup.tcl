@@ -39,7 +39,8 @@ set scan_clock clk
 set scan_chains 8
 set sync_first_stage {stage1}
 set spare_pitch 30.0
-set spare_reach 25.0
+# Sites are chosen 5 um inside the 25 um reach, for the moves of legalization.
+set spare_reach 20.0
 set spare_gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
   AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
   XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R}
