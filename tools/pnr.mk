@@ -60,7 +60,7 @@ $(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/placed.def &: $(TOP_DIR)/floorplan/
 IMAGE_SCALER ?= magick
 %/placed.png: %/placed.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(if $(findstring cyllene,$*),$(TOP_LEFS),$(SLICE_LEFS))" DEF=$*/placed.def \
-	  IMAGE=$*/placed_full.png WIDTH=$(if $(findstring cyllene,$*),2400,1000) \
+	  IMAGE=$*/placed_full.png WIDTH=$(if $(findstring cyllene,$*),3200,1000) \
 	  $(IMAGE_TOOL) -exit scripts/layout_image.tcl > $*/image.log 2>&1 || { tail -20 $*/image.log; exit 1; }
 	$(IMAGE_SCALER) $*/placed_full.png -resize $(if $(findstring cyllene,$*),1200x,500x) -colors 32 $@
 
