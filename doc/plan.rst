@@ -215,9 +215,10 @@ because one bus fans out to four partitions across the die.
 Fence control
 ~~~~~~~~~~~~~
 
-The fence control takes one invalidation at a time. It registers the command at the east-column pins, forms the
-fence (``last_page`` with a saturating add), sends ``fence_start`` with the fence to all slices and starts the
-walker's stale marking. It ignores ``fence_done`` for 8 cycles after ``fence_start``, longer than the transport
+The fence control takes one invalidation at a time. It sits in the south of the east column beside the
+invalidation pins, whose 390 ps budgets leave little for wire, and the fence leaves it from a register, so the
+long way to the slices and the walker is wire and transport stages only. It forms the fence (``last_page`` with a
+saturating add), sends ``fence_start`` with the fence to all slices and starts the walker's stale marking. It ignores ``fence_done`` for 8 cycles after ``fence_start``, longer than the transport
 round trip, so a level left over from the previous fence cannot end the new one. When all four slices report
 done it sends ``fence_lift``, ends the stale marking and returns ``inv_done_valid``. Only after the completion's
 transfer does it raise ``inv_ready`` again.
@@ -385,7 +386,7 @@ would have to be as tall as those macros and would make the die about 40% larger
      -
    * - walker column
      - about 169
-     - walker, index and range SRAMs, fence control, register block, statistics
+     - walker, index and range SRAMs, register block, statistics
    * - slice 2
      - 117
      -
@@ -397,7 +398,7 @@ would have to be as tall as those macros and would make the die about 40% larger
      -
    * - east column
      - 20
-     - invalidation pins and their registers
+     - invalidation pins and the fence control
    * - total
      - 701
      - 703 with the core margin of 1.08 um on each side
@@ -458,7 +459,8 @@ All six macros hang from the north edge of the column, next to the strip. The tw
 outside with their pins facing in. The four 256x256 macros stand in two stacks of two (168 um tall) with their
 pins facing a middle channel of at least 24 um, where the range compare sits. Macros, halos and channels take
 at least 155 um of width and about 170 um of height. The walker, fence control, register block and counters,
-about 25,000 cells or 4,840 um2 at 62%, fit in the band of about 80 um below them and in the middle channel.
+about 25,000 cells or 4,840 um2 at 62% with the fence control, fit in the band of about 80 um below them and in
+the middle channel.
 
 North routing strip
 ~~~~~~~~~~~~~~~~~~~
@@ -573,12 +575,13 @@ stay within one clock domain, and no chain ends on the first stage of a synchron
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables every clock gate.
 
 Spare groups of gates and scan flops make about 1.5% of the instances at each level, about 1,050 in a slice
-and 375 at the top. Every flop must be within 25 um of a group. The groups stand on a square grid at a 30 um
-pitch, wherever a flop is within reach, which puts every point within 21 um of a grid point. A flop still out of
-reach gets a group of its own. Each group holds two scan flops, a tie cell and a mix of simple gates
-(NAND2, NOR2, inverters, AOI22, OAI22, AND2, OR2, XOR2, AO22 and a buffer), with as many gates as the 1.5% share
-allows and at least four. A slice has about 36 grid points with flops in reach, so about 26 gates a group. The
-top has more, smaller groups.
+and 375 at the top. Every flop must be within 25 um of a group. The groups stand on a square grid (30 um pitch
+in the slice, 35 um at the top) at each grid point that has a flop within 20 um, and a flop still farther away
+gets a group of its own. The 5 um below the limit allow for legalization. A group holds scan flops (two in a
+slice, one at the top), a tie cell and simple gates (NAND2, NOR2, inverters, AOI22, OAI22, AND2, OR2, XOR2,
+AO22 and a buffer), as many as the 1.5% share allows, at least four in a slice and three at the top. A slice
+has about 36 grid points with flops in reach, so about 26 gates a group. At the top the flops are spread over
+the strip, the walker column and the east column, so the groups are more and smaller.
 
 Spare flops sit on existing clock leaves and scan chains with their inputs tied. Stepping A1 uses them for a
 round-robin arbiter in each bank (one flop and a few gates a bank) and for the sticky fenced bit in ``STATUS``
