@@ -458,9 +458,9 @@ Walker column
 All six macros hang from the north edge of the column, next to the strip. The two 2048x39 macros stand on the
 outside with their pins facing in. The four 256x256 macros stand in two stacks of two (168 um tall) with their
 pins facing a middle channel of at least 24 um, where the range compare sits. Macros, halos and channels take
-at least 155 um of width and about 170 um of height. The walker, fence control, register block and counters,
-about 25,000 cells or 4,840 um2 at 62% with the fence control, fit in the band of about 80 um below them and in
-the middle channel.
+at least 155 um of width and about 170 um of height. The walker, register block and counters, most of the
+top's 25,000 cells (4,840 um2 at 62% for all of them), fit in the band of about 80 um below them and in the
+middle channel.
 
 North routing strip
 ~~~~~~~~~~~~~~~~~~~
