@@ -1,6 +1,9 @@
 # Saving and reporting a stage
 
+# Cells added since the grid was built (scan flops, spares, buffers) get their supply pins
+# joined before each save.
 proc save_stage {folder name} {
+  global_connect
   file mkdir $folder
   write_db [file join $folder $name.odb]
   write_def [file join $folder $name.def]
