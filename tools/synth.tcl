@@ -1,5 +1,4 @@
-# gatesyn script of one level: gatesyn tools/synth.tcl TOP OUT_DIR SDC BLOCK_LIB RTL_FILES..
-# BLOCK_LIB is the timing view of the hardened slice at the top level, or "none".
+# Synthesis of one level at SS: gatesyn tools/synth.tcl TOP OUT_DIR SDC BLOCK_LIB RTL_FILES..
 
 lassign $argv top out_dir sdc block_lib
 set rtl_files [lrange $argv 4 end]
@@ -28,6 +27,8 @@ if {$top eq "cyllene_p2pc"} {
 foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
+
+# the placed slice's timing view at the top, where given
 if {$block_lib ne "none"} {
     read_liberty $block_lib
 }
@@ -59,7 +60,8 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $out_dir/stages
+# High effort gave 5% fewer cells on the slice for four times the run time (40 s).
+synthesize -effort high -stages $out_dir/stages
 
 # results
 write_netlist $out_dir/$top.v
