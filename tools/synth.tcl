@@ -54,6 +54,11 @@ read_rtl -top $top {*}$boxes $rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port delays count from the mean clock arrival at the registers, so the registers' clock is taken
+# at the ports' time. Without this the estimate charged the whole clock tree (159 ps) to every port
+# path and missed the slice's clock by 101 ps on paths that sign-off times 150 ps shorter.
+set_clock_latency 0 [all_clocks]
+
 # instantiated clock gates, also those always enabled
 set gates [get_cells -hierarchical -filter {ref_name == ICGx1_ASAP7_75t_R}]
 if {[llength $gates]} {
