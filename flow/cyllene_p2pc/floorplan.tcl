@@ -130,8 +130,8 @@ place_pin_row $west_pins left $west_pin_layer [expr {$core_y + 20.0}] [expr {$co
 # Transport stages
 # A slice's transport stage is the flops that drive or take its north pins, directly or
 # through buffers, leaving out the nets that reach ports or other slices (clock, reset, test
-# and scan). Each slice's stage is kept in the north strip above it, so the slice side
-# of every stage is short and the long wire is left to the walker and fence control side.
+# and scan). All stages are kept in the north strip, free to move along it: a region above
+# each slice alone left the walker side of the far slices' stages 200 ps short.
 proc stage_flops {net depth} {
   set flops {}
   foreach iterm [$net getITerms] {
@@ -153,7 +153,9 @@ proc stage_flops {net depth} {
   return $flops
 }
 
-set die_top [[$block getDieArea] yMax]
+set region [odb::dbRegion_create $block transport]
+odb::dbBox_create $region [$core xMin] [[[lindex $slices 0] getBBox] yMax] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region transport]
 foreach slice $slices {
   set box [$slice getBBox]
   set members {}
@@ -170,13 +172,10 @@ foreach slice $slices {
       lappend members {*}[stage_flops $net 2]
     }
   }
-  set region [odb::dbRegion_create $block "[$slice getName]_stage"]
-  odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [[$block getCoreArea] yMax]
-  set group [odb::dbGroup_create $region "[$slice getName]_stage"]
   foreach inst [lsort -unique $members] {
     $group addInst $inst
   }
-  puts "floorplan: [llength [lsort -unique $members]] transport flops above [$slice getName]"
+  puts "floorplan: [llength [lsort -unique $members]] transport flops of [$slice getName] in the north strip"
 }
 
 # Invalidation interface
