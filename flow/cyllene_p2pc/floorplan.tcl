@@ -60,9 +60,9 @@ puts [format "floorplan: die %.2f x %.2f um, slices %.2f x %.2f um, walker colum
 # the north strip: index macros on the outside with pins facing in, the range table in
 # two stacks whose pins face the middle channel, where the range compare sits.
 # Slice corners sit on a 0.432 um grid, the common pitch of sites and M5 tracks, so that
-# their pins stay on the top's tracks.
+# their pins stay on the top's tracks. Rounding down keeps the channels at 12 um or less.
 proc on_grid {value} {
-  return [expr {round($value / 0.432) * 0.432}]
+  return [expr {floor($value / 0.432 + 1e-9) * 0.432}]
 }
 set first_x [on_grid [expr {$core_x + $west_column}]]
 set walker_x [expr {$first_x + 2 * $slice_width + $slice_channel}]
