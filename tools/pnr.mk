@@ -62,7 +62,11 @@ IMAGE_SCALER ?= magick
 	QT_QPA_PLATFORM=offscreen LEFS="$(if $(findstring cyllene,$*),$(TOP_LEFS),$(SLICE_LEFS))" DEF=$*/placed.def \
 	  IMAGE=$*/placed_full.png WIDTH=$(if $(findstring cyllene,$*),3200,1000) \
 	  $(IMAGE_TOOL) -exit scripts/layout_image.tcl > $*/image.log 2>&1 || { tail -20 $*/image.log; exit 1; }
-	$(IMAGE_SCALER) $*/placed_full.png -resize $(if $(findstring cyllene,$*),1200x,500x) -colors 32 $@
+	$(IMAGE_SCALER) $*/placed_full.png -resize $(if $(findstring cyllene,$*),1200x,400x) -colors 16 $@
+
+doc/images/%_placed.png: $(BUILD)/%/place/placed.png
+	mkdir -p $(@D)
+	cp $< $@
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
@@ -74,7 +78,7 @@ place-slice: $(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/p2pc_slice.lef
 views-slice: $(SLICE_DIR)/place/p2pc_slice.lef
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 place-top: $(TOP_DIR)/place/placed.odb
-layout-images: $(SLICE_DIR)/place/placed.png $(TOP_DIR)/place/placed.png
+layout-images: doc/images/p2pc_slice_placed.png doc/images/cyllene_p2pc_placed.png
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
