@@ -32,7 +32,7 @@ TOP_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/
 # PLACE_FROM=global or scan starts placement again from that saved step.
 define pnr_step
 	mkdir -p $(dir $(2))
-	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) \
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) $(5) \
 	  $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
@@ -46,6 +46,12 @@ $(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/placed.def &: $(SLICE_DIR)/floo
 
 $(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_DIR)/place/placed.odb flow/p2pc_slice/views.tcl
 	$(call pnr_step,flow/p2pc_slice/views.tcl,$(SLICE_DIR)/place/views.log,$(SLICE_NETLIST),$(SLICE_SDC))
+
+# The clock step runs as two sessions: the tree, then timing repair against the port delays
+# that now count from the tree's mean arrival.
+$(SLICE_DIR)/clock/clocked.odb $(SLICE_DIR)/clock/clocked.def &: $(SLICE_DIR)/place/placed.odb flow/p2pc_slice/clock.tcl
+	$(call pnr_step,flow/p2pc_slice/clock.tcl,$(SLICE_DIR)/clock/tree.log,$(SLICE_NETLIST),$(SLICE_SDC),CLOCK_STEP=tree)
+	$(call pnr_step,flow/p2pc_slice/clock.tcl,$(SLICE_DIR)/clock/repair.log,$(SLICE_NETLIST),$(SLICE_SDC),CLOCK_STEP=repair)
 
 # top
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
@@ -71,11 +77,12 @@ doc/images/%_placed.png: $(BUILD)/%/place/placed.png
 # floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
 
-.PHONY: floorplan-slice place-slice views-slice floorplan-top place-top layout-images \
+.PHONY: floorplan-slice place-slice views-slice clock-slice floorplan-top place-top layout-images \
   check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
 floorplan-slice: $(SLICE_DIR)/floorplan/floorplan.odb
 place-slice: $(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/p2pc_slice.lef
 views-slice: $(SLICE_DIR)/place/p2pc_slice.lef
+clock-slice: $(SLICE_DIR)/clock/clocked.odb
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 place-top: $(TOP_DIR)/place/placed.odb
 layout-images: doc/images/p2pc_slice_placed.png doc/images/cyllene_p2pc_placed.png
