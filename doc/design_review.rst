@@ -30,13 +30,14 @@ run with ``make model``.
        stale data.
      - serious
      - One fill read-modify-write a bank at a time. Valid bits are sampled in the cycle of the SRAM read.
-     - ``test=miss_fill`` (back-to-back fills to one set after an invalidation), ``model/pipeline.m``
+     - ``test=miss_fill`` (back-to-back fills to one set after an invalidation), ``test=fence_fill_race``,
+       ``model/pipeline.m``
    * - R3
      - Allocation at B3 with pipelines that never stall let two misses meet one free miss-queue entry, and a
        header was lost.
      - serious
      - Every header reserves an entry at I2 and returns it if it leaves B3 without allocating.
-     - ``test=queue_full`` with an assertion that the queue never overflows
+     - ``test=queue_full`` with an assertion that the queue never overflows, ``model/pipeline.m``
    * - R4
      - The kill scan starved under a single requester streaming one header a cycle, and completion never came.
      - serious
@@ -68,7 +69,8 @@ run with ``make model``.
      - serious
      - The ordering compare moves to B2 with a bypass for allocations in flight. B3 registers the allocation and
        B4 writes the entry. The queue logic sits at mid-height of the slice.
-     - placed timing of the slice at SS, in ``runs/``
+     - placed timing of the slice at SS, in ``runs/``. The order of the moved compare: ``test=order``,
+       ``model/pipeline.m``
    * - R9
      - The port budgets seemed to leave no room for 400 ps of clock insertion, and a minimum input delay of 0
        seemed to need 250 ps of hold delay on every bit.
@@ -104,6 +106,8 @@ run with ``make model``.
      - serious
      - Fills and the fence share the transport stages. Waiting fills of the fenced requester are cancelled at
        ``fence_start``, and a read-modify-write that has begun finishes before the bank's scan reads any set.
+       The walker answers stale every walk of the fenced requester that it holds during the fence, even after
+       the lift.
      - ``test=fence_fill_race``, ``model/messages.m``
    * - S2
      - A request that wraps past the top of the address space passed the range check, because its end page
@@ -117,7 +121,7 @@ run with ``make model``.
      - serious
      - Fixed in the specification: ``rst_n`` stays asserted until the switch has retired or discarded every
        direct request issued before the reset.
-     - ``test=core_reset``
+     - ``test=core_reset``, ``model/messages.m``
    * - S4
      - With two overlapping valid ranges of one requester, the verdict depended on which of them was cached.
      - minor

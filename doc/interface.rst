@@ -753,15 +753,17 @@ The fence runs as follows.
 1. At the command's transfer (edge h) ``inv_ready`` falls and ``STATUS[8]`` is set.
 2. The fence control sends ``fence_start`` with ``fence_data`` to every slice through the transport stages
    that also carry the fills, so fills and the fence reach each slice in the order in which they left the top.
-   From the cycle in which ``fence_start`` enters those stages until ``fence_lift`` does, every fill of the
-   fenced requester that enters them carries ``FILL_STALE``, whether its walk was held, under way or newly
-   received.
+   The walker answers ``FILL_STALE`` to every walk of the fenced requester that it holds when the fence starts
+   or receives while the fence stands, even when the answer leaves after the lift. No granted fill of that
+   requester therefore enters the transport stages in or after the cycle of ``fence_start`` until the last
+   walk held during the fence has been answered.
 3. At ``fence_start`` a slice flips its epoch and loads the fence for rule 3 in the same cycle. It cancels
    every fill of the fenced requester that waits in the slice, including one that arrives in the same cycle as
    ``fence_start``, and the entry replays as on ``FILL_STALE``. A fill whose read-modify-write has begun
    finishes its write.
 4. Each bank then runs a kill scan. It reads all 64 sets and clears the valid bit of every way of the fenced
-   requester whose [``base_page``, ``limit_page``] overlaps the fence. A pending scan takes idle bank cycles,
+   requester whose [``base_page``, ``limit_page``] overlaps the fence, judged by the scan's own read of the
+   set (a way that was not valid then is left alone). A pending scan takes idle bank cycles,
    and at least one bank cycle in eight under any load, so a scan ends within 512 cycles.
 5. ``fence_done`` of a slice is 1 while it holds a fence whose scans are done and whose old-epoch counters of
    both ports are 0. It is 0 after ``fence_lift`` and after reset.
@@ -978,12 +980,15 @@ Where requests meet
      - one read-modify-write a bank at a time, so the second reads the row after the first has written it. It
        takes the first invalid way, else the pseudo-LRU victim
    * - an invalidation and a walk
-     - the walk of the fenced requester gets ``FILL_STALE`` if its fill enters the transport stages in or after
-       the cycle of ``fence_start``. Walks of other requesters are not affected
+     - a walk of the fenced requester that the walker holds at any time while the fence stands is answered
+       ``FILL_STALE``, even after the lift, because it may have read the table before the host changed it.
+       Walks of other requesters are not affected
    * - an invalidation and a fill
      - a fill of the fenced requester that reaches the slice before or with ``fence_start`` is cancelled
        unless its read-modify-write has begun, in which case the write finishes before the bank's scan reads
-       any set. Fills of other requesters go on during the scan, in a free order against it
+       any set. Fills of other requesters go on during the scan, in a free order against it. A fill that takes,
+       as its victim, a way that the scan has just read and is about to clear loses its new entry, which costs
+       its requester one more walk
    * - an invalidation and a replay
      - a replay decided at B3 before the fence is loaded belongs to the old epoch, and a direct one is waited
        for. After, rule 3 applies

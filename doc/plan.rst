@@ -199,9 +199,11 @@ Software places a list of more than eight ranges at a multiple of eight, so a wa
 groups. The walker still walks any placement, more slowly. A register table command takes the SRAM port
 between two walks, ahead of any walk that waits, so a walk sees an entry wholly old or wholly new.
 
-While a fence stands, the walker turns every response of the fenced requester into ``FILL_STALE``. It applies
-this where a response enters the transport stages, so a response formed before the fence but sent after
-``fence_start`` is caught too.
+While a fence stands, the walker answers every walk of the fenced requester ``FILL_STALE``. It marks each such
+walk that it holds when the fence starts, or receives while the fence stands, and keeps the mark until it
+answers, even after the lift. A check made only as a response leaves is not enough, because a walk that read
+the old range before the host changed the table could be held while a whole fence starts and lifts. The
+message model found this case.
 
 Transport
 ~~~~~~~~~
@@ -647,6 +649,27 @@ Verification
 
 The top-level testbench is written from the interface document and checks every verdict against a reference
 model that predicts decisions from the tables, the fence and the enable bit. Its runs are listed, with the
-cases each covers, in the Cyllene-P2PC design review. The fence, drain and ordering rules are also model-checked
-with two Murphi models (``model/messages.m`` for the messages between slices, walker, fence control and egress,
-and ``model/pipeline.m`` for one slice's bank pipeline and miss queue cycle by cycle), run by ``make model``.
+cases each covers, in the Cyllene-P2PC design review.
+
+The fence, drain and ordering rules are model-checked with two Murphi models, run by ``make model``.
+``model/messages.m`` holds two slices of one bank and one port each, the walker, the fence control and the
+switch, with one requester, two pages in two ranges, two tags a port, one invalidation and one core reset. It
+checks that no page goes direct after the completion that covered it, that nothing issued under the old range
+is outstanding at completion, that the drain counters stay in range, verdict order, and that the invalidation
+and every header complete. ``model/pipeline.m`` holds one bank cycle by cycle, with a miss queue of two entries,
+one set of two ways and two requesters, and checks verdict order, that the queue never overflows, that no hit
+uses a way that was not valid when read, and that the queue and pipeline always drain. Each fix of the review
+can be switched off, and each then gives the counterexample that its testbench run repeats.
+
+The models leave out the enable bit, bypass headers, wrapping requests, the second lane, the pseudo-LRU, more
+than one bank and a second invalidation. Forced fill and scan cycles are a free choice in any cycle, which
+covers every forced pattern. With three miss-queue entries the pipeline model does not finish within ten
+minutes, so it runs with two. The chain-order check at B3 gives no counterexample at that size, and the
+``order`` run covers it.
+
+Writing the models settled these rules, which the interface document states:
+
+- A standing fence comes before the mark of a no-range or no-permit fill, and the mark before the cached ways.
+- A header that joined a chain walks only if its replay misses.
+- The walker keeps its stale mark from the fence's start until it answers the walk.
+- A kill scan clears a way only if it was valid and matched in the scan's own read.
