@@ -1,10 +1,9 @@
 Cyllene-P2PC design review
 ==========================
 
-The plan was reviewed twice by readers who had no part in it and worked concrete cases through it. Rows R1 to
-R12 come from the review of the plan before design work, and rows S1 to S4 from the second review of the plan
-and the interface document. Each fix is carried by the Cyllene-P2PC design plan and the Cyllene-P2PC interface
-document. No requirement was eased. Testbench runs are named by their ``test=`` argument, and the Murphi models
+The plan was reviewed by readers who had no part in it and worked concrete cases through it. Rows R1 to R12
+come from the review before design work, and rows S1 to S4 from a second review. Each fix is carried by the
+Cyllene-P2PC design plan and the Cyllene-P2PC interface document. No requirement was eased. Testbench runs are named by their ``test=`` argument, and the Murphi models
 run with ``make model``.
 
 .. list-table::
