@@ -6,7 +6,7 @@ const
   WAYS : 2;
   CHANNEL_DEPTH : 4;
 
-  -- fixes; the counterexample runs switch one off at a time
+  -- fixes, switched off one at a time by the counterexample runs
   CANCEL_WAITING_FILLS : true;
   SCAN_AFTER_FILL_WRITE : true;
   WALKER_STICKY_STALE : true;
@@ -20,7 +20,7 @@ type
   Count : 0..TAGS;
   Epoch : 0..1;
 
-  -- page 0 lies in range A, which the invalidation covers; page 1 lies in range B
+  -- page 0 lies in range A, which the invalidation covers, and page 1 in range B
   Page : 0..1;
   RangeId : enum { RANGE_A, RANGE_B };
 

@@ -6,7 +6,7 @@ const
   WAYS : 2;
   SEQUENCE : 4;
 
-  -- fixes; the counterexample runs switch one off at a time
+  -- fixes, switched off one at a time by the counterexample runs
   RESERVE_AT_I2 : true;
   ORDER_BYPASS_B3_B4 : true;
   VALID_AT_B0 : true;
@@ -232,7 +232,7 @@ ruleset slot : Slot; requester : Requester; replay : EntryId; fill : 0..ENTRIES;
       end;
     end;
 
-    -- B3: decision, or allocation registered; B4 holds only allocations
+    -- B3: decision, or allocation registered for B4
     alias op : stage[B3] do
       if op.slot = SLOT_HEADER then
         if op.join | (!op.hit & !(fence_held & op.requester = 0)) then
@@ -381,7 +381,7 @@ ruleset slot : Slot; requester : Requester; replay : EntryId; fill : 0..ENTRIES;
     end;
     next[B0] := issued;
 
-    -- walk response; the walker answers stale while the fence stands
+    -- walk response, stale for the fenced requester while the fence stands
     if fill != ENTRIES then
       if fence_held & entry[fill].requester = 0 then
         cover "stale walk response" true;
