@@ -75,7 +75,10 @@ module p2pc_bank
   output logic                        engine_ready,
   input  logic                        load_valid,
   input  logic [MQ_W-1:0]             load_entry,
+  // the engine keeps the range without its constant valid and reserved bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  range_entry_t                load_range,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SET_W-1:0]            load_set,
   output logic                        fill_done,
   output logic [MQ_W-1:0]             fill_done_entry,
@@ -149,6 +152,17 @@ module p2pc_bank
   logic [SET_W-1:0] engine_set;
   logic [1:0]       engine_way;
   range_entry_t     engine_range;
+
+  typedef struct packed {
+    logic              write_permit;
+    logic              read_permit;
+    logic [2:0]        peer;
+    logic [PAGE_W-1:0] limit_page;
+    logic [PAGE_W-1:0] base_page;
+    logic [RID_W-1:0]  requester;
+  } engine_load_t;
+
+  engine_load_t     engine_load;
   logic [RANGE_W-1:0] engine_sibling;
   logic [4:0]       engine_wait;
 
@@ -352,6 +366,18 @@ module p2pc_bank
     end
   end
 
+  // the valid field of a cached range is 1 and the reserved bits are 0, so they are not kept
+  always_comb begin
+    engine_range = '0;
+    engine_range.valid = 1'b1;
+    engine_range.requester = engine_load.requester;
+    engine_range.base_page = engine_load.base_page;
+    engine_range.limit_page = engine_load.limit_page;
+    engine_range.peer = engine_load.peer;
+    engine_range.read_permit = engine_load.read_permit;
+    engine_range.write_permit = engine_load.write_permit;
+  end
+
   assign sram_write_data = engine_way[0] ? {engine_range, engine_sibling} : {engine_sibling, engine_range};
 
   for (genvar h = 0; h < 2; h++) begin : g_sram
@@ -495,7 +521,12 @@ module p2pc_bank
     if (engine_state == ENGINE_IDLE && load_valid) begin
       engine_entry <= load_entry;
       engine_set <= load_set;
-      engine_range <= load_range;
+      engine_load.requester <= load_range.requester;
+      engine_load.base_page <= load_range.base_page;
+      engine_load.limit_page <= load_range.limit_page;
+      engine_load.peer <= load_range.peer;
+      engine_load.read_permit <= load_range.read_permit;
+      engine_load.write_permit <= load_range.write_permit;
     end
     if (s0_op == OP_FILL_READ) begin
       engine_way <= victim_of(valid_bits[s0.set], plru[s0.set]);
@@ -767,8 +798,11 @@ module p2pc_bank
     end
   end
 
+  logic by_hit;
+
   always_comb begin
     miss = 1'b0;
+    by_hit = 1'b0;
     if (!s2.checked) begin
       decision = DEC_BYPASS;
     end else if (!check_enable) begin
@@ -783,6 +817,7 @@ module p2pc_bank
       decision = DEC_NO_PERMIT;
     end else if (hit) begin
       decision = s2_permit[hit_way] ? DEC_DIRECT : DEC_NO_PERMIT;
+      by_hit = 1'b1;
     end else begin
       decision = DEC_NO_RANGE;
       miss = 1'b1;
@@ -860,7 +895,7 @@ module p2pc_bank
       s3_touch <= 1'b0;
     end else begin
       s3_alloc <= alloc_request;
-      s3_touch <= resolve && hit && s2.checked;
+      s3_touch <= resolve && by_hit;
     end
   end
 
