@@ -17,7 +17,8 @@ COUNTEREXAMPLES := \
   messages.RESET_DRAINS_SWITCH \
   pipeline.RESERVE_AT_I2 \
   pipeline.ORDER_BYPASS_B3_B4 \
-  pipeline.VALID_AT_B0
+  pipeline.VALID_AT_B0 \
+  pipeline.RESOLVE_IN_CHAIN_ORDER
 
 expect.messages.CANCEL_WAITING_FILLS := direct verdict for an invalidated page after completion
 expect.messages.SCAN_AFTER_FILL_WRITE := direct verdict for an invalidated page after completion
@@ -26,6 +27,7 @@ expect.messages.RESET_DRAINS_SWITCH := completion while a direct request of the 
 expect.pipeline.RESERVE_AT_I2 := miss queue overflow
 expect.pipeline.ORDER_BYPASS_B3_B4 := verdict out of order
 expect.pipeline.VALID_AT_B0 := hit on a way that was not valid when read
+expect.pipeline.RESOLVE_IN_CHAIN_ORDER := one way per range
 
 .PHONY: all models counterexamples rumur clean
 .SECONDARY:
@@ -45,11 +47,13 @@ $(BUILD)/%.c: %.m | rumur
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
 # model with one fix switched off
-$(BUILD)/%.m:
-	@mkdir -p $(BUILD)
-	sed 's/^  $(lastword $(subst ., ,$*)) : true;/  $(lastword $(subst ., ,$*)) : false;/' \
-	  $(firstword $(subst ., ,$*)).m > $@
-	grep -q '^  $(lastword $(subst ., ,$*)) : false;' $@
+define variant
+$$(BUILD)/$(1).%.m: $(1).m
+	@mkdir -p $$(BUILD)
+	sed 's/^  $$* : true;/  $$* : false;/' $$< > $$@
+	grep -q '^  $$* : false;' $$@
+endef
+$(foreach model,$(MODELS),$(eval $(call variant,$(model))))
 
 $(BUILD)/%.c: $(BUILD)/%.m | rumur
 	$(RUMUR) --threads $(THREADS) --output $@ $<

@@ -411,6 +411,9 @@ ruleset slot : Slot; requester : Requester; replay : EntryId; fill : 0..ENTRIES;
   end;
 end;
 
+invariant "one way per range"
+  !(valid[0] & valid[1] & data[0] = data[1]);
+
 cover "queue full" forall e : EntryId do entry[e].state != ENTRY_FREE end;
 
 liveness "every chain drains"
