@@ -218,6 +218,27 @@ module p2pc_bank
     return way;
   endfunction
 
+  // Page compare a >= b as a tree over 4-bit groups. Synthesis builds a plain >= of this width as a ripple
+  // chain, which missed B2 by about 50 ps in the placed slice.
+  function automatic logic page_at_least(input logic [PAGE_W-1:0] a, input logic [PAGE_W-1:0] b);
+    localparam int GROUPS = 16;
+    logic [GROUPS-1:0] greater;
+    logic [GROUPS-1:0] equal;
+    greater = '0;
+    equal = '1;
+    for (int g = 0; g < PAGE_W / 4; g++) begin
+      greater[g] = a[4 * g +: 4] > b[4 * g +: 4];
+      equal[g] = a[4 * g +: 4] == b[4 * g +: 4];
+    end
+    for (int width = GROUPS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2 * i + 1] || (equal[2 * i + 1] && greater[2 * i]);
+        equal[i] = equal[2 * i + 1] && equal[2 * i];
+      end
+    end
+    return greater[0] || equal[0];
+  endfunction
+
   // pseudo-LRU after an access: point every bit on the way's path away from it
   function automatic logic [2:0] touch_of(input logic [2:0] tree, input logic [1:0] way);
     logic [2:0] next;
@@ -625,7 +646,12 @@ module p2pc_bank
     endcase
   end
 
-  assign s0_next = lookup_now ? s0_slot : s0_other;
+  // A new header's fields pass one gate, selected by a register. Idle-cycle fills and scans use only the
+  // set of this register, so only the set waits for the slot's valid.
+  always_comb begin
+    s0_next = held ? s0_other : s0_slot;
+    s0_next.set = op_set;
+  end
 
   logic s0_clk;
 
@@ -713,8 +739,8 @@ module p2pc_bank
       way_entry[w] = s1_data[RANGE_W * w +: RANGE_W];
       way_cover[w] = s1_valid[w]
                   && way_entry[w].requester == s1.requester
-                  && s1.start_page >= way_entry[w].base_page
-                  && s1_end_page <= way_entry[w].limit_page;
+                  && page_at_least(s1.start_page, way_entry[w].base_page)
+                  && page_at_least(way_entry[w].limit_page, s1_end_page);
       way_permit[w] = s1.write ? way_entry[w].write_permit : way_entry[w].read_permit;
     end
   end
@@ -723,8 +749,8 @@ module p2pc_bank
 
   assign fence_hit = fence_active
                   && fence.requester == s1.requester
-                  && s1.start_page <= fence.last_page
-                  && s1_end_page >= fence.first_page;
+                  && page_at_least(fence.last_page, s1.start_page)
+                  && page_at_least(s1_end_page, fence.first_page);
 
   assign order_port = s1.port;
   assign order_requester = s1.requester;
