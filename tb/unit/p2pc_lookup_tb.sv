@@ -536,6 +536,8 @@ module p2pc_lookup_tb;
     int r;
     int first;
     int count_before;
+    int walked_before;
+    int direct_before;
     int window;
     r = 3;
     focus_requester = r;
@@ -548,9 +550,17 @@ module p2pc_lookup_tb;
     issuing = 1'b1;
     run_cycles(200);
     count_before = resolved;
+    walked_before = walked_count;
+    direct_before = direct_count;
     first = cycle;
     window = 200;
     run_cycles(window);
+    // once the chain has caught up, every header hits the filled way
+    if (walked_count != walked_before || direct_count - direct_before != resolved - count_before) begin
+      $display("ERROR stream: %0d walked and %0d not direct after the chain caught up", walked_count - walked_before,
+               resolved - count_before - (direct_count - direct_before));
+      errors++;
+    end
     if (resolved - count_before < window * 95 / 100) begin
       $display("ERROR stream: %0d verdicts in %0d cycles after the miss", resolved - count_before, window);
       errors++;
