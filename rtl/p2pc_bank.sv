@@ -257,6 +257,10 @@ module p2pc_bank
   //--------------------------------------------------------------------------
 
   logic rmw_active;
+  logic idle;
+  logic fill_read_now;
+  logic fill_write_now;
+  logic scan_now;
   logic fill_read_allowed;
   logic scan_read_allowed;
   logic held;
@@ -329,11 +333,6 @@ module p2pc_bank
 
   // Engine and scan state follow these flags rather than op_now, so the late slot valid
   // reaches them through two gates at most.
-  logic idle;
-  logic fill_read_now;
-  logic fill_write_now;
-  logic scan_now;
-
   assign idle = !held && !slot.valid;
   assign fill_read_now = held_exec == OP_FILL_READ || (idle && idle_op == OP_FILL_READ);
   assign fill_write_now = held_exec == OP_FILL_WRITE || (idle && idle_op == OP_FILL_WRITE);

@@ -345,7 +345,21 @@ module p2pc_lookup_tb;
     if (!rst) begin
       cycle++;
 
-      // registered outputs of the last rising edge
+      // registered outputs of the last rising edge, never unknown after reset
+      if ($isunknown({bank_hold, mq_return, walk_valid, scan_done})) begin
+        $display("ERROR cycle %0d: unknown control output", cycle);
+        errors++;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if ($isunknown(result[b].valid) || (result[b].valid && $isunknown(result[b]))) begin
+          $display("ERROR cycle %0d: unknown result of bank %0d", cycle, b);
+          errors++;
+        end
+      end
+      if (walk_valid && $isunknown(walk)) begin
+        $display("ERROR cycle %0d: unknown walk request", cycle);
+        errors++;
+      end
       for (int b = 0; b < BANKS; b++) begin
         if (result[b].valid) begin
           check_result(result[b]);
