@@ -528,6 +528,51 @@ module p2pc_walker
     .q      (select_ranges)
   );
 
+  // stale marks
+  // A walk that read the tables before a fence started must answer stale even if the fence has lifted
+  // by the time it answers, or it could fill a range that the invalidation removed. Walks leave in the
+  // order of their probes, so at a fence's start the walker counts the walks from probe to answer and
+  // marks that many of the next answers. A second fence while marks remain marks them for any requester.
+  localparam int FLIGHT_W = $clog2(LIST_DEPTH + 4) + 1;
+
+  logic                fence_seen;
+  logic                fence_rise;
+  logic                walk_end;
+  logic [FLIGHT_W-1:0] in_flight;
+  logic [FLIGHT_W-1:0] in_flight_next;
+  logic [FLIGHT_W-1:0] marked_left;
+  logic [FLIGHT_W-1:0] marked_next;
+  logic                marked_all;
+  logic [RID_W-1:0]    marked_requester;
+
+  assign fence_rise = fence_active && !fence_seen;
+  assign walk_end = select_valid && select_last;
+  assign in_flight_next = in_flight + FLIGHT_W'(probe_issue) - FLIGHT_W'(walk_end);
+  assign marked_next = marked_left - FLIGHT_W'(walk_end && marked_left != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_seen <= 1'b0;
+      in_flight <= '0;
+      marked_left <= '0;
+      marked_all <= 1'b0;
+      marked_requester <= '0;
+    end else begin
+      fence_seen <= fence_active;
+      in_flight <= in_flight_next;
+      if (fence_rise) begin
+        marked_left <= in_flight_next;
+        marked_all <= marked_next != '0;
+        marked_requester <= fence_requester;
+      end else begin
+        marked_left <= marked_next;
+        if (marked_next == '0) begin
+          marked_all <= 1'b0;
+        end
+      end
+    end
+  end
+
   // first covering range in list order
   logic [ROW_RANGES-1:0] first_cover;
   logic                  any_cover;
@@ -551,7 +596,8 @@ module p2pc_walker
 
   // Later row groups of an answered walk are read anyway and dropped here.
   assign respond = select_valid && !answered && (any_cover || select_last);
-  assign stale = fence_active && fence_requester == select_origin.request.requester;
+  assign stale = (fence_active && fence_requester == select_origin.request.requester)
+                 || (marked_left != '0 && (marked_all || marked_requester == select_origin.request.requester));
 
   always_comb begin
     response.range = selected;
