@@ -700,6 +700,14 @@ module p2pc_bank
     .gated_clk  (data_clk)
   );
 
+  logic [PAGE_W-1:0] s0_end_page;
+
+  p2pc_page_increment u_end_page (
+    .page     (s0.start_page),
+    .increment(s0.crosses),
+    .sum      (s0_end_page)
+  );
+
   // a scan compares the fence range as if it were a header, so the way compares find overlaps
   always_ff @(posedge s1_clk) begin
     s1 <= s0;
@@ -709,7 +717,7 @@ module p2pc_bank
       s1.start_page <= fence.last_page;
       s1_end_page <= fence.first_page;
     end else begin
-      s1_end_page <= s0.start_page + PAGE_W'(s0.crosses);
+      s1_end_page <= s0_end_page;
     end
   end
 

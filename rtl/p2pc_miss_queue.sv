@@ -320,13 +320,21 @@ module p2pc_miss_queue
   logic [N-1:0]      walk_sent_now;
   walk_request_t     walk_next;
 
+  // With no entry waiting, the walk of a B4 write leaves in the same cycle, straight from the bank's fields.
+  logic [BANKS-1:0]  walk_write;
+  logic [BANKS-1:0]  walk_direct;
+  logic [N-1:0]      walk_direct_entry;
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
       walk_waiting[i] = open[i] && state[i] == STATE_WALK_SEND;
     end
-    walk_pick_valid = |walk_waiting;
     walk_sent_now = walk_waiting & ~(walk_waiting - 1'b1);
+    walk_write = write_valid & write_walk;
+    walk_direct = walk_waiting == '0 ? walk_write & ~(walk_write - 1'b1) : '0;
+    walk_pick_valid = walk_waiting != '0 || walk_write != '0;
     walk_next = '0;
+    walk_direct_entry = '0;
     for (int i = 0; i < N; i++) begin
       if (walk_sent_now[i]) begin
         walk_next.entry = walk_next.entry | MQ_W'(i);
@@ -334,6 +342,20 @@ module p2pc_miss_queue
         walk_next.start_page = walk_next.start_page | header[i].start_page;
         walk_next.end_page[0] = walk_next.end_page[0] | header[i].crosses;
         walk_next.write = walk_next.write | header[i].write;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (walk_direct[b]) begin
+        walk_direct_entry = walk_direct_entry | write_onehot[b];
+        walk_next.requester = walk_next.requester | write_requester[b];
+        walk_next.start_page = walk_next.start_page | write_start_page[b];
+        walk_next.end_page[0] = walk_next.end_page[0] | write_crosses[b];
+        walk_next.write = walk_next.write | write_write[b];
+      end
+    end
+    for (int i = 0; i < N; i++) begin
+      if (walk_direct_entry[i]) begin
+        walk_next.entry = walk_next.entry | MQ_W'(i);
       end
     end
   end
@@ -361,7 +383,12 @@ module p2pc_miss_queue
   end
 
   assign walk.start_page = walk_start_page;
-  assign walk.end_page = walk_start_page + PAGE_W'(walk_crosses);
+
+  p2pc_page_increment u_end_page (
+    .page     (walk_start_page),
+    .increment(walk_crosses),
+    .sum      (walk.end_page)
+  );
 
   // fill responses
   logic [N-1:0] fill_granted_now;
@@ -415,12 +442,36 @@ module p2pc_miss_queue
   logic [BANKS-1:0]  load_bank;
   entry_fill_t       load_response;
   logic [RID_W-1:0]  load_requester;
-  logic [PAGE_W-1:0] load_start_page;
+
+  // A granted fill whose bank engine is idle goes straight into it, in a cycle in which no chosen load
+  // lands. Otherwise it waits in its entry for the choice below.
+  logic [N-1:0]      fill_entry_onehot;
+  logic [BANKS-1:0]  fill_bank;
+  logic              direct_load;
+  logic [BANKS-1:0]  direct_bank;
+
+  always_comb begin
+    fill_entry_onehot = '0;
+    fill_entry_onehot[fill.entry] = 1'b1;
+    fill_bank = '0;
+    for (int i = 0; i < N; i++) begin
+      if (fill_entry_onehot[i]) begin
+        fill_bank = fill_bank | owner[i];
+      end
+    end
+    direct_load = fill_valid
+               && fill.result == FILL_GRANTED
+               && |(fill_bank & engine_ready)
+               && load_bank == '0
+               && !cancel_soon
+               && !cancel_start;
+    direct_bank = direct_load ? fill_bank : '0;
+  end
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       load_candidate[i] = state[i] == STATE_FILL_WAIT
-                        && |(owner[i] & engine_ready & ~load_bank)
+                        && |(owner[i] & engine_ready & ~load_bank & ~direct_bank)
                         && !cancel_soon
                         && !cancel_start;
     end
@@ -442,23 +493,32 @@ module p2pc_miss_queue
     end
   end
 
+  logic [N-1:0] load_select;
+
   always_comb begin
+    load_select = direct_load ? fill_entry_onehot : load_chosen;
     load_entry = '0;
     load_response = '0;
     load_requester = '0;
-    load_start_page = '0;
+    load_set = '0;
     for (int i = 0; i < N; i++) begin
-      if (load_chosen[i]) begin
+      if (load_select[i]) begin
         load_entry = load_entry | MQ_W'(i);
         load_response = load_response | response[i];
         load_requester = load_requester | header[i].requester;
-        load_start_page = load_start_page | header[i].start_page;
+        load_set = load_set | entry_set[i];
       end
+    end
+    if (direct_load) begin
+      load_response.base_page = fill.range.base_page;
+      load_response.limit_page = fill.range.limit_page;
+      load_response.peer = fill.range.peer;
+      load_response.read_permit = fill.range.read_permit;
+      load_response.write_permit = fill.range.write_permit;
     end
   end
 
-  assign load_valid = load_bank;
-  assign load_set = set_of(load_start_page, load_requester);
+  assign load_valid = load_bank | direct_bank;
 
   always_comb begin
     load_range = '0;
@@ -495,7 +555,11 @@ module p2pc_miss_queue
           open[i] <= 1'b1;
           inflight[i] <= 1'b0;
           walked[i] <= write_walk_of[i];
-          state[i] <= write_walk_of[i] ? STATE_WALK_SEND : STATE_READY;
+          if (walk_direct_entry[i]) begin
+            state[i] <= STATE_WALK_WAIT;
+          end else begin
+            state[i] <= write_walk_of[i] ? STATE_WALK_SEND : STATE_READY;
+          end
           mark[i] <= MARK_NONE;
           owner[i] <= write_select[i];
           older[i] <= write_older_of[i] & ~free_now;
@@ -521,7 +585,7 @@ module p2pc_miss_queue
         end
 
         if (fill_granted_now[i]) begin
-          state[i] <= STATE_FILL_WAIT;
+          state[i] <= direct_load ? STATE_FILL_BUSY : STATE_FILL_WAIT;
         end
 
         if (fill_mark_now[i]) begin
@@ -572,7 +636,7 @@ module p2pc_miss_queue
 
     p2pc_clock_gate u_fill_gate (
       .clk        (clk),
-      .enable     (fill_granted_now[i]),
+      .enable     (fill_granted_now[i] && !direct_load),
       .test_enable(scan_en),
       .gated_clk  (fill_clk)
     );

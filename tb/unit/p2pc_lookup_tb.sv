@@ -86,6 +86,10 @@ module p2pc_lookup_tb;
   int  last_fill_race = 0;
   bit  race_next_fence = 1'b0;
   bit  race_late = 1'b0;
+  int  race_delay = 0;
+  bit  race_engine = 1'b0;
+  int  engine_races = 0;
+  int  late_fill_writes = 0;
   walk_job_t last_job;
   bit  issuing = 1'b0;
   int  direct_count = 0;
@@ -395,7 +399,7 @@ module p2pc_lookup_tb;
       case (fence_phase)
         FENCE_IDLE: begin
           if (fence_request > 0) begin
-            if (race_next_fence) begin
+            if (race_next_fence && !race_engine) begin
               // hold the start until a granted fill is on the bus, so the two meet at one edge
               if (fill_valid && fill.result == FILL_GRANTED) begin
                 fence_pending = '0;
@@ -404,6 +408,8 @@ module p2pc_lookup_tb;
                 fence_pending.last_page = fill.range.limit_page;
                 race_next_fence = 1'b0;
                 races++;
+                // the delayed variant starts the fence a few cycles on, while the fill waits in the engine
+                fence_timer = race_delay;
                 // the late variant sends the granted fill one edge after the fence start
                 if (race_late) begin
                   walk_jobs.push_front(last_job);
@@ -413,7 +419,11 @@ module p2pc_lookup_tb;
                 last_fill_race = cycle;
               end
             end
-            if (!race_next_fence) begin
+            if (race_next_fence) begin
+              // the engine variant starts below, once this cycle's slots are known
+            end else if (fence_timer > 0) begin
+              fence_timer--;
+            end else begin
               fence_start = 1'b1;
               fence_request--;
               fence_phase = FENCE_STARTED;
@@ -512,9 +522,67 @@ module p2pc_lookup_tb;
 
   always @(negedge clk) begin
     if (!rst) begin
-      cancels += $countones(dut.u_miss_queue.fill_cancel_now) + int'(dut.u_miss_queue.fill_fenced && fill_valid);
+      cancels += $countones(dut.u_miss_queue.fill_cancel_now) + int'(dut.u_miss_queue.fill_fenced && fill_valid)
+                 + $countones(dut.fill_cancel);
       for (int b = 0; b < BANKS; b++) begin
         fills_in_scan += int'(dut.scan_busy[b] && dut.fill_done[b]);
+      end
+    end
+  end
+
+  // fill engines seen from the testbench
+  logic [BANKS-1:0]   engine_waiting;
+  logic [RID_W-1:0]   engine_requester [BANKS];
+  logic [PAGE_W-1:0]  engine_base [BANKS];
+  logic [PAGE_W-1:0]  engine_limit [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_engine_view
+    assign engine_waiting[b] = dut.g_bank[b].u_bank.engine_state == 2'd1 && !dut.g_bank[b].u_bank.fill_read_now;
+    assign engine_requester[b] = dut.g_bank[b].u_bank.engine_range.requester;
+    assign engine_base[b] = dut.g_bank[b].u_bank.engine_range.base_page;
+    assign engine_limit[b] = dut.g_bank[b].u_bank.engine_range.limit_page;
+  end
+
+  // The engine variant fences the range that waits in a bank's fill engine and does not read in this cycle,
+  // so the engine still waits when the fence begins.
+  always @(negedge clk) begin
+    #0.2;
+    if (!rst && fence_phase == FENCE_IDLE && fence_request > 0 && race_next_fence && race_engine) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (race_next_fence && engine_waiting[b]) begin
+          fence_pending = '0;
+          fence_pending.requester = engine_requester[b];
+          fence_pending.first_page = engine_base[b];
+          fence_pending.last_page = engine_limit[b];
+          race_next_fence = 1'b0;
+          engine_races++;
+          fence_start = 1'b1;
+          fence_request--;
+          fence_phase = FENCE_STARTED;
+          fence_timer = 0;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_fill_check
+    int read_cycle = 0;
+    always @(negedge clk) begin
+      if (!rst) begin
+        if (dut.g_bank[b].u_bank.fill_read_now) begin
+          read_cycle = cycle;
+        end
+        if (dut.g_bank[b].u_bank.fill_write_now && fence_active
+            && dut.g_bank[b].u_bank.engine_range.requester == fence.requester
+            && dut.g_bank[b].u_bank.engine_range.base_page <= fence.last_page
+            && dut.g_bank[b].u_bank.engine_range.limit_page >= fence.first_page) begin
+          late_fill_writes++;
+          if (read_cycle >= scan_started) begin
+            $display("ERROR cycle %0d: bank %0d writes a fenced range read at cycle %0d, after the fence began",
+                     cycle, b, read_cycle);
+            errors++;
+          end
+        end
       end
     end
   end
@@ -635,6 +703,8 @@ module p2pc_lookup_tb;
       fence_pending.last_page = '1;
       race_next_fence = f % 2 == 1;
       race_late = f % 4 == 3;
+      race_delay = f == 9 ? 3 : 0;
+      race_engine = f == 5 || f == 7;
       fence_request = 1;
       run_cycles(300);
       while (fence_phase != FENCE_IDLE || fence_request > 0) begin
@@ -643,8 +713,8 @@ module p2pc_lookup_tb;
       run_cycles(100);
     end
     drain("fence");
-    $display("fence: %0d fills met a fence start, %0d waiting fills cancelled, %0d fills written during scans",
-             races, cancels, fills_in_scan);
+    $display("fence: %0d fills met a fence start, %0d waiting fills cancelled, %0d fills written during scans, %0d fenced fills written after the start, %0d fences on a waiting engine",
+             races, cancels, fills_in_scan, late_fill_writes, engine_races);
     if (races == 0 || cancels == 0) begin
       $display("ERROR fence: the fill and fence race was not exercised");
       errors++;
