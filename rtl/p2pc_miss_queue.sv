@@ -662,6 +662,9 @@ module p2pc_miss_queue
         if (write_now[i]) begin
           write_allocated: assert (busy[i] && !open[i]);
         end
+        if (fill_done_now[i] || engine_cancel_now[i]) begin
+          engine_held_entry: assert (state[i] == STATE_FILL_BUSY);
+        end
       end
       for (int b = 0; b < BANKS; b++) begin
         if (alloc_request[b]) begin

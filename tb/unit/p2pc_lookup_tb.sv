@@ -648,6 +648,22 @@ module p2pc_lookup_tb;
       errors++;
     end
     $display("stream: %0d verdicts in %0d cycles from cycle %0d", resolved - count_before, window, first);
+
+    // a fence on other pages of the streaming requester: its bank has no idle cycle, so the scan must force
+    fence_pending = '0;
+    fence_pending.requester = requester_id[r];
+    fence_pending.first_page = table_range[r][2].base_page;
+    fence_pending.last_page = table_range[r][2].limit_page;
+    race_next_fence = 1'b0;
+    fence_request = 1;
+    run_cycles(2);
+    while (fence_phase != FENCE_IDLE) begin
+      run_cycles(1);
+    end
+    if (fenced_count != 0) begin
+      $display("ERROR stream: the fence on other pages fenced a streaming header");
+      errors++;
+    end
     drain("stream");
     focus_requester = -1;
   endtask
@@ -727,7 +743,7 @@ module p2pc_lookup_tb;
     drain("disabled");
     check_enable = 1'b1;
 
-    if (errors == 0 && fences_done == 10) begin
+    if (errors == 0 && fences_done == 11) begin
       $display("LOOKUP UNIT PASS");
     end else begin
       $display("LOOKUP UNIT FAIL errors %0d fences %0d", errors, fences_done);
