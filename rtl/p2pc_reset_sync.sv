@@ -27,6 +27,14 @@ module p2pc_reset_sync (
   );
 
   // scan bypass
-  assign rst_n_sync = test_mode ? rst_n : stage2_qn;
+  // The two terms are kept wires, so the bypass stays a plain AND-OR that test_mode = 0 closes.
+  // Synthesis otherwise adds the consensus term rst_n & stage2_qn, through which the raw reset
+  // reaches every functional flop in the functional mode as well.
+  (* keep *) logic bypass_term;
+  (* keep *) logic sync_term;
+
+  assign bypass_term = test_mode & rst_n;
+  assign sync_term = ~test_mode & stage2_qn;
+  assign rst_n_sync = bypass_term | sync_term;
 
 endmodule
