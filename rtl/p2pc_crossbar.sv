@@ -36,9 +36,10 @@ module p2pc_crossbar
   logic [BANKS-1:0][1:0]  grant;
 
   // offers with output credits; the younger counts on the older taking a credit too
+  // A lane raises younger.valid only for a bank other than the older's.
   for (genvar l = 0; l < 2; l++) begin : g_offer
     assign older_offer[l] = older[l].valid && output_credit[l][0];
-    assign younger_offer[l] = younger[l].valid && output_credit[l][1] && (younger_bank[l] != older_bank[l]);
+    assign younger_offer[l] = younger[l].valid && output_credit[l][1];
   end
 
   // miss-queue reservations in priority order

@@ -3,7 +3,8 @@
 // Headers land in a two-entry skid buffer, so hdr_ready can come from a flop and still cover the header
 // that arrives in the cycle it falls. Both skid entries are decoded in I1 and move, oldest first, into a
 // two-entry window of decoded headers. The window is what the lane offers at I2: its older entry to any bank,
-// its younger one only to another bank, so a header never passes an older one of its own bank and requester.
+// its younger one only to another bank (younger.valid is low otherwise), so a header never passes an older
+// one of its own bank and requester.
 module p2pc_ingress
   import p2pc_pkg::*;
 #(
@@ -172,6 +173,23 @@ module p2pc_ingress
   assign window_next[0] = keep_younger ? window[1] : head_decoded;
   assign window_next[1] = (keep_older || keep_younger) ? head_decoded : second_decoded;
 
+  // Whether the younger goes to another bank than the older is settled here, a cycle ahead, from the
+  // candidate pairs, so the I2 requests start from a flop.
+  logic apart;
+  logic apart_next;
+
+  always_comb begin
+    if (keep_older && keep_younger) begin
+      apart_next = apart;
+    end else if (keep_older) begin
+      apart_next = window[0].bank != head_decoded.bank;
+    end else if (keep_younger) begin
+      apart_next = window[1].bank != head_decoded.bank;
+    end else begin
+      apart_next = head_decoded.bank != second_decoded.bank;
+    end
+  end
+
   // skid pointers and ready
   assign skid_count_next = skid_count + {1'b0, accept} - skid_pop;
 
@@ -188,6 +206,14 @@ module p2pc_ingress
       skid_write <= skid_write ^ accept;
       ready_q <= skid_count_next != 2'd2;
       window_valid <= window_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apart <= 1'b0;
+    end else begin
+      apart <= apart_next;
     end
   end
 
@@ -238,7 +264,7 @@ module p2pc_ingress
     older.valid = window_valid[0];
     older_bank = window[0].bank;
     younger = window[1].slot;
-    younger.valid = window_valid[1];
+    younger.valid = window_valid[1] && apart;
     younger_bank = window[1].bank;
   end
 

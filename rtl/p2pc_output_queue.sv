@@ -85,6 +85,10 @@ module p2pc_output_queue
   end
 
   // head into the verdict register
+  // verdict_ready arrives late from the port, so it only selects between counts formed without it.
+  logic [COUNT_W-1:0] count_kept;
+
+  assign count_kept = count + writes;
   assign pop = (count != '0) && (!valid_q || verdict_ready);
 
   always_ff @(posedge clk) begin
@@ -96,7 +100,7 @@ module p2pc_output_queue
     end else begin
       tail <= tail + PLACE_W'(writes);
       head <= head + PLACE_W'(pop);
-      count <= count + writes - COUNT_W'(pop);
+      count <= pop ? count_kept - COUNT_W'(1) : count_kept;
       valid_q <= pop || (valid_q && !verdict_ready);
     end
   end
