@@ -123,6 +123,15 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer in shift, and the tester drives rst_n on its own clock"
 
+# header fields that no rule reads: address bits 1:0 of a 4DW header, the PCIe tag and byte
+# enables (DW1 15:0, the port's own tag names the verdict), and DW0 23:12 (traffic class,
+# attributes, TH, TD, EP); of the fill, the range's valid bit and its two reserved bits
+[[allow]]
+what = "unread_input"
+names = ["hdr*_data[0]", "hdr*_data[1]", "hdr*_data[64]", "hdr*_data[65]", "hdr*_data[66]", "hdr*_data[67]", "hdr*_data[68]", "hdr*_data[69]", "hdr*_data[70]", "hdr*_data[71]", "hdr*_data[72]", "hdr*_data[73]", "hdr*_data[74]", "hdr*_data[75]", "hdr*_data[76]", "hdr*_data[77]", "hdr*_data[78]", "hdr*_data[79]", "hdr*_data[108]", "hdr*_data[109]", "hdr*_data[110]", "hdr*_data[111]", "hdr*_data[112]", "hdr*_data[113]", "hdr*_data[114]", "hdr*_data[115]", "hdr*_data[116]", "hdr*_data[117]", "hdr*_data[118]", "hdr*_data[119]",
+         "fill_data[6]", "fill_data[132]", "fill_data[133]"]
+reason = "the checker reads only Fmt, Type, AT, Length, the requester ID and the address of a header, and a fill is valid by fill_valid"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
