@@ -129,8 +129,8 @@ place_pin_row $west_pins left $west_pin_layer [expr {$core_y + 20.0}] [expr {$co
 
 # Transport stages
 # A slice's transport stage is the flops that drive or take its north pins, directly or
-# through buffers, leaving out the nets that reach ports or other slices (clock, reset, test
-# and scan). All stages are kept in the north strip, free to move along it: a region above
+# through one gate (the reset gating of the control bits), leaving out the nets that reach
+# ports or other slices (clock, reset, test and scan). All stages are kept in the north strip, free to move along it: a region above
 # each slice alone left the walker side of the far slices' stages 200 ps short.
 proc stage_flops {net depth} {
   set flops {}
@@ -142,7 +142,7 @@ proc stage_flops {net depth} {
     }
     if {[$master isSequential]} {
       lappend flops $inst
-    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+    } elseif {$depth > 0} {
       foreach pin [$inst getITerms] {
         if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
           lappend flops {*}[stage_flops [$pin getNet] [expr {$depth - 1}]]
@@ -169,7 +169,7 @@ foreach slice $slices {
       incr blocks [[[$term getInst] getMaster] isBlock]
     }
     if {[llength [$net getBTerms]] == 0 && $blocks == 1} {
-      lappend members {*}[stage_flops $net 2]
+      lappend members {*}[stage_flops $net 1]
     }
   }
   foreach inst [lsort -unique $members] {
