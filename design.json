@@ -1,0 +1,106 @@
+{
+  "top": "cyllene_p2pc",
+  "files": [
+    "rtl/p2pc_pkg.sv",
+    "rtl/cyllene_p2pc.sv",
+    "rtl/p2pc_bank.sv",
+    "rtl/p2pc_clock_gate.sv",
+    "rtl/p2pc_credit_counter.sv",
+    "rtl/p2pc_crossbar.sv",
+    "rtl/p2pc_fence_control.sv",
+    "rtl/p2pc_ingress.sv",
+    "rtl/p2pc_lane_arbiter.sv",
+    "rtl/p2pc_load_register.sv",
+    "rtl/p2pc_lookup.sv",
+    "rtl/p2pc_miss_queue.sv",
+    "rtl/p2pc_output_queue.sv",
+    "rtl/p2pc_page_increment.sv",
+    "rtl/p2pc_reg_block.sv",
+    "rtl/p2pc_reg_port.sv",
+    "rtl/p2pc_reset_sync.sv",
+    "rtl/p2pc_slice.sv",
+    "rtl/p2pc_sram_2048x39.sv",
+    "rtl/p2pc_sram_256x256.sv",
+    "rtl/p2pc_sram_64x256.sv",
+    "rtl/p2pc_stats.sv",
+    "rtl/p2pc_sync.sv",
+    "rtl/p2pc_tag_table.sv",
+    "rtl/p2pc_transport.sv",
+    "rtl/p2pc_walk_queue.sv",
+    "rtl/p2pc_walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "p2pc_tb",
+    "files": [
+      "tb/p2pc_ref_model.sv",
+      "tb/p2pc_stimulus.sv",
+      "tb/p2pc_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=hit_basic",
+      "+test=miss_fill",
+      "+test=order",
+      "+test=fence_drain",
+      "+test=fence_fill_race",
+      "+test=wrap",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=backpressure",
+      "+test=queue_full",
+      "+test=registers",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/p2pc_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeram7_64x256",
+      "model": "models/fakeram7_64x256.sv"
+    },
+    {
+      "name": "fakeram7_256x256",
+      "model": "models/fakeram7_256x256.sv"
+    },
+    {
+      "name": "fakeram7_2048x39",
+      "model": "models/fakeram7_2048x39.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": "bench_slice_throughput",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
