@@ -588,7 +588,9 @@ package p2pc_ref_model_pkg;
       end
       fenced_seen += (seen.decision == DEC_FENCED);
 
-      last_latency[port] = int'(first_valid - record.accepted);
+      // Latency counts to the edge that raised verdictN_valid, one before the first edge that samples it,
+      // because the acceptance edge is likewise the edge that loads the input register.
+      last_latency[port] = int'(first_valid - 1 - record.accepted);
     endfunction
 
     function void count_event(int port, int kind, bit happened, longint cycle);

@@ -302,15 +302,17 @@ module p2pc_tb;
           while (!reg_rst_n) begin
             @(posedge reg_clk);
           end
-          reg_req <= 1'b1;
-          reg_write <= request.write;
-          reg_addr <= request.address;
-          reg_wdata <= request.write ? request.data : 32'($urandom());
+          #0.1;
+          reg_req = 1'b1;
+          reg_write = request.write;
+          reg_addr = request.address;
+          reg_wdata = request.write ? request.data : 32'($urandom());
           waited = 0;
           forever begin
             @(posedge reg_clk);
             if (!reg_rst_n) begin
-              reg_req <= 1'b0;
+              #0.1;
+              reg_req = 1'b0;
               reg_result_done = 0;
               finished = !reg_repeat;
               break;
@@ -318,7 +320,8 @@ module p2pc_tb;
             if (reg_ack) begin
               reg_result = reg_rdata;
               reg_result_done = 1;
-              reg_req <= 1'b0;
+              #0.1;
+              reg_req = 1'b0;
               finished = 1;
               @(posedge reg_clk);
               break;
@@ -794,14 +797,16 @@ module p2pc_tb;
   task automatic send_invalidation(logic [INV_W-1:0] command);
     int waited;
     @(posedge clk);
-    inv_valid <= 1'b1;
-    inv_data <= command;
+    #(clk_period_ns * 0.1);
+    inv_valid = 1'b1;
+    inv_data = command;
     waited = 0;
     forever begin
       @(posedge clk);
       if (inv_valid && inv_ready && rst_n) begin
-        inv_valid <= 1'b0;
-        inv_data <= {3{32'($urandom())}};
+        #(clk_period_ns * 0.1);
+        inv_valid = 1'b0;
+        inv_data = {3{32'($urandom())}};
         return;
       end
       waited++;
@@ -1802,8 +1807,8 @@ module p2pc_tb;
     stim = new();
     cycle = 0;
     watchdog_cycles = 400000;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
     hdr_valid = '0;
     retire_valid = '0;
     verdict_ready = '0;
@@ -1878,7 +1883,11 @@ module p2pc_tb;
     end
     $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
 
-    // both resets from time 0, longer than their minimum
+    // both resets from just after time 0, longer than their minimum
+    // The resets start high, so their assertion is an edge that the synchronizers see.
+    #0.05;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     repeat (30) @(posedge clk);
     #0.2;
     rst_n = 1'b1;
