@@ -539,7 +539,7 @@ All four are functions of the package. ``^`` is XOR and ``{}`` concatenation.
    * - function
      - value
    * - ``bank_of(r)``
-     - (r[3:0] ^ r[7:4] ^ r[11:8] ^ r[15:12]) mod ``BANKS``
+     - (r[7:0] ^ r[15:8]) mod ``BANKS``, which spreads requesters evenly also when ``BANKS`` is not a power of two
    * - ``set_of(p, r)``
      - p[5:0] ^ r[5:0] ^ r[11:6], with p the header's ``start_page``
    * - ``index_hash0(r)``
@@ -547,8 +547,8 @@ All four are functions of the package. ``^`` is XOR and ``{}`` concatenation.
    * - ``index_hash1(r)``
      - {r[4:0], r[15:10]} ^ {5'b0, r[9:4]} ^ 11'h5A5
 
-Every header of one requester uses one bank of its slice. For example, requester 0x1A2B has bank 2 (at
-``BANKS`` = 4), set 6 for page 0x12345, index row 0x228 in table 0 and 0x741 in table 1.
+Every header of one requester uses one bank of its slice. For example, requester 0x1A2B has bank 4 (at
+``BANKS`` = 5), set 6 for page 0x12345, index row 0x228 in table 0 and 0x741 in table 1.
 
 
 Decision rules

@@ -2,7 +2,7 @@
 package p2pc_pkg;
 
   // sizing
-  localparam int BANKS = 4;
+  localparam int BANKS = 5;
   localparam int BANK_W = $clog2(BANKS);
   localparam int SETS = 64;
   localparam int SET_W = 6;
@@ -164,10 +164,10 @@ package p2pc_pkg;
   localparam logic [1:0] TABLE_COMMAND_READ  = 2'd2;
   localparam logic [1:0] TABLE_COMMAND_WRITE = 2'd1;
 
-  // bank of a requester: XOR fold of the ID, modulo BANKS
+  // bank of a requester: XOR fold of the ID to eight bits, modulo BANKS
   function automatic logic [BANK_W-1:0] bank_of(input logic [RID_W-1:0] requester);
-    logic [3:0] folded;
-    folded = requester[3:0] ^ requester[7:4] ^ requester[11:8] ^ requester[15:12];
+    logic [7:0] folded;
+    folded = requester[7:0] ^ requester[15:8];
     return BANK_W'(folded % BANKS);
   endfunction
 

@@ -27,7 +27,8 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / 1000.0}]
 set sram_height [expr {[$sram_master getHeight] / 1000.0}]
 set column_width [expr {$sram_width + $macro_halo}]
-set column_height [expr {4 * $sram_height + 2 * $macro_halo}]
+set column_slots [expr {[llength $srams] / 2}]
+set column_height [expr {$column_slots * $sram_height + 2 * $macro_halo}]
 set keepout_area [expr {2 * $column_width * $column_height}]
 set core_area [expr {$final_area / $utilization + $keepout_area}]
 
@@ -54,22 +55,42 @@ set core_right [expr {[$core xMax] / 1000.0}]
 set die_top [expr {[[$block getDieArea] yMax] / 1000.0}]
 
 # SRAM columns
-# Banks 0 and 1 stand against the west edge, mirrored so that their pins face east, and
-# banks 2 and 3 against the east edge with their pins facing west. The two macros of a
-# bank are stacked, and the south band is larger than the north one because it holds the
-# ingress, crossbar, output queues and tag tables.
+# Each column holds one macro a bank. The first half of the banks stands against the west edge,
+# mirrored so that their pins face east, and the second half against the east edge with their pins
+# facing west; the two macros of a bank are stacked. With an odd number of banks the middle bank
+# takes the middle slot of both columns, one macro in each, and its pipeline sits between them at
+# mid-height beside the miss queue. The south band is larger than the north one because it holds
+# the ingress, crossbar, output queues and tag tables.
 set pairs {}
 set sorted [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 for {set index 0} {$index < [llength $sorted]} {incr index 2} {
   lappend pairs [lrange $sorted $index [expr {$index + 1}]]
 }
-set spare_height [expr {$height - 4 * $sram_height}]
+set banks [llength $pairs]
+set half [expr {$banks / 2}]
+set odd [expr {$banks % 2}]
+set lower [expr {($half + 1) / 2}]
+set spare_height [expr {$height - $column_slots * $sram_height}]
 set column_y [expr {$core_y + round($spare_height * $south_share / $row_height) * $row_height}]
-foreach pair $pairs bank {0 1 2 3} {
-  set west [expr {$bank < 2}]
-  set x [expr {$west ? $core_x : $core_right - $sram_width}]
+set west_x $core_x
+set east_x [expr {$core_right - $sram_width}]
+
+for {set bank 0} {$bank < $banks} {incr bank} {
+  set pair [lindex $pairs $bank]
+  if {$odd && $bank == $half} {
+    set y [expr {$column_y + 2 * $lower * $sram_height}]
+    lassign $pair west_sram east_sram
+    place_macro -macro_name [$west_sram getName] -location [list $west_x $y] -orientation MY
+    place_macro -macro_name [$east_sram getName] -location [list $east_x $y] -orientation R0
+    $west_sram setPlacementStatus FIRM
+    $east_sram setPlacementStatus FIRM
+    continue
+  }
+  set west [expr {$bank < $half}]
+  set x [expr {$west ? $west_x : $east_x}]
   set orientation [expr {$west ? "MY" : "R0"}]
-  set slot [expr {($bank % 2) * 2}]
+  set position [expr {$west ? $bank : $bank - $half - $odd}]
+  set slot [expr {2 * $position + ($position >= $lower ? $odd : 0)}]
   foreach sram $pair {
     set y [expr {$column_y + $slot * $sram_height}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
