@@ -669,6 +669,15 @@ module p2pc_tb;
   end
 
   // register port monitor
+  bit trace_registers;
+  initial trace_registers = $test$plusargs("trace_registers");
+
+  always @(posedge rst_n or negedge rst_n) begin
+    if (trace_registers) begin
+      $display("cycle %0d: rst_n %0d", cycle, rst_n);
+    end
+  end
+
   always @(posedge reg_clk) begin
     // with rst_n alone, only an acknowledge already on its way may still come
     if (!rst_n) begin
@@ -693,6 +702,10 @@ module p2pc_tb;
       if (reg_req && !reg_busy) begin
         reg_busy = 1;
         reg_request_cycle = cycle;
+      end
+      if (reg_ack && trace_registers) begin
+        $display("cycle %0d: reg_ack %s %h data %h rdata %h requested at %0d", cycle, reg_write ? "write" : "read", reg_addr,
+                 reg_wdata, reg_rdata, reg_request_cycle);
       end
       if (reg_ack) begin
         if (!reg_req || !reg_busy) begin
