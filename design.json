@@ -91,6 +91,9 @@
     {
       "name": "fakeram7_2048x39",
       "model": "models/fakeram7_2048x39.sv"
+    },
+    {
+      "name": "p2pc_slice"
     }
   ],
   "platform": "asap7",

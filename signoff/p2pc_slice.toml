@@ -111,6 +111,15 @@ sdc = ["constraints/p2pc_slice.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# The slice is tested within the top's bench, which also simulates the top's SRAMs.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
