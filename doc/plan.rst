@@ -32,19 +32,19 @@ the run records in ``runs/``.
      - measured
    * - ``BANKS``
      - 4
-     - not yet measured (first synthesis)
+     - 5, the count nearest 70,000 slice cells (runs, run 3)
    * - slice cells
      - 70,000 (a bank about 12,700)
-     - not yet measured (first synthesis)
+     - 65,159 synthesized, 72,912 placed at ``BANKS`` = 5 (55,196 and 62,920 at 4; runs, runs 1 and 3)
    * - top cells of its own
      - 25,000
-     - not yet measured (first synthesis)
+     - 26,918 synthesized, 34,015 placed (runs, run 4)
    * - slice flops
      - 15,000
-     - not yet measured (first synthesis)
+     - 14,902 registers at ``BANKS`` = 5 (runs, run 3)
    * - top flops of its own
      - 6,000
-     - not yet measured (first synthesis)
+     - 10,140 registers (runs, run 2)
 
 The signed-off ceilings are 140,000 cells for the slice and 50,000 for the top. Sign-off on our machine fits
 about 110,000 synthesized cells a level, which is the practical bound. If the first synthesis of the slice came
