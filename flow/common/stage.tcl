@@ -30,7 +30,8 @@ proc report_stage {folder name} {
   }
 
   # Congestion from a trial route of a copy, which leaves the design as it is
-  tee -variable routability {check_routability -allow_congestion -report_file [file join $folder $name.congestion.rpt]}
+  tee -variable routability [list check_routability -allow_congestion \
+    -report_file [file join $folder $name.congestion.rpt]]
   set crowded -1
   regexp {([0-9.]+)% of the die asks for over 100%} $routability -> crowded
 

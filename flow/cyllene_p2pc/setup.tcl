@@ -10,7 +10,8 @@ set slice_folder [file join $::env(BUILD_ROOT) p2pc_slice place]
 set macro_masters {fakeram7_2048x39 fakeram7_256x256}
 set block_views [list [dict create lef [file join $slice_folder p2pc_slice.lef] lib [file join $slice_folder p2pc_slice_ss.lib]]]
 
-set_thread_count 6
+# THREADS is pinned by the make recipes, so that a run repeats exactly.
+set_thread_count $::env(THREADS)
 source [file join $root flow common libraries.tcl]
 source [file join $root flow common pins.tcl]
 source [file join $root flow common scan.tcl]

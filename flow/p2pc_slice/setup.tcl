@@ -9,7 +9,8 @@ set build [file join $::env(BUILD_ROOT) $design]
 set macro_masters {fakeram7_64x256}
 set block_views {}
 
-set_thread_count 6
+# THREADS is pinned by the make recipes, so that a run repeats exactly.
+set_thread_count $::env(THREADS)
 source [file join $root flow common libraries.tcl]
 source [file join $root flow common pins.tcl]
 source [file join $root flow common scan.tcl]
