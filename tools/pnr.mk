@@ -5,6 +5,8 @@ PNR_RUN = $(PNR) -exit
 IMAGE_TOOL ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
+# threads of each layout session; a run repeats exactly only at the same count
+THREADS ?= 6
 
 BUILD ?= build
 SLICE_NETLIST ?= $(BUILD)/p2pc_slice/synth/p2pc_slice.v
@@ -32,7 +34,7 @@ TOP_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/
 # PLACE_FROM=global or scan starts placement again from that saved step.
 define pnr_step
 	mkdir -p $(dir $(2))
-	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) $(5) \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) $(5) \
 	  $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
@@ -101,3 +103,8 @@ check-floorplan-fails:
 	  --settings tests/cases/floorplan_bad/setup.tcl --lef $(SLICE_LEFS); then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed the bad floorplan, as it must"; fi
+
+# routing, views and finishing of each level, and the project's own checks of the layouts
+-include tools/route_slice.mk
+-include tools/route_top.mk
+-include tools/checks.mk
