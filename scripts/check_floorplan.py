@@ -7,6 +7,10 @@ import re
 import sys
 from collections import defaultdict
 
+import check_spares
+import check_utilization
+import layout_files
+
 # Targets from the specification's floorplan, layer and scan rules
 TARGETS = {
     "slice": {
@@ -26,8 +30,7 @@ TARGETS = {
         "slice_channel": 12.0,
     },
 }
-SPARE_REACH = 25.0
-SPARE_SHARE = (0.012, 0.02)
+SPARE_REACH = check_spares.SPARE_REACH
 ORIENTATION = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 SYNC_FIRST_STAGE = re.compile(r"stage1")
 CLOCK_GATE_PINS = {"CLK": "GCLK"}
@@ -182,7 +185,9 @@ def expected_port_order(names, ports):
 
 
 class Checker:
-    def __init__(self, level, design, macros, settings):
+    def __init__(self, level, design, macros, settings, def_path, lef_paths):
+        self.def_path = def_path
+        self.lef_paths = lef_paths
         self.level = level
         self.targets = TARGETS[level]
         self.design = design
@@ -289,24 +294,13 @@ class Checker:
     def check_utilization(self):
         if self.level != "slice":
             return
+        # Same measure as the routed check: standard cells without fill over the rows that the
+        # macros and their halos leave, with overlapping halos counted once.
         halo = float(self.setting("macro_halo"))
-        margin = float(self.setting("core_margin"))
-        x0, y0, x1, y1 = self.design["die"]
-        core = (x1 - x0) * (y1 - y0 - 2 * margin)
-        keepout = 0.0
-        for component in self.blocks().values():
-            box = bbox(component, self.macros)
-            left = max(box[0] - halo, x0)
-            right = min(box[2] + halo, x1)
-            keepout += (right - left) * (box[3] - box[1] + 2 * halo)
-        cells = 0.0
-        for component in self.design["components"].values():
-            macro = self.macros[component["master"]]
-            if macro["class"].startswith("BLOCK") or component["master"].startswith("FILLER"):
-                continue
-            width, height = macro["size"]
-            cells += width * height
-        utilization = cells / (core - keepout)
+        macros, sites = layout_files.read_lef(self.lef_paths)
+        design = layout_files.read_def(self.def_path)
+        cells, _, free = check_utilization.utilization(design, macros, sites, halo)
+        utilization = cells / free
         target = self.targets["utilization"]
         growth = float(self.setting("growth"))
         low = target / (1 + growth) - self.targets["utilization_tolerance"]
@@ -484,40 +478,14 @@ class Checker:
             self.fault(f"scan: {len(left)} scan flops on no chain, such as {sorted(left)[0]}")
 
     def check_spares(self):
-        components = self.design["components"]
-        counted = [name for name, c in components.items()
-                   if not is_tap(c["master"]) and not self.macros[c["master"]]["class"].startswith("BLOCK")]
-        spares = [name for name in counted if name.startswith("spare_")]
+        spares, counted, groups, distances = check_spares.spare_figures(self.design["components"], self.macros)
         share = len(spares) / max(len(counted), 1)
+        low, high = check_spares.SPARE_WINDOW
         self.notes.append(f"spares {len(spares)} of {len(counted)} cells ({100 * share:.2f}%)")
-        if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
-            self.fault(f"spares: {100 * share:.2f}% of cells, window {100 * SPARE_SHARE[0]:.1f} to"
-                       f" {100 * SPARE_SHARE[1]:.1f}%")
-        groups = defaultdict(list)
-        for name in spares:
-            match = re.match(r"spare_(\d+)_", name)
-            if match:
-                box = bbox(components[name], self.macros)
-                groups[match.group(1)].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-        centres = [(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-                   for points in groups.values()]
-        grid = defaultdict(list)
-        for centre in centres:
-            grid[(int(centre[0] // SPARE_REACH), int(centre[1] // SPARE_REACH))].append(centre)
-        worst = 0.0
-        far = 0
-        for name, component in components.items():
-            if not is_scan_flop(component["master"]) or name.startswith("spare_"):
-                continue
-            box = bbox(component, self.macros)
-            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-            gx, gy = int(x // SPARE_REACH), int(y // SPARE_REACH)
-            nearest = min((math.hypot(x - c[0], y - c[1])
-                           for dx in (-1, 0, 1) for dy in (-1, 0, 1) for c in grid.get((gx + dx, gy + dy), [])),
-                          default=float("inf"))
-            worst = max(worst, nearest)
-            if nearest > SPARE_REACH:
-                far += 1
+        if not low <= share <= high:
+            self.fault(f"spares: {100 * share:.2f}% of cells, window {100 * low:.1f} to {100 * high:.1f}%")
+        worst = max(distances.values(), default=math.inf)
+        far = sum(1 for distance in distances.values() if distance > SPARE_REACH)
         self.notes.append(f"farthest flop from a spare group: {worst:.1f} um")
         if far:
             self.fault(f"spares: {far} flops farther than {SPARE_REACH} um from a spare group")
@@ -527,7 +495,7 @@ class Checker:
                       self.check_pins, self.check_scan, self.check_spares):
             try:
                 check()
-            except (Fault, KeyError, ValueError, ZeroDivisionError) as error:
+            except (Fault, layout_files.ReadError, KeyError, ValueError, ZeroDivisionError) as error:
                 self.fault(f"{check.__name__}: could not run: {error}")
         if not self.design["special_layers"]:
             self.fault("grid: no supply wires")
@@ -553,7 +521,7 @@ def main():
         unknown = {c["master"] for c in design["components"].values()} - set(macros)
         if unknown:
             raise Fault(f"masters without a LEF: {sorted(unknown)[:5]}")
-        checker = Checker(arguments.level, design, macros, settings)
+        checker = Checker(arguments.level, design, macros, settings, arguments.def_file, arguments.lef)
         faults = checker.run()
     except (OSError, Fault, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL: could not check: {error}")

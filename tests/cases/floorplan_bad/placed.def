@@ -4,6 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN p2pc_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100008 220050 ) ;
+ROW ROW_0 asap7sc7p5t 0 9990 N DO 1852 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
     - bank0_low fakeram7_64x256 + FIXED ( 0 40000 ) N ;
     - bank2_low fakeram7_64x256 + FIXED ( 66758 40000 ) N ;

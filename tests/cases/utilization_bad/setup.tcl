@@ -1,0 +1,2 @@
+# layout settings of the bad cases
+set macro_halo 2.0
