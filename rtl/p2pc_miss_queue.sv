@@ -145,9 +145,16 @@ module p2pc_miss_queue
   assign open_entries = open;
 
   // order check of a replay
+  // Entry numbers 12 to 15 select nothing, so an idle bank's held entry number never reads past the
+  // arrays.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      has_older[b] = |older[older_entry[b]];
+      has_older[b] = 1'b0;
+      for (int i = 0; i < N; i++) begin
+        if (older_entry[b] == MQ_W'(i)) begin
+          has_older[b] = has_older[b] | (|older[i]);
+        end
+      end
     end
   end
 
@@ -300,17 +307,26 @@ module p2pc_miss_queue
 
   // entry read for the replay in I2
   always_comb begin
+    entry_header_t read_header;
     for (int b = 0; b < BANKS; b++) begin
-      read_port[b] = header[read_entry[b]].port;
-      read_requester[b] = header[read_entry[b]].requester;
-      read_tag[b] = header[read_entry[b]].tag;
-      read_start_page[b] = header[read_entry[b]].start_page;
-      read_crosses[b] = header[read_entry[b]].crosses;
-      read_write[b] = header[read_entry[b]].write;
-      read_wrap[b] = header[read_entry[b]].wrap;
-      read_checked[b] = header[read_entry[b]].checked;
-      read_walked[b] = walked[read_entry[b]];
-      read_mark[b] = mark[read_entry[b]];
+      read_header = '0;
+      read_walked[b] = 1'b0;
+      read_mark[b] = '0;
+      for (int i = 0; i < N; i++) begin
+        if (read_entry[b] == MQ_W'(i)) begin
+          read_header = read_header | header[i];
+          read_walked[b] = read_walked[b] | walked[i];
+          read_mark[b] = read_mark[b] | mark[i];
+        end
+      end
+      read_port[b] = read_header.port;
+      read_requester[b] = read_header.requester;
+      read_tag[b] = read_header.tag;
+      read_start_page[b] = read_header.start_page;
+      read_crosses[b] = read_header.crosses;
+      read_write[b] = read_header.write;
+      read_wrap[b] = read_header.wrap;
+      read_checked[b] = read_header.checked;
     end
   end
 
