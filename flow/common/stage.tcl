@@ -9,10 +9,14 @@ proc save_stage {folder name} {
   write_def [file join $folder $name.def]
 }
 
-proc report_stage {folder name} {
+# wires is placement (estimated, with a trial route for congestion) or extracted (parasitics
+# already read by the caller); extra holds more key and value pairs for the summary.
+proc report_stage {folder name {wires placement} {extra {}}} {
   set report [file join $folder $name.rpt]
   set summary [file join $folder $name.summary]
-  estimate_parasitics -placement
+  if {$wires eq "placement"} {
+    estimate_parasitics -placement
+  }
 
   file delete $report
   foreach command {
@@ -30,10 +34,12 @@ proc report_stage {folder name} {
   }
 
   # Congestion from a trial route of a copy, which leaves the design as it is
-  tee -variable routability [list check_routability -allow_congestion \
-    -report_file [file join $folder $name.congestion.rpt]]
   set crowded -1
-  regexp {([0-9.]+)% of the die asks for over 100%} $routability -> crowded
+  if {$wires eq "placement"} {
+    tee -variable routability [list check_routability -allow_congestion \
+      -report_file [file join $folder $name.congestion.rpt]]
+    regexp {([0-9.]+)% of the die asks for over 100%} $routability -> crowded
+  }
 
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -71,10 +77,15 @@ proc report_stage {folder name} {
   puts $channel [format "core_area_um2 %.1f" $core_area]
   puts $channel [format "macro_area_um2 %.1f" $macro_area]
   puts $channel [format "slvt_pct %.1f" [expr {100.0 * [dict get $vt_count SL] / max($cells, 1)}]]
-  puts $channel [format "crowded_pct %.1f" $crowded]
+  if {$wires eq "placement"} {
+    puts $channel [format "crowded_pct %.1f" $crowded]
+  }
   puts $channel [format "hold_ns %.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
   puts $channel [format "wns_ns %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
   puts $channel [format "tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+  dict for {key value} $extra {
+    puts $channel "$key $value"
+  }
   close $channel
   puts [exec cat $summary]
 }

@@ -28,7 +28,7 @@ set sram_width [expr {[$sram_master getWidth] / 1000.0}]
 set sram_height [expr {[$sram_master getHeight] / 1000.0}]
 set column_width [expr {$sram_width + $macro_halo}]
 set column_slots [expr {[llength $srams] / 2}]
-set column_height [expr {$column_slots * $sram_height + 2 * $macro_halo}]
+set column_height [expr {$column_slots * $sram_height + ($column_slots - 1) * $macro_gap + 2 * $macro_halo}]
 set keepout_area [expr {2 * $column_width * $column_height}]
 set core_area [expr {$final_area / $utilization + $keepout_area}]
 
@@ -60,7 +60,9 @@ set die_top [expr {[[$block getDieArea] yMax] / 1000.0}]
 # facing west; the two macros of a bank are stacked. With an odd number of banks the middle bank
 # takes the middle slot of both columns, one macro in each, and its pipeline sits between them at
 # mid-height beside the miss queue. The south band is larger than the north one because it holds
-# the ingress, crossbar, output queues and tag tables.
+# the ingress, crossbar, output queues and tag tables. Stacked macros stand four rows apart,
+# because the router can't reach a pin next to a macro's edge on M4 when the neighbour's
+# obstruction abuts it.
 set pairs {}
 set sorted [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 for {set index 0} {$index < [llength $sorted]} {incr index 2} {
@@ -70,7 +72,7 @@ set banks [llength $pairs]
 set half [expr {$banks / 2}]
 set odd [expr {$banks % 2}]
 set lower [expr {($half + 1) / 2}]
-set spare_height [expr {$height - $column_slots * $sram_height}]
+set spare_height [expr {$height - $column_slots * $sram_height - ($column_slots - 1) * $macro_gap}]
 set column_y [expr {$core_y + round($spare_height * $south_share / $row_height) * $row_height}]
 set west_x $core_x
 set east_x [expr {$core_right - $sram_width}]
@@ -78,7 +80,7 @@ set east_x [expr {$core_right - $sram_width}]
 for {set bank 0} {$bank < $banks} {incr bank} {
   set pair [lindex $pairs $bank]
   if {$odd && $bank == $half} {
-    set y [expr {$column_y + 2 * $lower * $sram_height}]
+    set y [expr {$column_y + 2 * $lower * ($sram_height + $macro_gap)}]
     lassign $pair west_sram east_sram
     place_macro -macro_name [$west_sram getName] -location [list $west_x $y] -orientation MY
     place_macro -macro_name [$east_sram getName] -location [list $east_x $y] -orientation R0
@@ -92,7 +94,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   set position [expr {$west ? $bank : $bank - $half - $odd}]
   set slot [expr {2 * $position + ($position >= $lower ? $odd : 0)}]
   foreach sram $pair {
-    set y [expr {$column_y + $slot * $sram_height}]
+    set y [expr {$column_y + $slot * ($sram_height + $macro_gap)}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
     $sram setPlacementStatus FIRM
     incr slot

@@ -13,8 +13,36 @@ read_sdc $sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set block [ord::get_db_block]
 
+# Port registers under the north pins
+# The fill and fence registers load from their ports through a clock gate each, whose enable is
+# a port too. Held in a band under their pins, the registers hang on a short branch, so the gate
+# is clocked close to the mean arrival rather than a whole tree's depth ahead of it.
+proc hold_under_pins {name cells pins depth} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set xs [lmap pin $pins {
+    set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+  }]
+  set margin 5000
+  set x_low [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - $margin)}]
+  set x_high [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $margin)}]
+  set y_low [expr {[$core yMax] - int($depth * 1000)}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_low $y_low $x_high [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    $group addInst [sta::sta_to_db_inst $cell]
+  }
+  puts [format "placement: %d cells of %s held in %.1f to %.1f um, %.1f um deep" \
+    [llength $cells] $name [expr {$x_low / 1000.0}] [expr {$x_high / 1000.0}] $depth]
+}
+
 # Global placement
 if {$start eq "floorplan"} {
+  hold_under_pins fill_band [get_cells fill_q*] [port_bits fill_data*] $port_band_depth
+  hold_under_pins fence_band [get_cells fence_q*] [port_bits fence_data*] $port_band_depth
   global_placement -timing_driven -density $density
   save_stage $folder global
 }

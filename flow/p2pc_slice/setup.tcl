@@ -16,6 +16,7 @@ source [file join $root flow common pins.tcl]
 source [file join $root flow common scan.tcl]
 source [file join $root flow common spares.tcl]
 source [file join $root flow common stage.tcl]
+source [file join $root flow common routing.tcl]
 
 # floorplan
 set site asap7sc7p5t
@@ -24,6 +25,7 @@ set growth 0.18
 set spare_share 0.015
 set aspect [expr {251.0 / 116.0}]
 set macro_halo 2.0
+set macro_gap 1.08
 set core_margin 1.08
 set south_share 0.6
 set tap_master TAPCELL_ASAP7_75t_R
@@ -31,11 +33,17 @@ set tap_distance 25
 set pin_layer M5
 
 # routing
+# M7 and above stay free for the top. Clock nets keep to M4 and up, whose resistance the tree
+# was built for.
 set min_layer M2
 set max_layer M6
+set clock_min_layer M4
+set route_adjustment 0.25
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # placement
 set density 0.70
+set port_band_depth 10.0
 set scan_clock clk
 set scan_chains 8
 set sync_first_stage {stage1}
@@ -52,4 +60,5 @@ set spare_least_gates 4
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew 30
+set clock_tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
 set hold_margin 10
