@@ -1,6 +1,7 @@
 # cyllene_p2pc placement: global placement, spares, scan chains, repair and legalization
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] port_nets.tcl]
 set folder [file join $build place]
 set start [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "floorplan"}]
 switch $start {
@@ -52,6 +53,7 @@ if {$start in {floorplan global}} {
 # Repair and legalization
 # Setup repair sizes and buffers only, so every logic cone stays as synthesized for the
 # equivalence check; the slack before it is logged to show what the wires alone cost.
+direct_port_nets
 estimate_parasitics -placement
 repair_design
 detailed_placement

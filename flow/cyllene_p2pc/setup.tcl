@@ -6,8 +6,19 @@ set platform $::env(PLATFORM_DIR)
 set netlist $::env(NETLIST)
 set sdc $::env(SDC)
 set build [file join $::env(BUILD_ROOT) $design]
-set slice_folder [file join $::env(BUILD_ROOT) p2pc_slice place]
 set macro_masters {fakeram7_2048x39 fakeram7_256x256}
+
+# Slice views: the routed slice's once it has written them, else the placed slice's. The
+# placed view times the slice with an ideal clock, so it also serves as the reference from
+# which the slice's clock insertion delay is read.
+set slice_placed [file join $::env(BUILD_ROOT) p2pc_slice place]
+set slice_folder [file join $::env(BUILD_ROOT) p2pc_slice route]
+if {![file exists [file join $slice_folder p2pc_slice.lef]] || ![file exists [file join $slice_folder p2pc_slice_ss.lib]]} {
+  set slice_folder $slice_placed
+}
+if {[info exists ::env(SLICE_VIEWS)] && $::env(SLICE_VIEWS) ne ""} {
+  set slice_folder [file normalize $::env(SLICE_VIEWS)]
+}
 set block_views [list [dict create lef [file join $slice_folder p2pc_slice.lef] lib [file join $slice_folder p2pc_slice_ss.lib]]]
 
 # THREADS is pinned by the make recipes, so that a run repeats exactly.
@@ -52,3 +63,22 @@ set spare_gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_
   XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set spare_flops 1
 set spare_least_gates 3
+
+# clock tree
+# The trunk and its branches are our own buffers, the tree builder makes the leaves below
+# the region taps, and the balance step adds delay buffers in front of whichever branch is
+# early.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_skew 30
+set clock_trunk_step 110.0
+set clock_balance_rounds 5
+# most delay buffers a branch gets in one round of balancing
+set clock_delay_limit 30
+set hold_margin 10
+
+# routing and finishing
+set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

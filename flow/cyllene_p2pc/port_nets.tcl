@@ -1,0 +1,72 @@
+# Nets from a south pin straight into the slice above it
+
+# A top pin and its slice pin stand a few microns apart with no cell row between them, so a
+# buffer on that net can only stand far away in the walker column, and its wire then runs
+# along the die's edge under the slices. Such buffers are taken out, and the nets are kept
+# from repair.
+proc is_plain_buffer {inst} {
+  return [regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]
+}
+
+proc other_buffer_net {inst net} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc direct_port_nets {} {
+  set block [ord::get_db_block]
+  set kept 0
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net $port_net
+    set buffers {}
+    set inner_nets {}
+    set slice_pin ""
+    while {1} {
+      set iterms [$net getITerms]
+      if {[llength $iterms] != 1 || [llength [$net getBTerms]] > ($net eq $port_net)} {
+        break
+      }
+      set iterm [lindex $iterms 0]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "p2pc_slice"} {
+        set slice_pin $iterm
+        break
+      }
+      if {![is_plain_buffer $inst]} {
+        break
+      }
+      lappend buffers $inst
+      set net [other_buffer_net $inst $net]
+      if {$net eq "NULL"} {
+        break
+      }
+      lappend inner_nets $net
+    }
+    if {$slice_pin eq ""} {
+      continue
+    }
+    if {[llength $buffers] > 0} {
+      $slice_pin disconnect
+      foreach inst $buffers {
+        odb::dbInst_destroy $inst
+      }
+      foreach inner $inner_nets {
+        odb::dbNet_destroy $inner
+      }
+      $slice_pin connect $port_net
+      incr removed [llength $buffers]
+    }
+    $port_net setDoNotTouch 1
+    incr kept
+  }
+  puts "ports: $kept nets straight from a pin to a slice, $removed buffers taken off them"
+}
