@@ -88,6 +88,7 @@ class Tracer:
     def __init__(self, modules):
         self.modules = modules
         self.memo = {}
+        self.on_chain = defaultdict(set)
 
     def next_stages(self, module, net, chain_out):
         """Chain elements that read net, through buffers and inverters: (kind, instance, parity)."""
@@ -140,6 +141,7 @@ class Tracer:
                 if element in visited:
                     raise TraceError(f"chain {index} of {module_name} loops at {element}")
                 visited.add(element)
+                self.on_chain[module_name].add(element)
                 flops += 1
                 parity ^= 1
                 net = module.instances[element][1].get("QN")
@@ -279,6 +281,11 @@ def main():
         for index, (flops, _, _) in enumerate(chains):
             if flops == 0:
                 raise TraceError(f"chain {index} holds no flop")
+        for name in tracer.on_chain:
+            scan_flops = {instance for instance, (master, _) in modules[name].instances.items() if SCAN_FLOP.match(master)}
+            left = sorted(scan_flops - tracer.on_chain[name])
+            if left:
+                raise TraceError(f"{len(left)} scan flops of {name} are on no chain, such as {left[0]}")
     except (OSError, TraceError) as error:
         print(f"scan flush: FAIL: could not trace the chains: {error}")
         return 1
