@@ -117,12 +117,11 @@ SCAN_HIGH_cyllene_p2pc := rst_n reg_rst_n
 SCAN_NETLISTS_p2pc_slice = $(SCAN_DIR)/p2pc_slice.v
 SCAN_NETLISTS_cyllene_p2pc = $(SCAN_DIR)/cyllene_p2pc.v $(SCAN_DIR)/p2pc_slice.v
 
-# $(1) level, $(2) DEF, $(3) its LEF files
-define scan_netlist
-	LEFS="$(3)" DEF=$(2) NETLIST=$(SCAN_DIR)/$(1).full.v $(OPENROAD) -no_init -exit scripts/netlist_from_def.tcl \
-	  > $(SCAN_DIR)/$(1).export.log 2>&1 || { tail -5 $(SCAN_DIR)/$(1).export.log; exit 1; }
-	sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $(SCAN_DIR)/$(1).full.v > $(SCAN_DIR)/$(1).v
-endef
+# $(1) level, $(2) DEF, $(3) its LEF files, $(4) report; a netlist that can't be written fails the check
+scan_netlist = LEFS="$(3)" DEF=$(2) NETLIST=$(SCAN_DIR)/$(1).full.v $(OPENROAD) -no_init -exit scripts/netlist_from_def.tcl \
+	  > $(SCAN_DIR)/$(1).export.log 2>&1 \
+	  && sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $(SCAN_DIR)/$(1).full.v > $(SCAN_DIR)/$(1).v \
+	  || { tail -5 $(SCAN_DIR)/$(1).export.log; echo "scan flush: FAIL: no netlist of $(1) from $(2)" | tee $(4); false; }
 
 # $(1) top module, $(2) chains, $(3) clocks, $(4) inputs held high, $(5) netlists, $(6) report
 scan_flush = rm -f $(6); \
@@ -139,9 +138,9 @@ scan_flush = rm -f $(6); \
 check-scan-flush: $(foreach level,$(CHECK_LEVELS),check-scan-flush-$(level))
 check-scan-flush-%:
 	mkdir -p $(SCAN_DIR)
-	$(call scan_netlist,p2pc_slice,$(CHECK_DEF_p2pc_slice),$(CHECK_LEFS_p2pc_slice))
-	$(if $(filter cyllene_p2pc,$*),$(call scan_netlist,cyllene_p2pc,$(CHECK_DEF_cyllene_p2pc),$(CHECK_LEFS_cyllene_p2pc)))
-	$(call timed,$(call scan_flush,$*,$(SCAN_CHAINS_$*),$(SCAN_CLOCKS_$*),$(SCAN_HIGH_$*),$(SCAN_NETLISTS_$*),$(SCAN_DIR)/$*.rpt),$(SCAN_DIR)/$*.rpt)
+	$(call timed,$(call scan_netlist,p2pc_slice,$(CHECK_DEF_p2pc_slice),$(CHECK_LEFS_p2pc_slice),$(SCAN_DIR)/$*.rpt) \
+	  $(if $(filter cyllene_p2pc,$*),&& $(call scan_netlist,cyllene_p2pc,$(CHECK_DEF_cyllene_p2pc),$(CHECK_LEFS_cyllene_p2pc),$(SCAN_DIR)/$*.rpt)) \
+	  && { $(call scan_flush,$*,$(SCAN_CHAINS_$*),$(SCAN_CLOCKS_$*),$(SCAN_HIGH_$*),$(SCAN_NETLISTS_$*),$(SCAN_DIR)/$*.rpt); },$(SCAN_DIR)/$*.rpt)
 
 # In the bad netlist one flop of chain 1 has its test enable tied low, so it takes its D input
 # in shift; the chain is whole, and only the simulation can see the fault. A second copy has a
@@ -207,19 +206,15 @@ flat_timing = rm -f $(7); status=0; \
 	echo "flat timing $(1): $$(test $$status -eq 0 && echo PASS || echo FAIL)" >> $(7); cat $(7); \
 	test $$status -eq 0
 
-# $(1) level
-define flat_views
-	THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(CHECK_ODB_$(1)) NETLIST=$(FLAT_DIR)/$(1).v \
+# $(1) level; a level whose views can't be written fails the check
+flat_views = THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(CHECK_ODB_$(1)) NETLIST=$(FLAT_DIR)/$(1).v \
 	  SPEF=$(FLAT_DIR)/$(1).spef STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/write_spef.tcl > $(FLAT_DIR)/$(1).spef.log 2>&1 \
-	  || { tail -5 $(FLAT_DIR)/$(1).spef.log; echo "flat timing: no netlist or SPEF of $(1)" > $(FLAT_DIR)/cyllene_p2pc.rpt; exit 1; }
-endef
+	  || { tail -5 $(FLAT_DIR)/$(1).spef.log; echo "flat timing: FAIL: no netlist or SPEF of $(1)" | tee $(FLAT_DIR)/cyllene_p2pc.rpt; false; }
 
 .PHONY: check-flat-timing check-flat-timing-fails
 check-flat-timing:
 	mkdir -p $(FLAT_DIR)
-	$(call flat_views,p2pc_slice)
-	$(call flat_views,cyllene_p2pc)
-	$(call timed,$(call flat_timing,cyllene_p2pc,constraints/cyllene_p2pc.MODE.sdc,$(FLAT_DIR)/cyllene_p2pc.v,$(FLAT_DIR)/p2pc_slice.v,$(FLAT_DIR)/cyllene_p2pc.spef,$(FLAT_DIR)/p2pc_slice.spef,$(FLAT_DIR)/cyllene_p2pc.rpt),$(FLAT_DIR)/cyllene_p2pc.rpt)
+	$(call timed,$(call flat_views,p2pc_slice) && $(call flat_views,cyllene_p2pc) && { $(call flat_timing,cyllene_p2pc,constraints/cyllene_p2pc.MODE.sdc,$(FLAT_DIR)/cyllene_p2pc.v,$(FLAT_DIR)/p2pc_slice.v,$(FLAT_DIR)/cyllene_p2pc.spef,$(FLAT_DIR)/p2pc_slice.spef,$(FLAT_DIR)/cyllene_p2pc.rpt); },$(FLAT_DIR)/cyllene_p2pc.rpt)
 
 # four one-register slices, and a top wire between slices 0 and 1 that takes about 2 ns
 FLAT_BAD := tests/cases/flat_timing_bad
