@@ -34,6 +34,7 @@ package p2pc_ref_model_pkg;
     range_entry_t      range;
     longint            key;
     bit                filler;
+    bit                may_fill;
     expect_t           walked_hint;
   } header_t;
 
@@ -87,6 +88,9 @@ package p2pc_ref_model_pkg;
     bit          enable;
     bit          enable_known;
     window_t     enable_changes[$];
+    bit          enable_write_open;
+    bit          enable_write_value;
+    longint      enable_write_start;
     logic [11:0] index_select;
     bit          index_select_known;
     logic [31:0] index_data0;
@@ -100,7 +104,9 @@ package p2pc_ref_model_pkg;
     logic [10:0] range_select_before_reset;
     longint      stray_events[8][$];
     window_t     stray_clears[8][$];
-    longint      event_cycles[8][5][$];
+    // Eight kinds, not five: the simulator loses push_back into a queue of an unpacked array whose size
+    // is not a power of two when the index is a variable.
+    longint      event_cycles[8][8][$];
     longint      event_totals[8][5];
     longint      status_changes[$];
 
@@ -122,6 +128,8 @@ package p2pc_ref_model_pkg;
     longint      key_last_fill[longint];
     bit          set_overfull[longint];
     bit          set_resident[longint][longint];
+    int          key_ways[longint];
+    int          set_pending_fills[longint];
 
     // figures
     int          last_latency[8];
@@ -142,6 +150,9 @@ package p2pc_ref_model_pkg;
       core_reset_start = 0;
       core_reset_release = 0;
       in_core_reset = 0;
+      enable_write_open = 0;
+      enable_write_value = 0;
+      enable_write_start = 0;
       for (int t = 0; t < 2; t++) begin
         for (int row = 0; row < 2048; row++) begin
           index_table[t][row] = '0;
@@ -311,6 +322,8 @@ package p2pc_ref_model_pkg;
       key_last_fill.delete();
       set_overfull.delete();
       set_resident.delete();
+      key_ways.delete();
+      set_pending_fills.delete();
     endfunction
 
     // the first edge at which rst_n is seen low, and the edge at which it is seen high again
@@ -342,6 +355,11 @@ package p2pc_ref_model_pkg;
     // CONTROL.enable seen by a header in flight over [first, last]
     function expect_t enable_over(longint first, longint last);
       if (!enable_known) begin
+        return EITHER;
+      end
+
+      // a CONTROL write takes effect in the clk domain before its acknowledge
+      if (enable_write_open && enable_write_value != enable && last >= enable_write_start) begin
         return EITHER;
       end
       foreach (enable_changes[i]) begin
@@ -408,6 +426,7 @@ package p2pc_ref_model_pkg;
       record.range = '0;
       record.key = -1;
       record.filler = 0;
+      record.may_fill = 0;
       record.walked_hint = EITHER;
       if (record.decoded.checked && !record.decoded.wrap) begin
         record.covered = find_range(record.decoded, record.range_index, record.range, known);
@@ -435,6 +454,10 @@ package p2pc_ref_model_pkg;
             key_fillers[key] = key_fillers.exists(key) ? key_fillers[key] + 1 : 1;
             key_last_filler[key] = cycle;
           end
+          if (permit && record.walked_hint != MUST_BE_0) begin
+            record.may_fill = 1;
+            set_pending_fills[set_key_of(key)] = set_pending_fills.exists(set_key_of(key)) ? set_pending_fills[set_key_of(key)] + 1 : 1;
+          end
         end
       end
       inflight[port].push_back(record);
@@ -452,7 +475,40 @@ package p2pc_ref_model_pkg;
       end
       key_state[key] = KEY_PRESENT;
       set_resident[set_key][key] = 1;
-      if (set_resident[set_key].num() > WAYS) begin
+      if (!key_ways.exists(key) || key_ways[key] == 0) begin
+        key_ways[key] = 1;
+      end
+      check_ways(set_key);
+    endfunction
+
+    // Every granted walk fills a way, also a second copy of a range that another port's chain filled, so
+    // a set can evict with fewer than WAYS distinct ranges in it.
+    function void note_fill(longint key);
+      longint set_key;
+      set_key = set_key_of(key);
+      key_ways[key] = key_ways.exists(key) ? key_ways[key] + 1 : 1;
+      set_resident[set_key][key] = 1;
+      check_ways(set_key);
+    endfunction
+
+    // ways that may hold a valid entry, at most
+    function int ways_used(longint set_key);
+      int used;
+      used = 0;
+      if (set_resident.exists(set_key)) begin
+        foreach (set_resident[set_key][key]) begin
+          used += key_ways.exists(key) ? key_ways[key] : 1;
+        end
+      end
+      return used;
+    endfunction
+
+    function int pending_fills(longint set_key);
+      return set_pending_fills.exists(set_key) ? set_pending_fills[set_key] : 0;
+    endfunction
+
+    function void check_ways(longint set_key);
+      if (ways_used(set_key) > WAYS) begin
         set_overfull[set_key] = 1;
       end
     endfunction
@@ -518,6 +574,11 @@ package p2pc_ref_model_pkg;
         if (normal_walked == MUST_BE_0 && (key_killed_since(record) || set_overfull.exists(set_key_of(record.key)))) begin
           normal_walked = EITHER;
         end
+        // a fill still in flight may already have evicted this range
+        if (normal_walked == MUST_BE_0 &&
+            ways_used(set_key_of(record.key)) + pending_fills(set_key_of(record.key)) - int'(record.may_fill) > WAYS) begin
+          normal_walked = EITHER;
+        end
       end
 
       matched = 0;
@@ -530,9 +591,10 @@ package p2pc_ref_model_pkg;
         expect_t fenced;
         enabled = enable_over(record.accepted, cycle);
         fenced = fence_over(record.decoded, record.accepted, cycle);
+        // a header that walked before the enable fell replays to DEC_DISABLED with walked set
         if (enabled != MUST_BE_1) begin
-          matched |= (seen.decision == DEC_DISABLED) && (seen.peer == 3'd0) && (seen.walked == 1'b0);
-          expected_text = {expected_text, "DISABLED peer 0 walked 0; "};
+          matched |= (seen.decision == DEC_DISABLED) && (seen.peer == 3'd0) && (enabled == EITHER || seen.walked == 1'b0);
+          expected_text = {expected_text, $sformatf("DISABLED peer 0 walked %s; ", enabled == EITHER ? "any" : "0")};
         end
         if (enabled != MUST_BE_0) begin
           if (fenced != MUST_BE_0) begin
@@ -561,6 +623,12 @@ package p2pc_ref_model_pkg;
       // cache presence
       if (record.filler) begin
         key_fillers[record.key]--;
+      end
+      if (record.may_fill) begin
+        set_pending_fills[set_key_of(record.key)]--;
+      end
+      if (record.filler && seen.walked) begin
+        note_fill(record.key);
       end
       if (record.key >= 0 && ((seen.decision == DEC_DIRECT) || (seen.decision == DEC_NO_PERMIT && !seen.walked))) begin
         note_present(record.key);
@@ -597,7 +665,7 @@ package p2pc_ref_model_pkg;
       if (happened) begin
         event_totals[port][kind]++;
         event_cycles[port][kind].push_back(cycle);
-        while (event_cycles[port][kind].size() > 0 && event_cycles[port][kind][0] < cycle - 4096) begin
+        while (event_cycles[port][kind].size() > 0 && event_cycles[port][kind][0] + 4096 < cycle) begin
           void'(event_cycles[port][kind].pop_front());
         end
       end
@@ -718,6 +786,7 @@ package p2pc_ref_model_pkg;
             key_state[key] = KEY_UNKNOWN;
           end else begin
             key_state[key] = KEY_ABSENT;
+            key_ways[key] = 0;
             if (set_resident.exists(set_key_of(key))) begin
               set_resident[set_key_of(key)].delete(key);
             end
@@ -793,6 +862,15 @@ package p2pc_ref_model_pkg;
       end
     endfunction
 
+    // the start of a register access
+    function void reg_request(bit write, logic [15:0] address, logic [31:0] wdata, longint request_cycle);
+      if (write && address == REG_CONTROL) begin
+        enable_write_open = 1;
+        enable_write_value = wdata[0];
+        enable_write_start = request_cycle;
+      end
+    endfunction
+
     // a completed register access, with the clk edges at which the request rose and the acknowledge was seen
     function void reg_transfer(bit write, logic [15:0] address, logic [31:0] wdata, logic [31:0] rdata,
                                longint request_cycle, longint ack_cycle);
@@ -801,6 +879,7 @@ package p2pc_ref_model_pkg;
       bit          check;
       now = ack_cycle;
       check = 1;
+      enable_write_open = 0;
       expected = '0;
       mask = '1;
 
@@ -955,6 +1034,7 @@ package p2pc_ref_model_pkg;
 
     // an access cut by reg_rst_n: it may or may not have taken effect
     function void reg_transfer_lost(bit write, logic [15:0] address, logic [31:0] wdata, longint request_cycle, longint end_cycle);
+      enable_write_open = 0;
       if (!write) begin
         return;
       end

@@ -220,6 +220,7 @@ module p2pc_tb;
   // register host
   bit           reg_busy;
   longint       reg_request_cycle;
+  longint       reg_raised_cycle;
   int           reg_ack_count;
   bit           reg_in_reset;
   int           reg_edges_in_core_reset;
@@ -303,6 +304,7 @@ module p2pc_tb;
             @(posedge reg_clk);
           end
           #0.1;
+          reg_raised_cycle = cycle;
           reg_req = 1'b1;
           reg_write = request.write;
           reg_addr = request.address;
@@ -699,9 +701,11 @@ module p2pc_tb;
       reg_in_reset = 1;
     end else begin
       reg_in_reset = 0;
+      // The request rose just after the previous reg_clk edge, so it dates from then.
       if (reg_req && !reg_busy) begin
         reg_busy = 1;
-        reg_request_cycle = cycle;
+        reg_request_cycle = reg_raised_cycle;
+        model.reg_request(reg_write, reg_addr, reg_wdata, reg_request_cycle);
       end
       if (reg_ack && trace_registers) begin
         $display("cycle %0d: reg_ack %s %h data %h rdata %h requested at %0d", cycle, reg_write ? "write" : "read", reg_addr,
@@ -1883,6 +1887,7 @@ module p2pc_tb;
     ready_check_pending = 0;
     reg_busy = 0;
     reg_request_cycle = 0;
+    reg_raised_cycle = 0;
     reg_ack_count = 0;
     reg_in_reset = 0;
     reg_edges_in_core_reset = 0;
