@@ -1,4 +1,4 @@
-# Kit views at the slow corner, for both levels
+# Kit views at one corner, for both levels: the slow one unless KIT_CORNER names TT or FF
 
 set tech_lef [file join $platform lef asap7_tech_1x_201209.lef]
 read_lef $tech_lef
@@ -12,11 +12,14 @@ foreach view $block_views {
   read_lef [dict get $view lef]
 }
 
+# The kit's releases of 2021 and 2022 only; a later FF copy of the RVT gates would load twice.
+set kit_corner [expr {[info exists ::env(KIT_CORNER)] ? $::env(KIT_CORNER) : "SS"}]
 foreach vt {RVT LVT SLVT} {
-  foreach library [lsort [glob [file join $platform lib NLDM asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]] {
+  foreach library [lsort [glob [file join $platform lib NLDM asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2\[12\]*.lib*]]] {
     read_liberty $library
   }
 }
+# The SRAMs have a typical view only, which serves every corner.
 foreach macro $macro_masters {
   read_liberty [file join $platform lib NLDM $macro.lib]
 }

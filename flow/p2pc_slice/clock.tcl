@@ -13,7 +13,7 @@ if {$step eq "repair"} {
   read_db [file join $build place placed.odb]
 }
 read_sdc $sdc
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 
 if {$step eq "tree"} {

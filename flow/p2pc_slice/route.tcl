@@ -67,7 +67,7 @@ write_verilog -remove_cells [list $tap_master {*}$fill_cells] [file join $folder
 
 # Extracted timing
 # The database and DEF are written first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
 report_stage $folder routed extracted [dict create \
   overflow 0 adjusted_overflow_tracks $overflow antenna_violations $antennas router_violations $violations unrouted_nets [unrouted_nets]]
 tee -file [file join $folder routed.rpt] -append {report_clock_skew}
