@@ -49,12 +49,6 @@ $(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/placed.def &: $(SLICE_DIR)/floo
 $(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_DIR)/place/placed.odb flow/p2pc_slice/views.tcl
 	$(call pnr_step,flow/p2pc_slice/views.tcl,$(SLICE_DIR)/place/views.log,$(SLICE_NETLIST),$(SLICE_SDC))
 
-# The clock step runs as two sessions: the tree, then timing repair against the port delays
-# that now count from the tree's mean arrival.
-$(SLICE_DIR)/clock/clocked.odb $(SLICE_DIR)/clock/clocked.def &: $(SLICE_DIR)/place/placed.odb flow/p2pc_slice/clock.tcl
-	$(call pnr_step,flow/p2pc_slice/clock.tcl,$(SLICE_DIR)/clock/tree.log,$(SLICE_NETLIST),$(SLICE_SDC),CLOCK_STEP=tree)
-	$(call pnr_step,flow/p2pc_slice/clock.tcl,$(SLICE_DIR)/clock/repair.log,$(SLICE_NETLIST),$(SLICE_SDC),CLOCK_STEP=repair)
-
 # top
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
   $(FLOW_COMMON) flow/cyllene_p2pc/setup.tcl flow/cyllene_p2pc/floorplan.tcl flow/cyllene_p2pc/pdn.tcl
@@ -79,12 +73,11 @@ doc/images/%_placed.png: $(BUILD)/%/place/placed.png
 # floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
 
-.PHONY: floorplan-slice place-slice views-slice clock-slice floorplan-top place-top layout-images \
+.PHONY: floorplan-slice place-slice views-slice floorplan-top place-top layout-images \
   check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails
 floorplan-slice: $(SLICE_DIR)/floorplan/floorplan.odb
 place-slice: $(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/p2pc_slice.lef
 views-slice: $(SLICE_DIR)/place/p2pc_slice.lef
-clock-slice: $(SLICE_DIR)/clock/clocked.odb
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 place-top: $(TOP_DIR)/place/placed.odb
 layout-images: doc/images/p2pc_slice_placed.png doc/images/cyllene_p2pc_placed.png
