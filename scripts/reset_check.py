@@ -46,7 +46,7 @@ def testbench(module, ports, cycles):
     if "clk" not in clocks or "rst_n" not in resets:
         raise ValueError(f"{module} has no clk or rst_n")
     lines = [f"// Four-state reset check of {module}: generated from its port list",
-             "`timescale 1ps/1ps", "module reset_check_tb;", "  import p2pc_pkg::*;", ""]
+             "`timescale 1ps/1fs", "module reset_check_tb;", "  import p2pc_pkg::*;", ""]
     for direction, width, name in ports:
         lines.append(f"  logic {width + ' ' if width else ''}{name};")
     lines.append("  bit data_x;")
@@ -59,7 +59,7 @@ def testbench(module, ports, cycles):
     lines.append("  );")
     lines.append("")
     for clock in clocks:
-        lines.append(f"  initial begin {clock} = 1'b0; forever #{CLOCKS[clock] // 2} {clock} = ~{clock}; end")
+        lines.append(f"  initial begin {clock} = 1'b0; forever #{CLOCKS[clock] / 2} {clock} = ~{clock}; end")
     lines.append("")
 
     data_inputs = []
