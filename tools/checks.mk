@@ -115,9 +115,11 @@ SCAN_CLOCKS_cyllene_p2pc := clk reg_clk
 SCAN_HIGH_p2pc_slice := rst_n
 SCAN_HIGH_cyllene_p2pc := rst_n reg_rst_n
 SCAN_NETLISTS_p2pc_slice = $(SCAN_DIR)/p2pc_slice.v
-SCAN_NETLISTS_cyllene_p2pc = $(SCAN_DIR)/cyllene_p2pc.v $(SCAN_DIR)/p2pc_slice.v
+SCAN_NETLISTS_cyllene_p2pc = $(SCAN_DIR)/cyllene_p2pc.v $(SCAN_DIR)/slice_in_top.v
 
-# $(1) level, $(2) DEF, $(3) its LEF files, $(4) report; a netlist that can't be written fails the check
+# $(1) name of the netlist, $(2) DEF, $(3) its LEF files, $(4) report; a netlist that can't be
+# written fails the check. The top's run writes its own copy of the slice's, so both levels can
+# run at once.
 scan_netlist = LEFS="$(3)" DEF=$(2) NETLIST=$(SCAN_DIR)/$(1).full.v $(OPENROAD) -no_init -exit scripts/netlist_from_def.tcl \
 	  > $(SCAN_DIR)/$(1).export.log 2>&1 \
 	  && sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $(SCAN_DIR)/$(1).full.v > $(SCAN_DIR)/$(1).v \
@@ -138,7 +140,7 @@ scan_flush = rm -f $(6); \
 check-scan-flush: $(foreach level,$(CHECK_LEVELS),check-scan-flush-$(level))
 check-scan-flush-%:
 	mkdir -p $(SCAN_DIR)
-	$(call timed,$(call scan_netlist,p2pc_slice,$(CHECK_DEF_p2pc_slice),$(CHECK_LEFS_p2pc_slice),$(SCAN_DIR)/$*.rpt) \
+	$(call timed,$(call scan_netlist,$(if $(filter cyllene_p2pc,$*),slice_in_top,p2pc_slice),$(CHECK_DEF_p2pc_slice),$(CHECK_LEFS_p2pc_slice),$(SCAN_DIR)/$*.rpt) \
 	  $(if $(filter cyllene_p2pc,$*),&& $(call scan_netlist,cyllene_p2pc,$(CHECK_DEF_cyllene_p2pc),$(CHECK_LEFS_cyllene_p2pc),$(SCAN_DIR)/$*.rpt)) \
 	  && { $(call scan_flush,$*,$(SCAN_CHAINS_$*),$(SCAN_CLOCKS_$*),$(SCAN_HIGH_$*),$(SCAN_NETLISTS_$*),$(SCAN_DIR)/$*.rpt); },$(SCAN_DIR)/$*.rpt)
 
