@@ -101,8 +101,13 @@ if {$loaded > 0} {
   incr faults
 }
 
-proc worst {kind through} {
-  set paths [find_timing_paths -path_delay $kind -through $through -group_path_count 1 -sort_by_slack]
+# worst path through each list of pins in turn
+proc worst {kind args} {
+  set throughs {}
+  foreach pins $args {
+    lappend throughs -through $pins
+  }
+  set paths [find_timing_paths -path_delay $kind {*}$throughs -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return {}
   }
@@ -113,8 +118,8 @@ proc worst {kind through} {
 
 foreach kind {max min} label {setup hold} {
   set found 0
-  foreach side {into out_of} words {{into the slices} {out of the slices}} {
-    set result [worst $kind [set $side]]
+  foreach sides {into out_of {out_of into}} words {{into the slices} {out of the slices} {from slice to slice}} {
+    set result [worst $kind {*}[lmap side $sides {set $side}]]
     if {$result eq ""} {
       puts $report "$label $words: no path"
       continue
