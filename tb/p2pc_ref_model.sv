@@ -35,6 +35,7 @@ package p2pc_ref_model_pkg;
     longint            key;
     bit                filler;
     bit                may_fill;
+    longint            fillers_seen;
     expect_t           walked_hint;
   } header_t;
 
@@ -125,6 +126,8 @@ package p2pc_ref_model_pkg;
     key_state_t  key_state[longint];
     int          key_fillers[longint];
     longint      key_last_filler[longint];
+    longint      key_filler_serial[longint];
+    longint      filler_serial;
     longint      key_last_fill[longint];
     bit          set_overfull[longint];
     bit          set_resident[longint][longint];
@@ -150,6 +153,7 @@ package p2pc_ref_model_pkg;
       core_reset_start = 0;
       core_reset_release = 0;
       in_core_reset = 0;
+      filler_serial = 0;
       enable_write_open = 0;
       enable_write_value = 0;
       enable_write_start = 0;
@@ -319,6 +323,7 @@ package p2pc_ref_model_pkg;
       key_state.delete();
       key_fillers.delete();
       key_last_filler.delete();
+      key_filler_serial.delete();
       key_last_fill.delete();
       set_overfull.delete();
       set_resident.delete();
@@ -427,6 +432,7 @@ package p2pc_ref_model_pkg;
       record.key = -1;
       record.filler = 0;
       record.may_fill = 0;
+      record.fillers_seen = 0;
       record.walked_hint = EITHER;
       if (record.decoded.checked && !record.decoded.wrap) begin
         record.covered = find_range(record.decoded, record.range_index, record.range, known);
@@ -453,7 +459,10 @@ package p2pc_ref_model_pkg;
             record.filler = 1;
             key_fillers[key] = key_fillers.exists(key) ? key_fillers[key] + 1 : 1;
             key_last_filler[key] = cycle;
+            filler_serial++;
+            key_filler_serial[key] = filler_serial;
           end
+          record.fillers_seen = key_filler_serial.exists(key) ? key_filler_serial[key] : 0;
           if (permit && record.walked_hint != MUST_BE_0) begin
             record.may_fill = 1;
             set_pending_fills[set_key_of(key)] = set_pending_fills.exists(set_key_of(key)) ? set_pending_fills[set_key_of(key)] + 1 : 1;
@@ -568,7 +577,9 @@ package p2pc_ref_model_pkg;
         normal_decision = permit ? DEC_DIRECT : DEC_NO_PERMIT;
         normal_peer = permit ? record.range.peer : 3'd0;
         normal_walked = record.walked_hint;
-        if (normal_walked == MUST_BE_1 && key_last_filler.exists(record.key) && key_last_filler[record.key] > record.accepted) begin
+        // A filler of this range accepted later, even in the same cycle on the other lane, can look up first while
+        // this header waits for a miss-queue reservation, and fill the range before this header's lookup.
+        if (normal_walked == MUST_BE_1 && key_filler_serial.exists(record.key) && key_filler_serial[record.key] > record.fillers_seen) begin
           normal_walked = EITHER;
         end
         if (normal_walked == MUST_BE_0 && (key_killed_since(record) || set_overfull.exists(set_key_of(record.key)))) begin

@@ -9,6 +9,16 @@ package p2pc_stimulus_pkg;
   localparam logic [15:0] UNALIGNED_LIST    = 16'h2349;
   localparam logic [15:0] EDGE_REQUESTER    = 16'h234A;
 
+  // special lists that a test asks for; each costs register-port time to write
+  localparam int PLAN_TABLE1    = 1;
+  localparam int PLAN_UNLISTED  = 2;
+  localparam int PLAN_WRAPPED   = 4;
+  localparam int PLAN_LONG      = 8;
+  localparam int PLAN_UNALIGNED = 16;
+  localparam int PLAN_EDGE      = 32;
+  localparam int PLAN_TWIN      = 64;
+  localparam int PLAN_ALL       = 127;
+
   class p2pc_stimulus;
 
     longint fresh_page[longint];
@@ -252,44 +262,58 @@ package p2pc_stimulus_pkg;
       end
     endfunction
 
-    function void plan_specials();
+    function void plan_specials(int which);
       // list in table 1
-      plan_requester(TABLE1_REQUESTER, 1, 160, 1);
-      plan_range_entry(160, range_word(TABLE1_REQUESTER, 52'h3_0000, 52'h3_00FF, 5, 1, 1, 1));
+      if (which & PLAN_TABLE1) begin
+        plan_requester(TABLE1_REQUESTER, 1, 160, 1);
+        plan_range_entry(160, range_word(TABLE1_REQUESTER, 52'h3_0000, 52'h3_00FF, 5, 1, 1, 1));
+      end
 
       // no list anywhere
-      plan_unlisted(UNLISTED);
+      if (which & PLAN_UNLISTED) begin
+        plan_unlisted(UNLISTED);
+      end
 
       // list that wraps from range 2047 to range 0, with ranges that must not cover
-      plan_requester(WRAPPED_LIST, 0, 2044, 8);
-      plan_range_entry(2044, range_word(WRAPPED_LIST, 52'h3_1000, 52'h3_100F, 1, 1, 1, 1));
-      plan_range_entry(2045, range_word(WRAPPED_LIST, 52'h3_1010, 52'h3_101F, 2, 1, 0, 1));
-      plan_range_entry(2046, range_word(hot_requester(0), 52'h3_1100, 52'h3_11FF, 3, 1, 1, 1));
-      plan_range_entry(2047, range_word(WRAPPED_LIST, 52'h3_1200, 52'h3_12FF, 4, 1, 1, 0));
-      plan_range_entry(0, range_word(WRAPPED_LIST, 52'h3_1020, 52'h3_102F, 0, 0, 1, 1));
-      plan_range_entry(1, range_word(WRAPPED_LIST, 52'h3_1030, 52'h3_103F, 7, 1, 1, 1));
-      plan_range_entry(2, range_word(WRAPPED_LIST, 52'h3_1300, 52'h3_13FF, 6, 1, 1, 1));
-      plan_range_entry(3, range_word(WRAPPED_LIST, 52'h3_1040, 52'h3_104F, 5, 1, 1, 1));
+      if (which & PLAN_WRAPPED) begin
+        plan_requester(WRAPPED_LIST, 0, 2044, 8);
+        plan_range_entry(2044, range_word(WRAPPED_LIST, 52'h3_1000, 52'h3_100F, 1, 1, 1, 1));
+        plan_range_entry(2045, range_word(WRAPPED_LIST, 52'h3_1010, 52'h3_101F, 2, 1, 0, 1));
+        plan_range_entry(2046, range_word(hot_requester(0), 52'h3_1100, 52'h3_11FF, 3, 1, 1, 1));
+        plan_range_entry(2047, range_word(WRAPPED_LIST, 52'h3_1200, 52'h3_12FF, 4, 1, 1, 0));
+        plan_range_entry(0, range_word(WRAPPED_LIST, 52'h3_1020, 52'h3_102F, 0, 0, 1, 1));
+        plan_range_entry(1, range_word(WRAPPED_LIST, 52'h3_1030, 52'h3_103F, 7, 1, 1, 1));
+        plan_range_entry(2, range_word(WRAPPED_LIST, 52'h3_1300, 52'h3_13FF, 6, 1, 1, 1));
+        plan_range_entry(3, range_word(WRAPPED_LIST, 52'h3_1040, 52'h3_104F, 5, 1, 1, 1));
+      end
 
       // sixteen ranges from a multiple of eight, and sixteen from an odd place
-      plan_requester(LONG_LIST, 0, 256, 16);
-      for (int j = 0; j < 16; j++) begin
-        plan_range_entry(256 + j, range_word(LONG_LIST, long_page(j, 0), long_page(j, 8'hFF), j % 8, 1, j % 2 == 0, 1));
+      if (which & PLAN_LONG) begin
+        plan_requester(LONG_LIST, 0, 256, 16);
+        for (int j = 0; j < 16; j++) begin
+          plan_range_entry(256 + j, range_word(LONG_LIST, long_page(j, 0), long_page(j, 8'hFF), j % 8, 1, j % 2 == 0, 1));
+        end
       end
-      plan_requester(UNALIGNED_LIST, 1, 300, 16);
-      for (int j = 0; j < 16; j++) begin
-        plan_range_entry(300 + j, range_word(UNALIGNED_LIST, unaligned_page(j, 0), unaligned_page(j, 8'hFF), (j + 1) % 8, 1, 1, 1));
+      if (which & PLAN_UNALIGNED) begin
+        plan_requester(UNALIGNED_LIST, 1, 300, 16);
+        for (int j = 0; j < 16; j++) begin
+          plan_range_entry(300 + j, range_word(UNALIGNED_LIST, unaligned_page(j, 0), unaligned_page(j, 8'hFF), (j + 1) % 8, 1, 1, 1));
+        end
       end
 
       // ranges at the ends of the address space
-      plan_requester(EDGE_REQUESTER, 0, 168, 3);
-      plan_range_entry(168, range_word(EDGE_REQUESTER, 52'h100, 52'h1FF, 2, 1, 1, 1));
-      plan_range_entry(169, range_word(EDGE_REQUESTER, 52'hF_FFFF_FFFF_FF00, 52'hF_FFFF_FFFF_FFFF, 3, 1, 1, 1));
-      plan_range_entry(170, range_word(EDGE_REQUESTER, 52'hF_FFF0, 52'h10_000F, 4, 1, 1, 1));
+      if (which & PLAN_EDGE) begin
+        plan_requester(EDGE_REQUESTER, 0, 168, 3);
+        plan_range_entry(168, range_word(EDGE_REQUESTER, 52'h100, 52'h1FF, 2, 1, 1, 1));
+        plan_range_entry(169, range_word(EDGE_REQUESTER, 52'hF_FFFF_FFFF_FF00, 52'hF_FFFF_FFFF_FFFF, 3, 1, 1, 1));
+        plan_range_entry(170, range_word(EDGE_REQUESTER, 52'hF_FFF0, 52'h10_000F, 4, 1, 1, 1));
+      end
 
       // a requester of the same bank and set hash as hot requester 0, over the same pages
-      plan_requester(twin_requester, 0, 176, 1);
-      plan_range_entry(176, range_word(twin_requester, hot_page(0, 0), hot_page(0, 12'h7FF), 7, 1, 1, 1));
+      if (which & PLAN_TWIN) begin
+        plan_requester(twin_requester, 0, 176, 1);
+        plan_range_entry(176, range_word(twin_requester, hot_page(0, 0), hot_page(0, 12'h7FF), 7, 1, 1, 1));
+      end
     endfunction
 
   endclass

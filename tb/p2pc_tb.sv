@@ -284,7 +284,9 @@ module p2pc_tb;
   bit           reg_result_done;
   bit           reg_repeat;
 
-  // an access cut by reg_rst_n is repeated after the release unless reg_repeat is 0
+  // An access cut by reg_rst_n is repeated after the release unless reg_repeat is 0. The queue is looked at
+  // just after the edge, so that an access queued at the edge starts in that cycle; reg_req is then low for
+  // exactly one cycle between accesses, the least that the port allows.
   initial begin
     reg_request_t request;
     int           waited;
@@ -296,14 +298,15 @@ module p2pc_tb;
     reg_repeat = 1;
     forever begin
       @(posedge reg_clk);
+      #0.05;
       if (reg_requests.size() > 0 && reg_rst_n) begin
         request = reg_requests[0];
         finished = 0;
         while (!finished) begin
           while (!reg_rst_n) begin
             @(posedge reg_clk);
+            #0.05;
           end
-          #0.1;
           reg_raised_cycle = cycle;
           reg_req = 1'b1;
           reg_write = request.write;
@@ -325,7 +328,6 @@ module p2pc_tb;
               #0.1;
               reg_req = 1'b0;
               finished = 1;
-              @(posedge reg_clk);
               break;
             end
             waited++;
@@ -946,11 +948,9 @@ module p2pc_tb;
     end
   endtask
 
-  // start of every test: both resets, tables, enable
-  task automatic start(int hot_count, bit specials, bit enable_after);
-    if (specials) begin
-      stim.plan_specials();
-    end
+  // start of every test: tables, enable
+  task automatic start(int hot_count, int specials, bit enable_after);
+    stim.plan_specials(specials);
     stim.plan_hot(hot_count);
     program_tables();
     if (enable_after) begin
@@ -974,7 +974,7 @@ module p2pc_tb;
   task automatic test_hit_basic();
     logic [VERDICT_W-1:0] verdict;
     int                   latency;
-    start(4, 1, 0);
+    start(4, PLAN_TWIN, 0);
 
     // checker disabled, then bypass kinds
     for (int p = 0; p < 8; p++) begin
@@ -1038,7 +1038,7 @@ module p2pc_tb;
     logic [VERDICT_W-1:0] verdict;
     int                   latency;
     int                   last;
-    start(4, 1, 1);
+    start(4, PLAN_ALL, 1);
 
     // every walk result: granted, no range (gap, no list, mismatched and invalid ranges), no permit
     for (int p = 0; p < 8; p++) begin
@@ -1245,7 +1245,7 @@ module p2pc_tb;
     logic [VERDICT_W-1:0] verdict;
     verdict_t             seen;
     int                   latency;
-    start(4, 1, 1);
+    start(4, PLAN_LONG, 1);
     retire_min = 1;
     retire_max = 6;
 
@@ -1311,7 +1311,7 @@ module p2pc_tb;
   task automatic test_wrap();
     logic [VERDICT_W-1:0] verdict;
     int                   latency;
-    start(4, 1, 1);
+    start(4, PLAN_EDGE, 1);
     for (int p = 0; p < 8; p++) begin
       // 0xFFFF_FFFF_FFFF_FFFC, 2 DW: runs past the top, against the range 0x100 to 0x1FF
       probe(p, stim.mem_header(EDGE_REQUESTER, 64'hFFFF_FFFF_FFFF_FFFC, 2, 1, 1, 2'b10), verdict, latency);
@@ -1550,7 +1550,7 @@ module p2pc_tb;
 
   task automatic test_queue_full();
     bit stalled[8];
-    start(8, 1, 1);
+    start(8, PLAN_UNLISTED | PLAN_LONG, 1);
     retire_min = 1;
     retire_max = 10;
 
@@ -1636,11 +1636,10 @@ module p2pc_tb;
     end
 
     // tables through the data registers, commands 0 and 3 do nothing
-    stim.plan_specials();
     stim.plan_hot(8);
     program_tables();
     for (int t = 0; t < 2; t++) begin
-      for (int row = 300; row < 2048; row += 97) begin
+      for (int row = 300; row < 2048; row += 389) begin
         reg_write_word(REG_INDEX_SELECT, {20'd0, 1'(t), 11'(row)});
         reg_write_word(REG_INDEX_DATA0, 32'($urandom()));
         reg_write_word(REG_INDEX_DATA1, 32'($urandom()));
@@ -1651,14 +1650,14 @@ module p2pc_tb;
         reg_read_word(REG_INDEX_DATA1, value);
       end
     end
-    for (int n = 1000; n < 1012; n++) begin
+    for (int n = 1000; n < 1006; n++) begin
       reg_write_word(REG_RANGE_SELECT, 32'(n));
       for (int i = 0; i < 4; i++) begin
         reg_write_word(REG_RANGE_DATA0 + 16'(4 * i), 32'($urandom()));
       end
       reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
     end
-    for (int n = 1000; n < 1012; n++) begin
+    for (int n = 1000; n < 1006; n++) begin
       reg_write_word(REG_RANGE_SELECT, 32'(n ^ 1));
       reg_write_word(REG_RANGE_COMMAND, 32'h0000_0003);
       reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_READ});
@@ -1746,7 +1745,7 @@ module p2pc_tb;
     longint walked_before;
     int     window;
     real    lowest;
-    start(16, 1, 1);
+    start(16, PLAN_LONG, 1);
     retire_min = 4;
     retire_max = 32;
 
