@@ -15,7 +15,7 @@ if {$step eq "repair"} {
   read_db [file join $build place placed.odb]
 }
 read_sdc $sdc
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 set slice_delay [slice_insertion_delay [dict get [lindex $block_views 0] lib] \
   [file join $slice_placed p2pc_slice_ss.lib]]
@@ -173,7 +173,11 @@ dict for {region iterms} $region_leaves {
     $iterm connect $tap
   }
   lappend tap_nets [$tap getName]
-  dict set region_drivers $region [[$block findInst clock_${region}_tap_0] findITerm A]
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set region_drivers $region [[$iterm getInst] findITerm A]
+    }
+  }
   puts [format "clock: region %s, %d leaves, tap at %.1f %.1f" $region [llength $iterms] $x $y]
 }
 
@@ -219,7 +223,7 @@ foreach pin $sram_clocks {
 # Balance
 # Each branch (a region's flops, or a slice's registers counted as its pin arrival plus its
 # insertion delay) is brought to the latest branch mean by delay buffers in front of its
-# first buffer. The delay of one buffer is learned from the round before, and a branch is
+# last buffer, away from the centre, whose load would otherwise grow with them. The delay of one buffer is learned from the round before, and a branch is
 # left a little short rather than over, since every later branch would have to follow it.
 set buffer_delay 32.0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {

@@ -98,6 +98,35 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 set_routing_layers -signal $min_layer-$max_layer
 
+# The channels between slices 0 and 1 and between slices 2 and 3 carry wires only, so their
+# row pieces and the taps on them go.
+set channels {}
+foreach pair {{0 1} {2 3}} {
+  set west [[lindex $slices [lindex $pair 0]] getBBox]
+  set east [[lindex $slices [lindex $pair 1]] getBBox]
+  lappend channels [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+}
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 - 1 && [$box xMax] <= $x1 + 1 && [$box yMax] <= $y1} {
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[[$inst getMaster] getName] eq $tap_master && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] \
+            && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbRow_destroy $row
+      incr dropped
+      break
+    }
+  }
+}
+puts "floorplan: $dropped row pieces dropped in the channels between slices"
+
 source [file join [file dirname [info script]] pdn.tcl]
 
 # Pins
@@ -125,7 +154,10 @@ place_pin_row $invalidation_pins bottom $south_pin_layer [expr {$east_x + 2.0}] 
 
 set west_pins [concat reg_req reg_write [port_bits reg_addr*] [port_bits reg_wdata*] reg_ack \
   [port_bits reg_rdata*] reg_clk reg_rst_n clk rst_n test_mode scan_en [port_bits scan_in*] [port_bits scan_out*]]
-place_pin_row $west_pins left $west_pin_layer [expr {$core_y + 20.0}] [expr {$core_y + $slice_height - 20.0}]
+# The west pins sit in the upper part of the edge, next to the north strip, because every
+# net between them and the walker column runs east along the strip.
+place_pin_row $west_pins left $west_pin_layer [expr {$core_y + $slice_height - $west_pin_span}] \
+  [expr {[$core yMax] / 1000.0 - 2.0}]
 
 # Transport stages
 # A slice's transport stage is the flops that drive or take its north pins, directly or
@@ -177,6 +209,31 @@ foreach slice $slices {
   }
   puts "floorplan: [llength [lsort -unique $members]] transport flops of [$slice getName] in the north strip"
 }
+
+# Register port
+# The reg_clk flops of the register port stay in the top of the west column beside their
+# pins; the crossing to the clk side next to the register block has a whole clk cycle for
+# its wire along the strip.
+set register_flops {}
+foreach iterm [[port_net reg_clk] getITerms] {
+  set inst [$iterm getInst]
+  lappend register_flops $inst
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$gated getInst] ne $inst} {
+        lappend register_flops [$gated getInst]
+      }
+    }
+  }
+}
+set region [odb::dbRegion_create $block register]
+odb::dbBox_create $region [$core xMin] [expr {[[[lindex $slices 0] getBBox] yMax] - int($west_pin_span * 1000)}] \
+  [expr {int(($core_x + $west_column) * 1000)}] [$core yMax]
+set group [odb::dbGroup_create $region register]
+foreach inst [lsort -unique $register_flops] {
+  $group addInst $inst
+}
+puts "floorplan: [llength [$group getInsts]] reg_clk cells of the register port in the west column"
 
 # Invalidation interface
 # The invalidation ports have the longest budgets from outside (390 ps), so the flops that

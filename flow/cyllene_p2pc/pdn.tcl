@@ -15,7 +15,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M9 pairs stand under the columns of the bump array and halfway between them, so that each
+# bump lands on a strap of its own net.
+set bump_first_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2000.0 \
+  - ($bump_columns - 1) * $bump_pitch / 2.0}]
+set m9_offset [expr {fmod($bump_first_x - 2.4 - $core_x, $bump_pitch / 2.0)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch [expr {$bump_pitch / 2.0}] -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

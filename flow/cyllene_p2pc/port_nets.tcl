@@ -30,8 +30,9 @@ proc direct_port_nets {} {
     set buffers {}
     set inner_nets {}
     set slice_pin ""
+    set previous ""
     while {1} {
-      set iterms [$net getITerms]
+      set iterms [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $previous ? [continue] : $iterm}}]
       if {[llength $iterms] != 1 || [llength [$net getBTerms]] > ($net eq $port_net)} {
         break
       }
@@ -45,6 +46,7 @@ proc direct_port_nets {} {
         break
       }
       lappend buffers $inst
+      set previous $inst
       set net [other_buffer_net $inst $net]
       if {$net eq "NULL"} {
         break

@@ -64,9 +64,38 @@ proc clock_to_output_arcs {path} {
   return $arcs
 }
 
-# The slice's clock insertion delay, as the median shift of its clock-to-output arcs from
-# the placed view, which times the slice with an ideal clock, to the given view.
+# Midway between the min and max clock tree path of a view's clock pin, or "" if the view
+# states none
+proc clock_tree_path_delay {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set found [dict create]
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> which]} {
+      set kind $which
+    } elseif {$kind ne "" && [regexp {values\s*\(\s*"([-0-9.eE]+)} $line -> value]} {
+      if {![dict exists $found $kind]} {
+        dict set found $kind $value
+      }
+      set kind ""
+    }
+  }
+  if {![dict exists $found min] || ![dict exists $found max]} {
+    return ""
+  }
+  return [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
+}
+
+# The slice's clock insertion delay: its view's clock tree path where it states one, else the
+# median shift of its clock-to-output arcs from the placed view, which times the slice with
+# an ideal clock, to the given view.
 proc slice_insertion_delay {view placed_view} {
+  set tree_path [clock_tree_path_delay $view]
+  if {$tree_path ne ""} {
+    return $tree_path
+  }
   if {[file normalize $view] eq [file normalize $placed_view]} {
     return 0.0
   }

@@ -43,11 +43,21 @@ set macro_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set south_pin_layer M5
+# bump array over the die, VDD and VSS alternating, M9 pads of 16 um
+set bump_pitch 40.0
+set bump_columns 17
+set bump_rows 7
+set bump_pad 16.0
 set west_pin_layer M4
+# height of the west edge, from the strip down, that holds the west pins and the reg_clk flops
+set west_pin_span 120.0
 
 # routing
+# Clock nets keep to M4 and up, whose resistance is near the M5 figure that the tree was
+# built and balanced with; the lower layers have two to three times as much.
 set min_layer M2
 set max_layer M7
+set clock_min_layer M4
 
 # placement
 set density 0.60
@@ -74,11 +84,16 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew 30
 set clock_trunk_step 110.0
-set clock_balance_rounds 5
+set clock_balance_rounds 8
 # most delay buffers a branch gets in one round of balancing
 set clock_delay_limit 30
 set hold_margin 10
 
 # routing and finishing
-set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Rows of each threshold voltage take fillers and decaps of their own.
+set filler_masters {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$vt
+  }
+}
