@@ -12,19 +12,31 @@ foreach view $block_views {
   read_lef [dict get $view lef]
 }
 
+# One corner, KIT_CORNER or else the slow one, unless the level's settings list kit_corners.
+# With more than one, each is a timing corner of its own, named in lower case.
+if {![info exists kit_corners]} {
+  set kit_corners [list [expr {[info exists ::env(KIT_CORNER)] ? $::env(KIT_CORNER) : "SS"}]]
+}
+set kit_corner [lindex $kit_corners 0]
+if {[llength $kit_corners] > 1} {
+  define_corners {*}[string tolower $kit_corners]
+}
+
 # The kit's releases of 2021 and 2022 only; a later FF copy of the RVT gates would load twice.
-set kit_corner [expr {[info exists ::env(KIT_CORNER)] ? $::env(KIT_CORNER) : "SS"}]
-foreach vt {RVT LVT SLVT} {
-  foreach library [lsort [glob [file join $platform lib NLDM asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2\[12\]*.lib*]]] {
-    read_liberty $library
-  }
-}
 # The SRAMs have a typical view only, which serves every corner.
-foreach macro $macro_masters {
-  read_liberty [file join $platform lib NLDM $macro.lib]
-}
-foreach view $block_views {
-  read_liberty [dict get $view lib]
+foreach corner $kit_corners {
+  set scope [expr {[llength $kit_corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach library [lsort [glob [file join $platform lib NLDM asap7sc7p5t_*_${vt}_${corner}_nldm_2\[12\]*.lib*]]] {
+      read_liberty {*}$scope $library
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$scope [file join $platform lib NLDM $macro.lib]
+  }
+  foreach view $block_views {
+    read_liberty {*}$scope [dict get $view lib]
+  }
 }
 
 # Sizing and buffering keep to the cells that synthesis may use, and never pick the

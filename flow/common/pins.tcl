@@ -36,3 +36,37 @@ proc place_pin_row {pins edge layer start end} {
     incr index
   }
 }
+
+# A buffer behind each input port whose net reaches more than one cell or a cell that is
+# neither a buffer nor an inverter, placed at the pin and kept through later repairs; the
+# clock ports named are left to the tree. Returns the count.
+proc buffer_input_ports {buffer_master clock_ports} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [regexp {^(BUF|INV)x} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set safe [regsub -all {[\[\]]} $name _]
+    set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name port_buffer_$safe -net_name port_$safe]
+    set_dont_touch $buffer
+    incr count
+  }
+  return $count
+}

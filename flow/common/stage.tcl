@@ -89,3 +89,63 @@ proc report_stage {folder name {wires placement} {extra {}}} {
   close $channel
   puts [exec cat $summary]
 }
+
+# Rising clock arrival at the register clock pins of one scene (the only one if none is named),
+# midway between early and late, in ps: least, most and mean over the flops (clock gates left
+# out), and least and most over the macros
+proc clock_arrival_figures {{scene ""}} {
+  set scope [expr {$scene eq "" ? {} : [list -scene $scene]}]
+  set flops {}
+  set macros {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival {*}$scope -digits 3 $pin]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      continue
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    if {[$master isBlock]} {
+      lappend macros $arrival
+    } else {
+      lappend flops $arrival
+    }
+  }
+  set low [tcl::mathfunc::min {*}$flops]
+  set high [tcl::mathfunc::max {*}$flops]
+  set figures [dict create]
+  dict set figures clock_latency_min_ps [format %.1f $low]
+  dict set figures clock_latency_max_ps [format %.1f $high]
+  dict set figures clock_latency_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]]
+  dict set figures clock_skew_ps [format %.1f [expr {$high - $low}]]
+  if {[llength $macros] > 0} {
+    dict set figures sram_clock_latency_min_ps [format %.1f [tcl::mathfunc::min {*}$macros]]
+    dict set figures sram_clock_latency_max_ps [format %.1f [tcl::mathfunc::max {*}$macros]]
+  }
+  return $figures
+}
+
+# Worst setup and hold slack of each scene, in ns, where a session times more than one
+proc corner_slacks {} {
+  set figures [dict create]
+  set names [lmap scene [sta::scenes] {$scene name}]
+  if {[llength $names] < 2} {
+    return $figures
+  }
+  foreach name $names {
+    foreach {delay key} {max wns min hold} {
+      with_output_to_variable text [list report_checks -path_delay $delay -scenes $name -format slack_only]
+      set slacks {}
+      foreach line [split $text "\n"] {
+        if {[regexp {^\S+\s+(-?[0-9.]+)$} [string trim $line] -> slack]} {
+          lappend slacks $slack
+        }
+      }
+      dict set figures ${key}_${name}_ns [format %.4f [expr {[tcl::mathfunc::min {*}$slacks] / 1000.0}]]
+    }
+  }
+  return $figures
+}

@@ -69,5 +69,6 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 save_stage $folder clocked
-report_stage $folder clocked
+estimate_parasitics -placement
+report_stage $folder clocked placement [clock_arrival_figures ss]
 tee -file [file join $folder clocked.rpt] -append {report_clock_skew}

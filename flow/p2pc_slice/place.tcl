@@ -74,6 +74,9 @@ if {$start in {floorplan global}} {
 # repair_design also builds the buffer tree of scan_en, which now reaches every flop.
 # Setup repair sizes and buffers only, so every logic cone stays as synthesized for the
 # equivalence check; the slack before it is logged to show what the wires alone cost.
+# Inputs that reach logic get a buffer of their own at the pin, because a port must meet a
+# buffer before any other cell.
+puts "placement: [buffer_input_ports $port_buffer $scan_clock] input ports buffered"
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -25,8 +25,10 @@ if {$start eq "clocked"} {
   puts [format "global route: worst slack %.1f ps, hold %.1f ps before repair" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+  # Slew and load limits keep a margin on global routes, which the extracted wires used up
+  # on the scan enable tree.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -skip_pin_swap
@@ -66,9 +68,13 @@ save_stage $folder $design
 write_verilog -remove_cells [list $tap_master {*}$fill_cells] [file join $folder $design.v]
 
 # Extracted timing
-# The database and DEF are written first, because extraction drops the router's patches.
+# The database and DEF are written first, because extraction drops the router's patches. The
+# constraints are read again on the extracted wires, so that the port delays count from the
+# mean arrival that sign-off will find.
 extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
-report_stage $folder routed extracted [dict create \
-  overflow 0 adjusted_overflow_tracks $overflow antenna_violations $antennas router_violations $violations unrouted_nets [unrouted_nets]]
+read_sdc $sdc
+report_stage $folder routed extracted [dict merge [dict create overflow 0 adjusted_overflow_tracks $overflow \
+  antenna_violations $antennas router_violations $violations unrouted_nets [unrouted_nets]] \
+  [clock_arrival_figures ss] [corner_slacks]]
 tee -file [file join $folder routed.rpt] -append {report_clock_skew}
 tee -file [file join $folder routed.rpt] -append {report_clock_latency -clock clk}

@@ -11,6 +11,12 @@ set block_views {}
 
 # THREADS is pinned by the make recipes, so that a run repeats exactly.
 set_thread_count $::env(THREADS)
+
+# Every step times the slow and the fast corner, so that hold is repaired where it is
+# tightest. The views set their one corner before they read these settings.
+if {![info exists kit_corners]} {
+  set kit_corners {SS FF}
+}
 source [file join $root flow common libraries.tcl]
 source [file join $root flow common pins.tcl]
 source [file join $root flow common scan.tcl]
@@ -39,11 +45,14 @@ set min_layer M2
 set max_layer M6
 set clock_min_layer M4
 set route_adjustment 0.25
+set route_slew_margin 20
+set route_cap_margin 10
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # placement
 set density 0.70
 set port_band_depth 10.0
+set port_buffer BUFx4_ASAP7_75t_L
 set scan_clock clk
 set scan_chains 8
 set sync_first_stage {stage1}

@@ -1,7 +1,9 @@
 # p2pc_slice views for the top: abstract and timing model of the placed or routed slice
 
 # VIEW_STAGE is place (the default) or route, and the session holds one corner of the kit
-# (KIT_CORNER), because with several loaded every view would get the slow clock-to-output.
+# (KIT_CORNER, else SS), because with several loaded every view would get the slow
+# clock-to-output.
+set kit_corners [list [expr {[info exists ::env(KIT_CORNER)] ? $::env(KIT_CORNER) : "SS"}]]
 source [file join [file dirname [info script]] setup.tcl]
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
 set corner [string tolower $kit_corner]
@@ -28,13 +30,16 @@ foreach line [split $constraints "\n"] {
   }
 }
 close $channel
-read_sdc $view_sdc
 
+# On the routed slice the constraints follow the extraction, so that their port delays count
+# from the mean arrival on the extracted wires.
 if {$stage eq "place"} {
+  read_sdc $view_sdc
   estimate_parasitics -placement
 } else {
-  set_propagated_clock [all_clocks]
   extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
 }
 
 if {$corner eq "ss"} {
