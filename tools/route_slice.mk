@@ -34,6 +34,17 @@ $(SLICE_ROUTE)/p2pc_slice.odb $(SLICE_ROUTE)/p2pc_slice.def $(SLICE_ROUTE)/p2pc_
 	$(call pnr_step,flow/p2pc_slice/route.tcl,$(SLICE_ROUTE)/route.log,$(SLICE_NETLIST),$(SLICE_SDC),ROUTE_FROM=$(or $(ROUTE_FROM),clocked))
 	@cat $(SLICE_ROUTE)/routed.summary
 
+# ECO on the routed slice, only when its timing or limits fail: repair on extracted wires and an
+# incremental reroute, into its own folder
+SLICE_ECO := $(SLICE_DIR)/eco
+
+$(SLICE_ECO)/inputs.sha: $(SLICE_ROUTE)/p2pc_slice.odb $(SLICE_SDC) flow/p2pc_slice/eco.tcl $(SLICE_SETUP) FORCE
+	$(content_stamp)
+
+$(SLICE_ECO)/p2pc_slice.odb $(SLICE_ECO)/p2pc_slice.def $(SLICE_ECO)/p2pc_slice.v &: $(SLICE_ECO)/inputs.sha
+	$(call pnr_step,flow/p2pc_slice/eco.tcl,$(SLICE_ECO)/eco.log,$(SLICE_NETLIST),$(SLICE_SDC))
+	@cat $(SLICE_ECO)/eco.summary
+
 # final views, one session for each corner
 SLICE_FINAL_VIEWS := $(SLICE_ROUTE)/p2pc_slice.lef $(foreach corner,ss tt ff,$(SLICE_ROUTE)/p2pc_slice_$(corner).lib)
 
@@ -62,8 +73,9 @@ $(SLICE_ROUTE)/p2pc_slice.gds: $(SLICE_ROUTE)/gds.sha
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_ROUTE)/gds.log 2>&1 || { tail -20 $(SLICE_ROUTE)/gds.log; exit 1; }
 	@if grep -q "ERROR" $(SLICE_ROUTE)/gds.log; then grep "ERROR" $(SLICE_ROUTE)/gds.log; rm -f $@; exit 1; fi
 
-.PHONY: clock-slice route-slice views-slice-final gds-slice
+.PHONY: clock-slice route-slice eco-slice views-slice-final gds-slice
 clock-slice: $(SLICE_CLOCK)/clocked.odb
 route-slice: $(SLICE_ROUTE)/p2pc_slice.odb
+eco-slice: $(SLICE_ECO)/p2pc_slice.odb
 views-slice-final: $(SLICE_FINAL_VIEWS)
 gds-slice: $(SLICE_ROUTE)/p2pc_slice.gds
