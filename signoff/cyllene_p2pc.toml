@@ -71,3 +71,26 @@ reason = "scan flops replace the plain flops and the nine chains are stitched af
 macro_mw.fakeram7_64x256 = 3.5
 macro_mw.fakeram7_256x256 = 6.0
 macro_mw.fakeram7_2048x39 = 5.0
+
+# directed runs for error and corner cases
+[[extra_bench]]
+top = "p2pc_cov_tb"
+files = ["tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/cov/p2pc_cov_tb.sv"]
+plusargs = ["+test=cov_registers", "+test=cov_fence_cancel", "+test=cov_fence_edges", "+test=cov_backpressure",
+            "+test=cov_resets", "+test=cov_short_request +core_ns=2.0"]
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "p2pc_bank"
+text = ["end else if (engine_wait != 5'h1F) begin"]
+reason = "in ENGINE_WRITE the write is forced once engine_wait reaches FILL_PATIENCE - 1 (15), and nothing goes ahead of a forced write, because a forced scan needs no read-modify-write under way; engine_wait enters the state at 0, so it stays below 17 there and the saturation arm is never taken"
+
+[[coverage.exclude]]
+module = "p2pc_miss_queue"
+text = ["if (fill_fenced) begin"]
+reason = "the walker answers stale for the fenced requester from the cycle in which fence_active rises, one cycle before fence_start leaves the fence control, and fills and the fence take the same transport stages, so the last granted fill of that requester reaches the slice a cycle before fence_start and the miss queue three cycles before cancel_start, never with it"
+
+[[coverage.exclude]]
+module = "p2pc_fence_control"
+text = ["default: begin"]
+reason = "defensive default of the state case: the state flop is reset to FENCE_IDLE and only ever loaded with the five named states, so the three other codes never occur"

@@ -1,0 +1,1532 @@
+// Directed testbench of cyllene_p2pc for error and corner cases
+`timescale 1ns/1ps
+
+module p2pc_cov_tb;
+  import p2pc_pkg::*;
+  import p2pc_ref_model_pkg::*;
+  import p2pc_stimulus_pkg::*;
+
+  // clocks and resets
+  real    clk_period_ns;
+  real    core_ns;
+  logic   clk;
+  logic   reg_clk;
+  logic   rst_n;
+  logic   reg_rst_n;
+  logic   scan_en;
+  logic   test_mode;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  // The run that checks the clk side's confirm of a short request slows clk below reg_clk.
+  initial begin
+    clk_period_ns = 0.709;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    if ($value$plusargs("core_ns=%f", core_ns)) begin
+      clk_period_ns = core_ns;
+    end
+    clk = 1'b0;
+    #0.25;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #1.37;
+    forever begin
+      #2.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // ports
+  logic [7:0]           hdr_valid;
+  logic [7:0]           hdr_ready;
+  logic [HDR_W-1:0]     hdr_data[8];
+  logic [TAG_W-1:0]     hdr_tag[8];
+  logic [7:0]           retire_valid;
+  logic [TAG_W-1:0]     retire_tag[8];
+  logic [7:0]           verdict_valid;
+  logic [7:0]           verdict_ready;
+  logic [VERDICT_W-1:0] verdict_data[8];
+  logic                 inv_valid;
+  logic                 inv_ready;
+  logic [INV_W-1:0]     inv_data;
+  logic                 inv_done_valid;
+  logic                 inv_done_ready;
+  logic [7:0]           inv_done_id;
+  logic                 reg_req;
+  logic                 reg_write;
+  logic [15:0]          reg_addr;
+  logic [31:0]          reg_wdata;
+  logic                 reg_ack;
+  logic [31:0]          reg_rdata;
+
+  cyllene_p2pc dut (
+    .clk             (clk),
+    .reg_clk         (reg_clk),
+    .rst_n           (rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .hdr0_valid      (hdr_valid[0]),
+    .hdr0_ready      (hdr_ready[0]),
+    .hdr0_data       (hdr_data[0]),
+    .hdr0_tag        (hdr_tag[0]),
+    .retire0_valid   (retire_valid[0]),
+    .retire0_tag     (retire_tag[0]),
+    .verdict0_valid  (verdict_valid[0]),
+    .verdict0_ready  (verdict_ready[0]),
+    .verdict0_data   (verdict_data[0]),
+    .hdr1_valid      (hdr_valid[1]),
+    .hdr1_ready      (hdr_ready[1]),
+    .hdr1_data       (hdr_data[1]),
+    .hdr1_tag        (hdr_tag[1]),
+    .retire1_valid   (retire_valid[1]),
+    .retire1_tag     (retire_tag[1]),
+    .verdict1_valid  (verdict_valid[1]),
+    .verdict1_ready  (verdict_ready[1]),
+    .verdict1_data   (verdict_data[1]),
+    .hdr2_valid      (hdr_valid[2]),
+    .hdr2_ready      (hdr_ready[2]),
+    .hdr2_data       (hdr_data[2]),
+    .hdr2_tag        (hdr_tag[2]),
+    .retire2_valid   (retire_valid[2]),
+    .retire2_tag     (retire_tag[2]),
+    .verdict2_valid  (verdict_valid[2]),
+    .verdict2_ready  (verdict_ready[2]),
+    .verdict2_data   (verdict_data[2]),
+    .hdr3_valid      (hdr_valid[3]),
+    .hdr3_ready      (hdr_ready[3]),
+    .hdr3_data       (hdr_data[3]),
+    .hdr3_tag        (hdr_tag[3]),
+    .retire3_valid   (retire_valid[3]),
+    .retire3_tag     (retire_tag[3]),
+    .verdict3_valid  (verdict_valid[3]),
+    .verdict3_ready  (verdict_ready[3]),
+    .verdict3_data   (verdict_data[3]),
+    .hdr4_valid      (hdr_valid[4]),
+    .hdr4_ready      (hdr_ready[4]),
+    .hdr4_data       (hdr_data[4]),
+    .hdr4_tag        (hdr_tag[4]),
+    .retire4_valid   (retire_valid[4]),
+    .retire4_tag     (retire_tag[4]),
+    .verdict4_valid  (verdict_valid[4]),
+    .verdict4_ready  (verdict_ready[4]),
+    .verdict4_data   (verdict_data[4]),
+    .hdr5_valid      (hdr_valid[5]),
+    .hdr5_ready      (hdr_ready[5]),
+    .hdr5_data       (hdr_data[5]),
+    .hdr5_tag        (hdr_tag[5]),
+    .retire5_valid   (retire_valid[5]),
+    .retire5_tag     (retire_tag[5]),
+    .verdict5_valid  (verdict_valid[5]),
+    .verdict5_ready  (verdict_ready[5]),
+    .verdict5_data   (verdict_data[5]),
+    .hdr6_valid      (hdr_valid[6]),
+    .hdr6_ready      (hdr_ready[6]),
+    .hdr6_data       (hdr_data[6]),
+    .hdr6_tag        (hdr_tag[6]),
+    .retire6_valid   (retire_valid[6]),
+    .retire6_tag     (retire_tag[6]),
+    .verdict6_valid  (verdict_valid[6]),
+    .verdict6_ready  (verdict_ready[6]),
+    .verdict6_data   (verdict_data[6]),
+    .hdr7_valid      (hdr_valid[7]),
+    .hdr7_ready      (hdr_ready[7]),
+    .hdr7_data       (hdr_data[7]),
+    .hdr7_tag        (hdr_tag[7]),
+    .retire7_valid   (retire_valid[7]),
+    .retire7_tag     (retire_tag[7]),
+    .verdict7_valid  (verdict_valid[7]),
+    .verdict7_ready  (verdict_ready[7]),
+    .verdict7_data   (verdict_data[7]),
+    .inv_valid       (inv_valid),
+    .inv_ready       (inv_ready),
+    .inv_data        (inv_data),
+    .inv_done_valid  (inv_done_valid),
+    .inv_done_ready  (inv_done_ready),
+    .inv_done_id     (inv_done_id),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata)
+  );
+
+  p2pc_ref_model model;
+  p2pc_stimulus  stim;
+  string         test_name;
+  bit            abort_run;
+  longint        cycle;
+  longint        watchdog_cycles;
+
+  // header senders
+  typedef struct {
+    logic [HDR_W-1:0] data;
+    int               gap;
+  } item_t;
+
+  item_t        send_queue[8][$];
+  bit           tag_busy[8][256];
+  int           gap_left[8];
+  logic [7:0]   offer_tag[8];
+  bit           head_tagged[8];
+  longint       accepted_total[8];
+
+  // verdict receivers and retires
+  typedef struct {
+    logic [7:0] tag;
+    longint     due;
+  } retire_item_t;
+
+  int           ready_percent[8];
+  bit           ready_hold[8];
+  int           retire_min;
+  int           retire_max;
+  bit           hold_retires;
+  retire_item_t retire_queue[8][$];
+  logic [7:0]   retire_held[8][$];
+  logic [7:0]   stray_queue[8][$];
+  logic [7:0]   kept_tags[8][$];
+  bit           keep_tags_at_reset;
+  logic [VERDICT_W-1:0] last_verdict[8];
+  longint       verdicts_total[8];
+
+  // verdict and completion monitors
+  bit           verdict_offered[8];
+  longint       verdict_first[8];
+  logic [VERDICT_W-1:0] verdict_held[8];
+  bit           done_offered;
+  logic [7:0]   done_held_id;
+  int           done_ready_percent;
+  bit           done_ready_hold;
+  bit           inv_in_progress;
+  longint       inv_accepted_at;
+  longint       inv_done_at;
+  int           inv_done_count;
+  bit           core_in_reset;
+  longint       core_released_at;
+  bit [7:0]     ready_seen_after_reset;
+  bit           inv_ready_seen_after_reset;
+  bit           ready_check_pending;
+
+  // register host
+  bit           reg_busy;
+  longint       reg_request_cycle;
+  bit           reg_in_reset;
+  int           reg_edges_in_core_reset;
+  logic [31:0]  host_index_data[2];
+  logic [31:0]  host_range_data[4];
+  bit           host_data_known;
+
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } reg_request_t;
+
+  reg_request_t reg_requests[$];
+  longint       reg_requests_issued;
+  longint       reg_requests_done;
+  logic [31:0]  reg_result;
+  bit           reg_repeat;
+
+  // ------------------------------------------------------------------
+  // register host
+  // ------------------------------------------------------------------
+
+  // one process carries out the queued accesses; one cut by reg_rst_n is repeated unless reg_repeat is 0
+  initial begin
+    reg_request_t request;
+    int           waited;
+    bit           finished;
+    reg_requests_issued = 0;
+    reg_requests_done = 0;
+    reg_result = '0;
+    reg_repeat = 1;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_requests.size() > 0 && reg_rst_n) begin
+        request = reg_requests[0];
+        finished = 0;
+        while (!finished) begin
+          while (!reg_rst_n) begin
+            @(posedge reg_clk);
+          end
+          #0.1;
+          reg_req = 1'b1;
+          reg_write = request.write;
+          reg_addr = request.address;
+          reg_wdata = request.write ? request.data : 32'($urandom());
+          waited = 0;
+          forever begin
+            @(posedge reg_clk);
+            if (!reg_rst_n) begin
+              #0.1;
+              reg_req = 1'b0;
+              finished = !reg_repeat;
+              break;
+            end
+            if (reg_ack) begin
+              reg_result = reg_rdata;
+              #0.1;
+              reg_req = 1'b0;
+              finished = 1;
+              @(posedge reg_clk);
+              break;
+            end
+            waited++;
+            if (!rst_n || core_in_reset) begin
+              waited = 0;
+            end
+            if (waited == 40) begin
+              model.fail($sformatf("register access to %h not acknowledged within 32 reg_clk cycles", request.address));
+            end
+            if (waited > 2000) begin
+              model.fail("register port hung");
+              abort_run = 1;
+            end
+          end
+        end
+        void'(reg_requests.pop_front());
+        reg_requests_done++;
+      end
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] rdata);
+    longint ticket;
+    reg_requests.push_back(reg_request_t'{write, address, data});
+    reg_requests_issued++;
+    ticket = reg_requests_issued;
+    while (reg_requests_done < ticket) begin
+      @(posedge reg_clk);
+    end
+    rdata = reg_result;
+  endtask
+
+  task automatic reg_write_word(logic [15:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    reg_access(1, address, data, rdata);
+    if (address == REG_INDEX_DATA0) host_index_data[0] = data;
+    if (address == REG_INDEX_DATA1) host_index_data[1] = data & 32'h7F;
+    if (address >= REG_RANGE_DATA0 && address <= REG_RANGE_DATA3) host_range_data[(address - REG_RANGE_DATA0) >> 2] = data;
+  endtask
+
+  task automatic reg_read_word(logic [15:0] address, output logic [31:0] data);
+    reg_access(0, address, 32'd0, data);
+  endtask
+
+  task automatic expect_read(logic [15:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    reg_read_word(address, value);
+    if (value != expected) begin
+      model.fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  task automatic write_index_row(int table_number, int row, logic [INDEX_W-1:0] word);
+    reg_write_word(REG_INDEX_SELECT, {20'd0, 1'(table_number), 11'(row)});
+    if (!host_data_known || host_index_data[0] != word[31:0]) begin
+      reg_write_word(REG_INDEX_DATA0, word[31:0]);
+    end
+    if (!host_data_known || host_index_data[1] != {25'd0, word[38:32]}) begin
+      reg_write_word(REG_INDEX_DATA1, {25'd0, word[38:32]});
+    end
+    reg_write_word(REG_INDEX_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
+    host_data_known = 1;
+  endtask
+
+  task automatic write_range_row(int number, logic [RANGE_W-1:0] word);
+    reg_write_word(REG_RANGE_SELECT, {21'd0, 11'(number)});
+    for (int i = 0; i < 4; i++) begin
+      if (!host_data_known || host_range_data[i] != word[32 * i +: 32]) begin
+        reg_write_word(REG_RANGE_DATA0 + 16'(4 * i), word[32 * i +: 32]);
+      end
+    end
+    reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
+    host_data_known = 1;
+  endtask
+
+  // writes every row of the plan that the tables do not hold yet, empty index rows first
+  task automatic program_tables();
+    if (stim.conflicts > 0) begin
+      model.fail("testbench: two requesters share an index row");
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int row = 0; row < 2048; row++) begin
+          if (stim.plan_index_dirty[t][row] && ((stim.plan_index[t][row] == '0) == (pass == 0))) begin
+            write_index_row(t, row, stim.plan_index[t][row]);
+            stim.plan_index_dirty[t][row] = 0;
+          end
+        end
+      end
+    end
+    for (int number = 0; number < 2048; number++) begin
+      if (stim.plan_range_dirty[number]) begin
+        write_range_row(number, stim.plan_range[number]);
+        stim.plan_range_dirty[number] = 0;
+      end
+    end
+  endtask
+
+  task automatic set_enable(bit value);
+    reg_write_word(REG_CONTROL, {31'd0, value});
+  endtask
+
+  // ------------------------------------------------------------------
+  // ports, monitors and model calls: one process for every clk edge
+  // ------------------------------------------------------------------
+
+  function automatic int pick_tag(int port);
+    int start;
+    start = $urandom() % 256;
+    for (int i = 0; i < 256; i++) begin
+      int tag;
+      tag = (start + i) % 256;
+      if (!tag_busy[port][tag]) begin
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (!rst_n) begin
+      // the reset takes effect at this edge, and every transfer at it is lost
+      if (!core_in_reset) begin
+        for (int p = 0; p < 8; p++) begin
+          for (int t = 0; t < 256; t++) begin
+            if (tag_busy[p][t] && !(head_tagged[p] && offer_tag[p] == 8'(t))) begin
+              if (keep_tags_at_reset && model.tag_outstanding(p, 8'(t))) begin
+                kept_tags[p].push_back(8'(t));
+              end else begin
+                tag_busy[p][t] = 0;
+              end
+            end
+          end
+          retire_queue[p].delete();
+          retire_held[p].delete();
+          verdict_offered[p] = 0;
+        end
+        done_offered = 0;
+        inv_in_progress = 0;
+        model.core_reset(cycle);
+      end else if (hdr_ready != 8'd0 || verdict_valid != 8'd0 || inv_ready || inv_done_valid) begin
+        model.fail($sformatf("outputs active in reset: hdr_ready %b verdict_valid %b inv_ready %b inv_done_valid %b",
+                             hdr_ready, verdict_valid, inv_ready, inv_done_valid));
+      end
+      core_in_reset = 1;
+      retire_valid <= '0;
+    end else begin
+      if (core_in_reset) begin
+        model.core_release(cycle);
+        core_released_at = cycle;
+        ready_seen_after_reset = '0;
+        inv_ready_seen_after_reset = 0;
+        ready_check_pending = 1;
+      end
+      core_in_reset = 0;
+
+      // ready within 8 cycles of the release
+      if (ready_check_pending) begin
+        ready_seen_after_reset |= hdr_ready;
+        inv_ready_seen_after_reset |= inv_ready | inv_in_progress;
+        if (cycle == core_released_at + 9) begin
+          ready_check_pending = 0;
+          if (ready_seen_after_reset != 8'hFF || !inv_ready_seen_after_reset) begin
+            model.fail($sformatf("ready not 1 within 8 cycles of the release of rst_n: hdr_ready seen %b inv_ready seen %0d",
+                                 ready_seen_after_reset, inv_ready_seen_after_reset));
+          end
+        end
+      end
+
+      // completion first, so that retires and verdicts of this edge count as later
+      if (inv_done_valid) begin
+        if (!done_offered) begin
+          model.inv_done(inv_done_id, cycle);
+          done_offered = 1;
+          done_held_id = inv_done_id;
+          inv_done_at = cycle;
+        end else if (inv_done_id != done_held_id) begin
+          model.fail("inv_done_id changed before its transfer");
+        end
+      end else if (done_offered) begin
+        model.fail("inv_done_valid fell before its transfer");
+        done_offered = 0;
+      end
+
+      for (int p = 0; p < 8; p++) begin
+        if (retire_valid[p]) begin
+          model.retire(p, retire_tag[p], cycle);
+        end
+      end
+
+      for (int p = 0; p < 8; p++) begin
+        if (verdict_valid[p]) begin
+          if (!verdict_offered[p]) begin
+            verdict_offered[p] = 1;
+            verdict_first[p] = cycle;
+            verdict_held[p] = verdict_data[p];
+          end else if (verdict_data[p] != verdict_held[p]) begin
+            model.fail($sformatf("port %0d verdict data changed from %h to %h before its transfer", p, verdict_held[p],
+                                 verdict_data[p]));
+          end
+          if (verdict_ready[p]) begin
+            verdict_t seen;
+            seen = verdict_t'(verdict_data[p]);
+            model.verdict(p, verdict_data[p], verdict_first[p], cycle);
+            verdict_offered[p] = 0;
+            last_verdict[p] = verdict_data[p];
+            verdicts_total[p]++;
+            if (seen.decision == DEC_DIRECT) begin
+              if (hold_retires) begin
+                retire_held[p].push_back(seen.tag);
+              end else begin
+                retire_queue[p].push_back(retire_item_t'{seen.tag, cycle + longint'(retire_min + $urandom() % (retire_max - retire_min + 1))});
+              end
+            end else begin
+              tag_busy[p][seen.tag] = 0;
+            end
+          end
+        end else if (verdict_offered[p]) begin
+          model.fail($sformatf("port %0d verdict_valid fell before its transfer", p));
+          verdict_offered[p] = 0;
+        end
+      end
+
+      for (int p = 0; p < 8; p++) begin
+        if (hdr_valid[p] && hdr_ready[p]) begin
+          model.header(p, hdr_tag[p], hdr_data[p], cycle);
+          accepted_total[p]++;
+        end
+      end
+
+      if (inv_valid && inv_ready) begin
+        if (inv_in_progress) begin
+          model.fail("inv_ready was 1 while an invalidation was in progress");
+        end
+        model.inv_accept(inv_data, cycle);
+        inv_in_progress = 1;
+        inv_accepted_at = cycle;
+      end else if (inv_in_progress && inv_ready && cycle > inv_accepted_at) begin
+        model.fail("inv_ready rose before the completion transfer");
+      end
+      if (inv_done_valid && inv_done_ready) begin
+        model.inv_done_taken(cycle);
+        done_offered = 0;
+        inv_in_progress = 0;
+        inv_done_count++;
+      end
+
+      model.tick(cycle);
+
+      // retires: strays first, then the earliest due
+      for (int p = 0; p < 8; p++) begin
+        int chosen;
+        chosen = -1;
+        if (stray_queue[p].size() > 0) begin
+          retire_valid[p] <= 1'b1;
+          retire_tag[p] <= stray_queue[p].pop_front();
+        end else begin
+          foreach (retire_queue[p][i]) begin
+            if (chosen < 0 && retire_queue[p][i].due <= cycle) begin
+              chosen = i;
+            end
+          end
+          if (chosen >= 0) begin
+            retire_valid[p] <= 1'b1;
+            retire_tag[p] <= retire_queue[p][chosen].tag;
+            tag_busy[p][retire_queue[p][chosen].tag] = 0;
+            retire_queue[p].delete(chosen);
+          end else begin
+            retire_valid[p] <= 1'b0;
+            retire_tag[p] <= 8'($urandom());
+          end
+        end
+      end
+    end
+
+    // header senders; a transfer at an edge where rst_n is low is lost, so the header is offered again
+    for (int p = 0; p < 8; p++) begin
+      bit offering;
+      offering = hdr_valid[p];
+      if (hdr_valid[p] && hdr_ready[p] && rst_n) begin
+        void'(send_queue[p].pop_front());
+        head_tagged[p] = 0;
+        offering = 0;
+      end
+      if (offering) begin
+        hdr_valid[p] <= 1'b1;
+      end else begin
+        hdr_valid[p] <= 1'b0;
+        if (send_queue[p].size() > 0) begin
+          if (gap_left[p] < 0) begin
+            gap_left[p] = send_queue[p][0].gap;
+          end
+          if (gap_left[p] > 0) begin
+            gap_left[p]--;
+          end else begin
+            int tag;
+            tag = head_tagged[p] ? int'(offer_tag[p]) : pick_tag(p);
+            if (tag >= 0) begin
+              tag_busy[p][tag] = 1;
+              offer_tag[p] = 8'(tag);
+              head_tagged[p] = 1;
+              hdr_valid[p] <= 1'b1;
+              hdr_data[p] <= send_queue[p][0].data;
+              hdr_tag[p] <= 8'(tag);
+              gap_left[p] = -1;
+            end
+          end
+        end
+      end
+    end
+
+    // receivers
+    for (int p = 0; p < 8; p++) begin
+      verdict_ready[p] <= !ready_hold[p] && (($urandom() % 100) < ready_percent[p]);
+    end
+    inv_done_ready <= !done_ready_hold && (($urandom() % 100) < done_ready_percent);
+
+    if (cycle > watchdog_cycles) begin
+      model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      abort_run = 1;
+    end
+  end
+
+  // register port monitor
+  always @(posedge reg_clk) begin
+    // with rst_n alone, only an acknowledge already on its way may still come
+    if (!rst_n) begin
+      reg_edges_in_core_reset++;
+      if (reg_ack && reg_edges_in_core_reset > 4) begin
+        model.fail("reg_ack during rst_n, more than three reg_clk cycles after its assertion");
+      end
+    end else begin
+      reg_edges_in_core_reset = 0;
+    end
+    if (!reg_rst_n) begin
+      if (reg_in_reset && reg_ack) begin
+        model.fail("reg_ack in reg_rst_n reset");
+      end
+      if (reg_busy) begin
+        model.reg_transfer_lost(reg_write, reg_addr, reg_wdata, reg_request_cycle, cycle);
+        reg_busy = 0;
+      end
+      reg_in_reset = 1;
+    end else begin
+      reg_in_reset = 0;
+      if (reg_req && !reg_busy) begin
+        reg_busy = 1;
+        reg_request_cycle = cycle;
+      end
+      if (reg_ack) begin
+        if (!reg_req || !reg_busy) begin
+          model.fail("reg_ack without a request");
+        end else begin
+          model.reg_transfer(reg_write, reg_addr, reg_wdata, reg_rdata, reg_request_cycle, cycle);
+          reg_busy = 0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // test helpers
+  // ------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(int port, logic [HDR_W-1:0] data, int gap = 0);
+    send_queue[port].push_back(item_t'{data, gap});
+  endtask
+
+  function automatic bit quiet();
+    for (int p = 0; p < 8; p++) begin
+      if (send_queue[p].size() > 0 || hdr_valid[p] || retire_queue[p].size() > 0 || retire_held[p].size() > 0 ||
+          stray_queue[p].size() > 0 || retire_valid[p] || verdict_valid[p]) begin
+        return 0;
+      end
+    end
+    return model.inflight_count() == 0 && !inv_valid && !inv_in_progress;
+  endfunction
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!quiet() && !abort_run) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        model.fail($sformatf("traffic did not drain within %0d cycles (%0d headers in flight)", limit, model.inflight_count()));
+        abort_run = 1;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_sent(int limit = 20000);
+    int  waited;
+    bit  busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int p = 0; p < 8; p++) begin
+        busy |= (send_queue[p].size() > 0);
+      end
+      if (busy) begin
+        @(posedge clk);
+        waited++;
+        if (waited == limit) begin
+          model.fail("headers not accepted in time");
+          abort_run = 1;
+        end
+      end
+    end while (busy && !abort_run);
+  endtask
+
+  task automatic release_retires();
+    hold_retires = 0;
+    for (int p = 0; p < 8; p++) begin
+      while (retire_held[p].size() > 0) begin
+        retire_queue[p].push_back(retire_item_t'{retire_held[p].pop_front(), cycle + 1});
+      end
+    end
+  endtask
+
+  // retires held back before a core reset are discarded, as the switch does before it releases rst_n
+  // The reset edge keeps their tags as outstanding ones, to be retired as strays later.
+  task automatic discard_held_retires();
+    hold_retires = 0;
+  endtask
+
+  task automatic offer_invalidation(logic [INV_W-1:0] command);
+    @(posedge clk);
+    #(clk_period_ns * 0.1);
+    inv_valid = 1'b1;
+    inv_data = command;
+  endtask
+
+  task automatic wait_accepted(int limit = 5000);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (inv_valid && inv_ready && rst_n) begin
+        #(clk_period_ns * 0.1);
+        inv_valid = 1'b0;
+        inv_data = {3{32'($urandom())}};
+        return;
+      end
+      waited++;
+      if (waited == limit) begin
+        model.fail("invalidation not accepted");
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_invalidation(logic [INV_W-1:0] command);
+    offer_invalidation(command);
+    wait_accepted();
+  endtask
+
+  task automatic wait_invalidation(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((inv_in_progress || inv_valid) && !abort_run) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        model.fail("invalidation did not complete");
+        abort_run = 1;
+      end
+    end
+  endtask
+
+  // minimum lengths: rst_n 4 clk and 4 reg_clk cycles, reg_rst_n 4 reg_clk and 4 clk cycles
+  function automatic int core_reset_min_cycles();
+    int from_reg;
+    from_reg = int'($ceil(4.0 * 4.0 / clk_period_ns)) + 1;
+    return from_reg > 4 ? from_reg : 4;
+  endfunction
+
+  function automatic int reg_reset_min_cycles();
+    return 4 + int'($ceil(4.0 * clk_period_ns / 4.0)) + 1;
+  endfunction
+
+  task automatic core_reset_pulse(int clk_cycles);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (clk_cycles) @(posedge clk);
+    #(clk_period_ns * 0.45);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(int reg_cycles);
+    @(posedge reg_clk);
+    #0.9;
+    reg_rst_n = 1'b0;
+    repeat (reg_cycles) @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // the verdict of one header sent alone on an idle port
+  task automatic probe(int port, logic [HDR_W-1:0] data, output verdict_t seen);
+    longint earlier;
+    wait_quiet();
+    earlier = verdicts_total[port];
+    send(port, data);
+    while (verdicts_total[port] == earlier && !abort_run) begin
+      @(posedge clk);
+    end
+    seen = verdict_t'(last_verdict[port]);
+    wait_quiet();
+  endtask
+
+  // exact counters once traffic has stopped
+  task automatic check_counters(logic [7:0] ports = 8'hFF);
+    logic [31:0] value;
+    wait_cycles(24);
+    for (int p = 0; p < 8; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      for (int k = 0; k < 5; k++) begin
+        reg_read_word(REG_COUNTER_BASE + 16'(p * 32 + k * 4), value);
+        if (value != 32'(model.counter_value(p, k))) begin
+          model.fail($sformatf("counter port %0d kind %0d reads %0d, expected %0d", p, k, value, model.counter_value(p, k)));
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("test %s: %0d checked verdicts, %0d walked, %0d direct, %0d fenced, %0d stray retires, %0d completions",
+             test_name, model.checked_seen, model.walked_seen, model.direct_seen, model.fenced_seen, model.strays_seen,
+             inv_done_count);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  task automatic start(int hot_count, bit enable_after);
+    stim.plan_hot(hot_count);
+    program_tables();
+    if (enable_after) begin
+      set_enable(1);
+    end
+  endtask
+
+  // one hot requester's list, as the stimulus plans it for the first few
+  task automatic plan_hot_one(int i);
+    stim.plan_requester(stim.hot_requester(i), 0, 16 + 8 * i, 2);
+    stim.plan_range_entry(16 + 8 * i, stim.range_word(stim.hot_requester(i), stim.hot_page(i, 0), stim.hot_page(i, 12'h7FF),
+                                                      stim.hot_peer(i), 1, 1, 1));
+    stim.plan_range_entry(17 + 8 * i, stim.range_word(stim.hot_requester(i), stim.hot_page(i, 12'h900), stim.hot_page(i, 12'hFFF),
+                                                      stim.hot_read_only_peer(i), 1, 0, 1));
+  endtask
+
+  // ranges at both ends of the address space and across a carry into page bit 20
+  task automatic plan_edges();
+    stim.plan_requester(EDGE_REQUESTER, 0, 168, 3);
+    stim.plan_range_entry(168, stim.range_word(EDGE_REQUESTER, 52'h100, 52'h1FF, 2, 1, 1, 1));
+    stim.plan_range_entry(169, stim.range_word(EDGE_REQUESTER, 52'hF_FFFF_FFFF_FF00, 52'hF_FFFF_FFFF_FFFF, 3, 1, 1, 1));
+    stim.plan_range_entry(170, stim.range_word(EDGE_REQUESTER, 52'hF_FFF0, 52'h10_000F, 4, 1, 1, 1));
+  endtask
+
+  // a hot requester other than first that shares its bank
+  function automatic int bank_mate(int first, int count);
+    for (int j = 0; j < count; j++) begin
+      if (j != first && bank_of(stim.hot_requester(j)) == bank_of(stim.hot_requester(first))) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // tests
+  // ------------------------------------------------------------------
+
+  // register map: reset values, unmapped addresses, field widths, table commands, sticky bits, counters
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [15:0] unmapped[10];
+    verdict_t    seen;
+
+    // reset values, and every word of the map and the counter block
+    for (int a = 0; a < 16'h40; a += 4) begin
+      expect_read(16'(a), 32'd0);
+    end
+    for (int a = 16'h100; a < 16'h200; a += 28) begin
+      expect_read(16'(a), 32'd0);
+    end
+
+    // unmapped words read 0 and ignore writes, and leave the registers alone
+    unmapped = '{16'h0008, 16'h000C, 16'h0038, 16'h003C, 16'h00FC, 16'h0114, 16'h01F8, 16'h0200, 16'h4000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_write_word(unmapped[i], 32'hFFFF_FFFF);
+      expect_read(unmapped[i], 32'd0);
+    end
+    for (int a = 0; a < 16'h40; a += 8) begin
+      expect_read(16'(a), 32'd0);
+    end
+
+    // field widths
+    reg_write_word(REG_CONTROL, 32'hFFFF_FFFE);
+    expect_read(REG_CONTROL, 32'd0);
+    reg_write_word(REG_INDEX_SELECT, 32'hFFFF_FFFF);
+    expect_read(REG_INDEX_SELECT, 32'h0000_0FFF);
+    reg_write_word(REG_RANGE_SELECT, 32'hFFFF_FFFF);
+    expect_read(REG_RANGE_SELECT, 32'h0000_07FF);
+    reg_write_word(REG_INDEX_DATA1, 32'hFFFF_FFFF);
+    expect_read(REG_INDEX_DATA1, 32'h0000_007F);
+    reg_write_word(REG_INDEX_DATA0, 32'hDEAD_BEEF);
+    expect_read(REG_INDEX_DATA0, 32'hDEAD_BEEF);
+    for (int i = 0; i < 4; i++) begin
+      reg_write_word(REG_RANGE_DATA0 + 16'(4 * i), 32'h0F1E_2D3C ^ (32'h1111_1111 << i));
+      expect_read(REG_RANGE_DATA0 + 16'(4 * i), 32'h0F1E_2D3C ^ (32'h1111_1111 << i));
+    end
+    reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
+    expect_read(REG_STATUS, 32'd0);
+    host_data_known = 0;
+
+    // tables: a small plan, then index entries in both tables away from its rows
+    start(2, 0);
+    for (int t = 0; t < 2; t++) begin
+      for (int n = 0; n < 1; n++) begin
+        int row;
+        logic [INDEX_W-1:0] word;
+        row = 1900 + 37 * n + 5 * t;
+        word = {7'd0, 32'($urandom())};
+        reg_write_word(REG_INDEX_SELECT, {20'd0, 1'(t), 11'(row)});
+        reg_write_word(REG_INDEX_DATA0, word[31:0]);
+        reg_write_word(REG_INDEX_DATA1, {25'd0, word[38:32]} | 32'h5A);
+        reg_write_word(REG_INDEX_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
+        reg_write_word(REG_INDEX_DATA0, ~word[31:0]);
+        reg_write_word(REG_INDEX_DATA1, 32'h25);
+
+        // commands 0 and 3 do nothing, and a command register reads 0
+        reg_write_word(REG_INDEX_COMMAND, 32'hFFFF_FFFC);
+        reg_write_word(REG_INDEX_COMMAND, 32'h0000_0003);
+        expect_read(REG_INDEX_DATA0, ~word[31:0]);
+        expect_read(REG_INDEX_COMMAND, 32'd0);
+        reg_write_word(REG_INDEX_COMMAND, {30'd0, TABLE_COMMAND_READ});
+        expect_read(REG_INDEX_DATA0, word[31:0]);
+        expect_read(REG_INDEX_DATA1, {25'd0, word[38:32]} | 32'h5A);
+      end
+    end
+
+    // range rows: both halves of one row, the other half kept by a write
+    for (int n = 1000; n < 1002; n += 2) begin
+      for (int half = 0; half < 2; half++) begin
+        reg_write_word(REG_RANGE_SELECT, 32'(n + half));
+        for (int i = 0; i < 4; i++) begin
+          reg_write_word(REG_RANGE_DATA0 + 16'(4 * i), 32'($urandom()));
+        end
+        reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
+      end
+      for (int half = 1; half >= 0; half--) begin
+        reg_write_word(REG_RANGE_SELECT, 32'(n + half));
+        reg_write_word(REG_RANGE_COMMAND, 32'h0000_0003);
+        reg_write_word(REG_RANGE_COMMAND, 32'h0000_0000);
+        reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_READ});
+        for (int i = 0; i < 4; i++) begin
+          reg_read_word(REG_RANGE_DATA0 + 16'(4 * i), value);
+        end
+        expect_read(REG_RANGE_COMMAND, 32'd0);
+      end
+    end
+    host_data_known = 0;
+
+    // read back the plan's rows of hot requester 1
+    reg_write_word(REG_INDEX_SELECT, {20'd0, 1'b0, index_hash0(stim.hot_requester(1))});
+    reg_write_word(REG_INDEX_COMMAND, {30'd0, TABLE_COMMAND_READ});
+    reg_read_word(REG_INDEX_DATA0, value);
+    reg_read_word(REG_INDEX_DATA1, value);
+    reg_write_word(REG_INDEX_SELECT, {20'd0, 1'b1, index_hash1(stim.hot_requester(1))});
+    reg_write_word(REG_INDEX_COMMAND, {30'd0, TABLE_COMMAND_READ});
+    reg_read_word(REG_INDEX_DATA0, value);
+    for (int n = 24; n < 26; n++) begin
+      reg_write_word(REG_RANGE_SELECT, 32'(n));
+      reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_READ});
+      for (int i = 0; i < 4; i++) begin
+        reg_read_word(REG_RANGE_DATA0 + 16'(4 * i), value);
+      end
+    end
+    host_data_known = 0;
+
+    // checked headers while disabled, then every kind of verdict on every port
+    for (int p = 0; p < 8; p++) begin
+      send(p, stim.checked_header(stim.hot_requester(p % 2), stim.hot_page(p % 2, 2), 0, 4, p % 2));
+    end
+    wait_quiet();
+    set_enable(1);
+    expect_read(REG_CONTROL, 32'd1);
+    retire_min = 1;
+    retire_max = 6;
+    for (int p = 0; p < 8; p++) begin
+      int i;
+      i = p % 2;
+      send(p, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, p), 0, 4, 0));
+      send(p, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, p), 64, 4, 1));
+      send(p, stim.other_header(stim.hot_requester(i), stim.hot_page(i, 1)));
+      send(p, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, 12'h840), 0, 4, 0));
+      send(p, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, 12'h901), 0, 4, 1));
+    end
+    wait_quiet();
+
+    // Length 0 is 1024 DW: from offset 4 it ends on the next page, past the range at 0x7FF
+    send(6, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h7FE), 4, 0, 0));
+    send(6, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h7FF), 4, 0, 1));
+    send(7, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 12'h7FF), 0, 0, 0));
+    send(7, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 12'h8FF), 4, 0, 0));
+    wait_quiet();
+    probe(3, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 3), 8, 2, 1), seen);
+    if (seen.decision != DEC_DIRECT || seen.walked) begin
+      model.fail($sformatf("a repeated page did not hit: %h", seen));
+    end
+    check_counters();
+
+    // sticky stray bits, cleared by writing one
+    for (int p = 0; p < 8; p += 3) begin
+      stray_queue[p].push_back(8'(29 * p + 1));
+    end
+    wait_cycles(30);
+    expect_read(REG_STATUS, 32'h0000_0049);
+    reg_write_word(REG_STATUS, 32'h0000_0009);
+    expect_read(REG_STATUS, 32'h0000_0040);
+    stray_queue[2].push_back(8'd77);
+    wait_cycles(30);
+    expect_read(REG_STATUS, 32'h0000_0044);
+
+    // strays on port 2 through the whole clear of its bit leave it set
+    fork
+      begin
+        reg_write_word(REG_STATUS, 32'h0000_0004);
+      end
+      begin
+        for (int n = 0; n < 24; n++) begin
+          stray_queue[2].push_back(8'(n + 100));
+          @(posedge reg_clk);
+        end
+      end
+    join
+    wait_cycles(40);
+    expect_read(REG_STATUS, 32'h0000_0044);
+    reg_write_word(REG_STATUS, 32'h0000_01FF);
+    expect_read(REG_STATUS, 32'h0000_0000);
+
+    // counters are read only
+    reg_write_word(REG_COUNTER_BASE + 16'h24, 32'h1234_5678);
+    check_counters(8'h02);
+  endtask
+
+  // a fill that waits in its bank's engine, behind a stream of another requester, when the fence begins
+  task automatic test_fence_cancel();
+    int          mate;
+    verdict_t    seen;
+    mate = bank_mate(0, 8);
+    if (mate < 0) begin
+      model.fail("testbench: no two hot requesters share a bank");
+      return;
+    end
+    plan_hot_one(0);
+    plan_hot_one(mate);
+    program_tables();
+    set_enable(1);
+    retire_min = 1;
+    retire_max = 4;
+
+    // the mate's pages are cached in every slice
+    for (int p = 0; p < 8; p += 2) begin
+      for (int k = 0; k < 4; k++) begin
+        send(p, stim.checked_header(stim.hot_requester(mate), stim.hot_page(mate, k), 0, 4, 0));
+      end
+    end
+    wait_quiet();
+
+    for (int k = 6; k < 29; k++) begin
+      logic [PAGE_W-1:0] page;
+      longint            earlier;
+      int                lane0;
+      lane0 = 2 * (k % 4);
+      page = stim.fresh_hot_page(0);
+
+      // the miss leads, then the mate streams hits on both lanes into the same bank
+      earlier = accepted_total[lane0];
+      send(lane0, stim.checked_header(stim.hot_requester(0), page, 0, 4, 0));
+      for (int n = 0; n < 64; n++) begin
+        send(lane0, stim.checked_header(stim.hot_requester(mate), stim.hot_page(mate, n % 4), 0, 4, n % 2));
+        if (n < 8) begin
+          send(lane0 + 1, stim.checked_header(stim.hot_requester(mate), stim.hot_page(mate, (n + 1) % 4), 0, 4, 0));
+        end
+      end
+      while (accepted_total[lane0] == earlier && !abort_run) begin
+        @(posedge clk);
+      end
+      wait_cycles(k);
+      send_invalidation(stim.inv_command(k, stim.hot_requester(0), page, 1, 0));
+      wait_invalidation(2000);
+      wait_quiet();
+
+      // after completion the range is not cached; the probe fills it, so it is removed again
+      probe(lane0 + 1, stim.checked_header(stim.hot_requester(0), page, 0, 4, 0), seen);
+      if (seen.walked != 1'b1) begin
+        model.fail($sformatf("invalidation %0d cycles after the miss: page %h hit after its invalidation completed", k, page));
+      end
+      send_invalidation(stim.inv_command(8'h80 + k, stim.hot_requester(0), 52'd0, 0, 0));
+      wait_invalidation(2000);
+    end
+  endtask
+
+  // page ranges of a fence at its edges: counts 0 and 1, a carry into the upper page bits, saturation,
+  // other operations, the checker off, a held completion, and a command offered while one is in progress
+  task automatic fence_window(int id, logic [15:0] requester, logic [PAGE_W-1:0] first, int count, int operation,
+                              logic [PAGE_W-1:0] probes[$], int held_port, logic [PAGE_W-1:0] held_page);
+    // a direct verdict held before the command keeps the fence standing while the probes run
+    hold_retires = 1;
+    send(held_port, stim.checked_header(requester, held_page, 0, 4, 0));
+    wait_sent();
+    wait_cycles(40);
+    hold_retires = 0;
+    send_invalidation(stim.inv_command(id, requester, first, count, operation));
+    wait_cycles(10);
+    foreach (probes[i]) begin
+      send(i % 8, stim.checked_header(requester, probes[i], 0, 4, i % 3 == 0));
+      send((i + 3) % 8, stim.checked_header(requester, probes[i], 4092, 1, 0), 1);
+    end
+    wait_sent();
+    wait_cycles(60);
+    if (!inv_in_progress || inv_done_valid) begin
+      model.fail($sformatf("invalidation %0d ended while a direct verdict from before it was held", id));
+    end
+    release_retires();
+    wait_invalidation(1000);
+    wait_quiet();
+  endtask
+
+  task automatic test_fence_edges();
+    logic [PAGE_W-1:0] probes[$];
+    logic [31:0]       value;
+    plan_edges();
+    start(2, 1);
+    retire_min = 1;
+    retire_max = 8;
+
+    // a page range whose last page carries into bit 16
+    probes = '{52'hF_FFF7, 52'hF_FFF8, 52'h10_0000, 52'h10_0007, 52'h10_0008, 52'h10_000F};
+    fence_window(8'h10, EDGE_REQUESTER, 52'hF_FFF8, 16, 0, probes, 0, 52'h10_000C);
+
+    // count 1: one page, its neighbours go direct
+    probes = '{stim.hot_page(1, 9), stim.hot_page(1, 10), stim.hot_page(1, 11), stim.hot_page(1, 12'h909)};
+    fence_window(8'h11, stim.hot_requester(1), stim.hot_page(1, 10), 1, 0, probes, 2, stim.hot_page(1, 10));
+
+    // count 0 covers every page, and so does any operation but a page range
+    probes = '{stim.hot_page(0, 0), stim.hot_page(0, 12'h7FF), stim.hot_page(0, 12'h850), stim.hot_page(0, 12'hFFF)};
+    fence_window(8'h12, stim.hot_requester(0), stim.hot_page(0, 12'h400), 0, 0, probes, 4, stim.hot_page(0, 5));
+    fence_window(8'h13, stim.hot_requester(0), stim.hot_page(0, 12'h400), 1, 1, probes, 5, stim.hot_page(0, 6));
+    fence_window(8'h14, stim.hot_requester(0), stim.hot_page(0, 12'h400), 3, 15, probes, 6, stim.hot_page(0, 7));
+
+    // the top of the address space: an exact end, and a count past it that saturates
+    probes = '{52'hF_FFFF_FFFF_FF00, 52'hF_FFFF_FFFF_FFF0, 52'hF_FFFF_FFFF_FFFF};
+    fence_window(8'h15, EDGE_REQUESTER, 52'hF_FFFF_FFFF_FF01, 16'h00FF, 0, probes, 1, 52'hF_FFFF_FFFF_FF80);
+    fence_window(8'h16, EDGE_REQUESTER, 52'hF_FFFF_FFFF_FFF0, 16'hFFFF, 0, probes, 3, 52'hF_FFFF_FFFF_FF80);
+    probes = '{52'h0_0000_0000_0100, 52'hF_FFFF_0001_0000, 52'hF_FFFF_0001_0001, 52'hF_FFFF_FFFF_FFFF};
+    fence_window(8'h17, EDGE_REQUESTER, 52'hF_FFFF_0000_0002, 16'hFFFF, 0, probes, 7, 52'h0_0000_0000_0180);
+
+    // a wrapping request against a saturated fence and against a fence of all pages
+    hold_retires = 1;
+    send(2, stim.checked_header(EDGE_REQUESTER, 52'h180, 0, 4, 0));
+    wait_sent();
+    wait_cycles(40);
+    hold_retires = 0;
+    send_invalidation(stim.inv_command(8'h18, EDGE_REQUESTER, 52'hF_FFFF_FFFF_FFFE, 16'h0010, 0));
+    wait_cycles(10);
+    send(3, stim.mem_header(EDGE_REQUESTER, 64'hFFFF_FFFF_FFFF_FFFC, 2, 1, 1, 2'b10));
+    send(4, stim.mem_header(EDGE_REQUESTER, 64'hFFFF_FFFF_FFFF_F000, 0, 0, 1, 2'b10));
+    wait_sent();
+    wait_cycles(40);
+    release_retires();
+    wait_invalidation(1000);
+    wait_quiet();
+
+    // the checker off: rule 2 first, and the fence still completes; its completion is held by inv_done_ready
+    set_enable(0);
+    done_ready_hold = 1;
+    send_invalidation(stim.inv_command(8'h19, stim.hot_requester(1), 52'd0, 0, 0));
+    for (int p = 0; p < 8; p++) begin
+      send(p, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, p), 0, 4, 0), 3);
+    end
+    wait_sent();
+    while (!inv_done_valid && !abort_run) begin
+      @(posedge clk);
+    end
+
+    // a second command is offered while the completion is held, and waits for its transfer
+    offer_invalidation(stim.inv_command(8'h1A, EDGE_REQUESTER, 52'h100, 2, 0));
+    wait_cycles(80);
+    reg_read_word(REG_STATUS, value);
+    if (!inv_done_valid || value[8] != 1'b1) begin
+      model.fail("completion not held while inv_done_ready is 0");
+    end
+    done_ready_hold = 0;
+    done_ready_percent = 30;
+    wait_accepted();
+    set_enable(1);
+    wait_invalidation(1000);
+    done_ready_percent = 100;
+    wait_quiet();
+    reg_read_word(REG_STATUS, value);
+    check_counters(8'h0C);
+  endtask
+
+  // backpressure on each verdict output in turn, and on the completion
+  task automatic test_backpressure();
+    longint earlier;
+    longint later;
+    start(2, 1);
+    retire_min = 1;
+    retire_max = 10;
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        send(p, stim.checked_header(stim.hot_requester(p % 2), stim.hot_page(p % 2, k), 0, 4, 0));
+      end
+    end
+    wait_quiet();
+
+    // Each port in turn has its verdicts stopped. It takes at least its 16 output credits and then stops,
+    // while the other port of its slice goes on.
+    for (int stopped = 0; stopped < 8; stopped++) begin
+      int other;
+      other = stopped ^ 1;
+      ready_hold[stopped] = 1;
+      earlier = accepted_total[stopped];
+      for (int n = 0; n < 40; n++) begin
+        send(stopped, stim.checked_header(stim.hot_requester(n % 2), stim.hot_page(n % 2, n % 2), 0, 4, n % 2));
+        send(other, stim.checked_header(stim.hot_requester(n % 2), stim.hot_page(n % 2, n % 2), 0, 4, 0));
+        if (n % 2 == 0) begin
+          send(stopped, stim.other_header(stim.hot_requester(n % 2), stim.hot_page(n % 2, 0)));
+        end
+      end
+      wait_cycles(100);
+      later = accepted_total[stopped];
+      wait_cycles(50);
+      if (later - earlier < OUTQ_DEPTH || accepted_total[stopped] != later) begin
+        model.fail($sformatf("port %0d with its verdicts stopped took %0d headers, then %0d more",
+                             stopped, later - earlier, accepted_total[stopped] - later));
+      end
+      if (send_queue[other].size() > 0) begin
+        model.fail($sformatf("port %0d stalled while port %0d was stopped", other, stopped));
+      end
+
+      // the rest drains at a low ready rate
+      ready_hold[stopped] = 0;
+      ready_percent[stopped] = 5;
+      wait_cycles(100);
+      ready_percent[stopped] = 100;
+      wait_quiet();
+    end
+
+    // the completion taken at a low ready rate
+    done_ready_percent = 10;
+    send_invalidation(stim.inv_command(8'h20, stim.hot_requester(1), 52'd0, 0, 0));
+    wait_invalidation(2000);
+    done_ready_percent = 100;
+    wait_quiet();
+    check_counters(8'h30);
+  endtask
+
+  // core resets in odd states: a fence standing, a completion held, a full miss queue, a table command
+  task automatic test_resets();
+    logic [31:0] value;
+    start(2, 1);
+    retire_min = 1;
+    retire_max = 8;
+    keep_tags_at_reset = 1;
+
+    // a fence waits for a held direct verdict
+    hold_retires = 1;
+    send(0, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
+    send(5, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 1), 0, 4, 0));
+    wait_sent();
+    wait_cycles(50);
+    send_invalidation(stim.inv_command(8'h30, stim.hot_requester(0), 52'd0, 0, 0));
+    wait_cycles(100);
+    discard_held_retires();
+    core_reset_pulse(core_reset_min_cycles());
+    expect_read(REG_STATUS, 32'd0);
+    expect_read(REG_CONTROL, 32'd0);
+    set_enable(1);
+
+    // retires of tags issued before the reset are stray
+    for (int p = 0; p < 8; p++) begin
+      while (kept_tags[p].size() > 0) begin
+        logic [7:0] tag;
+        tag = kept_tags[p].pop_front();
+        stray_queue[p].push_back(tag);
+        tag_busy[p][tag] = 0;
+      end
+    end
+    wait_cycles(30);
+    expect_read(REG_STATUS, 32'h0000_0021);
+    reg_write_word(REG_STATUS, 32'h0000_00FF);
+
+    // a completion held by inv_done_ready when the reset comes
+    done_ready_hold = 1;
+    send_invalidation(stim.inv_command(8'h31, stim.hot_requester(1), stim.hot_page(1, 0), 4, 0));
+    while (!inv_done_valid && !abort_run) begin
+      @(posedge clk);
+    end
+    wait_cycles(5);
+    core_reset_pulse(core_reset_min_cycles());
+    done_ready_hold = 0;
+    set_enable(1);
+    send_invalidation(stim.inv_command(8'h32, stim.hot_requester(1), stim.hot_page(1, 0), 4, 0));
+    wait_invalidation(1000);
+
+    // every header misses, so the miss queues and walk queues fill, and the reset comes under that load
+    for (int n = 0; n < 30; n++) begin
+      for (int p = 0; p < 8; p++) begin
+        send(p, stim.checked_header(stim.hot_requester((p + n) % 2), stim.hot_page((p + n) % 2, 12'h800 + 8 * n + p), 0, 4, 0));
+      end
+    end
+    wait_cycles(120);
+    core_reset_pulse(core_reset_min_cycles());
+    set_enable(1);
+    wait_quiet();
+    for (int p = 0; p < 8; p++) begin
+      while (kept_tags[p].size() > 0) begin
+        tag_busy[p][kept_tags[p].pop_front()] = 0;
+      end
+    end
+
+    // a reset while a range write and then an index read wait for the walker behind a walk load
+    for (int k = 0; k < 2; k++) begin
+      for (int p = 0; p < 8; p++) begin
+        send(p, stim.checked_header(stim.hot_requester(p % 2), stim.hot_page(p % 2, 12'h8F0 + p + 8 * k), 0, 4, 0));
+      end
+      fork
+        begin
+          if (k == 0) begin
+            reg_write_word(REG_RANGE_SELECT, 32'd1020);
+            reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
+          end else begin
+            reg_write_word(REG_INDEX_SELECT, 32'h0000_0FF0);
+            reg_write_word(REG_INDEX_COMMAND, {30'd0, TABLE_COMMAND_READ});
+          end
+        end
+        begin
+          @(posedge reg_clk);
+          repeat (8 + 4 * k) @(posedge reg_clk);
+          repeat (k) @(posedge clk);
+          core_reset_pulse(core_reset_min_cycles());
+        end
+      join
+      set_enable(1);
+      wait_quiet();
+      for (int p = 0; p < 8; p++) begin
+        while (kept_tags[p].size() > 0) begin
+          tag_busy[p][kept_tags[p].pop_front()] = 0;
+        end
+      end
+    end
+    keep_tags_at_reset = 0;
+    host_data_known = 0;
+
+    // reg_rst_n alone during a table read, then the access repeated in the first cycle after
+    fork
+      begin
+        reg_write_word(REG_RANGE_SELECT, 32'd24);
+        reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_READ});
+      end
+      begin
+        repeat (14) @(posedge reg_clk);
+        reg_reset_pulse(reg_reset_min_cycles());
+      end
+    join
+    expect_read(REG_RANGE_SELECT, 32'd24);
+    reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_READ});
+    reg_read_word(REG_RANGE_DATA0, value);
+
+    // both resets together from the reset state, then traffic on every port
+    fork
+      core_reset_pulse(core_reset_min_cycles());
+      reg_reset_pulse(reg_reset_min_cycles());
+    join
+    set_enable(1);
+    for (int p = 0; p < 8; p++) begin
+      send(p, stim.checked_header(stim.hot_requester(p % 2), stim.hot_page(p % 2, 3), 0, 4, 0));
+      send(p, stim.other_header(stim.hot_requester(p % 2), stim.hot_page(p % 2, 3)));
+    end
+    wait_quiet();
+    check_counters(8'hC0);
+  endtask
+
+  // clk slower than reg_clk: reg_rst_n just after a request rises, so the clk side sees a short request
+  task automatic test_short_request();
+    logic [31:0] value;
+    start(1, 1);
+    for (int k = 0; k < 6; k++) begin
+      fork
+        begin
+          logic [31:0] rdata;
+          reg_repeat = 0;
+          if (k % 2 == 0) begin
+            reg_access(1, REG_RANGE_SELECT, 32'(k * 5 + 1), rdata);
+          end else begin
+            reg_access(0, REG_CONTROL, 32'd0, rdata);
+          end
+          reg_repeat = 1;
+        end
+        begin
+          // reg_req rises after the first edge and the request level after the second
+          @(posedge reg_clk);
+          @(posedge reg_clk);
+          #(0.3 + 0.6 * k);
+          reg_rst_n = 1'b0;
+          repeat (reg_reset_min_cycles()) @(posedge reg_clk);
+          #1.1;
+          reg_rst_n = 1'b1;
+        end
+      join
+      reg_write_word(REG_RANGE_SELECT, 32'(k));
+      expect_read(REG_RANGE_SELECT, 32'(k));
+      expect_read(REG_CONTROL, 32'd1);
+    end
+    for (int p = 0; p < 8; p++) begin
+      send(p, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, p), 0, 4, p % 2));
+    end
+    wait_quiet();
+    check_counters(8'h03);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run
+  // ------------------------------------------------------------------
+
+  initial begin
+    model = new();
+    stim = new();
+    cycle = 0;
+    abort_run = 0;
+    watchdog_cycles = 60000;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    hdr_valid = '0;
+    retire_valid = '0;
+    verdict_ready = '0;
+    inv_valid = 1'b0;
+    inv_data = '0;
+    inv_done_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    for (int p = 0; p < 8; p++) begin
+      hdr_data[p] = '0;
+      hdr_tag[p] = '0;
+      retire_tag[p] = '0;
+      gap_left[p] = -1;
+      offer_tag[p] = '0;
+      head_tagged[p] = 0;
+      accepted_total[p] = 0;
+      verdicts_total[p] = 0;
+      ready_percent[p] = 100;
+      ready_hold[p] = 0;
+      verdict_offered[p] = 0;
+      verdict_first[p] = 0;
+      verdict_held[p] = '0;
+      last_verdict[p] = '0;
+      for (int t = 0; t < 256; t++) begin
+        tag_busy[p][t] = 0;
+      end
+    end
+    host_index_data[0] = '0;
+    host_index_data[1] = '0;
+    for (int i = 0; i < 4; i++) begin
+      host_range_data[i] = '0;
+    end
+    host_data_known = 0;
+    retire_min = 2;
+    retire_max = 16;
+    hold_retires = 0;
+    keep_tags_at_reset = 0;
+    done_offered = 0;
+    done_held_id = '0;
+    done_ready_percent = 100;
+    done_ready_hold = 0;
+    inv_in_progress = 0;
+    inv_accepted_at = 0;
+    inv_done_at = 0;
+    inv_done_count = 0;
+    core_in_reset = 0;
+    core_released_at = 0;
+    ready_seen_after_reset = '0;
+    inv_ready_seen_after_reset = 0;
+    ready_check_pending = 0;
+    reg_busy = 0;
+    reg_request_cycle = 0;
+    reg_in_reset = 0;
+    reg_edges_in_core_reset = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "cov_registers";
+    end
+    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+
+    // both resets from just after time 0, longer than their minimum
+    #0.05;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (30) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    case (test_name)
+      "cov_registers":     test_registers();
+      "cov_fence_cancel":  test_fence_cancel();
+      "cov_fence_edges":   test_fence_edges();
+      "cov_backpressure":  test_backpressure();
+      "cov_resets":        test_resets();
+      "cov_short_request": test_short_request();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    abort_run = 1;
+  end
+
+  always @(posedge clk) begin
+    if (abort_run) begin
+      finish_run();
+    end
+  end
+
+endmodule
