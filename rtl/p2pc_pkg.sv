@@ -165,10 +165,18 @@ package p2pc_pkg;
   localparam logic [1:0] TABLE_COMMAND_WRITE = 2'd1;
 
   // bank of a requester: XOR fold of the ID to eight bits, modulo BANKS
+  // Sixteen is one more than a multiple of 3 and of 5, so for those counts the two nibbles of the fold
+  // are added before the modulo, which gives the same bank with far shallower logic.
   function automatic logic [BANK_W-1:0] bank_of(input logic [RID_W-1:0] requester);
     logic [7:0] folded;
+    logic [4:0] nibble_sum;
     folded = requester[7:0] ^ requester[15:8];
-    return BANK_W'(folded % BANKS);
+    nibble_sum = {1'b0, folded[7:4]} + {1'b0, folded[3:0]};
+    if (BANKS == 3 || BANKS == 5) begin
+      return BANK_W'(nibble_sum % BANKS);
+    end else begin
+      return BANK_W'(folded % BANKS);
+    end
   endfunction
 
   // set of a lookup: start page hashed with the requester
