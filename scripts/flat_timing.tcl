@@ -64,6 +64,7 @@ foreach slice $slices {
 
 set report [open $::env(REPORT) w]
 puts $report "corner $corner mode $mode clocks [expr {$::env(PROPAGATED) ? {propagated} : {ideal}}]"
+puts $report "note: the SRAMs have one typical timing view, so paths through them are estimates"
 set faults 0
 
 # Nets without a load (spare outputs) and the constant nets of tie cells carry no parasitics;
