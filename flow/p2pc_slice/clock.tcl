@@ -19,9 +19,11 @@ set block [ord::get_db_block]
 if {$step eq "tree"} {
 
 # SRAM clock pins
-# They come off the clock while the tree is built and go onto the leaf of the nearest flop
-# after it, because the tree builder would give the macros a tree of their own, clocked well
-# ahead of the flops that take their read data.
+# They come off the clock while the tree is built and get a buffer of their own after it,
+# because the tree builder would give the macros a tree of their own, clocked well ahead of
+# the flops that take their read data. The buffer is a copy of the nearest leaf buffer of the
+# ungated tree and hangs from the same net, so the macro sees the flops' arrival. A leaf behind
+# a clock gate would stop the macro's clock with the gate.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -37,25 +39,61 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
 
-set flops [lmap cell [all_registers -edge_triggered -cells] {sta::sta_to_db_inst $cell}]
+# Leaf buffers of the ungated tree: drivers of flop clock nets reached from the clock port
+# through buffers alone
+set leaves {}
+set nets [list [port_net $scan_clock]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set has_flop 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^BUFx} [$master getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set has_flop 1
+    }
+  }
+  if {$has_flop && $driver ne "" && [regexp {^BUFx} [[$driver getMaster] getName]]} {
+    lappend leaves $driver
+  }
+}
+
+set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2000.0}]
+set index 0
 foreach pin $sram_clocks {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   set nearest ""
   set best 1e9
-  foreach flop $flops {
-    if {[[$flop getMaster] isBlock]} {
-      continue
-    }
-    set distance [point_distance [inst_centre $flop] [list $x $y]]
+  foreach leaf $leaves {
+    set distance [point_distance [inst_centre $leaf] [list $x $y]]
     if {$distance < $best} {
       set best $distance
-      set nearest $flop
+      set nearest $leaf
     }
   }
-  $pin connect [[$nearest findITerm CLK] getNet]
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set width [expr {[$master getWidth] / 1000.0}]
+  set side [expr {$x < $core_middle ? 1.0 : -1.0 - $width}]
+  $buffer setLocation [expr {int(($x + $side) * 1000)}] [expr {int(($y - 0.135) * 1000)}]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
+detailed_placement
+puts "clock: $index SRAM clock buffers beside the nearest of [llength $leaves] ungated leaves"
 save_stage $folder tree
 exit
 }
