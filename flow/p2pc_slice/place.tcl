@@ -77,8 +77,12 @@ if {$start in {floorplan global}} {
 # Inputs that reach logic get a buffer of their own at the pin, because a port must meet a
 # buffer before any other cell.
 puts "placement: [buffer_input_ports $port_buffer $scan_clock] input ports buffered"
+# The constraints hold the scan enable and test mode by case analysis, which hides the slew
+# of their buffer trees, so they are free while the design is repaired and held again after.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $case_ports]
 repair_design
+read_sdc $sdc
 detailed_placement
 estimate_parasitics -placement
 puts [format "placement: worst slack after repair_design %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]

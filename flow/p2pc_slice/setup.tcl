@@ -53,6 +53,7 @@ set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5
 set density 0.70
 set port_band_depth 10.0
 set port_buffer BUFx4_ASAP7_75t_L
+set case_ports {scan_en test_mode}
 set scan_clock clk
 set scan_chains 8
 set sync_first_stage {stage1}
