@@ -1,0 +1,186 @@
+Slice layout runs
+=================
+
+These runs took the placed slice (BANKS = 5) through the clock tree, routing, views and GDS. Figures are
+at SS in ``func`` with 5% derates and 21 ps uncertainty, timed with the routed wires extracted by the
+platform's rules unless a row says otherwise. From run L6 on, the steps time SS and FF together, and
+hold is the worse of the two. Every figure rests on the typical-only view of ``fakeram7_64x256`` and is
+an estimate there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - cells
+   * - L1
+     - the flow as it stood (RVT tree, SRAMs abutting)
+     - clocked
+     - -24
+     - -24
+     - +10
+     - 
+     - 
+     - 77,418
+   * - L2
+     - first route
+     - routed
+     - 
+     - 
+     - 
+     - 0
+     - 24
+     - 
+   * - L3
+     - stacked SRAMs 1.08 um apart
+     - routed
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 79,447
+   * - L4
+     - fill and fence registers held under their pins
+     - routed
+     - -9
+     - -22
+     - +17
+     - 0
+     - 0
+     - 79,451
+   * - L5
+     - LVT clock buffers
+     - routed
+     - +5
+     - 0
+     - +16
+     - 0
+     - 0
+     - 76,374
+   * - L6
+     - SS and FF timed together, port buffers, slew margins
+     - routed
+     - +5
+     - 0
+     - +6 (FF)
+     - 0
+     - 0
+     - 82,162
+   * - L7
+     - SRAM clocks on ungated leaves, scan enable tree repaired
+     - routed
+     - +15
+     - 0
+     - +7 (FF)
+     - 0
+     - 0
+     - 81,019
+
+L1 and L2: the starting point
+-----------------------------
+
+The tree built on the flow as it stood had 395 to 413 ps of insertion delay at the flops and met the
+flop-to-flop paths, but the fill port's clock gate missed by 24 ps::
+
+    Startpoint: fill_valid (input port clocked by clk)
+    Endpoint: u_fill_gate.u_icg (rising clock gating-check end-point clocked by clk)
+                          222.5  931.5   clock network delay (propagated)
+                          -24.1   slack (VIOLATED)
+
+The gate's 131 fill registers had been placed from y = 84 to 287 um, so the gate needed a branch of
+about 190 ps below it and was clocked that much ahead of the mean, while its enable is a port that
+counts from the mean. The first route then left 24 violations (16 M4 spacing, 8 shorts), all at the
+lines where the two SRAMs of a bank abutted: the first pin above the edge can only be reached on M4,
+and its wire end met the lower macro's obstruction and the upper one's VSS stripe.
+
+L3 and L4: SRAM gap and port bands
+----------------------------------
+
+Stacked macros now stand 1.08 um (four rows) apart, which cleared every router violation; the outline
+grew by 0.6 um in width. The fill and fence registers are held in 10 um bands under their north pins,
+which took the fill gate's path from -24 to -6 ps after the tree. We first read the routed timing
+without the extraction (the timer keeps the global-route estimates unless the extraction is handed
+over for timing), so L3 has no timing figures. Once read properly, L4 missed by 9 ps on bank-pipeline
+paths whose launch and capture clocks were 68 ps apart, most of it the 5% derate on 10 to 12 unshared
+RVT stages.
+
+Two other tries did not help and were dropped: copies of the clock gates (``-clone_clock_gates``,
+-34 ps after the tree) and a looser leaf slew (``-max_slew 50``, -17 ps routed).
+
+L5: LVT clock buffers
+---------------------
+
+With LVT buffers the insertion delay fell from about 435 to 340 ps and the timer's spread of register
+arrivals, derates included, from 81 to 66 ps. The routed slice met setup with +5 ps and no router
+violation. Sign-off (``--only slack,electrical,clocks``) then found:
+
+====================  ==========================================================================
+item                  result
+====================  ==========================================================================
+hold/func/FF          -8.9 ps, 371 endpoints, mainly scan shift paths from QN to the next SI
+slew/func/SS          46 pins over 320 ps on the scan enable tree (worst 369 ps at an SE pin)
+port_buffers          7 input ports reached logic without a buffer
+slew/func/TT (clock)  32 clock pins over 60 ps (77 ps), on one leaf
+port_skew             passed, worst port register 25 ps from the mean at SS (limit 35 ps)
+setup                 passed, +24 ps at SS
+====================  ==========================================================================
+
+L6 and L7: hold at FF, electrical limits and the SRAM clocks
+------------------------------------------------------------
+
+Each step now times SS and FF, so hold is repaired at FF as well. Inputs that reach more than one
+cell, or a cell that is not a buffer, get a buffer at their pin. Repair on global routes keeps a 20%
+slew and 10% load margin, and the scan enable tree is repaired with the case analysis of the
+constraints lifted, because a net held constant showed no slew to the repair (436 ps at SE pins
+when measured with it lifted).
+
+The leaf with the slow clock edge was one that an SRAM clock pin had been hung on. Tracing the macros'
+clock nets showed a worse fault: seven of the ten SRAMs hung on leaves behind clock gates, so their
+clock would stop with the gate. Each SRAM now gets a copy of the nearest leaf buffer of the ungated
+tree, driven from the same net. The worst clock-pin slew at TT is now 36 ps, and the flops' skew on the
+routed slice fell from 43 to 34 ps.
+
+===========================  ===============  ===============
+figure (routed, extracted)   L5               L7
+===========================  ===============  ===============
+WNS SS                       +5.1 ps          +15.0 ps
+hold SS / FF                 +16.2 / -8.9 ps  +21.9 / +7.3 ps
+flop clock latency at SS     310 to 355 ps    271 to 305 ps
+SRAM clock latency at SS     336 to 357 ps    278 to 316 ps
+clock-pin slew at TT         77 ps            36 ps
+router violations            0                0
+===========================  ===============  ===============
+
+Stage times
+-----------
+
+Measured at 6 threads on the L7 flow from a clean folder, with other jobs on the machine. The run
+gave the same routed DEF, byte for byte, as the one before it.
+
+==============================  =====
+stage                           s
+==============================  =====
+floorplan, grid, pins, scan      2
+placement                        33
+clock tree and repair            49
+routing and extracted timing     40
+final views, three corners       18
+GDS                              15
+==============================  =====
+
+Synthesis adds about 45 s, so the slice goes from RTL to GDS in under 4 minutes.
+
+Not yet checked
+---------------
+
+The gated branches still start early: the miss queue's payload gates are clocked about 140 ps ahead of
+their registers, whose entries span the height of the slice. Their gating checks pass. No ECO was run,
+since the routed slice has no violation in the flow's own timing. DRC and LVS of the GDS were not run
+here.
