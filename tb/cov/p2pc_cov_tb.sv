@@ -1389,7 +1389,7 @@ module p2pc_cov_tb;
   task automatic test_short_request();
     logic [31:0] value;
     start(1, 1);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 12; k++) begin
       fork
         begin
           logic [31:0] rdata;
@@ -1402,10 +1402,10 @@ module p2pc_cov_tb;
           reg_repeat = 1;
         end
         begin
-          // reg_req rises after the first edge and the request level after the second
-          @(posedge reg_clk);
-          @(posedge reg_clk);
-          #(0.3 + 0.6 * k);
+          // reg_req rises after the first edge, and the request level at the second or, while the
+          // previous acknowledge is still seen, a few edges later
+          repeat (2 + k / 3) @(posedge reg_clk);
+          #(0.3 + 1.2 * (k % 3));
           reg_rst_n = 1'b0;
           repeat (reg_reset_min_cycles()) @(posedge reg_clk);
           #1.1;
