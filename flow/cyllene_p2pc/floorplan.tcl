@@ -58,7 +58,9 @@ puts [format "floorplan: die %.2f x %.2f um, slices %.2f x %.2f um, walker colum
 # Slices and walker column
 # All slices are R0 so that their south pins keep the ascending order. The SRAMs hang from
 # the north strip: index macros on the outside with pins facing in, the range table in
-# two stacks whose pins face the middle channel, where the range compare sits.
+# two stacks whose pins face the middle channel, where the range compare sits. The two
+# macros of a stack stand four rows apart, because a wire to the lowest pin of the upper one
+# could not keep its spacing to the obstruction of the lower one where they abutted.
 # Slice corners sit on a 0.432 um grid, the common pitch of sites and M5 tracks, so that
 # their pins stay on the top's tracks. Rounding down keeps the channels at 12 um or less.
 proc on_grid {value} {
@@ -79,11 +81,13 @@ set x [expr {$walker_x + $macro_halo}]
 place_macro -macro_name [[lindex $indexes 0] getName] -location [list $x [expr {$macro_top - $index_height}]] -orientation MY
 set x [expr {$x + $index_width + $walker_side_channel}]
 foreach range [lrange $ranges 0 1] level {1 2} {
-  place_macro -macro_name [$range getName] -location [list $x [expr {$macro_top - $level * $range_height}]] -orientation MY
+  place_macro -macro_name [$range getName] \
+    -location [list $x [expr {$macro_top - $level * $range_height - ($level - 1) * $sram_stack_gap}]] -orientation MY
 }
 set x [expr {$x + $range_width + $walker_middle_channel}]
 foreach range [lrange $ranges 2 3] level {1 2} {
-  place_macro -macro_name [$range getName] -location [list $x [expr {$macro_top - $level * $range_height}]] -orientation R0
+  place_macro -macro_name [$range getName] \
+    -location [list $x [expr {$macro_top - $level * $range_height - ($level - 1) * $sram_stack_gap}]] -orientation R0
 }
 set x [expr {$x + $range_width + $walker_side_channel}]
 place_macro -macro_name [[lindex $indexes 1] getName] -location [list $x [expr {$macro_top - $index_height}]] -orientation R0

@@ -40,6 +40,7 @@ set east_column 20.0
 set walker_side_channel 10.0
 set walker_middle_channel 24.0
 set macro_halo 2.0
+set sram_stack_gap 1.08
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set south_pin_layer M5

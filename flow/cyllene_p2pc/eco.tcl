@@ -1,0 +1,103 @@
+# cyllene_p2pc ECO on the routed database: timing repair on extracted parasitics, then an
+# incremental route of what changed
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+source [file join $root flow common routing.tcl]
+set routed [file join $build route]
+set folder [file join $build eco]
+file mkdir $folder
+read_db [file join $routed $design.odb]
+set ::clock_tree_built 1
+read_sdc $sdc
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+read_spef [file join $routed $design.spef]
+set block [ord::get_db_block]
+set slice_delay [slice_insertion_delay [dict get [lindex $block_views 0] lib] \
+  [file join $slice_placed p2pc_slice_ss.lib]]
+set regions [clock_regions]
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# Cells that stay keep their places; only new and resized cells move.
+set standing {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set pins([$net getName]) [net_pins $net]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
+    set unchanged([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+
+# Repair
+# Hold comes after setup, and setup is looked at again behind it.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap
+set locked {}
+foreach inst $standing {
+  if {[lindex $unchanged([$inst getName]) 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net whose pins changed, moved or were resized go, and those nets are
+# routed again.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set touched [expr {![info exists pins([$net getName])] || $pins([$net getName]) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![info exists unchanged($name)] || $unchanged($name) ne [list [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc [file join $folder drc.rpt] -verbose 1
+filler_placement $filler_masters
+global_connect
+
+# Outputs and timing at SS on extracted parasitics
+detailed_route -check_only -output_drc [file join $folder drc.rpt]
+set violations [router_violations [file join $folder drc.rpt]]
+set opens [check_wiring]
+write_db [file join $folder $design.odb]
+write_def [file join $folder $design.def]
+write_verilog -remove_cells $filler_masters [file join $folder $design.v]
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+write_spef [file join $folder $design.spef]
+read_spef [file join $folder $design.spef]
+report_clock_regions [file join $folder $design.regions] $regions $slice_delay
+set channel [open [file join $folder $design.summary] w]
+puts $channel [format "wns_ns %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts $channel [format "tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+puts $channel [format "hold_ns %.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+puts $channel "router_violations $violations"
+puts $channel "opens $opens"
+close $channel
+puts [exec cat [file join $folder $design.summary]]
