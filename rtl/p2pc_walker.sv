@@ -67,6 +67,24 @@ module p2pc_walker
     logic         last;
   } group_read_t;
 
+  // Table commands come from the register block, which is not beside the walker, so the start and
+  // the kind of command are registered here first. Select and data stay steady until table_done.
+  logic table_pending;
+  logic pending_range;
+  logic pending_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_pending <= 1'b0;
+      pending_range <= 1'b0;
+      pending_write <= 1'b0;
+    end else begin
+      table_pending <= table_start;
+      pending_range <= table_range;
+      pending_write <= table_write;
+    end
+  end
+
   // request queues
   queued_walk_t [SLICES-1:0] head;
   logic         [SLICES-1:0] head_valid;
@@ -81,10 +99,12 @@ module p2pc_walker
     assign incoming.requester = walk[s].requester;
     assign incoming.entry = walk[s].entry;
 
+    // A walk request lands in its queue before the round-robin sees it, because the transport stages
+    // of the far slices leave too little of the cycle for the choice and the probe multiplexer.
     p2pc_walk_queue #(
       .WIDTH ($bits(queued_walk_t)),
       .DEPTH (MQ_ENTRIES),
-      .BYPASS(1'b1)
+      .BYPASS(1'b0)
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
@@ -106,25 +126,32 @@ module p2pc_walker
 `endif
   end
 
-  // round-robin over the queue heads
-  logic [SLICE_W-1:0] turn;
+  // round-robin over the queue heads, from a one-hot turn so the grant is two gates deep
+  logic [SLICES-1:0]  turn;
   logic               grant_valid;
   logic [SLICE_W-1:0] grant;
   logic [SLICES-1:0]  grant_hot;
 
   always_comb begin
-    grant_valid = 1'b0;
-    grant = turn;
-    for (int k = SLICES - 1; k >= 0; k--) begin
-      if (head_valid[turn + SLICE_W'(k)]) begin
-        grant_valid = 1'b1;
-        grant = turn + SLICE_W'(k);
+    for (int s = 0; s < SLICES; s++) begin
+      logic ahead_empty;
+      grant_hot[s] = 1'b0;
+      for (int d = 0; d < SLICES; d++) begin
+        ahead_empty = 1'b1;
+        for (int j = 1; j <= d; j++) begin
+          ahead_empty = ahead_empty && !head_valid[(s + SLICES - j) % SLICES];
+        end
+        grant_hot[s] = grant_hot[s] || (turn[(s + SLICES - d) % SLICES] && ahead_empty);
+      end
+      grant_hot[s] = grant_hot[s] && head_valid[s];
+    end
+    grant_valid = |head_valid;
+    grant = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (grant_hot[s]) begin
+        grant = grant | SLICE_W'(s);
       end
     end
-  end
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_grant
-    assign grant_hot[s] = grant_valid && grant == SLICE_W'(s);
   end
 
   // probe register
@@ -151,11 +178,11 @@ module p2pc_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       probe_valid <= 1'b0;
-      turn <= '0;
+      turn <= SLICES'(1);
     end else begin
       probe_valid <= probe_load || (probe_valid && !probe_issue);
       if (probe_load) begin
-        turn <= grant + 1'b1;
+        turn <= {grant_hot[SLICES-2:0], grant_hot[SLICES-1]};
       end
     end
   end
@@ -175,14 +202,20 @@ module p2pc_walker
   logic                        list_done;
   logic [$clog2(LIST_DEPTH):0] list_used;
 
-  assign index_command = table_start && !table_range;
+  assign index_command = table_pending && !pending_range;
   assign probe_issue = probe_valid && !index_command && list_used < ($clog2(LIST_DEPTH) + 1)'(LIST_DEPTH);
+
+  // A list that is done frees its place a cycle late, which only holds a probe back, because the
+  // done decision comes late in the index compare.
+  logic list_done_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       list_used <= '0;
+      list_done_seen <= 1'b0;
     end else begin
-      list_used <= list_used + ($clog2(LIST_DEPTH) + 1)'(probe_issue) - ($clog2(LIST_DEPTH) + 1)'(list_done);
+      list_used <= list_used + ($clog2(LIST_DEPTH) + 1)'(probe_issue) - ($clog2(LIST_DEPTH) + 1)'(list_done_seen);
+      list_done_seen <= list_done;
     end
   end
 
@@ -197,7 +230,7 @@ module p2pc_walker
 
   for (genvar t = 0; t < 2; t++) begin : g_index
     assign index_enable[t] = probe_issue || (index_command && table_select[11] == t[0]);
-    assign index_write[t] = index_command && table_write && table_select[11] == t[0];
+    assign index_write[t] = index_command && pending_write && table_select[11] == t[0];
 
     p2pc_sram_2048x39 u_sram (
       .clk       (clk),
@@ -234,7 +267,7 @@ module p2pc_walker
     .q      (lookup)
   );
 
-  assign index_capture = lookup_valid || (command_wait && !table_range);
+  assign index_capture = lookup_valid || (command_wait && !pending_range);
 
   p2pc_load_register #(
     .WIDTH(2 * INDEX_W)
@@ -304,7 +337,7 @@ module p2pc_walker
   logic        list_pop;
   range_list_t list_head;
 
-  assign range_command = table_start && table_range;
+  assign range_command = table_pending && pending_range;
   assign range_busy = range_command || range_write_cycle;
   assign direct_issue = list_valid_in && !list_valid && !range_busy;
   assign list_push = list_valid_in && !(direct_issue && (!list_in.found || list_in.extra_groups == 2'd0));
@@ -397,7 +430,8 @@ module p2pc_walker
     logic command_here;
 
     assign command_here = table_select[2:1] == m[1:0];
-    assign range_enable[m] = (range_issue && issue.found) || (range_busy && command_here);
+    // A list without an index entry reads a row it does not use, which keeps the compare off the enable.
+    assign range_enable[m] = range_issue || (range_busy && command_here);
     assign range_write[m] = range_write_cycle && command_here;
     assign range_write_data[m] = table_select[0] ? {table_write_data, range_held[m][RANGE_W-1:0]}
                                                  : {range_held[m][255:RANGE_W], table_write_data};
@@ -440,15 +474,13 @@ module p2pc_walker
     .q      (read_op)
   );
 
-  assign range_capture = (read_valid && read_op.found) || (command_wait && table_range);
+  assign range_capture = (read_valid && read_op.found) || (command_wait && pending_range);
 
   // range compare, eight ranges a cycle
   logic                       compare_valid;
   group_read_t                compare_op;
   range_entry_t               candidate [ROW_RANGES];
   logic [ROW_RANGES-1:0]      in_list;
-  logic [ROW_RANGES-1:0]      covers;
-  logic [ROW_RANGES-1:0]      permits;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -470,42 +502,101 @@ module p2pc_walker
 
   assign in_list = {ROW_RANGES{compare_op.found}} & (8'hFF << compare_op.lower) & (8'hFF >> (3'd7 - compare_op.upper));
 
+  // The compare is split over two stages. This one compares each page in two halves and checks the
+  // requester, and the select stage joins the halves, because the whole 52-bit compares did not fit
+  // one cycle beside the macros.
+  localparam int BLOCKS = 4;
+  localparam int BLOCK_W = 16;
+
+  // {a > b, a == b} over 16 bits, as a tree over 4-bit groups
+  function automatic logic [1:0] block_compare(input logic [BLOCK_W-1:0] a, input logic [BLOCK_W-1:0] b);
+    logic [3:0] greater;
+    logic [3:0] equal;
+    logic [1:0] upper;
+    logic [1:0] lower;
+    for (int g = 0; g < 4; g++) begin
+      greater[g] = a[4 * g +: 4] > b[4 * g +: 4];
+      equal[g] = a[4 * g +: 4] == b[4 * g +: 4];
+    end
+    upper = {greater[3] || (equal[3] && greater[2]), equal[3] && equal[2]};
+    lower = {greater[1] || (equal[1] && greater[0]), equal[1] && equal[0]};
+    return {upper[1] || (upper[0] && lower[1]), upper[0] && lower[0]};
+  endfunction
+
+  // Each page compare is joined here up to two 32-bit halves, {greater, equal} for each.
+  localparam int HALVES = 2;
+
+  logic [ROW_RANGES-1:0]             match;
+  logic [ROW_RANGES-1:0]             permits;
+  logic [ROW_RANGES-1:0][HALVES-1:0] base_greater;
+  logic [ROW_RANGES-1:0][HALVES-1:0] base_equal;
+  logic [ROW_RANGES-1:0][HALVES-1:0] limit_greater;
+  logic [ROW_RANGES-1:0][HALVES-1:0] limit_equal;
+
   for (genvar k = 0; k < ROW_RANGES; k++) begin : g_compare
-    logic above_base;
-    logic below_limit;
-    logic at_limit;
+    logic [BLOCKS*BLOCK_W-1:0] start;
+    logic [BLOCKS*BLOCK_W-1:0] base;
+    logic [BLOCKS*BLOCK_W-1:0] limit;
+    logic [BLOCKS-1:0]         block_base_greater;
+    logic [BLOCKS-1:0]         block_base_equal;
+    logic [BLOCKS-1:0]         block_limit_greater;
+    logic [BLOCKS-1:0]         block_limit_equal;
 
     assign candidate[k] = range_held[k / 2][RANGE_W * (k % 2) +: RANGE_W];
-    assign above_base = compare_op.origin.request.start_page >= candidate[k].base_page;
-    assign below_limit = compare_op.origin.request.start_page < candidate[k].limit_page;
-    assign at_limit = compare_op.origin.request.start_page == candidate[k].limit_page;
-    assign covers[k] = in_list[k] && candidate[k].valid
-                       && candidate[k].requester == compare_op.origin.request.requester
-                       && above_base
-                       && (below_limit || (at_limit && !compare_op.origin.request.next_page));
+    assign start = (BLOCKS * BLOCK_W)'(compare_op.origin.request.start_page);
+    assign base = (BLOCKS * BLOCK_W)'(candidate[k].base_page);
+    assign limit = (BLOCKS * BLOCK_W)'(candidate[k].limit_page);
+    assign match[k] = in_list[k] && candidate[k].valid
+                      && candidate[k].requester == compare_op.origin.request.requester;
     assign permits[k] = compare_op.origin.request.write ? candidate[k].write_permit : candidate[k].read_permit;
+
+    for (genvar j = 0; j < BLOCKS; j++) begin : g_block
+      assign {block_base_greater[j], block_base_equal[j]} = block_compare(start[BLOCK_W * j +: BLOCK_W],
+                                                                          base[BLOCK_W * j +: BLOCK_W]);
+      assign {block_limit_greater[j], block_limit_equal[j]} = block_compare(limit[BLOCK_W * j +: BLOCK_W],
+                                                                            start[BLOCK_W * j +: BLOCK_W]);
+    end
+
+    for (genvar h = 0; h < HALVES; h++) begin : g_half
+      assign base_greater[k][h] = block_base_greater[2 * h + 1]
+                                  || (block_base_equal[2 * h + 1] && block_base_greater[2 * h]);
+      assign base_equal[k][h] = block_base_equal[2 * h + 1] && block_base_equal[2 * h];
+      assign limit_greater[k][h] = block_limit_greater[2 * h + 1]
+                                   || (block_limit_equal[2 * h + 1] && block_limit_greater[2 * h]);
+      assign limit_equal[k][h] = block_limit_equal[2 * h + 1] && block_limit_equal[2 * h];
+    end
   end
 
-  // compare results and a copy of the row group for the select
-  logic                             select_valid;
-  logic                             select_last;
-  walk_origin_t                     select_origin;
-  logic [ROW_RANGES-1:0]            select_covers;
-  logic [ROW_RANGES-1:0]            select_permits;
-  logic [ROW_RANGES*RANGE_W-1:0]    select_ranges;
+  // block results and a copy of the row group for the select
+  logic                              select_valid;
+  logic                              select_last;
+  walk_origin_t                      select_origin;
+  logic [ROW_RANGES-1:0]             select_match;
+  logic [ROW_RANGES-1:0]             select_permits;
+  logic [ROW_RANGES-1:0][HALVES-1:0] select_base_greater;
+  logic [ROW_RANGES-1:0][HALVES-1:0] select_base_equal;
+  logic [ROW_RANGES-1:0][HALVES-1:0] select_limit_greater;
+  logic [ROW_RANGES-1:0][HALVES-1:0] select_limit_equal;
+  logic [ROW_RANGES*RANGE_W-1:0]     select_ranges;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       select_valid <= 1'b0;
       select_last <= 1'b0;
-      select_covers <= '0;
-      select_permits <= '0;
+      select_match <= '0;
     end else begin
       select_valid <= compare_valid;
       select_last <= compare_op.last;
-      select_covers <= covers;
-      select_permits <= permits;
+      select_match <= match;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    select_permits <= permits;
+    select_base_greater <= base_greater;
+    select_base_equal <= base_equal;
+    select_limit_greater <= limit_greater;
+    select_limit_equal <= limit_equal;
   end
 
   p2pc_load_register #(
@@ -528,6 +619,22 @@ module p2pc_walker
     .q      (select_ranges)
   );
 
+  // standing fence
+  // The fence control sits in the east, so its fence takes a register here. It still arrives a cycle
+  // before fence_start leaves for the slices.
+  logic             standing;
+  logic [RID_W-1:0] standing_requester;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      standing <= 1'b0;
+      standing_requester <= '0;
+    end else begin
+      standing <= fence_active;
+      standing_requester <= fence_requester;
+    end
+  end
+
   // stale marks
   // A walk that read the tables before a fence started must answer stale even if the fence has lifted
   // by the time it answers, or it could fill a range that the invalidation removed. Walks leave in the
@@ -545,7 +652,7 @@ module p2pc_walker
   logic                marked_all;
   logic [RID_W-1:0]    marked_requester;
 
-  assign fence_rise = fence_active && !fence_seen;
+  assign fence_rise = standing && !fence_seen;
   assign walk_end = select_valid && select_last;
   assign in_flight_next = in_flight + FLIGHT_W'(probe_issue) - FLIGHT_W'(walk_end);
   assign marked_next = marked_left - FLIGHT_W'(walk_end && marked_left != '0);
@@ -558,12 +665,12 @@ module p2pc_walker
       marked_all <= 1'b0;
       marked_requester <= '0;
     end else begin
-      fence_seen <= fence_active;
+      fence_seen <= standing;
       in_flight <= in_flight_next;
       if (fence_rise) begin
         marked_left <= in_flight_next;
         marked_all <= marked_next != '0;
-        marked_requester <= fence_requester;
+        marked_requester <= standing_requester;
       end else begin
         marked_left <= marked_next;
         if (marked_next == '0) begin
@@ -583,6 +690,24 @@ module p2pc_walker
   logic                  stale;
   fill_t                 response;
 
+  // A range covers when start >= base and end <= limit, that is limit > start, or limit == start on a
+  // walk within one page.
+  logic [ROW_RANGES-1:0] select_covers;
+
+  always_comb begin
+    for (int k = 0; k < ROW_RANGES; k++) begin
+      logic above_base;
+      logic below_limit;
+      above_base = 1'b1;
+      below_limit = !select_origin.request.next_page;
+      for (int j = 0; j < HALVES; j++) begin
+        above_base = select_base_greater[k][j] || (select_base_equal[k][j] && above_base);
+        below_limit = select_limit_greater[k][j] || (select_limit_equal[k][j] && below_limit);
+      end
+      select_covers[k] = select_match[k] && above_base && below_limit;
+    end
+  end
+
   assign first_cover = select_covers & (~select_covers + 1'b1);
   assign any_cover = |select_covers;
   assign granted = |(first_cover & select_permits);
@@ -596,7 +721,7 @@ module p2pc_walker
 
   // Later row groups of an answered walk are read anyway and dropped here.
   assign respond = select_valid && !answered && (any_cover || select_last);
-  assign stale = (fence_active && fence_requester == select_origin.request.requester)
+  assign stale = (standing && standing_requester == select_origin.request.requester)
                  || (marked_left != '0 && (marked_all || marked_requester == select_origin.request.requester));
 
   always_comb begin
@@ -659,14 +784,14 @@ module p2pc_walker
       range_write_cycle <= 1'b0;
       table_done <= 1'b0;
     end else begin
-      command_wait <= table_start && !(index_command && table_write);
-      range_write_cycle <= command_wait && table_range && table_write;
-      table_done <= (index_command && table_write) || (command_wait && !table_write) || range_write_cycle;
+      command_wait <= table_pending && !(index_command && pending_write);
+      range_write_cycle <= command_wait && pending_range && pending_write;
+      table_done <= (index_command && pending_write) || (command_wait && !pending_write) || range_write_cycle;
     end
   end
 
   always_comb begin
-    if (table_range) begin
+    if (pending_range) begin
       table_read_data = table_select[0] ? range_held[table_select[2:1]][255:RANGE_W]
                                         : range_held[table_select[2:1]][RANGE_W-1:0];
     end else begin
