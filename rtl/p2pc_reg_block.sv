@@ -1,7 +1,7 @@
 // Register block in the clk domain: control, status, table access and counter reads. An access
-// arrives as a one-cycle pulse from the register port, with its address held steady, and is answered
-// by access_done: two cycles later for a register, whose read data and the counter value are
-// registered on the way, and after the walker's table_done for a table command.
+// arrives as a one-cycle pulse from the register port, with its address held steady since four
+// cycles before, and is answered by access_done: three cycles later for a register, whose read data is
+// registered twice on the way, and after the walker's table_done for a table command.
 module p2pc_reg_block
   import p2pc_pkg::*;
 (
@@ -37,7 +37,21 @@ module p2pc_reg_block
   input  logic [RANGE_W-1:0]   table_read_data
 );
 
+  // held access
+  // The register port's clk side may stand nearer its reg_clk side than us, so we keep our own copy of
+  // the held access and decode from it. The fields are steady from three cycles before access_valid.
+  logic        write;
+  logic [15:0] address;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk) begin
+    write <= access_write;
+    address <= access_address;
+    write_data <= access_write_data;
+  end
+
   // address decode
+  // The decode is registered as well, so the read multiplexer starts from flops.
   logic is_control;
   logic is_status;
   logic is_index_select;
@@ -49,35 +63,47 @@ module p2pc_reg_block
   logic is_range_command;
   logic is_counter;
 
-  assign is_control = access_address == REG_CONTROL;
-  assign is_status = access_address == REG_STATUS;
-  assign is_index_select = access_address == REG_INDEX_SELECT;
-  assign is_index_data0 = access_address == REG_INDEX_DATA0;
-  assign is_index_data1 = access_address == REG_INDEX_DATA1;
-  assign is_index_command = access_address == REG_INDEX_COMMAND;
-  assign is_range_select = access_address == REG_RANGE_SELECT;
-  assign is_range_data[0] = access_address == REG_RANGE_DATA0;
-  assign is_range_data[1] = access_address == REG_RANGE_DATA1;
-  assign is_range_data[2] = access_address == REG_RANGE_DATA2;
-  assign is_range_data[3] = access_address == REG_RANGE_DATA3;
-  assign is_range_command = access_address == REG_RANGE_COMMAND;
-  assign is_counter = access_address[15:8] == REG_COUNTER_BASE[15:8] && access_address[1:0] == 2'b00
-                      && access_address[4:2] < 3'(EVENT_W);
+  always_ff @(posedge clk) begin
+    is_control <= address == REG_CONTROL;
+    is_status <= address == REG_STATUS;
+    is_index_select <= address == REG_INDEX_SELECT;
+    is_index_data0 <= address == REG_INDEX_DATA0;
+    is_index_data1 <= address == REG_INDEX_DATA1;
+    is_index_command <= address == REG_INDEX_COMMAND;
+    is_range_select <= address == REG_RANGE_SELECT;
+    is_range_data[0] <= address == REG_RANGE_DATA0;
+    is_range_data[1] <= address == REG_RANGE_DATA1;
+    is_range_data[2] <= address == REG_RANGE_DATA2;
+    is_range_data[3] <= address == REG_RANGE_DATA3;
+    is_range_command <= address == REG_RANGE_COMMAND;
+    is_counter <= address[15:8] == REG_COUNTER_BASE[15:8] && address[1:0] == 2'b00
+                  && address[4:2] < 3'(EVENT_W);
+  end
 
-  assign counter_port = access_address[7:5];
-  assign counter_kind = access_address[4:2];
+  assign counter_port = address[7:5];
+  assign counter_kind = address[4:2];
 
   logic register_write;
   logic command_valid;
   logic command_start;
 
-  assign register_write = access_valid && access_write;
-  assign command_valid = access_write_data[1:0] == TABLE_COMMAND_WRITE
-                         || access_write_data[1:0] == TABLE_COMMAND_READ;
+  assign register_write = access_valid && write;
+  assign command_valid = write_data[1:0] == TABLE_COMMAND_WRITE
+                         || write_data[1:0] == TABLE_COMMAND_READ;
   assign command_start = register_write && (is_index_command || is_range_command) && command_valid;
 
   // control and status
+  // The fence control sits in the east, so its busy bit takes two registers across the die.
   logic [PORTS-1:0] stray;
+  logic [1:0]       busy_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_seen <= '0;
+    end else begin
+      busy_seen <= {busy_seen[0], invalidation_busy};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,10 +111,10 @@ module p2pc_reg_block
       stray <= '0;
     end else begin
       if (register_write && is_control) begin
-        check_enable <= access_write_data[0];
+        check_enable <= write_data[0];
       end
       if (register_write && is_status) begin
-        stray <= (stray & ~access_write_data[PORTS-1:0]) | stray_retire;
+        stray <= (stray & ~write_data[PORTS-1:0]) | stray_retire;
       end else begin
         stray <= stray | stray_retire;
       end
@@ -112,10 +138,10 @@ module p2pc_reg_block
       range_select <= '0;
     end else begin
       if (register_write && is_index_select) begin
-        index_select <= access_write_data[11:0];
+        index_select <= write_data[11:0];
       end
       if (register_write && is_range_select) begin
-        range_select <= access_write_data[10:0];
+        range_select <= write_data[10:0];
       end
     end
   end
@@ -126,7 +152,7 @@ module p2pc_reg_block
     .clk    (clk),
     .enable (rst || index_read_done || (register_write && is_index_data0)),
     .scan_en(scan_en),
-    .d      (rst ? 32'd0 : (index_read_done ? table_read_data[31:0] : access_write_data)),
+    .d      (rst ? 32'd0 : (index_read_done ? table_read_data[31:0] : write_data)),
     .q      (index_data[31:0])
   );
 
@@ -136,7 +162,7 @@ module p2pc_reg_block
     end else if (index_read_done) begin
       index_data[INDEX_W-1:32] <= table_read_data[INDEX_W-1:32];
     end else if (register_write && is_index_data1) begin
-      index_data[INDEX_W-1:32] <= access_write_data[INDEX_W-33:0];
+      index_data[INDEX_W-1:32] <= write_data[INDEX_W-33:0];
     end
   end
 
@@ -147,7 +173,7 @@ module p2pc_reg_block
       .clk    (clk),
       .enable (rst || range_read_done || (register_write && is_range_data[w])),
       .scan_en(scan_en),
-      .d      (rst ? 32'd0 : (range_read_done ? table_read_data[32 * w +: 32] : access_write_data)),
+      .d      (rst ? 32'd0 : (range_read_done ? table_read_data[32 * w +: 32] : write_data)),
       .q      (range_data[w])
     );
   end
@@ -162,7 +188,7 @@ module p2pc_reg_block
       table_start <= command_start;
       if (command_start) begin
         table_range <= is_range_command;
-        table_write <= access_write_data[1:0] == TABLE_COMMAND_WRITE;
+        table_write <= write_data[1:0] == TABLE_COMMAND_WRITE;
       end
     end
   end
@@ -172,19 +198,19 @@ module p2pc_reg_block
                                         : {{(RANGE_W - INDEX_W){1'b0}}, index_data};
 
   // read data
-  // The held address selects the counter a cycle ahead, and the read data is taken one cycle after
-  // the access.
+  // The counter value comes from the read registers of the statistics, which follow the held address,
+  // and the read data is taken one cycle after the access.
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
-    if (!access_write) begin
+    if (!write) begin
       if (is_control) begin
         read_value[0] = check_enable;
       end
       if (is_status) begin
         read_value[PORTS-1:0] = stray;
-        read_value[PORTS] = invalidation_busy;
+        read_value[PORTS] = busy_seen[1];
       end
       if (is_index_select) begin
         read_value[11:0] = index_select;
@@ -209,16 +235,30 @@ module p2pc_reg_block
     end
   end
 
-  logic read_step;
-  logic command_busy;
+  // The read data goes out through a second register, which stands between the register block and the
+  // reg_clk side of the register port in the west column.
+  logic        read_step;
+  logic        read_land;
+  logic        command_busy;
+  logic [31:0] read_held;
+
+  p2pc_load_register #(
+    .WIDTH(32)
+  ) u_read_value (
+    .clk    (clk),
+    .enable (read_step),
+    .scan_en(scan_en),
+    .d      (read_value),
+    .q      (read_held)
+  );
 
   p2pc_load_register #(
     .WIDTH(32)
   ) u_read_data (
     .clk    (clk),
-    .enable (read_step),
+    .enable (read_land),
     .scan_en(scan_en),
-    .d      (read_value),
+    .d      (read_held),
     .q      (access_read_data)
   );
 
@@ -226,16 +266,18 @@ module p2pc_reg_block
   always_ff @(posedge clk) begin
     if (rst) begin
       read_step <= 1'b0;
+      read_land <= 1'b0;
       command_busy <= 1'b0;
       access_done <= 1'b0;
     end else begin
       read_step <= access_valid;
+      read_land <= read_step;
       if (command_start) begin
         command_busy <= 1'b1;
       end else if (table_done) begin
         command_busy <= 1'b0;
       end
-      access_done <= (read_step && !command_busy) || table_done;
+      access_done <= (read_land && !command_busy) || table_done;
     end
   end
 

@@ -130,8 +130,11 @@ module p2pc_reg_port (
 
   core_state_t core_state;
   logic [1:0]  confirm_count;
+  logic        request_synced;
   logic        request_seen;
   logic        core_capture;
+  logic        fields_load;
+  logic        acknowledge_pending;
 
   p2pc_sync #(
     .WIDTH(1)
@@ -139,19 +142,34 @@ module p2pc_reg_port (
     .clk     (clk),
     .rst     (rst),
     .async_in(request_level),
-    .sync_out(request_seen)
+    .sync_out(request_synced)
   );
+
+  // The reg_clk side sits in the west column, 400 um from the register block. The synchronizer, the
+  // capture of the held fields and the acknowledge flop stand beside it, and a register on each side
+  // carries them the rest of the way.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_seen <= 1'b0;
+      fields_load <= 1'b0;
+      acknowledge_level <= 1'b0;
+    end else begin
+      request_seen <= request_synced;
+      fields_load <= core_capture;
+      acknowledge_level <= acknowledge_pending;
+    end
+  end
 
   assign core_capture = core_state == CORE_IDLE && request_seen;
 
   // The held fields are captured as soon as the request is seen. A reset of the reg_clk side can
-  // change them at that moment, so the access runs only if the request is still seen three cycles
-  // later, which covers the synchronizer's delay.
+  // change them at that moment, so the access runs only if the request is still seen four cycles
+  // later, which covers the delay of the synchronizer and the register behind it.
   always_ff @(posedge clk) begin
     if (rst) begin
       core_state <= CORE_IDLE;
       confirm_count <= '0;
-      acknowledge_level <= 1'b0;
+      acknowledge_pending <= 1'b0;
       access_valid <= 1'b0;
     end else begin
       access_valid <= 1'b0;
@@ -166,20 +184,20 @@ module p2pc_reg_port (
           confirm_count <= confirm_count + 1'b1;
           if (!request_seen) begin
             core_state <= CORE_IDLE;
-          end else if (confirm_count == 2'd2) begin
+          end else if (confirm_count == 2'd3) begin
             access_valid <= 1'b1;
             core_state <= CORE_BUSY;
           end
         end
         CORE_BUSY: begin
           if (access_done) begin
-            acknowledge_level <= 1'b1;
+            acknowledge_pending <= 1'b1;
             core_state <= CORE_ACK;
           end
         end
         CORE_ACK: begin
           if (!request_seen) begin
-            acknowledge_level <= 1'b0;
+            acknowledge_pending <= 1'b0;
             core_state <= CORE_IDLE;
           end
         end
@@ -190,6 +208,8 @@ module p2pc_reg_port (
     end
   end
 
+  logic [HELD_W-1:0] core_held;
+
   p2pc_load_register #(
     .WIDTH(HELD_W)
   ) u_core_held (
@@ -197,6 +217,16 @@ module p2pc_reg_port (
     .enable (core_capture),
     .scan_en(scan_en),
     .d      (host_held),
+    .q      (core_held)
+  );
+
+  p2pc_load_register #(
+    .WIDTH(HELD_W)
+  ) u_core_fields (
+    .clk    (clk),
+    .enable (fields_load),
+    .scan_en(scan_en),
+    .d      (core_held),
     .q      ({access_write, access_address, access_write_data})
   );
 

@@ -60,22 +60,44 @@ module p2pc_stats
     end
   end
 
-  // read port, registered
-  logic [31:0] selected;
+  // read port
+  // The counters lie along the die beside the slices whose events they count, so a read takes three
+  // registers: the decoded select, one word for each slice, and the word itself. The register port
+  // holds the address for three cycles before the access starts, which covers them.
+  localparam int SLICE_PORTS = PORTS / SLICES;
 
-  always_comb begin
-    selected = '0;
+  logic [EVENT_W-1:0] select [PORTS];
+  logic [31:0]        slice_value [SLICES];
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < EVENT_W; k++) begin
-        if (read_port == 3'(p) && read_kind == 3'(k)) begin
-          selected = count[p][k];
-        end
+        select[p][k] <= read_port == 3'(p) && read_kind == 3'(k);
       end
     end
   end
 
+  logic [31:0] slice_next [SLICES];
+  logic [31:0] read_next;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_next[s] = '0;
+      for (int n = 0; n < SLICE_PORTS; n++) begin
+        for (int k = 0; k < EVENT_W; k++) begin
+          slice_next[s] = slice_next[s] | (count[SLICE_PORTS * s + n][k] & {32{select[SLICE_PORTS * s + n][k]}});
+        end
+      end
+    end
+    read_next = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      read_next = read_next | slice_value[s];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    read_value <= selected;
+    slice_value <= slice_next;
+    read_value <= read_next;
   end
 
 endmodule
