@@ -394,10 +394,17 @@ module cyllene_p2pc
     .table_read_data (table_read_data)
   );
 
-  // invalidation and fence
-  p2pc_fence_control u_fence_control (
+  // invalidation port and fence control
+  logic               command_valid;
+  logic [INV_W-9:0]   command_data;
+  logic               command_complete;
+  logic               port_busy;
+  logic               port_rst;
+
+  p2pc_inv_port u_inv_port (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .inv_valid     (inv_valid),
     .inv_ready     (inv_ready),
@@ -405,12 +412,28 @@ module cyllene_p2pc
     .inv_done_valid(inv_done_valid),
     .inv_done_ready(inv_done_ready),
     .inv_done_id   (inv_done_id),
-    .busy          (invalidation_busy),
-    .fence_active  (fence_active),
-    .fence         (fence),
-    .fence_start   (fence_start),
-    .fence_lift    (fence_lift),
-    .fence_done    (fence_done)
+    .command_valid (command_valid),
+    .command       (command_data),
+    .complete      (command_complete),
+    .busy          (port_busy),
+    .port_rst      (port_rst)
+  );
+
+  // The fence control sits beside the port in the east, so it takes the port's reset.
+  p2pc_fence_control u_fence_control (
+    .clk          (clk),
+    .rst          (port_rst),
+    .scan_en      (scan_en),
+    .command_valid(command_valid),
+    .command_data (command_data),
+    .complete     (command_complete),
+    .port_busy    (port_busy),
+    .busy         (invalidation_busy),
+    .fence_active (fence_active),
+    .fence        (fence),
+    .fence_start  (fence_start),
+    .fence_lift   (fence_lift),
+    .fence_done   (fence_done)
   );
 
   // statistics

@@ -1,7 +1,8 @@
-// Fence control: one invalidation at a time. An accepted command becomes a fence (requester and
-// page range), which the walker sees one cycle before fence_start leaves for the slices. After a
-// quiet period of eight cycles we wait for fence_done from every slice, lift the fence and return
-// the command's id; only then is the next command accepted.
+// Fence control: one invalidation at a time. A command from the invalidation port becomes a fence
+// (requester and page range), which the walker sees two cycles before fence_start leaves for the
+// slices, because the walker takes it through a register of its own. After a quiet period of twelve
+// cycles we wait for fence_done from every slice, lift the fence and report the completion to the
+// port, which returns the command's id. We sit in the east beside the port and take its reset.
 module p2pc_fence_control
   import p2pc_pkg::*;
 (
@@ -10,12 +11,10 @@ module p2pc_fence_control
   input  logic                 scan_en,
 
   // invalidation port
-  input  logic                 inv_valid,
-  output logic                 inv_ready,
-  input  logic [INV_W-1:0]     inv_data,
-  output logic                 inv_done_valid,
-  input  logic                 inv_done_ready,
-  output logic [7:0]           inv_done_id,
+  input  logic                 command_valid,
+  input  logic [INV_W-9:0]     command_data,
+  output logic                 complete,
+  input  logic                 port_busy,
   output logic                 busy,
 
   // fence
@@ -26,18 +25,19 @@ module p2pc_fence_control
   input  logic [SLICES-1:0]    fence_done
 );
 
-  localparam int QUIET_CYCLES = 8;
+  // longer than the round trip through the transport to the west slices and back
+  localparam int QUIET_CYCLES = 12;
 
   typedef enum logic [2:0] {
     FENCE_IDLE,
     FENCE_SUM,
     FENCE_FORM,
+    FENCE_HOLD,
     FENCE_START,
-    FENCE_WAIT,
-    FENCE_DONE
+    FENCE_WAIT
   } fence_state_t;
 
-  // the command without its id, which waits in done_id_n
+  // the command without its id, which the port keeps
   typedef struct packed {
     logic [15:0]       page_count;
     logic [PAGE_W-1:0] first_page;
@@ -47,51 +47,65 @@ module p2pc_fence_control
 
   fence_state_t   state;
   fence_command_t command;
-  logic         accept;
-  logic [3:0]   quiet_count;
-  logic         ready_n;
-  logic         done_valid_n;
-  logic [7:0]   done_id_n;
+  logic [3:0]     quiet_count;
 
-  // The invalidation outputs are kept inverted in their flops, whose only output is inverted, so each
-  // flop drives its pin without a gate in between.
-  assign inv_ready = !ready_n;
-  assign inv_done_valid = !done_valid_n;
-  assign inv_done_id = ~done_id_n;
-  assign accept = inv_valid && inv_ready;
-  assign busy = state != FENCE_IDLE;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      done_id_n <= ~inv_data[7:0];
-    end
-  end
-
+  // The port holds the command until the completion, but it sits across the die, so we take a copy
+  // before the sum.
   p2pc_load_register #(
     .WIDTH($bits(fence_command_t))
   ) u_command (
     .clk    (clk),
-    .enable (accept),
+    .enable (command_valid),
     .scan_en(scan_en),
-    .d      (inv_data[INV_W-1:8]),
+    .d      (command_data),
     .q      (command)
   );
 
-  // page range, saturating at the top page; the sum takes a cycle of its own
-  // The count only reaches the low 16 bits, so the upper 36 bits add the carry alone, as AND trees.
+  // The reset takes a register here, so that it reaches these flops wherever they are placed. A command
+  // reaches us two cycles after the port's release at the earliest, which covers the cycle we lose.
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
+  // status bit, registered on its way from the port to the register block
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= port_busy;
+    end
+  end
+
+  // page range, saturating at the top page
+  // The count only reaches the low 16 bits, so the upper 36 bits add the carry alone. The low sum and
+  // the incremented upper bits take a cycle of their own, and the carry selects between them in the
+  // next.
   localparam int UPPER_W = PAGE_W - 16;
 
   logic               all_pages;
   logic [16:0]        lower_sum;
   logic [UPPER_W-1:0] upper_first;
   logic [UPPER_W-1:0] upper_next;
-  logic [PAGE_W:0]    sum;
-  logic [PAGE_W:0]    last_sum;
+  logic               upper_full;
+
+  typedef struct packed {
+    logic               all_pages;
+    logic               upper_full;
+    logic [UPPER_W-1:0] upper_next;
+    logic [16:0]        lower_sum;
+  } sum_t;
+
+  sum_t               sum_held;
+  logic               beyond_top;
+  logic [PAGE_W-1:0]  last_page;
   fence_t             fence_next;
 
   assign all_pages = command.operation != INV_OP_PAGES || command.page_count == '0;
   assign lower_sum = {1'b0, command.first_page[15:0]} + {1'b0, command.page_count - 16'd1};
   assign upper_first = command.first_page[PAGE_W-1:16];
+  assign upper_full = &upper_first;
 
   always_comb begin
     for (int i = 0; i < UPPER_W; i++) begin
@@ -99,23 +113,22 @@ module p2pc_fence_control
     end
   end
 
-  assign sum[PAGE_W] = lower_sum[16] && (&upper_first);
-  assign sum[PAGE_W-1:16] = lower_sum[16] ? upper_next : upper_first;
-  assign sum[15:0] = lower_sum[15:0];
-
   p2pc_load_register #(
-    .WIDTH(PAGE_W + 1)
-  ) u_last_sum (
+    .WIDTH($bits(sum_t))
+  ) u_sum (
     .clk    (clk),
     .enable (state == FENCE_SUM),
     .scan_en(scan_en),
-    .d      (sum),
-    .q      (last_sum)
+    .d      ({all_pages, upper_full, upper_next, lower_sum}),
+    .q      (sum_held)
   );
 
+  assign beyond_top = sum_held.lower_sum[16] && sum_held.upper_full;
+  assign last_page = {sum_held.lower_sum[16] ? sum_held.upper_next : upper_first, sum_held.lower_sum[15:0]};
+
   assign fence_next.requester = command.requester;
-  assign fence_next.first_page = all_pages ? '0 : command.first_page;
-  assign fence_next.last_page = (all_pages || last_sum[PAGE_W]) ? '1 : last_sum[PAGE_W-1:0];
+  assign fence_next.first_page = sum_held.all_pages ? '0 : command.first_page;
+  assign fence_next.last_page = (sum_held.all_pages || beyond_top) ? '1 : last_page;
 
   p2pc_load_register #(
     .WIDTH(FENCE_W)
@@ -129,21 +142,20 @@ module p2pc_fence_control
 
   // sequence
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       state <= FENCE_IDLE;
-      ready_n <= 1'b1;
-      done_valid_n <= 1'b1;
       fence_active <= 1'b0;
       fence_start <= 1'b0;
       fence_lift <= 1'b0;
+      complete <= 1'b0;
       quiet_count <= '0;
     end else begin
       fence_start <= 1'b0;
       fence_lift <= 1'b0;
+      complete <= 1'b0;
       case (state)
         FENCE_IDLE: begin
-          ready_n <= accept;
-          if (accept) begin
+          if (command_valid) begin
             state <= FENCE_SUM;
           end
         end
@@ -152,6 +164,9 @@ module p2pc_fence_control
         end
         FENCE_FORM: begin
           fence_active <= 1'b1;
+          state <= FENCE_HOLD;
+        end
+        FENCE_HOLD: begin
           state <= FENCE_START;
         end
         FENCE_START: begin
@@ -165,14 +180,7 @@ module p2pc_fence_control
           end else if (&fence_done) begin
             fence_lift <= 1'b1;
             fence_active <= 1'b0;
-            done_valid_n <= 1'b0;
-            state <= FENCE_DONE;
-          end
-        end
-        FENCE_DONE: begin
-          if (inv_done_ready) begin
-            done_valid_n <= 1'b1;
-            ready_n <= 1'b0;
+            complete <= 1'b1;
             state <= FENCE_IDLE;
           end
         end
