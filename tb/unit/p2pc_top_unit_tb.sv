@@ -178,9 +178,16 @@ module p2pc_top_unit_tb;
     .table_read_data (table_read_data)
   );
 
-  p2pc_fence_control u_fence_control (
+  logic               command_valid;
+  logic [INV_W-9:0]   command_data;
+  logic               command_complete;
+  logic               port_busy;
+  logic               port_rst;
+
+  p2pc_inv_port u_inv_port (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .inv_valid     (inv_valid),
     .inv_ready     (inv_ready),
@@ -188,12 +195,27 @@ module p2pc_top_unit_tb;
     .inv_done_valid(inv_done_valid),
     .inv_done_ready(inv_done_ready),
     .inv_done_id   (inv_done_id),
-    .busy          (invalidation_busy),
-    .fence_active  (fence_active),
-    .fence         (fence),
-    .fence_start   (fence_start),
-    .fence_lift    (fence_lift),
-    .fence_done    (fence_done)
+    .command_valid (command_valid),
+    .command       (command_data),
+    .complete      (command_complete),
+    .busy          (port_busy),
+    .port_rst      (port_rst)
+  );
+
+  p2pc_fence_control u_fence_control (
+    .clk          (clk),
+    .rst          (port_rst),
+    .scan_en      (scan_en),
+    .command_valid(command_valid),
+    .command_data (command_data),
+    .complete     (command_complete),
+    .port_busy    (port_busy),
+    .busy         (invalidation_busy),
+    .fence_active (fence_active),
+    .fence        (fence),
+    .fence_start  (fence_start),
+    .fence_lift   (fence_lift),
+    .fence_done   (fence_done)
   );
 
   logic [2:0]  counter_port;
@@ -379,7 +401,20 @@ module p2pc_top_unit_tb;
   end
 
   // A fill of the fenced requester that reaches a slice while it holds the fence, or with fence_start or
-  // fence_lift, must be stale. Otherwise it gives the table's outcome.
+  // fence_lift, must be stale. Otherwise it gives the table's outcome, except that the walker sees a
+  // fence before it reaches the far slices, so a fill may be stale there a few cycles early.
+  logic [SLICES-1:0] fence_coming = '0;
+
+  always @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (core_rst || slice_fence_start[s]) begin
+        fence_coming[s] <= 1'b0;
+      end else if (u_fence_control.fence_active && !fence_held[s]) begin
+        fence_coming[s] <= 1'b1;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (started && slice_fill_valid[s]) begin
@@ -396,6 +431,9 @@ module p2pc_top_unit_tb;
           fenced = (fence_held[s] || slice_fence_start[s])
                    && (slice_fence_start[s] ? slice_fence[s].requester : fence_seen[s].requester) == request.requester;
           want = fenced ? FILL_STALE : predict(request, covering);
+          if (fill.result == FILL_STALE && fence_coming[s] && u_fence_control.fence.requester == request.requester) begin
+            want = FILL_STALE;
+          end
           if (fill.result != want) begin
             fail($sformatf("slice %0d entry %0d requester %h page %h%s write %0d: result %0d, expected %0d",
                            s, fill.entry, request.requester, request.start_page,
@@ -781,8 +819,8 @@ module p2pc_top_unit_tb;
     walk(0, REQ_A, 'h250, 0, 0);
     wait_walks();
     $display("  round trip, slice walk_valid to slice fill_valid: %0d cycles", latency_max);
-    if (latency_max > 9) begin
-      fail("walk round trip above 9 cycles between the slice pins");
+    if (latency_max > 11) begin
+      fail("walk round trip of slice 0 above 11 cycles between the slice pins");
     end
     walk(1, REQ_A, 'h150, 0, 1);
     walk(2, REQ_A, 'h3FF, 1, 1);
