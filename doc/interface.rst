@@ -750,13 +750,16 @@ changes nothing and pulses ``stray_retireN``, which sets a sticky bit in ``STATU
 
 The fence runs as follows.
 
-1. At the command's transfer (edge h) ``inv_ready`` falls and ``STATUS[8]`` is set.
+1. At the command's transfer (edge h) ``inv_ready`` falls. ``STATUS[8]`` is set three cycles later.
 2. The fence control sends ``fence_start`` with ``fence_data`` to every slice through the transport stages
-   that also carry the fills, so fills and the fence reach each slice in the order in which they left the top.
+   that also carry the fills, so fills and the fence reach each slice in the order in which they entered its
+   stages.
    The walker answers ``FILL_STALE`` to every walk of the fenced requester that it holds when the fence starts
    or receives while the fence stands, even when the answer leaves after the lift. No granted fill of that
    requester therefore enters the transport stages in or after the cycle of ``fence_start`` until the last
-   walk held during the fence has been answered.
+   walk held during the fence has been answered. The walker sees the fence up to five cycles before a slice
+   does, so a walk answered in between gets ``FILL_STALE`` while its slice holds no fence yet. Its entry
+   replays and walks again.
 3. At ``fence_start`` a slice flips its epoch and loads the fence for rule 3 in the same cycle. It cancels
    every fill of the fenced requester that waits in the slice, including one that arrives in the same cycle as
    ``fence_start``, and the entry replays as on ``FILL_STALE``. A fill whose read-modify-write has begun
@@ -767,10 +770,10 @@ The fence runs as follows.
    and at least one bank cycle in eight under any load, so a scan ends within 512 cycles.
 5. ``fence_done`` of a slice is 1 while it holds a fence whose scans are done and whose old-epoch counters of
    both ports are 0. It is 0 after ``fence_lift`` and after reset.
-6. The fence control ignores ``fence_done`` for 8 cycles after ``fence_start``, then waits until all four are
-   1. It then sends ``fence_lift`` and asserts ``inv_done_valid`` with ``inv_done_id`` = ``id``.
-7. At the completion's transfer ``STATUS[8]`` clears. ``inv_ready`` rises at the earliest in the cycle after
-   it, and the next command can be accepted.
+6. The fence control ignores ``fence_done`` for 12 cycles after ``fence_start``, then waits until all four are
+   1. It then sends ``fence_lift``, and ``inv_done_valid`` rises one cycle later with ``inv_done_id`` = ``id``.
+7. ``STATUS[8]`` clears three cycles after the completion's transfer. ``inv_ready`` rises at the earliest in the
+   cycle after that transfer, and the next command can be accepted.
 
 Seen from the ports, with h the edge of the command's transfer and d the first edge at which
 ``inv_done_valid`` is 1:
@@ -912,7 +915,7 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously. Each is released through a
-synchronizer in its domain (each slice has its own for ``rst_n``), and the flops take the synchronized reset
+synchronizer in its domain (each slice and the invalidation port have their own for ``rst_n``), and the flops take the synchronized reset
 through D, so the clock of the domain must run while its reset is asserted. A reset takes effect at the first
 edge of its clock after the assertion. A transfer completed at that edge is lost with the rest of the state.
 From then on until the release, no port accepts a transfer while the logic behind it is in reset:

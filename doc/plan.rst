@@ -188,10 +188,14 @@ Top level
 Walker
 ~~~~~~
 
-The walker keeps a queue of 12 walk requests for each slice and takes them round-robin. A walk probes both
+The walker keeps a queue of 12 walk requests for each slice and takes them round-robin. A request always
+lands in its queue before the round-robin sees it, because the far slices' transport stages leave too little
+of the cycle for the choice and the probe multiplexer. A walk probes both
 index SRAMs (rows ``index_hash0`` and ``index_hash1`` of the requester), and the entry with the valid bit and
 the requester gives the list. It then reads the list a row group a cycle, eight ranges from the four 256x256
-macros, and compares the eight ranges in a stage of their own after the read register. It stops at the first
+macros, and compares the eight ranges in a stage of their own after the read register. That stage compares the
+pages in two 32-bit halves and checks the requester, and the select stage joins the halves before it picks the
+first covering range, so the compare costs no extra cycle. It stops at the first
 row group that holds a covering range. The first covering range in list order is the result. The walker
 overlaps the index probe of the next walk with the range reads of the current one.
 
@@ -208,32 +212,83 @@ message model found this case.
 Transport
 ~~~~~~~~~
 
-The walker column and the slices are up to 270 um apart. Walk requests, fills, the fence signals,
-``check_enable``, ``fence_done``, events and stray-retire strobes cross the north routing strip through a
-register stage near the walker column and one above each slice. Fills and ``fence_start`` use the same stages,
-so they reach each slice in the order in which they left. The fill bus is registered once above each slice,
-because one bus fans out to four partitions across the die.
+The walker column and the slices are up to 270 um apart, and the invalidation pins are 700 um from slice 0.
+At placement a wire covers about 300 um in a cycle between two flops, and less where a slice pin takes part of
+the cycle, so the signals between the top's logic and the slices cross the north routing strip through
+register stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - signals
+     - slices 0 and 3
+     - slices 1 and 2
+     - reason
+   * - fills, ``fence_start``, ``fence_lift``, ``fence_data``, ``check_enable``
+     - 2
+     - 1
+     - the far slices are 270 um from the walker
+   * - fence signals, ahead of the stages above
+     - 1 (slice 0)
+     - 1 (slice 1)
+     - the fence control is in the east
+   * - ``check_enable``, ahead of the stages above
+     - 1
+     - 1
+     - the register block is not beside the walker column
+   * - walk requests
+     - 1
+     - 1
+     -
+   * - ``fence_done``
+     - 3 (slice 0), 1 (slice 3)
+     - 3 (slice 1), 1 (slice 2)
+     - back to the fence control in the east
+   * - events and stray-retire strobes
+     - 2
+     - 2
+     - they only feed counters and a sticky bit
+
+Fills and ``fence_start`` to one slice share their stages from the point where the fence joins them, so they
+reach the slice in the order in which they entered. The fill bus is registered once for each slice, because
+one bus fans out to four partitions across the die. Because of the stages, the slices see a fence at
+different times, the west slices up to three cycles after the east ones, and the walker sees it before any
+slice does.
 
 Fence control
 ~~~~~~~~~~~~~
 
-The fence control takes one invalidation at a time. It sits in the south of the east column beside the
-invalidation pins, whose 390 ps budgets leave little for wire, and the fence leaves it from a register, so the
-long way to the slices and the walker is wire and transport stages only. It forms the fence (``last_page`` with a
-saturating add), sends ``fence_start`` with the fence to all slices and starts the walker's stale marking. It ignores ``fence_done`` for 8 cycles after ``fence_start``, longer than the transport
-round trip, so a level left over from the previous fence cannot end the new one. When all four slices report
-done it sends ``fence_lift``, ends the stale marking and returns ``inv_done_valid``. Only after the completion's
-transfer does it raise ``inv_ready`` again.
+The fence control takes one invalidation at a time. The invalidation pins have 390 ps budgets, which leave
+little for wire, so their flops form a small invalidation port (``p2pc_inv_port``) in the south of the east
+column. It registers the command and holds it, and it drives ``inv_ready``, ``inv_done_valid`` and
+``inv_done_id`` from flops. The fence control sits beside it in the east, because the command pulls it there,
+and the transport stages above carry the fence to the west slices. The port has a reset synchronizer of its
+own, which the fence control shares, because the core one sits in the walker column and its reset does not
+reach the east column within a cycle.
+
+The fence control copies the command from the port in the cycle after the command's transfer. It forms the
+fence (``last_page`` with a saturating add, the low 16 bits in one cycle and the carry into the upper 36 bits in
+the next) and raises ``fence_active`` for the walker, which takes it through a register of its own. A cycle
+later it sends ``fence_start`` with the fence to all slices, so the walker has started its stale marking before
+the fence enters any transport stage. It ignores ``fence_done`` for 12 cycles after ``fence_start``, longer than
+the round trip to slice 0 and back (about 9 cycles), so a level left over from the previous fence cannot end the
+new one. When all four slices report done it sends ``fence_lift``, ends the stale marking and tells the port,
+which raises ``inv_done_valid`` in the next cycle. Only after the completion's transfer does the port raise
+``inv_ready`` again. The fence control's reset takes a register inside it, so that the reset reaches its flops
+within a cycle wherever they are placed.
 
 Register block and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register block lives in the ``clk`` domain, next to the walker, so table commands reach the SRAM ports
 directly. The ``reg_clk`` side in the west column captures a request, raises a request level, and waits for an
-acknowledge level. Both levels cross through two-flop synchronizers (``p2pc_sync``). The ``reg_clk`` side
+acknowledge level. The two sides are 400 um apart, so the ``clk`` side's synchronizer, its capture of the
+held fields, its acknowledge flop and the read data each have a second register between them and the register
+block. Both levels cross through two-flop synchronizers (``p2pc_sync``). The ``reg_clk`` side
 captures the request fields at the edge that raises the request level and holds them until the acknowledge
 returns, so they need no synchronizer of their own. The ``clk`` side takes them when it first sees the level and
-uses them only if the level is still up three cycles later, because a reset of the ``reg_clk`` side alone can
+uses them only if the level is still up four cycles later, because a reset of the ``reg_clk`` side alone can
 change them in between. It carries out the access, then raises the acknowledge with the read data held
 stable. The ``reg_clk`` side pulses ``reg_ack`` with that data and lowers its request, and the ``clk``
 side lowers the acknowledge. The ``reg_clk`` side starts no new access before it has seen the acknowledge low.
@@ -242,8 +297,10 @@ This four-phase return also puts the crossing back into a known phase after eith
 Statistics
 ~~~~~~~~~~
 
-Forty 32-bit counters (five events for each of eight ports) count the event strobes of the slices. They sit
-next to the register block, and a read takes a whole counter in one cycle.
+Forty 32-bit counters (five events for each of eight ports) count the event strobes of the slices. They lie
+along the die next to the slices whose events they count, so the read takes three registers: the decoded
+select, one word for each slice and the result. A read takes a whole counter in one cycle. The register port
+holds the address for three cycles before an access starts, so the read costs no extra cycle.
 
 
 Memories
@@ -400,7 +457,7 @@ would have to be as tall as those macros and would make the die about 40% larger
      -
    * - east column
      - 20
-     - invalidation pins and the fence control
+     - invalidation pins, invalidation port and fence control
    * - total
      - 701
      - 703 with the core margin of 1.08 um on each side
@@ -563,8 +620,8 @@ the domains are the request and acknowledge levels and the held request fields, 
 and checked by the clock-crossing check.
 
 Both resets enter on the west edge. Each domain releases its reset through ``p2pc_reset_sync``, and each slice
-has its own for ``rst_n``. All other flops take the synchronized reset through D, because the kit's scan flops
-have no reset pin.
+and the invalidation port have their own for ``rst_n``. All other flops take the synchronized reset through D,
+because the kit's scan flops have no reset pin.
 
 
 Scan and spares
@@ -628,6 +685,11 @@ group.
      - 4
    * - total
      - 18
+
+As built, the walker queue takes a cycle of its own, and the fill takes two transport stages to the far
+slices 0 and 3. The shortest round trip with an idle walker and an idle bank is 18 cycles for slice 0 (measured in
+the ``miss_fill`` run of the testbench), 11 of them between the slice's walk and fill pins, and a cycle less for
+slices 1 and 2.
 
 A miss with an idle walker therefore gives its verdict about 30 cycles after it was accepted. The four slices
 send about 0.35 walks a cycle. With lists of at most two row groups, the range port allows 0.5 walks a cycle, so
