@@ -108,11 +108,27 @@ proc worst {kind args} {
   foreach pins $args {
     lappend throughs -through $pins
   }
-  set paths [find_timing_paths -path_delay $kind {*}$throughs -group_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -path_delay $kind {*}$throughs -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return {}
   }
-  set path [lindex $paths 0]
+  set result [describe [lindex $paths 0]]
+
+  # The kit's scan flops check SI in every mode, so where the worst path ends on a scan input
+  # the worst one that ends elsewhere is given too.
+  if {[string match */SI [lindex $result 2]]} {
+    foreach path $paths {
+      set other [describe $path]
+      if {![string match */SI [lindex $other 2]]} {
+        lappend result $other
+        break
+      }
+    }
+  }
+  return $result
+}
+
+proc describe {path} {
   return [list [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
@@ -126,8 +142,11 @@ foreach kind {max min} label {setup hold} {
       continue
     }
     incr found
-    lassign $result slack from to
+    lassign $result slack from to other
     puts $report [format "%s %s: %.1f ps from %s to %s" $label $words $slack $from $to]
+    if {$other ne ""} {
+      puts $report [format "  not ending on a scan input: %.1f ps from %s to %s" {*}$other]
+    }
     if {$slack < 0} {
       incr faults
     }
