@@ -88,9 +88,14 @@ reason = "in ENGINE_WRITE the write is forced once engine_wait reaches FILL_PATI
 [[coverage.exclude]]
 module = "p2pc_miss_queue"
 text = ["if (fill_fenced) begin"]
-reason = "the walker answers stale for the fenced requester from the cycle in which fence_active rises, one cycle before fence_start leaves the fence control, and fills and the fence take the same transport stages, so the last granted fill of that requester reaches the slice a cycle before fence_start and the miss queue three cycles before cancel_start, never with it"
+reason = "the walker answers stale for the fenced requester from before fence_start leaves the fence control, and a fill takes no more transport stages to a slice than the fence, so the last granted fill of that requester reaches the slice port at least a cycle before fence_start; the fill reaches the miss queue one cycle after the port and cancel_start comes three cycles after fence_start, so the two never meet"
 
 [[coverage.exclude]]
 module = "p2pc_fence_control"
 text = ["default: begin"]
 reason = "defensive default of the state case: the state flop is reset to FENCE_IDLE and only ever loaded with the five named states, so the three other codes never occur"
+
+[[coverage.exclude]]
+module = "p2pc_inv_port"
+text = ["default: begin"]
+reason = "defensive default of the state case: the state flop is reset to PORT_IDLE and only ever loaded with the three named states, so the fourth code never occurs"

@@ -153,9 +153,9 @@ macro_mw.fakeram7_64x256 = 3.5
 # directed runs for error and corner cases, in the top as the slice's own bench is
 [[extra_bench]]
 top = "p2pc_cov_tb"
-files = ["rtl/cyllene_p2pc.sv", "rtl/p2pc_fence_control.sv", "rtl/p2pc_load_register.sv", "rtl/p2pc_reg_block.sv",
-         "rtl/p2pc_reg_port.sv", "rtl/p2pc_sram_2048x39.sv", "rtl/p2pc_sram_256x256.sv", "rtl/p2pc_stats.sv",
-         "rtl/p2pc_sync.sv", "rtl/p2pc_transport.sv", "rtl/p2pc_walk_queue.sv", "rtl/p2pc_walker.sv",
+files = ["rtl/cyllene_p2pc.sv", "rtl/p2pc_inv_port.sv", "rtl/p2pc_fence_control.sv", "rtl/p2pc_load_register.sv",
+         "rtl/p2pc_reg_block.sv", "rtl/p2pc_reg_port.sv", "rtl/p2pc_sram_2048x39.sv", "rtl/p2pc_sram_256x256.sv",
+         "rtl/p2pc_stats.sv", "rtl/p2pc_sync.sv", "rtl/p2pc_transport.sv", "rtl/p2pc_walk_queue.sv", "rtl/p2pc_walker.sv",
          "tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/cov/p2pc_cov_tb.sv"]
 plusargs = ["+test=cov_registers", "+test=cov_fence_cancel", "+test=cov_fence_edges", "+test=cov_backpressure",
             "+test=cov_resets", "+test=cov_short_request +core_ns=2.0"]
@@ -169,4 +169,4 @@ reason = "in ENGINE_WRITE the write is forced once engine_wait reaches FILL_PATI
 [[coverage.exclude]]
 module = "p2pc_miss_queue"
 text = ["if (fill_fenced) begin"]
-reason = "the walker answers stale for the fenced requester from the cycle in which fence_active rises, one cycle before fence_start leaves the fence control, and fills and the fence take the same transport stages, so the last granted fill of that requester reaches the slice a cycle before fence_start and the miss queue three cycles before cancel_start, never with it"
+reason = "the walker answers stale for the fenced requester from before fence_start leaves the fence control, and a fill takes no more transport stages to a slice than the fence, so the last granted fill of that requester reaches the slice port at least a cycle before fence_start; the fill reaches the miss queue one cycle after the port and cancel_start comes three cycles after fence_start, so the two never meet"
