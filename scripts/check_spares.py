@@ -51,6 +51,9 @@ def spare_figures(components, macros):
         cell = (int(x // SPARE_REACH), int(y // SPARE_REACH))
         near = [math.hypot(x - g[0], y - g[1]) for dx in (-1, 0, 1) for dy in (-1, 0, 1)
                 for g in grid.get((cell[0] + dx, cell[1] + dy), [])]
+        if not near:
+            # farther than the grid reaches, so measured against every group for the report
+            near = [math.hypot(x - g[0], y - g[1]) for g in groups]
         distances[name] = min(near, default=math.inf)
     return spares, counted, groups, distances
 
