@@ -70,6 +70,12 @@ set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 285 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# scan links between the slices
+# In func scan_en is held at 0, so no slice captures its scan input, but the kit's scan flops check
+# SI against the clock in every mode. The links from one slice's scan_out to the next slice's scan_in
+# are therefore false in func, and are timed in shift.
+set_false_path -to [get_pins {u_slice1/scan_in* u_slice2/scan_in* u_slice3/scan_in*}]
+
 # Both resets are asserted asynchronously and released through two-stage synchronizers, one in each
 # slice and one in each clock domain of the top, so the release is timed from the synchronizers. The
 # raw resets only have to reach every synchronizer and every port that they hold low well within
