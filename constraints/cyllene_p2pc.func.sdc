@@ -71,9 +71,10 @@ set_output_delay {*}$outside -max 285 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # scan links between the slices
-# In func scan_en is held at 0, so no slice captures its scan input, but the kit's scan flops check
-# SI against the clock in every mode. The links from one slice's scan_out to the next slice's scan_in
-# are therefore false in func, and are timed in shift.
+# A scan flop's next state is D while its SE is 0, and in func scan_en holds SE at 0 on every scan
+# flop of the slices, so no value on SI reaches a register. The kit's scan flops still check SI
+# against the clock in every mode, so the links from one slice's scan_out to the next slice's scan_in
+# are false in func, and are timed in shift.
 set_false_path -to [get_pins {u_slice1/scan_in* u_slice2/scan_in* u_slice3/scan_in*}]
 
 # Both resets are asserted asynchronously and released through two-stage synchronizers, one in each
