@@ -64,11 +64,17 @@ set_output_delay {*}$register_side -max 1600 $register_outputs
 set_output_delay {*}$register_side -min 0 $register_outputs
 
 # test ports
-set test_inputs [get_ports {scan_in* scan_en test_mode}]
+# Chain 8 holds the reg_clk flops, so its ports count from reg_clk like the register port.
+set test_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en test_mode}]
 set_input_delay {*}$outside -max 250 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 285 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$outside -max 285 $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
+set_input_delay {*}$register_side -max 250 [get_ports {scan_in[8]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$register_side -max 285 [get_ports {scan_out[8]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[8]}]
 
 # scan links between the slices
 # A scan flop's next state is D while its SE is 0, and in func scan_en holds SE at 0 on every scan
