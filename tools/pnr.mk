@@ -20,6 +20,9 @@ TOP_DIR := $(BUILD)/cyllene_p2pc
 # what the equivalence and early checks take from the layout
 PLACED_DEF_p2pc_slice := $(SLICE_DIR)/place/placed.def
 PLACED_DEF_cyllene_p2pc := $(TOP_DIR)/place/placed.def
+# the last layout of each level, which equivalence and the final checks read
+FINAL_DEF_p2pc_slice := $(SLICE_DIR)/route/p2pc_slice.def
+FINAL_DEF_cyllene_p2pc := $(TOP_DIR)/route/cyllene_p2pc.def
 SLICE_LEF := $(SLICE_DIR)/place/p2pc_slice.lef
 SLICE_LIB := $(SLICE_DIR)/place/p2pc_slice_ss.lib
 FLOW_COMMON := $(wildcard flow/common/*.tcl)

@@ -40,7 +40,7 @@ $(TOP_SYNTH)/cyllene_p2pc.v: tools/synth.tcl constraints/cyllene_p2pc.func.sdc $
 	@grep -h "FLOW-040\|threshold mix" $(TOP_SYNTH)/synth.log
 
 # equivalence of a level's last netlist with its RTL
-# The last netlist is the placed one where tools/pnr.mk names a placed DEF, else the synthesized one.
+# The last netlist is the routed one where tools/pnr.mk names a final DEF, else the synthesized one.
 # A placed netlist holds the scan chains, so scan_en is held at 0 and scan_out is taken off both
 # designs. eqcheck refuses paths through links and inputs in its working folder, so each job runs in
 # the real folder under build/ with its inputs copied one folder below. Only exit 0 passes.
@@ -54,10 +54,10 @@ BOXES_cyllene_p2pc := --blackbox p2pc_slice
 
 .PHONY: eqcheck equivalence eqcheck-slice eqcheck-top
 eqcheck equivalence: eqcheck-slice eqcheck-top
-eqcheck-slice: $(SLICE_SYNTH)/p2pc_slice.v $(PLACED_DEF_p2pc_slice)
-	$(call equivalence,p2pc_slice,$(SLICE_SYNTH),$(PLACED_DEF_p2pc_slice))
-eqcheck-top: $(TOP_SYNTH)/cyllene_p2pc.v $(PLACED_DEF_cyllene_p2pc)
-	$(call equivalence,cyllene_p2pc,$(TOP_SYNTH),$(PLACED_DEF_cyllene_p2pc))
+eqcheck-slice: $(SLICE_SYNTH)/p2pc_slice.v $(FINAL_DEF_p2pc_slice)
+	$(call equivalence,p2pc_slice,$(SLICE_SYNTH),$(FINAL_DEF_p2pc_slice))
+eqcheck-top: $(TOP_SYNTH)/cyllene_p2pc.v $(FINAL_DEF_cyllene_p2pc)
+	$(call equivalence,cyllene_p2pc,$(TOP_SYNTH),$(FINAL_DEF_cyllene_p2pc))
 
 # $(1) top, $(2) its synthesis folder, $(3) its placed DEF or nothing
 # With two clocks the control rule is off, so glitches and crossings are left to the crossing check.
