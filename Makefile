@@ -50,28 +50,76 @@ early-top: $(EARLY_cyllene_p2pc)
 model:
 	$(MAKE) -C model all BUILD=$(abspath $(BUILD))/model
 
-# every landing
-# Each step runs in a make of its own, so that files made by an earlier step are seen by the next,
-# and a failed step does not stop the later ones from reporting.
-CI_STEPS := bench synth-slice place-slice synth-top place-top early check-floorplan equivalence
+# mutants and coverage of the RTL, judged over the runs of each level's benches
+SIGNOFF_CORES ?= 8
+.PHONY: mutants mutants-slice mutants-top coverage coverage-slice coverage-top
+mutants: mutants-slice mutants-top
+mutants-slice:
+	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/mutants-p2pc_slice
+mutants-top:
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/mutants-cyllene_p2pc
+coverage: coverage-slice coverage-top
+coverage-slice:
+	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/coverage-p2pc_slice
+coverage-top:
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/coverage-cyllene_p2pc
 
-.PHONY: ci
+# What every landing holds of the routed levels: no unconstrained endpoint, no exception that
+# matches nothing, legal macros, every supply connected, every net routed without a router
+# violation, and no negative slack that signoff/pending does not list.
+LAYOUT_CHECKS := constrained,exceptions,macros,grid,routing,slack
+.PHONY: layout-checks layout-checks-slice layout-checks-top
+layout-checks: layout-checks-slice layout-checks-top
+layout-checks-slice: $(FINAL_DEF_p2pc_slice)
+	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-p2pc_slice
+layout-checks-top: $(FINAL_DEF_cyllene_p2pc)
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-cyllene_p2pc
+
+# every landing
+# Two lanes run side by side: the benches with their mutants, and both levels from RTL through
+# detailed routing and GDS with the checks of the layouts. Each step runs in a make of its own, so
+# that files made by an earlier step are seen by the next, and a failed step does not stop the
+# later ones from reporting.
+CI_FUNCTION := bench mutants
+CI_LAYOUT := synth-slice place-slice route-slice views-slice-final gds-slice synth-top place-top route-top gds-top \
+  early check-floorplan check-floorplan-fails checks checks-fail equivalence layout-checks
+CI_DIR = $(BUILD)/ci
+
+.PHONY: ci ci-lane
 ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-lane LANE=function STEPS="$(CI_FUNCTION)" > $(CI_DIR)/function.log 2>&1 & \
+	  $(MAKE) --no-print-directory ci-lane LANE=layout STEPS="$(CI_LAYOUT)"; \
+	  wait; \
+	  echo "== function lane"; cat $(CI_DIR)/function.log; \
+	  passed=0; failed=0; \
+	  for lane in function layout; do \
+	    if test -s $(CI_DIR)/$$lane.passed -a -s $(CI_DIR)/$$lane.failed; then \
+	      passed=$$((passed + $$(cat $(CI_DIR)/$$lane.passed))); failed=$$((failed + $$(cat $(CI_DIR)/$$lane.failed))); \
+	    else echo "the $$lane lane left no count"; failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+ci-lane:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
+	for step in $(STEPS); do \
+	    echo "== $$step ($$(date -u +%H:%M:%S))"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "== $(LANE) lane: $$passed steps passed, $$failed failed ($$(date -u +%H:%M:%S))"; \
+	echo $$passed > $(CI_DIR)/$(LANE).passed; echo $$failed > $(CI_DIR)/$(LANE).failed
 
 # whole sign-off of both levels, the slice first
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
+# Each level is rebuilt to its GDS and views, judged whole by the sign-off command, then by the
+# project's own checks of what the command does not measure.
 signoff-slice:
-	$(MAKE) route-slice
-	$(SIGNOFF) run signoff/p2pc_slice.toml
+	$(MAKE) route-slice views-slice-final gds-slice
+	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) --record
 signoff-top: signoff-slice
-	$(MAKE) route-top
-	$(SIGNOFF) run signoff/cyllene_p2pc.toml
+	$(MAKE) synth-top place-top route-top gds-top
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --record
+	$(MAKE) checks
