@@ -34,22 +34,59 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend standing $inst
+    lappend standing [$inst getName]
     set unchanged([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+
+# Clock balance on extracted wires
+# The branches were balanced on estimated wires. A branch whose mean now stands more than
+# half a delay buffer after the mean arrival of the top's own flops, which the port delays
+# count from, gives up buffers of its delay chain.
+remove_fillers
+global_route -start_incremental
+set arrivals [clock_leaf_arrivals $regions $slice_delay]
+set means [dict map {branch values} $arrivals {mean_of $values}]
+set flop_mean [mean_of [concat {*}[lmap {branch values} $arrivals {
+  expr {[dict exists $regions $branch] ? $values : [continue]}
+}]]]
+dict for {branch mean} $means {
+  set chain [lsort -dictionary -decreasing [lmap inst [$block getInsts] {
+    expr {[string match clock_${branch}_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  set count [expr {min(int(round(($mean - $flop_mean) / $clock_buffer_delay)), [llength $chain])}]
+  foreach name [lrange $chain 0 [expr {$count - 1}]] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+    odb::dbNet_destroy $output
+  }
+  if {$count > 0} {
+    puts [format "eco: %s at %.1f ps against the flops' mean of %.1f ps, %d delay buffers taken out" \
+      $branch $mean $flop_mean $count]
   }
 }
 
 # Repair
 # Hold comes after setup, and setup is looked at again behind it.
-remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_pin_swap
 set locked {}
-foreach inst $standing {
-  if {[lindex $unchanged([$inst getName]) 1] eq [[$inst getMaster] getName]} {
+foreach name $standing {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $unchanged($name) 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -48,9 +48,11 @@ estimate_parasitics -global_routing
 report_slack $folder global_before_repair
 
 # Repair on global-route parasitics
+# Setup only: these parasitics put the far leaves of the clock trees up to 180 ps late,
+# where extraction puts them within 65 ps, and hold repair on them added buffers that the
+# routed layout did not need and that cost setup on the invalidation inputs (-295 ps). Hold
+# is repaired behind the tree on placement estimates, and on extracted wires in the ECO.
 repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -88,6 +88,8 @@ set clock_trunk_step 110.0
 set clock_balance_rounds 8
 # most delay buffers a branch gets in one round of balancing
 set clock_delay_limit 30
+# delay of one of them at SS, as the balance step measured it
+set clock_buffer_delay 32.0
 set hold_margin 10
 
 # routing and finishing
