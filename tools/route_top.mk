@@ -48,23 +48,27 @@ $(TOP_ROUTED) &: $(TOP_DIR)/route/routed.odb
 	$(call pnr_step,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/route/finish.log,$(TOP_NETLIST),$(TOP_SDC),ROUTE_STEP=finish)
 	$(call step_time,$(TOP_DIR)/route/finish.log,route finish)
 
-# The top's GDS: the routed DEF with the kit's cell layouts and the slice's GDS. The kit
-# ships no layout of the top's SRAMs, so they are drawn from their LEF.
+# The top's GDS, of the routed or the ECO database: its DEF with the kit's cell layouts and
+# the slice's GDS. The kit ships no layout of the top's SRAMs, so they are drawn from their LEF.
 TOP_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 TOP_GDS_ABSTRACT ?= fakeram7_2048x39 fakeram7_256x256
-$(TOP_DIR)/route/cyllene_p2pc.gds: $(TOP_DIR)/route/cyllene_p2pc.def $(TOP_FLOW)/gds.py
-	$(call step_start,$(TOP_DIR)/route/gds.log)
+$(TOP_DIR)/%/cyllene_p2pc.gds: $(TOP_DIR)/%/cyllene_p2pc.def $(TOP_FLOW)/gds.py
+	$(call step_start,$(TOP_DIR)/$*/gds.log)
 	$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py -rd def_file=$< -rd lefs="$(abspath $(TOP_LEFS))" -rd gds="$(TOP_GDS_CELLS)" \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd abstract="$(TOP_GDS_ABSTRACT)" -rd out=$@ \
-	  > $(TOP_DIR)/route/gds.log 2>&1 || { tail -20 $(TOP_DIR)/route/gds.log; rm -f $@; exit 1; }
-	$(call step_time,$(TOP_DIR)/route/gds.log,gds)
+	  > $(TOP_DIR)/$*/gds.log 2>&1 || { tail -20 $(TOP_DIR)/$*/gds.log; rm -f $@; exit 1; }
+	$(call step_time,$(TOP_DIR)/$*/gds.log,gds of $*)
 
 # ECO on the routed database, run when the routed top still has violations
-$(TOP_DIR)/eco/cyllene_p2pc.odb: $(TOP_DIR)/route/cyllene_p2pc.odb $(TOP_FLOW)/eco.tcl
+TOP_ECO := $(addprefix $(TOP_DIR)/eco/cyllene_p2pc,.odb .def .v .spef)
+$(TOP_ECO) &: $(TOP_DIR)/route/cyllene_p2pc.odb $(TOP_FLOW)/eco.tcl
+	$(call step_start,$(TOP_DIR)/eco/eco.log)
 	$(call pnr_step,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/eco/eco.log,$(TOP_NETLIST),$(TOP_SDC))
+	$(call step_time,$(TOP_DIR)/eco/eco.log,eco)
 
-.PHONY: clock-top route-top gds-top eco-top
+.PHONY: clock-top route-top gds-top eco-top gds-eco-top
 clock-top: $(TOP_DIR)/clock/clocked.odb
 route-top: $(TOP_ROUTED)
 gds-top: $(TOP_DIR)/route/cyllene_p2pc.gds
-eco-top: $(TOP_DIR)/eco/cyllene_p2pc.odb
+eco-top: $(TOP_ECO)
+gds-eco-top: $(TOP_DIR)/eco/cyllene_p2pc.gds
