@@ -1423,6 +1423,51 @@ module p2pc_cov_tb;
     check_counters(8'h03);
   endtask
 
+  // fills that wait for idle bank cycles while a kill scan is pending under load
+  task automatic test_scan_load();
+    int mate;
+    mate = -1;
+    for (int j = 0; j < 16 && mate < 0; j++) begin
+      if (bank_of(stim.hot_requester(j)) == bank_of(LONG_LIST)) begin
+        mate = j;
+      end
+    end
+    if (mate < 0) begin
+      model.fail("testbench: no hot requester shares the bank of the long list");
+      return;
+    end
+
+    // six ranges of one requester in one set, so that they evict each other from its four ways
+    stim.plan_requester(LONG_LIST, 0, 256, 6);
+    for (int j = 0; j < 6; j++) begin
+      stim.plan_range_entry(256 + j, stim.range_word(LONG_LIST, stim.long_page(j, 0), stim.long_page(j, 8'hFF), j, 1, 1, 1));
+    end
+    plan_hot_one(mate);
+    program_tables();
+    set_enable(1);
+    retire_min = 1;
+    retire_max = 6;
+    for (int k = 0; k < 4; k++) begin
+      send(0, stim.checked_header(stim.hot_requester(mate), stim.hot_page(mate, k), 0, 4, 0));
+    end
+    wait_quiet();
+
+    // A fence of a requester without traffic starts the scans. The stream leaves every eighth cycle idle,
+    // which drifts against the scan's forced cycles, so a waiting fill also takes the idle cycle just
+    // before a forced scan and the scan then finds the read-modify-write under way.
+    send_invalidation(stim.inv_command(8'h60, 16'h7777, 52'd0, 0, 0));
+    for (int n = 0; n < 640; n++) begin
+      if (n % 12 == 3) begin
+        send(0, stim.checked_header(LONG_LIST, stim.long_page((n / 12) % 6, 5), 0, 4, 0), n % 8 == 0);
+      end else begin
+        send(0, stim.checked_header(stim.hot_requester(mate), stim.hot_page(mate, n % 4), 0, 4, n % 2), n % 8 == 0);
+      end
+    end
+    wait_invalidation(4000);
+    wait_quiet();
+    check_counters(8'h01);
+  endtask
+
   // ------------------------------------------------------------------
   // run
   // ------------------------------------------------------------------
@@ -1517,6 +1562,7 @@ module p2pc_cov_tb;
       "cov_backpressure":  test_backpressure();
       "cov_resets":        test_resets();
       "cov_short_request": test_short_request();
+      "cov_scan_load":     test_scan_load();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
