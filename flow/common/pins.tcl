@@ -37,34 +37,41 @@ proc place_pin_row {pins edge layer start end} {
   }
 }
 
-# A buffer behind each input port whose net reaches more than one cell or a cell that is
-# neither a buffer nor an inverter, placed at the pin and kept through later repairs; the
-# clock ports named are left to the tree. Returns the count.
-proc buffer_input_ports {buffer_master clock_ports} {
+# Every signal port must meet a buffer or an inverter and nothing else: an input that reaches
+# more than one cell or another kind of cell gets a buffer at its pin, and an output driven by
+# another cell, or whose net has loads inside, gets one in front of it. The buffers, and the
+# single buffers and inverters that ports already meet, are kept through later repairs. The clock
+# ports named are left to the tree. Returns the count of new buffers.
+proc buffer_ports {buffer_master clock_ports} {
   set block [ord::get_db_block]
   set count 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in $clock_ports} {
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$bterm getSigType] ne "SIGNAL" || $name in $clock_ports} {
       continue
     }
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
       continue
     }
-    set loads [$net getITerms]
-    if {[llength $loads] == 0} {
-      continue
-    }
-    if {[llength $loads] == 1 && [regexp {^(BUF|INV)x} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set iterms [$net getITerms]
+    set single [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
+    if {$single ne "" && [regexp {^(BUF|INV)x} [[$single getMaster] getName]]} {
+      $single setDoNotTouch 1
       continue
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
     set safe [regsub -all {[\[\]]} $name _]
-    set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
-      -location [list $x $y] -buffer_name port_buffer_$safe -net_name port_$safe]
+    if {$direction eq "INPUT"} {
+      set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name port_buffer_$safe -net_name port_$safe]
+    } else {
+      set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [get_ports $name] \
+        -location [list $x $y] -buffer_name port_buffer_$safe -net_name port_$safe]
+    }
     set_dont_touch $buffer
     incr count
   }

@@ -44,6 +44,17 @@ if {$start eq "floorplan"} {
   hold_under_pins fill_band [get_cells fill_q*] [port_bits fill_data*] $port_band_depth
   hold_under_pins fence_band [get_cells fence_q*] [port_bits fence_data*] $port_band_depth
   global_placement -timing_driven -density $density
+
+  # The bands have done their work once the registers stand in them. They are taken out, so
+  # that legalization and repair may move a register a little past their edge.
+  foreach name {fill_band fence_band} {
+    set group [$block findGroup $name]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy [$block findRegion $name]
+  }
   save_stage $folder global
 }
 
@@ -74,9 +85,9 @@ if {$start in {floorplan global}} {
 # repair_design also builds the buffer tree of scan_en, which now reaches every flop.
 # Setup repair sizes and buffers only, so every logic cone stays as synthesized for the
 # equivalence check; the slack before it is logged to show what the wires alone cost.
-# Inputs that reach logic get a buffer of their own at the pin, because a port must meet a
-# buffer before any other cell.
-puts "placement: [buffer_input_ports $port_buffer $scan_clock] input ports buffered"
+# Ports that meet logic get a buffer of their own at the pin, because a port must meet a
+# buffer or an inverter and no other cell.
+puts "placement: [buffer_ports $port_buffer $scan_clock] ports buffered"
 # The constraints hold the scan enable and test mode by case analysis, which hides the slew
 # of their buffer trees, so they are free while the design is repaired and held again after.
 estimate_parasitics -placement
