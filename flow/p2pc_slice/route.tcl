@@ -31,9 +31,9 @@ if {$start eq "clocked"} {
   unset_case_analysis [get_ports $case_ports]
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   read_sdc $sdc
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

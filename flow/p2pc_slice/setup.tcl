@@ -45,6 +45,9 @@ set min_layer M2
 set max_layer M6
 set clock_min_layer M4
 set route_adjustment 0.25
+# Setup repair on global routes aims 10 ps past the target, since the extracted wires have
+# come out up to 14 ps worse on the bank pipelines.
+set route_setup_margin 10
 set route_slew_margin 20
 set route_cap_margin 10
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
