@@ -131,6 +131,15 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $dropped row pieces dropped in the channels between slices"
 
+# Each slice keeps a band of the halo's width free of cells on its open sides.
+set halo [expr {int($macro_halo * 1000)}]
+foreach slice $slices {
+  set box [$slice getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [expr {[$box yMax] + $halo}]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]
+}
+
 source [file join [file dirname [info script]] pdn.tcl]
 
 # Pins

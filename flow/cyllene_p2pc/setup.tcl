@@ -37,7 +37,9 @@ set strip_height 25.0
 set slice_channel 12.0
 set west_column 20.0
 set east_column 20.0
-set walker_side_channel 10.0
+# The side channels carry the index SRAMs' pin wires up into the strip, where they meet
+# its busiest stretch; at 10 um their mouths did not route.
+set walker_side_channel 20.0
 set walker_middle_channel 24.0
 set macro_halo 2.0
 set sram_stack_gap 1.08
