@@ -8,7 +8,7 @@
     "rtl/p2pc_credit_counter.sv",
     "rtl/p2pc_crossbar.sv",
     "rtl/p2pc_fence_control.sv",
-    "rtl/p2pc_ingress.sv",
+    "rtl/p2pc_ingress.sv", "rtl/p2pc_inv_port.sv",
     "rtl/p2pc_lane_arbiter.sv",
     "rtl/p2pc_load_register.sv",
     "rtl/p2pc_lookup.sv",

@@ -34,7 +34,7 @@
     "top": "p2pc_tb",
     "files": [
       "rtl/cyllene_p2pc.sv",
-      "rtl/p2pc_fence_control.sv",
+      "rtl/p2pc_fence_control.sv", "rtl/p2pc_inv_port.sv",
       "rtl/p2pc_load_register.sv",
       "rtl/p2pc_reg_block.sv",
       "rtl/p2pc_reg_port.sv",

@@ -94,3 +94,8 @@ reason = "the walker answers stale for the fenced requester from before fence_st
 module = "p2pc_fence_control"
 text = ["default: begin"]
 reason = "defensive default of the state case: the state flop is reset to FENCE_IDLE and only ever loaded with the five named states, so the three other codes never occur"
+
+[[coverage.exclude]]
+module = "p2pc_inv_port"
+text = ["default: begin"]
+reason = "defensive default of the state case: the state flop is reset to PORT_IDLE and only ever loaded with the three named states, so code 3 never occurs"
