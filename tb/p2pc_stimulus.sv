@@ -18,6 +18,18 @@ package p2pc_stimulus_pkg;
   localparam int PLAN_EDGE      = 32;
   localparam int PLAN_TWIN      = 64;
   localparam int PLAN_ALL       = 127;
+  localparam int PLAN_BOUNDS    = 128;
+
+  // Bounds of the lists of one requester in each bank: nibbles 2, 7 and 8 differ from their neighbours 1,
+  // 3, 6, 8 and 7 in every bit, the carry list ends where a crossing carries through twelve groups, and the
+  // top list ends at the last page. The middle list holds the probes beside two fences that it does not
+  // overlap, so that they hit while the fences stand.
+  localparam logic [PAGE_W-1:0] BOUNDS_BASE  = 52'h2_2222_2222_2222;
+  localparam logic [PAGE_W-1:0] BOUNDS_LIMIT = 52'h7_7777_7777_7777;
+  localparam logic [PAGE_W-1:0] CARRY_LIMIT  = 52'h0_FFFF_FFFF_FFFF;
+  localparam logic [PAGE_W-1:0] TOP_PAGE     = 52'hF_FFFF_FFFF_FFFF;
+  localparam logic [PAGE_W-1:0] FENCE_FIRST  = 52'h7_7777_7777_7768;
+  localparam logic [PAGE_W-1:0] UPPER_FENCE  = 52'h8_8888_8888_8888;
 
   class p2pc_stimulus;
 
@@ -205,6 +217,19 @@ package p2pc_stimulus_pkg;
       return checked_header(requester, hot_page(i, $urandom() % 8), $urandom() % 4096, 1 + $urandom() % 64, $urandom() % 2);
     endfunction
 
+    function logic [15:0] bounds_requester(int bank);
+      for (int candidate = 16'h2400; candidate < 16'h2500; candidate++) begin
+        if (int'(bank_of(16'(candidate))) == bank) begin
+          return 16'(candidate);
+        end
+      end
+      return 16'h24FF;
+    endfunction
+
+    function logic [PAGE_W-1:0] group_step(int group);
+      return PAGE_W'(1) << (4 * group);
+    endfunction
+
     function logic [15:0] find_twin(logic [15:0] requester);
       for (int candidate = 16'h3000; candidate < 16'h4000; candidate++) begin
         logic [15:0] r;
@@ -307,6 +332,19 @@ package p2pc_stimulus_pkg;
         plan_range_entry(168, range_word(EDGE_REQUESTER, 52'h100, 52'h1FF, 2, 1, 1, 1));
         plan_range_entry(169, range_word(EDGE_REQUESTER, 52'hF_FFFF_FFFF_FF00, 52'hF_FFFF_FFFF_FFFF, 3, 1, 1, 1));
         plan_range_entry(170, range_word(EDGE_REQUESTER, 52'hF_FFF0, 52'h10_000F, 4, 1, 1, 1));
+      end
+
+      // page bounds in every bank, the compare list read only
+      if (which & PLAN_BOUNDS) begin
+        for (int b = 0; b < BANKS; b++) begin
+          logic [15:0] requester;
+          requester = bounds_requester(b);
+          plan_requester(requester, b % 2, 192 + 8 * b, 4);
+          plan_range_entry(192 + 8 * b, range_word(requester, BOUNDS_BASE, BOUNDS_LIMIT, (b + 1) % 8, 1, 0, 1));
+          plan_range_entry(193 + 8 * b, range_word(requester, CARRY_LIMIT - 52'hFF, CARRY_LIMIT, (b + 2) % 8, 1, 1, 1));
+          plan_range_entry(194 + 8 * b, range_word(requester, TOP_PAGE - 52'hFF, TOP_PAGE, (b + 3) % 8, 1, 1, 1));
+          plan_range_entry(195 + 8 * b, range_word(requester, BOUNDS_LIMIT + 52'd1, UPPER_FENCE - 52'd1, (b + 4) % 8, 1, 1, 1));
+        end
       end
 
       // a requester of the same bank and set hash as hot requester 0, over the same pages

@@ -1311,7 +1311,7 @@ module p2pc_tb;
   task automatic test_wrap();
     logic [VERDICT_W-1:0] verdict;
     int                   latency;
-    start(4, PLAN_EDGE, 1);
+    start(4, PLAN_EDGE | PLAN_BOUNDS, 1);
     for (int p = 0; p < 8; p++) begin
       // 0xFFFF_FFFF_FFFF_FFFC, 2 DW: runs past the top, against the range 0x100 to 0x1FF
       probe(p, stim.mem_header(EDGE_REQUESTER, 64'hFFFF_FFFF_FFFF_FFFC, 2, 1, 1, 2'b10), verdict, latency);
@@ -1348,8 +1348,126 @@ module p2pc_tb;
     release_retires();
     wait_invalidation(300);
     wait_quiet();
+    page_bounds();
     latency_probes();
     check_counters();
+  endtask
+
+  // Range and fence compares at each 4-bit group of the page, carries into the upper groups and wrap, in
+  // every bank of every slice. Each probe sits just inside or just outside a bound, in a set that holds the
+  // range.
+  task automatic page_bounds();
+    logic [15:0] requester;
+    for (int b = 0; b < BANKS; b++) begin
+      requester = stim.bounds_requester(b);
+      for (int s = 0; s < 4; s++) begin
+        int port;
+        port = 2 * s + b % 2;
+        send(port, stim.checked_header(requester, BOUNDS_LIMIT, 0, 4, 0));
+        send(port, stim.checked_header(requester, BOUNDS_LIMIT - 52'd63, 0, 4, 0));
+        send(port, stim.checked_header(requester, BOUNDS_LIMIT - 52'd48, 0, 4, 0));
+        send(port, stim.checked_header(requester, BOUNDS_BASE, 0, 4, 0));
+        send(port, stim.checked_header(requester, BOUNDS_BASE + 52'd63, 0, 4, 0));
+        send(port, stim.checked_header(requester, BOUNDS_BASE + 52'd48, 0, 4, 0));
+        send(port, stim.checked_header(requester, CARRY_LIMIT, 0, 4, 0));
+        send(port, stim.checked_header(requester, TOP_PAGE, 0, 4, 0));
+      end
+    end
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++) begin
+      requester = stim.bounds_requester(b);
+      for (int s = 0; s < 4; s++) begin
+        int port;
+        port = 2 * s + b % 2;
+        for (int g = 0; g < PAGE_W / 4; g++) begin
+          send(port, stim.checked_header(requester, BOUNDS_LIMIT + stim.group_step(g), 0, 4, 0));
+          send(port, stim.checked_header(requester, BOUNDS_LIMIT - stim.group_step(g), 0, 4, g % 2));
+          send(port, stim.checked_header(requester, BOUNDS_BASE - stim.group_step(g), 0, 4, 0));
+          send(port, stim.checked_header(requester, BOUNDS_BASE + stim.group_step(g), 0, 4, (g + 1) % 2));
+        end
+        send(port, stim.checked_header(requester, CARRY_LIMIT, 12'hFFC, 2, 1));
+        send(port, stim.checked_header(requester, CARRY_LIMIT, 12'hFF8, 2, 1));
+        send(port, stim.mem_header(requester, 64'hFFFF_FFFF_FFFF_FFFC, 2, 1, 1, 2'b10));
+        send(port, stim.mem_header(requester, 64'hFFFF_FFFF_FFFF_F000, 0, 0, 1, 2'b10));
+      end
+    end
+    wait_quiet();
+    for (int b = 0; b < BANKS; b++) begin
+      bounds_fence(stim.bounds_requester(b), 8'hB0 + 8'(b), 0);
+      bounds_fence(stim.bounds_requester(b), 8'hB8 + 8'(b), 1);
+      bounds_fence(stim.bounds_requester(b), 8'hC0 + 8'(b), 2);
+    end
+  endtask
+
+  // Three fences held up by a direct verdict whose retire waits: 16 pages ending at the compare list's
+  // limit, 16 pages from UPPER_FENCE, and all pages. Fenced headers go on one port of each slice. The
+  // probes beside a narrow fence go on the other port, after a first pass that caches the middle list in
+  // their sets, so that each hits and is decided at its own first lookup.
+  task automatic bounds_fence(logic [15:0] requester, logic [7:0] id, int kind);
+    logic [PAGE_W-1:0] beside[PAGE_W / 4];
+    for (int g = 0; g < PAGE_W / 4; g++) begin
+      beside[g] = kind == 0 ? BOUNDS_LIMIT + stim.group_step(g) : UPPER_FENCE - stim.group_step(g);
+    end
+    if (kind < 2) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int g = 0; g < PAGE_W / 4; g++) begin
+          send(2 * s + 1, stim.checked_header(requester, beside[g], 0, 4, 0));
+        end
+      end
+      wait_quiet();
+    end
+
+    hold_on = 1;
+    hold_requester = requester;
+    send(0, stim.checked_header(requester, CARRY_LIMIT, 0, 4, 0));
+    wait_verdicts();
+    case (kind)
+      0: send_invalidation(stim.inv_command(id, requester, FENCE_FIRST, 16, 0));
+      1: send_invalidation(stim.inv_command(id, requester, UPPER_FENCE, 16, 0));
+      default: send_invalidation(stim.inv_command(id, requester, 52'd0, 0, 1));
+    endcase
+    wait_cycles(12);
+    for (int s = 0; s < 4; s++) begin
+      case (kind)
+        0: begin
+          send(2 * s, stim.checked_header(requester, FENCE_FIRST, 0, 4, 0));
+          send(2 * s, stim.checked_header(requester, BOUNDS_LIMIT, 0, 4, 1));
+          send(2 * s, stim.checked_header(requester, FENCE_FIRST - 52'd1, 12'hFFC, 2, 0));
+          send(2 * s, stim.checked_header(requester, BOUNDS_LIMIT, 12'hFFC, 2, 0));
+        end
+        1: begin
+          send(2 * s, stim.checked_header(requester, UPPER_FENCE, 0, 4, 0));
+          send(2 * s, stim.checked_header(requester, UPPER_FENCE + 52'd15, 0, 4, 1));
+          send(2 * s, stim.checked_header(requester, UPPER_FENCE - 52'd1, 12'hFFC, 2, 0));
+          send(2 * s, stim.checked_header(requester, UPPER_FENCE + 52'd15, 12'hFFC, 2, 0));
+        end
+        default: begin
+          for (int g = 0; g < PAGE_W / 4; g++) begin
+            send(2 * s, stim.checked_header(requester, stim.group_step(g), 0, 4, 0));
+            send(2 * s, stim.checked_header(requester, TOP_PAGE - 52'd8 * stim.group_step(g), 0, 4, 1));
+          end
+        end
+      endcase
+      if (kind < 2) begin
+        for (int g = 0; g < PAGE_W / 4; g++) begin
+          send(2 * s + 1, stim.checked_header(requester, beside[g], 0, 4, g % 2));
+        end
+      end
+    end
+    wait_sent();
+    wait_cycles(40);
+    release_retires();
+    wait_invalidation(1000);
+    wait_quiet();
+
+    // the scan cleared only the lists that overlap the fence
+    for (int s = 0; s < 4; s++) begin
+      send(2 * s + 1, stim.checked_header(requester, BOUNDS_LIMIT, 0, 4, 0));
+      send(2 * s + 1, stim.checked_header(requester, CARRY_LIMIT, 0, 4, 0));
+      send(2 * s + 1, stim.checked_header(requester, TOP_PAGE, 0, 4, 0));
+      send(2 * s + 1, stim.checked_header(requester, BOUNDS_LIMIT + 52'd1, 0, 4, 0));
+    end
+    wait_quiet();
   endtask
 
   // traffic, register accesses and stray retires across a core reset
@@ -1715,6 +1833,18 @@ module p2pc_tb;
     expect_read(REG_STATUS, 32'h0000_00C4);
     reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
     expect_read(REG_STATUS, 32'h0000_0000);
+
+    // a stray retire of every tag of every port changes no drain counter, so an invalidation still completes
+    for (int t = 0; t < 256; t++) begin
+      for (int p = 0; p < 8; p++) begin
+        stray_queue[p].push_back(8'(t));
+      end
+    end
+    wait_cycles(280);
+    expect_read(REG_STATUS, 32'h0000_00FF);
+    reg_write_word(REG_STATUS, 32'h0000_00FF);
+    send_invalidation(stim.inv_command(8'hA6, stim.hot_requester(3), 52'd0, 0, 0));
+    wait_invalidation(700);
 
     // the status bit of an invalidation in progress
     hold_everyone = 1;
