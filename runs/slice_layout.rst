@@ -82,6 +82,15 @@ an estimate there.
      - 0
      - 0
      - 81,019
+   * - L8
+     - output buffers, port cells kept, bands released, 10 ps setup margin
+     - routed
+     - +7
+     - 0
+     - +9 (FF)
+     - 0
+     - 0
+     - 82,401
 
 L1 and L2: the starting point
 -----------------------------
@@ -158,6 +167,25 @@ clock-pin slew at TT         77 ps            36 ps
 router violations            0                0
 ===========================  ===============  ===============
 
+L8: sign-off of L7 and its fixes
+--------------------------------
+
+A whole sign-off run of the slice on the L7 database passed slack (45 items, every mode and corner),
+clocks, routing, LVS, equivalence, power, constraints and exceptions. It failed two items:
+
+.. code-block:: text
+
+    fail legal: check_placement: region placement (52): fence_q[0]$_DFF_P_, fence_q[13]$_DFF_P_ and 50 more
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: hdr0_valid, verdict1_ready, verdict1_valid
+
+Legalization and repair had moved fence registers a little past their band, which the placement check
+reads as illegal. The bands are now taken out of the database once global placement has put the
+registers in them. Two inputs had met a single inverter at placement that repair later folded into
+logic, and an output was driven by a gate that also fed logic inside. Outputs now get a buffer as well,
+and the single buffer or inverter that a port already meets is kept through repair. The new placement
+closed with less margin (+1.3 ps routed), so setup repair on global routes now aims 10 ps past the
+target, which gave +7.3 ps after extraction. L8 has no sign-off run of its own yet.
+
 Stage times
 -----------
 
@@ -182,5 +210,7 @@ Not yet checked
 
 The gated branches still start early: the miss queue's payload gates are clocked about 140 ps ahead of
 their registers, whose entries span the height of the slice. Their gating checks pass. No ECO was run,
-since the routed slice has no violation in the flow's own timing. DRC and LVS of the GDS were not run
-here.
+since the routed slice has no violation in the flow's own timing; the ECO script was tried once on the
+L7 database (20 s, 4,891 nets routed again, no router violation, FF hold from +7.3 to +12.0 ps). The
+sign-off of L7 also passed IR drop; its DRC item had not finished when this record was written, and L8
+has not been signed off.
