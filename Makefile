@@ -50,6 +50,28 @@ early-top: $(EARLY_cyllene_p2pc)
 model:
 	$(MAKE) -C model all BUILD=$(abspath $(BUILD))/model
 
+# the project's own checks of what the sign-off command does not measure
+# A failing check passes here only where signoff/pending lists it as checks/NAME/LEVEL, and a
+# listed check that passes fails, so that its row comes out.
+OWN_CHECKS := utilization slvt spares scan-flush reset
+LISTED_MISS := scripts/listed_miss.sh
+.PHONY: own-checks own-checks-fails
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do for level in p2pc_slice cyllene_p2pc; do \
+	  $(LISTED_MISS) checks/$$check/$$level signoff/pending $(MAKE) --no-print-directory check-$$check-$$level || status=1; \
+	done; done; \
+	$(LISTED_MISS) checks/flat-timing/cyllene_p2pc signoff/pending $(MAKE) --no-print-directory check-flat-timing || status=1; \
+	exit $$status
+
+# Each check fails on its bad case, and the pending list's rule fails an unlisted miss and a listed pass.
+own-checks-fails: checks-fail
+	@if $(LISTED_MISS) checks/other/p2pc_slice tests/cases/listed_miss_bad/pending false; then \
+	  echo "an unlisted miss passed"; exit 1; fi
+	@if $(LISTED_MISS) checks/demo/p2pc_slice tests/cases/listed_miss_bad/pending true; then \
+	  echo "a listed check that passes was let through"; exit 1; fi
+	@echo "the pending list's rule failed both bad cases, as it must"
+
 # mutants and coverage of the RTL, judged over the runs of each level's benches
 SIGNOFF_CORES ?= 8
 .PHONY: mutants mutants-slice mutants-top coverage coverage-slice coverage-top
@@ -76,13 +98,13 @@ layout-checks-top: $(FINAL_DEF_cyllene_p2pc)
 	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-cyllene_p2pc
 
 # every landing
-# Two lanes run side by side: the benches with their mutants, and both levels from RTL through
+# Two lanes run side by side: the benches with their mutants and coverage, and both levels from RTL through
 # detailed routing and GDS with the checks of the layouts. Each step runs in a make of its own, so
 # that files made by an earlier step are seen by the next, and a failed step does not stop the
 # later ones from reporting.
-CI_FUNCTION := bench mutants
+CI_FUNCTION := bench mutants coverage
 CI_LAYOUT := synth-slice place-slice route-slice views-slice-final gds-slice synth-top place-top route-top gds-top \
-  early check-floorplan check-floorplan-fails checks checks-fail equivalence layout-checks
+  early check-floorplan check-floorplan-fails own-checks own-checks-fails equivalence layout-checks
 CI_DIR = $(BUILD)/ci
 
 .PHONY: ci ci-lane
@@ -122,4 +144,4 @@ signoff-slice:
 signoff-top: signoff-slice
 	$(MAKE) synth-top place-top route-top gds-top
 	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --record
-	$(MAKE) checks
+	$(MAKE) own-checks
