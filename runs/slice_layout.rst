@@ -184,7 +184,9 @@ registers in them. Two inputs had met a single inverter at placement that repair
 logic, and an output was driven by a gate that also fed logic inside. Outputs now get a buffer as well,
 and the single buffer or inverter that a port already meets is kept through repair. The new placement
 closed with less margin (+1.3 ps routed), so setup repair on global routes now aims 10 ps past the
-target, which gave +7.3 ps after extraction. L8 has no sign-off run of its own yet.
+target, which gave +7.3 ps after extraction. Sign-off of L8 (``--only slack,electrical,placement``)
+passed all three: setup +15.9 ps and hold +6.4 ps over every mode and corner, no slew, load or
+port-buffer fault, and a legal placement.
 
 Stage times
 -----------
@@ -212,5 +214,6 @@ The gated branches still start early: the miss queue's payload gates are clocked
 their registers, whose entries span the height of the slice. Their gating checks pass. No ECO was run,
 since the routed slice has no violation in the flow's own timing; the ECO script was tried once on the
 L7 database (20 s, 4,891 nets routed again, no router violation, FF hold from +7.3 to +12.0 ps). The
-sign-off of L7 also passed IR drop; its DRC item had not finished when this record was written, and L8
-has not been signed off.
+sign-off of L7 also passed DRC (kit markers of the stock classes only), LVS, gate-level simulation, IR
+drop and power. L8 was signed off for slack, electrical limits and placement only; its clocks, DRC and
+LVS were not run again.
