@@ -613,7 +613,13 @@ column. There it splits, at equal length, to the four slice clock pins: about 20
 and 1 (and between 2 and 3), then 65 um to each clock pin. The top's own leaves, in the walker column, the strip and
 the side columns, are balanced against the slices' internal insertion delay, so every port register sees the
 same mean arrival. Port registers sit next to their pins on local leaves within 30 ps of that mean. SRAM clock
-pins hang on the register tree, not on a separate macro tree.
+pins hang on the register tree, not on a separate macro tree. Each SRAM gets its own copy of the nearest leaf
+buffer of the ungated tree, because a leaf behind a clock gate would stop the macro's clock with the gate and
+one more load on a shared leaf slows its edge.
+
+The clock buffers are LVT. With RVT buffers the slice's tree had about 435 ps of insertion delay, and the 5%
+derate on ten or more unshared stages cost the bank pipeline 9 ps of setup. With LVT buffers the routed slice has
+about 320 ps of insertion and 30 ps of skew (slice layout run L8).
 
 ``reg_clk`` enters on the west edge and has a small tree of its own in the west column. The only paths between
 the domains are the request and acknowledge levels and the held request fields, constrained by a maximum delay
@@ -700,8 +706,8 @@ the time.
 SLVT budget
 -----------
 
-Synthesis maps to RVT cells first, so flops and clock buffers are RVT, then uses LVT, and SLVT only where a path
-needs it, within 28% of the cells at each level. We expect SLVT mainly in I2, B2, the ordering compare and the
+Synthesis maps to RVT cells first, so flops are RVT, then uses LVT, and SLVT only where a path needs it, within
+28% of the cells at each level. The clock buffers are LVT (see Clocking). We expect SLVT mainly in I2, B2, the ordering compare and the
 walker's range compare, about 10 to 15% of the cells at first cut. The fraction is measured on the netlist of
 each level and recorded in ``runs/``.
 
