@@ -78,10 +78,12 @@ dict for {branch mean} $means {
 }
 
 # Repair
-# Hold comes after setup, and setup is looked at again behind it.
+# Hold comes after setup, and setup is looked at again behind it. Hold repair is bounded,
+# because unbounded it once added 3,796 buffers, more than an incremental route could clear.
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffer_percent \
+  -warn_on_max_buffer_count
 repair_timing -setup -skip_pin_swap
 set locked {}
 foreach name $standing {

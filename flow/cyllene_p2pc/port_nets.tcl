@@ -3,7 +3,7 @@
 # A top pin and its slice pin stand a few microns apart with no cell row between them, so a
 # buffer on that net can only stand far away in the walker column, and its wire then runs
 # along the die's edge under the slices. Such buffers are taken out, and the nets are kept
-# from repair.
+# from repair. Ports elsewhere, such as the scan inputs on the west edge, keep their buffers.
 proc is_plain_buffer {inst} {
   return [regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]
 }
@@ -15,6 +15,14 @@ proc other_buffer_net {inst net} {
     }
   }
   return "NULL"
+}
+
+# Distance in um between a port's pin and a block pin, by their boxes' centres
+proc pin_gap {bterm iterm} {
+  set port [$bterm getBBox]
+  set pin [$iterm getBBox]
+  return [expr {(abs(([$port xMin] + [$port xMax]) - ([$pin xMin] + [$pin xMax])) \
+    + abs(([$port yMin] + [$port yMax]) - ([$pin yMin] + [$pin yMax]))) / 2000.0}]
 }
 
 proc direct_port_nets {} {
@@ -53,7 +61,7 @@ proc direct_port_nets {} {
       }
       lappend inner_nets $net
     }
-    if {$slice_pin eq ""} {
+    if {$slice_pin eq "" || [pin_gap $bterm $slice_pin] > 5.0} {
       continue
     }
     if {[llength $buffers] > 0} {

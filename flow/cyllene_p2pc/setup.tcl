@@ -95,6 +95,8 @@ set clock_buffer_delay 32.0
 set hold_margin 10
 
 # routing and finishing
+# most hold buffers that an ECO round may add, in percent of the instances
+set eco_hold_buffer_percent 1.0
 # Rows of each threshold voltage take fillers and decaps of their own.
 set filler_masters {}
 foreach vt {R L SL} {

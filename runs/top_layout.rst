@@ -1,0 +1,377 @@
+Top layout runs
+===============
+
+These are the runs of ``cyllene_p2pc`` from placement to the routed database and GDS that
+decided something. Figures are at SS in ``func`` with 5% derates and 21 ps setup uncertainty,
+from the router's timer: placement and tree figures on estimated wires (clock nets at M5's
+resistance), global-route figures on global-route parasitics and the routed figures on
+extracted parasitics. Every figure that passes through an SRAM rests on the kit's typical
+SRAM view and is an estimate. All runs used four threads. Runs T1 to T3 were made in a
+development folder; run T5 is the one whose outputs stand in ``build/cyllene_p2pc/route``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slice view
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - clock skew (ps)
+     - overflow
+     - router DRC
+     - cells
+   * - T1
+     - placed, 120 x 262 um
+     - clock tree
+     - -725
+     - -5.47
+     - +1
+     - 600 (gated trees unbalanced)
+     -
+     -
+     - 40,003
+   * - T2
+     - placed, 120 x 262 um
+     - global route
+     - -886
+     - -8.36
+     - -141
+     - 57
+     - 77 tracks, failed
+     -
+     - 38,588
+   * - T3
+     - routed, 132 x 289 um
+     - global route
+     - -653
+     - -135.6
+     - -136
+     - 134
+     - 0
+     -
+     - 38,698
+   * - T4
+     - routed, 132 x 289 um
+     - routed
+     - -467
+     - -61.7
+     - -77
+     - 65
+     - 0
+     - 2
+     - about 38,500
+   * - T5
+     - routed, 132.25 x 288.36 um
+     - routed, GDS
+     - -512
+     - -51.6
+     - -90
+     - 64
+     - 0
+     - 0
+     - 38,900
+   * - E1, on T5
+     - same
+     - ECO
+     - -512
+     - -51.7
+     - -91
+     - 65
+     - 0
+     - 0
+     -
+   * - E2, on T5
+     - same
+     - ECO with clock balance
+     - -512
+     - -60.2
+     - -59
+     - 50
+     - 0
+     - 0
+     -
+   * - T6
+     - same
+     - routed, GDS
+     - -514
+     - -23.7
+     - -131
+     - 63
+     - 0
+     - 0
+     -
+   * - E3, on T6
+     - same
+     - ECO with clock balance, GDS
+     - -514
+     - -29.0
+     - -52
+     - 43
+     - 0
+     - 0
+     -
+   * - T7
+     - same, new top RTL
+     - detailed route, stopped
+     - -140 (tree)
+     - -15.8 (tree)
+     - -49 (tree)
+     - 84 (tree)
+     - 0
+     - 253
+     - 37,194 placed
+   * - T8
+     - same
+     - routed
+     - -259
+     - -50.6
+     - -125
+     - 121
+     - 0
+     - 0
+     - 40,677 after the tree
+   * - T9
+     - routed, of 17:27
+     - routed, GDS
+     - -265
+     - -38.0
+     - -105
+     - 127
+     - 0
+     - 0
+     - 42,149 after the tree
+   * - E4, on T9
+     - same
+     - ECO, failed
+     -
+     -
+     -
+     -
+     -
+     - 36
+     -
+   * - T10
+     - same
+     - routed, GDS
+     - -273
+     - -42.1
+     - -99
+     - 82
+     - 0
+     - 0
+     - 41,833 after the tree
+   * - E5, on T10
+     - same
+     - ECO with clock balance, GDS
+     - -261
+     - -55.8
+     - -35
+     - 81
+     - 0
+     - 0
+     -
+
+Clock tree (T1 and T2)
+----------------------
+
+The stock tree builder, given the whole clock from the port, had made a tree of 27 levels
+with latencies from 582 to 1,415 ps (833 ps of skew). We now build the trunk ourselves: a
+root buffer at the clk pin, BUFx12f buffers every 110 um along the middle of the north strip
+to the die centre, equal branches from there to the points between slices 0 and 1 and
+between slices 2 and 3, and a buffer above each slice clock pin. The top's flops and clock
+gates are moved onto one tap buffer per region (west, walker column, east) at the centroid
+of their leaves, and the tree builder only builds below the taps and behind the gates.
+
+The first try listed the tap nets and the gated nets in one call. The gated trees were then
+not balanced against the rest: behind the clock gates the flops came 55 to 680 ps after the
+gate, and the walker region alone spread over 476 ps. Building the gated trees first and the
+tap trees in a second call lets the second call see the delay behind each gate, which took
+the walker region to 57 ps. Delay buffers in front of the branch ends then bring every
+branch to the latest branch mean, counting a slice's registers at its pin arrival plus the
+insertion delay that its view states as its clock tree path.
+
+The SRAM clock pins hang on the leaf of their nearest flop. reg_clk gets its own tree from
+its pin, local to the register port.
+
+Routing blockers (T2)
+---------------------
+
+The first global route failed with 77 tracks of overflow, because 1,139 nets had to pass the
+channel between slices 0 and 1. Three causes showed in the congestion report:
+
+- Repair had buffered the nets between south pins and the slice pins above them. With no
+  rows under a slice the buffers stood in the walker column, and their wires ran along the
+  die's edge under the slices. These 1,392 nets are now kept unbuffered (``port_nets.tcl``).
+- Tapcell had left row pieces in the 12 um channels, and 3,094 cells stood there. The rows
+  are now dropped after tapcell, as the plan intends.
+- The reg_clk side of the register port stood in the walker column, 280 um from its pins, and
+  its nets ran under the slices too. Its flops now stand in the top of the west column and
+  the west pins in the upper part of the edge, so the crossing runs along the strip.
+
+Clock nets route on M4 and up since T3. On any layer the tree that met 44 ps of skew on
+estimates read 189 ps after global route (T3 before the change); on M4 and up it read 134 ps
+at global route and 65 ps extracted.
+
+Detailed route (T3 to T5)
+-----------------------
+
+T3's detailed route did not converge: after 27 minutes it still had 215 to 600 markers,
+shorts and spacing on every layer, with restarts, and we stopped it. Its placement came
+from the development folder; we did not find why it differed, because the same scripts on
+the slice's then current views routed in 112 s (T4). T4 ended with two M4 spacing markers at the lowest read-data pins of the
+upper range SRAMs, which abutted the obstruction of the macro below. The two macros of each
+stack now stand four rows apart, and T5 routed with 0 violations, 0 opens, 0 unrouted nets and
+0 antenna violations (ASAP7's technology LEF states no antenna rules).
+
+T5, extracted, per branch (``cyllene_p2pc.regions``)::
+
+  slice insertion delay 273.6 ps
+  branch      leaves    min_ps   mean_ps    max_ps   skew_ps
+  walker        8833     849.1     862.9     892.8      43.7
+  east           874     856.4     872.5     890.0      33.5
+  west           413     863.7     887.3     909.9      46.3
+  u_slice0         1     908.0     908.0     908.0       0.0
+  u_slice1         1     912.6     912.6     912.6       0.0
+  u_slice2         1     906.7     906.7     906.7       0.0
+  u_slice3         1     902.3     902.3     902.3       0.0
+  skew over all leaves 63.5 ps, between branch means 49.7 ps
+
+The branches were within 12.5 ps on estimates. Routed, the trees of the regions came out
+faster than the M5 figure and the trunk slower, so the slices' registers stand about 40 ps
+after the top's.
+
+Hold repair and the ECO (E1 to E3, T6)
+--------------------------------------
+
+The ECO (``eco.tcl``) repairs setup and hold on the extracted parasitics of the routed
+database and routes the changed nets again. On T5 alone (E1) it gained nothing: the worst
+misses are wire and constraint matters, and the hold misses sit on the pin-to-slice nets,
+which take no buffers. E2 first balances the clock branches on the extracted wires, taking
+a delay buffer out of each branch that stands more than half a buffer after the mean arrival
+of the top's flops, from which the port delays count. That took the skew over all leaves
+from 65 to 50 ps and hold from -91 to -59 ps.
+
+The global-route parasitics put the far leaves of the trees up to 180 ps late (skew 186 ps)
+where extraction puts them within 65 ps, so hold repair at global route added buffers that
+the routed layout did not need. They cost the invalidation inputs 295 ps of setup on T5. T6
+repairs only setup at global route, which took the routed TNS from -51.6 to -23.7 ns, and
+leaves hold to the repair behind the tree and to the ECO. E3 on T6, extracted::
+
+  branch      leaves    min_ps   mean_ps    max_ps   skew_ps
+  walker        8833     850.5     863.7     887.5      37.0
+  east           874     849.9     866.4     878.8      28.9
+  west           413     844.1     873.5     885.5      41.5
+  u_slice0         1     877.3     877.3     877.3       0.0
+  u_slice1         1     850.8     850.8     850.8       0.0
+  u_slice2         1     878.3     878.3     878.3       0.0
+  u_slice3         1     874.9     874.9     874.9       0.0
+  skew over all leaves 43.4 ps, between branch means 27.5 ps
+
+New top RTL (T7, T8)
+--------------------
+
+The top's new RTL (register path with a registered counter select, the invalidation port with
+its own reset synchronizer, the walker's two-stage range compare) synthesized to 28,209 cells
+and 11,335 registers and took the slack behind the tree from -552 to -140 ps. Its detailed
+route (T7) did not converge: after nine minutes it still had 253 markers, nearly all shorts
+and spacing on M6 at the top of the 10 um channel between the west index SRAM and the range
+stack, where that channel's wires enter the strip (global route: 139% of what detailed
+routing can fill there). With 20 um side channels, taken from the middle channel, the
+tightest spot fell to 121%, and T8 routed in 94 s with 0 violations. The slice's views changed
+while T8 ran (insertion 274 to 315 ps), so T8's tree was balanced to the old figure and its
+slices' registers came out 75 to 100 ps after the top's; T9 repeats it on the new views.
+
+T9 and its sign-off check
+-------------------------
+
+T9 repeats T8 on the slice's views of 17:27 (insertion 313 ps): 0 router violations, 0 opens, 0 unrouted nets, 0 antenna
+violations, 42,149 cells after the tree (7,345 um2, 15.5% SLVT). Its branches were within 21 ps
+on estimates and 56 ps extracted (skew over all leaves 127 ps), which the ECO is meant to
+even out. E4, the ECO on T9, failed: its repair added 3,796 hold buffers and resized 4,396
+cells, and the incremental route ended with 36 markers (16 end-of-line keep-outs, 9 shorts),
+so extraction refused the layout. E3 on T6 had routed clean; an ECO of this size is no ECO, and
+its hold repair needs a bound.
+
+``signoff run --only slack,electrical`` on T9 (3 minutes)::
+
+  FAIL  electrical   6 of 13 items passed
+        fail slew/func/SS: 184 pins over; worst u_slice0/scan_in[5] 0.4925 ns (at most 0.3168)
+        fail port_buffers: 1394 ports meet logic with no buffer or pad between: hdr0_data[0], ...
+  FAIL  slack        36 of 45 items passed
+        fail setup/func/SS: -0.27873 ns, u_slice3/stray_retire1 to
+             u_transport.g_slice[3].report[1][1]$_DFF_P_/D; 438 of 26078 endpoints miss
+        fail hold/func/SS: -0.092397 ns, hdr3_data[90] to u_slice1/hdr1_data[90]
+        fail hold/func/FF: -0.11365 ns, u_transport.g_slice[1].u_walk.q[44]$_DFF_P_/QN to
+             u_transport.g_slice[0].u_walk.q[62]$_DFF_P_/SI; 2409 of 26023 endpoints miss
+
+Our own SS figure (-265 ps, TNS -38.0 ns) is within 14 ps of sign-off's. Three of these are
+the layout's own doing:
+
+- The scan inputs of slice 0 were kept unbuffered with the south pins' nets, though they come
+  from the west edge; ``port_nets.tcl`` now keeps only nets whose pins stand within 5 um.
+- Sign-off wants a buffer at every switching port, and the 1,394 south pins feed the slices
+  with none, since there is no row under a slice. A row band of about 1 um along the south
+  edge under the slices would take one buffer a pin; that moves the slices up and is not done.
+- The layout repairs hold at SS only, because it loads the SS libraries alone. At FF 2,409
+  endpoints miss hold, mostly scan shift paths from one flop to its neighbour.
+
+T10 and E5: the layout in build
+-------------------------------
+
+T10 keeps the scan inputs buffered and bounds the ECO's hold repair at 1% of the instances. It
+is the layout in ``build/cyllene_p2pc/route``, and E5 in ``build/cyllene_p2pc/eco``. Both
+routed with 0 violations, 0 opens and 0 unrouted nets. E5 took out one or two delay buffers
+from each slice branch and the west region, added 745 hold buffers and rerouted in 95 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T10, routed
+     - E5, ECO
+   * - WNS (ps)
+     - -273
+     - -261
+   * - TNS (ns)
+     - -42.1
+     - -55.8
+   * - hold at SS (ps)
+     - -99
+     - -35
+   * - skew over all leaves (ps)
+     - 82
+     - 81
+   * - spread of the branch means (ps)
+     - 56
+     - 35
+
+E5 trades setup on the slices' outputs for hold on their inputs. Sign-off was not run on T10
+or E5, because a whole sign-off of the slice was running; the T9 check above is the latest.
+
+What still fails (E3)
+---------------------
+
+- ``scan_in[8]`` to the reg_clk flops of chain 8 (-514 ps): the port was constrained on clk,
+  and the clk to reg_clk bound of 709 ps then counted from clk's mean arrival. The func
+  constraints now count it from reg_clk; the next run shows the effect.
+- The reset from the synchronizer in the walker column to the fence control in the east
+  column and to the transport stages (-279 to -158 ps), the walker's select to its response
+  register (-228 ps), the invalidation inputs into the fence control (-190 ps), the register
+  read data (-161 ps) and the fence to the transport stage above slice 2 (-161 ps). These
+  are wire lengths of 300 to 600 um in one cycle, or logic that the top's new RTL changes.
+- Hold at the slices' header and tag inputs (-52 ps after E3). The port delays count from the
+  top's mean arrival, about 865 ps, and the 5% derates take about 90 ps between the early
+  reference and the late slice pin with no common path credited. The nets cannot take hold
+  buffers at the top, because there are no rows under the slices.
+
+Stage times
+-----------
+
+T10 and E5 on four threads: synthesis 19 s, floorplan and placement about 3 minutes together,
+clock tree 11 s, repair behind it 23 s, global route with repair 38 s, detailed route 110 to
+123 s, checks, outputs and extraction 10 s, GDS 30 s, ECO 95 s (218 s for E3) and its GDS
+25 s. The top takes about 10 minutes from synthesis to the ECO's GDS, well inside CI's 180
+minutes; a detailed route that does not converge (T3, T7) is the risk, and it showed within
+five minutes each time.
