@@ -6,8 +6,9 @@ decided something. Figures are at SS in ``func`` with 5% derates and 21 ps setup
 from the router's timer: placement and tree figures on estimated wires (clock nets at M5's
 resistance), global-route figures on global-route parasitics and the routed figures on
 extracted parasitics. Every figure that passes through an SRAM rests on the kit's typical
-SRAM view and is an estimate. All runs used four threads. Runs T1 to T3 were made in a
-development folder; run T5 is the one whose outputs stand in ``build/cyllene_p2pc/route``.
+SRAM view and is an estimate. All runs used four threads. T1 to T3 and T10 with E5 were made in a
+development folder, the others in ``build/cyllene_p2pc``; T10 and E5 were copied there and are
+the layouts that stand in ``build/cyllene_p2pc/route`` and ``build/cyllene_p2pc/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +197,7 @@ The SRAM clock pins hang on the leaf of their nearest flop. reg_clk gets its own
 its pin, local to the register port.
 
 Routing blockers (T2)
----------------------
+----------------------
 
 The first global route failed with 77 tracks of overflow, because 1,139 nets had to pass the
 channel between slices 0 and 1. Three causes showed in the congestion report:
@@ -350,8 +351,8 @@ from each slice branch and the west region, added 745 hold buffers and rerouted 
 E5 trades setup on the slices' outputs for hold on their inputs. Sign-off was not run on T10
 or E5, because a whole sign-off of the slice was running; the T9 check above is the latest.
 
-What still fails (E3)
----------------------
+What still failed at E3
+----------------------
 
 - ``scan_in[8]`` to the reg_clk flops of chain 8 (-514 ps): the port was constrained on clk,
   and the clk to reg_clk bound of 709 ps then counted from clk's mean arrival. The func
