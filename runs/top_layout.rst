@@ -352,7 +352,7 @@ E5 trades setup on the slices' outputs for hold on their inputs. Sign-off was no
 or E5, because a whole sign-off of the slice was running; the T9 check above is the latest.
 
 What still failed at E3
-----------------------
+-----------------------
 
 - ``scan_in[8]`` to the reg_clk flops of chain 8 (-514 ps): the port was constrained on clk,
   and the clk to reg_clk bound of 709 ps then counted from clk's mean arrival. The func
