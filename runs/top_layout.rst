@@ -216,7 +216,7 @@ estimates read 189 ps after global route (T3 before the change); on M4 and up it
 at global route and 65 ps extracted.
 
 Detailed route (T3 to T5)
------------------------
+-------------------------
 
 T3's detailed route did not converge: after 27 minutes it still had 215 to 600 markers,
 shorts and spacing on every layer, with restarts, and we stopped it. Its placement came
