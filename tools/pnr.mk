@@ -24,6 +24,9 @@ PLACED_DEF_cyllene_p2pc := $(TOP_DIR)/place/placed.def
 FINAL_DEF_p2pc_slice := $(SLICE_DIR)/route/p2pc_slice.def
 FINAL_DEF_cyllene_p2pc := $(TOP_DIR)/route/cyllene_p2pc.def
 SLICE_LEF := $(SLICE_DIR)/place/p2pc_slice.lef
+# the routed top is drawn with the routed slice's abstract
+TOP_LEFS_ROUTED = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(SLICE_DIR)/route/p2pc_slice.lef
 SLICE_LIB := $(SLICE_DIR)/place/p2pc_slice_ss.lib
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
@@ -73,6 +76,21 @@ doc/images/%_placed.png: $(BUILD)/%/place/placed.png
 	mkdir -p $(@D)
 	cp $< $@
 
+# pictures of the routed levels
+# $(1) level, $(2) its LEF files, $(3) full width, $(4) committed width
+define routed_image
+$(BUILD)/$(1)/route/routed.png: $(BUILD)/$(1)/route/$(1).def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(2)" DEF=$$< IMAGE=$$(@D)/routed_full.png WIDTH=$(3) \
+	  $$(IMAGE_TOOL) -exit scripts/layout_image.tcl > $$(@D)/image.log 2>&1 || { tail -20 $$(@D)/image.log; exit 1; }
+	$$(IMAGE_SCALER) $$(@D)/routed_full.png -resize $(4)x -colors 16 $$@
+endef
+$(eval $(call routed_image,p2pc_slice,$(SLICE_LEFS),1000,400))
+$(eval $(call routed_image,cyllene_p2pc,$(TOP_LEFS_ROUTED),3200,1200))
+
+doc/images/%_routed.png: $(BUILD)/%/route/routed.png
+	mkdir -p $(@D)
+	cp $< $@
+
 # floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
 
@@ -83,7 +101,8 @@ place-slice: $(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/p2pc_slice.lef
 views-slice: $(SLICE_DIR)/place/p2pc_slice.lef
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 place-top: $(TOP_DIR)/place/placed.odb
-layout-images: doc/images/p2pc_slice_placed.png doc/images/cyllene_p2pc_placed.png
+layout-images: doc/images/p2pc_slice_placed.png doc/images/cyllene_p2pc_placed.png \
+  doc/images/p2pc_slice_routed.png doc/images/cyllene_p2pc_routed.png
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
