@@ -466,6 +466,14 @@ The height is the slice's 254 um, the north routing strip of 25 um and the core 
 The width is then 2.5 times the height, about 703 um. The walker column needs at least 155 um for its macros and
 channels, and it takes whatever the outline leaves beyond that, about 169 um.
 
+As built with five banks (top layout run T10), the slice is 132.25 x 288.36 um and the die 788.8 x 315.5 um, still
+2.5:1. The walker's side channels are 20 um wide, because 10 um mouths into the strip left 253 router markers.
+The 12 um channels between slices have no cell rows, and each slice keeps a 2 um band free of cells on its open
+sides. The west pins stand in the top 120 um of the west edge, with the ``reg_clk`` flops at the top of the west
+column, so that the register crossing runs along the strip and not under the slices. The two SRAMs of each stack,
+in the slice and in the walker column, stand 1.08 um (four rows) apart, which keeps the router clear of the
+lower macro's obstruction at their lowest pins.
+
 Slice outline
 ~~~~~~~~~~~~~
 
@@ -564,8 +572,9 @@ The slices have M1 and M2 rails following the cell rows, and M5 and M6 straps (f
 0.288 um wide, each at a 5.4 um pitch), with their supply pins on M6. The SRAMs connect from their M4 pins to
 the M5 straps above them. The top has the same rails and straps in its own areas, and M7 straps over the whole
 die at a 10.8 um pitch, joined to the slices' M6 pins wherever they cross. M8 and M9 form a mesh that only
-carries power (first cut: 1.6 um straps at a 21.6 um pitch). It is fed from a bump array on M9 at a 40 um pitch,
-VDD and VSS alternating, 17 x 7 = 119 bumps over 703 x 281 um.
+carries power (first cut: 1.6 um straps at a 21.6 um pitch; as built, a 20 um pitch with a VDD and VSS pair
+under each bump column). It is fed from a bump array on M9 at a 40 um pitch, VDD and VSS alternating, 17 x 7 = 119
+bumps centred on the die.
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The top gets 2%
 for the path from the bumps through M9, M8 and M7 to the slices' M6 pins, since it carries the whole die's
