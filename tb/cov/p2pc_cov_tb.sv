@@ -840,8 +840,8 @@ module p2pc_cov_tb;
   endtask
 
   // one hot requester's list, as the stimulus plans it for the first few
-  task automatic plan_hot_one(int i);
-    stim.plan_requester(stim.hot_requester(i), 0, 16 + 8 * i, 2);
+  task automatic plan_hot_one(int i, int count = 2);
+    stim.plan_requester(stim.hot_requester(i), 0, 16 + 8 * i, count);
     stim.plan_range_entry(16 + 8 * i, stim.range_word(stim.hot_requester(i), stim.hot_page(i, 0), stim.hot_page(i, 12'h7FF),
                                                       stim.hot_peer(i), 1, 1, 1));
     stim.plan_range_entry(17 + 8 * i, stim.range_word(stim.hot_requester(i), stim.hot_page(i, 12'h900), stim.hot_page(i, 12'hFFF),
@@ -1128,13 +1128,59 @@ module p2pc_cov_tb;
     wait_quiet();
   endtask
 
+  // Two ranges in every set of every bank, one hot requester a bank, then a fence of all pages for each.
+  // Every probe after the completions must walk, so a set or way that a kill scan fails to clear, or a
+  // valid bit that sets itself, shows as a hit.
+  task automatic set_sweep();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 64; k++) begin
+        for (int i = 0; i < BANKS; i++) begin
+          for (int s = 0; s < 4; s++) begin
+            send(2 * s, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, k), 0, 4, 0));
+            send(2 * s + 1, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, 12'h900 + k), 0, 4, 0));
+          end
+        end
+      end
+      wait_quiet();
+      if (pass == 0) begin
+        for (int i = 0; i < BANKS; i++) begin
+          send_invalidation(stim.inv_command(8'h40 + i, stim.hot_requester(i), 52'd0, 0, 0));
+          wait_invalidation(2000);
+        end
+        wait_quiet();
+      end
+    end
+  endtask
+
   task automatic test_fence_edges();
+    localparam logic [PAGE_W-1:0] ELEVEN_GROUP_LIMIT = 52'h0_0FFF_FFFF_FFFF;
     logic [PAGE_W-1:0] probes[$];
     logic [31:0]       value;
     plan_edges();
-    start(2, 1);
+    for (int i = 0; i < BANKS; i++) begin
+      plan_hot_one(i, 3);
+      stim.plan_range_entry(18 + 8 * i, stim.range_word(stim.hot_requester(i), ELEVEN_GROUP_LIMIT - 52'hFF, ELEVEN_GROUP_LIMIT,
+                                                        (i + 5) % 8, 1, 1, 1));
+    end
+    program_tables();
+    set_enable(1);
     retire_min = 1;
     retire_max = 8;
+    set_sweep();
+
+    // a request that crosses from a cached range's last page, with a carry through eleven 4-bit groups
+    for (int i = 0; i < BANKS; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        send(2 * s + i % 2, stim.checked_header(stim.hot_requester(i), ELEVEN_GROUP_LIMIT, 0, 4, 0));
+      end
+    end
+    wait_quiet();
+    for (int i = 0; i < BANKS; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        send(2 * s + i % 2, stim.checked_header(stim.hot_requester(i), ELEVEN_GROUP_LIMIT, 12'hFFC, 2, 0));
+      end
+    end
+    wait_quiet();
 
     // a page range whose last page carries into bit 16
     probes = '{52'hF_FFF7, 52'hF_FFF8, 52'h10_0000, 52'h10_0007, 52'h10_0008, 52'h10_000F};
