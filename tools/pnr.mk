@@ -5,8 +5,10 @@ PNR_RUN = $(PNR) -exit
 IMAGE_TOOL ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
-# threads of each layout session; a run repeats exactly only at the same count
+# threads of each layout session; a run repeats exactly only at the same count, so each level keeps
+# the count that its recorded runs were made with
 THREADS ?= 6
+TOP_THREADS ?= 4
 
 BUILD ?= build
 SLICE_NETLIST ?= $(BUILD)/p2pc_slice/synth/p2pc_slice.v
@@ -40,7 +42,7 @@ TOP_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/
 # PLACE_FROM=global or scan starts placement again from that saved step.
 define pnr_step
 	mkdir -p $(dir $(2))
-	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) $(5) \
+	THREADS=$(if $(findstring cyllene_p2pc,$(1)),$(TOP_THREADS),$(THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) $(5) \
 	  $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 

@@ -17,7 +17,7 @@ define step_start
 	@mkdir -p $(dir $(1)) && date +%s > $(1).start
 endef
 define step_time
-	@echo "$(2) $$(( $$(date +%s) - $$(cat $(1).start) )) s at THREADS=$(THREADS)" >> $(STAGE_TIMES); rm -f $(1).start
+	@echo "$(2) $$(( $$(date +%s) - $$(cat $(1).start) )) s at THREADS=$(TOP_THREADS)" >> $(STAGE_TIMES); rm -f $(1).start
 endef
 
 # clock trees, then repair behind them (two sessions, as the port delays follow the tree)
