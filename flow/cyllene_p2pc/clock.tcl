@@ -201,7 +201,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew \
   -clk_nets $tap_nets
 
-# SRAM clock pins onto the leaf net of their nearest flop
+# SRAM clock pins onto the leaf net of their nearest flop of the ungated tree
+# A leaf behind a clock gate would stop the macro's clock with the gate, so only flops on nets
+# reached from the clock port through buffers alone are taken.
+set ungated [dict create]
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  dict set ungated [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
 set flops [lmap cell [all_registers -edge_triggered -cells] {sta::sta_to_db_inst $cell}]
 foreach pin $sram_clocks {
   set where [pin_centre $pin]
@@ -209,6 +223,10 @@ foreach pin $sram_clocks {
   set best 1e9
   foreach flop $flops {
     if {[[$flop getMaster] isBlock]} {
+      continue
+    }
+    set flop_clock [[$flop findITerm CLK] getNet]
+    if {$flop_clock eq "NULL" || ![dict exists $ungated [$flop_clock getName]]} {
       continue
     }
     set distance [point_distance [inst_centre $flop] $where]
