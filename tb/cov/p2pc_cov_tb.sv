@@ -1146,6 +1146,12 @@ module p2pc_cov_tb;
         for (int i = 0; i < BANKS; i++) begin
           send_invalidation(stim.inv_command(8'h40 + i, stim.hot_requester(i), 52'd0, 0, 0));
           wait_invalidation(2000);
+          // A pending scan takes every idle bank cycle, so with the banks idle and nothing to retire the 64 set
+          // reads, the quiet window and the transport both ways fit in 150 cycles.
+          if (inv_done_at - inv_accepted_at > 150) begin
+            model.fail($sformatf("invalidation with idle banks completed %0d cycles after its command, expected 150 at most",
+                                 inv_done_at - inv_accepted_at));
+          end
         end
         wait_quiet();
       end
@@ -1422,6 +1428,12 @@ module p2pc_cov_tb;
       core_reset_pulse(core_reset_min_cycles());
       reg_reset_pulse(reg_reset_min_cycles());
     join
+
+    // test_mode takes the synchronizers out, so rst_n alone still clears every port
+    test_mode = 1'b1;
+    core_reset_pulse(core_reset_min_cycles());
+    wait_cycles(4);
+    test_mode = 1'b0;
     set_enable(1);
     for (int p = 0; p < 8; p++) begin
       send(p, stim.checked_header(stim.hot_requester(p % 2), stim.hot_page(p % 2, 3), 0, 4, 0));
