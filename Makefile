@@ -64,6 +64,15 @@ own-checks:
 	$(LISTED_MISS) checks/flat-timing/cyllene_p2pc signoff/pending $(MAKE) --no-print-directory check-flat-timing || status=1; \
 	exit $$status
 
+# the floorplan and scan check of each placed level, under the same rule
+.PHONY: floorplan-checks
+floorplan-checks:
+	@status=0; \
+	for level in slice top; do \
+	  $(LISTED_MISS) checks/floorplan/$$level signoff/pending $(MAKE) --no-print-directory check-floorplan-$$level || status=1; \
+	done; \
+	exit $$status
+
 # Each check fails on its bad case, and the pending list's rule fails an unlisted miss and a listed pass.
 own-checks-fails: checks-fail
 	@if $(LISTED_MISS) checks/other/p2pc_slice tests/cases/listed_miss_bad/pending false; then \
@@ -104,7 +113,7 @@ layout-checks-top: $(FINAL_DEF_cyllene_p2pc)
 # later ones from reporting.
 CI_FUNCTION := bench mutants coverage
 CI_LAYOUT := synth-slice place-slice route-slice views-slice-final gds-slice synth-top place-top route-top gds-top \
-  early check-floorplan check-floorplan-fails own-checks own-checks-fails equivalence layout-checks
+  early floorplan-checks check-floorplan-fails own-checks own-checks-fails equivalence layout-checks
 CI_DIR = $(BUILD)/ci
 
 .PHONY: ci ci-lane
