@@ -1,9 +1,12 @@
 Runs
 ====
 
-Each row is a run that decided something. Placement figures are at SS in ``func`` with scan flops,
-clock gates, 5% derates and 21 ps uncertainty, ideal clocks and placement-estimated wires. No level has
-been clock-tree built at the top, routed or signed off yet, so overflow and DRC counts are not measured.
+Each row is a run that decided something. Figures are at SS in ``func`` with scan flops, clock gates,
+5% derates and 21 ps uncertainty: placement figures with ideal clocks and placement-estimated wires,
+routed figures with propagated clocks and extracted wires, and hold at the worse of SS and FF where the
+flow times both. The records of each level's layout runs are in ``slice_layout.rst`` and
+``top_layout.rst``, those of the top's RTL timing runs in ``top_timing.rst``. ``signoff.csv`` holds the
+figures of the last whole sign-off run of each level, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +51,54 @@ been clock-tree built at the top, routed or signed off yet, so overflow and DRC 
      - -8
      - 34,015
      - 6,067
+   * - 5 (T6 in top_timing.rst)
+     - top, c025f2c, RTL frozen
+     - placed
+     - -319
+     - -3.32
+     -
+     - about 37,000
+     -
+   * - 6 (L8 in slice_layout.rst)
+     - slice, 2a4565e
+     - routed, GDS, views; overflow 0, router DRC 0
+     - +7
+     - 0.00
+     - +9 (FF)
+     - 82,401
+     - 12,217
+   * - 7 (T10 in top_layout.rst)
+     - top, 624f186
+     - routed, GDS; overflow 0, router DRC 0
+     - -273
+     - -42.1
+     - -99
+     - 41,833 after the tree
+     - 7,294 after the tree
+   * - 7a (T11)
+     - top, 528d668, from committed files
+     - routed, GDS; overflow 0, router DRC 0
+     - -478
+     - -61.2
+     - -78
+     - 42,672 after the tree
+     - 7,356 after the tree
+   * - 8 (S1)
+     - slice, layout L7, 85ed593 RTL
+     - whole sign-off
+     - +29
+     -
+     - +5
+     - 81,019
+     - 12,091
+   * - 9 (S2)
+     - slice, layout L8, 2a4565e
+     - whole sign-off
+     - +15.9
+     -
+     - +6.4
+     - 82,401
+     - 12,217
 
 Run 1 and 3: choice of BANKS
 ----------------------------
@@ -70,9 +121,44 @@ stages in the north strip took the top from -225 to -147 ps. The fixes that foll
 the invalidation pins or a second transport stage for the far slices, and a pipelined read multiplexer and
 range compare. Not done yet, so the -35 ps bar at placement is unmet at the top.
 
+Runs 5 to 7: the top after the RTL changes
+------------------------------------------
+
+The RTL changes of run 5 (split range compare, registered read path, invalidation port in the east, a second
+transport stage to the far slices) took the paths of run 4 off the worst list, but the placer then drew the
+registers of each long chain together at one end, so the whole distance fell on one hop (``top_timing.rst``).
+The routed top of run 7 has its own clock trunk (skew 82 ps over all leaves, branch means within 56 ps) and
+routes clean, but misses setup by 273 ps on 300 to 600 um wires between the transport stages, the slices, the
+register block and the invalidation port. These need placement regions for the register chains or more RTL
+stages; the RTL is frozen, so the next change needs the reason of this run.
+
+Run 7a: SRAM clocks at the top, and the layout CI repeats
+--------------------------------------------------------
+
+A whole sign-off run of run 7 found four of the six walker SRAMs clocked behind clock gates: equivalence named
+their clock pins, and every gate-level run of the routed top failed, since a walk then read no range. The top's
+clock step had hung each SRAM on the leaf of its nearest flop, gated or not, as the slice's step once did. It now
+takes only leaves of the ungated tree, and the routed netlist is proved equal to the RTL. Run 7 also came from a
+development folder whose scripts were later changed, so run 7a rebuilt the top from the committed files at four
+threads, as CI does. It routes clean, but its clock skew over all leaves is 209 ps (walker region 160 ps, against
+44 ps in run 7), and setup misses by 478 ps. The SRAM clock buffers on the walker's leaves are the first suspect;
+this was not analysed further. Two earlier whole runs of the top were lost, one stopped by hand once the SRAM
+fault was found and one ended by the kernel's out-of-memory killer while other sign-off runs shared the machine.
+
+Runs 8 and 9: whole sign-off of the slice
+-----------------------------------------
+
+Run 8 took the routed slice of layout run L7. It passed 24 checks and failed placement (52 fence registers
+past the edge of their placement band), electrical (three ports meeting logic with no buffer) and mutants.
+Layout run L8 mended the first two, and run 9 on it passed 26 checks, among them slack (setup +15.9 ps, hold
++6.4 ps over both modes and every corner), clocks, DRC, LVS, IR drop, power (90.5 mW on the workload), bench,
+coverage and gatesim. It failed only mutants: 23 of 30 over all modules (bar 26), while the control-logic bar
+passed. Its figures stand in ``signoff.csv``.
+
 Bench
 -----
 
-``signoff run --only lock,design,bench`` on c829424 and later: 14 of 16 items at the top and 13 of 15 at
-the slice pass; ``test=core_reset`` and ``test=registers`` fail on statistics counter reads (signoff/pending).
-Figures: ``bench_hit_latency_cycles`` 7, ``bench_slice_throughput`` 1.793.
+``signoff run --only lock,design,bench`` on fe17974 and later passes every run at both levels (twelve runs,
+34.6 s together at the top). Figures: ``bench_hit_latency_cycles`` 7, ``bench_slice_throughput`` 1.812.
+The directed bench of seven runs brings coverage to 100% of lines and branches at both levels, with four
+exclusions that state why no input reaches them.

@@ -1,0 +1,17 @@
+name,figure,value
+p2pc_slice,bench_cycles,24022
+p2pc_slice,bench_hit_latency_cycles,7
+p2pc_slice,bench_slice_throughput,1.812
+p2pc_slice,cell_area_um2,12216.5
+p2pc_slice,core_area_um2,37848.8
+p2pc_slice,die_area_um2,38134.5
+p2pc_slice,excepted_endpoints,6
+p2pc_slice,exceptions,6
+p2pc_slice,hold_slack_ns,0.006353
+p2pc_slice,max_delays_ns,0.709
+p2pc_slice,period_ns,0.709
+p2pc_slice,power_mw,90.5053
+p2pc_slice,setup_slack_ns,0.01593
+p2pc_slice,synth_cells,65597
+p2pc_slice,timed_endpoints,65675
+p2pc_slice,wire_length_um,801783

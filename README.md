@@ -8,39 +8,60 @@ and four copies of the hardened partition `p2pc_slice`, one per pair of ports, e
 two 64x256 SRAMs. The design is described in `doc/plan.rst`, its ports and registers in
 `doc/interface.rst`, the review in `doc/design_review.rst`.
 
-![Placed top level](doc/images/cyllene_p2pc_placed.png)
+![Routed top level](doc/images/cyllene_p2pc_routed.png)
 
-The picture is the placed top of run 2 (runs/README.rst), drawn before the change to five banks.
+The picture is the routed top of run 7a (`runs/README.rst`): the four slices, the walker column
+between slices 1 and 2, the north strip with the clock trunk, and the pins on the south edge. The routed slice
+of layout run L8 is in `doc/images/p2pc_slice_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size; neither has a
-clock tree at the top, routing, GDS or a whole sign-off run yet. Open items stand in `signoff/pending`.
+The design is **not signed off**. Both levels are routed at full size with no router violation and streamed to
+GDS, and each has had a whole sign-off run. The slice passes every check of its run but mutants, whose bar
+its newer directed tests now meet. The top misses setup by 478 ps and hold by 78 ps after routing, and its run
+lists those misses with the rest. Every
+open item stands in `signoff/pending`, with its figure.
+
+**RTL freeze** is declared at commit c025f2c. A later RTL change needs its reason from a report, a review or a
+failing test, named in its commit message.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 709 ps | slice WNS +15 ps, top WNS -163 ps at placement (bar for placement: -35 ps) | runs 3, 4 |
-| hold at FF | 0 ps | not measured (no clock tree at the top) | |
-| hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | bench, cc90add |
-| slice throughput | at least 1.7 headers a cycle | 1.793 (`bench_slice_throughput`) | bench, cc90add |
-| slice cells | about 70,000 | 65,159 synthesized, 72,912 placed (BANKS = 5) | run 3 |
-| top cells of its own | about 25,000 | 26,918 synthesized, 34,015 placed | runs 2, 4 |
-| utilization in the slice | 62% within 2 points (routed) | 58.3% placed, sized for routed 62% | run 3 |
-| channels between slices | at most 12 um | 12 um | floorplan |
-| SLVT share | at most 28% | slice 6.9%, top 8.9% placed | runs 3, 4 |
-| spare cells | about 1.5%, every flop within 25 um | slice 1.45%, 20.3 um; top 1.38%, 20.4 um | runs 3, 2 |
-| static IR drop | 1% slice, 2% top | not measured | |
-| scan | full scan, chains in one domain | 8 slice chains on `clk`; top chains 0 to 7 on `clk`, 8 on `reg_clk` | runs 1, 2 |
+| core clock at SS, slice | 709 ps | setup +15.9 ps, hold +6.4 ps over every mode and corner | sign-off run 9 |
+| core clock at SS, top | 709 ps | WNS -478 ps, TNS -61.2 ns, hold -78 ps, routed; clock skew 209 ps | run 7a, sign-off run 10 |
+| placed timing, top (issue bar -35 ps) | WNS at least -35 ps | -319 ps | run 5 |
+| hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off run 9 |
+| slice throughput | at least 1.7 headers a cycle | 1.812 (`bench_slice_throughput`) | sign-off run 9 |
+| slice cells | about 70,000 | 65,597 synthesized, 82,401 routed (BANKS = 5) | sign-off run 9, layout run L8 |
+| top cells of its own | about 25,000 | 28,209 synthesized, 42,672 after the clock tree | run 7a |
+| utilization in the slice | 62% within 2 points (routed) | 59.4% | own check, layout run L8 |
+| channels between slices | at most 12 um | 11.6 um | own check, run 7a |
+| SLVT share | at most 28% of the cells | slice 9.7%, top 32.1% | own check, runs L8 and 7a |
+| spare cells | about 1.5%, every flop within 25 um | slice 1.33%, 19.2 um; top 0.78%, two flops up to 81 um | own check, runs L8 and 7a |
+| static IR drop | 1% slice, 2% top | slice 0.70% (4.9 mV) | sign-off run 9 |
+| power (first cut 53 mW a slice) | | slice 90.5 mW on the workload at TT, 74.2 mW of it in the SRAMs | sign-off run 9 |
+| scan | full scan, chains in one domain | 8 slice chains of 1,874 to 1,875 flops; top chains 0 to 7 of 8,760 to 8,765 flops, chain 8 of 88; every bit flushed | own check |
+| four-state reset | no control output unknown after reset | none at either level | own check |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off run 9 |
+| mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 15 of 20 with the newer directed tests (23 and 15 in sign-off run 9) | mutant run on 4acd592 |
 
 ## Building and testing
 
-The test command, which CI runs, is `make ci`: the sign-off command's `lock,design,bench` checks at both
-levels, synthesis and placement of both levels at full size, the early sign-off run on each placed DEF,
-the floorplan and scan check (`scripts/check_floorplan.py`, which `make check-floorplan-fails` shows
-failing on a bad case), and equivalence of each level's placed netlist with its RTL. `make model` runs the
-two Murphi models (outside CI). `make signoff` is written but has not been run, since routing is not built.
+The test command, which CI runs, is `make ci`. It runs two lanes side by side. The function lane runs the
+sign-off command's bench, mutant and coverage checks at both levels. The layout lane builds both levels from RTL
+through the clock trees, detailed routing and GDS at full size, runs the early sign-off on each placed DEF, the
+floorplan and scan check, the project's own checks (`make own-checks`, each shown failing on its bad case by
+`make own-checks-fails`), the equivalence of each routed netlist with its RTL, and the sign-off command's
+constraint, macro, supply, routing and slack checks on both routed levels. A failure that `signoff/pending`
+lists passes; any other fails the run. `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
+each, the slice first, then the own checks. `make model` runs the two Murphi models (outside CI).
+
+The project's own checks cover what the sign-off command does not measure: utilization and channels, SLVT share,
+spare cells, a scan flush of every chain on each level's routed netlist, a four-state reset check of the RTL, and
+flat timing of the top with the four slices' netlists and parasitics at SS and FF in both modes. No constraint
+limits slew on clock paths, so no clock-pin slew script is needed.
 
 The project needs the machine's `signoff` command (its sign-off), and the team's synthesis, layout,
-simulation and equivalence tools with OpenROAD and the ASAP7 platform of OpenROAD-flow-scripts; `tools/`
-holds all that names those tools, with their versions in `tools/README.rst`. Make `build/` a link to a
-folder under /var/cache before building.
+simulation and equivalence tools with OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts;
+`tools/` holds all that names those tools, with their versions and steps in `tools/README.rst`. Make `build/` a
+link to a folder under /var/cache before building.
