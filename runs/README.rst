@@ -99,6 +99,14 @@ figures of the last whole sign-off run of each level, written by the sign-off co
      - +6.4
      - 82,401
      - 12,217
+   * - 10 (S3)
+     - top, run 7a, 528d668
+     - whole sign-off
+     - -490
+     -
+     - -127 (FF)
+     - 42,672 after the tree
+     - 9,704
 
 Run 1 and 3: choice of BANKS
 ----------------------------
@@ -154,6 +162,21 @@ Layout run L8 mended the first two, and run 9 on it passed 26 checks, among them
 +6.4 ps over both modes and every corner), clocks, DRC, LVS, IR drop, power (90.5 mW on the workload), bench,
 coverage and gatesim. It failed only mutants: 23 of 30 over all modules (bar 26), while the control-logic bar
 passed. Its figures stand in ``signoff.csv``.
+
+Run 10: whole sign-off of the top
+---------------------------------
+
+Run 10 took the routed top of run 7a with the slice of run 9 as its hardened block. It passed 22 checks, among
+them equivalence and the RTL match (once the SRAM clocks were mended), gatesim, bench, coverage, mutants,
+crossings, routing, LVS, constraints and exceptions. It failed slack (setup -490 ps at SS, hold -127 ps at FF),
+clocks (port registers up to 164 ps from the mean arrival, 28 clock pins over 60 ps of slew at TT), electrical
+(1,385 south pins with no port buffer, 332 scan-enable pins over the slew limit), DRC (928 M4 spacing markers in
+the sampled windows, not yet traced), and levels, because the slice's own run did not say PASS. Power and IR
+stopped on a configuration error (a macro power named for the slices' SRAMs, which the top does not place); the
+configuration was mended and the two checks were run again on their own: power passes (427 mW on the
+workload, each slice counted with its own run's 90.5 mW), and IR fails with 3.97% of drop on VSS at the clock
+buffers of the east column, beyond the bump array's last column (limit 2%). Every miss stands in
+``signoff/pending``.
 
 Bench
 -----

@@ -28,7 +28,7 @@ failing test, named in its commit message.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 709 ps | setup +15.9 ps, hold +6.4 ps over every mode and corner | sign-off run 9 |
-| core clock at SS, top | 709 ps | WNS -478 ps, TNS -61.2 ns, hold -78 ps, routed; clock skew 209 ps | run 7a, sign-off run 10 |
+| core clock at SS, top | 709 ps | routed: WNS -478 ps, TNS -61.2 ns, clock skew 209 ps; sign-off: setup -490 ps at SS, hold -127 ps at FF | run 7a, sign-off run 10 |
 | placed timing, top (issue bar -35 ps) | WNS at least -35 ps | -319 ps | run 5 |
 | hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off run 9 |
 | slice throughput | at least 1.7 headers a cycle | 1.812 (`bench_slice_throughput`) | sign-off run 9 |
@@ -38,12 +38,18 @@ failing test, named in its commit message.
 | channels between slices | at most 12 um | 11.6 um | own check, run 7a |
 | SLVT share | at most 28% of the cells | slice 9.7%, top 32.1% | own check, runs L8 and 7a |
 | spare cells | about 1.5%, every flop within 25 um | slice 1.33%, 19.2 um; top 0.78%, two flops up to 81 um | own check, runs L8 and 7a |
-| static IR drop | 1% slice, 2% top | slice 0.70% (4.9 mV) | sign-off run 9 |
-| power (first cut 53 mW a slice) | | slice 90.5 mW on the workload at TT, 74.2 mW of it in the SRAMs | sign-off run 9 |
+| static IR drop | 1% slice, 2% top | slice 0.70% (4.9 mV); top 3.97% at the east column | sign-off run 9, power run of the top |
+| power (first cut 53 mW a slice) | | slice 90.5 mW on the workload at TT, 74.2 mW of it in the SRAMs; die 427 mW | sign-off run 9, power run of the top |
 | scan | full scan, chains in one domain | 8 slice chains of 1,874 to 1,875 flops; top chains 0 to 7 of 8,760 to 8,765 flops, chain 8 of 88; every bit flushed | own check |
 | four-state reset | no control output unknown after reset | none at either level | own check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off run 9 |
-| mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 15 of 20 with the newer directed tests (23 and 15 in sign-off run 9) | mutant run on 4acd592 |
+| mutants (top: passes, sign-off run 10) | 26 of 30, 14 of 20 in control | slice 27 of 30 and 15 of 20 with the newer directed tests (23 and 15 in sign-off run 9) | mutant run on 4acd592 |
+
+The main open items are the top's timing (long wires in one cycle between the transport stages, the slices,
+the register block and the invalidation port, and 209 ps of clock skew), the top's port buffers under the
+slices, 928 M4 spacing markers in the top's GDS, the top's IR drop (3.97% against 2% at the east column), the top's SLVT and spare shares, and the slice's utilization
+(59.4%). The slice has not been run whole again since its newer directed tests, so the top's levels check stays
+open. Each is in `signoff/pending` with its figure.
 
 ## Building and testing
 
