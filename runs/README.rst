@@ -185,3 +185,24 @@ Bench
 34.6 s together at the top). Figures: ``bench_hit_latency_cycles`` 7, ``bench_slice_throughput`` 1.812.
 The directed bench of seven runs brings coverage to 100% of lines and branches at both levels, with four
 exclusions that state why no input reaches them.
+
+Mutants
+-------
+
+The mutant check of the slice on 4acd592 (``--only mutants``, 879 s at four cores) catches 27 of 30 over all
+modules and 15 of 20 in control logic, both above their bars, after directed cases that fill every set of every
+bank, fence all pages and probe each set, cross a cached range's last page with a carry through eleven groups,
+time the fences' kill scans with the banks idle, and reset the core with ``test_mode`` set. The top's check passed
+in sign-off run 10. Survivors left at the slice, and why:
+
+- 0 (``fence_done`` held a cycle after ``fence_lift``): the fence control reads ``fence_done`` only in its wait
+  state, at least 12 cycles after a ``fence_start``, so no top-level test can see the extra cycle.
+- 108 (``scan_running`` stuck at 1): ``scan_done`` is read only together with ``fence_active`` and
+  ``scan_started``, so this is taken as equivalent at the slice's ports; the proof was not decided.
+- 22 (a pseudo-LRU update of one set): it shows only if that set's fill update is the last before the next fill
+  chooses its victim; no test aims at it yet.
+- 91, 97, 100 (fill cancel at ``fence_start``): they need a fill of the fenced requester in one exact engine state
+  at ``fence_start`` in a loaded bank, which the directed fence-cancel run aims at but does not reach.
+
+The slice has not been signed off whole with these tests, so sign-off run 9's figure (23 of 30) still stands
+there.
