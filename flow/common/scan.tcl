@@ -22,6 +22,23 @@ proc port_net {name} {
   return $net
 }
 
+# Nets of a clock's ungated tree: the root net and every net reached from it through buffers alone
+proc ungated_clock_nets {root} {
+  set tree {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $tree
+}
+
 # Cell area that the swap adds, for sizing the floorplan before it is done
 proc scan_area_added {} {
   set db [ord::get_db]

@@ -205,16 +205,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # A leaf behind a clock gate would stop the macro's clock with the gate, so only flops on nets
 # reached from the clock port through buffers alone are taken.
 set ungated [dict create]
-set nets [list $clock_net]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
+foreach net [ungated_clock_nets $clock_net] {
   dict set ungated [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
 }
 set flops [lmap cell [all_registers -edge_triggered -cells] {sta::sta_to_db_inst $cell}]
 foreach pin $sram_clocks {

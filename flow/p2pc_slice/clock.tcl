@@ -42,10 +42,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # Leaf buffers of the ungated tree: drivers of flop clock nets reached from the clock port
 # through buffers alone
 set leaves {}
-set nets [list [port_net $scan_clock]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
+foreach net [ungated_clock_nets [port_net $scan_clock]] {
   set has_flop 0
   set driver ""
   foreach iterm [$net getITerms] {
@@ -53,8 +50,6 @@ while {[llength $nets] > 0} {
     set master [$inst getMaster]
     if {[$iterm isOutputSignal]} {
       set driver $inst
-    } elseif {[regexp {^BUFx} [$master getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
       set has_flop 1
     }
