@@ -55,22 +55,19 @@ model:
 # listed check that passes fails, so that its row comes out.
 OWN_CHECKS := utilization slvt spares scan-flush reset
 LISTED_MISS := scripts/listed_miss.sh
-.PHONY: own-checks own-checks-fails
+# $(1) the row's key, $(2) the check's target
+listed_check = $(LISTED_MISS) $(1) signoff/pending $(MAKE) --no-print-directory $(2) || status=1;
+.PHONY: own-checks own-checks-fails floorplan-checks
 own-checks:
 	@status=0; \
-	for check in $(OWN_CHECKS); do for level in p2pc_slice cyllene_p2pc; do \
-	  $(LISTED_MISS) checks/$$check/$$level signoff/pending $(MAKE) --no-print-directory check-$$check-$$level || status=1; \
-	done; done; \
-	$(LISTED_MISS) checks/flat-timing/cyllene_p2pc signoff/pending $(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(foreach check,$(OWN_CHECKS),$(foreach level,p2pc_slice cyllene_p2pc,$(call listed_check,checks/$(check)/$(level),check-$(check)-$(level)))) \
+	$(call listed_check,checks/flat-timing/cyllene_p2pc,check-flat-timing) \
 	exit $$status
 
 # the floorplan and scan check of each placed level, under the same rule
-.PHONY: floorplan-checks
 floorplan-checks:
 	@status=0; \
-	for level in slice top; do \
-	  $(LISTED_MISS) checks/floorplan/$$level signoff/pending $(MAKE) --no-print-directory check-floorplan-$$level || status=1; \
-	done; \
+	$(foreach level,slice top,$(call listed_check,checks/floorplan/$(level),check-floorplan-$(level))) \
 	exit $$status
 
 # Each check fails on its bad case, and the pending list's rule fails an unlisted miss and a listed pass.
