@@ -68,26 +68,21 @@ $(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/placed.def &: $(TOP_DIR)/floorplan/
 # pictures, drawn from the DEF by the open tool without a window at a width where the cells
 # show, then scaled down to a small file
 IMAGE_SCALER ?= magick
-%/placed.png: %/placed.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(if $(findstring cyllene,$*),$(TOP_LEFS),$(SLICE_LEFS))" DEF=$*/placed.def \
-	  IMAGE=$*/placed_full.png WIDTH=$(if $(findstring cyllene,$*),3200,1000) \
-	  $(IMAGE_TOOL) -exit scripts/layout_image.tcl > $*/image.log 2>&1 || { tail -20 $*/image.log; exit 1; }
-	$(IMAGE_SCALER) $*/placed_full.png -resize $(if $(findstring cyllene,$*),1200x,400x) -colors 16 $@
+# $(1) picture, $(2) its DEF, $(3) LEF files, $(4) full width, $(5) committed width
+define layout_image
+$(1): $(2) scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(3)" DEF=$$< IMAGE=$$(basename $$@)_full.png WIDTH=$(4) \
+	  $$(IMAGE_TOOL) -exit scripts/layout_image.tcl > $$(@D)/image.log 2>&1 || { tail -20 $$(@D)/image.log; exit 1; }
+	$$(IMAGE_SCALER) $$(basename $$@)_full.png -resize $(5)x -colors 16 $$@
+endef
+$(eval $(call layout_image,$(SLICE_DIR)/place/placed.png,$(SLICE_DIR)/place/placed.def,$(SLICE_LEFS),1000,400))
+$(eval $(call layout_image,$(TOP_DIR)/place/placed.png,$(TOP_DIR)/place/placed.def,$(TOP_LEFS),3200,1200))
+$(eval $(call layout_image,$(SLICE_DIR)/route/routed.png,$(SLICE_DIR)/route/p2pc_slice.def,$(SLICE_LEFS),1000,400))
+$(eval $(call layout_image,$(TOP_DIR)/route/routed.png,$(TOP_DIR)/route/cyllene_p2pc.def,$(TOP_LEFS_ROUTED),3200,1200))
 
 doc/images/%_placed.png: $(BUILD)/%/place/placed.png
 	mkdir -p $(@D)
 	cp $< $@
-
-# pictures of the routed levels
-# $(1) level, $(2) its LEF files, $(3) full width, $(4) committed width
-define routed_image
-$(BUILD)/$(1)/route/routed.png: $(BUILD)/$(1)/route/$(1).def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(2)" DEF=$$< IMAGE=$$(@D)/routed_full.png WIDTH=$(3) \
-	  $$(IMAGE_TOOL) -exit scripts/layout_image.tcl > $$(@D)/image.log 2>&1 || { tail -20 $$(@D)/image.log; exit 1; }
-	$$(IMAGE_SCALER) $$(@D)/routed_full.png -resize $(4)x -colors 16 $$@
-endef
-$(eval $(call routed_image,p2pc_slice,$(SLICE_LEFS),1000,400))
-$(eval $(call routed_image,cyllene_p2pc,$(TOP_LEFS_ROUTED),3200,1200))
 
 doc/images/%_routed.png: $(BUILD)/%/route/routed.png
 	mkdir -p $(@D)
