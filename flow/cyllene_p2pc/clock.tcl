@@ -82,17 +82,6 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-# Placement regions
-# The strip and east-column regions held the transport and fence flops in place through
-# global placement. They go now, because the legalizer keeps every cell outside a group out
-# of its region, and clock and repair buffers must stand beside those flops.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 direct_port_nets
 
 # SRAM clock pins

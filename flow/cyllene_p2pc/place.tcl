@@ -15,8 +15,22 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set block [ord::get_db_block]
 
 # Global placement
+# The floorplan's regions hold the transport, register-port and invalidation flops in place
+# through global placement. They go as soon as it ends, because the legalizer keeps every cell
+# outside a group out of its region: repair's buffers on the nets of those flops were thrown
+# out of the north strip to the west column and back (placed WNS -1,128 ps with the regions
+# kept through repair, +30 ps without).
 if {$start eq "floorplan"} {
   global_placement -timing_driven -density $density
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
   save_stage $folder global
 }
 
