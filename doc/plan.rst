@@ -493,11 +493,12 @@ walker-facing pins.
    * - cells, 70,000 at about 0.12 um2
      - 8,400 um2
      - first cut
-   * - with scan flops, repair buffers and clock tree (18%) and spares (1.5%)
-     - 10,060 um2
-     - the growth seen from synthesis to the routed layout
+   * - with scan flops, repair buffers and clock tree (13%) and spares (1.5%)
+     - 9,630 um2
+     - the growth seen from synthesis to the routed layout (18% was assumed first, and the routed slice
+       then stood at 59.4%)
    * - area for cells at 62% utilization
-     - 16,230 um2
+     - 15,540 um2
      -
    * - macro column, 4 x 46.8 tall and 33.25 wide
      - 187.2 x 33.25 um
@@ -506,10 +507,10 @@ walker-facing pins.
      - 191.2 x 35.25 um
      - 6,740 um2 each
    * - core area, cells and two columns
-     - 29,710 um2
+     - 29,020 um2
      -
    * - outline at a height to width of 251:116
-     - 117 x 254 um
+     - 116 x 251 um
      - rounded to rows and sites
 
 The centre between the two columns, about 47 um wide, holds the bank pipelines. What is left of the height

@@ -97,6 +97,9 @@ read_sdc $sdc
 detailed_placement
 estimate_parasitics -placement
 puts [format "placement: worst slack after repair_design %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+# At the default price of area the repair stopped at -53 ps while the rows still had room,
+# so a percent of the period is bought for up to 20% of cell area.
+set_opt_config -area_per_period 20
 repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement

@@ -27,7 +27,7 @@ source [file join $root flow common routing.tcl]
 # floorplan
 set site asap7sc7p5t
 set utilization 0.62
-set growth 0.18
+set growth 0.13
 set spare_share 0.015
 set aspect [expr {251.0 / 116.0}]
 set macro_halo 2.0
