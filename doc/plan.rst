@@ -549,7 +549,10 @@ each slice port 2s and then port 2s+1. Each port has its header (``hdrN_valid``,
 (``verdictN_valid``, ``verdictN_data``, ``verdictN_ready``), 173 pins in all. The invalidation pins
 (108) follow east of slice 3. All four slices are placed R0, so their south pins keep the same ascending order and
 sit directly above the top's pins. A slice has 346 south pins on 117 um, a pitch of 0.34 um, about one in seven
-M5 tracks. The register port, clocks, resets and scan pins are on the west edge.
+M5 tracks. Every switching port must meet a buffer, so the slices stand 3.24 um above the core's lower edge, on a
+band of four cell rows (1.08 um) that holds one BUFx2 (0.27 um wide) under each south pin, and the 2 um halo. The
+346 buffers of a slice take about 93 um of the band's 4 x 130 um. The register port, clocks, resets and scan pins
+are on the west edge.
 
 A slice has all its other pins on its north edge, under the strip: the walk and fill pins west of the clock
 pin, which sits in the middle, and the fence, events, enable, reset and scan pins east of it, about 420 in all.
@@ -574,8 +577,9 @@ The slices have M1 and M2 rails following the cell rows, and M5 and M6 straps (f
 the M5 straps above them. The top has the same rails and straps in its own areas, and M7 straps over the whole
 die at a 10.8 um pitch, joined to the slices' M6 pins wherever they cross. M8 and M9 form a mesh that only
 carries power (first cut: 1.6 um straps at a 21.6 um pitch; as built, a 20 um pitch with a VDD and VSS pair
-under each bump column). It is fed from a bump array on M9 at a 40 um pitch, VDD and VSS alternating, 17 x 7 = 119
-bumps centred on the die.
+under each bump column). It is fed from a bump array on M9 at a 40 um pitch, VDD and VSS alternating, 19 x 7 = 133
+bumps centred on the die. The first cut had 17 columns, which left 74 um of the die beyond the outer columns, and
+the east column's clock buffers there dropped 3.97% (sign-off run 10); 19 columns leave 34 um.
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The top gets 2%
 for the path from the bumps through M9, M8 and M7 to the slices' M6 pins, since it carries the whole die's

@@ -35,7 +35,11 @@ foreach corner $kit_corners {
     read_liberty {*}$scope [file join $platform lib NLDM $macro.lib]
   }
   foreach view $block_views {
-    read_liberty {*}$scope [dict get $view lib]
+    if {[dict exists $view libs $corner]} {
+      read_liberty {*}$scope [dict get $view libs $corner]
+    } else {
+      read_liberty {*}$scope [dict get $view lib]
+    }
   }
 }
 

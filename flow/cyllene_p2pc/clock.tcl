@@ -3,6 +3,11 @@
 # The step runs in two sessions, because the port delays count from the mean clock arrival
 # at the port registers once the tree is built, and the constraints are read once a session:
 # CLOCK_STEP=tree builds the trees, CLOCK_STEP=repair repairs timing behind them.
+# The tree is balanced at the slow corner alone. Repair behind it also times the fast corner,
+# so that hold is repaired where it is tightest.
+if {$::env(CLOCK_STEP) eq "repair"} {
+  set kit_corners {SS FF}
+}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] port_nets.tcl]
@@ -82,7 +87,7 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-direct_port_nets
+direct_port_nets $port_buffer
 
 # SRAM clock pins
 # They come off the clock while the trees are built and go onto the leaf of the nearest flop
@@ -192,7 +197,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 
 # SRAM clock pins onto the leaf net of their nearest flop of the ungated tree
 # A leaf behind a clock gate would stop the macro's clock with the gate, so only flops on nets
-# reached from the clock port through buffers alone are taken.
+# reached from the clock port through buffers alone are taken. Each macro takes its clock
+# through a buffer of its own, because its 25 fF clock pin on the leaf net made every flop of
+# that leaf up to 100 ps late.
 set ungated [dict create]
 foreach net [ungated_clock_nets $clock_net] {
   dict set ungated [$net getName] 1
@@ -216,7 +223,10 @@ foreach pin $sram_clocks {
       set nearest $flop
     }
   }
-  $pin connect [[$nearest findITerm CLK] getNet]
+  lassign $where x y
+  set name clock_sram_[regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
+  $pin connect [add_clock_buffer $clock_sram_buffer $name \
+    [[$nearest findITerm CLK] getNet] $x $y]
 }
 
 # Balance
@@ -282,7 +292,6 @@ exit
 # Slew and load limits come last, on the nets that the repairs left long.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-report_clock_regions [file join $folder clocked.regions] $regions $slice_delay
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_pin_swap

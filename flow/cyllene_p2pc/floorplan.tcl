@@ -29,17 +29,19 @@ lassign [master_size [lindex $ranges 0]] range_width range_height
 
 # Outline
 # West to east: register and clock column, slices 0 and 1, the walker column, slices 2 and
-# 3, invalidation column. The height is the slices' plus the north strip, and the width
-# follows from the 2.5:1 outline; what is left over widens the walker's middle channel.
+# 3, invalidation column. The height is the slices' plus the north strip and the south band
+# of port buffers, and the width follows from the 2.5:1 outline; what is left over widens the
+# walker's middle channel.
 set walker_width [expr {2 * $macro_halo + 2 * $index_width + 2 * $range_width \
   + 2 * $walker_side_channel + $walker_middle_channel}]
 set least_width [expr {$west_column + 4 * $slice_width + 2 * $slice_channel + $walker_width + $east_column}]
-set die_height [expr {$slice_height + $strip_height + 2 * $core_margin}]
+set row_height 0.27
+set site_width 0.054
+set band_height [expr {$port_band_rows * $row_height + ceil($macro_halo / $row_height) * $row_height}]
+set die_height [expr {$slice_height + $strip_height + $band_height + 2 * $core_margin}]
 set die_width [expr {max($aspect * $die_height, $least_width + 2 * $core_margin)}]
 set die_height [expr {$die_width / $aspect}]
 
-set row_height 0.27
-set site_width 0.054
 set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height))}]
 set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
@@ -49,6 +51,7 @@ align_tracks
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / 1000.0}]
 set core_y [expr {[$core yMin] / 1000.0}]
+set slice_y [expr {$core_y + $band_height}]
 set core_right [expr {[$core xMax] / 1000.0}]
 set walker_width [expr {$walker_width + ($core_right - $core_x) - $least_width}]
 set walker_middle_channel [expr {$walker_middle_channel + ($core_right - $core_x) - $least_width}]
@@ -56,7 +59,8 @@ puts [format "floorplan: die %.2f x %.2f um, slices %.2f x %.2f um, walker colum
   $die_width $die_height $slice_width $slice_height $walker_width]
 
 # Slices and walker column
-# All slices are R0 so that their south pins keep the ascending order. The SRAMs hang from
+# All slices are R0 so that their south pins keep the ascending order. They stand on the band
+# of rows that holds a buffer for each south pin, with the halo between. The SRAMs hang from
 # the north strip: index macros on the outside with pins facing in, the range table in
 # two stacks whose pins face the middle channel, where the range compare sits. The two
 # macros of a stack stand four rows apart, because a wire to the lowest pin of the upper one
@@ -72,11 +76,11 @@ set third_x [on_grid [expr {$walker_x + $walker_width}]]
 set slice_x [list $first_x [on_grid [expr {$first_x + $slice_width + $slice_channel}]] \
   $third_x [on_grid [expr {$third_x + $slice_width + $slice_channel}]]]
 foreach slice $slices position $slice_x {
-  place_macro -macro_name [$slice getName] -location [list $position $core_y] -orientation R0 -exact
+  place_macro -macro_name [$slice getName] -location [list $position $slice_y] -orientation R0 -exact
   $slice setPlacementStatus FIRM
 }
 
-set macro_top [expr {$core_y + $slice_height - $macro_halo}]
+set macro_top [expr {$slice_y + $slice_height - $macro_halo}]
 set x [expr {$walker_x + $macro_halo}]
 place_macro -macro_name [[lindex $indexes 0] getName] -location [list $x [expr {$macro_top - $index_height}]] -orientation MY
 set x [expr {$x + $index_width + $walker_side_channel}]
@@ -169,7 +173,7 @@ set west_pins [concat reg_req reg_write [port_bits reg_addr*] [port_bits reg_wda
   [port_bits reg_rdata*] reg_clk reg_rst_n clk rst_n test_mode scan_en [port_bits scan_in*] [port_bits scan_out*]]
 # The west pins sit in the upper part of the edge, next to the north strip, because every
 # net between them and the walker column runs east along the strip.
-place_pin_row $west_pins left $west_pin_layer [expr {$core_y + $slice_height - $west_pin_span}] \
+place_pin_row $west_pins left $west_pin_layer [expr {$slice_y + $slice_height - $west_pin_span}] \
   [expr {[$core yMax] / 1000.0 - 2.0}]
 
 # Transport stages

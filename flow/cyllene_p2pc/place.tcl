@@ -67,9 +67,13 @@ if {$start in {floorplan global}} {
 # Repair and legalization
 # Setup repair sizes and buffers only, so every logic cone stays as synthesized for the
 # equivalence check; the slack before it is logged to show what the wires alone cost.
-direct_port_nets
+# The constraints hold the scan enable and test mode by case analysis, which hides the slew
+# of their buffer trees, so they are free while the design is repaired and held again after.
+direct_port_nets $port_buffer
 estimate_parasitics -placement
+unset_case_analysis [get_ports $case_ports]
 repair_design
+read_sdc $sdc
 detailed_placement
 estimate_parasitics -placement
 puts [format "placement: worst slack after repair_design %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]

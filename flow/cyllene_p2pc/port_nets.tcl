@@ -1,9 +1,10 @@
 # Nets from a south pin straight into the slice above it
 
-# A top pin and its slice pin stand a few microns apart with no cell row between them, so a
-# buffer on that net can only stand far away in the walker column, and its wire then runs
-# along the die's edge under the slices. Such buffers are taken out, and the nets are kept
-# from repair. Ports elsewhere, such as the scan inputs on the west edge, keep their buffers.
+# A top pin and its slice pin stand a few microns apart, with only the band of port-buffer rows
+# between them. Each such net gets exactly one buffer in that band, and any other buffer is
+# taken out, because repair would otherwise place it in the walker column and run its wire
+# along the die's edge under the slices. Both nets are kept from repair. Ports elsewhere, such
+# as the scan inputs on the west edge, keep their buffers.
 proc is_plain_buffer {inst} {
   return [regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]
 }
@@ -25,9 +26,14 @@ proc pin_gap {bterm iterm} {
     + abs(([$port yMin] + [$port yMax]) - ([$pin yMin] + [$pin yMax]))) / 2000.0}]
 }
 
-proc direct_port_nets {} {
+proc direct_port_nets {master_name} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set band_y [expr {[$core yMin] + [$master getHeight]}]
+  set reach 8.0
   set kept 0
+  set added 0
   set removed 0
   foreach bterm [$block getBTerms] {
     set port_net [$bterm getNet]
@@ -61,22 +67,40 @@ proc direct_port_nets {} {
       }
       lappend inner_nets $net
     }
-    if {$slice_pin eq "" || [pin_gap $bterm $slice_pin] > 5.0} {
+    if {$slice_pin eq "" || [pin_gap $bterm $slice_pin] > $reach} {
       continue
     }
-    if {[llength $buffers] > 0} {
-      $slice_pin disconnect
-      foreach inst $buffers {
-        odb::dbInst_destroy $inst
-      }
-      foreach inner $inner_nets {
-        odb::dbNet_destroy $inner
-      }
-      $slice_pin connect $port_net
-      incr removed [llength $buffers]
-    }
-    $port_net setDoNotTouch 1
     incr kept
+    if {[llength $buffers] == 1 && [string match port_buffer_* [[lindex $buffers 0] getName]]} {
+      continue
+    }
+    $slice_pin disconnect
+    foreach inst $buffers {
+      odb::dbInst_destroy $inst
+    }
+    foreach inner $inner_nets {
+      odb::dbNet_destroy $inner
+    }
+    incr removed [llength $buffers]
+
+    set name [regsub -all {[\[\]]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set inner [odb::dbNet_create $block port_$name]
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $port_net
+    }
+    $slice_pin connect $inner
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}] $band_y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $port_net setDoNotTouch 1
+    $inner setDoNotTouch 1
+    incr added
   }
-  puts "ports: $kept nets straight from a pin to a slice, $removed buffers taken off them"
+  puts "ports: $kept nets from a pin to a slice with a buffer in the band, $added buffers added, $removed other buffers taken off"
 }

@@ -19,7 +19,8 @@ if {![file exists [file join $slice_folder p2pc_slice.lef]] || ![file exists [fi
 if {[info exists ::env(SLICE_VIEWS)] && $::env(SLICE_VIEWS) ne ""} {
   set slice_folder [file normalize $::env(SLICE_VIEWS)]
 }
-set block_views [list [dict create lef [file join $slice_folder p2pc_slice.lef] lib [file join $slice_folder p2pc_slice_ss.lib]]]
+set block_views [list [dict create lef [file join $slice_folder p2pc_slice.lef] lib [file join $slice_folder p2pc_slice_ss.lib] \
+  libs [dict create SS [file join $slice_folder p2pc_slice_ss.lib] FF [file join $slice_folder p2pc_slice_ff.lib]]]]
 
 # THREADS is pinned by the make recipes, so that a run repeats exactly.
 set_thread_count $::env(THREADS)
@@ -35,6 +36,8 @@ set aspect 2.5
 set core_margin 1.08
 set strip_height 25.0
 set slice_channel 12.0
+# rows under the slices for the buffers of the south pins
+set port_band_rows 4
 set west_column 20.0
 set east_column 20.0
 # The side channels carry the index SRAMs' pin wires up into the strip, where they meet
@@ -48,7 +51,7 @@ set tap_distance 25
 set south_pin_layer M5
 # bump array over the die, VDD and VSS alternating, M9 pads of 16 um
 set bump_pitch 40.0
-set bump_columns 17
+set bump_columns 19
 set bump_rows 7
 set bump_pad 16.0
 set west_pin_layer M4
@@ -64,6 +67,8 @@ set clock_min_layer M4
 
 # placement
 set density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
+set case_ports {scan_en test_mode}
 set scan_chains 8
 set scan_column 10.0
 set sync_first_stage {stage1}
@@ -84,6 +89,7 @@ set spare_least_gates 3
 set clock_trunk_buffer BUFx12f_ASAP7_75t_R
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_sram_buffer BUFx4_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew 30
 set clock_trunk_step 110.0
