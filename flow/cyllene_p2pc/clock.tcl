@@ -289,13 +289,16 @@ exit
 
 # Timing repair
 # Setup is repaired again after hold, whose buffers on paths into the SRAMs take from it.
-# Slew and load limits come last, on the nets that the repairs left long.
+# Slew and load limits come last, on the nets that the repairs left long, with the case
+# analysis on the scan enable and test mode lifted as at placement.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_pin_swap
+unset_case_analysis [get_ports $case_ports]
 repair_design
+read_sdc $sdc
 detailed_placement
 check_placement -verbose
 save_stage $folder clocked

@@ -70,6 +70,7 @@ if {$start in {floorplan global}} {
 # The constraints hold the scan enable and test mode by case analysis, which hides the slew
 # of their buffer trees, so they are free while the design is repaired and held again after.
 direct_port_nets $port_buffer
+puts "placement: [buffer_ports $port_buffer {clk reg_clk}] other ports buffered"
 estimate_parasitics -placement
 unset_case_analysis [get_ports $case_ports]
 repair_design

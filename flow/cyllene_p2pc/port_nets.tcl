@@ -1,10 +1,10 @@
 # Nets from a south pin straight into the slice above it
 
 # A top pin and its slice pin stand a few microns apart, with only the band of port-buffer rows
-# between them. Each such net gets exactly one buffer in that band, and any other buffer is
-# taken out, because repair would otherwise place it in the walker column and run its wire
-# along the die's edge under the slices. Both nets are kept from repair. Ports elsewhere, such
-# as the scan inputs on the west edge, keep their buffers.
+# between them. Each such net gets one buffer in that band as its port buffer, which repair
+# keeps, and buffers that synthesis put there are taken out. Hold buffers that repair adds
+# behind the port buffer also stand in the band. Ports elsewhere, such as the scan inputs on
+# the west edge, get their buffers from buffer_ports.
 proc is_plain_buffer {inst} {
   return [regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]
 }
@@ -71,7 +71,7 @@ proc direct_port_nets {master_name} {
       continue
     }
     incr kept
-    if {[llength $buffers] == 1 && [string match port_buffer_* [[lindex $buffers 0] getName]]} {
+    if {[llength $buffers] > 0 && [string match port_buffer_* [[lindex $buffers 0] getName]]} {
       continue
     }
     $slice_pin disconnect
@@ -99,7 +99,6 @@ proc direct_port_nets {master_name} {
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
     $port_net setDoNotTouch 1
-    $inner setDoNotTouch 1
     incr added
   }
   puts "ports: $kept nets from a pin to a slice with a buffer in the band, $added buffers added, $removed other buffers taken off"

@@ -52,7 +52,9 @@ report_slack $folder global_before_repair
 # where extraction puts them within 65 ps, and hold repair on them added buffers that the
 # routed layout did not need and that cost setup on the invalidation inputs (-295 ps). Hold
 # is repaired behind the tree on placement estimates, and on extracted wires in the ECO.
+unset_case_analysis [get_ports $case_ports]
 repair_design
+read_sdc $sdc
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
