@@ -26,16 +26,10 @@ module p2pc_inv_port
   output logic                 port_rst
 );
 
-  typedef enum logic [1:0] {
-    PORT_IDLE,
-    PORT_BUSY,
-    PORT_DONE
-  } port_state_t;
-
   logic        port_rst_n;
   logic        rst;
-  port_state_t state;
   logic        accept;
+  logic        done_taken;
   logic        ready_n;
   logic        done_valid_n;
   logic [7:0]  done_id_n;
@@ -56,9 +50,14 @@ module p2pc_inv_port
   assign inv_done_valid = !done_valid_n;
   assign inv_done_id = ~done_id_n;
   assign accept = inv_valid && inv_ready;
+  assign done_taken = !done_valid_n && inv_done_ready;
 
+  // The command and its id load in every cycle in which the port is ready, so the valid input,
+  // which arrives late from across the die, reaches none of their enables. A load without a
+  // transfer is never used: the fence control copies the command in the cycle after the
+  // accept, while the port is busy, and the id leaves only with the completion.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (inv_ready) begin
       done_id_n <= ~inv_data[7:0];
     end
   end
@@ -67,48 +66,39 @@ module p2pc_inv_port
     .WIDTH(INV_W - 8)
   ) u_command (
     .clk    (clk),
-    .enable (accept),
+    .enable (inv_ready),
     .scan_en(scan_en),
     .d      (inv_data[INV_W-1:8]),
     .q      (command)
   );
 
   // handshakes
+  // The port is idle while busy is low, waits for the fence control while busy and
+  // done_valid_n are high, and offers the completion while done_valid_n is low. The late inputs
+  // meet these few flops through one or two gates.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= PORT_IDLE;
       ready_n <= 1'b1;
       done_valid_n <= 1'b1;
       command_valid <= 1'b0;
       busy <= 1'b0;
     end else begin
       command_valid <= accept;
-      case (state)
-        PORT_IDLE: begin
-          ready_n <= accept;
-          if (accept) begin
-            busy <= 1'b1;
-            state <= PORT_BUSY;
-          end
-        end
-        PORT_BUSY: begin
-          if (complete) begin
-            done_valid_n <= 1'b0;
-            state <= PORT_DONE;
-          end
-        end
-        PORT_DONE: begin
-          if (inv_done_ready) begin
-            done_valid_n <= 1'b1;
-            ready_n <= 1'b0;
-            busy <= 1'b0;
-            state <= PORT_IDLE;
-          end
-        end
-        default: begin
-          state <= PORT_IDLE;
-        end
-      endcase
+      if (!busy) begin
+        ready_n <= accept;
+      end else if (done_taken) begin
+        ready_n <= 1'b0;
+      end
+      if (accept) begin
+        busy <= 1'b1;
+      end else if (done_taken) begin
+        busy <= 1'b0;
+      end
+      if (busy && done_valid_n && complete) begin
+        done_valid_n <= 1'b0;
+      end else if (done_taken) begin
+        done_valid_n <= 1'b1;
+      end
     end
   end
 
