@@ -17,16 +17,16 @@ cyllene_p2pc,wire_length_um,1.21453e+06
 p2pc_slice,bench_cycles,24022
 p2pc_slice,bench_hit_latency_cycles,7
 p2pc_slice,bench_slice_throughput,1.812
-p2pc_slice,cell_area_um2,12216.5
-p2pc_slice,core_area_um2,37848.8
-p2pc_slice,die_area_um2,38134.5
+p2pc_slice,cell_area_um2,12275.2
+p2pc_slice,core_area_um2,36977.2
+p2pc_slice,die_area_um2,37259.5
 p2pc_slice,excepted_endpoints,6
 p2pc_slice,exceptions,6
-p2pc_slice,hold_slack_ns,0.006353
+p2pc_slice,hold_slack_ns,0.008867
 p2pc_slice,max_delays_ns,0.709
 p2pc_slice,period_ns,0.709
-p2pc_slice,power_mw,90.5053
-p2pc_slice,setup_slack_ns,0.01593
+p2pc_slice,power_mw,90.5723
+p2pc_slice,setup_slack_ns,0.03509
 p2pc_slice,synth_cells,65597
-p2pc_slice,timed_endpoints,65675
-p2pc_slice,wire_length_um,801783
+p2pc_slice,timed_endpoints,65655
+p2pc_slice,wire_length_um,818883
