@@ -179,8 +179,10 @@ place_pin_row $west_pins left $west_pin_layer [expr {$slice_y + $slice_height - 
 # Transport stages
 # A slice's transport stage is the flops that drive or take its north pins, directly or
 # through one gate (the reset gating of the control bits), leaving out the nets that reach
-# ports or other slices (clock, reset, test and scan). All stages are kept in the north strip, free to move along it: a region above
-# each slice alone left the walker side of the far slices' stages 200 ps short.
+# ports or other slices (clock, reset, test and scan). Each slice's stage stays in the strip
+# above it, out to the middle of the channels beside it, because in one region over the whole
+# strip the placer drew them next to the walker column and left the whole way to the far
+# slices' pins on their last hop (-158 ps routed). The middle stages of slices 0 and 3 are free.
 proc stage_flops {net depth} {
   set flops {}
   foreach iterm [$net getITerms] {
@@ -202,11 +204,14 @@ proc stage_flops {net depth} {
   return $flops
 }
 
-set region [odb::dbRegion_create $block transport]
-odb::dbBox_create $region [$core xMin] [[[lindex $slices 0] getBBox] yMax] [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $region transport]
+set reach [expr {int(($slice_channel / 2 - 1.0) * 1000)}]
 foreach slice $slices {
   set box [$slice getBBox]
+  set name transport_[$slice getName]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {max([$box xMin] - $reach, [$core xMin])}] [$box yMax] \
+    [expr {min([$box xMax] + $reach, [$core xMax])}] [$core yMax]
+  set group [odb::dbGroup_create $region $name]
   set members {}
   foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
@@ -224,7 +229,7 @@ foreach slice $slices {
   foreach inst [lsort -unique $members] {
     $group addInst $inst
   }
-  puts "floorplan: [llength [lsort -unique $members]] transport flops of [$slice getName] in the north strip"
+  puts "floorplan: [llength [lsort -unique $members]] transport flops of [$slice getName] in the strip above it"
 }
 
 # Register port
