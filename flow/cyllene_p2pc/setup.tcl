@@ -91,14 +91,19 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_sram_buffer BUFx4_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_skew 30
+# The tree builder keeps 55 ps of its skew limit back for routing; at 30 ps it balanced by
+# depth, and the top's flops stood about 860 ps behind the clock pin. At 65 ps they stand about
+# 735 ps behind it, which takes about 12 ps of derate off every port path at SS.
+set clock_skew 65
 set clock_trunk_step 110.0
 set clock_balance_rounds 8
 # most delay buffers a branch gets in one round of balancing
 set clock_delay_limit 30
 # delay of one of them at SS, as the balance step measured it
 set clock_buffer_delay 32.0
-set hold_margin 10
+# Hold repair behind the tree aims at 0 ps at SS and FF. A 10 ps margin put up to 220 ps of
+# hold buffers on the fence control's sum paths, whose setup then missed by 110 ps.
+set hold_margin 0
 
 # routing and finishing
 # most hold buffers that an ECO round may add, in percent of the instances
