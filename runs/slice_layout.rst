@@ -91,6 +91,15 @@ an estimate there.
      - 0
      - 0
      - 82,401
+   * - L9
+     - outline from 13% growth, placement repair at 20% of area a percent of period
+     - routed, GDS, views
+     - +25.9
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 81,562
 
 L1 and L2: the starting point
 -----------------------------
@@ -187,6 +196,22 @@ closed with less margin (+1.3 ps routed), so setup repair on global routes now a
 target, which gave +7.3 ps after extraction. Sign-off of L8 (``--only slack,electrical,placement``)
 passed all three: setup +15.9 ps and hold +6.4 ps over every mode and corner, no slew, load or
 port-buffer fault, and a legal placement.
+
+L9: utilization and the placed bar
+----------------------------------
+
+L8 routed at 59.4% utilization against 62% within 2 points, because the outline allowed 18% of growth from
+synthesis to the routed layout and routing took about 13%. At placement L8 stood at -46 ps against the -35 ps bar
+of the placed slice: its setup repair stopped at -52.6 ps, and its log said that the rows had room and that the
+default price of area had ended the repair. L9 sizes the outline from 13% growth (core 130.68 x 282.96 um instead of
+132.25 x 286.20) and lets placement repair pay up to 20% of cell area for a percent of the period::
+
+  placed   WNS +9.3 ps   TNS 0      74,191 cells   SLVT 6.9%
+  routed   WNS +25.9 ps  hold +9.9 ps (FF)   0 router violations
+  utilization 62.31% (own check on the routed DEF)
+
+The smaller outline alone, at the default price, placed at +3.2 ps in a trial of its own. The whole sign-off of L9
+(sign-off run 11 in ``README.rst``) passes every check.
 
 Stage times
 -----------

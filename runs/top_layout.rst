@@ -376,3 +376,135 @@ clock tree 11 s, repair behind it 23 s, global route with repair 38 s, detailed 
 25 s. The top takes about 10 minutes from synthesis to the ECO's GDS, well inside CI's 180
 minutes; a detailed route that does not converge (T3, T7) is the risk, and it showed within
 five minutes each time.
+
+Regions, port buffers and the clock tree (T12 to T17)
+-----------------------------------------------------
+
+These runs were made at four threads, in development folders from the committed scripts of the moment and
+then in ``build/cyllene_p2pc``, whose T17 came out byte for byte equal to its trial. Placement figures use
+ideal clocks; routed figures are from the flow's own timer at SS, hold over SS and FF from T13 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS (ps)
+     - routed WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - skew, all leaves (ps)
+   * - T11 (run 7a)
+     - as committed at the start
+     - -1,128
+     - -478
+     - -61.2
+     - -78
+     - 209
+   * - T12
+     - regions released right after global placement (29d5de4)
+     - -34.2
+     - -144
+     - -11.4
+     - -34
+     - 171
+   * - T13
+     - slice L9, band of port buffers, scan-enable slew, SRAM clock buffers, FF hold repair, 19 bump columns
+     - +37.7
+     - -88
+     - -4.8
+     - -45
+     - 123
+   * - T14
+     - a buffer at every other port, hold buffers behind the south port buffers (2b87320)
+     - -14.4
+     - -92
+     - -3.0
+     - -21
+     - 53
+   * - T15
+     - invalidation port RTL (149f139)
+     - +20.9
+     - -158
+     - -10.8
+     - -5
+     - 60
+   * - T16
+     - transport flops in the strip above their own slice (b6cb09d)
+     - +36.5
+     - -63
+     - -6.0
+     - -26
+     - 53
+   * - T17
+     - tree at a 65 ps skew limit, hold repair to 0 ps (bb17f76)
+     - +36.5
+     - -39
+     - -2.8
+     - -27
+     - 57
+
+T12: the regions held the buffers out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placed top of T11 missed by 1,128 ps, and its worst path ran from a transport flop over the strip to the west
+column, down to y = 11 um and back up to slice 0's fill pin through 25 buffers. The legalizer keeps every cell that
+is not in a group out of the group's region, and the regions of the strip, the register port and the invalidation
+port were still standing through placement repair, so repair's buffers on the nets of those flops were thrown out
+of the strip. With the regions released right after global placement, as the slice already did, the same netlist
+placed at -34.2 ps with 35,610 cells instead of 41,094 and 7.1% SLVT instead of 21.3%.
+
+T13 and T14: port buffers, slews and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T13 took the new slice views (L9) and the fixes for what sign-off run 10 had found: a band of four cell rows under
+the slices with a BUFx2 for each of the 1,384 south pins, repair_design with the scan enable's case analysis lifted,
+a buffer of its own for each SRAM clock pin (a 25 fF pin on a leaf net had made that leaf up to 100 ps late), hold
+repair at SS and FF behind the tree, and 19 bump columns. Sign-off's slack, clocks and electrical checks on the
+build of these scripts (routed -101 ps) then found 50 west and east ports with no buffer, hold misses on the
+register inputs (-65 ps at SS, on port nets where no buffer could stand) and on the slices' header and retire inputs
+(-50 ps at FF, 956 endpoints, whose nets were kept from repair), and 198 scan-enable pins still over the slew limit
+after the clock and route steps. T14 buffers every port, lets hold buffers stand behind a south port buffer, and
+lifts the case analysis in every step.
+
+T15 and T16: the transport stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After T14 the worst paths were the invalidation inputs, which T15 mends in the RTL. In T15's placement the placer
+drew all of slice 0's transport flops next to the walker column: its last fill stage stood at x = 275 um on average
+and its walk register at 385 um, over slice 1, while slice 0's pins lie between 20 and 150 um, so the walk request
+crossed 250 um on its first hop (-158 ps). One region over the whole strip gives the placer no reason to spread a
+chain of registers, since any order along the line costs the same wire. T16 gives each slice's stage a region above
+that slice alone, with the middle stages of slices 0 and 3 free, and every flop-to-flop path of the transport meets.
+
+T17: the depth of the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In T16 the top's flops stood about 860 ps behind the clock pin. Port budgets count from the register nearest the
+mean arrival, and on a port path the 5% derates apply to the whole of both clock paths, so each port path lost
+about 85 ps at SS, and hold at FF then called for hold buffers that took the rest of the setup margin at SS. The
+walker region's tree was 10 to 15 levels deep, and its log said that 55 ps of the 30 ps skew limit were kept back
+for routing and that about 65 ps would leave room. At 65 ps the flops stand about 735 ps behind the pin, and the
+invalidation data inputs and the slices' header inputs gain about 45 ps. At 65 ps with a 10 ps hold margin, the hold
+buffers on the fence control's sum paths grew to 220 ps and their setup missed by 110 ps, so hold repair aims at
+0 ps. T17 misses setup only on the invalidation data inputs (-39 ps, behind three or four hold buffers each) and
+hold at SS only on header and tag inputs of the slices (-27 ps).
+
+Tried and not taken
+~~~~~~~~~~~~~~~~~~~
+
+- Clock nets on M4 and M5 alone (on T13): the routed branch means came within 19 ps, against 58 ps, but the estimated
+  latency rose, the balance added delay to every branch, and setup fell to -170 ps.
+- A copy of each clock gate for every cluster of its flops within 60 um (241 copies): the gated trees fell to 110 ps,
+  but the walker region's tree grew from 416 to 606 ps and setup fell to -201 ps. Fifteen copies at 150 um did the
+  same (walker tree 610 ps).
+- Sink clusters of 64 within 60 um, or a slew aim of 60 ps, with buffers at most 80 um apart: -144 and -134 ps.
+- The invalidation flops as a clock branch of their own, with clocks on M4 and M5: -129 ps.
+- The ECO's clock balance on T13: branch means within 21 ps and hold +20 ps at SS, but setup -92 ps and TNS -11.3 ns,
+  because the slices' registers then came before the top's.
+- Delay buffers per branch at each branch's own learned delay: the walker still overshot, since a delay buffer in
+  front of its tap adds more than the first one suggests.
+
+What is left is the tree's latency. Its floor is set by the slices (about 445 ps to their pins plus 285 ps inside)
+and by the far east column, about 800 um of trunk from the west edge. A trunk on M7 and shallower region trees are the
+next steps; the invalidation data inputs would then need no more than one hold buffer.
