@@ -18,9 +18,9 @@ CHECK_ODB_cyllene_p2pc := $(TOP_DIR)/place/placed.odb
 CHECK_SLICE_LEF := $(SLICE_DIR)/place/p2pc_slice.lef
 else
 CHECK_DEF_p2pc_slice := $(SLICE_DIR)/route/p2pc_slice.def
-CHECK_DEF_cyllene_p2pc := $(TOP_DIR)/route/cyllene_p2pc.def
+CHECK_DEF_cyllene_p2pc := $(TOP_DIR)/eco/cyllene_p2pc.def
 CHECK_ODB_p2pc_slice := $(SLICE_DIR)/route/p2pc_slice.odb
-CHECK_ODB_cyllene_p2pc := $(TOP_DIR)/route/cyllene_p2pc.odb
+CHECK_ODB_cyllene_p2pc := $(TOP_DIR)/eco/cyllene_p2pc.odb
 CHECK_SLICE_LEF := $(SLICE_DIR)/route/p2pc_slice.lef
 endif
 CHECK_LEFS_p2pc_slice = $(SLICE_LEFS)

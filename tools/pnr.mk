@@ -24,7 +24,8 @@ PLACED_DEF_p2pc_slice := $(SLICE_DIR)/place/placed.def
 PLACED_DEF_cyllene_p2pc := $(TOP_DIR)/place/placed.def
 # the last layout of each level, which equivalence and the final checks read
 FINAL_DEF_p2pc_slice := $(SLICE_DIR)/route/p2pc_slice.def
-FINAL_DEF_cyllene_p2pc := $(TOP_DIR)/route/cyllene_p2pc.def
+# the top's is the ECO's, which repairs the routed database on its extracted wires
+FINAL_DEF_cyllene_p2pc := $(TOP_DIR)/eco/cyllene_p2pc.def
 SLICE_LEF := $(SLICE_DIR)/place/p2pc_slice.lef
 # the routed top is drawn with the routed slice's abstract
 TOP_LEFS_ROUTED = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
@@ -78,7 +79,7 @@ endef
 $(eval $(call layout_image,$(SLICE_DIR)/place/placed.png,$(SLICE_DIR)/place/placed.def,$(SLICE_LEFS),1000,400))
 $(eval $(call layout_image,$(TOP_DIR)/place/placed.png,$(TOP_DIR)/place/placed.def,$(TOP_LEFS),3200,1200))
 $(eval $(call layout_image,$(SLICE_DIR)/route/routed.png,$(SLICE_DIR)/route/p2pc_slice.def,$(SLICE_LEFS),1000,400))
-$(eval $(call layout_image,$(TOP_DIR)/route/routed.png,$(TOP_DIR)/route/cyllene_p2pc.def,$(TOP_LEFS_ROUTED),3200,1200))
+$(eval $(call layout_image,$(TOP_DIR)/route/routed.png,$(TOP_DIR)/eco/cyllene_p2pc.def,$(TOP_LEFS_ROUTED),3200,1200))
 
 doc/images/%_placed.png: $(BUILD)/%/place/placed.png
 	mkdir -p $(@D)

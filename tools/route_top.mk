@@ -59,9 +59,10 @@ $(TOP_DIR)/%/cyllene_p2pc.gds: $(TOP_DIR)/%/cyllene_p2pc.def $(TOP_FLOW)/gds.py
 	  > $(TOP_DIR)/$*/gds.log 2>&1 || { tail -20 $(TOP_DIR)/$*/gds.log; rm -f $@; exit 1; }
 	$(call step_time,$(TOP_DIR)/$*/gds.log,gds of $*)
 
-# ECO on the routed database, run when the routed top still has violations
+# ECO on the routed database: setup and hold repair on its extracted wires and an incremental
+# route; its database is the top's final one
 TOP_ECO := $(addprefix $(TOP_DIR)/eco/cyllene_p2pc,.odb .def .v .spef)
-$(TOP_ECO) &: $(TOP_DIR)/route/cyllene_p2pc.odb $(TOP_FLOW)/eco.tcl
+$(TOP_ECO) &: $(TOP_DIR)/route/cyllene_p2pc.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/setup.tcl
 	$(call step_start,$(TOP_DIR)/eco/eco.log)
 	$(call pnr_step,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/eco/eco.log,$(TOP_NETLIST),$(TOP_SDC))
 	$(call step_time,$(TOP_DIR)/eco/eco.log,eco)
