@@ -109,7 +109,7 @@ layout-checks-top: $(FINAL_DEF_cyllene_p2pc)
 # that files made by an earlier step are seen by the next, and a failed step does not stop the
 # later ones from reporting.
 CI_FUNCTION := bench mutants coverage
-CI_LAYOUT := synth-slice place-slice route-slice views-slice-final gds-slice synth-top place-top route-top gds-top \
+CI_LAYOUT := synth-slice place-slice route-slice views-slice-final gds-slice synth-top place-top route-top eco-top gds-eco-top \
   early floorplan-checks check-floorplan-fails own-checks own-checks-fails equivalence layout-checks
 CI_DIR = $(BUILD)/ci
 
@@ -148,6 +148,6 @@ signoff-slice:
 	$(MAKE) route-slice views-slice-final gds-slice
 	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) --record
 signoff-top: signoff-slice
-	$(MAKE) synth-top place-top route-top gds-top
+	$(MAKE) synth-top place-top route-top eco-top gds-eco-top
 	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) own-checks

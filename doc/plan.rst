@@ -631,6 +631,12 @@ pins hang on the register tree, not on a separate macro tree. Each SRAM gets its
 buffer of the ungated tree, because a leaf behind a clock gate would stop the macro's clock with the gate and
 one more load on a shared leaf slows its edge.
 
+The depth of the top's tree costs the port paths directly. Port budgets count from the register nearest the mean
+arrival, and the 5% derates apply to the whole of both clock paths of a port path, so every 100 ps of latency
+takes about 10 ps from each port path at SS and adds hold demand at FF. The top's flops stand about 735 ps behind
+the clock pin (top layout run T17), of which the slices' own insertion is 285 ps. The region trees are built at a
+65 ps skew limit, because at 30 ps the tree builder balanced by depth and the latency was about 860 ps.
+
 The clock buffers are LVT. With RVT buffers the slice's tree had about 435 ps of insertion delay, and the 5%
 derate on ten or more unshared stages cost the bank pipeline 9 ps of setup. With LVT buffers the routed slice has
 about 320 ps of insertion and 30 ps of skew (slice layout run L8).
