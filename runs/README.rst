@@ -107,6 +107,22 @@ figures of the last whole sign-off run of each level, written by the sign-off co
      - -127 (FF)
      - 42,672 after the tree
      - 9,704
+   * - 11 (S4)
+     - slice, layout L9, 84c9522
+     - whole sign-off, SIGNOFF PASS
+     - +35.1
+     -
+     - +8.9 (FF)
+     - 81,562
+     - 12,275
+   * - 12 (S5)
+     - top, layout T17 and its ECO, bb17f76 (configuration of 2c77c53)
+     - whole sign-off
+     - -22
+     -
+     - -42 (FF)
+     - 62,868
+     - 8,907
 
 Run 1 and 3: choice of BANKS
 ----------------------------
@@ -206,3 +222,27 @@ in sign-off run 10. Survivors left at the slice, and why:
 
 The slice has not been signed off whole with these tests, so sign-off run 9's figure (23 of 30) still stands
 there.
+
+Run 11: the slice signed off
+----------------------------
+
+Run 11 took the slice of layout L9 (``slice_layout.rst``), whose outline comes from a 13% growth allowance and
+whose placement repair pays more area for speed. Every check passed: slack (setup +35.1 ps, hold +8.9 ps over both
+modes and every corner), clocks, electrical, DRC, LVS, IR drop (0.44%), power (90.6 mW), equivalence, the RTL match,
+bench, gate-level simulation, coverage (100% of lines and branches) and mutants (28 of 30, 16 of 20 in control). Its
+figures stand in ``signoff.csv``.
+
+Run 12: the top with the slice signed off
+-----------------------------------------
+
+Run 12 took the top of layout run T17 after its ECO (``top_layout.rst``), with run 11's slice. It passed 23 checks,
+among them clocks, electrical, power (427 mW), equivalence, the RTL match, gate-level simulation, bench, coverage,
+mutants (27 of 30, 18 of 20 in control), LVS, routing and levels. It failed slack (setup -22 ps at SS on the fence
+control's sum paths, hold -42 ps at FF on 725 endpoints at the slices' inputs), IR (3.69% against 2%) and DRC (910
+M4 spacing markers in 506 sampled windows of 2,528, the first in the walker column's middle channel, not yet
+traced). The electrical, clocks and levels checks failed only because their pending rows no longer matched a
+failure; the rows are gone. The run still read the feed points of the 17-column bump array, because the
+configuration's copy of the generated list had not been brought to 19 columns; IR run alone on the corrected list
+gives 2.77% on VDD at slice 0, where the top's M7 feeds the slice's M6 pins. The first attempt at this run, on the
+routed database without the ECO, was stopped by hand after 18 minutes, once the ECO was taken into the flow.
+

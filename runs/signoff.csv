@@ -2,18 +2,19 @@ name,figure,value
 cyllene_p2pc,bench_cycles,24022
 cyllene_p2pc,bench_hit_latency_cycles,7
 cyllene_p2pc,bench_slice_throughput,1.812
-cyllene_p2pc,cell_area_um2,9704.16
+cyllene_p2pc,cell_area_um2,8906.67
 cyllene_p2pc,core_area_um2,246369
 cyllene_p2pc,die_area_um2,248749
 cyllene_p2pc,excepted_endpoints,380
 cyllene_p2pc,exceptions,15
-cyllene_p2pc,hold_slack_ns,-0.127223
+cyllene_p2pc,hold_slack_ns,-0.042281
 cyllene_p2pc,max_delays_ns,2.127
 cyllene_p2pc,period_ns,0.709
-cyllene_p2pc,setup_slack_ns,-0.490323
-cyllene_p2pc,synth_cells,28705
-cyllene_p2pc,timed_endpoints,52710
-cyllene_p2pc,wire_length_um,1.21453e+06
+cyllene_p2pc,power_mw,426.832
+cyllene_p2pc,setup_slack_ns,-0.022343
+cyllene_p2pc,synth_cells,28657
+cyllene_p2pc,timed_endpoints,52674
+cyllene_p2pc,wire_length_um,841227
 p2pc_slice,bench_cycles,24022
 p2pc_slice,bench_hit_latency_cycles,7
 p2pc_slice,bench_slice_throughput,1.812
