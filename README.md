@@ -33,7 +33,7 @@ came from.
 |---|---|---|---|
 | core clock at SS, slice | 709 ps | setup +35.1 ps, hold +8.9 ps over every mode and corner | sign-off run 11 |
 | core clock at SS, top | 709 ps | setup -22 ps at SS (90 endpoints), hold -42 ps at FF (725 endpoints); the flow's own timer after the ECO: -19.6 ps, TNS -0.77 ns, hold +3.1 ps at SS | sign-off run 12, layout run T17 |
-| placed timing (issue bar -35 ps) | WNS at least -35 ps | slice +9.3 ps, top +36.5 ps | layout runs L9 and T17 |
+| placed timing at SS | WNS at least -35 ps (5% of the period) | slice +9.3 ps, top +36.5 ps | layout runs L9 and T17 |
 | hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off run 11 |
 | slice throughput | at least 1.7 headers a cycle | 1.812 (`bench_slice_throughput`) | sign-off run 11 |
 | slice cells | about 70,000 | 65,597 synthesized, 81,562 routed (BANKS = 5) | sign-off run 11 |
