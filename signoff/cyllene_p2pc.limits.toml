@@ -94,3 +94,9 @@ min = 1.7
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 2.5:1 around four slices at 62% utilization, the walker column,
+# two 12 um channels and the side columns (about 738 x 295 um), with 3% for the side columns
+[[goal]]
+figure = "die_area_um2"
+max = 225000

@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at RTL freeze: eight 64x256 in two columns with their halos and the cells of four
+# banks at 62% utilization (about 119 x 268 um), with 5% for utilization down to 60%
+[[goal]]
+figure = "die_area_um2"
+max = 33500
