@@ -547,8 +547,8 @@ All four are functions of the package. ``^`` is XOR and ``{}`` concatenation.
    * - ``index_hash1(r)``
      - {r[4:0], r[15:10]} ^ {5'b0, r[9:4]} ^ 11'h5A5
 
-Every header of one requester uses one bank of its slice. For example, requester 0x1A2B has bank 4 (at
-``BANKS`` = 5), set 6 for page 0x12345, index row 0x228 in table 0 and 0x741 in table 1.
+Every header of one requester uses one bank of its slice. For example, requester 0x1A2B has bank 1 (at
+``BANKS`` = 4), set 6 for page 0x12345, index row 0x228 in table 0 and 0x741 in table 1.
 
 
 Decision rules

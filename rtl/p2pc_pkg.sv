@@ -2,7 +2,7 @@
 package p2pc_pkg;
 
   // sizing
-  localparam int BANKS = 5;
+  localparam int BANKS = 4;
   localparam int BANK_W = $clog2(BANKS);
   localparam int SETS = 64;
   localparam int SET_W = 6;
