@@ -24,22 +24,28 @@ if {[llength $kit_corners] > 1} {
 
 # The kit's releases of 2021 and 2022 only; a later FF copy of the RVT gates would load twice.
 # The SRAMs have a typical view only, which serves every corner.
-foreach corner $kit_corners {
-  set scope [expr {[llength $kit_corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+proc corner_libraries {corner} {
+  global platform macro_masters block_views
+  set files {}
   foreach vt {RVT LVT SLVT} {
-    foreach library [lsort [glob [file join $platform lib NLDM asap7sc7p5t_*_${vt}_${corner}_nldm_2\[12\]*.lib*]]] {
-      read_liberty {*}$scope $library
-    }
+    lappend files {*}[lsort [glob [file join $platform lib NLDM asap7sc7p5t_*_${vt}_${corner}_nldm_2\[12\]*.lib*]]]
   }
   foreach macro $macro_masters {
-    read_liberty {*}$scope [file join $platform lib NLDM $macro.lib]
+    lappend files [file join $platform lib NLDM $macro.lib]
   }
   foreach view $block_views {
     if {[dict exists $view libs $corner]} {
-      read_liberty {*}$scope [dict get $view libs $corner]
+      lappend files [dict get $view libs $corner]
     } else {
-      read_liberty {*}$scope [dict get $view lib]
+      lappend files [dict get $view lib]
     }
+  }
+  return $files
+}
+foreach corner $kit_corners {
+  set scope [expr {[llength $kit_corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+  foreach library [corner_libraries $corner] {
+    read_liberty {*}$scope $library
   }
 }
 

@@ -49,9 +49,10 @@ proc spare_sites {flops pitch reach} {
   return $sites
 }
 
-# Gates a group needs for the spares to make the given share of the instances, taps and
-# blocks left out, with at least least_gates
-proc spare_gates_per_group {sites share flops_per_group least_gates} {
+# Gates a group needs for the spares to make the given share of the final instances, taps and
+# blocks left out, with at least least_gates. The final count is today's times the growth that
+# the clock tree, repair and hold buffers bring after the spares go in.
+proc spare_gates_per_group {sites share growth flops_per_group least_gates} {
   set instances 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -59,7 +60,7 @@ proc spare_gates_per_group {sites share flops_per_group least_gates} {
       incr instances
     }
   }
-  set per_group [expr {int(round($share * $instances / [llength $sites]))}]
+  set per_group [expr {int(round($share * $instances * $growth / [llength $sites]))}]
   return [expr {max($per_group - $flops_per_group - 1, $least_gates)}]
 }
 

@@ -149,3 +149,14 @@ proc corner_slacks {} {
   }
   return $figures
 }
+
+# Slew, load and fanout repair with the scan enable and test mode free
+# The constraints hold them by case analysis, which hides the slew of their buffer trees, so
+# they are free while the design is repaired and held again after. The arguments go to
+# repair_design.
+proc repair_design_scan_free {args} {
+  global case_ports sdc
+  unset_case_analysis [get_ports $case_ports]
+  repair_design {*}$args
+  uplevel #0 [list read_sdc $sdc]
+}

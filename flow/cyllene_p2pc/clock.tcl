@@ -296,9 +296,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_pin_swap
-unset_case_analysis [get_ports $case_ports]
-repair_design
-read_sdc $sdc
+repair_design_scan_free
 detailed_placement
 check_placement -verbose
 save_stage $folder clocked

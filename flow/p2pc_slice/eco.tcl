@@ -25,12 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The scan enable tree is repaired with the constraints' case analysis off.
 remove_fillers
 global_route -start_incremental
-unset_case_analysis [get_ports $case_ports]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-read_sdc $sdc
+repair_design_scan_free -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -65,7 +65,7 @@ if {$start eq "floorplan"} {
 if {$start in {floorplan global}} {
   set flops [scan_flops_of_clock $scan_clock]
   set sites [spare_sites $flops $spare_pitch $spare_reach]
-  set gates_per_group [spare_gates_per_group $sites $spare_share $spare_flops $spare_least_gates]
+  set gates_per_group [spare_gates_per_group $sites $spare_share $spare_growth $spare_flops $spare_least_gates]
   set clock_net [port_net $scan_clock]
   set spare_flop_list [insert_spares $sites $spare_gates $gates_per_group $spare_flops \
     $clock_net [port_net scan_en] TIELOx1_ASAP7_75t_R]
@@ -88,12 +88,8 @@ if {$start in {floorplan global}} {
 # Ports that meet logic get a buffer of their own at the pin, because a port must meet a
 # buffer or an inverter and no other cell.
 puts "placement: [buffer_ports $port_buffer $scan_clock] ports buffered"
-# The constraints hold the scan enable and test mode by case analysis, which hides the slew
-# of their buffer trees, so they are free while the design is repaired and held again after.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $case_ports]
-repair_design
-read_sdc $sdc
+repair_design_scan_free
 detailed_placement
 estimate_parasitics -placement
 puts [format "placement: worst slack after repair_design %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]

@@ -26,11 +26,9 @@ if {$start eq "clocked"} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
   # Slew and load limits keep a margin on global routes, which the extracted wires used up
-  # on the scan enable tree. That tree is repaired with the constraints' case analysis off.
+  # on the scan enable tree.
   global_route -start_incremental
-  unset_case_analysis [get_ports $case_ports]
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-  read_sdc $sdc
+  repair_design_scan_free -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin

@@ -29,6 +29,9 @@ set site asap7sc7p5t
 set utilization 0.62
 set growth 0.13
 set spare_share 0.015
+# instance growth from spare insertion to the routed layout: 81,562 instances against about
+# 73,300 when the spares went in (layout run L9)
+set spare_growth 1.1
 set aspect [expr {251.0 / 116.0}]
 set macro_halo 2.0
 set macro_gap 1.08
