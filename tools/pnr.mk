@@ -39,6 +39,18 @@ SLICE_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 TOP_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(SLICE_LEF)
 
+# Each stage depends on a stamp of its inputs' content. The stamp is rewritten only when a hash
+# changes, and make looks at its date again after the recipe, so a stage runs again when what
+# it reads has changed, not when a file was only written anew with the same content.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Each step runs in its own session, logs beside its results, and shows the log's end if it fails.
 # PLACE_FROM=global or scan starts placement again from that saved step.
 define pnr_step
@@ -48,22 +60,39 @@ define pnr_step
 endef
 
 # slice
-$(SLICE_DIR)/floorplan/floorplan.odb: $(SLICE_NETLIST) $(FLOW_COMMON) flow/p2pc_slice/setup.tcl \
-  flow/p2pc_slice/floorplan.tcl flow/p2pc_slice/pdn.tcl
+SLICE_SETUP := flow/p2pc_slice/setup.tcl $(FLOW_COMMON)
+$(SLICE_DIR)/floorplan/inputs.sha: $(SLICE_NETLIST) $(SLICE_SETUP) flow/p2pc_slice/floorplan.tcl flow/p2pc_slice/pdn.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_DIR)/floorplan/floorplan.odb: $(SLICE_DIR)/floorplan/inputs.sha
 	$(call pnr_step,flow/p2pc_slice/floorplan.tcl,$(SLICE_DIR)/floorplan/floorplan.log,$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/placed.def &: $(SLICE_DIR)/floorplan/floorplan.odb $(SLICE_SDC) flow/p2pc_slice/place.tcl
+$(SLICE_DIR)/place/inputs.sha: $(SLICE_DIR)/floorplan/floorplan.odb $(SLICE_SDC) $(SLICE_SETUP) flow/p2pc_slice/place.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_DIR)/place/placed.odb $(SLICE_DIR)/place/placed.def &: $(SLICE_DIR)/place/inputs.sha
 	$(call pnr_step,flow/p2pc_slice/place.tcl,$(SLICE_DIR)/place/place.log,$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_DIR)/place/placed.odb flow/p2pc_slice/views.tcl
+$(SLICE_DIR)/place/views.sha: $(SLICE_DIR)/place/placed.odb $(SLICE_SDC) $(SLICE_SETUP) flow/p2pc_slice/views.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_DIR)/place/views.sha
 	$(call pnr_step,flow/p2pc_slice/views.tcl,$(SLICE_DIR)/place/views.log,$(SLICE_NETLIST),$(SLICE_SDC))
 
 # top
-$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
-  $(FLOW_COMMON) flow/cyllene_p2pc/setup.tcl flow/cyllene_p2pc/floorplan.tcl flow/cyllene_p2pc/pdn.tcl
+TOP_SETUP := flow/cyllene_p2pc/setup.tcl $(FLOW_COMMON)
+$(TOP_DIR)/floorplan/inputs.sha: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) $(TOP_SETUP) \
+  flow/cyllene_p2pc/floorplan.tcl flow/cyllene_p2pc/pdn.tcl flow/cyllene_p2pc/bumps.tcl FORCE
+	$(content_stamp)
+
+$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha
 	$(call pnr_step,flow/cyllene_p2pc/floorplan.tcl,$(TOP_DIR)/floorplan/floorplan.log,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/placed.def &: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) flow/cyllene_p2pc/place.tcl
+$(TOP_DIR)/place/inputs.sha: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SETUP) flow/cyllene_p2pc/place.tcl \
+  flow/cyllene_p2pc/port_nets.tcl flow/cyllene_p2pc/reset.tcl FORCE
+	$(content_stamp)
+
+$(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/placed.def &: $(TOP_DIR)/place/inputs.sha
 	$(call pnr_step,flow/cyllene_p2pc/place.tcl,$(TOP_DIR)/place/place.log,$(TOP_NETLIST),$(TOP_SDC))
 
 # pictures, drawn from the DEF by the open tool without a window at a width where the cells

@@ -2,20 +2,7 @@
 
 SLICE_CLOCK := $(SLICE_DIR)/clock
 SLICE_ROUTE := $(SLICE_DIR)/route
-SLICE_SETUP := flow/p2pc_slice/setup.tcl $(FLOW_COMMON)
 KLAYOUT ?= klayout
-
-# Each stage depends on a stamp of its inputs' content. The stamp is rewritten only when a hash
-# changes, and make looks at its date again after the recipe, so a stage runs again when what
-# it reads has changed, not when a file was only written anew with the same content.
-define content_stamp
-	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
-endef
-
-.PHONY: FORCE
-FORCE:
 
 # clock tree in two sessions: the tree, then timing repair against the port delays that now
 # count from the tree's mean arrival

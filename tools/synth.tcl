@@ -46,6 +46,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
+# Each bank's lane arbiter keeps its module and ports, because stepping A1 rewires its grants
+# from spare cells; flattened, its few gates merged into the bank's grant and SRAM enable logic
+# and no grant net was left to take.
+if {$top eq "p2pc_slice"} {
+  set_keep_hierarchy p2pc_lane_arbiter
+}
 set boxes {}
 if {$top eq "cyllene_p2pc" && $block_lib eq "none"} {
     set boxes [list -blackbox p2pc_slice]
