@@ -29,14 +29,21 @@ set outside [at_mean_arrival clk]
 # Header, verdict and retire ports face the switch's header block through the top level. The top
 # spends up to 15 ps between its south pins and ours (a port buffer and a few um of wire, since the
 # slice sits at the south edge), so each of the top's budgets (250, 285 and 355 ps) grows by 15 ps.
+# The layout flow sets south_margin, by which its repair aims past these budgets: at the top the
+# 5% derates on the clock paths to the slice and to the register that the top's budgets count
+# from take up to 77 ps of them, which these budgets leave out. Sign-off and the slice's timing
+# views read the budgets as they stand.
+if {![info exists ::south_margin]} {
+  set ::south_margin 0
+}
 set south_inputs [get_ports {hdr*_valid hdr*_data* hdr*_tag* verdict*_ready}]
-set_input_delay {*}$outside -max 265 $south_inputs
+set_input_delay {*}$outside -max [expr {265 + $::south_margin}] $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set retire_inputs [get_ports {retire*_valid retire*_tag*}]
-set_input_delay {*}$outside -max 370 $retire_inputs
+set_input_delay {*}$outside -max [expr {370 + $::south_margin}] $retire_inputs
 set_input_delay {*}$outside -min 0 $retire_inputs
 set south_outputs [get_ports {hdr*_ready verdict*_valid verdict*_data*}]
-set_output_delay {*}$outside -max 300 $south_outputs
+set_output_delay {*}$outside -max [expr {300 + $::south_margin}] $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # Walker, fill, fence, event and enable ports run from flop to flop between the slice and the top's

@@ -48,14 +48,21 @@ set min_layer M2
 set max_layer M6
 set clock_min_layer M4
 set route_adjustment 0.25
-# Setup repair on global routes aims 10 ps past the target, since the extracted wires have
-# come out up to 14 ps worse on the bank pipelines.
-set route_setup_margin 10
-set route_slew_margin 20
+# Setup repair on global routes aims 20 ps past the target, since the extracted wires have
+# come out up to 15 ps worse on the bank pipelines. The slice's timing view takes its minimum
+# period from the worst register path on those wires, and the top checks the period against
+# it: at 10 ps the view asked for 713.7 ps (layout run L11).
+set route_setup_margin 20
+# Slews keep 35% from their limit on global routes: a 130 um net from a BUFx3 to the reset
+# synchronizer's bypass gates came out at 363 ps against the 320 ps limit once extracted (L12).
+set route_slew_margin 35
 set route_cap_margin 10
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # placement
+# Repair aims this far past the budgets of the south ports (ps), for the top's clock derates on
+# their paths (the constraints give the reason). The views are written without it.
+set ::south_margin 70
 set density 0.70
 set port_band_depth 10.0
 set port_buffer BUFx4_ASAP7_75t_L

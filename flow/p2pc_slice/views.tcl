@@ -5,6 +5,7 @@
 # clock-to-output.
 set kit_corners [list [expr {[info exists ::env(KIT_CORNER)] ? $::env(KIT_CORNER) : "SS"}]]
 source [file join [file dirname [info script]] setup.tcl]
+set ::south_margin 0
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
 set corner [string tolower $kit_corner]
 set folder [file join $build $stage]
