@@ -1,11 +1,18 @@
 # Supply feed points of the bump array, as the sign-off configuration's power sources
 
+# Bumps along a die edge of the given length
+proc bump_count {span pitch edge} {
+  return [expr {int(ceil(($span - 2.0 * $edge) / double($pitch) - 1e-9)) + 1}]
+}
+
 # The array is centred on the die, VDD and VSS alternating in both directions. Each bump
 # feeds its net's M9 strap under its pad at three points along the strap, because a pad
 # contacts the strap over its whole width.
-proc bump_sources {file pitch columns rows pad} {
+proc bump_sources {file pitch edge pad} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  set columns [bump_count [expr {[$die dx] / 1000.0}] $pitch $edge]
+  set rows [bump_count [expr {[$die dy] / 1000.0}] $pitch $edge]
   set centre_x [expr {([$die xMin] + [$die xMax]) / 2000.0}]
   set centre_y [expr {([$die yMin] + [$die yMax]) / 2000.0}]
   set first_x [expr {$centre_x - ($columns - 1) * $pitch / 2.0}]
@@ -43,16 +50,17 @@ proc bump_sources {file pitch columns rows pad} {
       if {$strap eq ""} {
         error "bump $column, $row ($net_name at $x, $y) has no M9 strap of its net under its pad"
       }
-      foreach offset [list [expr {-$pad * 0.375}] 0.0 [expr {$pad * 0.375}]] {
+      foreach offset [list [expr {-$pad * $::bump_feed_share}] 0.0 [expr {$pad * $::bump_feed_share}]] {
         lappend points($net_name) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
       }
     }
   }
 
   set channel [open $file w]
-  puts $channel "# \[power\] sources: $columns x $rows bumps at a $pitch um pitch, three points each"
+  puts $channel "# Supply feed points, written by the top's route step: $columns x $rows bumps at a $pitch um pitch,"
+  puts $channel "# three points each. The sign-off configuration includes this file."
   foreach net_name {VDD VSS} {
-    puts $channel "sources.$net_name = \[[join $points($net_name) {, }]\]"
+    puts $channel "power.sources.$net_name = \[[join $points($net_name) {, }]\]"
   }
   close $channel
   puts "bumps: [expr {[llength $points(VDD)] / 3}] VDD and [expr {[llength $points(VSS)] / 3}] VSS bumps written to $file"

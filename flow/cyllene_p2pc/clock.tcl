@@ -42,22 +42,32 @@ proc add_clock_buffer {master name input_net x y} {
   return $output_net
 }
 
-# Buffers every step microns along a path of points, the first buffer at the second point;
-# returns the last buffer's output net
+# Buffers in equal pieces of at most step microns along a path of points, the last one at the
+# path's end. The pieces are counted over the whole path, so that no buffer stands at a corner
+# just for the corner. Returns the last buffer's output net.
 proc add_clock_path {master name input_net points step} {
-  set net $input_net
-  set count 0
+  set lengths {}
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     lassign $from x0 y0
     lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set pieces [expr {max(1, int(ceil($length / $step)))}]
-    for {set piece 1} {$piece <= $pieces} {incr piece} {
-      set share [expr {double($piece) / $pieces}]
-      set net [add_clock_buffer $master ${name}_$count $net \
-        [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-      incr count
+    lappend lengths [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set total [tcl::mathop::+ {*}$lengths]
+  set pieces [expr {max(1, int(ceil($total / $step)))}]
+  set net $input_net
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set along [expr {$total * $piece / $pieces}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] length $lengths {
+      if {$along <= $length + 1e-6 || $to eq [lindex $points end]} {
+        break
+      }
+      set along [expr {$along - $length}]
     }
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set share [expr {$length > 0 ? min(1.0, $along / $length) : 1.0}]
+    set net [add_clock_buffer $master ${name}_[expr {$piece - 1}] $net \
+      [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
   }
   return $net
 }
@@ -125,48 +135,69 @@ set root [add_clock_buffer $clock_trunk_buffer clock_root $clock_net [expr {$cor
 set centre [add_clock_path $clock_trunk_buffer clock_trunk $root \
   [list [list [expr {$core_x + 3.0}] $port_y] [list [expr {$core_x + 8.0}] $trunk_y] [list $centre_x $trunk_y]] \
   $clock_trunk_step]
+# The centre buffer drives both branches and the walker's tap, about 50 fF.
+[[$centre getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $clock_hub_buffer]
 
 # Slice branches
 # An equal-length branch to the point between each pair of slices, then a buffer above each
-# slice's clock pin, which is where delay is added to balance the slices.
+# slice's clock pin, which is where delay is added to balance the slices. Without that buffer
+# the pin took an edge of 87 ps at SS, which the slice's own tree then passed on.
 set slice_drivers {}
+set splits [dict create]
 foreach pair {{0 1} {2 3}} side {west east} {
   set first [pin_centre [lindex $slice_clocks [lindex $pair 0]]]
   set second [pin_centre [lindex $slice_clocks [lindex $pair 1]]]
   set split_x [expr {([lindex $first 0] + [lindex $second 0]) / 2.0}]
   set split [add_clock_path $clock_trunk_buffer clock_${side}_branch $centre \
     [list [list $centre_x $trunk_y] [list $split_x $trunk_y]] $clock_trunk_step]
+  dict set splits $side [list $split $split_x]
   foreach index $pair {
     set pin [lindex $slice_clocks $index]
     set slice [[$pin getInst] getName]
     lassign [pin_centre $pin] x y
-    set net [add_clock_buffer $clock_trunk_buffer clock_${slice}_driver $split $x [expr {$y + 1.5}]]
-    $pin connect $net
+    $pin connect [add_clock_buffer $clock_trunk_buffer clock_${slice}_driver $split $x [expr {$y + 1.5}]]
     dict set slice_drivers $slice [[$block findInst clock_${slice}_driver] findITerm A]
   }
 }
 
 # Region taps
 # The top's flops and clock gates on clk go to the tap of their region, a buffer at the
-# centroid of the region's leaves, reached from the centre along the strip and then down.
+# centroid of the region's leaves, or in the strip above it where that falls on a slice.
+# The walker's tap is reached from the centre, the side regions' from the split point of
+# their pair of slices, which keeps their paths off the centre buffer and shares more of
+# the clock path with those slices.
 set region_leaves [dict create]
 foreach iterm $leaves {
   lassign [pin_centre $iterm] x y
   dict lappend region_leaves [region_of $regions [expr {$x * 1000}]] $iterm
 }
 set tap_nets {}
+set taps [dict create]
 set region_drivers [dict create]
 dict for {region iterms} $region_leaves {
   set xs [lmap iterm $iterms {lindex [pin_centre $iterm] 0}]
   set ys [lmap iterm $iterms {lindex [pin_centre $iterm] 1}]
   set x [mean_of $xs]
   set y [mean_of $ys]
-  set tap [add_clock_path $clock_trunk_buffer clock_${region}_tap $centre \
-    [list [list $centre_x $trunk_y] [list $x $trunk_y] [list $x $y]] $clock_trunk_step]
+  foreach pin $slice_clocks {
+    set box [[$pin getInst] getBBox]
+    if {$x * 1000 > [$box xMin] && $x * 1000 < [$box xMax] && $y * 1000 > [$box yMin] && $y * 1000 < [$box yMax]} {
+      set y $trunk_y
+    }
+  }
+  if {[dict exists $splits $region]} {
+    lassign [dict get $splits $region] start start_x
+  } else {
+    set start $centre
+    set start_x $centre_x
+  }
+  set tap [add_clock_path $clock_trunk_buffer clock_${region}_tap $start \
+    [list [list $start_x $trunk_y] [list $x $trunk_y] [list $x $y]] $clock_trunk_step]
   foreach iterm $iterms {
     $iterm connect $tap
   }
   lappend tap_nets [$tap getName]
+  dict set taps $region [$tap getName]
   foreach iterm [$tap getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set region_drivers $region [[$iterm getInst] findITerm A]
@@ -174,6 +205,21 @@ dict for {region iterms} $region_leaves {
   }
   puts [format "clock: region %s, %d leaves, tap at %.1f %.1f" $region [llength $iterms] $x $y]
 }
+
+# Trunk wiring
+# The trunk, branch and tap nets are routed on M6 and M7 at twice the spacing. Twice the
+# width is no legal width there (only odd multiples are, and the vias must then be as wide).
+create_ndr -name clock_trunk -width *1 -spacing [list [string map {- :} $clock_trunk_layers] *2]
+set trunk_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match clock_*_out $name] && $name ni $tap_nets} {
+    assign_ndr -ndr clock_trunk -net $name
+    lappend trunk_nets $name
+  }
+}
+set_net_routing -layers $clock_trunk_layers [get_nets $trunk_nets]
+puts "clock: [llength $trunk_nets] trunk nets on $clock_trunk_layers"
 
 # Leaves
 # The tree builder works only below the taps and behind the clock gates, so our trunk stays
@@ -189,11 +235,14 @@ foreach inst [$block getInsts] {
 }
 set register_clock [[port_net reg_clk] getName]
 detailed_placement
+# Estimates price clock wires by the layers of set_routing_layers -clock, whatever this call
+# sets for them. It still keeps the estimates on the layers' values rather than on a forecast
+# of extraction, which is what the tree has been balanced with so far.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew \
-  -clk_nets [concat $gated_nets [list $register_clock]]
+  -max_slew $clock_leaf_slew -clk_nets [concat $gated_nets [list $register_clock]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew \
-  -clk_nets $tap_nets
+  -max_slew $clock_leaf_slew -clk_nets $tap_nets
 
 # SRAM clock pins onto the leaf net of their nearest flop of the ungated tree
 # A leaf behind a clock gate would stop the macro's clock with the gate, so only flops on nets
@@ -229,29 +278,89 @@ foreach pin $sram_clocks {
     [[$nearest findITerm CLK] getNet] $x $y]
 }
 
+# Arrivals of the registers below each region's tap, found through the tree's buffers and
+# clock gates, and of each slice's registers as in clock_leaf_arrivals. A clock gate can
+# drive registers across the die, so grouping by place would mix the taps' delay chains.
+proc tap_leaf_arrivals {taps slice_delay} {
+  set block [ord::get_db_block]
+  set owner [dict create]
+  dict for {region net_name} $taps {
+    set queue [list [$block findNet $net_name]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          dict set owner [$inst getName] $region
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $owner $name]} {
+      dict lappend arrivals [dict get $owner $name] [pin_clock_arrival $pin]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "p2pc_slice"} {
+      set pin [get_pins [$inst getName]/clk]
+      dict set arrivals [$inst getName] [list [expr {[pin_clock_arrival $pin] + $slice_delay}]]
+    }
+  }
+  return $arrivals
+}
+
 # Balance
 # Each branch (a region's flops, or a slice's registers counted as its pin arrival plus its
 # insertion delay) is brought to the latest branch mean by delay buffers in front of its
-# last buffer, away from the centre, whose load would otherwise grow with them. The delay of one buffer is learned from the round before, and a branch is
-# left a little short rather than over, since every later branch would have to follow it.
-set buffer_delay 32.0
+# last buffer, away from the centre, whose load would otherwise grow with them. The target
+# is the latest mean before balancing and stays fixed. A branch that goes a little over it is
+# left there, because every other branch would otherwise follow it round by round.
+# The first buffer of a chain gains more than the others, as it takes the slow edge at the
+# end of a long wire. A branch whose gain is not yet known therefore gets one buffer less than
+# the setting asks for, and later rounds round to the nearest count by the gain it showed.
+set gains [dict create]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   estimate_parasitics -placement
-  set arrivals [clock_leaf_arrivals $regions $slice_delay]
+  set arrivals [tap_leaf_arrivals $taps $slice_delay]
   set means [dict map {branch values} $arrivals {mean_of $values}]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
   if {$round > 0} {
-    set gains {}
     dict for {branch count} $added {
-      lappend gains [expr {([dict get $means $branch] - [dict get $before $branch]) / $count}]
-    }
-    if {[llength $gains] > 0 && [mean_of $gains] > 5.0} {
-      set buffer_delay [mean_of $gains]
+      set gain [expr {([dict get $means $branch] - [dict get $before $branch]) / $count}]
+      if {$gain > 5.0} {
+        dict set gains $branch $gain
+      }
     }
   }
   set added [dict create]
   dict for {branch mean} $means {
-    set count [expr {min(int(floor(($target - $mean) / $buffer_delay + 0.3)), $clock_delay_limit)}]
+    if {[dict exists $gains $branch]} {
+      set count [expr {int(round(($target - $mean) / [dict get $gains $branch]))}]
+    } else {
+      set count [expr {int(floor(($target - $mean) / $clock_buffer_delay))}]
+      if {$count >= 2} {
+        incr count -1
+      }
+    }
+    set count [expr {min($count, $clock_delay_limit)}]
     if {$count <= 0} {
       continue
     }
@@ -263,8 +372,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     add_clock_delay $pin $clock_delay_buffer $count clock_${branch}_delay
     dict set added $branch $count
   }
-  puts [format "clock: balance round %d, target %.1f ps, %.1f ps a buffer, added %s" $round $target \
-    $buffer_delay [expr {[dict size $added] ? $added : "none"}]]
+  puts [format "clock: balance round %d, target %.1f ps, gains %s, added %s" $round $target \
+    [dict map {branch gain} $gains {format %.1f $gain}] [expr {[dict size $added] ? $added : "none"}]]
   if {[dict size $added] == 0} {
     break
   }

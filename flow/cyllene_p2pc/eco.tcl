@@ -1,6 +1,14 @@
 # cyllene_p2pc ECO on the routed database: timing repair on extracted parasitics, then an
 # incremental route of what changed
 
+# The ECO times SS, TT and FF, as sign-off does. Shift is covered by repairing hold with the
+# scan enable and test mode free, so that the scan inputs' paths are timed beside the
+# functional ones. A shift scene of its own was tried: there the timer passes no clock through
+# a clock gate whose test enable is held at 1, so the gated registers dropped out of the port
+# delays' mean arrival, and hold repair padded the slices' inputs against a reference 100 ps
+# off sign-off's (ECO of top layout run T19: hold -120 ps in that scene, where sign-off read
+# -33 ps, and the buffers cost 104 ps of setup on the header inputs).
+set kit_corners {SS TT FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 source [file join $root flow common routing.tcl]
@@ -11,7 +19,13 @@ read_db [file join $routed $design.odb]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-read_spef [file join $routed $design.spef]
+proc read_routed_parasitics {spef} {
+  global kit_corners
+  foreach corner $kit_corners {
+    read_spef -corner [string tolower $corner] $spef
+  }
+}
+read_routed_parasitics [file join $routed $design.spef]
 set block [ord::get_db_block]
 set slice_delay [slice_insertion_delay [dict get [lindex $block_views 0] lib] \
   [file join $slice_placed p2pc_slice_ss.lib]]
@@ -81,10 +95,12 @@ dict for {branch mean} $means {
 # Hold comes after setup, and setup is looked at again behind it. Hold repair is bounded,
 # because unbounded it once added 3,796 buffers, more than an incremental route could clear.
 repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffer_percent \
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports $case_ports]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent \
   -warn_on_max_buffer_count
-repair_timing -setup -skip_pin_swap
+read_sdc $sdc
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 set locked {}
 foreach name $standing {
   set inst [$block findInst $name]
@@ -121,7 +137,7 @@ detailed_route -output_drc [file join $folder drc.rpt] -verbose 1
 filler_placement $filler_masters
 global_connect
 
-# Outputs and timing at SS on extracted parasitics
+# Outputs and timing over every scene on extracted parasitics
 detailed_route -check_only -output_drc [file join $folder drc.rpt]
 set violations [router_violations [file join $folder drc.rpt]]
 set opens [check_wiring]
@@ -130,7 +146,7 @@ write_def [file join $folder $design.def]
 write_verilog -remove_cells $filler_masters [file join $folder $design.v]
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef [file join $folder $design.spef]
-read_spef [file join $folder $design.spef]
+read_routed_parasitics [file join $folder $design.spef]
 report_clock_regions [file join $folder $design.regions] $regions $slice_delay
 set channel [open [file join $folder $design.summary] w]
 puts $channel [format "wns_ns %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
@@ -140,3 +156,10 @@ puts $channel "router_violations $violations"
 puts $channel "opens $opens"
 close $channel
 puts [exec cat [file join $folder $design.summary]]
+set channel [open [file join $folder scenes.rpt] w]
+foreach scene [get_scenes] {
+  set name [get_name $scene]
+  with_output_to_variable text {report_checks -path_delay min_max -scenes $name -format end -group_path_count 1}
+  puts $channel "scene $name\n$text"
+}
+close $channel

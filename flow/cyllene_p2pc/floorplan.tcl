@@ -291,6 +291,26 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [llength [$group getInsts]] cells of $prefix in the east column"
 
+# Fence control
+# Its fence goes to the transport stages of all four slices and its fence_done inputs come back
+# from them, so it stays in the walker column just below the macros, under the middle channel
+# that leads up to the strip, about equally far from every slice. Only the command comes from
+# the invalidation port in the east, from flops, with a whole cycle for the wire.
+set walker_bottom [expr {$macro_top - max($index_height, 2 * $range_height + $sram_stack_gap) - $macro_halo}]
+set walker_centre [expr {$walker_x + $walker_width / 2.0}]
+set region [odb::dbRegion_create $block fence]
+odb::dbBox_create $region [expr {int(($walker_centre - $fence_width / 2.0) * 1000)}] \
+  [expr {int(($walker_bottom - $fence_height) * 1000)}] [expr {int(($walker_centre + $fence_width / 2.0) * 1000)}] \
+  [expr {int($walker_bottom * 1000)}]
+set group [odb::dbGroup_create $region fence]
+foreach inst [$block getInsts] {
+  if {[string match u_fence_control.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts [format "floorplan: %d cells of the fence control below the walker macros, %.1f to %.1f um" \
+  [llength [$group getInsts]] [expr {$walker_centre - $fence_width / 2.0}] [expr {$walker_centre + $fence_width / 2.0}]]
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

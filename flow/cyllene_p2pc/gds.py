@@ -11,8 +11,7 @@ lef_files = lefs.split()
 gds_files = gds.split()
 abstract_cells = set(globals().get("abstract", "").split())
 
-# Every cell is first drawn from its LEF, so that a cell without a layout of its own keeps
-# its pins and obstructions.
+# Every cell is first drawn from its LEF; the layouts below replace the drawing.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
@@ -75,6 +74,13 @@ def import_cell(name):
     return target.cell_index()
 
 
+# The SRAMs have no layout in the kit, so they stay empty cells, as the stock flow streams
+# them, and sign-off takes them as black boxes with their LEF pins. Drawn from the LEF, each
+# signal pin stands 24 nm from a supply strap on its own M4 track, which the deck reads as
+# M4.S.2 (40 nm) inside the macro.
+for name in sorted(placed & abstract_cells):
+    layout.cell(name).clear()
+
 missing = []
 for name in sorted(placed):
     library, source = find_layout(name)
@@ -87,7 +93,7 @@ for name in sorted(placed):
 if missing:
     print("gds: no layout for " + ", ".join(missing))
     sys.exit(1)
-print(f"gds: {len(imported)} cells from layouts, {len(placed & abstract_cells)} drawn from their LEF")
+print(f"gds: {len(imported)} cells from layouts, {len(placed & abstract_cells)} left empty")
 
 layout.write(out)
 print(f"gds: wrote {out}")

@@ -14,13 +14,25 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 # M9 pairs stand under the columns of the bump array and halfway between them, so that each
 # bump lands on a strap of its own net.
-set bump_first_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2000.0 \
-  - ($bump_columns - 1) * $bump_pitch / 2.0}]
+source [file join [file dirname [info script]] bumps.tcl]
+set die [$block getDieArea]
+set bump_columns [bump_count [expr {[$die dx] / 1000.0}] $bump_pitch $bump_edge]
+set bump_first_x [expr {([$die xMin] + [$die xMax]) / 2000.0 - ($bump_columns - 1) * $bump_pitch / 2.0}]
 set m9_offset [expr {fmod($bump_first_x - 2.4 - $core_x, $bump_pitch / 2.0)}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch [expr {$bump_pitch / 2.0}] -offset $m9_offset
+# M8 pairs at a quarter of the bump pitch. In every bump row the VDD strap passes under the
+# pads' upper feed points and the VSS strap under their middle ones, so that each pad reaches
+# M8 through a via under a feed point of its own instead of along M9 first. pdngen centres
+# the pair's first strap on the offset.
+set bump_rows [bump_count [expr {[$die dy] / 1000.0}] $bump_pitch $bump_edge]
+set bump_first_y [expr {([$die yMin] + [$die yMax]) / 2000.0 - ($bump_rows - 1) * $bump_pitch / 2.0}]
+set m8_pitch [expr {$bump_pitch / 4.0}]
+set m8_feed [expr {$bump_feed_share * $bump_pad}]
+set m8_offset [expr {fmod($bump_first_y + $m8_feed - $core_y + 10 * $m8_pitch, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$m8_pitch - $m8_feed - 2.0}] \
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

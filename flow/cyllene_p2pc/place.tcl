@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] port_nets.tcl]
+source [file join [file dirname [info script]] reset.tcl]
 set folder [file join $build place]
 set start [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "floorplan"}]
 switch $start {
@@ -43,7 +44,7 @@ if {$start in {floorplan global}} {
   set core_flops [scan_flops_of_clock clk]
   set register_flops [scan_flops_of_clock reg_clk]
   set sites [spare_sites [concat $core_flops $register_flops] $spare_pitch $spare_reach]
-  set gates_per_group [spare_gates_per_group $sites $spare_share $spare_flops $spare_least_gates]
+  set gates_per_group [spare_gates_per_group $sites $spare_share $spare_growth $spare_flops $spare_least_gates]
   set spare_flop_list [insert_spares $sites $spare_gates $gates_per_group $spare_flops \
     [port_net clk] [port_net scan_en] TIELOx1_ASAP7_75t_R]
 
@@ -61,20 +62,17 @@ if {$start in {floorplan global}} {
   set chain [scan_avoid_sync_end $chain $sync_first_stage]
   set length [scan_stitch $chain [port_net "scan_in\[8\]"] "scan_out\[8\]" BUFx2_ASAP7_75t_R]
   puts "scan: chain 8 of $length flops"
+  reset_tree rst_n $reset_buffer $reset_step $reset_group_reach
   save_stage $folder scan
 }
 
 # Repair and legalization
 # Setup repair sizes and buffers only, so every logic cone stays as synthesized for the
 # equivalence check; the slack before it is logged to show what the wires alone cost.
-# The constraints hold the scan enable and test mode by case analysis, which hides the slew
-# of their buffer trees, so they are free while the design is repaired and held again after.
 direct_port_nets $port_buffer
 puts "placement: [buffer_ports $port_buffer {clk reg_clk}] other ports buffered"
 estimate_parasitics -placement
-unset_case_analysis [get_ports $case_ports]
-repair_design
-read_sdc $sdc
+repair_design_scan_free
 detailed_placement
 estimate_parasitics -placement
 puts [format "placement: worst slack after repair_design %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]

@@ -52,9 +52,7 @@ report_slack $folder global_before_repair
 # where extraction puts them within 65 ps, and hold repair on them added buffers that the
 # routed layout did not need and that cost setup on the invalidation inputs (-295 ps). Hold
 # is repaired behind the tree on placement estimates, and on extracted wires in the ECO.
-unset_case_analysis [get_ports $case_ports]
-repair_design
-read_sdc $sdc
+repair_design_scan_free
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
@@ -101,7 +99,7 @@ global_connect
 write_db [file join $folder $design.odb]
 write_def [file join $folder $design.def]
 write_verilog -remove_cells $filler_masters [file join $folder $design.v]
-bump_sources [file join $folder power_sources.toml] $bump_pitch $bump_columns $bump_rows $bump_pad
+bump_sources [file join $folder power_sources.toml] $bump_pitch $bump_edge $bump_pad
 
 # Timing at SS on extracted parasitics
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]

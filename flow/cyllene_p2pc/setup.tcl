@@ -20,7 +20,8 @@ if {[info exists ::env(SLICE_VIEWS)] && $::env(SLICE_VIEWS) ne ""} {
   set slice_folder [file normalize $::env(SLICE_VIEWS)]
 }
 set block_views [list [dict create lef [file join $slice_folder p2pc_slice.lef] lib [file join $slice_folder p2pc_slice_ss.lib] \
-  libs [dict create SS [file join $slice_folder p2pc_slice_ss.lib] FF [file join $slice_folder p2pc_slice_ff.lib]]]]
+  libs [dict create SS [file join $slice_folder p2pc_slice_ss.lib] TT [file join $slice_folder p2pc_slice_tt.lib] \
+  FF [file join $slice_folder p2pc_slice_ff.lib]]]]
 
 # THREADS is pinned by the make recipes, so that a run repeats exactly.
 set_thread_count $::env(THREADS)
@@ -51,28 +52,46 @@ set tap_distance 25
 set south_pin_layer M5
 # bump array over the die, VDD and VSS alternating, M9 pads of 16 um
 set bump_pitch 40.0
-set bump_columns 19
-set bump_rows 7
+# Columns and rows are as many as leave at most bump_edge from the die's edges to the outer
+# bumps, because the cells beyond an outer column are fed from one side only.
+set bump_edge 35.0
 set bump_pad 16.0
+# feed points on a bump's strap at the pad's centre and this share of its width above and below
+set bump_feed_share 0.375
 set west_pin_layer M4
 # height of the west edge, from the strip down, that holds the west pins and the reg_clk flops
 set west_pin_span 120.0
+# the fence control's area under the walker macros
+set fence_width 60.0
+set fence_height 40.0
 
 # routing
-# Clock nets keep to M4 and up, whose resistance is near the M5 figure that the tree was
-# built and balanced with; the lower layers have two to three times as much.
 set min_layer M2
 set max_layer M7
-set clock_min_layer M4
+# Clock nets keep to M5 and up. Estimates price a clock wire by the layers of this range,
+# not by set_wire_rc -clock, and with M4 in it the trunk's straight runs were priced mostly
+# as M4 (20 ohm/um) where the router puts them on M6 (12 ohm/um).
+set clock_min_layer M5
 
 # placement
 set density 0.60
-set port_buffer BUFx2_ASAP7_75t_R
+# The band's port buffers are SLVT, because every path between a south pin and a slice passes
+# one, and the slices' budgets allow the top 15 ps for it: the RVT BUFx2 took 23 to 30 ps at SS.
+set port_buffer BUFx2_ASAP7_75t_SL
+# buffer tree of rst_n: buffers at most reset_step apart, and sinks within reset_group_reach of
+# one another on one branch
+set reset_buffer BUFx12f_ASAP7_75t_L
+set reset_step 100.0
+set reset_group_reach 20.0
 set case_ports {scan_en test_mode}
 set scan_chains 8
 set scan_column 10.0
 set sync_first_stage {stage1}
 set spare_share 0.015
+# instance growth from spare insertion to the final layout: 62,868 instances after the ECO
+# against about 35,200 when the spares went in (1.79 in layout run T17), less for a shallower
+# clock tree and fewer hold buffers
+set spare_growth 1.6
 set spare_pitch 35.0
 # Sites are chosen 5 um inside the 25 um reach, for the moves of legalization.
 set spare_reach 20.0
@@ -86,16 +105,27 @@ set spare_least_gates 3
 # The trunk and its branches are our own buffers, the tree builder makes the leaves below
 # the region taps, and the balance step adds delay buffers in front of whichever branch is
 # early.
-set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+# At the trunk's loads of 20 to 40 fF a BUFx12f is faster than a BUFx16f or BUFx24 of its
+# threshold, whose larger output stages pay off only above about 50 fF, which the centre
+# buffer drives. The trunk's dozen cells are SLVT, which took 42 ps off the way to the slices
+# against LVT.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_hub_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_layers M6-M7
 set clock_delay_buffer BUFx4_ASAP7_75t_R
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_sram_buffer BUFx4_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The tree builder keeps 55 ps of its skew limit back for routing; at 30 ps it balanced by
-# depth, and the top's flops stood about 860 ps behind the clock pin. At 65 ps they stand about
-# 735 ps behind it, which takes about 12 ps of derate off every port path at SS.
+# depth, and the top's flops stood about 860 ps behind the clock pin. At 65 ps they stood about
+# 735 ps behind it in layout run T17, which took about 12 ps of derate off every port path at SS.
 set clock_skew 65
-set clock_trunk_step 110.0
+# Leaves aim at 45 ps at SS, about 32 ps at TT against the 60 ps limit there, so that they
+# take larger clusters than at the libraries' 33 ps and the trees need fewer levels.
+set clock_leaf_slew 45
+# Buffers at most 170 um apart give about the least delay per micron on M6 at SS (0.34 ps/um
+# with the SLVT BUFx12f), which changes by under 3% from 140 to 200 um.
+set clock_trunk_step 170.0
 set clock_balance_rounds 8
 # most delay buffers a branch gets in one round of balancing
 set clock_delay_limit 30
@@ -107,7 +137,11 @@ set hold_margin 0
 
 # routing and finishing
 # most hold buffers that an ECO round may add, in percent of the instances
-set eco_hold_buffer_percent 1.0
+set eco_hold_buffer_percent 3.0
+# Sign-off read the ECO's last endpoints up to 3 ps worse than the flow's timer (top layout
+# run T21), so the ECO aims a little past both targets (ps).
+set eco_setup_margin 5
+set eco_hold_margin 3
 # Rows of each threshold voltage take fillers and decaps of their own.
 set filler_masters {}
 foreach vt {R L SL} {
