@@ -22,12 +22,14 @@ place-slice place-top:
 endif
 
 # testbench at both levels
+# Runs of the top before its route step read a stand-in for the feed points, which they don't judge.
+NO_FEED_POINTS := -D feed_points=signoff/no_feed_points.toml
 .PHONY: bench bench-slice bench-top
 bench: bench-slice bench-top
 bench-slice:
 	$(SIGNOFF) run signoff/p2pc_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench-p2pc_slice
 bench-top:
-	$(SIGNOFF) run signoff/cyllene_p2pc.toml --only lock,design,bench --out $(BUILD)/signoff/bench-cyllene_p2pc
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml $(NO_FEED_POINTS) --only lock,design,bench --out $(BUILD)/signoff/bench-cyllene_p2pc
 
 # constraints and taps before routing, on the placed DEF or else the synthesized netlist
 EARLY_p2pc_slice = $(or $(PLACED_DEF_p2pc_slice),$(SLICE_SYNTH)/p2pc_slice.v)
@@ -43,7 +45,7 @@ early: early-slice early-top
 early-slice: $(EARLY_p2pc_slice)
 	$(SIGNOFF) run signoff/p2pc_slice.toml --early $< --out $(BUILD)/signoff/early-p2pc_slice
 early-top: $(EARLY_cyllene_p2pc)
-	$(SIGNOFF) run signoff/cyllene_p2pc.toml --early $< $(EARLY_SLICE_VIEWS) --out $(BUILD)/signoff/early-cyllene_p2pc
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml $(NO_FEED_POINTS) --early $< $(EARLY_SLICE_VIEWS) --out $(BUILD)/signoff/early-cyllene_p2pc
 
 # protocol models
 .PHONY: model
@@ -85,12 +87,12 @@ mutants: mutants-slice mutants-top
 mutants-slice:
 	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/mutants-p2pc_slice
 mutants-top:
-	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/mutants-cyllene_p2pc
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml $(NO_FEED_POINTS) -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/mutants-cyllene_p2pc
 coverage: coverage-slice coverage-top
 coverage-slice:
 	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/coverage-p2pc_slice
 coverage-top:
-	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/coverage-cyllene_p2pc
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml $(NO_FEED_POINTS) -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/coverage-cyllene_p2pc
 
 # What every landing holds of the routed levels: no unconstrained endpoint, no exception that
 # matches nothing, legal macros, every supply connected, every net routed without a router
@@ -104,24 +106,31 @@ layout-checks-top: $(FINAL_DEF_cyllene_p2pc)
 	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-cyllene_p2pc
 
 # every landing
-# Two lanes run side by side: the benches with their mutants and coverage, and both levels from RTL through
-# detailed routing and GDS with the checks of the layouts. Each step runs in a make of its own, so
-# that files made by an earlier step are seen by the next, and a failed step does not stop the
-# later ones from reporting.
+# Three lanes run side by side: the benches with their mutants and coverage; both levels from RTL
+# through detailed routing and GDS with the checks of the layouts; and the slice's early and layout
+# checks, which start once the layout lane has built the slice and run while it builds the top. Each
+# step runs in a make of its own, so that files made by an earlier step are seen by the next, and a
+# failed step does not stop the later ones from reporting.
 CI_FUNCTION := bench mutants coverage
-CI_LAYOUT := synth-slice place-slice route-slice views-slice-final gds-slice synth-top place-top route-top eco-top gds-eco-top \
-  early floorplan-checks check-floorplan-fails own-checks own-checks-fails equivalence layout-checks
+CI_SLICE := synth-slice place-slice route-slice views-slice-final gds-slice
+CI_SLICE_CHECKS := early-slice layout-checks-slice
+CI_LAYOUT := synth-top place-top route-top eco-top gds-eco-top \
+  early-top floorplan-checks check-floorplan-fails own-checks own-checks-fails equivalence layout-checks-top
 CI_DIR = $(BUILD)/ci
 
 .PHONY: ci ci-lane
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-lane LANE=function STEPS="$(CI_FUNCTION)" > $(CI_DIR)/function.log 2>&1 & \
+	  $(MAKE) --no-print-directory ci-lane LANE=slice-checks AFTER=$(CI_DIR)/slice.done STEPS="$(CI_SLICE_CHECKS)" \
+	    > $(CI_DIR)/slice-checks.log 2>&1 & \
+	  $(MAKE) --no-print-directory ci-lane LANE=slice STEPS="$(CI_SLICE)"; touch $(CI_DIR)/slice.done; \
 	  $(MAKE) --no-print-directory ci-lane LANE=layout STEPS="$(CI_LAYOUT)"; \
 	  wait; \
+	  echo "== slice-checks lane"; cat $(CI_DIR)/slice-checks.log; \
 	  echo "== function lane"; cat $(CI_DIR)/function.log; \
 	  passed=0; failed=0; \
-	  for lane in function layout; do \
+	  for lane in function slice slice-checks layout; do \
 	    if test -s $(CI_DIR)/$$lane.passed -a -s $(CI_DIR)/$$lane.failed; then \
 	      passed=$$((passed + $$(cat $(CI_DIR)/$$lane.passed))); failed=$$((failed + $$(cat $(CI_DIR)/$$lane.failed))); \
 	    else echo "the $$lane lane left no count"; failed=$$((failed + 1)); fi; \
@@ -130,7 +139,8 @@ ci:
 	  test $$failed -eq 0
 
 ci-lane:
-	@passed=0; failed=0; \
+	@$(if $(AFTER),while test ! -e $(AFTER); do sleep 10; done;) \
+	passed=0; failed=0; \
 	for step in $(STEPS); do \
 	    echo "== $$step ($$(date -u +%H:%M:%S))"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
