@@ -786,7 +786,8 @@ Seen from the ports, with h the edge of the command's transfer and d the first e
   outcome of the tables. A header accepted at d + 8 or later is not fenced by this command.
 - Completion waits for the retire of every direct verdict formed before the fence reached its slice, of any
   requester, including verdicts still waiting in an output queue. ``inv_done_valid`` rises within 600 cycles
-  of h or within 32 cycles of the last retire that it waits for, whichever is later.
+  of h or within 32 cycles of the last retire that it waits for, whichever is later. With every bank idle
+  and nothing to wait for, it rises 89 cycles after h (the kill scan's 64 set reads and a fixed path).
 
 A walk of the fenced requester whose pages lie outside the fence still gets ``FILL_STALE`` while the fence
 stands. Its entry replays, misses and walks again until the fence lifts, so its verdict comes after the lift.
@@ -860,6 +861,11 @@ register below is cleared by ``rst_n`` and kept through ``reg_rst_n``.
      - 8
      - ro
      - an invalidation is in progress
+   * -
+     -
+     - 9
+     - w1c
+     - A1: set when a ``DEC_FENCED`` verdict leaves any port (see Stepping A1). A0: reads 0, ignores writes
    * - 0x0010
      - ``INDEX_SELECT``
      - 11:0
@@ -969,9 +975,11 @@ Where requests meet
    * - case
      - outcome
    * - two lanes and one bank in one cycle
-     - lane 0 (port 2s) wins and lane 1 offers again in the next cycle. Replays, fills and scans take the bank
-       cycle before either lane. Under fixed priority, lane 1 can wait as long as lane 0 keeps offering that
-       bank. Each lane offers its two oldest decoded headers, the younger only to a bank other than the older's
+     - one lane wins and the other offers again in the next cycle. In A0 lane 0 (port 2s) always wins, so lane
+       1 can wait as long as lane 0 keeps offering that bank. In A1 the lane that holds the bank's priority
+       wins, and the priority then passes to the other lane (see Stepping A1). In both, replays, fills and
+       scans take the bank cycle before either lane, and each lane offers its two oldest decoded headers, the
+       younger only to a bank other than the older's
    * - results of several banks for one port in one cycle
      - all enter the output queue, in a free order (they belong to different requesters)
    * - a lookup and a fill on one set
@@ -1039,6 +1047,17 @@ ready is 1, requesters are spread uniformly and 95% of checked headers hit. At `
 1.5. Backpressure on one port's verdicts stops only that port, because a header enters the bank pipelines only
 with an output-queue credit of its port (16 a port) and a reserved miss-queue entry.
 
+A slice has 12 miss-queue reservations. In a cycle in which the lanes offer more headers than there are free
+reservations, the older header of each lane comes before any younger one, and between the lanes the first place
+alternates from cycle to cycle: lane 0 (port 2s) in the first cycle after the reset and in every second cycle
+after it, lane 1 in the others.
+
+Each set of a bank keeps a pseudo-LRU tree of three bits t, all 0 after ``rst_n``. A fill takes the first invalid
+way; with all four valid it takes way {1, t[2]} if t[0] is 1 and way {0, t[1]} if it is 0. A fill's write and
+every hit touch their way w: t[0] becomes !w[1], and t[2] (if w[1] is 1) or t[1] (if it is 0) becomes !w[0].
+For example, after reset a set whose ways were filled in the order 0, 1, 2, 3 with no hit between has all three
+bits at 0 and gives up way 0 next.
+
 
 Scan
 ----
@@ -1052,6 +1071,100 @@ the test enable of every clock gate.
 Stepping A1
 -----------
 
-Stepping A1 changes two things at the ports. The arbitration between the lanes of a bank becomes round-robin,
-so lane 1 no longer waits behind a streaming lane 0. ``STATUS[9]`` becomes a sticky bit, cleared by writing one,
-that is set whenever a ``DEC_FENCED`` verdict leaves any port. In A0 it reads 0.
+Stepping A1 changes two things that can be seen at the ports. The arbitration between the two lanes of a bank
+becomes round-robin, so lane 1 no longer waits behind a streaming lane 0, and ``STATUS[9]`` becomes a sticky
+bit that records a ``DEC_FENCED`` verdict. Every other rule of this document holds in both steppings. The
+arbitration changes only the order between the two ports of a slice and the time that a header waits, and
+both are free in A0 already.
+
+Lane arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank of each slice has its own arbiter at I2 between lane 0 (slice port 0, top port 2s) and lane 1 (top
+port 2s+1). A lane asks for the bank when its older header, or its younger one, goes to that bank and has its
+output credit and miss-queue reservation. A held cycle is one in which a replay, a fill or a kill-scan read
+takes the bank, and in it the arbiter grants neither lane. In A1 each arbiter keeps one priority bit, which
+names lane 0 after ``rst_n`` in every bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - stepping
+     - cycle of the bank
+     - grant
+     - priority for the next cycle
+   * - A0
+     - not held
+     - lane 0 if it asks, else lane 1
+     - (none kept)
+   * - A1
+     - held
+     - none
+     - unchanged
+   * - A1
+     - not held, one lane asks
+     - that lane
+     - unchanged
+   * - A1
+     - not held, both lanes ask
+     - the lane that has priority
+     - the other lane
+
+For example, lane 0 wins bank 2 in cycle 9 while lane 1 also asks. Both lanes then ask for bank 2 in cycles 10
+to 13, and a replay holds cycle 12. The grants are lane 1 in cycle 10, lane 0 in cycle 11, none in cycle 12
+and lane 1 in cycle 13. In A1 a lane that asks therefore waits for at most one grant to the other lane, plus
+the held cycles in between.
+
+Seen from the ports, we take an incast load: both ports of a slice offer a header in every cycle, every header
+is checked and goes to a requester of one bank and hits, every ``verdictN_ready`` is 1, and no fill, replay or
+scan runs in that bank. Each lane then asks in every cycle with its older header alone.
+
+- In A0 port 2s has a header accepted every cycle, and port 2s+1 has none accepted as long as port 2s keeps
+  offering.
+- In A1 the bank grants the lanes in turn, so each port has a header accepted every second cycle. From the 32nd
+  cycle of the load on, the interval between two headers accepted on one port is at most 2 cycles, and over any
+  window of 1,000 cycles or more each port has 45% to 55% of the headers that the slice accepted.
+
+Fenced status bit
+~~~~~~~~~~~~~~~~~
+
+``STATUS[9]`` records that a standing fence sent a request upstream. It is set by every transfer of a
+``DEC_FENCED`` verdict on any of the eight ports and stays set until the host writes one to it. In A0 it reads
+0 and writes to it are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - event
+     - effect on ``STATUS[9]`` in A1
+   * - ``DEC_FENCED`` verdict transfer at edge t on port N
+     - set at edge t + 3, the edge at which the fenced counter of port N counts that verdict. A fenced verdict
+       that waits behind ``verdictN_ready`` = 0 sets nothing until its transfer
+   * - any other verdict, a stray retire, an invalidation
+     - none
+   * - write with ``reg_wdata[9]`` = 1
+     - cleared at the ``clk`` edge at which the write takes effect, which comes before its ``reg_ack``. Bits 7:0
+       follow their own rule
+   * - write with ``reg_wdata[9]`` = 0
+     - none, whatever the other bits
+   * - set and clear at the same edge
+     - stays set
+   * - ``rst_n``
+     - cleared (reset value 0)
+   * - ``reg_rst_n`` alone
+     - none
+
+A read returns the bit as it stands in the ``clk`` domain when the access is carried out. Seen from the ports,
+with the last write of one to bit 9 (or the release of ``rst_n``) taken as the last clear:
+
+- the read returns 1 when a ``DEC_FENCED`` verdict transfer came after the last clear's ``reg_ack`` and 16
+  ``clk`` cycles or more before the read's ``reg_req`` rose,
+- it returns 0 when no ``DEC_FENCED`` verdict transfer came since the last clear's ``reg_req`` rose and that
+  clear's ``reg_ack`` came before the read's ``reg_req`` rose,
+- otherwise it may return either value. In particular a ``DEC_FENCED`` verdict transfer between the rise of a
+  clear's ``reg_req`` and its ``reg_ack`` may be cleared by it or not, and one after the ``reg_ack`` is kept.
+
+The bit follows the verdicts that actually leave. Where the Invalidation section leaves a header free to get
+``DEC_FENCED`` or the outcome of the tables, the bit is set exactly when it got ``DEC_FENCED``.
