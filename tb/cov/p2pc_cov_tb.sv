@@ -232,6 +232,10 @@ module p2pc_cov_tb;
     logic [31:0] data;
   } reg_request_t;
 
+  // ways and pseudo-LRU tree of the sets that the victim run tracks, by bank and set
+  int           victim_range[BANKS][64][4];
+  logic [2:0]   victim_tree[BANKS][64];
+
   reg_request_t reg_requests[$];
   longint       reg_requests_issued;
   longint       reg_requests_done;
@@ -1146,10 +1150,12 @@ module p2pc_cov_tb;
         for (int i = 0; i < BANKS; i++) begin
           send_invalidation(stim.inv_command(8'h40 + i, stim.hot_requester(i), 52'd0, 0, 0));
           wait_invalidation(2000);
-          // A pending scan takes every idle bank cycle, so with the banks idle and nothing to retire the 64 set
-          // reads, the quiet window and the transport both ways fit in 150 cycles.
-          if (inv_done_at - inv_accepted_at > 150) begin
-            model.fail($sformatf("invalidation with idle banks completed %0d cycles after its command, expected 150 at most",
+          // A pending scan takes every idle bank cycle, so with the banks idle and nothing to retire the
+          // completion comes 89 cycles after the command: 64 set reads, the drain of 5 cycles behind the last,
+          // and the fixed path from the port through the fence control and the transport to the farthest slice
+          // and back.
+          if (inv_done_at - inv_accepted_at > 89) begin
+            model.fail($sformatf("invalidation with idle banks completed %0d cycles after its command, expected 89 at most",
                                  inv_done_at - inv_accepted_at));
           end
         end
@@ -1527,6 +1533,205 @@ module p2pc_cov_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // pseudo-LRU victims
+  // ------------------------------------------------------------------
+
+  // The victim run sends one header at a time to sets that nothing else uses, so we can follow every way.
+  // A fill takes the first invalid way, else the pseudo-LRU victim: tree bit 0 picks ways 2 and 3 when 1,
+  // bit 1 picks between ways 0 and 1, bit 2 between ways 2 and 3. Every access points the bits on its
+  // way's path away from that way.
+  function automatic logic [2:0] tree_after(logic [2:0] tree, int way);
+    logic [2:0] next;
+    next = tree;
+    next[0] = way < 2;
+    if (way < 2) begin
+      next[1] = way == 0;
+    end else begin
+      next[2] = way == 2;
+    end
+    return next;
+  endfunction
+
+  // the walked bit that a header of the range must see, and the set after it
+  function automatic bit victim_access(int bank, int set, int range);
+    int way;
+    for (int w = 0; w < WAYS; w++) begin
+      if (victim_range[bank][set][w] == range) begin
+        victim_tree[bank][set] = tree_after(victim_tree[bank][set], w);
+        return 0;
+      end
+    end
+    way = -1;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (victim_range[bank][set][w] < 0) begin
+        way = w;
+      end
+    end
+    if (way < 0) begin
+      way = victim_tree[bank][set][0] ? 2 + int'(victim_tree[bank][set][2]) : int'(victim_tree[bank][set][1]);
+    end
+    victim_range[bank][set][way] = range;
+    victim_tree[bank][set] = tree_after(victim_tree[bank][set], way);
+    return 1;
+  endfunction
+
+  // the requester of the victim run in a bank, from 0x2600 on
+  function automatic logic [15:0] victim_requester(int bank);
+    for (int candidate = 16'h2600; candidate < 16'h2700; candidate++) begin
+      if (int'(bank_of(16'(candidate))) == bank) begin
+        return 16'(candidate);
+      end
+    end
+    return 16'h26FF;
+  endfunction
+
+  // Range j of a victim list spans 64 pages, so it has a page in every set, and each set caches it apart.
+  function automatic logic [PAGE_W-1:0] victim_page(logic [15:0] requester, int set, int j);
+    logic [5:0] low;
+    low = 6'(set) ^ requester[5:0] ^ requester[11:6];
+    return 52'h0_0060_0000 + PAGE_W'(j) * 52'h40 + PAGE_W'(low);
+  endfunction
+
+  function automatic int victim_peer(int bank, int j);
+    return (bank + j) % 8;
+  endfunction
+
+  task automatic expect_victim(int port, int bank, int set, int j);
+    verdict_t seen;
+    bit       walked;
+    walked = victim_access(bank, set, j);
+    probe(port, stim.checked_header(victim_requester(bank), victim_page(victim_requester(bank), set, j), 0, 4, j % 2), seen);
+    if (seen.decision != DEC_DIRECT || seen.walked != walked || seen.peer != 3'(victim_peer(bank, j))) begin
+      model.fail($sformatf("bank %0d set %0d range %0d: got %s peer %0d walked %0d, expected DIRECT peer %0d walked %0d",
+                           bank, set, j, p2pc_ref_model::decision_name(seen.decision), seen.peer, seen.walked,
+                           victim_peer(bank, j), walked));
+    end
+  endtask
+
+  // Neighbouring sets 56 and 57, then two fills back to back in set 60, in every bank of slice 0. The
+  // second fill of a pair reads its row while the first one's replay is still on its way to B3, so its
+  // victim follows the tree as the first fill's write left it.
+  task automatic test_victims();
+    localparam int NEIGHBOUR_SETS[14] = '{57, 57, 57, 57, 56, 57, 57, 56, 56, 56, 57, 56, 57, 56};
+    localparam int NEIGHBOUR_RANGES[14] = '{0, 1, 2, 3, 0, 4, 2, 1, 2, 3, 5, 4, 0, 0};
+    localparam int PAIR_SET = 60;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < 64; s++) begin
+        victim_tree[b][s] = '0;
+        for (int w = 0; w < WAYS; w++) begin
+          victim_range[b][s][w] = -1;
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      logic [15:0] requester;
+      requester = victim_requester(b);
+      stim.plan_requester(requester, b % 2, 512 + 8 * b, 6);
+      for (int j = 0; j < 6; j++) begin
+        stim.plan_range_entry(512 + 8 * b + j, stim.range_word(requester, victim_page(requester, 0, j) & ~52'h3F,
+                                                                (victim_page(requester, 0, j) & ~52'h3F) + 52'h3F,
+                                                                victim_peer(b, j), 1, 1, 1));
+      end
+    end
+    program_tables();
+    set_enable(1);
+    retire_min = 1;
+    retire_max = 4;
+
+    for (int b = 0; b < BANKS; b++) begin
+      logic [15:0] requester;
+      verdict_t    first_seen;
+      verdict_t    second_seen;
+      bit          first_walked;
+      bit          second_walked;
+      requester = victim_requester(b);
+
+      // a fill of one set leaves the tree of its neighbour alone
+      foreach (NEIGHBOUR_SETS[k]) begin
+        expect_victim(k % 2, b, NEIGHBOUR_SETS[k], NEIGHBOUR_RANGES[k]);
+      end
+
+      // two fills back to back, from the two chains of one requester
+      for (int j = 0; j < 4; j++) begin
+        expect_victim(0, b, PAIR_SET, j);
+      end
+      first_walked = victim_access(b, PAIR_SET, 4);
+      second_walked = victim_access(b, PAIR_SET, 5);
+      wait_quiet();
+      send(0, stim.checked_header(requester, victim_page(requester, PAIR_SET, 4), 0, 4, 0));
+      send(1, stim.checked_header(requester, victim_page(requester, PAIR_SET, 5), 0, 4, 0), 2);
+      wait_quiet();
+      first_seen = verdict_t'(last_verdict[0]);
+      second_seen = verdict_t'(last_verdict[1]);
+      if (first_seen.walked != first_walked || second_seen.walked != second_walked) begin
+        model.fail($sformatf("bank %0d set %0d: fills back to back walked %0d and %0d", b, PAIR_SET, first_seen.walked,
+                             second_seen.walked));
+      end
+      for (int j = 1; j <= 6; j++) begin
+        expect_victim(j % 2, b, PAIR_SET, j % 6);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // miss-queue reservations
+  // ------------------------------------------------------------------
+
+  // Ten headers of a fenced requester walk again and again while the fence stands, so slice 0 has two
+  // miss-queue reservations left. Port 0 streams hits of bank 1 from a few cycles before port 1 streams hits
+  // of bank 2, so port 0 takes both reservations in consecutive cycles, and a hit returns its reservation
+  // four cycles after it took it. The lane that comes first alternates every cycle, so from then on each
+  // lane takes one of the two, although port 0 offers a header in every cycle.
+  task automatic test_reservations();
+    longint earlier[2];
+    int     waited;
+    start(3, 1);
+    retire_min = 1;
+    retire_max = 4;
+    for (int k = 0; k < 4; k++) begin
+      send(0, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, k), 0, 4, 0));
+      send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, k), 0, 4, 0));
+    end
+    wait_quiet();
+
+    // a direct verdict of slice 1 keeps the fence standing until its retire
+    hold_retires = 1;
+    send(2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
+    wait_sent();
+    wait_cycles(40);
+    hold_retires = 0;
+    send_invalidation(stim.inv_command(8'h70, stim.hot_requester(0), stim.hot_page(0, 12'h400), 16, 0));
+    wait_cycles(10);
+
+    // pages without a range, outside the fence: their walks are answered stale until the lift
+    for (int n = 0; n < MQ_ENTRIES - 2; n++) begin
+      send(n % 2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h800 + n), 0, 4, 0));
+    end
+    wait_sent();
+    wait_cycles(40);
+
+    earlier[0] = verdicts_total[0];
+    earlier[1] = verdicts_total[1];
+    for (int n = 0; n < 40; n++) begin
+      send(0, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, n % 4), 0, 4, n % 2));
+      send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, n % 4), 0, 4, n % 2), n == 0 ? 6 : 0);
+    end
+    waited = 0;
+    while (verdicts_total[0] - earlier[0] < 20 && waited < 2000 && !abort_run) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (verdicts_total[0] - earlier[0] < 20 || verdicts_total[1] - earlier[1] < 10) begin
+      model.fail($sformatf("two reservations left: %0d verdicts on port 0 and %0d on port 1 in %0d cycles",
+                           verdicts_total[0] - earlier[0], verdicts_total[1] - earlier[1], waited));
+    end
+    release_retires();
+    wait_invalidation(2000);
+    wait_quiet();
+    check_counters(8'h07);
+  endtask
+
+  // ------------------------------------------------------------------
   // run
   // ------------------------------------------------------------------
 
@@ -1621,6 +1826,8 @@ module p2pc_cov_tb;
       "cov_resets":        test_resets();
       "cov_short_request": test_short_request();
       "cov_scan_load":     test_scan_load();
+      "cov_victims":       test_victims();
+      "cov_reservations":  test_reservations();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
