@@ -9,6 +9,12 @@ package p2pc_ref_model_pkg;
     EITHER    = 2
   } expect_t;
 
+  // stepping of the RTL under test, A0 unless +stepping=a1
+  typedef enum int {
+    STEPPING_A0 = 0,
+    STEPPING_A1 = 1
+  } stepping_t;
+
   typedef enum int {
     KEY_ABSENT  = 0,
     KEY_PRESENT = 1,
@@ -64,6 +70,23 @@ package p2pc_ref_model_pkg;
     longint finish;
   } window_t;
 
+  // the arbiter of one bank: this cycle's grant and the priority for the next, turn = 1 naming lane 1
+  function automatic logic [1:0] lane_grant(stepping_t stepping, bit turn, logic [1:0] request, bit hold,
+                                            output bit next_turn);
+    next_turn = turn;
+    if (hold || request == 2'b00) begin
+      return 2'b00;
+    end
+    if (stepping == STEPPING_A0) begin
+      return request[0] ? 2'b01 : 2'b10;
+    end
+    if (request == 2'b11) begin
+      next_turn = !turn;
+      return turn ? 2'b10 : 2'b01;
+    end
+    return request;
+  endfunction
+
   class p2pc_ref_model;
 
     // timing that the interface specification states
@@ -74,6 +97,15 @@ package p2pc_ref_model_pkg;
     int counter_lag = 16;
     int status_lag = 16;
     int walk_hint_margin = 16;
+
+    // incast of one bank: each port's share of the accepted headers, and its longest interval between two
+    int incast_share_low = 45;
+    int incast_share_high = 55;
+    int incast_interval = 2;
+    int incast_settle = 32;
+    int incast_starved_share = 5;
+
+    stepping_t stepping;
 
     int errors;
     int error_limit = 25;
@@ -105,6 +137,8 @@ package p2pc_ref_model_pkg;
     logic [10:0] range_select_before_reset;
     longint      stray_events[8][$];
     window_t     stray_clears[8][$];
+    longint      fenced_last;
+    window_t     fenced_clear;
     // Eight kinds, not five: the simulator loses push_back into a queue of an unpacked array whose size
     // is not a power of two when the index is a variable.
     longint      event_cycles[8][8][$];
@@ -143,8 +177,17 @@ package p2pc_ref_model_pkg;
     longint      strays_seen;
 
     function new();
+      string stepping_text;
       errors = 0;
       now = 0;
+      stepping = STEPPING_A0;
+      if ($value$plusargs("stepping=%s", stepping_text)) begin
+        if (stepping_text == "a1") begin
+          stepping = STEPPING_A1;
+        end else if (stepping_text != "a0") begin
+          fail($sformatf("testbench: +stepping=%s, expected a0 or a1", stepping_text));
+        end
+      end
       checked_seen = 0;
       walked_seen = 0;
       fenced_seen = 0;
@@ -305,6 +348,8 @@ package p2pc_ref_model_pkg;
       end
       range_data_known = 1;
       status_changes.delete();
+      fenced_last = -1;
+      fenced_clear = '{now, now};
       for (int p = 0; p < 8; p++) begin
         inflight[p].delete();
         stray_events[p].delete();
@@ -666,6 +711,9 @@ package p2pc_ref_model_pkg;
         walked_seen += seen.walked;
       end
       fenced_seen += (seen.decision == DEC_FENCED);
+      if (seen.decision == DEC_FENCED) begin
+        fenced_last = cycle;
+      end
 
       // Latency counts to the edge that raised verdictN_valid, one before the first edge that samples it,
       // because the acceptance edge is likewise the edge that loads the input register.
@@ -962,11 +1010,23 @@ package p2pc_ref_model_pkg;
             end
           end
           expected[8] = inv_pending;
+          if (stepping == STEPPING_A1) begin
+            expect_t fenced_expect;
+            fenced_expect = fenced_status_over(request_cycle);
+            if (fenced_expect == EITHER) begin
+              mask[9] = 0;
+            end else begin
+              expected[9] = (fenced_expect == MUST_BE_1);
+            end
+          end
           if (write) begin
             for (int p = 0; p < 8; p++) begin
               if (wdata[p]) begin
                 stray_clears[p].push_back('{request_cycle, ack_cycle});
               end
+            end
+            if (wdata[9] && stepping == STEPPING_A1) begin
+              fenced_clear = '{request_cycle, ack_cycle};
             end
           end
         end
@@ -1075,6 +1135,9 @@ package p2pc_ref_model_pkg;
               stray_clears[p].push_back('{request_cycle, end_cycle + 64});
             end
           end
+          if (wdata[9] && stepping == STEPPING_A1) begin
+            fenced_clear = '{request_cycle, end_cycle + 64};
+          end
         end
         default: ;
       endcase
@@ -1092,6 +1155,42 @@ package p2pc_ref_model_pkg;
         return MUST_BE_0;
       end
       return EITHER;
+    endfunction
+
+    // STATUS[9] in A1 for a read whose request rose at request_cycle
+    function expect_t fenced_status_over(longint request_cycle);
+      if (fenced_last >= 0 && fenced_last > fenced_clear.finish && fenced_last + status_lag <= request_cycle) begin
+        return MUST_BE_1;
+      end
+      if (fenced_last < fenced_clear.start && fenced_clear.finish < request_cycle) begin
+        return MUST_BE_0;
+      end
+      return EITHER;
+    endfunction
+
+    // an incast of one bank on the two ports of a slice, with the accepted headers and the longest interval
+    // between two counted over a window that starts incast_settle cycles or more after the load
+    function void incast(int slice, longint accepted_even, longint accepted_odd, longint longest_even,
+                         longint longest_odd, longint window);
+      real share_odd;
+      if (accepted_even + accepted_odd == 0) begin
+        fail($sformatf("incast on slice %0d: no header accepted in %0d cycles", slice, window));
+        return;
+      end
+      share_odd = 100.0 * real'(accepted_odd) / real'(accepted_even + accepted_odd);
+      if (stepping == STEPPING_A1) begin
+        if (share_odd < real'(incast_share_low) || share_odd > real'(incast_share_high)) begin
+          fail($sformatf("incast on slice %0d: port %0d has %0.1f%% of %0d accepted headers, expected %0d%% to %0d%%",
+                         slice, 2 * slice + 1, share_odd, accepted_even + accepted_odd, incast_share_low, incast_share_high));
+        end
+        if (longest_even > incast_interval || longest_odd > incast_interval) begin
+          fail($sformatf("incast on slice %0d: longest interval between accepted headers %0d cycles on port %0d and %0d on port %0d, limit %0d",
+                         slice, longest_even, 2 * slice, longest_odd, 2 * slice + 1, incast_interval));
+        end
+      end else if (share_odd > real'(incast_starved_share)) begin
+        fail($sformatf("incast on slice %0d: port %0d has %0.1f%% of %0d accepted headers under fixed priority",
+                       slice, 2 * slice + 1, share_odd, accepted_even + accepted_odd));
+      end
     endfunction
 
     // totals for the testbench

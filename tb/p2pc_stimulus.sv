@@ -217,6 +217,30 @@ package p2pc_stimulus_pkg;
       return checked_header(requester, hot_page(i, $urandom() % 8), $urandom() % 4096, 1 + $urandom() % 64, $urandom() % 2);
     endfunction
 
+    // the n-th of the first count hot requesters whose headers go to bank, or -1
+    function int incast_hot(int bank, int n, int count = 16);
+      int found;
+      found = 0;
+      for (int i = 0; i < count; i++) begin
+        if (int'(bank_of(hot_requester(i))) == bank) begin
+          if (found == n) begin
+            return i;
+          end
+          found++;
+        end
+      end
+      return -1;
+    endfunction
+
+    // a hit of an incast into one bank: one of two hot requesters of that bank, on one of the first pages
+    // of its range, each page in a set of its own, so that the pages can be warmed first
+    function logic [HDR_W-1:0] incast_header(int bank, int pages);
+      int i;
+      i = incast_hot(bank, $urandom() % 2);
+      return checked_header(hot_requester(i), hot_page(i, $urandom() % pages), 4 * ($urandom() % 512), 1 + $urandom() % 32,
+                            $urandom() % 2);
+    endfunction
+
     function logic [15:0] bounds_requester(int bank);
       for (int candidate = 16'h2400; candidate < 16'h2500; candidate++) begin
         if (int'(bank_of(16'(candidate))) == bank) begin
