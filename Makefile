@@ -12,6 +12,9 @@ SIGNOFF ?= signoff
 # and the slice's views that it names.
 -include tools/pnr.mk
 include tools/synth.mk
+# stepping A1 (patched RTL, ECOs, equivalence), then the hand-off views of both steppings
+-include tools/a1.mk
+-include tools/handoff.mk
 
 # layout
 # tools/pnr.mk gives the placement recipes and names each level's placed DEF and netlist.
