@@ -89,7 +89,7 @@ if {$start in {floorplan global}} {
 # buffer or an inverter and no other cell.
 puts "placement: [buffer_ports $port_buffer $scan_clock] ports buffered"
 estimate_parasitics -placement
-repair_design_scan_free
+repair_design_scan_free -max_wire_length $max_wire_length
 detailed_placement
 estimate_parasitics -placement
 puts [format "placement: worst slack after repair_design %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]

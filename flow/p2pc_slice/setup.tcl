@@ -53,9 +53,7 @@ set route_adjustment 0.25
 # period from the worst register path on those wires, and the top checks the period against
 # it: at 10 ps the view asked for 713.7 ps (layout run L11).
 set route_setup_margin 20
-# Slews keep 35% from their limit on global routes: a 130 um net from a BUFx3 to the reset
-# synchronizer's bypass gates came out at 363 ps against the 320 ps limit once extracted (L12).
-set route_slew_margin 35
+set route_slew_margin 20
 set route_cap_margin 10
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
@@ -64,6 +62,10 @@ set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5
 # their paths (the constraints give the reason). The views are written without it.
 set ::south_margin 70
 set density 0.70
+# Repair at placement cuts wires longer than this (um). A 147 um net from one buffer to the reset
+# synchronizer's bypass gates came out at 343 to 363 ps of slew against the 320 ps limit once
+# extracted, also with 35% of slew margin on global routes (L12, L13).
+set max_wire_length 100
 set port_band_depth 10.0
 set port_buffer BUFx4_ASAP7_75t_L
 set case_ports {scan_en test_mode}
