@@ -1,13 +1,14 @@
 # cyllene_p2pc ECO on the routed database: timing repair on extracted parasitics, then an
 # incremental route of what changed
 
-# The ECO times SS, TT and FF, as sign-off does. Shift is covered by repairing hold with the
-# scan enable and test mode free, so that the scan inputs' paths are timed beside the
-# functional ones. A shift scene of its own was tried: there the timer passes no clock through
-# a clock gate whose test enable is held at 1, so the gated registers dropped out of the port
-# delays' mean arrival, and hold repair padded the slices' inputs against a reference 100 ps
-# off sign-off's (ECO of top layout run T19: hold -120 ps in that scene, where sign-off read
-# -33 ps, and the buffers cost 104 ps of setup on the header inputs).
+# The ECO times func at SS, TT and FF, as sign-off does; the kit's scan flops check SI in func
+# too, so the scan links get their hold buffers there. At SS alone it left 431 endpoints at the
+# slices' header inputs missing hold at FF by up to 20 ps (top layout run T31). Shift is not
+# timed here: in a scene of its own the timer passes no clock through a clock gate whose test
+# enable is held at 1, so the gated registers dropped out of the mean arrival that the port
+# delays count from, and hold repair padded the slices' inputs against a reference 100 ps off
+# sign-off's (T19). Repairing hold with the scan enable free instead found the same endpoints
+# as func alone (T26 to T29).
 set kit_corners {SS TT FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
@@ -21,6 +22,10 @@ read_sdc $sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 proc read_routed_parasitics {spef} {
   global kit_corners
+  if {[llength $kit_corners] == 1} {
+    read_spef $spef
+    return
+  }
   foreach corner $kit_corners {
     read_spef -corner [string tolower $corner] $spef
   }
@@ -96,10 +101,8 @@ dict for {branch mean} $means {
 # because unbounded it once added 3,796 buffers, more than an incremental route could clear.
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-unset_case_analysis [get_ports $case_ports]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent \
   -warn_on_max_buffer_count
-read_sdc $sdc
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 set locked {}
 foreach name $standing {

@@ -53,15 +53,26 @@ if {$start in {floorplan global}} {
   foreach chain $chains {
     set head [$block findNet "slice_scan_out_$chain_index"]
     set chain [scan_avoid_sync_end $chain $sync_first_stage]
-    set length [scan_stitch $chain $head "scan_out\[$chain_index\]" BUFx2_ASAP7_75t_R]
+    set length [scan_stitch $chain $head "scan_out\[$chain_index\]" $scan_out_buffer]
     puts "scan: chain $chain_index, slices then $length flops"
     incr chain_index
   }
 
   set chain [lindex [scan_order_sweeps $register_flops 1 $scan_column] 0]
   set chain [scan_avoid_sync_end $chain $sync_first_stage]
-  set length [scan_stitch $chain [port_net "scan_in\[8\]"] "scan_out\[8\]" BUFx2_ASAP7_75t_R]
+  set length [scan_stitch $chain [port_net "scan_in\[8\]"] "scan_out\[8\]" $scan_out_buffer]
   puts "scan: chain 8 of $length flops"
+
+  # The scan output buffers stand at their pins on the west edge, so that the wire from a chain's
+  # last flop, which may lie far inside the die, is the flop's net and gets repair's buffers. Next
+  # to the flop, the buffer drove 350 um to its pin (589 ps of slew, top layout run T24).
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      set buffer [$block findInst "scan_out_buffer_[regsub -all {[\[\]]} [$bterm getName] _]"]
+      set box [$bterm getBBox]
+      $buffer setLocation [expr {[$box xMax] + 1000}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
   reset_tree rst_n $reset_buffer $reset_step $reset_group_reach
   save_stage $folder scan
 }

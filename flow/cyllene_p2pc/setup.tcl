@@ -86,6 +86,10 @@ set reset_group_reach 20.0
 set case_ports {scan_en test_mode}
 set scan_chains 8
 set scan_column 10.0
+# Chain 0 ends in the walker column, 470 um of wire from its pin, so the output buffers at the
+# scan pins drive the pin's load with a stronger cell: a BUFx2 took 62 ps of the 285 ps budget
+# that scan_out keeps in func (top layout run T30).
+set scan_out_buffer BUFx4f_ASAP7_75t_SL
 set sync_first_stage {stage1}
 set spare_share 0.015
 # instance growth from spare insertion to the final layout: 62,868 instances after the ECO
@@ -137,10 +141,10 @@ set hold_margin 0
 
 # routing and finishing
 # most hold buffers that an ECO round may add, in percent of the instances
-set eco_hold_buffer_percent 3.0
+set eco_hold_buffer_percent 4.0
 # Sign-off read the ECO's last endpoints up to 3 ps worse than the flow's timer (top layout
 # run T21), so the ECO aims a little past both targets (ps).
-set eco_setup_margin 5
+set eco_setup_margin 10
 set eco_hold_margin 3
 # Rows of each threshold voltage take fillers and decaps of their own.
 set filler_masters {}
