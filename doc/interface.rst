@@ -1049,14 +1049,21 @@ with an output-queue credit of its port (16 a port) and a reserved miss-queue en
 
 A slice has 12 miss-queue reservations. In a cycle in which the lanes offer more headers than there are free
 reservations, the older header of each lane comes before any younger one, and between the lanes the first place
-alternates from cycle to cycle: lane 0 (port 2s) in the first cycle after the reset and in every second cycle
-after it, lane 1 in the others.
+alternates from cycle to cycle. Counting the edges of ``clk`` from the first one at which ``rst_n`` is 1 (edge 0),
+lane 0 (port 2s) has first place in the cycles that end at even edges and lane 1 in those that end at odd edges.
+A header accepted at edge e by a lane that holds no other header asks for its reservation in the cycle that ends
+at edge e + 2.
 
-Each set of a bank keeps a pseudo-LRU tree of three bits t, all 0 after ``rst_n``. A fill takes the first invalid
+Each set of a bank keeps a pseudo-LRU tree of three bits t. Its value after ``rst_n`` is never used, because the
+fills that make all four ways valid rewrite every bit of it. A fill takes the first invalid
 way; with all four valid it takes way {1, t[2]} if t[0] is 1 and way {0, t[1]} if it is 0. A fill's write and
 every hit touch their way w: t[0] becomes !w[1], and t[2] (if w[1] is 1) or t[1] (if it is 0) becomes !w[0].
 For example, after reset a set whose ways were filled in the order 0, 1, 2, 3 with no hit between has all three
 bits at 0 and gives up way 0 next.
+
+A fill waits for bank cycles that no lane takes. When lookups take every cycle of its bank, the fill takes the bank
+for at most two cycles for its read and at most two for its write, and the write's cycles begin 16 cycles or more
+after the read's. Neither lane is granted the bank in those cycles.
 
 
 Scan

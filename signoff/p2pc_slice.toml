@@ -159,7 +159,8 @@ files = ["rtl/cyllene_p2pc.sv", "rtl/p2pc_inv_port.sv", "rtl/p2pc_fence_control.
          "tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/cov/p2pc_cov_tb.sv"]
 plusargs = ["+test=cov_registers", "+test=cov_fence_cancel", "+test=cov_fence_edges", "+test=cov_backpressure",
             "+test=cov_resets", "+test=cov_short_request +core_ns=2.0", "+test=cov_scan_load",
-            "+test=cov_victims", "+test=cov_reservations"]
+            "+test=cov_victims", "+test=cov_reservations", "+test=cov_fence_groups", "+test=cov_fill_wait",
+            "+test=cov_first_place"]
 
 # code that no input reaches
 [[coverage.exclude]]

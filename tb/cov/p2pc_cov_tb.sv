@@ -198,6 +198,11 @@ module p2pc_cov_tb;
   bit           keep_tags_at_reset;
   logic [VERDICT_W-1:0] last_verdict[8];
   longint       verdicts_total[8];
+  longint       fenced_total[8];
+  longint       accepted_at[8];
+  longint       verdict_at[8];
+  bit           log_verdicts;
+  longint       verdict_log[8][$];
 
   // verdict and completion monitors
   bit           verdict_offered[8];
@@ -493,6 +498,13 @@ module p2pc_cov_tb;
             verdict_offered[p] = 0;
             last_verdict[p] = verdict_data[p];
             verdicts_total[p]++;
+            verdict_at[p] = cycle;
+            if (seen.decision == DEC_FENCED) begin
+              fenced_total[p]++;
+            end
+            if (log_verdicts) begin
+              verdict_log[p].push_back(cycle);
+            end
             if (seen.decision == DEC_DIRECT) begin
               if (hold_retires) begin
                 retire_held[p].push_back(seen.tag);
@@ -513,6 +525,7 @@ module p2pc_cov_tb;
         if (hdr_valid[p] && hdr_ready[p]) begin
           model.header(p, hdr_tag[p], hdr_data[p], cycle);
           accepted_total[p]++;
+          accepted_at[p] = cycle;
         end
       end
 
@@ -1732,6 +1745,221 @@ module p2pc_cov_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // fence compares by page group
+  // ------------------------------------------------------------------
+
+  // the requester of the fence group run in a bank, from 0x2800 on
+  function automatic logic [15:0] group_requester(int bank);
+    for (int candidate = 16'h2800; candidate < 16'h2900; candidate++) begin
+      if (int'(bank_of(16'(candidate))) == bank) begin
+        return 16'(candidate);
+      end
+    end
+    return 16'h28FF;
+  endfunction
+
+  // A fence of all pages has first_page 0 and last_page all ones, so group g alone decides its compare with
+  // first_page for page 1 << 4g, and its compare with last_page for all ones less 1 << 4g. A direct verdict
+  // whose retire is held keeps the fence standing, so every probe must come back DEC_FENCED before the
+  // completion. One fence for each bank, probed in every slice.
+  task automatic test_fence_groups();
+    localparam int GROUPS = PAGE_W / 4;
+    plan_hot_one(0);
+    for (int b = 0; b < BANKS; b++) begin
+      logic [PAGE_W-1:0] base;
+      base = 52'h0_0070_0000 + PAGE_W'(b) * 52'h100;
+      stim.plan_requester(group_requester(b), b % 2, 560 + b, 1);
+      stim.plan_range_entry(560 + b, stim.range_word(group_requester(b), base, base + 52'hF, b, 1, 1, 1));
+    end
+    program_tables();
+    set_enable(1);
+    retire_min = 1;
+    retire_max = 4;
+    send(0, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
+    wait_quiet();
+
+    for (int b = 0; b < BANKS; b++) begin
+      logic [15:0] requester;
+      longint      earlier[8];
+      int          waited;
+      bit          short;
+      requester = group_requester(b);
+      hold_retires = 1;
+      send(0, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
+      wait_sent();
+      wait_cycles(20);
+      hold_retires = 0;
+      send_invalidation(stim.inv_command(8'h60 + b, requester, 52'd0, 0, 0));
+      wait_cycles(10);
+
+      for (int p = 0; p < 8; p++) begin
+        earlier[p] = fenced_total[p];
+      end
+      for (int s = 0; s < 4; s++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          send(2 * s, stim.checked_header(requester, stim.group_step(g), 0, 4, g % 2));
+          send(2 * s + 1, stim.checked_header(requester, ~52'd0 - stim.group_step(g), 0, 4, (g + 1) % 2));
+        end
+      end
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        short = 0;
+        for (int p = 0; p < 8; p++) begin
+          short |= fenced_total[p] - earlier[p] < GROUPS;
+        end
+      end while (short && waited < 300 && !abort_run);
+      for (int p = 0; p < 8; p++) begin
+        if (fenced_total[p] - earlier[p] != GROUPS) begin
+          model.fail($sformatf("fence of all pages in bank %0d: port %0d has %0d of %0d probes DEC_FENCED while the fence stands",
+                               b, p, fenced_total[p] - earlier[p], GROUPS));
+        end
+      end
+      if (!inv_in_progress || inv_done_valid) begin
+        model.fail($sformatf("fence of all pages in bank %0d ended while a direct verdict from before it was held", b));
+      end
+      release_retires();
+      wait_invalidation(1000);
+      wait_quiet();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // fill under a stream of lookups
+  // ------------------------------------------------------------------
+
+  // Lane 0 of every slice streams hits of one requester into one bank, with a miss of another requester of
+  // that bank among them. The fill of the miss finds no idle bank cycle, so its read and then its write take
+  // bank cycles from the lane, which show as cycles without a verdict on the port. Each bank in turn.
+  task automatic test_fill_wait();
+    start(8, 1);
+    retire_min = 1;
+    retire_max = 4;
+    for (int b = 0; b < BANKS; b++) begin
+      int mate;
+      mate = bank_mate(b, 8);
+      if (mate < 0) begin
+        model.fail($sformatf("testbench: no two hot requesters share bank %0d", b));
+        return;
+      end
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          send(2 * s, stim.checked_header(stim.hot_requester(mate), stim.hot_page(mate, k), 0, 4, 0));
+        end
+      end
+      wait_quiet();
+
+      for (int p = 0; p < 8; p++) begin
+        verdict_log[p].delete();
+      end
+      log_verdicts = 1;
+      for (int s = 0; s < 4; s++) begin
+        for (int n = 0; n < 8; n++) begin
+          send(2 * s, stim.checked_header(stim.hot_requester(mate), stim.hot_page(mate, n % 4), 0, 4, n % 2));
+        end
+        send(2 * s, stim.checked_header(stim.hot_requester(b), stim.fresh_hot_page(b), 0, 4, 0));
+        for (int n = 0; n < 150; n++) begin
+          send(2 * s, stim.checked_header(stim.hot_requester(mate), stim.hot_page(mate, n % 4), 0, 4, n % 2));
+        end
+      end
+      wait_quiet();
+      log_verdicts = 0;
+
+      // runs of cycles without a verdict: the miss's own, then the fill's read and its write
+      for (int s = 0; s < 4; s++) begin
+        longint gap_start[$];
+        longint gap_length[$];
+        int     p;
+        p = 2 * s;
+        for (int i = 1; i < verdict_log[p].size(); i++) begin
+          if (verdict_log[p][i] - verdict_log[p][i - 1] > 1) begin
+            gap_start.push_back(verdict_log[p][i - 1] + 1);
+            gap_length.push_back(verdict_log[p][i] - verdict_log[p][i - 1] - 1);
+          end
+        end
+        if (gap_start.size() != 3 || gap_length[1] > 2 || gap_length[2] > 2 ||
+            gap_start[2] - (gap_start[1] + gap_length[1]) < 16) begin
+          string runs;
+          runs = "";
+          foreach (gap_start[i]) begin
+            runs = {runs, $sformatf(" %0d at %0d", gap_length[i], gap_start[i])};
+          end
+          model.fail($sformatf("fill in bank %0d behind a stream of hits on port %0d: cycles without a verdict%s; expected the miss, then at most two for the read and at most two for the write, 16 or more cycles later",
+                               b, p, runs));
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // first place between the lanes
+  // ------------------------------------------------------------------
+
+  // Eleven walks of a fenced requester hold all but one of slice 0's miss-queue reservations. Ports 0 and 1
+  // then offer a hit each, of different banks, accepted together at edge e, and both ask for a reservation
+  // in the cycle that ends at edge e + 2. Lane 0 has first place there when e is an even number of edges
+  // after the first edge with rst_n high, and the lane that loses waits four cycles for the reservation.
+  task automatic test_first_place();
+    int parity_seen[2];
+    start(3, 1);
+    retire_min = 1;
+    retire_max = 4;
+    for (int k = 0; k < 4; k++) begin
+      send(0, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, k), 0, 4, 0));
+      send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, k), 0, 4, 0));
+    end
+    wait_quiet();
+
+    hold_retires = 1;
+    send(2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
+    wait_sent();
+    wait_cycles(40);
+    hold_retires = 0;
+    send_invalidation(stim.inv_command(8'h74, stim.hot_requester(0), stim.hot_page(0, 12'h400), 16, 0));
+    wait_cycles(10);
+    for (int n = 0; n < MQ_ENTRIES - 1; n++) begin
+      send(n % 2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h800 + n), 0, 4, 0));
+    end
+    wait_sent();
+    wait_cycles(40);
+
+    parity_seen = '{0, 0};
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      longint earlier[2];
+      int     waited;
+      earlier[0] = verdicts_total[0];
+      earlier[1] = verdicts_total[1];
+      wait_cycles(attempt % 2 + 3);
+      send(0, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, attempt % 4), 0, 4, 0));
+      send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, attempt % 4), 0, 4, 0));
+      waited = 0;
+      while ((verdicts_total[0] == earlier[0] || verdicts_total[1] == earlier[1]) && waited < 200 && !abort_run) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (accepted_at[0] != accepted_at[1]) begin
+        model.fail($sformatf("testbench: the two hits were accepted at edges %0d and %0d", accepted_at[0], accepted_at[1]));
+      end else begin
+        int first;
+        first = int'((accepted_at[0] - core_released_at) % 2);
+        parity_seen[first]++;
+        if (verdict_at[first] >= verdict_at[1 - first]) begin
+          model.fail($sformatf("hits accepted at edge %0d, %0d after the release of rst_n, with one reservation left: verdict of port %0d at %0d, of port %0d at %0d, expected port %0d first",
+                               accepted_at[0], accepted_at[0] - core_released_at, first, verdict_at[first], 1 - first,
+                               verdict_at[1 - first], first));
+        end
+      end
+    end
+    if (parity_seen[0] == 0 || parity_seen[1] == 0) begin
+      model.fail("testbench: the pairs of hits did not start in both parities of the cycle");
+    end
+    release_retires();
+    wait_invalidation(2000);
+    wait_quiet();
+  endtask
+
+  // ------------------------------------------------------------------
   // run
   // ------------------------------------------------------------------
 
@@ -1765,6 +1993,9 @@ module p2pc_cov_tb;
       head_tagged[p] = 0;
       accepted_total[p] = 0;
       verdicts_total[p] = 0;
+      fenced_total[p] = 0;
+      accepted_at[p] = 0;
+      verdict_at[p] = 0;
       ready_percent[p] = 100;
       ready_hold[p] = 0;
       verdict_offered[p] = 0;
@@ -1781,6 +2012,7 @@ module p2pc_cov_tb;
       host_range_data[i] = '0;
     end
     host_data_known = 0;
+    log_verdicts = 0;
     retire_min = 2;
     retire_max = 16;
     hold_retires = 0;
@@ -1828,6 +2060,9 @@ module p2pc_cov_tb;
       "cov_scan_load":     test_scan_load();
       "cov_victims":       test_victims();
       "cov_reservations":  test_reservations();
+      "cov_fence_groups":  test_fence_groups();
+      "cov_fill_wait":     test_fill_wait();
+      "cov_first_place":   test_first_place();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
