@@ -32,16 +32,17 @@ the run records in ``runs/``.
      - measured
    * - ``BANKS``
      - 4
-     - 5, the count nearest 70,000 slice cells (runs, run 3)
+     - 4 (runs, run 13)
    * - slice cells
      - 70,000 (a bank about 12,700)
-     - 65,159 synthesized, 72,912 placed at ``BANKS`` = 5 (55,196 and 62,920 at 4; runs, runs 1 and 3)
+     - 54,885 synthesized, 68,770 routed at ``BANKS`` = 4 (runs, run 13); 65,159 synthesized and 81,562 routed
+       at 5 (runs, runs 3 and 11)
    * - top cells of its own
      - 25,000
      - 26,918 synthesized, 34,015 placed (runs, run 4)
    * - slice flops
      - 15,000
-     - 14,902 registers at ``BANKS`` = 5 (runs, run 3)
+     - 13,271 registers at ``BANKS`` = 4 (runs, run 13)
    * - top flops of its own
      - 6,000
      - 10,140 registers (runs, run 2)
@@ -49,6 +50,12 @@ the run records in ``runs/``.
 The signed-off ceilings are 140,000 cells for the slice and 50,000 for the top. Sign-off on our machine fits
 about 110,000 synthesized cells a level, which is the practical bound. If the first synthesis of the slice came
 out above it, ``BANKS`` would go down, since each bank is about 12,700 cells.
+
+The size is counted in cells of the laid-out design and in macros: a slice of about 70,000 cells with eight
+64x256 SRAMs, 38 SRAMs in all and about 305,000 placed cells. For a while ``BANKS`` was 5, chosen by comparing
+synthesized cells with 70,000, but the routed slice then held 81,562 cells, the design 46 SRAMs and about 389,000
+cells. At four banks the slice routes to 68,770 cells and the design holds 38 SRAMs, so ``BANKS`` is 4. The
+workload bench measures 1.783 headers a cycle a slice at four banks, against the 1.7 required.
 
 
 Slice
@@ -445,7 +452,7 @@ would have to be as tall as those macros and would make the die about 40% larger
      -
    * - walker column
      - about 169
-     - walker, index and range SRAMs, register block, statistics
+     - walker, index and range SRAMs, register block, statistics, fence control
    * - slice 2
      - 117
      -
@@ -457,7 +464,7 @@ would have to be as tall as those macros and would make the die about 40% larger
      -
    * - east column
      - 20
-     - invalidation pins, invalidation port and fence control
+     - invalidation pins and invalidation port
    * - total
      - 701
      - 703 with the core margin of 1.08 um on each side
@@ -466,8 +473,14 @@ The height is the slice's 254 um, the north routing strip of 25 um and the core 
 The width is then 2.5 times the height, about 703 um. The walker column needs at least 155 um for its macros and
 channels, and it takes whatever the outline leaves beyond that, about 169 um.
 
-As built with five banks (top layout run T10), the slice is 132.25 x 288.36 um and the die 788.8 x 315.5 um, still
-2.5:1. The walker's side channels are 20 um wide, because 10 um mouths into the strip left 253 router markers.
+The outline is held from RTL freeze on as a goal on the die area, at most 33,500 um2 for the slice and 225,000
+um2 for the die. The slice's outline from its cell area at 62% (next section) is 119.07 x 260.01 um, 30,960 um2.
+The die is then 260.01 + 25 + 3.24 + 2.16 = 290.4 um high and 2.5 times as wide, 726 um, 210,800 um2. The
+bounds leave 8% and 7% over these, for a utilization down to 60% in the slices and for the side columns.
+
+As built with four banks (top layout run T19), the slice is 119.07 x 260.01 um and the die 726.03 x 290.41 um,
+2.5:1, with a walker column of 183.5 um. The height is the slice's, the strip's 25 um, the band of port buffers
+under the slices (3.24 um) and the margins. The walker's side channels are 20 um wide, because 10 um mouths into the strip left 253 router markers.
 The 12 um channels between slices have no cell rows, and each slice keeps a 2 um band free of cells on its open
 sides. The west pins stand in the top 120 um of the west edge, with the ``reg_clk`` flops at the top of the west
 column, so that the register crossing runs along the strip and not under the slices. The two SRAMs of each stack,
@@ -512,6 +525,9 @@ walker-facing pins.
    * - outline at a height to width of 251:116
      - 116 x 251 um
      - rounded to rows and sites
+   * - as built from the synthesized cells, 8,214 um2 and 954 um2 of scan flops, expected 10,515 um2
+     - 119.07 x 257.85 um core
+     - 260.01 um die height with the margins (runs, run 13)
 
 The centre between the two columns, about 47 um wide, holds the bank pipelines. What is left of the height
 above and below the columns, about 62 um, holds the south band (about 38 um) and the north band. The aspect
@@ -576,10 +592,15 @@ The slices have M1 and M2 rails following the cell rows, and M5 and M6 straps (f
 0.288 um wide, each at a 5.4 um pitch), with their supply pins on M6. The SRAMs connect from their M4 pins to
 the M5 straps above them. The top has the same rails and straps in its own areas, and M7 straps over the whole
 die at a 10.8 um pitch, joined to the slices' M6 pins wherever they cross. M8 and M9 form a mesh that only
-carries power (first cut: 1.6 um straps at a 21.6 um pitch; as built, a 20 um pitch with a VDD and VSS pair
-under each bump column). It is fed from a bump array on M9 at a 40 um pitch, VDD and VSS alternating, 19 x 7 = 133
-bumps centred on the die. The first cut had 17 columns, which left 74 um of the die beyond the outer columns, and
-the east column's clock buffers there dropped 3.97% (sign-off run 10); 19 columns leave 34 um.
+carries power. M9 has a VDD and VSS pair of 1.6 um straps under each bump column and halfway between them (20 um
+pitch). M8 has pairs of 2.0 um straps at a quarter of the bump pitch, lined up with the bump rows so that in each
+row the VDD strap passes under the pads' upper feed points and the VSS strap under their middle ones. The first
+M8, at 21.6 um and not lined up, left most pads without a crossing under them, so each pad's current ran up to
+11 um along its M9 strap first; on the five-bank layout that grid dropped 2.77% and the aligned one 1.82%. The grid
+is fed from a bump array on M9 at a 40 um pitch, VDD and VSS alternating and centred on the die, with as many
+columns and rows as leave at most 35 um from the die's edges to the outer bumps: 18 x 7 = 126 on the 726 x 290 um
+die. The first cut had 17 columns on a wider die, which left 74 um beyond the outer columns, and the east
+column's clock buffers there dropped 3.97% (sign-off run 10).
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The top gets 2%
 for the path from the bumps through M9, M8 and M7 to the slices' M6 pins, since it carries the whole die's
@@ -623,19 +644,32 @@ Clocking
 --------
 
 ``clk`` enters on the west edge and runs as a trunk along the north strip to the die centre in the walker
-column. There it splits, at equal length, to the four slice clock pins: about 207 um to a point between slices 0
-and 1 (and between 2 and 3), then 65 um to each clock pin. The top's own leaves, in the walker column, the strip and
-the side columns, are balanced against the slices' internal insertion delay, so every port register sees the
-same mean arrival. Port registers sit next to their pins on local leaves within 30 ps of that mean. SRAM clock
+column. There it splits, at equal length, to the four slice clock pins: about 180 um to a point between slices 0
+and 1 (and between 2 and 3), then 65 um to each clock pin. The trunk and its branches are a designed structure of
+about fifteen SLVT buffers (BUFx12f, a BUFx24 at the centre, which drives both branches and the walker's tap),
+at most 170 um apart and spread evenly along each path, on M6 and M7 at twice the spacing. The side regions' taps
+start from their pair's split point, so they share the slices' branch. About 730 um of minimum-width wire from the
+west pin to a far slice costs about 0.34 ps/um at SS, so the slice pins stand about 260 ps behind the clock pin
+on extracted wires (top layout run T20), against about 470 ps with the RVT trunk of run T17. The top's own
+leaves, in the walker column, the strip and the side columns, are balanced against the slices' internal
+insertion delay, so every port register sees the same mean arrival. Port registers sit next to their pins on local leaves within 30 ps of that mean. SRAM clock
 pins hang on the register tree, not on a separate macro tree. Each SRAM gets its own copy of the nearest leaf
 buffer of the ungated tree, because a leaf behind a clock gate would stop the macro's clock with the gate and
 one more load on a shared leaf slows its edge.
 
 The depth of the top's tree costs the port paths directly. Port budgets count from the register nearest the mean
 arrival, and the 5% derates apply to the whole of both clock paths of a port path, so every 100 ps of latency
-takes about 10 ps from each port path at SS and adds hold demand at FF. The top's flops stand about 735 ps behind
-the clock pin (top layout run T17), of which the slices' own insertion is 285 ps. The region trees are built at a
-65 ps skew limit, because at 30 ps the tree builder balanced by depth and the latency was about 860 ps.
+takes about 10 ps from each port path at SS and adds hold demand at FF. The top's flops stood about 735 ps behind
+the clock pin in top layout run T17 and stand about 530 ps behind it with the designed trunk (run T20), of which
+the slices' own insertion is about 270 ps. The region trees use LVT buffers with a 45 ps leaf slew aim at a 65 ps
+skew limit, because at 30 ps the tree builder balanced by depth and the latency was about 860 ps.
+
+The slices' budgets for their south ports (250, 285 and 355 ps of the top's plus 15 ps for the port buffer and
+wire) leave out what the top's clock derates take on those paths: at SS the reference register's late path and the
+slice branch's early one differ by up to 77 ps from their nominal arrivals (run T20, ``verdict_ready`` inputs).
+The slice's layout flow therefore repairs its south ports against budgets 70 ps tighter, while its sign-off and
+timing views keep the true budgets. In the slice this moved the worst south input from +17 to +97 ps at its own
+sign-off (the output credit counter behind ``verdict0_ready``), and the top's port paths then met (run T21).
 
 The clock buffers are LVT. With RVT buffers the slice's tree had about 435 ps of insertion delay, and the 5%
 derate on ten or more unshared stages cost the bank pipeline 9 ps of setup. With LVT buffers the routed slice has
@@ -653,14 +687,17 @@ because the kit's scan flops have no reset pin.
 Scan and spares
 ---------------
 
-Full scan uses the kit's scan flops and clock gates with a test enable. A slice has eight chains of about 1,900
+Full scan uses the kit's scan flops and clock gates with a test enable. A slice has eight chains of about 1,650
 flops. At the top, chains 0 to 7 run through slices 0, 1, 2 and 3 in turn and then through the top's own ``clk``
-flops, about 8,300 flops a chain, which shift in 83 us at 10 ns. Chain 8 holds the ``reg_clk`` domain. Chains
+flops, about 8,000 flops a chain, which shift in 80 us at 10 ns. Chain 8 holds the ``reg_clk`` domain. Chains
 stay within one clock domain, and no chain ends on the first stage of a synchronizer. In mode ``shift``,
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables every clock gate.
 
-Spare groups of gates and scan flops make about 1.5% of the instances at each level, about 1,050 in a slice
-and 375 at the top. Every flop must be within 25 um of a group. The groups stand on a square grid (30 um pitch
+Spare groups of gates and scan flops make about 1.5% of the instances of the final layout at each level. They
+go in at placement, so each level sizes them for its instance count then times the growth that the clock tree,
+repair and hold buffers bring after it: 1.1 in the slice and 1.6 at the top, from the last layouts before (slice
+81,562 routed instances against about 73,300 at placement, top 62,868 against about 35,200). At four banks a
+slice has 1,015 spare cells in 35 groups and the top 837 in 93. Every flop must be within 25 um of a group. The groups stand on a square grid (30 um pitch
 in the slice, 35 um at the top) at each grid point that has a flop within 20 um, and a flop still farther away
 gets a group of its own. The 5 um below the limit allow for legalization. A group holds scan flops (two in a
 slice, one at the top), a tie cell and simple gates (NAND2, NOR2, inverters, AOI22, OAI22, AND2, OR2, XOR2,

@@ -123,6 +123,30 @@ figures of the last whole sign-off run of each level, written by the sign-off co
      - -42 (FF)
      - 62,868
      - 8,907
+   * - 13
+     - slice, ``BANKS`` = 4, layout L10, 98fadf3
+     - whole sign-off, mutants 25 of 30
+     - +15.2
+     -
+     - +7.4
+     - 68,770
+     - 10,515
+   * - 14
+     - slice, layout L14, 68733ab
+     - whole sign-off, SIGNOFF PASS
+     - +26.8
+     -
+     - +7.0
+     - 70,623
+     - 10,703
+   * - 15
+     - top, layout T32 and its ECO, 64760c7
+     - whole sign-off
+     - see below
+     -
+     - see below
+     - 64,447
+     - see below
 
 Run 1 and 3: choice of BANKS
 ----------------------------
@@ -245,4 +269,24 @@ failure; the rows are gone. The run still read the feed points of the 17-column 
 configuration's copy of the generated list had not been brought to 19 columns; IR run alone on the corrected list
 gives 2.77% on VDD at slice 0, where the top's M7 feeds the slice's M6 pins. The first attempt at this run, on the
 routed database without the ECO, was stopped by hand after 18 minutes, once the ECO was taken into the flow.
+
+Run 13: four banks
+------------------
+
+Run 13 took the first slice at ``BANKS`` = 4 (layout L10). It passed 27 checks, with setup +15.2 ps, hold +7.4 ps,
+IR 0.44%, 73.6 mW on the workload at TT and 1.783 headers a cycle, and failed mutants: 25 of 30 caught, against
+26. The survivors (0, 12, 22, 28 and 29) got the directed runs cov_victims and cov_reservations and a tighter
+completion bound in cov_fence_edges, which catch all but mutant 0, whose extra cycle of fence_done no output of
+the top can show.
+
+Run 14: the four-bank slice signed off
+--------------------------------------
+
+Run 14 took layout L14 (``slice_layout.rst``): south ports repaired 70 ps past their budgets, the lane arbiter kept
+as a module for stepping A1, setup repair 20 ps past the target on global routes and wires cut at 100 um at
+placement. SIGNOFF PASS with 28 checks in 30 minutes at -j 6: setup +26.8 ps and hold +7.0 ps over both modes and
+every corner, IR 0.45%, 73.6 mW, die 30,987 um2 against the 33,500 um2 goal, coverage 100% of lines and
+branches, mutants 29 of 30 and 16 of 20 in control (73.3% of the first draw by the design's own bench alone, which
+binds at a release). Its figures stand in ``signoff.csv``. The three directed runs for the top's survivors came
+after it; CI runs the bench, mutants and coverage with them.
 

@@ -15,19 +15,19 @@ cyllene_p2pc,setup_slack_ns,-0.022343
 cyllene_p2pc,synth_cells,28657
 cyllene_p2pc,timed_endpoints,52674
 cyllene_p2pc,wire_length_um,841227
-p2pc_slice,bench_cycles,24022
+p2pc_slice,bench_cycles,24096
 p2pc_slice,bench_hit_latency_cycles,7
-p2pc_slice,bench_slice_throughput,1.812
-p2pc_slice,cell_area_um2,12275.2
-p2pc_slice,core_area_um2,36977.2
-p2pc_slice,die_area_um2,37259.5
+p2pc_slice,bench_slice_throughput,1.783
+p2pc_slice,cell_area_um2,10703.4
+p2pc_slice,core_area_um2,30730
+p2pc_slice,die_area_um2,30987.5
 p2pc_slice,excepted_endpoints,6
 p2pc_slice,exceptions,6
-p2pc_slice,hold_slack_ns,0.008867
+p2pc_slice,hold_slack_ns,0.007039
 p2pc_slice,max_delays_ns,0.709
 p2pc_slice,period_ns,0.709
-p2pc_slice,power_mw,90.5723
-p2pc_slice,setup_slack_ns,0.03509
-p2pc_slice,synth_cells,65597
-p2pc_slice,timed_endpoints,65655
-p2pc_slice,wire_length_um,818883
+p2pc_slice,power_mw,73.5539
+p2pc_slice,setup_slack_ns,0.02682
+p2pc_slice,synth_cells,55157
+p2pc_slice,timed_endpoints,57287
+p2pc_slice,wire_length_um,744323

@@ -100,6 +100,51 @@ an estimate there.
      - 0
      - 0
      - 81,562
+   * - L10
+     - ``BANKS`` = 4, one repair procedure, spares for 1.1 times the instances
+     - routed, GDS, views
+     - -5.5
+     - -0.01
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 68,770
+   * - L11
+     - south ports repaired 70 ps past their budgets
+     - routed, GDS, views
+     - -4.7
+     - -0.01
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 68,160
+   * - L12
+     - lane arbiter kept as a module, setup repair 20 ps past the target on global routes
+     - routed, GDS, views
+     - +15.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 69,274
+   * - L13
+     - slews 35% from their limit on global routes
+     - routed, GDS, views
+     - +14.9
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 69,299
+   * - L14
+     - slew margin back to 20%, wires cut at 100 um at placement
+     - routed, GDS, views
+     - +1.9
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 70,623
 
 L1 and L2: the starting point
 -----------------------------
@@ -212,6 +257,35 @@ default price of area had ended the repair. L9 sizes the outline from 13% growth
 
 The smaller outline alone, at the default price, placed at +3.2 ps in a trial of its own. The whole sign-off of L9
 (sign-off run 11 in ``README.rst``) passes every check.
+
+L10 to L12: four banks and margins for the top
+----------------------------------------------
+
+L10 is the slice at ``BANKS`` = 4 with the flow of L9: 54,885 synthesized cells, a 119.07 x 260.01 um outline
+from the same 13% growth (30,960 um2 against the 33,500 um2 goal), placed at +11.9 ps and routed at -5.5 ps on
+the flow's timer. Its whole sign-off (run 13 in ``README.rst``) passed 27 checks and failed mutants (25 of 30
+caught, against 26): setup +15.2 ps, hold +7.4 ps, 73.6 mW on the workload at TT, 1.783 headers a cycle.
+
+At the top, the verdict_ready inputs of all four slices then missed setup by 12 to 60 ps (top sign-off of
+T20), while the slice's own sign-off read only +17 ps at verdict0_ready, in its output credit counter::
+
+  top:   verdict6_ready to u_slice3/verdict0_ready  -59.9 ps   (SS, 8 endpoints, all verdict_ready)
+  slice: verdict0_ready to output_credit at_least_q[0]  +17.0 ps
+
+The top's 5% derates on the clock paths to the slice and to the register that its budgets count from take up to
+77 ps there, which the slice's budgets leave out. L11 repairs the south ports 70 ps past their budgets (the
+constraints' south_margin, which sign-off and the views leave at 0). The worst south input at the slice's own
+sign-off went to +97 ps, setup +7.1 ps and hold +7.2 ps over all paths, SLVT from 14.9 to 22.3%, and the top's
+port paths met. But the slice's view then gave a minimum period of 713.7 ps, from its worst register path on the
+flow's extracted wires (-4.7 ps), which the top checks against the 709 ps period (-4.7 ps at every slice).
+
+L12 keeps ``p2pc_lane_arbiter`` as a module for stepping A1 and repairs setup 20 ps past the target on global
+routes: +15.5 ps routed, a view minimum period of 676.8 ps, SLVT 15.8%, and sign-off slack passes. Its electrical
+check failed on two pins of the reset synchronizer's bypass gates (363 ps against 320 ps, on a 130 um net from a
+BUFx3 that global routing had put within the 20% margin). L13 kept slews 35% from their limit on global routes,
+and the same net still came out at 343 ps, because repair had put one buffer next to the test-mode inverter at
+the north edge, 147 um from the gates at mid-height, and global routing does not cut a net for its length.
+L14 goes back to 20% and cuts every wire longer than 100 um at placement.
 
 Stage times
 -----------

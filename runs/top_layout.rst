@@ -508,3 +508,103 @@ Tried and not taken
 What is left is the tree's latency. Its floor is set by the slices (about 445 ps to their pins plus 285 ps inside)
 and by the far east column, about 800 um of trunk from the west edge. A trunk on M7 and shallower region trees are the
 next steps; the invalidation data inputs would then need no more than one hold buffer.
+
+Four banks, the tree and the port paths (T18 to T24)
+----------------------------------------------------
+
+These runs were made in ``build/cyllene_p2pc`` at four threads from the committed scripts of the moment, on the
+four-bank slice (layout runs L10 to L13 in ``slice_layout.rst``). Routed figures are the flow's timer after the
+ECO; the sign-off figures are from ``--only slack`` runs of the sign-off command on the ECO database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - ECO WNS (ps)
+     - ECO hold (ps)
+     - sign-off setup (ps)
+     - sign-off hold (ps)
+   * - T18
+     - four banks (L10), fence control under the walker macros
+     - -41
+     - -32
+     - not run
+     - not run
+   * - T19
+     - rst_n tree, ECO with shift scenes of its own
+     - -114
+     - -120
+     - -104
+     - -33
+   * - T20
+     - designed trunk, M8 under the bumps, empty SRAM cells in the GDS, ECO at SS, TT and FF
+     - -58
+     - -12
+     - -60
+     - -13
+   * - T21
+     - slice L11 (south margin), SLVT port buffers, ECO hold buffers up to 2%
+     - -0.7
+     - +0.4
+     - -2.9 (and -4.7 on the slices' minimum period)
+     - -0.5
+   * - T22
+     - slice L12, ECO margins of 5 and 3 ps
+     - -5.8
+     - -18.7
+     - +4.4
+     - -21
+   * - T23
+     - slice L13, ECO hold buffers up to 3%
+     - +6.8
+     - +6.8
+     - passes
+     - passes
+
+T18 moves the fence control into a region under the walker macros, about equally far from the four slices. Its
+sum paths had missed by 22 ps in the 20 um east column (sign-off run 12). The clock step then read -163 ps on
+rst_n: the net from the west pin to the invalidation port's reset synchronizer in the east column was a chain of
+about 45 small buffers (load_slew, rebuffer and max_length cells of two repair rounds, about 35 ps each),
+1.58 ns against the 1.418 ns bound. T19 builds rst_n as a tree of BUFx12f LVT cells at most 100 um apart along
+the strip, with a branch down to each group of sinks, and keeps repair off it: 0.66 ns to the east column.
+
+T19's ECO timed a shift scene of its own. There the timer passes no clock through a clock gate whose test enable
+is held at 1, so the gated registers dropped out of the mean arrival that the port delays count from, and hold
+repair padded the slices' inputs against a reference 100 ps off sign-off's. Sign-off then read setup -104 ps on
+the header inputs and hold -33 ps, while the ECO's shift scene had claimed -120 ps. From T20 the ECO times SS, TT
+and FF in func and repairs hold with the scan enable and test mode free, which covers the scan inputs' paths.
+
+T20 takes the designed trunk (``plan.rst``, Clocking), the M8 straps under the bump rows and SRAMs left empty
+in the GDS. Only 8 endpoints missed setup at sign-off, all verdict_ready inputs of the slices::
+
+  verdict6_ready to u_slice3/verdict0_ready   -59.9 ps   reference register late 628 ps, slice pin early 236 ps
+  verdict4_ready to u_slice2/verdict0_ready   -54.8 ps
+  verdict1_ready to u_slice0/verdict1_ready   -12.6 ps
+
+while the slice's own sign-off had only +17 ps there. The slice's flow repairs its south ports 70 ps past their
+budgets from L11 on, and the band's port buffers are SLVT (the RVT BUFx2 took 23 to 30 ps against the 15 ps that
+the slices' budgets allow). T21 then missed by 2.9 ps on one transport path and by 4.7 ps on the slices' minimum
+period, which L12 mends in the slice. T22's ECO ran out of hold buffers at 2% (568 endpoints), and T23 allows 3%
+(2,208 added): its sign-off slack and electrical checks pass.
+
+T24 takes slice L14 (wires cut at 100 um at placement, for a slew miss in the slice's own sign-off). Its
+scan_out[0] missed by 67 ps: chain 0 holds the lowest band of the top's flops, which ends in the walker column at
+x = 273 um, and its output buffer stood next to that last flop and drove 350 um of wire to the west pin (589 ps
+of slew). T25 puts the scan output buffers at their pins, so the long wire is the flop's net and gets repair's
+buffers. Its sign-off then missed setup by 5.6 ps on inv_done_ready into the invalidation port, behind four
+hold buffers, and hold by 1.3 to 8.2 ps on five port paths, while the ECO had stopped at its bound of hold
+buffers (2,264).
+
+T26 to T29 looked for where the ECO's hold buffers went. Every one of them ran out at its bound (3,021 at 4%),
+with 434 to 440 endpoints at the start of hold repair, the worst -33 to -57 ps at the slices' header inputs and at
+spare flops' SE pins, all of which sign-off finds met. Holding test mode (T27), and then also making the scan
+enable's own paths false (T28), changed nothing, and neither did repairing hold with the scan enable held (T29):
+the endpoints came from timing SS, TT and FF in one session, where the port delays' reference is one register
+for all three corners, while sign-off times each corner in a session of its own. T30 repairs at SS alone (hold at
+FF was repaired behind the tree): 478 hold buffers, hold +15.7 ps at SS, and -7.5 ps on scan_out[0], where the
+output buffer, a BUFx2, took 62 ps of the 285 ps budget. T31 makes the scan output buffers BUFx4f.
+
+The clock step's hold repair adds about 7,200 buffers, and repair of slew and length about 19,000 buffers on the
+long nets of the strip and the walker column, so the top's own cells stay well above the 25,000 of the
+specification.
