@@ -80,8 +80,11 @@ set_output_delay {*}$register_side -min 0 [get_ports {scan_out[8]}]
 # A scan flop's next state is D while its SE is 0, and in func scan_en holds SE at 0 on every scan
 # flop of the slices, so no value on SI reaches a register. The kit's scan flops still check SI
 # against the clock in every mode, so the links from one slice's scan_out to the next slice's scan_in
-# are false in func, and are timed in shift. The exception goes through the pins rather than to them,
-# so that it also holds in the flat netlist, where they are a module's pins and no endpoints.
+# are false in func, and are timed in shift. The proof is the equivalence check of the routed top and of
+# each slice with the RTL, which holds scan_en at 0 and finds every register's next state and every
+# output equal to the RTL's, where no scan input exists. The exception goes through the pins rather
+# than to them, so that it also holds in the flat netlist, where they are a module's pins and no
+# endpoints.
 set_false_path -through [get_pins {u_slice1/scan_in* u_slice2/scan_in* u_slice3/scan_in*}]
 
 # Both resets are asserted asynchronously and released through two-stage synchronizers, one in each

@@ -2,7 +2,9 @@ Cyllene-P2PC design review
 ==========================
 
 The plan was reviewed by readers who had no part in it and worked concrete cases through it. Rows R1 to R12
-come from the review before design work, and rows S1 to S4 from a second review. Each fix is carried by the
+come from the review before design work, rows S1 to S4 from a second review, and rows U1 to U5 from a review of
+the changes for four banks (the fence control's place, the rst_n tree, the clock trunk, the slices' south-port
+margin, the M8 straps and stepping A1). Each fix is carried by the
 Cyllene-P2PC design plan and the Cyllene-P2PC interface document. No requirement was eased. Testbench runs are named by their ``test=`` argument, and the Murphi models
 run with ``make model``.
 
@@ -127,3 +129,42 @@ run with ``make model``.
      - Fixed in the specification: the valid ranges of one requester must not overlap, and software keeps this
        true during table updates. The verdict for overlapping ranges is not specified.
      - none, because no verdict is specified for such tables
+   * - U1
+     - Stepping A1 puts an AO22 or an AND2 from RVT x1 spares, up to about 21 um away, into each bank's grant,
+       whose path from the miss-queue return to the window's clock-gate enable has +21.7 ps in the routed slice
+       (L14). One such gate uses that up, and placement and cells are frozen.
+     - serious
+     - Open. The A1 slice's ECO misses setup by up to 154 ps (four-bank trial of the ECO). An A0 arbiter with the
+       round-robin form and its priority from a flop held at lane 0, or A0 margin and LVT x2 spares beside each
+       arbiter, would keep the grant paths; either changes A0 and needs its own sign-off.
+     - A1 ECO run of the slice (``runs/``)
+   * - U2
+     - The slices' flow repairs its south ports 70 ps past their budgets, but the plan states that the top's
+       derates take up to 77 ps of them (T20), and the gap grows with the slices' insertion delay.
+     - minor
+     - The 77 ps was measured with the RVT port buffers, which took 23 to 30 ps where the budgets allow 15; the
+       SLVT buffers since take about 12 ps less. The top's port paths met at sign-off (T32, setup +6.5 ps).
+       The margin stays a setting of the slice's flow, to be set again from the top's sign-off.
+     - top sign-off slack (``runs/``)
+   * - U3
+     - Rules counted in exact edges from a reset (the reservations' first place; a reset taking effect at the
+       first edge) cannot hold at every port, since rst_n reaches the far end of the die up to 1.418 ns late.
+     - minor
+     - The interface states a window of three edges for a reset to take effect far from its pin, and that two
+       slices may count the reservations' alternation from edges one apart.
+     - ``test=cov_first_place`` (one slice's count)
+   * - U4
+     - The plan still placed the fence control in the east column and gave that as the reason for its reset and
+       for the transport stages of the fence.
+     - minor
+     - The plan gives the placed distances: 315 um from the invalidation port's synchronizer, 85 um from the core
+       one; the fence control keeps the port's reset so that both leave reset in the same cycle, and the extra
+       stage only delays the west slices' fence.
+     - top layout T32 (setup +6.5 ps at sign-off)
+   * - U5
+     - Figures were wrong or contradictory: 180 um from the die centre to the split point (217 um), LVT clock
+       buffers where the trunk is SLVT, and A1's order "free in A0" where A0's order is given.
+     - minor
+     - Corrected in the plan and the interface.
+     - none needed
+

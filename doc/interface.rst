@@ -923,7 +923,10 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously. Each is released through a
 synchronizer in its domain (each slice and the invalidation port have their own for ``rst_n``), and the flops take the synchronized reset
 through D, so the clock of the domain must run while its reset is asserted. A reset takes effect at the first
-edge of its clock after the assertion. A transfer completed at that edge is lost with the rest of the state.
+edge of its clock after the assertion reaches the logic. ``rst_n`` crosses the die in up to 1.418 ns, two
+``clk`` cycles, so at a port far from the ``rst_n`` pin it takes effect at one of the first three edges after
+the assertion at the pin; a bench that asserts it between edges sees the first. A transfer completed at the edge
+where it takes effect is lost with the rest of the state.
 From then on until the release, no port accepts a transfer while the logic behind it is in reset:
 ``hdrN_ready``, ``inv_ready``, ``verdictN_valid`` and ``inv_done_valid`` are 0, retires are ignored, and
 ``reg_ack`` is 0 (for ``rst_n`` alone, except an acknowledge already on its way, within three ``reg_clk``
@@ -1049,8 +1052,9 @@ with an output-queue credit of its port (16 a port) and a reserved miss-queue en
 
 A slice has 12 miss-queue reservations. In a cycle in which the lanes offer more headers than there are free
 reservations, the older header of each lane comes before any younger one, and between the lanes the first place
-alternates from cycle to cycle. Counting the edges of ``clk`` from the first one at which ``rst_n`` is 1 (edge 0),
-lane 0 (port 2s) has first place in the cycles that end at even edges and lane 1 in those that end at odd edges.
+alternates from cycle to cycle. Counting the edges of ``clk`` from the first one at which ``rst_n`` is 1 at the
+slice (edge 0), lane 0 (port 2s) has first place in the cycles that end at even edges and lane 1 in those that end
+at odd edges. ``rst_n`` reaches the four slices up to 1.4 ns apart, so two slices may count from edges one apart.
 A header accepted at edge e by a lane that holds no other header asks for its reservation in the cycle that ends
 at edge e + 2.
 
@@ -1081,8 +1085,8 @@ Stepping A1
 Stepping A1 changes two things that can be seen at the ports. The arbitration between the two lanes of a bank
 becomes round-robin, so lane 1 no longer waits behind a streaming lane 0, and ``STATUS[9]`` becomes a sticky
 bit that records a ``DEC_FENCED`` verdict. Every other rule of this document holds in both steppings. The
-arbitration changes only the order between the two ports of a slice and the time that a header waits, and
-both are free in A0 already.
+arbitration changes only the order between the two ports of a slice and the time that a header waits; A0's
+fixed order is given under "Where requests meet", and no rule of the verdicts depends on it.
 
 Lane arbitration
 ~~~~~~~~~~~~~~~~

@@ -239,7 +239,8 @@ register stages:
    * - fence signals, ahead of the stages above
      - 1 (slice 0)
      - 1 (slice 1)
-     - the fence control is in the east
+     - the stages were set with the fence control in the east column; under the walker macros (layout run
+       T18 on) the extra stage only delays the west slices' fence by a cycle
    * - ``check_enable``, ahead of the stages above
      - 1
      - 1
@@ -269,10 +270,13 @@ Fence control
 The fence control takes one invalidation at a time. The invalidation pins have 390 ps budgets, which leave
 little for wire, so their flops form a small invalidation port (``p2pc_inv_port``) in the south of the east
 column. It registers the command and holds it, and it drives ``inv_ready``, ``inv_done_valid`` and
-``inv_done_id`` from flops. The fence control sits beside it in the east, because the command pulls it there,
-and the transport stages above carry the fence to the west slices. The port has a reset synchronizer of its
-own, which the fence control shares, because the core one sits in the walker column and its reset does not
-reach the east column within a cycle.
+``inv_done_id`` from flops. The fence control sits in a region under the walker macros, about equally far
+from the four slices' transport stages, because it talks to all of them; in the east column its sum paths had
+missed by 22 ps (sign-off run 12). The command comes from the port's flops with a whole cycle for the 315 um.
+The port has a reset synchronizer of its own, which the fence control shares. As placed, the fence control's
+reset register stands 315 um from that synchronizer and 85 um from the core one, and the register takes the
+reset within a cycle either way; it keeps the port's, so that the port and the fence control leave reset in
+the same cycle.
 
 The fence control copies the command from the port in the cycle after the command's transfer. It forms the
 fence (``last_page`` with a saturating add, the low 16 bits in one cycle and the carry into the upper 36 bits in
@@ -644,7 +648,7 @@ Clocking
 --------
 
 ``clk`` enters on the west edge and runs as a trunk along the north strip to the die centre in the walker
-column. There it splits, at equal length, to the four slice clock pins: about 180 um to a point between slices 0
+column. There it splits, at equal length, to the four slice clock pins: about 217 um to a point between slices 0
 and 1 (and between 2 and 3), then 65 um to each clock pin. The trunk and its branches are a designed structure of
 about fifteen SLVT buffers (BUFx12f, a BUFx24 at the centre, which drives both branches and the walker's tap),
 at most 170 um apart and spread evenly along each path, on M6 and M7 at twice the spacing. The side regions' taps
@@ -671,7 +675,7 @@ The slice's layout flow therefore repairs its south ports against budgets 70 ps 
 timing views keep the true budgets. In the slice this moved the worst south input from +17 to +97 ps at its own
 sign-off (the output credit counter behind ``verdict0_ready``), and the top's port paths then met (run T21).
 
-The clock buffers are LVT. With RVT buffers the slice's tree had about 435 ps of insertion delay, and the 5%
+The slices' clock buffers and the top's region trees are LVT, and the top's trunk is SLVT. With RVT buffers the slice's tree had about 435 ps of insertion delay, and the 5%
 derate on ten or more unshared stages cost the bank pipeline 9 ps of setup. With LVT buffers the routed slice has
 about 320 ps of insertion and 30 ps of skew (slice layout run L8).
 
@@ -764,7 +768,7 @@ SLVT budget
 -----------
 
 Synthesis maps to RVT cells first, so flops are RVT, then uses LVT, and SLVT only where a path needs it, within
-28% of the cells at each level. The clock buffers are LVT (see Clocking). We expect SLVT mainly in I2, B2, the ordering compare and the
+28% of the cells at each level. The clock buffers are LVT, the top's trunk SLVT (see Clocking). We expect SLVT mainly in I2, B2, the ordering compare and the
 walker's range compare, about 10 to 15% of the cells at first cut. The fraction is measured on the netlist of
 each level and recorded in ``runs/``.
 
