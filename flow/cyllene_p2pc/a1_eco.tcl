@@ -234,7 +234,8 @@ proc register_output {name} {
 }
 
 # Every net of the reset tree below a synchronizer, each with whether it is high in reset. The
-# synchronizer's two terms are kept wires, and the tree starts at the gate that joins them.
+# synchronizer's two terms are kept wires, and the tree starts at the gate that joins them, also
+# where repair has put buffers behind either term.
 proc reset_tree {synchronizer} {
   global block
   set bypass [$block findNet $synchronizer.bypass_term]
@@ -242,12 +243,29 @@ proc reset_tree {synchronizer} {
   if {$bypass eq "NULL" || $sync eq "NULL"} {
     error "a1: no reset terms of $synchronizer"
   }
+  set copies {}
+  foreach term [list $bypass $sync] {
+    set nets [list $term]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {[$iterm isInputSignal] && [cell_kind [$iterm getInst]] eq "BUF"} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    lappend copies $nets
+  }
   set root ""
-  foreach iterm [$bypass getITerms] {
-    set inst [$iterm getInst]
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] eq $sync} {
-        set root $inst
+  foreach net [lindex $copies 0] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[cell_kind $inst] ni {NOR2 OR2}} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] in [lindex $copies 1]} {
+          set root $inst
+        }
       }
     }
   }
