@@ -43,13 +43,58 @@ a1-eqcheck: a1-eqcheck-slice a1-eqcheck-top
 # The slice's proof starts from rst_n held low for 4 clk cycles, the specification's minimum,
 # because from any power-up state the search found no proof within 10 minutes.
 A1_SLICE_RESET := printf 'reset: {rst_n: 0}\nreset_cycles: 4\n' >> job.yaml &&
+# The job template asks for 4 threads, and the A1 proofs run beside the layout sessions on A1_THREADS.
+A1_THREADS ?= 2
+A1_EQCHECK_THREADS := sed -i 's/^threads: .*/threads: $(A1_THREADS)/' job.yaml &&
 a1-eqcheck-slice: private override BUILD := $(A1_DIR)
 a1-eqcheck-slice: private override RTL_FILES := $(A1_RTL_FILES)
-a1-eqcheck-slice: private override EQCHECK := $(A1_SLICE_RESET) $(EQCHECK)
+a1-eqcheck-slice: private override EQCHECK := $(A1_EQCHECK_THREADS) $(A1_SLICE_RESET) $(EQCHECK)
 a1-eqcheck-slice: $(A1_RTL_DIR)/.patched $(SLICE_SYNTH)/p2pc_slice.v $(A1_SLICE)/p2pc_slice.def
 	$(call equivalence,p2pc_slice,$(SLICE_SYNTH),$(A1_SLICE)/p2pc_slice.def)
 
 a1-eqcheck-top: private override BUILD := $(A1_DIR)
 a1-eqcheck-top: private override RTL_FILES := $(A1_RTL_FILES)
+a1-eqcheck-top: private override EQCHECK := $(A1_EQCHECK_THREADS) $(EQCHECK)
 a1-eqcheck-top: $(A1_RTL_DIR)/.patched $(TOP_SYNTH)/cyllene_p2pc.v $(A1_TOP)/cyllene_p2pc.def
 	$(call equivalence,cyllene_p2pc,$(TOP_SYNTH),$(A1_TOP)/cyllene_p2pc.def)
+
+# design files of the patched RTL
+# The A1 sign-off reads the A0 design files with rtl/ taken from the patched copy, and every bench
+# run is given +stepping=a1.
+A1_DESIGNS := $(A1_DIR)/p2pc_slice.json $(A1_DIR)/design.json
+A1_DESIGN_EDIT := import json, sys; \
+  design = json.load(open(sys.argv[1])); \
+  patched = lambda name: sys.argv[3] + name[len('rtl/'):] if name.startswith('rtl/') else name; \
+  design['files'] = [patched(name) for name in design['files']]; \
+  design['bench']['files'] = [patched(name) for name in design['bench']['files']]; \
+  design['bench']['plusargs'] = [run + ' +stepping=a1' for run in design['bench']['plusargs']]; \
+  json.dump(design, open(sys.argv[2], 'w'), indent=2)
+
+$(A1_DIR)/p2pc_slice.json: designs/p2pc_slice.json $(A1_RTL_DIR)/.patched
+$(A1_DIR)/design.json: design.json $(A1_RTL_DIR)/.patched
+$(A1_DESIGNS):
+	$(PYTHON) -c "$(A1_DESIGN_EDIT)" $< $@ $(A1_RTL_DIR)/
+
+# A1 netlists synthesized from the patched RTL
+# The A1 sign-off proves each ECO database equal to them. The run-time copy of the synthesis
+# script takes A1_THREADS, and the top reads the slice view that the A0 top was synthesized with.
+A1_SYNTH_SCRIPT := $(A1_DIR)/synth.tcl
+$(A1_SYNTH_SCRIPT): tools/synth.tcl
+	mkdir -p $(@D)
+	sed 's/^set_thread_count .*/set_thread_count $(A1_THREADS)/' $< > $@
+
+# $(1) level, $(2) the slice's timing view or none
+define a1_synth
+$(A1_DIR)/$(1)/synth/$(1).v: $(A1_SYNTH_SCRIPT) constraints/$(1).func.sdc $(A1_RTL_DIR)/.patched $(filter-out none,$(2))
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$(GATESYN) $(A1_SYNTH_SCRIPT) $(1) $$(@D) constraints/$(1).func.sdc $(2) $(A1_RTL_FILES) \
+	    > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	@grep -h "FLOW-040\|threshold mix" $$(@D)/synth.log
+endef
+$(eval $(call a1_synth,p2pc_slice,none))
+$(eval $(call a1_synth,cyllene_p2pc,$(SLICE_VIEW)))
+
+.PHONY: a1-design a1-synth
+a1-design: $(A1_DESIGNS)
+a1-synth: $(A1_DIR)/p2pc_slice/synth/p2pc_slice.v $(A1_DIR)/cyllene_p2pc/synth/cyllene_p2pc.v
