@@ -118,7 +118,7 @@ CI_FUNCTION := bench mutants coverage
 CI_SLICE := synth-slice place-slice route-slice views-slice-final gds-slice
 CI_SLICE_CHECKS := early-slice layout-checks-slice
 CI_LAYOUT := synth-top place-top route-top eco-top gds-eco-top \
-  early-top floorplan-checks check-floorplan-fails own-checks own-checks-fails equivalence layout-checks-top
+  early-top floorplan-checks check-floorplan-fails own-checks own-checks-fails check-gds-xor-fails equivalence layout-checks-top
 CI_DIR = $(BUILD)/ci
 
 .PHONY: ci ci-lane
