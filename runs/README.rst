@@ -141,12 +141,12 @@ figures of the last whole sign-off run of each level, written by the sign-off co
      - 10,703
    * - 15
      - top, layout T32 and its ECO, 64760c7
-     - whole sign-off
-     - see below
+     - whole sign-off, 26 checks pass, clocks fails
+     - +6.5
      -
-     - see below
+     - +0.4
      - 64,447
-     - see below
+     - 9,348
 
 Run 1 and 3: choice of BANKS
 ----------------------------
@@ -289,4 +289,25 @@ every corner, IR 0.45%, 73.6 mW, die 30,987 um2 against the 33,500 um2 goal, cov
 branches, mutants 29 of 30 and 16 of 20 in control (73.3% of the first draw by the design's own bench alone, which
 binds at a release). Its figures stand in ``signoff.csv``. The three directed runs for the top's survivors came
 after it; CI runs the bench, mutants and coverage with them.
+
+Run 15: the top at four banks
+-----------------------------
+
+Run 15 took the top of layout run T32 after its ECO, with run 14's slice, in 44 minutes at -j 8. It passed 26
+checks: slack (setup +6.5 ps, hold +0.4 ps over both modes and every corner), electrical, equivalence, the RTL
+match, gate-level simulation, bench, coverage (100% of lines and branches), mutants (27 of 30, 18 of 20 in
+control), LVS, routing, macros, grid, levels and the outline goals (die 210,715 um2). IR drop was 1.15% on VDD
+and 1.32% on VSS against 2%, and DRC found 365,320 markers in the 438 sampled windows, all in the 16 rules that
+stock blocks break too (none of M4.S.2, which the SRAMs drawn from their LEF had made in run 12); both were marked
+failed only because their pending rows, taken out while the run went on, were still read. Power is 358.3 mW on
+the workload with the slices' own. It failed clocks::
+
+  fail port_skew/func/TT/clk: 0.036947 ns (at most 0.03545), u_transport.g_slice[0].g_stage[1].u_fill.q[0]/CLK
+  fail port_skew/func/FF/clk: 0.041032 ns (at most 0.03545), 1 of 108 port registers over
+
+The register is one of the 134 behind the clock gate of slice 0's middle fill stage, all about 30 ps after the
+mean at SS. A trial ECO step that moves a late port register's clock pin, or its gate's, to a nearby net of the
+tree closer to the mean found no earlier net within 60 um of that gate, and was not kept. The row stands in
+``signoff/pending``. The three directed runs for the top's surviving mutants (cov_first_place, cov_fill_wait,
+cov_fence_groups) came after this run.
 

@@ -561,6 +561,42 @@ ECO; the sign-off figures are from ``--only slack`` runs of the sign-off command
      - +6.8
      - passes
      - passes
+   * - T24
+     - slice L14
+     - -67 (scan_out[0])
+     - -2.5
+     - not run
+     - not run
+   * - T25
+     - scan output buffers at their pins
+     - -10
+     - +1.2
+     - -5.6
+     - -8.2 (shift, FF)
+   * - T26 to T29
+     - ECO 10 ps past setup, 4% hold buffers, with test mode, then scan enable, held
+     - -10 to -34
+     - +1.2 to +1.8
+     - not run
+     - not run
+   * - T30
+     - ECO at SS alone
+     - -7.5
+     - +15.7 (SS)
+     - not run
+     - not run
+   * - T31
+     - scan output buffers BUFx4f
+     - +12.5
+     - +15.4 (SS)
+     - +7.9
+     - -20 (FF, 431 endpoints)
+   * - T32
+     - ECO at SS, TT and FF again
+     - +9.0
+     - +2.4
+     - +6.5
+     - +0.4
 
 T18 moves the fence control into a region under the walker macros, about equally far from the four slices. Its
 sum paths had missed by 22 ps in the 20 um east column (sign-off run 12). The clock step then read -163 ps on
