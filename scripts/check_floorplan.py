@@ -480,7 +480,10 @@ class Checker:
     def check_spares(self):
         spares, counted, groups, distances = check_spares.spare_figures(self.design["components"], self.macros)
         share = len(spares) / max(len(counted), 1)
-        low, high = check_spares.SPARE_WINDOW
+        # The spares are sized for the final layout, so at placement they make spare_growth times
+        # the final window.
+        growth = float(self.setting("spare_growth"))
+        low, high = (bound * growth for bound in check_spares.SPARE_WINDOW)
         self.notes.append(f"spares {len(spares)} of {len(counted)} cells ({100 * share:.2f}%)")
         if not low <= share <= high:
             self.fault(f"spares: {100 * share:.2f}% of cells, window {100 * low:.1f} to {100 * high:.1f}%")
