@@ -39,7 +39,7 @@ the run records in ``runs/``.
        at 5 (runs, runs 3 and 11)
    * - top cells of its own
      - 25,000
-     - 26,918 synthesized, 34,015 placed (runs, run 4)
+     - 28,208 synthesized, 36,634 placed, 64,447 after the tree, repair and ECO (top layout run T32)
    * - slice flops
      - 15,000
      - 13,271 registers at ``BANKS`` = 4 (runs, run 13)
@@ -50,6 +50,14 @@ the run records in ``runs/``.
 The signed-off ceilings are 140,000 cells for the slice and 50,000 for the top. Sign-off on our machine fits
 about 110,000 synthesized cells a level, which is the practical bound. If the first synthesis of the slice came
 out above it, ``BANKS`` would go down, since each bank is about 12,700 cells.
+
+The top's own cells come out well above their estimate after layout. Synthesis and placement stay near it
+(28,208 and 36,634), but repair of slew and length puts about 19,000 buffers on the long nets of the strip and
+the walker column (the fill bus to four slices, the fence, the walk requests), and hold repair behind the tree
+and in the ECO about 10,400 more, most on scan links and at the slices' header inputs at FF. With the designed
+trunk the clock step's hold buffers fell from 9,551 to 4,206 on the five-bank placement, but at four banks
+the ECO's repair at TT and FF adds about 2,900 of its own, and the buffers of the long nets stay, since they
+follow from the distances of the floorplan.
 
 The size is counted in cells of the laid-out design and in macros: a slice of about 70,000 cells with eight
 64x256 SRAMs, 38 SRAMs in all and about 305,000 placed cells. For a while ``BANKS`` was 5, chosen by comparing
