@@ -311,10 +311,10 @@ tree closer to the mean found no earlier net within 60 um of that gate, and was 
 ``signoff/pending``. The three directed runs for the top's surviving mutants (cov_first_place, cov_fill_wait,
 cov_fence_groups) came after this run.
 
-CI on 89fa8c3
+CI on bc15471
 -------------
 
-A clean clone of 89fa8c3 ran ``.ci/run`` with an empty HOME: 23 steps passed and 0 failed in 2,158 s (the last CI
+A clean clone of bc15471 ran ``.ci/run`` with an empty HOME: 23 steps passed and 0 failed in 2,158 s (the last CI
 before took 3,947 s; the slice's layout checks now run while the top is built). The commits after it change documents only.
 Both levels' final DEFs came out
 byte for byte equal to the ones signed off in runs 14 and 15. Its mutants check caught 29 of 30 and 16 of 20 in the
