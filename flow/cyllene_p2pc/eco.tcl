@@ -22,10 +22,6 @@ read_sdc $sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 proc read_routed_parasitics {spef} {
   global kit_corners
-  if {[llength $kit_corners] == 1} {
-    read_spef $spef
-    return
-  }
   foreach corner $kit_corners {
     read_spef -corner [string tolower $corner] $spef
   }
