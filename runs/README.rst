@@ -311,13 +311,12 @@ tree closer to the mean found no earlier net within 60 um of that gate, and was 
 ``signoff/pending``. The three directed runs for the top's surviving mutants (cov_first_place, cov_fill_wait,
 cov_fence_groups) came after this run.
 
-CI on bc15471
+CI on e1a663f
 -------------
 
-A clean clone of bc15471 ran ``.ci/run`` with an empty HOME: 23 steps passed and 0 failed in 2,158 s (the last CI
-before took 3,947 s; the slice's layout checks now run while the top is built). The commits after it change documents only.
-Both levels' final DEFs came out
-byte for byte equal to the ones signed off in runs 14 and 15. Its mutants check caught 29 of 30 and 16 of 20 in the
-slice, and 29 of 30 and 19 of 20 at the top with the three directed runs added after run 15 (survivors: slice 0;
-top 2, a long counter, and 99, shown equivalent in the commit of those runs).
-
+A clean clone of e1a663f (the ECO without a dead branch) ran ``.ci/run`` with an empty HOME: 23 steps passed and
+0 failed in 2,358 s; one of bc15471 before it did the same in 2,158 s (the last CI before took 3,947 s; the slice's
+layout checks now run while the top is built). The commits after e1a663f change documents only. Both levels'
+final DEFs came out byte for byte equal to the ones signed off in runs 14 and 15. Its mutants check caught 29 of
+30 and 16 of 20 in the slice, and 29 of 30 and 19 of 20 at the top with the three directed runs added after run 15
+(survivors: slice 0; top 2, a long counter, and 99, shown equivalent in the commit of those runs).

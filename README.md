@@ -55,14 +55,14 @@ it came from, and the change to four banks (4f337ae) a review of the sizing rule
 | four-state reset | no control output unknown after reset | none at either level | own check |
 | flat timing | setup and hold across the slice boundaries | setup met at SS in both modes; hold -2.1 ps at FF (listed) | own check, T32 with L14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 14 and 15 |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 16 of 20; top 29 of 30 and 19 of 20 with the directed runs that came after run 15 (27 and 18 in it) | sign-off run 14, CI on bc15471 |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 16 of 20; top 29 of 30 and 19 of 20 with the directed runs that came after run 15 (27 and 18 in it) | sign-off run 14, CI on e1a663f |
 
 Open at the top: the port skew of the transport flops of slice 0's middle fill stage, whose clock gate's 134
 registers stand about 30 ps after the mean at SS and 37 to 41 ps at TT and FF; the ECO found no earlier net of
 the tree within 60 um of the gate to move its clock pin to. In the flat timing of the top with the slices' netlists, hold misses by 2.1 ps at
 FF on verdict6_ready into slice 3's output queue, where the top's sign-off with the slices as timing views
-reads +0.4 ps. The three directed runs for the top's surviving mutants came after run 15; CI on commit bc15471
-(a clean clone with an empty HOME, 23 steps passed, 0 failed, 2,158 s) ran the benches, mutants and coverage of
+reads +0.4 ps. The three directed runs for the top's surviving mutants came after run 15; CI on commit e1a663f
+(a clean clone with an empty HOME, 23 steps passed, 0 failed, 2,358 s) ran the benches, mutants and coverage of
 both levels with them, and rebuilt both final layouts byte for byte equal to those signed off in runs 14 and 15.
 `runs/top_layout.rst` gives the layout runs and what was tried.
 
