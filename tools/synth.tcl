@@ -46,11 +46,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-# Each bank's lane arbiter keeps its module and ports, because stepping A1 rewires its grants
-# from spare cells; flattened, its few gates merged into the bank's grant and SRAM enable logic
-# and no grant net was left to take.
+# The next-state modules of the lane priority and the fenced flag keep their gates and ports,
+# because stepping A1 replaces those gates with spare cells. Each bank's lane arbiter keeps its
+# module too, so that the priority's conflict term stays a net of its own.
 if {$top eq "p2pc_slice"} {
   set_keep_hierarchy p2pc_lane_arbiter
+  set_keep_hierarchy p2pc_priority_next
+} else {
+  set_keep_hierarchy p2pc_sticky_next
 }
 set boxes {}
 if {$top eq "cyllene_p2pc" && $block_lib eq "none"} {
