@@ -123,8 +123,11 @@ an older one of the same bank, and since the bank is a hash of the requester, ne
 A lane can issue two headers in one cycle, which lets it catch up after it lost an arbitration.
 
 Each bank has its own arbiter (``p2pc_lane_arbiter``). In stepping A0 it gives lane 0 priority over lane 1. It
-is a module of its own with its requests and grants as plain nets, because stepping A1 turns it into a
-round-robin arbiter built from spare cells. A bank cycle that a replay, a fill or a scan takes is marked by
+already has the round-robin form: a priority flop steers the grants, and its next state comes from a small
+module of its own (``p2pc_priority_next``) that holds it at lane 0 in A0. Stepping A1 replaces only that
+module's gates with two spare gates, which lie off the grant paths. A first trial that built the whole
+round-robin arbiter from spare cells on the grant nets missed setup by 154.5 ps, because the grant path from the
+miss-queue return to the window's clock-gate enable had only 21.7 ps to spare (layout run L14). A bank cycle that a replay, a fill or a scan takes is marked by
 ``bank_hold`` from flops one cycle ahead, and the arbiter grants nothing to that bank then.
 
 A header enters I2 only with an output-queue credit of its port (16 a port, returned when its verdict leaves)
@@ -717,10 +720,12 @@ AO22 and a buffer), as many as the 1.5% share allows, at least four in a slice a
 has about 36 grid points with flops in reach, so about 26 gates a group. At the top the flops are spread over
 the strip, the walker column and the east column, so the groups are more and smaller.
 
-Spare flops sit on existing clock leaves and scan chains with their inputs tied. Stepping A1 uses them for a
-round-robin arbiter in each bank (one flop and a few gates a bank) and for the sticky fenced bit in ``STATUS``
-(one flop, an OR of the slices' fenced events and a write-one-to-clear), so the arbiter's inputs and both events
-exist as nets in A0.
+Spare flops sit on existing clock leaves and scan chains with their inputs tied. Stepping A1 needs none of
+them, because both of its state bits have flops in A0 already: the lane priority of each bank and the fenced
+flag behind ``STATUS[9]``. Each is fed by a next-state module that synthesis keeps (``p2pc_priority_next``,
+``p2pc_sticky_next``) and that holds the flop at 0 in A0. A1 cuts the module's output and drives the flop from
+spare gates: two a bank in the slice (XOR2 and NOR2), three NOR2 at the top. The inputs of those gates, such as
+a bank's conflict term and the OR of the fenced events, are nets of A0.
 
 
 Throughput and load

@@ -1,39 +1,32 @@
 --- a/rtl/p2pc_lane_arbiter.sv
 +++ b/rtl/p2pc_lane_arbiter.sv
-@@ -1,17 +1,29 @@
+@@ -1,8 +1,7 @@
 -// Per-bank arbiter between the two ingress lanes, fixed priority to lane 0
 +// Per-bank arbiter between the two ingress lanes, round-robin
-+//
+ //
+-// The arbiter has the round-robin form: a lane 1 priority flop steers the grants, and its next state
+-// comes from p2pc_priority_next, which holds it at lane 0 in this stepping. Round-robin then changes only
+-// that module's gates, off the grant paths, which have no room for more logic.
 +// Lane 0 has priority after reset. After each cycle in which both lanes ask and the bank is not held, the
 +// lane that lost has priority for the next one. A held cycle grants nothing and keeps the priority.
  module p2pc_lane_arbiter (
--  // Clock and reset are unused while the priority is fixed. They stay on the ports because the
--  // round-robin arbiter of the next stepping keeps its pointer in a spare flop on these nets.
--  /* verilator lint_off UNUSEDSIGNAL */
    input  logic       clk,
    input  logic       rst,
--  /* verilator lint_on UNUSEDSIGNAL */
-   input  logic [1:0] request,
-   input  logic       hold,
-   output logic [1:0] grant
+@@ -33,8 +32,7 @@
+ endmodule
+ 
+ // Next state of the lane priority, kept as a module so that its gates can be found in the layout
+-// Reset goes through D, because the scan flops have no reset pin. The priority stays at lane 0 once
+-// reset, since a conflict can only clear it.
++// Reset goes through D, because the scan flops have no reset pin.
+ module p2pc_priority_next (
+   input  logic rst,
+   input  logic priority_lane,
+@@ -42,6 +40,6 @@
+   output logic priority_lane_next
  );
  
--  assign grant[0] = request[0] && !hold;
--  assign grant[1] = request[1] && !request[0] && !hold;
-+  logic priority_lane;
-+  logic conflict;
-+
-+  assign conflict = request[0] && request[1] && !hold;
-+  assign grant[0] = request[0] && !hold && !(priority_lane && request[1]);
-+  assign grant[1] = request[1] && !hold && (priority_lane || !request[0]);
-+
-+  // The priority sits in a spare scan flop, which has no reset pin, so reset goes through D.
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      priority_lane <= 1'b0;
-+    end else begin
-+      priority_lane <= priority_lane ^ conflict;
-+    end
-+  end
+-  assign priority_lane_next = !rst && priority_lane && conflict;
++  assign priority_lane_next = !rst && (priority_lane ^ conflict);
  
  endmodule

@@ -451,6 +451,13 @@ module cyllene_p2pc
     .read_value(counter_value)
   );
 
+  // fenced verdicts of every port, as the statistics count them
+  logic [PORTS-1:0] fenced_verdict;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_fenced
+    assign fenced_verdict[p] = events[p].fenced;
+  end
+
   // register port and block
   logic        access_valid;
   logic        access_write;
@@ -492,6 +499,7 @@ module cyllene_p2pc
     .check_enable     (check_enable),
     .stray_retire     (stray_retire),
     .invalidation_busy(invalidation_busy),
+    .fenced_verdict   (fenced_verdict),
     .counter_port     (counter_port),
     .counter_kind     (counter_kind),
     .counter_value    (counter_value),

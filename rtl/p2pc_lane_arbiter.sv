@@ -1,17 +1,47 @@
 // Per-bank arbiter between the two ingress lanes, fixed priority to lane 0
+//
+// The arbiter has the round-robin form: a lane 1 priority flop steers the grants, and its next state
+// comes from p2pc_priority_next, which holds it at lane 0 in this stepping. Round-robin then changes only
+// that module's gates, off the grant paths, which have no room for more logic.
 module p2pc_lane_arbiter (
-  // Clock and reset are unused while the priority is fixed. They stay on the ports because the
-  // round-robin arbiter of the next stepping keeps its pointer in a spare flop on these nets.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic       clk,
   input  logic       rst,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0] request,
   input  logic       hold,
   output logic [1:0] grant
 );
 
-  assign grant[0] = request[0] && !hold;
-  assign grant[1] = request[1] && !request[0] && !hold;
+  logic priority_lane;
+  logic priority_lane_next;
+  logic conflict;
+
+  assign conflict = request[0] && request[1] && !hold;
+  assign grant[0] = request[0] && !hold && !(priority_lane && request[1]);
+  assign grant[1] = request[1] && !hold && (priority_lane || !request[0]);
+
+  p2pc_priority_next u_priority_next (
+    .rst               (rst),
+    .priority_lane     (priority_lane),
+    .conflict          (conflict),
+    .priority_lane_next(priority_lane_next)
+  );
+
+  always_ff @(posedge clk) begin
+    priority_lane <= priority_lane_next;
+  end
+
+endmodule
+
+// Next state of the lane priority, kept as a module so that its gates can be found in the layout
+// Reset goes through D, because the scan flops have no reset pin. The priority stays at lane 0 once
+// reset, since a conflict can only clear it.
+module p2pc_priority_next (
+  input  logic rst,
+  input  logic priority_lane,
+  input  logic conflict,
+  output logic priority_lane_next
+);
+
+  assign priority_lane_next = !rst && priority_lane && conflict;
 
 endmodule

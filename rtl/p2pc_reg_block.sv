@@ -21,6 +21,7 @@ module p2pc_reg_block
   output logic                 check_enable,
   input  logic [PORTS-1:0]     stray_retire,
   input  logic                 invalidation_busy,
+  input  logic [PORTS-1:0]     fenced_verdict,
 
   // counters
   output logic [2:0]           counter_port,
@@ -96,6 +97,9 @@ module p2pc_reg_block
   // The fence control sits in the east, so its busy bit takes two registers across the die.
   logic [PORTS-1:0] stray;
   logic [1:0]       busy_seen;
+  logic             fenced_seen;
+  logic             fenced_seen_next;
+  logic             fenced_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,6 +123,23 @@ module p2pc_reg_block
         stray <= stray | stray_retire;
       end
     end
+  end
+
+  // fenced verdict flag
+  // STATUS[PORTS+1] reads a flop whose next state comes from p2pc_sticky_next, which holds it clear in
+  // this stepping. A sticky flag of fenced verdicts then changes only that module's gates.
+  assign fenced_clear = register_write && is_status && write_data[PORTS+1];
+
+  p2pc_sticky_next u_fenced_next (
+    .rst     (rst),
+    .seen    (fenced_seen),
+    .clear   (fenced_clear),
+    .event_in(|fenced_verdict),
+    .next    (fenced_seen_next)
+  );
+
+  always_ff @(posedge clk) begin
+    fenced_seen <= fenced_seen_next;
   end
 
   // table registers
@@ -211,6 +232,7 @@ module p2pc_reg_block
       if (is_status) begin
         read_value[PORTS-1:0] = stray;
         read_value[PORTS] = busy_seen[1];
+        read_value[PORTS+1] = fenced_seen;
       end
       if (is_index_select) begin
         read_value[11:0] = index_select;
@@ -280,5 +302,20 @@ module p2pc_reg_block
       access_done <= (read_land && !command_busy) || table_done;
     end
   end
+
+endmodule
+
+// Next state of a status flag, kept as a module so that its gates can be found in the layout
+// Reset goes through D, because the scan flops have no reset pin. The flag stays clear once reset, since
+// it can only be kept when an event and no clear come together.
+module p2pc_sticky_next (
+  input  logic rst,
+  input  logic seen,
+  input  logic clear,
+  input  logic event_in,
+  output logic next
+);
+
+  assign next = !rst && seen && !clear && event_in;
 
 endmodule
