@@ -20,12 +20,12 @@ $(A1_RTL_DIR)/.patched: $(RTL_FILES) $(A1_PATCHES)
 
 # ECOs on the final A0 databases: the slice's routed one and the top's ECO one
 $(addprefix $(A1_SLICE)/p2pc_slice,.odb .def .v) &: $(SLICE_DIR)/route/p2pc_slice.odb $(SLICE_SDC) \
-  flow/p2pc_slice/a1_eco.tcl flow/p2pc_slice/setup.tcl $(FLOW_COMMON)
+  flow/p2pc_slice/a1_eco.tcl flow/eco/spares.tcl flow/p2pc_slice/setup.tcl $(FLOW_COMMON)
 	$(call pnr_step,flow/p2pc_slice/a1_eco.tcl,$(A1_SLICE)/a1_eco.log,$(SLICE_NETLIST),$(SLICE_SDC))
 	@cat $(A1_SLICE)/p2pc_slice.summary
 
 $(addprefix $(A1_TOP)/cyllene_p2pc,.odb .def .v .spef) &: $(TOP_DIR)/eco/cyllene_p2pc.odb $(TOP_SDC) \
-  flow/cyllene_p2pc/a1_eco.tcl flow/cyllene_p2pc/setup.tcl $(FLOW_COMMON)
+  flow/cyllene_p2pc/a1_eco.tcl flow/eco/spares.tcl flow/cyllene_p2pc/setup.tcl $(FLOW_COMMON)
 	$(call pnr_step,flow/cyllene_p2pc/a1_eco.tcl,$(A1_TOP)/a1_eco.log,$(TOP_NETLIST),$(TOP_SDC))
 	@cat $(A1_TOP)/cyllene_p2pc.summary
 
