@@ -143,9 +143,11 @@ set hold_margin 0
 # most hold buffers that an ECO round may add, in percent of the instances
 set eco_hold_buffer_percent 4.0
 # Sign-off read the ECO's last endpoints up to 3 ps worse than the flow's timer (top layout
-# run T21), so the ECO aims a little past both targets (ps).
+# run T21), so the ECO aims a little past both targets (ps). Flat timing read hold into the slices
+# 2.5 ps worse than the top with the slices' views (-2.1 against +0.4 ps at FF, T32), so hold
+# aims 6 ps past.
 set eco_setup_margin 10
-set eco_hold_margin 3
+set eco_hold_margin 6
 # Rows of each threshold voltage take fillers and decaps of their own.
 set filler_masters {}
 foreach vt {R L SL} {
