@@ -152,9 +152,9 @@ ci-lane:
 	echo "== $(LANE) lane: $$passed steps passed, $$failed failed ($$(date -u +%H:%M:%S))"; \
 	echo $$passed > $(CI_DIR)/$(LANE).passed; echo $$failed > $(CI_DIR)/$(LANE).failed
 
-# whole sign-off of both levels, the slice first
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
+# whole sign-off of both levels and both steppings, the slice first, and A1 after A0
+.PHONY: signoff signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
+signoff: signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # Each level is rebuilt to its GDS and views, judged whole by the sign-off command, then by the
 # project's own checks of what the command does not measure.
 signoff-slice:
@@ -164,3 +164,10 @@ signoff-top: signoff-slice
 	$(MAKE) synth-top place-top route-top eco-top gds-eco-top
 	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) own-checks
+# A1 is the metal-only change of each final A0 database, judged against the patched RTL.
+signoff-slice-a1: signoff-slice
+	$(MAKE) a1-design a1-synth a1-eco-slice gds-a1-slice
+	$(SIGNOFF) run signoff/p2pc_slice_a1.toml -j $(SIGNOFF_CORES) --record
+signoff-top-a1: signoff-top signoff-slice-a1
+	$(MAKE) a1-eco-top gds-a1-top
+	$(SIGNOFF) run signoff/cyllene_p2pc_a1.toml -j $(SIGNOFF_CORES) --record

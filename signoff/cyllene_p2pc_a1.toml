@@ -28,8 +28,6 @@ start = "build/cyllene_p2pc/eco/cyllene_p2pc.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 # Only signal wires change, and they stay on M7 and below, so the power mesh above is frozen.
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_*_flop_*", "u_reg_block.fenced_seen*"]
-reason = "the ECO gives each spare flop that it takes the name of the RTL's register, so that checks that pair registers by name find it; the flop keeps its place, master and clock leaf, and is seen as one removed and one added"
 
 [[mode]]
 name = "func"
@@ -108,7 +106,10 @@ top = "p2pc_cov_tb"
 files = ["tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/cov/p2pc_cov_tb.sv"]
 plusargs = ["+test=cov_registers +stepping=a1", "+test=cov_fence_cancel +stepping=a1", "+test=cov_fence_edges +stepping=a1",
             "+test=cov_backpressure +stepping=a1", "+test=cov_resets +stepping=a1",
-            "+test=cov_short_request +core_ns=2.0 +stepping=a1", "+test=cov_scan_load +stepping=a1"]
+            "+test=cov_short_request +core_ns=2.0 +stepping=a1", "+test=cov_scan_load +stepping=a1",
+            "+test=cov_victims +stepping=a1", "+test=cov_reservations +stepping=a1",
+            "+test=cov_fence_groups +stepping=a1", "+test=cov_fill_wait +stepping=a1",
+            "+test=cov_first_place +stepping=a1"]
 
 # directed runs of the stepping: incast on one bank, and the fenced status bit
 [[extra_bench]]

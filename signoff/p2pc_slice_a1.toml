@@ -17,8 +17,6 @@ gds = "build/p2pc_slice/a1/p2pc_slice.gds"
 [frozen]
 start = "build/p2pc_slice/route/p2pc_slice.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*_flop_*", "u_crossbar.g_bank*.u_arbiter.priority_lane*"]
-reason = "the ECO gives each spare flop that it takes the name of the RTL's register, so that checks that pair registers by name find it; the flop keeps its place, master and clock leaf, and is seen as one removed and one added"
 
 # Port budgets of the partition, derived from the top's in its constraints: header, verdict and
 # retire ports take the top's budget plus 15 ps of top wiring, and the walker-facing ports leave
@@ -175,7 +173,10 @@ files = ["build/a1/rtl/cyllene_p2pc.sv", "build/a1/rtl/p2pc_inv_port.sv", "build
          "tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/cov/p2pc_cov_tb.sv"]
 plusargs = ["+test=cov_registers +stepping=a1", "+test=cov_fence_cancel +stepping=a1", "+test=cov_fence_edges +stepping=a1",
             "+test=cov_backpressure +stepping=a1", "+test=cov_resets +stepping=a1",
-            "+test=cov_short_request +core_ns=2.0 +stepping=a1", "+test=cov_scan_load +stepping=a1"]
+            "+test=cov_short_request +core_ns=2.0 +stepping=a1", "+test=cov_scan_load +stepping=a1",
+            "+test=cov_victims +stepping=a1", "+test=cov_reservations +stepping=a1",
+            "+test=cov_fence_groups +stepping=a1", "+test=cov_fill_wait +stepping=a1",
+            "+test=cov_first_place +stepping=a1"]
 
 # directed runs of the stepping: incast on one bank, and the fenced status bit
 [[extra_bench]]
