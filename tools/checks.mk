@@ -44,7 +44,7 @@ define must_fail
 	@echo "$@: failed on its bad case, as it must ($(2))"
 endef
 
-.PHONY: checks checks-fail check-utilization check-slvt check-spares \
+.PHONY: checks checks-fail check-utilization check-slvt check-spares check-spares-a1 \
   check-utilization-fails check-slvt-fails check-spares-fails
 
 checks: check-utilization check-slvt check-spares check-scan-flush check-reset check-flat-timing
@@ -92,6 +92,13 @@ SPARES = $(PYTHON) scripts/check_spares.py
 check-spares: $(foreach level,$(CHECK_LEVELS),check-spares-$(level))
 check-spares-%:
 	$(call timed,$(SPARES) --level $(CHECK_LEVEL_$*) --def $(CHECK_DEF_$*) --lef $(CHECK_LEFS_$*) --report $(CHECKS_DIR)/spares/$*.rpt,$(CHECKS_DIR)/spares/$*.rpt)
+
+# the same on each level's A1 database, whose spare gates the ECO has partly taken
+CHECK_DEF_A1_p2pc_slice = $(A1_SLICE)/p2pc_slice.def
+CHECK_DEF_A1_cyllene_p2pc = $(A1_TOP)/cyllene_p2pc.def
+check-spares-a1: $(foreach level,$(CHECK_LEVELS),check-spares-a1-$(level))
+check-spares-a1-%:
+	$(call timed,$(SPARES) --level $(CHECK_LEVEL_$*) --def $(CHECK_DEF_A1_$*) --lef $(CHECK_LEFS_$*) --report $(CHECKS_DIR)/spares/$*_a1.rpt,$(CHECKS_DIR)/spares/$*_a1.rpt)
 
 SPARES_BAD := tests/cases/spares_bad
 check-spares-fails:
