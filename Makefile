@@ -164,10 +164,13 @@ signoff-top: signoff-slice
 	$(MAKE) synth-top place-top route-top eco-top gds-eco-top
 	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) own-checks
-# A1 is the metal-only change of each final A0 database, judged against the patched RTL.
+# A1 is the metal-only change of each final A0 database, judged against the patched RTL, then by
+# the spare-cell distance and the XOR of its GDS with A0's.
 signoff-slice-a1: signoff-slice
 	$(MAKE) a1-design a1-synth a1-eco-slice gds-a1-slice
 	$(SIGNOFF) run signoff/p2pc_slice_a1.toml -j $(SIGNOFF_CORES) --record
+	$(MAKE) check-spares-a1-p2pc_slice gds-xor-slice
 signoff-top-a1: signoff-top signoff-slice-a1
 	$(MAKE) a1-eco-top gds-a1-top
 	$(SIGNOFF) run signoff/cyllene_p2pc_a1.toml -j $(SIGNOFF_CORES) --record
+	$(MAKE) check-spares-a1-cyllene_p2pc gds-xor-top

@@ -134,9 +134,11 @@ run with ``make model``.
        whose path from the miss-queue return to the window's clock-gate enable has +21.7 ps in the routed slice
        (L14). One such gate uses that up, and placement and cells are frozen.
      - serious
-     - Open. The A1 slice's ECO misses setup by up to 154 ps (four-bank trial of the ECO). An A0 arbiter with the
-       round-robin form and its priority from a flop held at lane 0, or A0 margin and LVT x2 spares beside each
-       arbiter, would keep the grant paths; either changes A0 and needs its own sign-off.
+     - The A1 slice's ECO missed setup by up to 154 ps in its four-bank trial. The A0 arbiter now has the
+       round-robin form, with its priority flop held at lane 0 by a next-state module that synthesis keeps, and
+       A1 replaces only that module's gates with an XOR2 and an AND2 or NOR2 a bank. The routed slice L15 has
+       203 to 272 ps of setup slack at the priority flops, and the grant paths do not change in A1. The fenced
+       flag at the top follows the same form.
      - A1 ECO run of the slice (``runs/``)
    * - U2
      - The slices' flow repairs its south ports 70 ps past their budgets, but the plan states that the top's
