@@ -55,7 +55,7 @@ FORCE:
 # PLACE_FROM=global or scan starts placement again from that saved step.
 define pnr_step
 	mkdir -p $(dir $(2))
-	THREADS=$(if $(findstring cyllene_p2pc,$(1)),$(TOP_THREADS),$(THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) $(5) \
+	THREADS=$(if $(findstring cyllene_p2pc,$(1)),$(TOP_THREADS) PNR_SETTINGS=$(abspath $(TOP_PNR_SETTINGS)),$(THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(BUILD)) NETLIST=$(abspath $(3)) SDC=$(abspath $(4)) PLACE_FROM=$(or $(PLACE_FROM),floorplan) $(5) \
 	  $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
@@ -80,7 +80,9 @@ $(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_DIR)/place/views.sha
 	$(call pnr_step,flow/p2pc_slice/views.tcl,$(SLICE_DIR)/place/views.log,$(SLICE_NETLIST),$(SLICE_SDC))
 
 # top
-TOP_SETUP := flow/cyllene_p2pc/setup.tcl $(FLOW_COMMON)
+# the top's settings that only the layout tool has (kept in its database from the floorplan on)
+TOP_PNR_SETTINGS := tools/pnr_settings.tcl
+TOP_SETUP := flow/cyllene_p2pc/setup.tcl $(FLOW_COMMON) $(TOP_PNR_SETTINGS)
 $(TOP_DIR)/floorplan/inputs.sha: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) $(TOP_SETUP) \
   flow/cyllene_p2pc/floorplan.tcl flow/cyllene_p2pc/pdn.tcl flow/cyllene_p2pc/bumps.tcl FORCE
 	$(content_stamp)
