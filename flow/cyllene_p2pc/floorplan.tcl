@@ -5,6 +5,11 @@ read_verilog $netlist
 link_design $design
 set block [ord::get_db_block]
 
+# settings of the layout tool's own, which the make include names
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
