@@ -311,6 +311,23 @@ tree closer to the mean found no earlier net within 60 um of that gate, and was 
 ``signoff/pending``. The three directed runs for the top's surviving mutants (cov_first_place, cov_fill_wait,
 cov_fence_groups) came after this run.
 
+Run 16: the slice with the A1-ready arbiter
+-------------------------------------------
+
+Run 16 took layout L15 (``slice_layout.rst``), whose lane arbiters have the round-robin form with the priority
+held at lane 0, in 45 minutes at -j 5 beside the top's layout runs. SIGNOFF PASS with 28 checks: setup +17.7 ps
+and hold +8.1 ps over both modes and every corner, IR and DRC as before, 73.3 mW, die 31,034 um2 against the
+33,500 um2 goal, coverage 100% of lines and branches. Mutants::
+
+  all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+  control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)
+  survivor 15 (all): rtl/p2pc_lane_arbiter.sv:45: '!rst && priority_lane' stuck at 1 in
+    '!rst && priority_lane && conflict', in the logic of u_crossbar.g_bank[2].u_arbiter.u_priority_next
+
+Survivor 15 lets the priority pass to lane 1 after each conflict, which changes only when lane 1's headers are
+accepted; no run yet checks A0's fixed priority under incast. The design's own bench alone caught 70% of both
+draws, against the 85% and 70% that bind at a release. Its figures stand in ``signoff.csv``.
+
 CI on e1a663f
 -------------
 

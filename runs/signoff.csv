@@ -18,16 +18,16 @@ cyllene_p2pc,wire_length_um,864988
 p2pc_slice,bench_cycles,24096
 p2pc_slice,bench_hit_latency_cycles,7
 p2pc_slice,bench_slice_throughput,1.783
-p2pc_slice,cell_area_um2,10703.4
-p2pc_slice,core_area_um2,30730
-p2pc_slice,die_area_um2,30987.5
+p2pc_slice,cell_area_um2,10607.5
+p2pc_slice,core_area_um2,30776.2
+p2pc_slice,die_area_um2,31033.7
 p2pc_slice,excepted_endpoints,6
 p2pc_slice,exceptions,6
-p2pc_slice,hold_slack_ns,0.007039
+p2pc_slice,hold_slack_ns,0.008116
 p2pc_slice,max_delays_ns,0.709
 p2pc_slice,period_ns,0.709
-p2pc_slice,power_mw,73.5539
-p2pc_slice,setup_slack_ns,0.02682
-p2pc_slice,synth_cells,55157
-p2pc_slice,timed_endpoints,57287
-p2pc_slice,wire_length_um,744323
+p2pc_slice,power_mw,73.2988
+p2pc_slice,setup_slack_ns,0.017716
+p2pc_slice,synth_cells,55581
+p2pc_slice,timed_endpoints,57343
+p2pc_slice,wire_length_um,765386

@@ -287,6 +287,14 @@ and the same net still came out at 343 ps, because repair had put one buffer nex
 the north edge, 147 um from the gates at mid-height, and global routing does not cut a net for its length.
 L14 goes back to 20% and cuts every wire longer than 100 um at placement.
 
+L15 takes the A0 arbiter in the round-robin form for stepping A1 (``plan.rst``, Ingress and banks): each bank's
+priority flop, held at lane 0 by a next-state module that synthesis keeps. It has 55,589 synthesized cells (55,157
+in L14) and a 119.23 x 260.28 um outline. The flow's timer reads setup +5.9 ps and hold +8.8 ps on extracted
+wires, with 203 to 272 ps of setup slack at the four priority flops. The A1 ECO on it replaced each next-state
+module by an XOR2 and an AND2 from spares (8 gates, no flop; 21 nets routed again), left setup and hold as they
+were, and was proved equivalent to the patched RTL; its GDS differs from A0's on metal and via layers only, and
+every flop stays within 18.9 um of a spare group.
+
 Stage times
 -----------
 

@@ -644,3 +644,34 @@ output buffer, a BUFx2, took 62 ps of the 285 ps budget. T31 makes the scan outp
 The clock step's hold repair adds about 7,200 buffers, and repair of slew and length about 19,000 buffers on the
 long nets of the strip and the walker column, so the top's own cells stay well above the 25,000 of the
 specification.
+
+Crosstalk cures and the A1 flag (T33 and T34)
+---------------------------------------------
+
+T33 is the top of T32's flow with the fenced flag's flop and its next-state module in A0 (for stepping A1), on
+slice L15, with the ECO aiming 6 ps past hold. Its routed timing fell apart: setup -111 ps after the route and
+-73 ps after the ECO, on walker-to-slice-3 transport paths and the register port's crossing, behind chains of
+up to 20 BUFx2 buffers. The global-route log shows where they came from::
+
+  [INFO RSZ-9972] Found 14587 net(s) into or over blocks that need sharper edges.
+  [INFO RSZ-0038] Inserted 22003 buffers in 17586 nets.
+  0 | ... | -651.904 | ... u_transport.g_slice[3].report[1][3]
+
+The layout tool's repair cures nets into and over hardened blocks against crosstalk, which no sign-off limit
+asks for. In T32 the setup repair that follows had taken 4,946 of those buffers out again; in T33 the same step
+was taken back, and the repair ended at -169 ps. A trial of T33's global route with these cures off put 223
+buffers and ended at +5.0 ps. T34 turns them off from the floorplan on (``tools/``):
+
+==============================  ========  ========
+figure (flow's timer, SS)       T33       T34
+==============================  ========  ========
+global route, after repair      -168.8    -17.8
+routed                          -111.4    +8.4
+after the ECO, setup            -73.1     +1.3
+after the ECO, hold             -1.4      +4.9
+ECO hold buffers                3,171     2,285
+==============================  ========  ========
+
+The A1 ECO on T34 took three NOR2 spares for the fenced flag's next state, with setup +7.8 ps and hold +13.8 ps
+by the flow's timer.
+
