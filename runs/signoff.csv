@@ -31,3 +31,19 @@ p2pc_slice,setup_slack_ns,0.017716
 p2pc_slice,synth_cells,55581
 p2pc_slice,timed_endpoints,57343
 p2pc_slice,wire_length_um,765386
+p2pc_slice-a1,bench_cycles,23960
+p2pc_slice-a1,bench_hit_latency_cycles,7
+p2pc_slice-a1,bench_slice_throughput,1.739
+p2pc_slice-a1,cell_area_um2,10607.5
+p2pc_slice-a1,core_area_um2,30776.2
+p2pc_slice-a1,die_area_um2,31033.7
+p2pc_slice-a1,excepted_endpoints,6
+p2pc_slice-a1,exceptions,6
+p2pc_slice-a1,hold_slack_ns,0.008115
+p2pc_slice-a1,max_delays_ns,0.709
+p2pc_slice-a1,period_ns,0.709
+p2pc_slice-a1,power_mw,73.3187
+p2pc_slice-a1,setup_slack_ns,0.017195
+p2pc_slice-a1,synth_cells,55417
+p2pc_slice-a1,timed_endpoints,57343
+p2pc_slice-a1,wire_length_um,765648
