@@ -78,7 +78,27 @@ if {$step eq "detail"} {
 # ASAP7's technology LEF states no antenna rules, so there is nothing for a diode to repair;
 # the check after the route shows that it stays so.
 detailed_route -output_drc [file join $folder drc.rpt] -verbose 1
-puts "route: [router_violations [file join $folder drc.rpt]] violations after detailed route"
+set violations [router_violations [file join $folder drc.rpt]]
+puts "route: $violations violations after detailed route"
+
+# Nets that the router leaves in a violation lose their wires and are routed again, up to twice.
+# T37's route ended with one M2 short between two signal nets in the north strip.
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set channel [open [file join $folder drc.rpt]]
+  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $channel]]]
+  close $channel
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $folder drc.rpt] -verbose 1
+  set violations [router_violations [file join $folder drc.rpt]]
+  puts "route: $violations violations after rerouting [llength $names] nets, round $round"
+}
 set antennas [check_antennas -report_file [file join $folder antenna.rpt]]
 puts "route: $antennas antenna violations"
 save_stage $folder routed
