@@ -99,6 +99,36 @@ proc pin_centre {iterm} {
 
 direct_port_nets $port_buffer
 
+# Clock gates beside their registers
+# A gate that the placer left over 100 um from a compact group of its registers is moved to
+# their centre, because its own branch would span the distance with one long wire that the
+# estimates price low (the slice 0 fill gate came out 22 ps later after routing than estimated).
+# Gates of widely spread registers stay, as moving them stretched their region's tree.
+set clock_gate_reach 100.0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set points [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? [pin_centre $iterm] : [continue]}}]
+  if {[llength $points] == 0} {
+    continue
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set centre [list [mean_of $xs] [mean_of $ys]]
+  if {[point_distance [inst_centre $inst] $centre] > $clock_gate_reach && $spread < $clock_gate_reach} {
+    lassign $centre x y
+    $inst setLocation [expr {int($x * 1000 - [[$inst getMaster] getWidth] / 2)}] \
+      [expr {int($y * 1000 - [[$inst getMaster] getHeight] / 2)}]
+    puts [format "clock: gate %s moved to its registers at %.1f %.1f" [$inst getName] $x $y]
+  }
+}
+
 # SRAM clock pins
 # They come off the clock while the trees are built and go onto the leaf of the nearest flop
 # after it, because the tree builder would give the macros a tree of their own, clocked well

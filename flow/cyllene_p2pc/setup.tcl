@@ -116,7 +116,11 @@ set spare_least_gates 3
 set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_hub_buffer BUFx24_ASAP7_75t_SL
 set clock_trunk_layers M6-M7
-set clock_delay_buffer BUFx4_ASAP7_75t_R
+# The balance step's delay buffers are LVT like the leaves below them. RVT ones, which slow down
+# more than LVT from FF to SS, balanced the branches at SS only: the walker's chain of six left its
+# 9,600 leaves, most of the mean, early at FF, so that the port registers of branches without a
+# chain stood up to 45 ps after the mean there (port skew at FF, T32 to T36).
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_sram_buffer BUFx4_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -134,14 +138,16 @@ set clock_balance_rounds 8
 # most delay buffers a branch gets in one round of balancing
 set clock_delay_limit 30
 # delay of one of them at SS, as the balance step measured it
-set clock_buffer_delay 32.0
+set clock_buffer_delay 24.0
 # Hold repair behind the tree aims at 0 ps at SS and FF. A 10 ps margin put up to 220 ps of
 # hold buffers on the fence control's sum paths, whose setup then missed by 110 ps.
 set hold_margin 0
 
 # routing and finishing
 # most hold buffers that an ECO round may add, in percent of the instances
-set eco_hold_buffer_percent 4.0
+# Without the crosstalk cures the top has about 7,000 fewer instances, and 4% (2,285 buffers) left
+# 14 register-port inputs up to 2 ps short of hold at sign-off (T34).
+set eco_hold_buffer_percent 5.0
 # Sign-off read the ECO's last endpoints up to 3 ps worse than the flow's timer (top layout
 # run T21), so the ECO aims a little past both targets (ps). Flat timing read hold into the slices
 # 2.5 ps worse than the top with the slices' views (-2.1 against +0.4 ps at FF, T32), so hold
