@@ -18,7 +18,8 @@ set_case_analysis 0 [get_ports test_mode]
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [get_ports {hdr*_ready verdict*_valid verdict*_data*}]
-set_load 10 [get_ports {inv_ready inv_done_* reg_ack reg_rdata* scan_out*}]
+# inv_done_ready is an input, so the invalidation outputs are named one by one.
+set_load 10 [get_ports {inv_ready inv_done_valid inv_done_id* reg_ack reg_rdata* scan_out*}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
