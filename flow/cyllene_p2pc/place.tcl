@@ -91,6 +91,39 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# Flops within reach of the spares
+# Repair and legalization can carry a flop away from every spare group after the groups went in:
+# a register-port flop ended 48 um from the nearest one, in the port band (T37). Such a flop goes
+# to its nearest group, where legalization gives it a site.
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    dict lappend members $group [inst_centre $inst]
+  }
+}
+set centres [lmap points [dict values $members] {
+  list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(S?DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set point [inst_centre $inst]
+  set nearest [lindex [lsort -real -index 0 [lmap centre $centres {list [point_distance $point $centre] $centre}]] 0]
+  if {[lindex $nearest 0] > $spare_reach} {
+    lassign [lindex $nearest 1] x y
+    $inst setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+    incr moved
+    puts [format "placement: %s moved %.1f um to its nearest spare group" [$inst getName] [lindex $nearest 0]]
+  }
+}
+if {$moved > 0} {
+  detailed_placement
+}
+
 check_placement -verbose
 save_stage $folder placed
 report_stage $folder placed
