@@ -328,6 +328,21 @@ Survivor 15 lets the priority pass to lane 1 after each conflict, which changes 
 accepted; no run yet checks A0's fixed priority under incast. The design's own bench alone caught 70% of both
 draws, against the 85% and 70% that bind at a release. Its figures stand in ``signoff.csv``.
 
+Run 17: the slice's stepping A1
+-------------------------------
+
+Run 17 took the A1 ECO of layout L15 (8 spare gates, ``slice_layout.rst``) with the A1 configuration, which
+freezes L15's routed DEF, in 42 minutes at -j 5. SIGNOFF PASS with 29 checks::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  slack setup/func/SS 0.017195 ns, u_lookup.g_bank[2].u_bank.mq_return to u_lookup.g_bank[1].u_bank.u_s0_gate.u_icg/ENA
+  mutants all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+  mutants control 75 % (at least 70), 15 of 20 caught
+
+Hold is +8.1 ps, power 73.3 mW and throughput 1.739 headers a cycle with the round-robin arbiters. The design's
+own bench alone caught 66.7% of the first draw. Its figures stand in ``signoff.csv`` under p2pc_slice-a1.
+
 CI on e1a663f
 -------------
 

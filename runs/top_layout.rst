@@ -675,3 +675,41 @@ ECO hold buffers                3,171     2,285
 The A1 ECO on T34 took three NOR2 spares for the fenced flag's next state, with setup +7.8 ps and hold +13.8 ps
 by the flow's timer.
 
+Port skew and the balance buffers (T35 to T37)
+----------------------------------------------
+
+T34's sign-off runs of slack, clocks and electrical passed setup (+12.9 ps) and failed two checks: hold by up to
+2.0 ps on register-port inputs, where the ECO had stopped at its bound of 4% (2,285 buffers, now that the
+crosstalk cures no longer add 22,000 cells), and port skew at FF::
+
+  fail port_skew/func/FF/clk: 0.044613 ns (at most 0.03545), u_reg_block.u_read_data.q[10]$_DFF_P_/CLK at
+    0.4163, mean 0.3717; 3 of 108 port registers over
+
+Port registers against the mean of all clk sinks (ps, from the sign-off run's own arrivals):
+
+=========  ========================  =====  =====  =====
+layout     register                  SS     TT     FF
+=========  ========================  =====  =====  =====
+T32        slice 0 fill stage q[0]   +31    +37    +41
+T34        read data q[26]           +22    +32    +38
+T34        slice 0 fill stage q[0]   -3     +10    +19
+T35        read data q[26]           +38    +35    +36
+T36        slice 0 fill stage q[0]   -5     +21    +39
+=========  ========================  =====  =====  =====
+
+The read data gate stood at one end of its 32 registers, which spread over 413 um from the register block to
+the register port. T35 moved it to their centre (as well as a gate more than 100 um from a compact group, the
+slice 0 fill gate's case in T32); T36 cut each gate's registers into runs of at most 100 um, each with a copy
+of the gate. Neither cured it: T35 moved the late group to SS, and T36's twelve copies on the west tap made
+the tree's target 36 ps later (609.5 against 573.6 ps) and left setup at -21 ps on the retire inputs of slice
+3. Both were taken back, apart from the move of far gates of compact groups.
+
+The pattern in the table is that registers late at FF are early or on time at SS. The balance step delays the
+early branches with buffers of its own, and these were RVT, which slow down more than the LVT tree from FF to
+SS. Balanced at SS, the walker's chain of such buffers, in front of 9,600 of the 11,300 sinks, left the mean
+early at TT and FF, and every register of a branch without a chain late there. T37 makes the delay buffers LVT
+(24.5 ps each at SS, against 32 for RVT), and the ECO's hold repair starts from 246 endpoints instead of 544 to
+676, and ends within its bound (2,885 buffers at 5%). T37's detailed route also left one M2 short between two
+signal nets in the north strip, which the route step now clears by routing the nets of any violation again
+(0 violations after one round).
+
