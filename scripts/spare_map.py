@@ -132,7 +132,7 @@ def loads_of(design, net, directions, driver):
 # State of one spare cell in a stepping: free or used, with the nets it drives and what its
 # inputs take. A gate is used once an input leaves the tie net or its output drives a pin, and a
 # flop once its data input leaves the tie net or its output feeds more than scan inputs (directly
-# or through the buffers of a scan chain).
+# or through the buffers and inverter pairs that repair puts into a scan chain).
 def cell_state(design, name, master, tie_net, directions):
     lef_pins = {pin: direction for (cell, pin), direction in directions.items() if cell == master}
     if not lef_pins:
@@ -154,12 +154,12 @@ def cell_state(design, name, master, tie_net, directions):
     return bool(reading or driven), driven, reading
 
 
-# A scan input, a scan output port, or a buffer that feeds only those
+# A scan input, a scan output port, or a buffer or inverter that feeds only those
 def scan_load(design, load, directions, depth=0):
     inst, pin = load
     if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out")):
         return True
-    if inst not in design.components or not design.components[inst][0].startswith("BUF") or depth > 100:
+    if inst not in design.components or not design.components[inst][0].startswith(("BUF", "INV")) or depth > 100:
         return False
     net = design.pins.get(inst, {}).get("Y")
     loads = loads_of(design, net, directions, (inst, "Y")) if net else []
