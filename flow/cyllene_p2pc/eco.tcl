@@ -20,6 +20,14 @@ read_db [file join $routed $design.odb]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# The register port's input delays count from the reg_clk register nearest the mean arrival,
+# which sign-off picks from its own timing of each corner. The host-held registers stand on
+# leaves up to 19 ps apart at FF, and the ECO's pick left 42 reg_wdata inputs up to 4.2 ps short
+# of hold at sign-off (T38). Hold on reg_clk, whose setup has most of its 4 ns to spare, is
+# therefore repaired with 20 ps more uncertainty.
+set_clock_uncertainty -hold [expr {8 + 20}] [get_clocks reg_clk]
+
 proc read_routed_parasitics {spef} {
   global kit_corners
   foreach corner $kit_corners {
