@@ -39,7 +39,7 @@ the run records in ``runs/``.
        at 5 (runs, runs 3 and 11)
    * - top cells of its own
      - 25,000
-     - 28,208 synthesized, 36,634 placed, 64,447 after the tree, repair and ECO (top layout run T32)
+     - 28,009 synthesized, 36,222 placed, 49,557 after the tree, repair and ECO (top layout run T38)
    * - slice flops
      - 15,000
      - 13,271 registers at ``BANKS`` = 4 (runs, run 13)
@@ -52,12 +52,11 @@ about 110,000 synthesized cells a level, which is the practical bound. If the fi
 out above it, ``BANKS`` would go down, since each bank is about 12,700 cells.
 
 The top's own cells come out well above their estimate after layout. Synthesis and placement stay near it
-(28,208 and 36,634), but repair of slew and length puts about 19,000 buffers on the long nets of the strip and
-the walker column (the fill bus to four slices, the fence, the walk requests), and hold repair behind the tree
-and in the ECO about 10,400 more, most on scan links and at the slices' header inputs at FF. With the designed
-trunk the clock step's hold buffers fell from 9,551 to 4,206 on the five-bank placement, but at four banks
-the ECO's repair at TT and FF adds about 2,900 of its own, and the buffers of the long nets stay, since they
-follow from the distances of the floorplan.
+(28,009 and 36,222), but the clock step's hold repair adds about 8,300 buffers, most on scan links and at the
+slices' header inputs at FF, the tree about 1,400 cells, and the ECO's hold repair at TT and FF about 2,900 more.
+Up to layout run T33 the layout tool's repair also put about 19,000 buffers on the nets into and over the slices
+against crosstalk, which no sign-off limit asks for; from T34 on it does not (``tools/``), and the top ends at
+49,557 cells.
 
 The size is counted in cells of the laid-out design and in macros: a slice of about 70,000 cells with eight
 64x256 SRAMs, 38 SRAMs in all and about 305,000 placed cells. For a while ``BANKS`` was 5, chosen by comparing
@@ -679,6 +678,13 @@ the clock pin in top layout run T17 and stand about 530 ps behind it with the de
 the slices' own insertion is about 270 ps. The region trees use LVT buffers with a 45 ps leaf slew aim at a 65 ps
 skew limit, because at 30 ps the tree builder balanced by depth and the latency was about 860 ps.
 
+The balance step's delay buffers are LVT like the leaves below them. RVT ones slow down more from FF to SS than
+the LVT tree, so a tree balanced with them at SS comes apart at the other corners: the walker's chain in front of
+its 9,600 leaves, most of the mean, left the mean early at TT and FF, and the port registers of branches without
+a chain up to 45 ps after it at FF (top layout runs T32 to T36). A clock gate that the placer left more than
+100 um from a compact group of its registers moves to them before the tree is built, since its own branch would
+span the distance with wires that the estimates price low.
+
 The slices' budgets for their south ports (250, 285 and 355 ps of the top's plus 15 ps for the port buffer and
 wire) leave out what the top's clock derates take on those paths: at SS the reference register's late path and the
 slice branch's early one differ by up to 77 ps from their nominal arrivals (run T20, ``verdict_ready`` inputs).
@@ -724,7 +730,8 @@ Spare flops sit on existing clock leaves and scan chains with their inputs tied.
 them, because both of its state bits have flops in A0 already: the lane priority of each bank and the fenced
 flag behind ``STATUS[9]``. Each is fed by a next-state module that synthesis keeps (``p2pc_priority_next``,
 ``p2pc_sticky_next``) and that holds the flop at 0 in A0. A1 cuts the module's output and drives the flop from
-spare gates: two a bank in the slice (XOR2 and NOR2), three NOR2 at the top. The inputs of those gates, such as
+spare gates: two a bank in the slice (an XOR2, and an AND2 or a NOR2 by the sense in which the reset reaches
+the module), three NOR2 at the top. The inputs of those gates, such as
 a bank's conflict term and the OR of the fenced events, are nets of A0.
 
 
