@@ -63,18 +63,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=hit_basic",
-      "+test=miss_fill",
-      "+test=order",
-      "+test=fence_drain",
-      "+test=fence_fill_race",
-      "+test=wrap",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=backpressure",
-      "+test=queue_full",
+      "+test=workload",
+      "+test=hit_basic,fence_fill_race",
+      "+test=miss_fill,cov_fill_wait",
+      "+test=order,a1_incast",
+      "+test=fence_drain,core_reset,cov_reservations",
+      "+test=wrap,reg_reset",
+      "+test=backpressure,cov_victims,cov_resets,cov_first_place",
+      "+test=queue_full,cov_fence_cancel,cov_fence_groups",
       "+test=registers",
-      "+test=workload"
+      "+test=cov_registers,cov_fence_edges,cov_scan_load",
+      "+test=a1_sticky,cov_backpressure",
+      "+test=cov_short_request +core_ns=2.0"
     ]
   },
   "spec": "doc/plan.rst",

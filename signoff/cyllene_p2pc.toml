@@ -83,15 +83,6 @@ reason = "scan flops replace the plain flops and the nine chains are stitched af
 macro_mw.fakeram7_256x256 = 6.0
 macro_mw.fakeram7_2048x39 = 5.0
 
-# directed runs for error and corner cases
-[[extra_bench]]
-top = "p2pc_cov_tb"
-files = ["tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/cov/p2pc_cov_tb.sv"]
-plusargs = ["+test=cov_registers", "+test=cov_fence_cancel", "+test=cov_fence_edges", "+test=cov_backpressure",
-            "+test=cov_resets", "+test=cov_short_request +core_ns=2.0", "+test=cov_scan_load",
-            "+test=cov_victims", "+test=cov_reservations", "+test=cov_fence_groups", "+test=cov_fill_wait",
-            "+test=cov_first_place"]
-
 # code that no input reaches
 [[coverage.exclude]]
 module = "p2pc_bank"

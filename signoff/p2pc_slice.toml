@@ -150,18 +150,6 @@ reason = "scan flops replace the plain flops and the eight chains are stitched a
 [power]
 macro_mw.fakeram7_64x256 = 3.5
 
-# directed runs for error and corner cases, in the top as the slice's own bench is
-[[extra_bench]]
-top = "p2pc_cov_tb"
-files = ["rtl/cyllene_p2pc.sv", "rtl/p2pc_inv_port.sv", "rtl/p2pc_fence_control.sv", "rtl/p2pc_load_register.sv",
-         "rtl/p2pc_reg_block.sv", "rtl/p2pc_reg_port.sv", "rtl/p2pc_sram_2048x39.sv", "rtl/p2pc_sram_256x256.sv",
-         "rtl/p2pc_stats.sv", "rtl/p2pc_sync.sv", "rtl/p2pc_transport.sv", "rtl/p2pc_walk_queue.sv", "rtl/p2pc_walker.sv",
-         "tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/cov/p2pc_cov_tb.sv"]
-plusargs = ["+test=cov_registers", "+test=cov_fence_cancel", "+test=cov_fence_edges", "+test=cov_backpressure",
-            "+test=cov_resets", "+test=cov_short_request +core_ns=2.0", "+test=cov_scan_load",
-            "+test=cov_victims", "+test=cov_reservations", "+test=cov_fence_groups", "+test=cov_fill_wait",
-            "+test=cov_first_place"]
-
 # code that no input reaches
 [[coverage.exclude]]
 module = "p2pc_bank"

@@ -162,33 +162,6 @@ reason = "scan flops replace the plain flops and the eight chains are stitched a
 [power]
 macro_mw.fakeram7_64x256 = 3.5
 
-# directed runs for error and corner cases, in the patched top as the slice's own bench is
-[[extra_bench]]
-top = "p2pc_cov_tb"
-files = ["build/a1/rtl/cyllene_p2pc.sv", "build/a1/rtl/p2pc_inv_port.sv", "build/a1/rtl/p2pc_fence_control.sv",
-         "build/a1/rtl/p2pc_load_register.sv", "build/a1/rtl/p2pc_reg_block.sv", "build/a1/rtl/p2pc_reg_port.sv",
-         "build/a1/rtl/p2pc_sram_2048x39.sv", "build/a1/rtl/p2pc_sram_256x256.sv", "build/a1/rtl/p2pc_stats.sv",
-         "build/a1/rtl/p2pc_sync.sv", "build/a1/rtl/p2pc_transport.sv", "build/a1/rtl/p2pc_walk_queue.sv",
-         "build/a1/rtl/p2pc_walker.sv",
-         "tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/cov/p2pc_cov_tb.sv"]
-plusargs = ["+test=cov_registers +stepping=a1", "+test=cov_fence_cancel +stepping=a1", "+test=cov_fence_edges +stepping=a1",
-            "+test=cov_backpressure +stepping=a1", "+test=cov_resets +stepping=a1",
-            "+test=cov_short_request +core_ns=2.0 +stepping=a1", "+test=cov_scan_load +stepping=a1",
-            "+test=cov_victims +stepping=a1", "+test=cov_reservations +stepping=a1",
-            "+test=cov_fence_groups +stepping=a1", "+test=cov_fill_wait +stepping=a1",
-            "+test=cov_first_place +stepping=a1"]
-
-# directed runs of the stepping: incast on one bank, and the fenced status bit
-[[extra_bench]]
-top = "p2pc_a1_tb"
-files = ["build/a1/rtl/cyllene_p2pc.sv", "build/a1/rtl/p2pc_inv_port.sv", "build/a1/rtl/p2pc_fence_control.sv",
-         "build/a1/rtl/p2pc_load_register.sv", "build/a1/rtl/p2pc_reg_block.sv", "build/a1/rtl/p2pc_reg_port.sv",
-         "build/a1/rtl/p2pc_sram_2048x39.sv", "build/a1/rtl/p2pc_sram_256x256.sv", "build/a1/rtl/p2pc_stats.sv",
-         "build/a1/rtl/p2pc_sync.sv", "build/a1/rtl/p2pc_transport.sv", "build/a1/rtl/p2pc_walk_queue.sv",
-         "build/a1/rtl/p2pc_walker.sv",
-         "tb/p2pc_ref_model.sv", "tb/p2pc_stimulus.sv", "tb/a1/p2pc_a1_tb.sv"]
-plusargs = ["+test=a1_incast +stepping=a1", "+test=a1_sticky +stepping=a1"]
-
 # code that no input reaches
 [[coverage.exclude]]
 module = "p2pc_bank"

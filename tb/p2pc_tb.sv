@@ -10,12 +10,20 @@ module p2pc_tb;
   real    clk_period_ns;
   logic   clk;
   logic   reg_clk;
+  real    core_ns;
   logic   rst_n;
   logic   reg_rst_n;
+  logic   scan_en;
+  logic   test_mode;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
 
+  // A run that slows clk below reg_clk gives +core_ns, which overrides the +period_ns of every run.
   initial begin
     clk_period_ns = 0.709;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    if ($value$plusargs("core_ns=%f", core_ns)) begin
+      clk_period_ns = core_ns;
+    end
     clk = 1'b0;
     #0.25;
     forever begin
@@ -62,9 +70,9 @@ module p2pc_tb;
     .reg_clk         (reg_clk),
     .rst_n           (rst_n),
     .reg_rst_n       (reg_rst_n),
-    .scan_en         (1'b0),
-    .test_mode       (1'b0),
-    .scan_in         ('0),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
     .scan_out        (scan_out),
     .hdr0_valid      (hdr_valid[0]),
     .hdr0_ready      (hdr_ready[0]),
@@ -158,6 +166,8 @@ module p2pc_tb;
   bit            abort_run = 0;
   longint        cycle;
   longint        watchdog_cycles;
+  string         test_names[$];
+  longint        test_started_at;
 
   // header senders
   typedef struct {
@@ -173,8 +183,15 @@ module p2pc_tb;
   bit           head_tagged[8];
   int           withdraw_percent;
   longint       accepted_total[8];
+  longint       accepted_at[8];
   bit           accept_logging;
   longint       accept_log[8][$];
+
+  // accepted headers and the longest interval between two, over a counting window
+  bit           counting;
+  longint       counted[8];
+  longint       last_counted[8];
+  longint       longest_interval[8];
 
   // verdict receivers and retires
   typedef struct {
@@ -196,6 +213,11 @@ module p2pc_tb;
   bit           keep_tags_at_reset;
   logic [VERDICT_W-1:0] last_verdict[8];
   longint       verdicts_total[8];
+  longint       fenced_total[8];
+  longint       verdict_at[8];
+  bit           log_verdicts;
+  longint       verdict_log[8][$];
+  longint       ready_pulse_at[8];
 
   // verdict and completion monitors
   bit           verdict_offered[8];
@@ -221,6 +243,7 @@ module p2pc_tb;
   bit           reg_busy;
   longint       reg_request_cycle;
   longint       reg_raised_cycle;
+  longint       reg_acked_cycle;
   int           reg_ack_count;
   bit           reg_in_reset;
   int           reg_edges_in_core_reset;
@@ -237,40 +260,10 @@ module p2pc_tb;
   bit           throughput_measured;
 
   // ------------------------------------------------------------------
-  // formats
-  // ------------------------------------------------------------------
-
-
-
-
-
-
-
-  // ------------------------------------------------------------------
-  // table plan: requesters, their lists and ranges
-  // ------------------------------------------------------------------
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-  // ------------------------------------------------------------------
   // register host
   // ------------------------------------------------------------------
 
-  // register host: one process carries out the accesses that the tests queue
+  // one process carries out the accesses that the tests queue
   typedef struct {
     bit          write;
     logic [15:0] address;
@@ -372,6 +365,14 @@ module p2pc_tb;
     reg_access(0, address, 32'd0, data);
   endtask
 
+  task automatic expect_read(logic [15:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    reg_read_word(address, value);
+    if (value != expected) begin
+      model.fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+    end
+  endtask
+
   task automatic write_index_row(int table_number, int row, logic [INDEX_W-1:0] word);
     reg_write_word(REG_INDEX_SELECT, {20'd0, 1'(table_number), 11'(row)});
     if (!host_data_known || host_index_data[0] != word[31:0]) begin
@@ -381,6 +382,7 @@ module p2pc_tb;
       reg_write_word(REG_INDEX_DATA1, {25'd0, word[38:32]});
     end
     reg_write_word(REG_INDEX_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
+    host_data_known = 1;
   endtask
 
   task automatic write_range_row(int number, logic [RANGE_W-1:0] word);
@@ -391,6 +393,7 @@ module p2pc_tb;
       end
     end
     reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
+    host_data_known = 1;
   endtask
 
   // writes every row of the plan that the tables do not hold yet
@@ -404,7 +407,6 @@ module p2pc_tb;
       for (int row = 0; row < 2048; row++) begin
         if (stim.plan_index_dirty[t][row] && stim.plan_index[t][row] == '0) begin
           write_index_row(t, row, '0);
-          host_data_known = 1;
           stim.plan_index_dirty[t][row] = 0;
           written++;
         end
@@ -414,7 +416,6 @@ module p2pc_tb;
       for (int row = 0; row < 2048; row++) begin
         if (stim.plan_index_dirty[t][row]) begin
           write_index_row(t, row, stim.plan_index[t][row]);
-          host_data_known = 1;
           stim.plan_index_dirty[t][row] = 0;
           written++;
         end
@@ -423,7 +424,6 @@ module p2pc_tb;
     for (int number = 0; number < 2048; number++) begin
       if (stim.plan_range_dirty[number]) begin
         write_range_row(number, stim.plan_range[number]);
-        host_data_known = 1;
         stim.plan_range_dirty[number] = 0;
         written++;
       end
@@ -548,6 +548,13 @@ module p2pc_tb;
             verdict_taken[p] = 1;
             last_verdict[p] = verdict_data[p];
             verdicts_total[p]++;
+            verdict_at[p] = cycle;
+            if (seen.decision == DEC_FENCED) begin
+              fenced_total[p]++;
+            end
+            if (log_verdicts) begin
+              verdict_log[p].push_back(cycle);
+            end
             if (seen.decision == DEC_DIRECT) begin
               if (hold_everyone || (hold_on && tag_requester[p][seen.tag] == hold_requester)) begin
                 retire_held[p].push_back(seen.tag);
@@ -569,8 +576,16 @@ module p2pc_tb;
         if (taken[p]) begin
           model.header(p, hdr_tag[p], hdr_data[p], cycle);
           accepted_total[p]++;
+          accepted_at[p] = cycle;
           if (accept_logging) begin
             accept_log[p].push_back(cycle);
+          end
+          if (counting) begin
+            counted[p]++;
+            if (cycle - last_counted[p] > longest_interval[p]) begin
+              longest_interval[p] = cycle - last_counted[p];
+            end
+            last_counted[p] = cycle;
           end
         end
       end
@@ -661,12 +676,13 @@ module p2pc_tb;
     end
 
     // receivers
+    // ready_pulse_at[p] makes a transfer possible at that edge alone while ready_hold[p] is 1
     for (int p = 0; p < 8; p++) begin
-      verdict_ready[p] <= !ready_hold[p] && (($urandom() % 100) < ready_percent[p]);
+      verdict_ready[p] <= (cycle + 1 == ready_pulse_at[p]) || (!ready_hold[p] && (($urandom() % 100) < ready_percent[p]));
     end
     inv_done_ready <= !done_ready_hold && (($urandom() % 100) < done_ready_percent);
 
-    if (cycle > watchdog_cycles) begin
+    if (cycle - test_started_at > watchdog_cycles) begin
       model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       abort_run = 1;
     end
@@ -718,6 +734,7 @@ module p2pc_tb;
           model.fail("reg_ack without a request");
         end else begin
           model.reg_transfer(reg_write, reg_addr, reg_wdata, reg_rdata, reg_request_cycle, cycle);
+          reg_acked_cycle = cycle;
           reg_ack_count++;
           reg_busy = 0;
         end
@@ -750,7 +767,7 @@ module p2pc_tb;
   task automatic wait_quiet(int limit = 20000);
     int waited;
     waited = 0;
-    while (!quiet()) begin
+    while (!quiet() && !abort_run) begin
       @(posedge clk);
       waited++;
       if (waited == limit) begin
@@ -764,7 +781,7 @@ module p2pc_tb;
   task automatic wait_verdicts(int limit = 20000);
     int waited;
     waited = 0;
-    while (model.inflight_count() > 0 || hdr_valid != 8'd0 || !senders_empty()) begin
+    while ((model.inflight_count() > 0 || hdr_valid != 8'd0 || !senders_empty()) && !abort_run) begin
       @(posedge clk);
       waited++;
       if (waited == limit) begin
@@ -800,7 +817,7 @@ module p2pc_tb;
           abort_run = 1;
         end
       end
-    end while (busy);
+    end while (busy && !abort_run);
   endtask
 
   task automatic release_retires();
@@ -813,12 +830,21 @@ module p2pc_tb;
     end
   endtask
 
-  task automatic send_invalidation(logic [INV_W-1:0] command);
-    int waited;
+  // retires held back before a core reset are discarded, as the switch does before it releases rst_n
+  // The reset edge keeps their tags as outstanding ones, to be retired as strays later.
+  task automatic discard_held_retires();
+    hold_everyone = 0;
+  endtask
+
+  task automatic offer_invalidation(logic [INV_W-1:0] command);
     @(posedge clk);
     #(clk_period_ns * 0.1);
     inv_valid = 1'b1;
     inv_data = command;
+  endtask
+
+  task automatic wait_accepted(int limit = 5000);
+    int waited;
     waited = 0;
     forever begin
       @(posedge clk);
@@ -829,17 +855,23 @@ module p2pc_tb;
         return;
       end
       waited++;
-      if (waited == 5000) begin
+      if (waited == limit) begin
         model.fail("invalidation not accepted");
         abort_run = 1;
+        return;
       end
     end
+  endtask
+
+  task automatic send_invalidation(logic [INV_W-1:0] command);
+    offer_invalidation(command);
+    wait_accepted();
   endtask
 
   task automatic wait_invalidation(int limit = 20000);
     int waited;
     waited = 0;
-    while (inv_in_progress || inv_valid) begin
+    while ((inv_in_progress || inv_valid) && !abort_run) begin
       @(posedge clk);
       waited++;
       if (waited == limit) begin
@@ -869,7 +901,13 @@ module p2pc_tb;
 
   // minimum lengths: rst_n 4 clk and 4 reg_clk cycles, reg_rst_n 4 reg_clk and 4 clk cycles
   function automatic int core_reset_min_cycles();
-    return int'($ceil(4.0 * 4.0 / clk_period_ns)) + 1;
+    int from_reg;
+    from_reg = int'($ceil(4.0 * 4.0 / clk_period_ns)) + 1;
+    return from_reg > 4 ? from_reg : 4;
+  endfunction
+
+  function automatic int reg_reset_min_cycles();
+    return 4 + int'($ceil(4.0 * clk_period_ns / 4.0)) + 1;
   endfunction
 
   // the verdict of one header sent alone on an idle port, and its latency
@@ -878,12 +916,19 @@ module p2pc_tb;
     wait_quiet();
     earlier = verdicts_total[port];
     send(port, data);
-    while (verdicts_total[port] == earlier) begin
+    while (verdicts_total[port] == earlier && !abort_run) begin
       @(posedge clk);
     end
     verdict = last_verdict[port];
     latency = model.last_latency[port];
     wait_quiet();
+  endtask
+
+  task automatic probe_verdict(int port, logic [HDR_W-1:0] data, output verdict_t seen);
+    logic [VERDICT_W-1:0] verdict;
+    int                   latency;
+    probe(port, data, verdict, latency);
+    seen = verdict_t'(verdict);
   endtask
 
   // a hit on an idle checker: send twice, time the second
@@ -913,11 +958,14 @@ module p2pc_tb;
     end
   endtask
 
-  // exact counters and status once traffic has stopped
-  task automatic check_counters();
+  // exact counters of the given ports, and status, once traffic has stopped
+  task automatic check_counters(logic [7:0] ports = 8'hFF);
     logic [31:0] value;
     wait_cycles(24);
     for (int p = 0; p < 8; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
       for (int k = 0; k < 5; k++) begin
         reg_read_word(REG_COUNTER_BASE + 16'(p * 32 + k * 4), value);
         if (value != 32'(model.counter_value(p, k))) begin
@@ -936,9 +984,6 @@ module p2pc_tb;
       $display("FIGURE slice_throughput %0.3f", throughput_figure);
     end
     $display("FIGURE cycles %0d", cycle);
-    $display("test %s: %0d checked verdicts, %0d walked, %0d direct, %0d fenced, %0d stray retires, %0d completions",
-             test_name, model.checked_seen, model.walked_seen, model.direct_seen, model.fenced_seen, model.strays_seen,
-             inv_done_count);
     if (model.errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -1706,14 +1751,6 @@ module p2pc_tb;
     check_counters();
   endtask
 
-  task automatic expect_read(logic [15:0] address, logic [31:0] expected);
-    logic [31:0] value;
-    reg_read_word(address, value);
-    if (value != expected) begin
-      model.fail($sformatf("register %h reads %h, expected %h", address, value, expected));
-    end
-  endtask
-
   task automatic test_registers();
     logic [31:0] value;
     logic [15:0] unmapped[8];
@@ -1944,17 +1981,18 @@ module p2pc_tb;
     check_counters();
   endtask
 
+  `include "tests/cov_tests.svh"
+  `include "tests/a1_tests.svh"
+
   // ------------------------------------------------------------------
   // run
   // ------------------------------------------------------------------
 
-  initial begin
-    model = new();
-    stim = new();
-    cycle = 0;
-    watchdog_cycles = 400000;
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
+  // bench state that every test starts from
+  function automatic void clear_bench();
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
     hdr_valid = '0;
     retire_valid = '0;
     verdict_ready = '0;
@@ -1965,17 +2003,32 @@ module p2pc_tb;
     reg_write = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
+    reg_repeat = 1;
     for (int p = 0; p < 8; p++) begin
       hdr_data[p] = '0;
       hdr_tag[p] = '0;
       retire_tag[p] = '0;
+      send_queue[p].delete();
+      retire_queue[p].delete();
+      retire_held[p].delete();
+      stray_queue[p].delete();
+      kept_tags[p].delete();
+      accept_log[p].delete();
+      verdict_log[p].delete();
       gap_left[p] = -1;
       offer_tag[p] = '0;
       head_tagged[p] = 0;
       accepted_total[p] = 0;
+      accepted_at[p] = 0;
+      counted[p] = 0;
+      last_counted[p] = 0;
+      longest_interval[p] = 0;
       verdicts_total[p] = 0;
+      fenced_total[p] = 0;
+      verdict_at[p] = 0;
       ready_percent[p] = 100;
       ready_hold[p] = 0;
+      ready_pulse_at[p] = -1;
       verdict_offered[p] = 0;
       verdict_first[p] = 0;
       verdict_held[p] = '0;
@@ -1993,6 +2046,8 @@ module p2pc_tb;
     host_data_known = 0;
     withdraw_percent = 0;
     accept_logging = 0;
+    counting = 0;
+    log_verdicts = 0;
     retire_min = 2;
     retire_max = 16;
     hold_on = 0;
@@ -2008,55 +2063,126 @@ module p2pc_tb;
     inv_done_at = 0;
     inv_done_taken_at = 0;
     inv_done_count = 0;
-    core_in_reset = 0;
     core_reset_at = 0;
-    core_released_at = 0;
     ready_seen_after_reset = '0;
     inv_ready_seen_after_reset = 0;
     ready_check_pending = 0;
     reg_busy = 0;
     reg_request_cycle = 0;
     reg_raised_cycle = 0;
+    reg_acked_cycle = 0;
     reg_ack_count = 0;
-    reg_in_reset = 0;
     reg_edges_in_core_reset = 0;
+  endfunction
+
+  // both resets from just after a clk edge, longer than their minimum
+  // The resets start high, so their assertion is an edge that the synchronizers see. They are held for
+  // 30 clk cycles, or longer where a slow clk needs more to cover 4 reg_clk cycles and 4 clk cycles.
+  task automatic reset_design();
+    int length;
+    length = int'($ceil(4.0 * 4.0 / clk_period_ns)) + 5;
+    if (length < 30) begin
+      length = 30;
+    end
+    #0.05;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "hit_basic":         test_hit_basic();
+      "miss_fill":         test_miss_fill();
+      "order":             test_order();
+      "fence_drain":       test_fence_drain();
+      "fence_fill_race":   test_fence_fill_race();
+      "wrap":              test_wrap();
+      "core_reset":        test_core_reset();
+      "reg_reset":         test_reg_reset();
+      "backpressure":      test_backpressure();
+      "queue_full":        test_queue_full();
+      "registers":         test_registers();
+      "workload":          test_workload();
+      "cov_registers":     test_cov_registers();
+      "cov_fence_cancel":  test_cov_fence_cancel();
+      "cov_fence_edges":   test_cov_fence_edges();
+      "cov_backpressure":  test_cov_backpressure();
+      "cov_resets":        test_cov_resets();
+      "cov_short_request": test_cov_short_request();
+      "cov_scan_load":     test_cov_scan_load();
+      "cov_victims":       test_cov_victims();
+      "cov_reservations":  test_cov_reservations();
+      "cov_fence_groups":  test_cov_fence_groups();
+      "cov_fill_wait":     test_cov_fill_wait();
+      "cov_first_place":   test_cov_first_place();
+      "a1_incast":         test_a1_incast();
+      "a1_sticky":         test_a1_sticky();
+      default: model.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // +test=NAME, or names separated by commas, run in turn
+  // Every test gets a fresh reference model, stimulus and bench state, and both resets. The tables keep
+  // what earlier tests wrote, so each test writes every row that its headers and reads use. The run stops
+  // after the first test with an error.
+  initial begin
+    string list;
+    int    first;
+    model = new();
+    stim = new();
+    cycle = 0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_in_reset = 0;
+    core_released_at = 0;
+    reg_in_reset = 0;
+    clear_bench();
     hit_latency_max = 0;
     hit_probes = 0;
     throughput_figure = 0.0;
     throughput_measured = 0;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "hit_basic";
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "hit_basic";
     end
-    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
-    // both resets from just after time 0, longer than their minimum
-    // The resets start high, so their assertion is an edge that the synchronizers see.
-    #0.05;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    repeat (30) @(posedge clk);
-    #0.2;
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    repeat (4) @(posedge clk);
+    foreach (test_names[n]) begin
+      test_name = test_names[n];
+      if (n > 0) begin
+        model = new();
+        stim = new();
+        clear_bench();
+      end
 
-    case (test_name)
-      "hit_basic":       test_hit_basic();
-      "miss_fill":       test_miss_fill();
-      "order":           test_order();
-      "fence_drain":     test_fence_drain();
-      "fence_fill_race": test_fence_fill_race();
-      "wrap":            test_wrap();
-      "core_reset":      test_core_reset();
-      "reg_reset":       test_reg_reset();
-      "backpressure":    test_backpressure();
-      "queue_full":      test_queue_full();
-      "registers":       test_registers();
-      "workload":        test_workload();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_quiet();
+      // the directed tests are short, so a hang there ends sooner
+      watchdog_cycles = 400000;
+      if (test_name.substr(0, 3) == "cov_" || test_name.substr(0, 2) == "a1_") begin
+        watchdog_cycles = 60000;
+      end
+      test_started_at = cycle;
+      $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+      reset_design();
+      run_test(test_name);
+      wait_quiet();
+      $display("test %s at stepping %s: %0d checked verdicts, %0d walked, %0d direct, %0d fenced, %0d stray retires, %0d completions, %0d cycles, %0d errors",
+               test_name, model.stepping == STEPPING_A1 ? "a1" : "a0", model.checked_seen, model.walked_seen,
+               model.direct_seen, model.fenced_seen, model.strays_seen, inv_done_count, cycle - test_started_at, model.errors);
+      if (model.errors > 0 || abort_run) begin
+        break;
+      end
+    end
     abort_run = 1;
   end
 

@@ -1,860 +1,4 @@
-// Directed testbench of cyllene_p2pc for error and corner cases
-`timescale 1ns/1ps
-
-module p2pc_cov_tb;
-  import p2pc_pkg::*;
-  import p2pc_ref_model_pkg::*;
-  import p2pc_stimulus_pkg::*;
-
-  // clocks and resets
-  real    clk_period_ns;
-  real    core_ns;
-  logic   clk;
-  logic   reg_clk;
-  logic   rst_n;
-  logic   reg_rst_n;
-  logic   scan_en;
-  logic   test_mode;
-  logic [TOP_SCAN_CHAINS-1:0] scan_in;
-  logic [TOP_SCAN_CHAINS-1:0] scan_out;
-
-  // The run that checks the clk side's confirm of a short request slows clk below reg_clk.
-  initial begin
-    clk_period_ns = 0.709;
-    void'($value$plusargs("period_ns=%f", clk_period_ns));
-    if ($value$plusargs("core_ns=%f", core_ns)) begin
-      clk_period_ns = core_ns;
-    end
-    clk = 1'b0;
-    #0.25;
-    forever begin
-      #(clk_period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
-
-  initial begin
-    reg_clk = 1'b0;
-    #1.37;
-    forever begin
-      #2.0;
-      reg_clk = ~reg_clk;
-    end
-  end
-
-  // ports
-  logic [7:0]           hdr_valid;
-  logic [7:0]           hdr_ready;
-  logic [HDR_W-1:0]     hdr_data[8];
-  logic [TAG_W-1:0]     hdr_tag[8];
-  logic [7:0]           retire_valid;
-  logic [TAG_W-1:0]     retire_tag[8];
-  logic [7:0]           verdict_valid;
-  logic [7:0]           verdict_ready;
-  logic [VERDICT_W-1:0] verdict_data[8];
-  logic                 inv_valid;
-  logic                 inv_ready;
-  logic [INV_W-1:0]     inv_data;
-  logic                 inv_done_valid;
-  logic                 inv_done_ready;
-  logic [7:0]           inv_done_id;
-  logic                 reg_req;
-  logic                 reg_write;
-  logic [15:0]          reg_addr;
-  logic [31:0]          reg_wdata;
-  logic                 reg_ack;
-  logic [31:0]          reg_rdata;
-
-  cyllene_p2pc dut (
-    .clk             (clk),
-    .reg_clk         (reg_clk),
-    .rst_n           (rst_n),
-    .reg_rst_n       (reg_rst_n),
-    .scan_en         (scan_en),
-    .test_mode       (test_mode),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out),
-    .hdr0_valid      (hdr_valid[0]),
-    .hdr0_ready      (hdr_ready[0]),
-    .hdr0_data       (hdr_data[0]),
-    .hdr0_tag        (hdr_tag[0]),
-    .retire0_valid   (retire_valid[0]),
-    .retire0_tag     (retire_tag[0]),
-    .verdict0_valid  (verdict_valid[0]),
-    .verdict0_ready  (verdict_ready[0]),
-    .verdict0_data   (verdict_data[0]),
-    .hdr1_valid      (hdr_valid[1]),
-    .hdr1_ready      (hdr_ready[1]),
-    .hdr1_data       (hdr_data[1]),
-    .hdr1_tag        (hdr_tag[1]),
-    .retire1_valid   (retire_valid[1]),
-    .retire1_tag     (retire_tag[1]),
-    .verdict1_valid  (verdict_valid[1]),
-    .verdict1_ready  (verdict_ready[1]),
-    .verdict1_data   (verdict_data[1]),
-    .hdr2_valid      (hdr_valid[2]),
-    .hdr2_ready      (hdr_ready[2]),
-    .hdr2_data       (hdr_data[2]),
-    .hdr2_tag        (hdr_tag[2]),
-    .retire2_valid   (retire_valid[2]),
-    .retire2_tag     (retire_tag[2]),
-    .verdict2_valid  (verdict_valid[2]),
-    .verdict2_ready  (verdict_ready[2]),
-    .verdict2_data   (verdict_data[2]),
-    .hdr3_valid      (hdr_valid[3]),
-    .hdr3_ready      (hdr_ready[3]),
-    .hdr3_data       (hdr_data[3]),
-    .hdr3_tag        (hdr_tag[3]),
-    .retire3_valid   (retire_valid[3]),
-    .retire3_tag     (retire_tag[3]),
-    .verdict3_valid  (verdict_valid[3]),
-    .verdict3_ready  (verdict_ready[3]),
-    .verdict3_data   (verdict_data[3]),
-    .hdr4_valid      (hdr_valid[4]),
-    .hdr4_ready      (hdr_ready[4]),
-    .hdr4_data       (hdr_data[4]),
-    .hdr4_tag        (hdr_tag[4]),
-    .retire4_valid   (retire_valid[4]),
-    .retire4_tag     (retire_tag[4]),
-    .verdict4_valid  (verdict_valid[4]),
-    .verdict4_ready  (verdict_ready[4]),
-    .verdict4_data   (verdict_data[4]),
-    .hdr5_valid      (hdr_valid[5]),
-    .hdr5_ready      (hdr_ready[5]),
-    .hdr5_data       (hdr_data[5]),
-    .hdr5_tag        (hdr_tag[5]),
-    .retire5_valid   (retire_valid[5]),
-    .retire5_tag     (retire_tag[5]),
-    .verdict5_valid  (verdict_valid[5]),
-    .verdict5_ready  (verdict_ready[5]),
-    .verdict5_data   (verdict_data[5]),
-    .hdr6_valid      (hdr_valid[6]),
-    .hdr6_ready      (hdr_ready[6]),
-    .hdr6_data       (hdr_data[6]),
-    .hdr6_tag        (hdr_tag[6]),
-    .retire6_valid   (retire_valid[6]),
-    .retire6_tag     (retire_tag[6]),
-    .verdict6_valid  (verdict_valid[6]),
-    .verdict6_ready  (verdict_ready[6]),
-    .verdict6_data   (verdict_data[6]),
-    .hdr7_valid      (hdr_valid[7]),
-    .hdr7_ready      (hdr_ready[7]),
-    .hdr7_data       (hdr_data[7]),
-    .hdr7_tag        (hdr_tag[7]),
-    .retire7_valid   (retire_valid[7]),
-    .retire7_tag     (retire_tag[7]),
-    .verdict7_valid  (verdict_valid[7]),
-    .verdict7_ready  (verdict_ready[7]),
-    .verdict7_data   (verdict_data[7]),
-    .inv_valid       (inv_valid),
-    .inv_ready       (inv_ready),
-    .inv_data        (inv_data),
-    .inv_done_valid  (inv_done_valid),
-    .inv_done_ready  (inv_done_ready),
-    .inv_done_id     (inv_done_id),
-    .reg_req         (reg_req),
-    .reg_write       (reg_write),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata)
-  );
-
-  p2pc_ref_model model;
-  p2pc_stimulus  stim;
-  string         test_name;
-  bit            abort_run;
-  longint        cycle;
-  longint        watchdog_cycles;
-
-  // header senders
-  typedef struct {
-    logic [HDR_W-1:0] data;
-    int               gap;
-  } item_t;
-
-  item_t        send_queue[8][$];
-  bit           tag_busy[8][256];
-  int           gap_left[8];
-  logic [7:0]   offer_tag[8];
-  bit           head_tagged[8];
-  longint       accepted_total[8];
-
-  // verdict receivers and retires
-  typedef struct {
-    logic [7:0] tag;
-    longint     due;
-  } retire_item_t;
-
-  int           ready_percent[8];
-  bit           ready_hold[8];
-  int           retire_min;
-  int           retire_max;
-  bit           hold_retires;
-  retire_item_t retire_queue[8][$];
-  logic [7:0]   retire_held[8][$];
-  logic [7:0]   stray_queue[8][$];
-  logic [7:0]   kept_tags[8][$];
-  bit           keep_tags_at_reset;
-  logic [VERDICT_W-1:0] last_verdict[8];
-  longint       verdicts_total[8];
-  longint       fenced_total[8];
-  longint       accepted_at[8];
-  longint       verdict_at[8];
-  bit           log_verdicts;
-  longint       verdict_log[8][$];
-
-  // verdict and completion monitors
-  bit           verdict_offered[8];
-  longint       verdict_first[8];
-  logic [VERDICT_W-1:0] verdict_held[8];
-  bit           done_offered;
-  logic [7:0]   done_held_id;
-  int           done_ready_percent;
-  bit           done_ready_hold;
-  bit           inv_in_progress;
-  longint       inv_accepted_at;
-  longint       inv_done_at;
-  int           inv_done_count;
-  bit           core_in_reset;
-  longint       core_released_at;
-  bit [7:0]     ready_seen_after_reset;
-  bit           inv_ready_seen_after_reset;
-  bit           ready_check_pending;
-
-  // register host
-  bit           reg_busy;
-  longint       reg_request_cycle;
-  bit           reg_in_reset;
-  int           reg_edges_in_core_reset;
-  logic [31:0]  host_index_data[2];
-  logic [31:0]  host_range_data[4];
-  bit           host_data_known;
-
-  typedef struct {
-    bit          write;
-    logic [15:0] address;
-    logic [31:0] data;
-  } reg_request_t;
-
-  // ways and pseudo-LRU tree of the sets that the victim run tracks, by bank and set
-  int           victim_range[BANKS][64][4];
-  logic [2:0]   victim_tree[BANKS][64];
-
-  reg_request_t reg_requests[$];
-  longint       reg_requests_issued;
-  longint       reg_requests_done;
-  logic [31:0]  reg_result;
-  bit           reg_repeat;
-
-  // ------------------------------------------------------------------
-  // register host
-  // ------------------------------------------------------------------
-
-  // one process carries out the queued accesses; one cut by reg_rst_n is repeated unless reg_repeat is 0
-  initial begin
-    reg_request_t request;
-    int           waited;
-    bit           finished;
-    reg_requests_issued = 0;
-    reg_requests_done = 0;
-    reg_result = '0;
-    reg_repeat = 1;
-    forever begin
-      @(posedge reg_clk);
-      if (reg_requests.size() > 0 && reg_rst_n) begin
-        request = reg_requests[0];
-        finished = 0;
-        while (!finished) begin
-          while (!reg_rst_n) begin
-            @(posedge reg_clk);
-          end
-          #0.1;
-          reg_req = 1'b1;
-          reg_write = request.write;
-          reg_addr = request.address;
-          reg_wdata = request.write ? request.data : 32'($urandom());
-          waited = 0;
-          forever begin
-            @(posedge reg_clk);
-            if (!reg_rst_n) begin
-              #0.1;
-              reg_req = 1'b0;
-              finished = !reg_repeat;
-              break;
-            end
-            if (reg_ack) begin
-              reg_result = reg_rdata;
-              #0.1;
-              reg_req = 1'b0;
-              finished = 1;
-              @(posedge reg_clk);
-              break;
-            end
-            waited++;
-            if (!rst_n || core_in_reset) begin
-              waited = 0;
-            end
-            if (waited == 40) begin
-              model.fail($sformatf("register access to %h not acknowledged within 32 reg_clk cycles", request.address));
-            end
-            if (waited > 2000) begin
-              model.fail("register port hung");
-              abort_run = 1;
-            end
-          end
-        end
-        void'(reg_requests.pop_front());
-        reg_requests_done++;
-      end
-    end
-  end
-
-  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] rdata);
-    longint ticket;
-    reg_requests.push_back(reg_request_t'{write, address, data});
-    reg_requests_issued++;
-    ticket = reg_requests_issued;
-    while (reg_requests_done < ticket) begin
-      @(posedge reg_clk);
-    end
-    rdata = reg_result;
-  endtask
-
-  task automatic reg_write_word(logic [15:0] address, logic [31:0] data);
-    logic [31:0] rdata;
-    reg_access(1, address, data, rdata);
-    if (address == REG_INDEX_DATA0) host_index_data[0] = data;
-    if (address == REG_INDEX_DATA1) host_index_data[1] = data & 32'h7F;
-    if (address >= REG_RANGE_DATA0 && address <= REG_RANGE_DATA3) host_range_data[(address - REG_RANGE_DATA0) >> 2] = data;
-  endtask
-
-  task automatic reg_read_word(logic [15:0] address, output logic [31:0] data);
-    reg_access(0, address, 32'd0, data);
-  endtask
-
-  task automatic expect_read(logic [15:0] address, logic [31:0] expected);
-    logic [31:0] value;
-    reg_read_word(address, value);
-    if (value != expected) begin
-      model.fail($sformatf("register %h reads %h, expected %h", address, value, expected));
-    end
-  endtask
-
-  task automatic write_index_row(int table_number, int row, logic [INDEX_W-1:0] word);
-    reg_write_word(REG_INDEX_SELECT, {20'd0, 1'(table_number), 11'(row)});
-    if (!host_data_known || host_index_data[0] != word[31:0]) begin
-      reg_write_word(REG_INDEX_DATA0, word[31:0]);
-    end
-    if (!host_data_known || host_index_data[1] != {25'd0, word[38:32]}) begin
-      reg_write_word(REG_INDEX_DATA1, {25'd0, word[38:32]});
-    end
-    reg_write_word(REG_INDEX_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
-    host_data_known = 1;
-  endtask
-
-  task automatic write_range_row(int number, logic [RANGE_W-1:0] word);
-    reg_write_word(REG_RANGE_SELECT, {21'd0, 11'(number)});
-    for (int i = 0; i < 4; i++) begin
-      if (!host_data_known || host_range_data[i] != word[32 * i +: 32]) begin
-        reg_write_word(REG_RANGE_DATA0 + 16'(4 * i), word[32 * i +: 32]);
-      end
-    end
-    reg_write_word(REG_RANGE_COMMAND, {30'd0, TABLE_COMMAND_WRITE});
-    host_data_known = 1;
-  endtask
-
-  // writes every row of the plan that the tables do not hold yet, empty index rows first
-  task automatic program_tables();
-    if (stim.conflicts > 0) begin
-      model.fail("testbench: two requesters share an index row");
-    end
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int t = 0; t < 2; t++) begin
-        for (int row = 0; row < 2048; row++) begin
-          if (stim.plan_index_dirty[t][row] && ((stim.plan_index[t][row] == '0) == (pass == 0))) begin
-            write_index_row(t, row, stim.plan_index[t][row]);
-            stim.plan_index_dirty[t][row] = 0;
-          end
-        end
-      end
-    end
-    for (int number = 0; number < 2048; number++) begin
-      if (stim.plan_range_dirty[number]) begin
-        write_range_row(number, stim.plan_range[number]);
-        stim.plan_range_dirty[number] = 0;
-      end
-    end
-  endtask
-
-  task automatic set_enable(bit value);
-    reg_write_word(REG_CONTROL, {31'd0, value});
-  endtask
-
-  // ------------------------------------------------------------------
-  // ports, monitors and model calls: one process for every clk edge
-  // ------------------------------------------------------------------
-
-  function automatic int pick_tag(int port);
-    int start;
-    start = $urandom() % 256;
-    for (int i = 0; i < 256; i++) begin
-      int tag;
-      tag = (start + i) % 256;
-      if (!tag_busy[port][tag]) begin
-        return tag;
-      end
-    end
-    return -1;
-  endfunction
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-
-    if (!rst_n) begin
-      // the reset takes effect at this edge, and every transfer at it is lost
-      if (!core_in_reset) begin
-        for (int p = 0; p < 8; p++) begin
-          for (int t = 0; t < 256; t++) begin
-            if (tag_busy[p][t] && !(head_tagged[p] && offer_tag[p] == 8'(t))) begin
-              if (keep_tags_at_reset && model.tag_outstanding(p, 8'(t))) begin
-                kept_tags[p].push_back(8'(t));
-              end else begin
-                tag_busy[p][t] = 0;
-              end
-            end
-          end
-          retire_queue[p].delete();
-          retire_held[p].delete();
-          verdict_offered[p] = 0;
-        end
-        done_offered = 0;
-        inv_in_progress = 0;
-        model.core_reset(cycle);
-      end else if (hdr_ready != 8'd0 || verdict_valid != 8'd0 || inv_ready || inv_done_valid) begin
-        model.fail($sformatf("outputs active in reset: hdr_ready %b verdict_valid %b inv_ready %b inv_done_valid %b",
-                             hdr_ready, verdict_valid, inv_ready, inv_done_valid));
-      end
-      core_in_reset = 1;
-      retire_valid <= '0;
-    end else begin
-      if (core_in_reset) begin
-        model.core_release(cycle);
-        core_released_at = cycle;
-        ready_seen_after_reset = '0;
-        inv_ready_seen_after_reset = 0;
-        ready_check_pending = 1;
-      end
-      core_in_reset = 0;
-
-      // ready within 8 cycles of the release
-      if (ready_check_pending) begin
-        ready_seen_after_reset |= hdr_ready;
-        inv_ready_seen_after_reset |= inv_ready | inv_in_progress;
-        if (cycle == core_released_at + 9) begin
-          ready_check_pending = 0;
-          if (ready_seen_after_reset != 8'hFF || !inv_ready_seen_after_reset) begin
-            model.fail($sformatf("ready not 1 within 8 cycles of the release of rst_n: hdr_ready seen %b inv_ready seen %0d",
-                                 ready_seen_after_reset, inv_ready_seen_after_reset));
-          end
-        end
-      end
-
-      // completion first, so that retires and verdicts of this edge count as later
-      if (inv_done_valid) begin
-        if (!done_offered) begin
-          model.inv_done(inv_done_id, cycle);
-          done_offered = 1;
-          done_held_id = inv_done_id;
-          inv_done_at = cycle;
-        end else if (inv_done_id != done_held_id) begin
-          model.fail("inv_done_id changed before its transfer");
-        end
-      end else if (done_offered) begin
-        model.fail("inv_done_valid fell before its transfer");
-        done_offered = 0;
-      end
-
-      for (int p = 0; p < 8; p++) begin
-        if (retire_valid[p]) begin
-          model.retire(p, retire_tag[p], cycle);
-        end
-      end
-
-      for (int p = 0; p < 8; p++) begin
-        if (verdict_valid[p]) begin
-          if (!verdict_offered[p]) begin
-            verdict_offered[p] = 1;
-            verdict_first[p] = cycle;
-            verdict_held[p] = verdict_data[p];
-          end else if (verdict_data[p] != verdict_held[p]) begin
-            model.fail($sformatf("port %0d verdict data changed from %h to %h before its transfer", p, verdict_held[p],
-                                 verdict_data[p]));
-          end
-          if (verdict_ready[p]) begin
-            verdict_t seen;
-            seen = verdict_t'(verdict_data[p]);
-            model.verdict(p, verdict_data[p], verdict_first[p], cycle);
-            verdict_offered[p] = 0;
-            last_verdict[p] = verdict_data[p];
-            verdicts_total[p]++;
-            verdict_at[p] = cycle;
-            if (seen.decision == DEC_FENCED) begin
-              fenced_total[p]++;
-            end
-            if (log_verdicts) begin
-              verdict_log[p].push_back(cycle);
-            end
-            if (seen.decision == DEC_DIRECT) begin
-              if (hold_retires) begin
-                retire_held[p].push_back(seen.tag);
-              end else begin
-                retire_queue[p].push_back(retire_item_t'{seen.tag, cycle + longint'(retire_min + $urandom() % (retire_max - retire_min + 1))});
-              end
-            end else begin
-              tag_busy[p][seen.tag] = 0;
-            end
-          end
-        end else if (verdict_offered[p]) begin
-          model.fail($sformatf("port %0d verdict_valid fell before its transfer", p));
-          verdict_offered[p] = 0;
-        end
-      end
-
-      for (int p = 0; p < 8; p++) begin
-        if (hdr_valid[p] && hdr_ready[p]) begin
-          model.header(p, hdr_tag[p], hdr_data[p], cycle);
-          accepted_total[p]++;
-          accepted_at[p] = cycle;
-        end
-      end
-
-      if (inv_valid && inv_ready) begin
-        if (inv_in_progress) begin
-          model.fail("inv_ready was 1 while an invalidation was in progress");
-        end
-        model.inv_accept(inv_data, cycle);
-        inv_in_progress = 1;
-        inv_accepted_at = cycle;
-      end else if (inv_in_progress && inv_ready && cycle > inv_accepted_at) begin
-        model.fail("inv_ready rose before the completion transfer");
-      end
-      if (inv_done_valid && inv_done_ready) begin
-        model.inv_done_taken(cycle);
-        done_offered = 0;
-        inv_in_progress = 0;
-        inv_done_count++;
-      end
-
-      model.tick(cycle);
-
-      // retires: strays first, then the earliest due
-      for (int p = 0; p < 8; p++) begin
-        int chosen;
-        chosen = -1;
-        if (stray_queue[p].size() > 0) begin
-          retire_valid[p] <= 1'b1;
-          retire_tag[p] <= stray_queue[p].pop_front();
-        end else begin
-          foreach (retire_queue[p][i]) begin
-            if (chosen < 0 && retire_queue[p][i].due <= cycle) begin
-              chosen = i;
-            end
-          end
-          if (chosen >= 0) begin
-            retire_valid[p] <= 1'b1;
-            retire_tag[p] <= retire_queue[p][chosen].tag;
-            tag_busy[p][retire_queue[p][chosen].tag] = 0;
-            retire_queue[p].delete(chosen);
-          end else begin
-            retire_valid[p] <= 1'b0;
-            retire_tag[p] <= 8'($urandom());
-          end
-        end
-      end
-    end
-
-    // header senders; a transfer at an edge where rst_n is low is lost, so the header is offered again
-    for (int p = 0; p < 8; p++) begin
-      bit offering;
-      offering = hdr_valid[p];
-      if (hdr_valid[p] && hdr_ready[p] && rst_n) begin
-        void'(send_queue[p].pop_front());
-        head_tagged[p] = 0;
-        offering = 0;
-      end
-      if (offering) begin
-        hdr_valid[p] <= 1'b1;
-      end else begin
-        hdr_valid[p] <= 1'b0;
-        if (send_queue[p].size() > 0) begin
-          if (gap_left[p] < 0) begin
-            gap_left[p] = send_queue[p][0].gap;
-          end
-          if (gap_left[p] > 0) begin
-            gap_left[p]--;
-          end else begin
-            int tag;
-            tag = head_tagged[p] ? int'(offer_tag[p]) : pick_tag(p);
-            if (tag >= 0) begin
-              tag_busy[p][tag] = 1;
-              offer_tag[p] = 8'(tag);
-              head_tagged[p] = 1;
-              hdr_valid[p] <= 1'b1;
-              hdr_data[p] <= send_queue[p][0].data;
-              hdr_tag[p] <= 8'(tag);
-              gap_left[p] = -1;
-            end
-          end
-        end
-      end
-    end
-
-    // receivers
-    for (int p = 0; p < 8; p++) begin
-      verdict_ready[p] <= !ready_hold[p] && (($urandom() % 100) < ready_percent[p]);
-    end
-    inv_done_ready <= !done_ready_hold && (($urandom() % 100) < done_ready_percent);
-
-    if (cycle > watchdog_cycles) begin
-      model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
-      abort_run = 1;
-    end
-  end
-
-  // register port monitor
-  always @(posedge reg_clk) begin
-    // with rst_n alone, only an acknowledge already on its way may still come
-    if (!rst_n) begin
-      reg_edges_in_core_reset++;
-      if (reg_ack && reg_edges_in_core_reset > 4) begin
-        model.fail("reg_ack during rst_n, more than three reg_clk cycles after its assertion");
-      end
-    end else begin
-      reg_edges_in_core_reset = 0;
-    end
-    if (!reg_rst_n) begin
-      if (reg_in_reset && reg_ack) begin
-        model.fail("reg_ack in reg_rst_n reset");
-      end
-      if (reg_busy) begin
-        model.reg_transfer_lost(reg_write, reg_addr, reg_wdata, reg_request_cycle, cycle);
-        reg_busy = 0;
-      end
-      reg_in_reset = 1;
-    end else begin
-      reg_in_reset = 0;
-      if (reg_req && !reg_busy) begin
-        reg_busy = 1;
-        reg_request_cycle = cycle;
-      end
-      if (reg_ack) begin
-        if (!reg_req || !reg_busy) begin
-          model.fail("reg_ack without a request");
-        end else begin
-          model.reg_transfer(reg_write, reg_addr, reg_wdata, reg_rdata, reg_request_cycle, cycle);
-          reg_busy = 0;
-        end
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // test helpers
-  // ------------------------------------------------------------------
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic send(int port, logic [HDR_W-1:0] data, int gap = 0);
-    send_queue[port].push_back(item_t'{data, gap});
-  endtask
-
-  function automatic bit quiet();
-    for (int p = 0; p < 8; p++) begin
-      if (send_queue[p].size() > 0 || hdr_valid[p] || retire_queue[p].size() > 0 || retire_held[p].size() > 0 ||
-          stray_queue[p].size() > 0 || retire_valid[p] || verdict_valid[p]) begin
-        return 0;
-      end
-    end
-    return model.inflight_count() == 0 && !inv_valid && !inv_in_progress;
-  endfunction
-
-  task automatic wait_quiet(int limit = 20000);
-    int waited;
-    waited = 0;
-    while (!quiet() && !abort_run) begin
-      @(posedge clk);
-      waited++;
-      if (waited == limit) begin
-        model.fail($sformatf("traffic did not drain within %0d cycles (%0d headers in flight)", limit, model.inflight_count()));
-        abort_run = 1;
-      end
-    end
-    wait_cycles(2);
-  endtask
-
-  task automatic wait_sent(int limit = 20000);
-    int  waited;
-    bit  busy;
-    waited = 0;
-    do begin
-      busy = 0;
-      for (int p = 0; p < 8; p++) begin
-        busy |= (send_queue[p].size() > 0);
-      end
-      if (busy) begin
-        @(posedge clk);
-        waited++;
-        if (waited == limit) begin
-          model.fail("headers not accepted in time");
-          abort_run = 1;
-        end
-      end
-    end while (busy && !abort_run);
-  endtask
-
-  task automatic release_retires();
-    hold_retires = 0;
-    for (int p = 0; p < 8; p++) begin
-      while (retire_held[p].size() > 0) begin
-        retire_queue[p].push_back(retire_item_t'{retire_held[p].pop_front(), cycle + 1});
-      end
-    end
-  endtask
-
-  // retires held back before a core reset are discarded, as the switch does before it releases rst_n
-  // The reset edge keeps their tags as outstanding ones, to be retired as strays later.
-  task automatic discard_held_retires();
-    hold_retires = 0;
-  endtask
-
-  task automatic offer_invalidation(logic [INV_W-1:0] command);
-    @(posedge clk);
-    #(clk_period_ns * 0.1);
-    inv_valid = 1'b1;
-    inv_data = command;
-  endtask
-
-  task automatic wait_accepted(int limit = 5000);
-    int waited;
-    waited = 0;
-    forever begin
-      @(posedge clk);
-      if (inv_valid && inv_ready && rst_n) begin
-        #(clk_period_ns * 0.1);
-        inv_valid = 1'b0;
-        inv_data = {3{32'($urandom())}};
-        return;
-      end
-      waited++;
-      if (waited == limit) begin
-        model.fail("invalidation not accepted");
-        abort_run = 1;
-        return;
-      end
-    end
-  endtask
-
-  task automatic send_invalidation(logic [INV_W-1:0] command);
-    offer_invalidation(command);
-    wait_accepted();
-  endtask
-
-  task automatic wait_invalidation(int limit = 20000);
-    int waited;
-    waited = 0;
-    while ((inv_in_progress || inv_valid) && !abort_run) begin
-      @(posedge clk);
-      waited++;
-      if (waited == limit) begin
-        model.fail("invalidation did not complete");
-        abort_run = 1;
-      end
-    end
-  endtask
-
-  // minimum lengths: rst_n 4 clk and 4 reg_clk cycles, reg_rst_n 4 reg_clk and 4 clk cycles
-  function automatic int core_reset_min_cycles();
-    int from_reg;
-    from_reg = int'($ceil(4.0 * 4.0 / clk_period_ns)) + 1;
-    return from_reg > 4 ? from_reg : 4;
-  endfunction
-
-  function automatic int reg_reset_min_cycles();
-    return 4 + int'($ceil(4.0 * clk_period_ns / 4.0)) + 1;
-  endfunction
-
-  task automatic core_reset_pulse(int clk_cycles);
-    @(posedge clk);
-    #(clk_period_ns * 0.3);
-    rst_n = 1'b0;
-    repeat (clk_cycles) @(posedge clk);
-    #(clk_period_ns * 0.45);
-    rst_n = 1'b1;
-  endtask
-
-  task automatic reg_reset_pulse(int reg_cycles);
-    @(posedge reg_clk);
-    #0.9;
-    reg_rst_n = 1'b0;
-    repeat (reg_cycles) @(posedge reg_clk);
-    #1.1;
-    reg_rst_n = 1'b1;
-  endtask
-
-  // the verdict of one header sent alone on an idle port
-  task automatic probe(int port, logic [HDR_W-1:0] data, output verdict_t seen);
-    longint earlier;
-    wait_quiet();
-    earlier = verdicts_total[port];
-    send(port, data);
-    while (verdicts_total[port] == earlier && !abort_run) begin
-      @(posedge clk);
-    end
-    seen = verdict_t'(last_verdict[port]);
-    wait_quiet();
-  endtask
-
-  // exact counters once traffic has stopped
-  task automatic check_counters(logic [7:0] ports = 8'hFF);
-    logic [31:0] value;
-    wait_cycles(24);
-    for (int p = 0; p < 8; p++) begin
-      if (!ports[p]) begin
-        continue;
-      end
-      for (int k = 0; k < 5; k++) begin
-        reg_read_word(REG_COUNTER_BASE + 16'(p * 32 + k * 4), value);
-        if (value != 32'(model.counter_value(p, k))) begin
-          model.fail($sformatf("counter port %0d kind %0d reads %0d, expected %0d", p, k, value, model.counter_value(p, k)));
-        end
-      end
-    end
-  endtask
-
-  task automatic finish_run();
-    $display("FIGURE cycles %0d", cycle);
-    $display("test %s: %0d checked verdicts, %0d walked, %0d direct, %0d fenced, %0d stray retires, %0d completions",
-             test_name, model.checked_seen, model.walked_seen, model.direct_seen, model.fenced_seen, model.strays_seen,
-             inv_done_count);
-    if (model.errors == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
-      $fatal(1, "test %s failed", test_name);
-    end
-  endtask
-
-  task automatic start(int hot_count, bit enable_after);
-    stim.plan_hot(hot_count);
-    program_tables();
-    if (enable_after) begin
-      set_enable(1);
-    end
-  endtask
+// Directed tests for error and corner cases, included in the top-level testbench
 
   // one hot requester's list, as the stimulus plans it for the first few
   task automatic plan_hot_one(int i, int count = 2);
@@ -883,12 +27,8 @@ module p2pc_cov_tb;
     return -1;
   endfunction
 
-  // ------------------------------------------------------------------
-  // tests
-  // ------------------------------------------------------------------
-
   // register map: reset values, unmapped addresses, field widths, table commands, sticky bits, counters
-  task automatic test_registers();
+  task automatic test_cov_registers();
     logic [31:0] value;
     logic [15:0] unmapped[10];
     verdict_t    seen;
@@ -931,7 +71,7 @@ module p2pc_cov_tb;
     host_data_known = 0;
 
     // tables: a small plan, then index entries in both tables away from its rows
-    start(2, 0);
+    start(2, 0, 0);
     for (int t = 0; t < 2; t++) begin
       for (int n = 0; n < 1; n++) begin
         int row;
@@ -1021,7 +161,7 @@ module p2pc_cov_tb;
     send(7, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 12'h7FF), 0, 0, 0));
     send(7, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 12'h8FF), 4, 0, 0));
     wait_quiet();
-    probe(3, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 3), 8, 2, 1), seen);
+    probe_verdict(3, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 3), 8, 2, 1), seen);
     if (seen.decision != DEC_DIRECT || seen.walked) begin
       model.fail($sformatf("a repeated page did not hit: %h", seen));
     end
@@ -1062,7 +202,7 @@ module p2pc_cov_tb;
   endtask
 
   // a fill that waits in its bank's engine, behind a stream of another requester, when the fence begins
-  task automatic test_fence_cancel();
+  task automatic test_cov_fence_cancel();
     int          mate;
     verdict_t    seen;
     mate = bank_mate(0, 8);
@@ -1110,7 +250,7 @@ module p2pc_cov_tb;
       wait_quiet();
 
       // after completion the range is not cached; the probe fills it, so it is removed again
-      probe(lane0 + 1, stim.checked_header(stim.hot_requester(0), page, 0, 4, 0), seen);
+      probe_verdict(lane0 + 1, stim.checked_header(stim.hot_requester(0), page, 0, 4, 0), seen);
       if (seen.walked != 1'b1) begin
         model.fail($sformatf("invalidation %0d cycles after the miss: page %h hit after its invalidation completed", k, page));
       end
@@ -1124,11 +264,11 @@ module p2pc_cov_tb;
   task automatic fence_window(int id, logic [15:0] requester, logic [PAGE_W-1:0] first, int count, int operation,
                               logic [PAGE_W-1:0] probes[$], int held_port, logic [PAGE_W-1:0] held_page);
     // a direct verdict held before the command keeps the fence standing while the probes run
-    hold_retires = 1;
+    hold_everyone = 1;
     send(held_port, stim.checked_header(requester, held_page, 0, 4, 0));
     wait_sent();
     wait_cycles(40);
-    hold_retires = 0;
+    hold_everyone = 0;
     send_invalidation(stim.inv_command(id, requester, first, count, operation));
     wait_cycles(10);
     foreach (probes[i]) begin
@@ -1177,7 +317,7 @@ module p2pc_cov_tb;
     end
   endtask
 
-  task automatic test_fence_edges();
+  task automatic test_cov_fence_edges();
     localparam logic [PAGE_W-1:0] ELEVEN_GROUP_LIMIT = 52'h0_0FFF_FFFF_FFFF;
     logic [PAGE_W-1:0] probes[$];
     logic [31:0]       value;
@@ -1229,11 +369,11 @@ module p2pc_cov_tb;
     fence_window(8'h17, EDGE_REQUESTER, 52'hF_FFFF_0000_0002, 16'hFFFF, 0, probes, 7, 52'h0_0000_0000_0180);
 
     // a wrapping request against a saturated fence and against a fence of all pages
-    hold_retires = 1;
+    hold_everyone = 1;
     send(2, stim.checked_header(EDGE_REQUESTER, 52'h180, 0, 4, 0));
     wait_sent();
     wait_cycles(40);
-    hold_retires = 0;
+    hold_everyone = 0;
     send_invalidation(stim.inv_command(8'h18, EDGE_REQUESTER, 52'hF_FFFF_FFFF_FFFE, 16'h0010, 0));
     wait_cycles(10);
     send(3, stim.mem_header(EDGE_REQUESTER, 64'hFFFF_FFFF_FFFF_FFFC, 2, 1, 1, 2'b10));
@@ -1275,10 +415,10 @@ module p2pc_cov_tb;
   endtask
 
   // backpressure on each verdict output in turn, and on the completion
-  task automatic test_backpressure();
+  task automatic test_cov_backpressure();
     longint earlier;
     longint later;
-    start(2, 1);
+    start(2, 0, 1);
     retire_min = 1;
     retire_max = 10;
     for (int p = 0; p < 8; p++) begin
@@ -1331,15 +471,15 @@ module p2pc_cov_tb;
   endtask
 
   // core resets in odd states: a fence standing, a completion held, a full miss queue, a table command
-  task automatic test_resets();
+  task automatic test_cov_resets();
     logic [31:0] value;
-    start(2, 1);
+    start(2, 0, 1);
     retire_min = 1;
     retire_max = 8;
     keep_tags_at_reset = 1;
 
     // a fence waits for a held direct verdict
-    hold_retires = 1;
+    hold_everyone = 1;
     send(0, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
     send(5, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 1), 0, 4, 0));
     wait_sent();
@@ -1463,9 +603,9 @@ module p2pc_cov_tb;
   endtask
 
   // clk slower than reg_clk: reg_rst_n just after a request rises, so the clk side sees a short request
-  task automatic test_short_request();
+  task automatic test_cov_short_request();
     logic [31:0] value;
-    start(1, 1);
+    start(1, 0, 1);
     for (int k = 0; k < 12; k++) begin
       fork
         begin
@@ -1501,7 +641,7 @@ module p2pc_cov_tb;
   endtask
 
   // fills that wait for idle bank cycles while a kill scan is pending under load
-  task automatic test_scan_load();
+  task automatic test_cov_scan_load();
     int mate;
     mate = -1;
     for (int j = 0; j < 16 && mate < 0; j++) begin
@@ -1548,6 +688,10 @@ module p2pc_cov_tb;
   // ------------------------------------------------------------------
   // pseudo-LRU victims
   // ------------------------------------------------------------------
+
+  // ways and pseudo-LRU tree of the sets that the victim run tracks, by bank and set
+  int           victim_range[BANKS][64][4];
+  logic [2:0]   victim_tree[BANKS][64];
 
   // The victim run sends one header at a time to sets that nothing else uses, so we can follow every way.
   // A fill takes the first invalid way, else the pseudo-LRU victim: tree bit 0 picks ways 2 and 3 when 1,
@@ -1613,7 +757,7 @@ module p2pc_cov_tb;
     verdict_t seen;
     bit       walked;
     walked = victim_access(bank, set, j);
-    probe(port, stim.checked_header(victim_requester(bank), victim_page(victim_requester(bank), set, j), 0, 4, j % 2), seen);
+    probe_verdict(port, stim.checked_header(victim_requester(bank), victim_page(victim_requester(bank), set, j), 0, 4, j % 2), seen);
     if (seen.decision != DEC_DIRECT || seen.walked != walked || seen.peer != 3'(victim_peer(bank, j))) begin
       model.fail($sformatf("bank %0d set %0d range %0d: got %s peer %0d walked %0d, expected DIRECT peer %0d walked %0d",
                            bank, set, j, p2pc_ref_model::decision_name(seen.decision), seen.peer, seen.walked,
@@ -1624,7 +768,7 @@ module p2pc_cov_tb;
   // Neighbouring sets 56 and 57, then two fills back to back in set 60, in every bank of slice 0. The
   // second fill of a pair reads its row while the first one's replay is still on its way to B3, so its
   // victim follows the tree as the first fill's write left it.
-  task automatic test_victims();
+  task automatic test_cov_victims();
     localparam int NEIGHBOUR_SETS[14] = '{57, 57, 57, 57, 56, 57, 57, 56, 56, 56, 57, 56, 57, 56};
     localparam int NEIGHBOUR_RANGES[14] = '{0, 1, 2, 3, 0, 4, 2, 1, 2, 3, 5, 4, 0, 0};
     localparam int PAIR_SET = 60;
@@ -1695,10 +839,10 @@ module p2pc_cov_tb;
   // of bank 2, so port 0 takes both reservations in consecutive cycles, and a hit returns its reservation
   // four cycles after it took it. The lane that comes first alternates every cycle, so from then on each
   // lane takes one of the two, although port 0 offers a header in every cycle.
-  task automatic test_reservations();
+  task automatic test_cov_reservations();
     longint earlier[2];
     int     waited;
-    start(3, 1);
+    start(3, 0, 1);
     retire_min = 1;
     retire_max = 4;
     for (int k = 0; k < 4; k++) begin
@@ -1708,11 +852,11 @@ module p2pc_cov_tb;
     wait_quiet();
 
     // a direct verdict of slice 1 keeps the fence standing until its retire
-    hold_retires = 1;
+    hold_everyone = 1;
     send(2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
     wait_sent();
     wait_cycles(40);
-    hold_retires = 0;
+    hold_everyone = 0;
     send_invalidation(stim.inv_command(8'h70, stim.hot_requester(0), stim.hot_page(0, 12'h400), 16, 0));
     wait_cycles(10);
 
@@ -1762,7 +906,7 @@ module p2pc_cov_tb;
   // first_page for page 1 << 4g, and its compare with last_page for all ones less 1 << 4g. A direct verdict
   // whose retire is held keeps the fence standing, so every probe must come back DEC_FENCED before the
   // completion. One fence for each bank, probed in every slice.
-  task automatic test_fence_groups();
+  task automatic test_cov_fence_groups();
     localparam int GROUPS = PAGE_W / 4;
     plan_hot_one(0);
     for (int b = 0; b < BANKS; b++) begin
@@ -1784,11 +928,11 @@ module p2pc_cov_tb;
       int          waited;
       bit          short;
       requester = group_requester(b);
-      hold_retires = 1;
+      hold_everyone = 1;
       send(0, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
       wait_sent();
       wait_cycles(20);
-      hold_retires = 0;
+      hold_everyone = 0;
       send_invalidation(stim.inv_command(8'h60 + b, requester, 52'd0, 0, 0));
       wait_cycles(10);
 
@@ -1832,8 +976,8 @@ module p2pc_cov_tb;
   // Lane 0 of every slice streams hits of one requester into one bank, with a miss of another requester of
   // that bank among them. The fill of the miss finds no idle bank cycle, so its read and then its write take
   // bank cycles from the lane, which show as cycles without a verdict on the port. Each bank in turn.
-  task automatic test_fill_wait();
-    start(8, 1);
+  task automatic test_cov_fill_wait();
+    start(8, 0, 1);
     retire_min = 1;
     retire_max = 4;
     for (int b = 0; b < BANKS; b++) begin
@@ -1900,9 +1044,9 @@ module p2pc_cov_tb;
   // then offer a hit each, of different banks, accepted together at edge e, and both ask for a reservation
   // in the cycle that ends at edge e + 2. Lane 0 has first place there when e is an even number of edges
   // after the first edge with rst_n high, and the lane that loses waits four cycles for the reservation.
-  task automatic test_first_place();
+  task automatic test_cov_first_place();
     int parity_seen[2];
-    start(3, 1);
+    start(3, 0, 1);
     retire_min = 1;
     retire_max = 4;
     for (int k = 0; k < 4; k++) begin
@@ -1911,11 +1055,11 @@ module p2pc_cov_tb;
     end
     wait_quiet();
 
-    hold_retires = 1;
+    hold_everyone = 1;
     send(2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
     wait_sent();
     wait_cycles(40);
-    hold_retires = 0;
+    hold_everyone = 0;
     send_invalidation(stim.inv_command(8'h74, stim.hot_requester(0), stim.hot_page(0, 12'h400), 16, 0));
     wait_cycles(10);
     for (int n = 0; n < MQ_ENTRIES - 1; n++) begin
@@ -1958,121 +1102,3 @@ module p2pc_cov_tb;
     wait_invalidation(2000);
     wait_quiet();
   endtask
-
-  // ------------------------------------------------------------------
-  // run
-  // ------------------------------------------------------------------
-
-  initial begin
-    model = new();
-    stim = new();
-    cycle = 0;
-    abort_run = 0;
-    watchdog_cycles = 60000;
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
-    hdr_valid = '0;
-    retire_valid = '0;
-    verdict_ready = '0;
-    inv_valid = 1'b0;
-    inv_data = '0;
-    inv_done_ready = 1'b0;
-    reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    for (int p = 0; p < 8; p++) begin
-      hdr_data[p] = '0;
-      hdr_tag[p] = '0;
-      retire_tag[p] = '0;
-      gap_left[p] = -1;
-      offer_tag[p] = '0;
-      head_tagged[p] = 0;
-      accepted_total[p] = 0;
-      verdicts_total[p] = 0;
-      fenced_total[p] = 0;
-      accepted_at[p] = 0;
-      verdict_at[p] = 0;
-      ready_percent[p] = 100;
-      ready_hold[p] = 0;
-      verdict_offered[p] = 0;
-      verdict_first[p] = 0;
-      verdict_held[p] = '0;
-      last_verdict[p] = '0;
-      for (int t = 0; t < 256; t++) begin
-        tag_busy[p][t] = 0;
-      end
-    end
-    host_index_data[0] = '0;
-    host_index_data[1] = '0;
-    for (int i = 0; i < 4; i++) begin
-      host_range_data[i] = '0;
-    end
-    host_data_known = 0;
-    log_verdicts = 0;
-    retire_min = 2;
-    retire_max = 16;
-    hold_retires = 0;
-    keep_tags_at_reset = 0;
-    done_offered = 0;
-    done_held_id = '0;
-    done_ready_percent = 100;
-    done_ready_hold = 0;
-    inv_in_progress = 0;
-    inv_accepted_at = 0;
-    inv_done_at = 0;
-    inv_done_count = 0;
-    core_in_reset = 0;
-    core_released_at = 0;
-    ready_seen_after_reset = '0;
-    inv_ready_seen_after_reset = 0;
-    ready_check_pending = 0;
-    reg_busy = 0;
-    reg_request_cycle = 0;
-    reg_in_reset = 0;
-    reg_edges_in_core_reset = 0;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "cov_registers";
-    end
-    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
-
-    // both resets from just after time 0, longer than their minimum
-    #0.05;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    repeat (30) @(posedge clk);
-    #0.2;
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    repeat (4) @(posedge clk);
-
-    case (test_name)
-      "cov_registers":     test_registers();
-      "cov_fence_cancel":  test_fence_cancel();
-      "cov_fence_edges":   test_fence_edges();
-      "cov_backpressure":  test_backpressure();
-      "cov_resets":        test_resets();
-      "cov_short_request": test_short_request();
-      "cov_scan_load":     test_scan_load();
-      "cov_victims":       test_victims();
-      "cov_reservations":  test_reservations();
-      "cov_fence_groups":  test_fence_groups();
-      "cov_fill_wait":     test_fill_wait();
-      "cov_first_place":   test_first_place();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_quiet();
-    abort_run = 1;
-  end
-
-  always @(posedge clk) begin
-    if (abort_run) begin
-      finish_run();
-    end
-  end
-
-endmodule
