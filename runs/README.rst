@@ -343,6 +343,28 @@ freezes L15's routed DEF, in 42 minutes at -j 5. SIGNOFF PASS with 29 checks::
 Hold is +8.1 ps, power 73.3 mW and throughput 1.739 headers a cycle with the round-robin arbiters. The design's
 own bench alone caught 66.7% of the first draw. Its figures stand in ``signoff.csv`` under p2pc_slice-a1.
 
+Run 19: the top on L15
+----------------------
+
+Run 19 took top layout run T39 (``top_layout.rst``: no crosstalk cures, LVT balance buffers, the reg_clk hold
+margin in the ECO) with run 16's slice, in 49 minutes at -j 8 with the old benches. SIGNOFF OPEN with 28 checks
+passed and clocks open on its pending row::
+
+  slack setup/func/SS 0.029598 ns, retire7_valid to u_slice3/retire1_valid
+  slack hold/func/SS 0.012283 ns; hold over every mode and corner +0.6 ps
+  ir drop/VDD 1.1651 % (at most 2), drop/VSS 1.3201 % (at most 2)
+  mutants all 29 of 30 caught (3 others proved equivalent), control 19 of 20
+  power total 357.3 mW on the run test=workload, mode func, corner TT
+  OPEN  clocks  14 of 16 items passed
+  fail port_skew/func/TT/clk: 0.040325 ns (at most 0.03545), u_reg_block.u_read_data.q[14]$_DFF_P_/CLK
+  fail port_skew/func/FF/clk: 0.046954 ns (at most 0.03545), 2 of 108 port registers over
+
+DRC, LVS, equivalence, the RTL match, gate-level simulation, coverage and the goals (die 211,114 um2) passed, and
+flat timing, the spares, utilization, SLVT, scan flush and reset checks of the project pass on T37 to T39. The two
+late registers belong to the register block's read data stage: one clock gate serves 32 registers that spread
+over 413 um from the register block to the register port. The attempts on them are in ``top_layout.rst`` and the
+pending row.
+
 CI on e1a663f
 -------------
 

@@ -2,19 +2,19 @@ name,figure,value
 cyllene_p2pc,bench_cycles,24096
 cyllene_p2pc,bench_hit_latency_cycles,7
 cyllene_p2pc,bench_slice_throughput,1.783
-cyllene_p2pc,cell_area_um2,9347.85
-cyllene_p2pc,core_area_um2,208524
-cyllene_p2pc,die_area_um2,210715
+cyllene_p2pc,cell_area_um2,7810.81
+cyllene_p2pc,core_area_um2,208922
+cyllene_p2pc,die_area_um2,211114
 cyllene_p2pc,excepted_endpoints,380
 cyllene_p2pc,exceptions,15
-cyllene_p2pc,hold_slack_ns,0.000446
+cyllene_p2pc,hold_slack_ns,0.000568
 cyllene_p2pc,max_delays_ns,2.127
 cyllene_p2pc,period_ns,0.709
-cyllene_p2pc,power_mw,358.313
-cyllene_p2pc,setup_slack_ns,0.006547
-cyllene_p2pc,synth_cells,28198
-cyllene_p2pc,timed_endpoints,52684
-cyllene_p2pc,wire_length_um,864988
+cyllene_p2pc,power_mw,357.287
+cyllene_p2pc,setup_slack_ns,0.029598
+cyllene_p2pc,synth_cells,27999
+cyllene_p2pc,timed_endpoints,52700
+cyllene_p2pc,wire_length_um,833334
 p2pc_slice,bench_cycles,24096
 p2pc_slice,bench_hit_latency_cycles,7
 p2pc_slice,bench_slice_throughput,1.783

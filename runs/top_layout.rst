@@ -713,3 +713,15 @@ early at TT and FF, and every register of a branch without a chain late there. T
 signal nets in the north strip, which the route step now clears by routing the nets of any violation again
 (0 violations after one round).
 
+T38 and T39
+-----------
+
+T38 takes the func constraints' loads on the invalidation outputs only (the pattern ``inv_done_*`` had put
+10 fF on the input ``inv_done_ready``, which hid 16 ps of hold that shift mode showed in T37) and sends a flop
+that repair left beyond the spares' reach to its nearest group. Its sign-off (stopped once the fault was known)
+missed hold by up to 4.2 ps on 42 ``reg_wdata`` inputs into the register port's host-held registers: their input
+delays count from the reg_clk register that sign-off finds nearest the mean arrival at each corner, and the
+host-held registers stand on leaves up to 19 ps apart at FF. T39 repairs hold on reg_clk in the ECO with 20 ps
+more uncertainty (its setup has most of 4 ns to spare): setup +18.6 ps and hold +8.5 ps by the flow's timer,
+2,908 hold buffers, and sign-off run 19 passed slack everywhere.
+
