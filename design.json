@@ -15,6 +15,7 @@
     "rtl/p2pc_miss_queue.sv",
     "rtl/p2pc_output_queue.sv",
     "rtl/p2pc_page_increment.sv",
+    "rtl/p2pc_priority_next.sv",
     "rtl/p2pc_reg_block.sv",
     "rtl/p2pc_reg_port.sv",
     "rtl/p2pc_reset_sync.sv",
@@ -23,6 +24,7 @@
     "rtl/p2pc_sram_256x256.sv",
     "rtl/p2pc_sram_64x256.sv",
     "rtl/p2pc_stats.sv",
+    "rtl/p2pc_sticky_next.sv",
     "rtl/p2pc_sync.sv",
     "rtl/p2pc_tag_table.sv",
     "rtl/p2pc_transport.sv",

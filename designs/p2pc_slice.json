@@ -6,6 +6,7 @@
     "rtl/p2pc_ingress.sv",
     "rtl/p2pc_crossbar.sv",
     "rtl/p2pc_lane_arbiter.sv",
+    "rtl/p2pc_priority_next.sv",
     "rtl/p2pc_credit_counter.sv",
     "rtl/p2pc_lookup.sv",
     "rtl/p2pc_bank.sv",
@@ -37,6 +38,7 @@
       "rtl/p2pc_fence_control.sv", "rtl/p2pc_inv_port.sv",
       "rtl/p2pc_load_register.sv",
       "rtl/p2pc_reg_block.sv",
+      "rtl/p2pc_sticky_next.sv",
       "rtl/p2pc_reg_port.sv",
       "rtl/p2pc_sram_2048x39.sv",
       "rtl/p2pc_sram_256x256.sv",

@@ -12,9 +12,9 @@
  module p2pc_lane_arbiter (
    input  logic       clk,
    input  logic       rst,
-@@ -33,8 +32,7 @@
- endmodule
- 
+--- a/rtl/p2pc_priority_next.sv
++++ b/rtl/p2pc_priority_next.sv
+@@ -1,6 +1,5 @@
  // Next state of the lane priority, kept as a module so that its gates can be found in the layout
 -// Reset goes through D, because the scan flops have no reset pin. The priority stays at lane 0 once
 -// reset, since a conflict can only clear it.
@@ -22,7 +22,7 @@
  module p2pc_priority_next (
    input  logic rst,
    input  logic priority_lane,
-@@ -42,6 +40,6 @@
+@@ -8,6 +7,6 @@
    output logic priority_lane_next
  );
  

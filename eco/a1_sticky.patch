@@ -11,9 +11,9 @@
    assign fenced_clear = register_write && is_status && write_data[PORTS+1];
  
    p2pc_sticky_next u_fenced_next (
-@@ -306,8 +306,7 @@
- endmodule
- 
+--- a/rtl/p2pc_sticky_next.sv
++++ b/rtl/p2pc_sticky_next.sv
+@@ -1,6 +1,5 @@
  // Next state of a status flag, kept as a module so that its gates can be found in the layout
 -// Reset goes through D, because the scan flops have no reset pin. The flag stays clear once reset, since
 -// it can only be kept when an event and no clear come together.
@@ -21,7 +21,7 @@
  module p2pc_sticky_next (
    input  logic rst,
    input  logic seen,
-@@ -316,6 +315,6 @@
+@@ -9,6 +8,6 @@
    output logic next
  );
  
