@@ -147,6 +147,38 @@ figures of the last whole sign-off run of each level, written by the sign-off co
      - +0.4
      - 64,447
      - 9,348
+   * - 16
+     - slice, layout L15 (A1-ready arbiter), 9d7d45e
+     - whole sign-off, SIGNOFF PASS
+     - +17.7
+     -
+     - +8.1
+     - 70,244
+     - 10,608
+   * - 17
+     - slice A1, ECO of L15, 9d7d45e
+     - whole sign-off, SIGNOFF PASS
+     - +17.2
+     -
+     - +8.1
+     - 70,244
+     - 10,608
+   * - 18
+     - top, layout T38, d1b740e
+     - whole sign-off stopped after slack (hold -4.2 ps on reg_wdata)
+     -
+     -
+     - -4.2
+     - 49,557
+     -
+   * - 19
+     - top, layout T39 and its ECO, 733e5eb
+     - whole sign-off, SIGNOFF OPEN (clocks)
+     - +29.6
+     -
+     - +0.6
+     - 49,558
+     - 7,811
 
 Run 1 and 3: choice of BANKS
 ----------------------------

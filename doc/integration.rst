@@ -1,0 +1,958 @@
+Cyllene-P2PC integration guide
+==============================
+
+Cyllene-P2PC is the peer-to-peer permission checker of a GPU-fabric PCIe 6.0 switch. Each of the switch's
+eight GPU-facing ports hands it the header of every request, and the checker answers with a verdict: direct to
+a peer port when a cached range of the requester covers the request with the right permit, or upstream. It runs
+at 1.41 GHz (709 ps) in ASAP7. The chip places the top level ``cyllene_p2pc``, which holds the walker, the
+fence control, the register block and the statistics next to four copies of the hardened partition
+``p2pc_slice``, one per pair of ports. The slice is closed on its own and enters the top as a block with its
+own abstract, timing views and GDS.
+
+The behaviour at the ports is specified in the Cyllene-P2PC interface, and the reasons for the floorplan,
+clocking and budgets are in the Cyllene-P2PC design plan. Unless a table says otherwise, geometry in this guide
+is read from the databases that ``make handoff`` reads at the time of writing: the top's final DEF of top layout
+run T39 and the slice's routed DEF of slice layout run L15. Figures may change with the final runs of this
+release. The table of targets and measured results in the project README is the table of record.
+
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - ``cyllene_p2pc``
+     - ``p2pc_slice``
+   * - die
+     - 726.678 x 290.520 um (211,114 um2, 2.50:1)
+     - 119.232 x 260.280 um (31,034 um2)
+   * - core
+     - x 1.08 to 725.598 um, y 1.08 to 289.44 um (208,922 um2)
+     - x 0 to 119.232 um, y 1.08 to 259.20 um (30,776 um2)
+   * - area goal
+     - die at most 225,000 um2
+     - die at most 33,500 um2
+   * - signal routing
+     - up to M7 (clock nets on M5 and up, the trunk on M6 and M7)
+     - up to M6
+   * - power layers
+     - M1 and M2 rails, M5, M6 and M7 straps, M8 and M9 mesh
+     - M1 and M2 rails, M5 and M6 straps
+   * - supply pins
+     - ``VDD`` and ``VSS`` on M9, 36 straps each
+     - ``VDD`` and ``VSS`` on M6 (144 straps each) and on the M1 and M2 rails
+   * - signal pins
+     - 1,599 (1,492 on the south edge on M5, 107 on the west edge on M4)
+     - 763 on M5 (346 on the south edge, 417 on the north edge)
+   * - macros
+     - four ``p2pc_slice``, two ``fakeram7_2048x39``, four ``fakeram7_256x256``
+     - eight ``fakeram7_64x256``
+
+The slices stand in one row along the south edge, all in orientation R0, so that their south pins keep
+ascending order and sit directly above the matching top pins. The few microns between a top pin and its slice
+pin hold one SLVT ``BUFx2`` port buffer in a band of four cell rows under the slices. The strip above the
+slices, 24.84 um high up to the core edge, carries the clock trunk, the ``rst_n`` tree and the transport register
+stages between the walker column and the slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 14 32
+
+   * - region, west to east
+     - origin (um)
+     - orientation
+     - x span (um)
+   * - west column: register port, clock and reset entry, scan pins
+     -
+     -
+     - 0 to 20.736
+   * - ``u_slice0``
+     - (20.736, 4.320)
+     - R0
+     - 20.736 to 139.968
+   * - channel, wires only
+     -
+     -
+     - 11.664 wide
+   * - ``u_slice1``
+     - (151.632, 4.320)
+     - R0
+     - 151.632 to 270.864
+   * - walker column: walker, SRAMs, register block, statistics, fence control
+     -
+     -
+     - 270.864 to 454.464
+   * - ``u_slice2``
+     - (454.464, 4.320)
+     - R0
+     - 454.464 to 573.696
+   * - channel, wires only
+     -
+     -
+     - 11.664 wide
+   * - ``u_slice3``
+     - (585.360, 4.320)
+     - R0
+     - 585.360 to 704.592
+   * - east column: invalidation pins and the invalidation port
+     -
+     -
+     - 704.592 to 726.678
+
+A slice pin lies at the slice's origin plus its own position, so ``hdr0_valid`` at x = 1.980 um in the slice
+is at x = 22.716 um at the top. Orientations are given as R0 and MY, which DEF writes as N and FN.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 18 16
+
+   * - instance
+     - master
+     - size (um)
+     - origin (um)
+     - orientation
+   * - ``u_walker.g_index[0].u_sram.u_macro``
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - (273.200, 96.000)
+     - MY
+   * - ``u_walker.g_index[1].u_sram.u_macro``
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - (432.460, 96.000)
+     - R0
+   * - ``u_walker.g_range[0]`` and ``[1]``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - (313.530, 178.608) and (313.530, 93.552)
+     - MY
+   * - ``u_walker.g_range[2]`` and ``[3]``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - (379.210, 178.608) and (379.210, 93.552)
+     - R0
+   * - slice, banks 0 and 1 (two each)
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - x = 0, y = 41.616, 89.472, 137.376, 185.232
+     - MY
+   * - slice, banks 2 and 3 (two each)
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - x = 85.982, same rows
+     - R0
+
+The walker's six macros hang from the strip with their pins facing the middle of the column. In the slice the
+two macro columns stand against the west and east edges with their pins facing the centre, where the bank
+pipelines sit. Slice positions are in the slice's own coordinates. The kit has only abstracts and typical-only
+Liberty for these SRAMs, so their cells are empty in the GDS and every timing figure that passes through them is
+an estimate.
+
+Layers
+~~~~~~
+
+The slice routes its signals on M6 and below, and its abstract obstructs M1 to M6 over its whole outline. The
+top routes signals on M2 to M7, so over a slice it has only M7 for signals, between its own M7 power straps,
+which run north to south and join the slice's M6 supply pins wherever they cross. M8 and M9 carry only the top's
+power mesh, and the top's supply pins are its M9 straps. The block draws nothing above M9. The bump pads belong
+to the chip (see Power). Chip wiring across the block on M8 or M9 was not analysed, so we assume that no chip
+signal crosses it.
+
+
+Pins
+----
+
+Every functional bus is on the south edge, in the order of the switch's header-processing block: slices 0 to 3
+from west to east, and within each slice port 2s and then port 2s+1. The register port, clocks, resets and scan
+pins are on the west edge. The tables give each group with its first and last pin centre, measured along the
+edge (x on the south edge, y on the west edge), from ``scripts/pin_order.py`` run on the T39 and L15 DEFs.
+Running it on the A0 databases of T32 and L14 as well gives the same order pin for pin, with centres moved by
+at most 0.72 um at the top and 0.27 um in the slice, which follow the small changes of outline.
+
+.. list-table:: Top level, south edge (west to east), then west edge (south to north)
+   :header-rows: 1
+   :widths: 40 9 9 8 17 17
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - first (um)
+     - last (um)
+   * - port 0 (``hdr0``, ``retire0``, ``verdict0``)
+     - 173
+     - south
+     - M5
+     - 22.716
+     - 80.172
+   * - port 1
+     - 173
+     - south
+     - M5
+     - 80.508
+     - 137.964
+   * - port 2
+     - 173
+     - south
+     - M5
+     - 153.612
+     - 211.068
+   * - port 3
+     - 173
+     - south
+     - M5
+     - 211.404
+     - 268.860
+   * - port 4
+     - 173
+     - south
+     - M5
+     - 456.444
+     - 513.900
+   * - port 5
+     - 173
+     - south
+     - M5
+     - 514.236
+     - 571.692
+   * - port 6
+     - 173
+     - south
+     - M5
+     - 587.340
+     - 644.796
+   * - port 7
+     - 173
+     - south
+     - M5
+     - 645.132
+     - 702.588
+   * - ``inv_valid``, ``inv_data[95:0]``
+     - 97
+     - south
+     - M5
+     - 707.580
+     - 721.932
+   * - ``inv_ready``, ``inv_done_valid``, ``inv_done_id[7:0]``, ``inv_done_ready``
+     - 11
+     - south
+     - M5
+     - 722.124
+     - 723.612
+   * - ``reg_req``, ``reg_write``
+     - 2
+     - west
+     - M4
+     - 144.588
+     - 145.932
+   * - ``reg_addr[15:0]``
+     - 16
+     - west
+     - M4
+     - 147.276
+     - 167.532
+   * - ``reg_wdata[31:0]``
+     - 32
+     - west
+     - M4
+     - 168.876
+     - 210.636
+   * - ``reg_ack``
+     - 1
+     - west
+     - M4
+     - 211.980
+     - 211.980
+   * - ``reg_rdata[31:0]``
+     - 32
+     - west
+     - M4
+     - 213.324
+     - 255.084
+   * - ``reg_clk``, ``reg_rst_n``
+     - 2
+     - west
+     - M4
+     - 256.428
+     - 257.772
+   * - ``clk``, ``rst_n``
+     - 2
+     - west
+     - M4
+     - 259.164
+     - 260.508
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - west
+     - M4
+     - 261.852
+     - 263.196
+   * - ``scan_in[8:0]``
+     - 9
+     - west
+     - M4
+     - 264.540
+     - 275.292
+   * - ``scan_out[8:0]``
+     - 9
+     - west
+     - M4
+     - 276.684
+     - 287.436
+
+Within a port the pins follow the same order at every level, with bit 0 first in every bus. Port 0 of the top
+and of the slice shows it. The south pins stand 0.336 um apart (seven M5 tracks), the invalidation pins about
+0.15 um and the west pins 1.344 um.
+
+.. list-table:: Order within a port, port 0
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - group
+     - pins
+     - top x (um)
+     - slice x (um)
+   * - ``hdr0_valid``
+     - 1
+     - 22.716
+     - 1.980
+   * - ``hdr0_data[127:0]``
+     - 128
+     - 23.052 to 65.484
+     - 2.316 to 44.748
+   * - ``hdr0_tag[7:0]``
+     - 8
+     - 65.820 to 68.172
+     - 45.084 to 47.436
+   * - ``hdr0_ready``
+     - 1
+     - 68.508
+     - 47.772
+   * - ``retire0_valid``
+     - 1
+     - 68.844
+     - 48.108
+   * - ``retire0_tag[7:0]``
+     - 8
+     - 69.180 to 71.484
+     - 48.444 to 50.748
+   * - ``verdict0_valid``
+     - 1
+     - 71.820
+     - 51.084
+   * - ``verdict0_data[23:0]``
+     - 24
+     - 72.156 to 79.836
+     - 51.420 to 59.100
+   * - ``verdict0_ready``
+     - 1
+     - 80.172
+     - 59.436
+
+The slice has ports 0 and 1 on its south edge (173 pins each, x 1.980 to 59.436 um and 59.772 to 117.228 um)
+and every pin that faces the top's logic on its north edge, under the strip.
+
+.. list-table:: Slice, north edge (west to east)
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - group
+     - pins
+     - first (um)
+     - last (um)
+   * - ``walk_valid``, ``walk_data[124:0]``
+     - 126
+     - 1.980
+     - 29.196
+   * - ``fill_valid``, ``fill_data[133:0]``
+     - 135
+     - 29.436
+     - 58.620
+   * - ``clk``
+     - 1
+     - 59.628
+     - 59.628
+   * - ``fence_start``, ``fence_lift``, ``fence_data[119:0]``
+     - 122
+     - 60.636
+     - 105.084
+   * - ``fence_done``
+     - 1
+     - 105.468
+     - 105.468
+   * - ``events0[4:0]``, ``events1[4:0]``
+     - 10
+     - 105.852
+     - 109.164
+   * - ``stray_retire0``, ``stray_retire1``
+     - 2
+     - 109.500
+     - 109.884
+   * - ``check_enable``
+     - 1
+     - 110.268
+     - 110.268
+   * - ``rst_n``
+     - 1
+     - 110.604
+     - 110.604
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - 110.988
+     - 111.372
+   * - ``scan_in[7:0]``
+     - 8
+     - 111.708
+     - 114.300
+   * - ``scan_out[7:0]``
+     - 8
+     - 114.636
+     - 117.228
+
+The full list, pin by pin with direction, edge, layer and centre, is the pin-order view that ``make handoff``
+writes for each level and stepping (see Hand-off views). It is not repeated here. Pins and pin order are frozen
+for stepping A1, so both steppings have the same list.
+
+
+Clocks, resets and synchronizers
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 14 30
+
+   * - clock
+     - pin
+     - period in ``func``
+     - in ``shift``
+     - use
+   * - ``clk``
+     - top west edge, M4, y = 259.164 um. Slice north edge, x = 59.628 um
+     - 709 ps
+     - 10 ns
+     - every functional port except the register port, at both levels
+   * - ``reg_clk``
+     - top west edge, M4, y = 256.428 um
+     - 4.0 ns
+     - 10 ns
+     - register port and scan chain 8, asynchronous to ``clk``
+
+Both clocks carry 21 ps of setup and 8 ps of hold uncertainty in both modes. ``clk`` runs from its west pin as
+a trunk of SLVT buffers along the north strip to the die centre, and from there at equal length to the four
+slice clock pins and to the top's own regions. The top's leaves are balanced against the slice's insertion
+delay, which the slice's Liberty view states as its clock tree path. The slice clock pins stand about 260 ps
+behind the top's ``clk`` pin, and the top's registers about 530 ps (top layout run T20, the Cyllene-P2PC design
+plan, Clocking). Inside the routed slice of L15 the register clocks arrive 296 to 334 ps after its clock pin
+(mean 310 ps, skew 38 ps at SS, from the layout flow's report). ``reg_clk`` has a small tree of its own in the
+west column, and no latency figure is recorded for it.
+
+Every port budget counts from the mean clock arrival at the port registers, not from the pin, so the tree's
+insertion delay does not use up the budget. The budgets therefore assume that the neighbouring blocks'
+registers are clocked at that mean arrival, about 530 ps after the edge at our ``clk`` pin in T20, and the chip's
+clock tree is balanced to it. The port registers must stand within 35.45 ps (5% of the period) of the mean,
+which sign-off checks as port skew. Top sign-off run 19 misses this on two registers (see Status).
+
+Resets
+~~~~~~
+
+``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through a two-stage
+synchronizer in their own domain. Each slice and the invalidation port have their own synchronizer for
+``rst_n``. The flops take the synchronized reset through D, because the kit's scan flops have no reset pin, so
+the domain's clock must run while its reset is asserted. The reset pins are bounded by a maximum delay of
+1,418 ps (two ``clk`` periods) to every synchronizer and every port that they hold low, without clock latency,
+and the slice keeps 709 ps of that from its own pin. Hold is not checked on them, and their release has no
+budget at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - every slice, the walker, the fence control and the registers (``CONTROL.enable`` is 0 afterwards). The
+       index and range tables are kept
+     - until the switch has retired or discarded every direct request issued before the reset, and at least 4
+       ``clk`` cycles and 4 ``reg_clk`` cycles
+   * - ``reg_rst_n``
+     - the ``reg_clk`` side of the register port
+     - at least 4 ``reg_clk`` cycles plus 4 ``clk`` cycles
+
+``rst_n`` takes effect at one of the first three ``clk`` edges after its assertion at the pin, because it
+crosses the die in up to two cycles. While a reset lasts, no port accepts a transfer. ``hdrN_ready`` and
+``inv_ready`` are 1 within 8 ``clk`` cycles after the release of ``rst_n``. Both resets may be asserted together,
+each for its own minimum length. The full rules are in the Cyllene-P2PC interface, Resets.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - crossing
+     - cells
+     - constraint
+   * - release of ``rst_n``
+     - ``p2pc_reset_sync`` in the top's ``clk`` domain, in each slice and in the invalidation port
+     - maximum delay from the pin (above)
+   * - release of ``reg_rst_n``
+     - ``p2pc_reset_sync`` in the ``reg_clk`` domain
+     - maximum delay from the pin (above)
+   * - register request and acknowledge levels
+     - ``p2pc_sync``, two flops, one for each direction
+     - 709 ps maximum delay between the clocks in both directions, without clock latency, no hold check
+   * - register address, write data and read data
+     - none, held stable while the qualifying level crosses
+     - as above
+
+The ``clk`` side takes the held fields when it first sees the request level and uses them only if the level is
+still up four cycles later. In mode ``shift``, ``test_mode`` bypasses the reset synchronizers.
+
+
+Port budgets
+------------
+
+Every input and output delay counts from the mean clock arrival at the port registers of its clock. The
+constraints take that reference from the sign-off command's SDC helper ``at_mean_arrival``, which the delivered
+SDC files source. A chip flow without that helper must replace the reference by the mean port-register arrival
+that it measures on the block. Minimum delays are 0 everywhere, so hold is checked with data at the mean edge.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` (pin Y) in both modes.
+
+.. list-table:: Top level
+   :header-rows: 1
+   :widths: 40 8 12 13 13 14
+
+   * - ports
+     - dir
+     - reference
+     - ``func`` max
+     - ``shift`` max
+     - load
+   * - ``hdrN_valid``, ``hdrN_data``, ``hdrN_tag``, ``verdictN_ready``
+     - in
+     - ``clk``
+     - 250 ps
+     - 3 ns
+     -
+   * - ``hdrN_ready``, ``verdictN_valid``, ``verdictN_data``
+     - out
+     - ``clk``
+     - 285 ps
+     - 3 ns
+     - 4 fF (``shift`` 10 fF)
+   * - ``retireN_valid``, ``retireN_tag``
+     - in
+     - ``clk``
+     - 355 ps
+     - 3 ns
+     -
+   * - ``inv_valid``, ``inv_data``, ``inv_done_ready``
+     - in
+     - ``clk``
+     - 390 ps
+     - 3 ns
+     -
+   * - ``inv_ready``, ``inv_done_valid``, ``inv_done_id``
+     - out
+     - ``clk``
+     - 390 ps
+     - 3 ns
+     - 10 fF
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``reg_clk``
+     - 1.6 ns
+     - 3 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``reg_clk``
+     - 1.6 ns
+     - 3 ns
+     - 10 fF
+   * - ``scan_in[7:0]``, ``scan_en``, ``test_mode``
+     - in
+     - ``clk``
+     - 250 ps
+     - 3 ns
+     -
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``
+     - 285 ps
+     - 3 ns
+     - 10 fF
+   * - ``scan_in[8]``
+     - in
+     - ``reg_clk``
+     - 250 ps
+     - 3 ns
+     -
+   * - ``scan_out[8]``
+     - out
+     - ``reg_clk``
+     - 285 ps
+     - 3 ns
+     - 10 fF
+   * - ``rst_n``, ``reg_rst_n``
+     - in
+     - none in ``func``
+     - 1,418 ps maximum delay
+     - 3 ns (``reg_rst_n`` on ``reg_clk``)
+     -
+
+In ``func``, case analysis holds ``scan_en`` and ``test_mode`` at 0, and the scan inputs and outputs are still
+timed against their ``func`` budgets, because the kit's scan flops check their scan input in every mode. In
+``shift`` every port counts from the tester's clock of its domain (``reg_clk`` for the register port,
+``reg_rst_n`` and chain 8, ``clk`` for all others), and every output is loaded with 10 fF.
+
+.. list-table:: Slice
+   :header-rows: 1
+   :widths: 44 8 16 16 16
+
+   * - ports
+     - dir
+     - ``func`` max
+     - ``shift`` max
+     - load
+   * - ``hdrN_valid``, ``hdrN_data``, ``hdrN_tag``, ``verdictN_ready``
+     - in
+     - 265 ps
+     - 3 ns
+     -
+   * - ``hdrN_ready``, ``verdictN_valid``, ``verdictN_data``
+     - out
+     - 300 ps
+     - 3 ns
+     - 4 fF (``shift`` 10 fF)
+   * - ``retireN_valid``, ``retireN_tag``
+     - in
+     - 370 ps
+     - 3 ns
+     -
+   * - ``fill_valid``, ``fill_data``, ``fence_start``, ``fence_lift``, ``fence_data``, ``check_enable``
+     - in
+     - 400 ps
+     - 3 ns
+     -
+   * - ``walk_valid``, ``walk_data``, ``fence_done``, ``events0``, ``events1``, ``stray_retire0``,
+       ``stray_retire1``
+     - out
+     - 400 ps
+     - 3 ns
+     - 10 fF
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - 250 ps
+     - 3 ns
+     -
+   * - ``scan_out``
+     - out
+     - 285 ps
+     - 3 ns
+     - 10 fF
+   * - ``rst_n``
+     - in
+     - 709 ps maximum delay
+     - 3 ns
+     -
+
+Every slice port is on ``clk``. The south budgets are the top's plus 15 ps for the port buffer and the wire
+between the two pins. The north ports run from flop to flop between the slice and the top's transport stage, and
+the top takes 400 ps of the 688 ps left after uncertainty, because its wire from the strip is the longer one
+(the Cyllene-P2PC design plan, Port budgets). The slice's layout flow repairs its south ports 70 ps past these
+budgets, to leave room for the top's clock derates, but its sign-off and its timing views carry the budgets as
+listed.
+
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with no power domains or switches. The grid is built in layers,
+and each level's supply pins are its top straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - layer
+     - slice
+     - top level
+   * - M1, M2
+     - rails on the cell rows, 0.018 um at 0.54 um
+     - the same in the top's own rows
+   * - M5
+     - 0.12 um at 5.4 um. The SRAMs' M4 supply pins connect to it
+     - the same in the top's own areas
+   * - M6
+     - 0.288 um at 5.4 um, the supply pins
+     - the same in the top's own areas
+   * - M7
+     -
+     - 0.544 um VDD and VSS pairs at 10.8 um over the whole die, joined to the slices' M6 pins
+   * - M8
+     -
+     - 2.0 um pairs at 10 um (a quarter of the bump pitch), lined up with the bump rows
+   * - M9
+     -
+     - 1.6 um pairs at 20 um, under each bump column and halfway between, the supply pins
+
+The grid expects a bump array on M9 that the chip provides: 18 columns and 7 rows (126 bumps, 63 ``VDD`` and 63
+``VSS``) at a 40 um pitch with 16 um pads, ``VDD`` and ``VSS`` alternating in both directions and centred on the
+die, with as many columns and rows as leave at most 35 um between a die edge and the outer bumps. In T39 the
+bump centres run from x = 22.54 to 702.54 um and from y = 25.26 to 265.26 um. Sign-off feeds each bump as
+three points on its M9 strap, at the pad's centre and 6 um above and below it. A different bump pattern changes
+the top's IR drop, which would have to be analysed again.
+
+The first-cut estimate was 257 mW for the die, about 6 mA for each ``VDD`` bump (the Cyllene-P2PC design plan,
+Power grid). Sign-off run 19 measured 357.3 mW on the workload at TT with the slices' own power. At 0.7 V that is
+about 510 mA, or about 8.1 mA for each of the 63 ``VDD`` bumps on average. No figure for single bumps is
+reported.
+
+The static IR-drop limit of 3% a rail is shared between the levels, because their drops add: 1% in the slice
+from its M6 pins to the rails, and 2% at the top from the bumps to the slices' M6 pins. SRAM power is taken as
+3.5 mW per 64x256, 6 mW per 256x256 and 5 mW per 2048x39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - slice
+     - 1%
+     - 0.37% (2.6 mV)
+     - sign-off run 16 (L15)
+   * - top
+     - 2%
+     - 1.32% on ``VSS``, 1.17% on ``VDD``
+     - sign-off run 19 (T39)
+   * - sum
+     - 3%
+     - 1.69% (0.37% + 1.32%)
+     - runs 16 and 19
+
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 16 46
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - 709 ps and 4.0 ns
+     - normal operation. Reset synchronizers in the reset paths
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+     - scan shift at 100 MHz. Every scan flop takes its scan input, every clock gate is open and the reset
+       synchronizers are bypassed, so the tester drives both resets
+
+The design has full scan with the kit's scan flops and clock gates, and ``scan_en`` is also the test enable of
+every clock gate. Chains stay within one clock domain, and no chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - chains
+     - ports
+     - path and length
+   * - top, 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - through slices 0, 1, 2 and 3 in turn, then the top's own ``clk`` flops. 7,992 to 7,997 flops a chain,
+       about 80 us to shift at 10 ns
+   * - top, 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - the ``reg_clk`` domain
+   * - slice, 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 1,644 to 1,645 flops a chain
+
+The chain lengths come from the project's scan flush check as the README gives them, which shifts a pattern
+through every chain of each level's routed netlist. The RTL ties ``scan_out`` to 0, and the layout flow stitches
+the chains after placement, so the RTL and the synthesized netlist have no chains. In ``func`` the scan links
+from one slice to the next are false paths, because ``scan_en`` at 0 keeps every scan input away from its
+register. Equivalence is proved with ``scan_en`` held at 0.
+
+
+Stepping A1
+-----------
+
+A0 and A1 are both delivered. A1 is a metal stepping with two changes, both seen at the ports (the Cyllene-P2PC
+interface, Stepping A1). Every other rule of the interface holds in both steppings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - change
+     - A0
+     - A1
+     - seen at
+   * - lane arbitration of each bank
+     - fixed priority, lane 0 (port 2s) over lane 1 (port 2s+1)
+     - round-robin, one priority bit a bank, naming lane 0 after ``rst_n``
+     - order and waiting time between the two ports of a slice
+   * - ``STATUS[9]``
+     - reads 0, writes ignored
+     - sticky, set three cycles after each ``DEC_FENCED`` verdict transfer on any port, cleared by writing one
+     - register port
+
+Under incast, with both ports of a slice offering a header every cycle to one bank, A0 accepts a header on port
+2s every cycle and none on port 2s+1 for as long as port 2s keeps offering. A1 accepts them in turn, so each
+port has a header accepted every second cycle. The verdicts themselves do not depend on the arbitration. Sign-off
+run 17 measured 1.739 headers a cycle a slice with the round-robin arbiters, against 1.783 in A0 (run 16).
+
+A1 is built from the final A0 database of each level by an ECO script that wires spare cells with new metal. It
+moves or changes no cell, and the clock tree, scan order, pins, pin order and outline stay as they are. At the
+top the power mesh above M7 (V7, M8, V8 and M9) stays as well. Both state bits are flops in A0 already, each fed
+by a next-state module that holds it at 0 (``p2pc_priority_next`` in each bank, ``p2pc_sticky_next`` at the top).
+A1 cuts the module's output and drives the flop from spare gates. No spare flop is used.
+
+- In the slice, 8 gates, an XOR2 and an AND2 for each of the four banks, with 21 nets routed again (slice layout
+  run L15).
+- At the top, 3 NOR2 gates for the fenced flag (first built on top layout run T34).
+
+The slice's ECO database is proved equivalent to the patched RTL (L15, and again in sign-off run 17), and the
+XOR of its A0 and A1 GDS shows differences on metal and via layers only (L15). The top's A1 has had no sign-off
+run yet. The pins, their order and the port budgets are the same in both
+steppings, and the same SDC files apply. The A1 top's sign-off configuration times it with the A0 slice's
+abstract and Liberty, because the slice's change moves no pin. The hand-off still writes A1 views of the slice
+of their own.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups of logic gates, scan flops and a tie cell make up about 1.5% of the instances at each level, and
+every flop is within 25 um of a group. Spare flops sit on existing clock leaves and scan chains with their
+inputs tied. The spare-cell map of each level and stepping lists every group and cell with its master, location,
+and whether it is free or used, with what it drives and takes. We ran the map on the L15 and T39 databases and
+their A1 ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 36 30
+
+   * - level
+     - groups
+     - cells
+     - taken by A1
+     - groups used
+   * - slice (L15)
+     - 45
+     - 945
+     - 4 ``XOR2x1``, 4 ``AND2x2``
+     - 5, 6, 38 and 43
+   * - top (T39)
+     - 99
+     - 693
+     - 3 ``NOR2x1``
+     - 43, 44 and 85
+
+The A0 maps already list one spare flop of the slice (``spare_15_flop_1``) and three of the top
+(``spare_27_flop_0``, ``spare_47_flop_0``, ``spare_93_flop_0``) as used. Each of them is only a link of its scan
+chain, whose output reaches the next scan input through two inverters that repair inserted, and the map follows
+buffers but not inverters on a scan link. No ECO uses them, so 936 cells of the slice and 687 of the top are
+free after A1 by the map's count, and four more flops are free in fact.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both steppings of both levels from their final databases and rebuilds
+none of them, so that a hand-off never carries a layout that sign-off has not seen. It fails for a stepping that
+is not built. The views go to ``build/handoff/LEVEL/STEPPING/`` (``a0`` or ``a1``), each folder with a manifest
+of SHA-256 sums and the database it came from. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - view
+     - files
+     - note
+   * - GDS
+     - ``LEVEL.gds``
+     - the top's holds the slice of the same stepping. SRAM cells are empty
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract, the top's from its SS session
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing views at SS, TT and FF
+   * - netlist
+     - ``LEVEL.v``
+     - the final netlist with scan chains, spares and repair buffers
+   * - SPEF
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - the slice's is one extraction under each corner's name, because the kit has one set of extraction rules
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - one per mode, as used by sign-off
+   * - pin order
+     - ``LEVEL.pins``
+     - every signal pin in order with direction, edge, layer and centre, and the supply pins' shapes by layer
+   * - spare map
+     - ``LEVEL.spares.rst``
+     - groups and cells, with what A1 took from A0
+
+The XOR of each level's A0 and A1 GDS is written to ``build/handoff/xor/``.
+
+
+Status
+------
+
+The README's table of targets against measured results is the table of record. The figures of this guide
+come from the databases that the sign-off runs below judged: the slice's layout L15 and the top's layout T39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 44 20
+
+   * - level
+     - state
+     - figures
+     - run
+   * - slice, A0
+     - signed off
+     - SIGNOFF PASS with 28 checks, setup +17.7 ps and hold +8.1 ps over every mode and corner
+     - sign-off run 16, layout L15
+   * - slice, A1
+     - signed off
+     - SIGNOFF PASS with 29 checks, among them frozen, setup +17.2 ps and hold +8.1 ps
+     - sign-off run 17, ECO of L15
+   * - top, A0
+     - not signed off
+     - 28 checks pass, setup +29.6 ps and hold +0.6 ps over every mode and corner. Clocks is open on port skew,
+       40.3 ps at TT and 47.0 ps at FF against 35.45 ps
+     - sign-off run 19, layout T39 with L15
+   * - top, A1
+     - see the run records
+     - ECO of T39 with the A1 slice
+     - sign-off run 20
+
+The one open miss is the port skew of the top. Two registers of the register block's read data stage,
+``u_reg_block.u_read_data.q[14]`` and ``q[26]``, stand late because one clock gate serves 32 registers that
+spread over 413 um from the register block to the register port. Flat timing of the top with the slices'
+netlists meets setup and hold at SS and FF in both modes (T39 with L15). Release 1.0 is not made, since a
+release allows nothing open.
