@@ -947,9 +947,10 @@ come from the databases that the sign-off runs below judged: the slice's layout 
        40.3 ps at TT and 47.0 ps at FF against 35.45 ps
      - sign-off run 19, layout T39 with L15
    * - top, A1
-     - see the run records
-     - ECO of T39 with the A1 slice
-     - sign-off run 20
+     - not signed off
+     - 29 checks pass, among them frozen and equivalence with the patched RTL, setup +29.6 ps and hold +0.6 ps.
+       Clocks fails on the same two registers as A0, since the ECO leaves the clock tree as it is
+     - sign-off run 20, ECO of T39 with the A1 slice
 
 The one open miss is the port skew of the top. Two registers of the register block's read data stage,
 ``u_reg_block.u_read_data.q[14]`` and ``q[26]``, stand late because one clock gate serves 32 registers that

@@ -179,6 +179,14 @@ figures of the last whole sign-off run of each level, written by the sign-off co
      - +0.6
      - 49,558
      - 7,811
+   * - 20
+     - top A1, ECO of T39, 733e5eb
+     - whole sign-off, 29 checks pass, clocks fails
+     - +29.6
+     -
+     - +0.6
+     - 49,558
+     - 7,811
 
 Run 1 and 3: choice of BANKS
 ----------------------------
@@ -396,6 +404,26 @@ flat timing, the spares, utilization, SLVT, scan flush and reset checks of the p
 late registers belong to the register block's read data stage: one clock gate serves 32 registers that spread
 over 413 um from the register block to the register port. The attempts on them are in ``top_layout.rst`` and the
 pending row.
+
+Run 20: the top's stepping A1
+-----------------------------
+
+Run 20 took the A1 ECO of top layout T39 (3 spare NOR2 for the fenced flag's next state) with the A1 slice's
+GDS, against the patched RTL, in 60 minutes at -j 8, with the merged bench at +stepping=a1. 29 checks passed,
+among them frozen (no change of placement, base layers or clock tree), equivalence (11,429 of 11,429 registers'
+next states), slack (setup +29.6 ps, as A0), IR (1.32%), power (357.3 mW), mutants (29 of 30 and 19 of 20 by
+the bench alone) and the GDS check. Clocks failed on the same two read data registers as run 19 (40.3 ps at TT,
+47.0 ps at FF), since the ECO leaves the tree as it is. The pending row named only ``cyllene_p2pc`` when the
+check reported, which does not cover the A1 configuration, so the verdict is SIGNOFF FAIL; the row now names
+both. The top's A1 GDS differs from A0's on metal and via layers only, every flop stays within 19.9 um of a spare
+group, and the A1 netlist was also proved equal to the patched RTL by the equivalence checker of ``tools/``.
+
+Hand-off
+--------
+
+``make handoff`` built, in 3 minutes, every view of both steppings from the databases of runs 16, 17, 19 and
+20: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order and the spare
+map, with a manifest, under ``build/handoff``. Nothing of it is committed.
 
 CI on e1a663f
 -------------

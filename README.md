@@ -26,7 +26,7 @@ top stays open.
 | slice A0 (layout L15, commit 9d7d45e) | run 16 | **SIGNOFF PASS**, 28 checks |
 | slice A1 (8-gate ECO of L15) | run 17 | **SIGNOFF PASS**, 29 checks with frozen |
 | top A0 (layout T39, commit 733e5eb) | run 19 | **SIGNOFF OPEN**: 28 checks pass, clocks open (pending) |
-| top A1 (3-gate ECO of T39) | run 20 | see `runs/README.rst` |
+| top A1 (3-gate ECO of T39) | run 20 | 29 checks pass, clocks fails as in A0 (the pending row did not yet name A1) |
 
 The open check is the top's port skew: two port registers of the register block's read data stage stand 40.3 ps
 after the mean clock arrival at TT and 47.0 ps at FF, against 35.45 ps. One clock gate serves 32 registers that
@@ -46,7 +46,7 @@ failing test, named in its commit message: the invalidation port's change of 149
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 709 ps | A0 setup +17.7 ps, hold +8.1 ps; A1 +17.2 ps, +8.1 ps, over every mode and corner | sign-off runs 16 and 17 |
-| core clock at SS, top | 709 ps | A0 setup +29.6 ps, hold +0.6 ps over every mode and corner | sign-off run 19 |
+| core clock at SS, top | 709 ps | A0 and A1 setup +29.6 ps, hold +0.6 ps over every mode and corner | sign-off runs 19 and 20 |
 | port skew at the top | within 5% of the period | 40.3 ps at TT, 47.0 ps at FF against 35.45 ps (open) | sign-off run 19 |
 | placed timing at SS | WNS at least -35 ps (5% of the period) | slice -42.2 ps (missed at placement; routed +17.7 ps), top +49.7 ps | layout runs L15 and T39 |
 | outline | slice at most 33,500 um2, die at most 225,000 um2, 2.5:1 | slice 119.23 x 260.28 um (31,034 um2), die 726.68 x 290.52 um (211,114 um2) | sign-off runs 16 and 19 |
