@@ -428,7 +428,7 @@ map, with a manifest, under ``build/handoff``. Nothing of it is committed.
 CI on 381f720
 -------------
 
-A clean clone of 381f720 (the last commit that changes more than documents and records) ran ``.ci/run`` with an
+A clean clone of 381f720 (the last commit that changes more than documents, records and the clocks row of the pending list) ran ``.ci/run`` with an
 empty HOME: 23 steps passed and 0 failed in 2,577 s, beside the whole sign-off of the top's A1. Both levels'
 final DEFs came out byte for byte equal to the ones signed off in runs 16 and 19. With the merged bench alone
 the mutants check caught 29 of 30 and 16 of 20 in the slice (survivor 0; control 90, 95, 98 and 105), and 29 of
