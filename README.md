@@ -26,7 +26,7 @@ top stays open.
 | slice A0 (layout L15, commit 9d7d45e) | run 16 | **SIGNOFF PASS**, 28 checks |
 | slice A1 (8-gate ECO of L15) | run 17 | **SIGNOFF PASS**, 29 checks with frozen |
 | top A0 (layout T39, commit 733e5eb) | run 19 | **SIGNOFF OPEN**: 28 checks pass, clocks open (pending) |
-| top A1 (3-gate ECO of T39) | run 20 | 29 checks pass, clocks fails as in A0 (the pending row did not yet name A1) |
+| top A1 (3-gate ECO of T39) | run 20 | 29 checks pass, clocks fails as in A0 (the pending row named A1 only after the run; clocks alone then reads open) |
 
 The open check is the top's port skew: two port registers of the register block's read data stage stand 40.3 ps
 after the mean clock arrival at TT and 47.0 ps at FF, against 35.45 ps. One clock gate serves 32 registers that
