@@ -2080,7 +2080,7 @@ module p2pc_tb;
   // 30 clk cycles, or longer where a slow clk needs more to cover 4 reg_clk cycles and 4 clk cycles.
   task automatic reset_design();
     int length;
-    length = int'($ceil(4.0 * 4.0 / clk_period_ns)) + 5;
+    length = core_reset_min_cycles() + 4;
     if (length < 30) begin
       length = 30;
     end
@@ -2133,15 +2133,12 @@ module p2pc_tb;
   initial begin
     string list;
     int    first;
-    model = new();
-    stim = new();
     cycle = 0;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     core_in_reset = 0;
     core_released_at = 0;
     reg_in_reset = 0;
-    clear_bench();
     hit_latency_max = 0;
     hit_probes = 0;
     throughput_figure = 0.0;
@@ -2160,11 +2157,9 @@ module p2pc_tb;
 
     foreach (test_names[n]) begin
       test_name = test_names[n];
-      if (n > 0) begin
-        model = new();
-        stim = new();
-        clear_bench();
-      end
+      model = new();
+      stim = new();
+      clear_bench();
 
       // the directed tests are short, so a hang there ends sooner
       watchdog_cycles = 400000;
