@@ -425,6 +425,13 @@ Hand-off
 20: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order and the spare
 map, with a manifest, under ``build/handoff``. Nothing of it is committed.
 
+CI on f7b8114
+-------------
+
+A clean clone of f7b8114 (the testbench's shared reset length and per-test setup, after the review) ran
+``.ci/run`` with an empty HOME: 23 steps passed and 0 failed in 2,158 s, with the same final DEFs as runs 16 and
+19 and the same mutant figures as on 381f720.
+
 CI on 381f720
 -------------
 

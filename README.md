@@ -67,9 +67,8 @@ failing test, named in its commit message: the invalidation port's change of 149
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 16 and 19 |
 | mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 16 of 20, top 29 of 30 and 19 of 20; with the merged bench, which alone counts at a release, slice 29 of 30 and 16 of 20, top 29 of 30 and 19 of 20 | sign-off runs 16 and 19, then mutant runs of the merged bench |
 
-CI on commit 381f720 (a clean clone with an empty HOME) passed 23 steps in 2,577 s and rebuilt both final layouts
-byte for byte equal to those of runs 16 and 19. The commits after it change documents, records and the clocks row of
-`signoff/pending`, whose check CI does not run.
+CI on commit f7b8114 (a clean clone with an empty HOME) passed 23 steps in 2,158 s and rebuilt both final layouts
+byte for byte equal to those of runs 16 and 19; the commits after it change records only.
 Sign-off runs 16, 17 and 19 ran the benches of their time, with the directed runs as extra benches; the merged
 bench (commit 2efcf54) has one harness and twelve runs that hold every test, and its mutant and coverage runs,
 its bench runs at both steppings, and CI use it. `runs/README.rst` holds the records of every run named here.
