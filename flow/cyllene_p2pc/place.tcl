@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] port_nets.tcl]
 source [file join [file dirname [info script]] reset.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 set folder [file join $build place]
 set start [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "floorplan"}]
 switch $start {
@@ -35,6 +36,40 @@ if {$start eq "floorplan"} {
   save_stage $folder global
 }
 
+# A chain's last flop drives its scan output port, which makes it one of the port registers
+# whose clock arrivals sign-off holds within 5% of the period of their mean. The chain therefore
+# ends on its westmost flop of the ungated tree, nearest the scan ports, and never on the first
+# stage of a synchronizer. A flop behind a clock gate arrives with its gate's branch: the chains
+# had ended on flops of the read data stage, whose gate serves 32 flops over 413 um, 44 and 47 ps
+# after the mean at FF (sign-off run 19). Without an ungated flop the chain keeps its order.
+proc scan_end_ungated {chain pattern clock_net} {
+  set ungated [dict create]
+  foreach net [ungated_clock_nets $clock_net] {
+    dict set ungated [$net getName] 1
+  }
+  set last -1
+  set last_x 0.0
+  set index 0
+  foreach flop $chain {
+    set net [[$flop findITerm CLK] getNet]
+    set x [lindex [inst_centre $flop] 0]
+    if {$net ne "NULL" && [dict exists $ungated [$net getName]] && ![regexp $pattern [$flop getName]] \
+        && ($last < 0 || $x < $last_x)} {
+      set last $index
+      set last_x $x
+    }
+    incr index
+  }
+  if {$last < 0} {
+    puts "scan: no ungated flop in a chain of [llength $chain] on [$clock_net getName]"
+    return [scan_avoid_sync_end $chain $pattern]
+  }
+  set flop [lindex $chain $last]
+  puts [format "scan: chain ends on %s at %.1f um, %d flops from the end" [$flop getName] $last_x \
+    [expr {[llength $chain] - 1 - $last}]]
+  return [concat [lreplace $chain $last $last] [list $flop]]
+}
+
 # Spares and scan chains
 # Chains 0 to 7 come out of the slices and go on through the top's clk flops; chain 8
 # holds the reg_clk flops. Each runs from east to west, towards the scan ports on the west
@@ -52,14 +87,14 @@ if {$start in {floorplan global}} {
   set chain_index 0
   foreach chain $chains {
     set head [$block findNet "slice_scan_out_$chain_index"]
-    set chain [scan_avoid_sync_end $chain $sync_first_stage]
+    set chain [scan_end_ungated $chain $sync_first_stage [port_net clk]]
     set length [scan_stitch $chain $head "scan_out\[$chain_index\]" $scan_out_buffer]
     puts "scan: chain $chain_index, slices then $length flops"
     incr chain_index
   }
 
   set chain [lindex [scan_order_sweeps $register_flops 1 $scan_column] 0]
-  set chain [scan_avoid_sync_end $chain $sync_first_stage]
+  set chain [scan_end_ungated $chain $sync_first_stage [port_net reg_clk]]
   set length [scan_stitch $chain [port_net "scan_in\[8\]"] "scan_out\[8\]" $scan_out_buffer]
   puts "scan: chain 8 of $length flops"
 
@@ -103,8 +138,7 @@ foreach inst [$block getInsts] {
   }
 }
 set centres [lmap points [dict values $members] {
-  list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  list [mean_of [lmap point $points {lindex $point 0}]] [mean_of [lmap point $points {lindex $point 1}]]
 }]
 set moved 0
 foreach inst [$block getInsts] {
