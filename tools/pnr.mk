@@ -91,7 +91,7 @@ $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha
 	$(call pnr_step,flow/cyllene_p2pc/floorplan.tcl,$(TOP_DIR)/floorplan/floorplan.log,$(TOP_NETLIST),$(TOP_SDC))
 
 $(TOP_DIR)/place/inputs.sha: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SETUP) flow/cyllene_p2pc/place.tcl \
-  flow/cyllene_p2pc/port_nets.tcl flow/cyllene_p2pc/reset.tcl FORCE
+  flow/cyllene_p2pc/port_nets.tcl flow/cyllene_p2pc/reset.tcl flow/cyllene_p2pc/regions.tcl FORCE
 	$(content_stamp)
 
 $(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/placed.def &: $(TOP_DIR)/place/inputs.sha
