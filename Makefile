@@ -154,23 +154,25 @@ ci-lane:
 
 # whole sign-off of both levels and both steppings, the slice first, and A1 after A0
 .PHONY: signoff signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
+# make signoff RELEASE=1 applies the release bars, under which an item on the pending list fails.
+SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
 signoff: signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # Each level is rebuilt to its GDS and views, judged whole by the sign-off command, then by the
 # project's own checks of what the command does not measure.
 signoff-slice:
 	$(MAKE) route-slice views-slice-final gds-slice
-	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-top: signoff-slice
 	$(MAKE) synth-top place-top route-top eco-top gds-eco-top
-	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 # A1 is the metal-only change of each final A0 database, judged against the patched RTL, then by
 # the spare-cell distance and the XOR of its GDS with A0's.
 signoff-slice-a1: signoff-slice
 	$(MAKE) a1-design a1-synth a1-eco-slice gds-a1-slice
-	$(SIGNOFF) run signoff/p2pc_slice_a1.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/p2pc_slice_a1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-spares-a1-p2pc_slice gds-xor-slice
 signoff-top-a1: signoff-top signoff-slice-a1
 	$(MAKE) a1-eco-top gds-a1-top
-	$(SIGNOFF) run signoff/cyllene_p2pc_a1.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/cyllene_p2pc_a1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-spares-a1-cyllene_p2pc gds-xor-top
