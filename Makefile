@@ -154,8 +154,10 @@ ci-lane:
 
 # whole sign-off of both levels and both steppings, the slice first, and A1 after A0
 .PHONY: signoff signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
-# make signoff RELEASE=1 applies the release bars, under which an item on the pending list fails.
-SIGNOFF_FLAGS = --record $(if $(RELEASE),--release)
+# make signoff records each run's figures in runs/signoff.csv. make signoff RELEASE=1 applies the
+# release bars instead, under which an item on the pending list fails and the figures are compared
+# with the record, which a release run may not write.
+SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 signoff: signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # Each level is rebuilt to its GDS and views, judged whole by the sign-off command, then by the
 # project's own checks of what the command does not measure.
