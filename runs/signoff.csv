@@ -2,35 +2,35 @@ name,figure,value
 cyllene_p2pc,bench_cycles,24096
 cyllene_p2pc,bench_hit_latency_cycles,7
 cyllene_p2pc,bench_slice_throughput,1.783
-cyllene_p2pc,cell_area_um2,7810.81
+cyllene_p2pc,cell_area_um2,7754.31
 cyllene_p2pc,core_area_um2,208922
 cyllene_p2pc,die_area_um2,211114
 cyllene_p2pc,excepted_endpoints,380
 cyllene_p2pc,exceptions,15
-cyllene_p2pc,hold_slack_ns,0.000568
+cyllene_p2pc,hold_slack_ns,0.00308
 cyllene_p2pc,max_delays_ns,2.127
 cyllene_p2pc,period_ns,0.709
-cyllene_p2pc,power_mw,357.287
-cyllene_p2pc,setup_slack_ns,0.029598
+cyllene_p2pc,power_mw,357.276
+cyllene_p2pc,setup_slack_ns,0.007298
 cyllene_p2pc,synth_cells,27999
 cyllene_p2pc,timed_endpoints,52700
-cyllene_p2pc,wire_length_um,833334
+cyllene_p2pc,wire_length_um,828832
 cyllene_p2pc-a1,bench_cycles,23960
 cyllene_p2pc-a1,bench_hit_latency_cycles,7
 cyllene_p2pc-a1,bench_slice_throughput,1.739
-cyllene_p2pc-a1,cell_area_um2,7810.81
+cyllene_p2pc-a1,cell_area_um2,7754.31
 cyllene_p2pc-a1,core_area_um2,208922
 cyllene_p2pc-a1,die_area_um2,211114
 cyllene_p2pc-a1,excepted_endpoints,380
 cyllene_p2pc-a1,exceptions,15
-cyllene_p2pc-a1,hold_slack_ns,0.000567
+cyllene_p2pc-a1,hold_slack_ns,0.00308
 cyllene_p2pc-a1,max_delays_ns,2.127
 cyllene_p2pc-a1,period_ns,0.709
-cyllene_p2pc-a1,power_mw,357.327
-cyllene_p2pc-a1,setup_slack_ns,0.029598
+cyllene_p2pc-a1,power_mw,357.316
+cyllene_p2pc-a1,setup_slack_ns,0.007288
 cyllene_p2pc-a1,synth_cells,28210
 cyllene_p2pc-a1,timed_endpoints,52700
-cyllene_p2pc-a1,wire_length_um,833429
+cyllene_p2pc-a1,wire_length_um,828948
 p2pc_slice,bench_cycles,24096
 p2pc_slice,bench_hit_latency_cycles,7
 p2pc_slice,bench_slice_throughput,1.783

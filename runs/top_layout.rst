@@ -725,3 +725,42 @@ host-held registers stand on leaves up to 19 ps apart at FF. T39 repairs hold on
 more uncertainty (its setup has most of 4 ns to spare): setup +18.6 ps and hold +8.5 ps by the flow's timer,
 2,908 hold buffers, and sign-off run 19 passed slack everywhere.
 
+
+T40: scan chains end on the ungated tree
+----------------------------------------
+
+Sign-off's port registers on ``clk`` are the 108 registers that start or end a path to or from a port in
+``func``. Among them are the last flops of the eight scan chains, which drive the ``scan_out`` ports through
+their buffers. Sign-off run 19's timing reports show that its two late port registers were chain ends: the
+chains had ended on ``u_reg_block.u_read_data.q[0]`` (chain 0) and ``q[14]`` (chain 3), the westmost flops of
+their bands, which stand behind the read data gate with its 32 flops over 413 um (``q[26]``, named in the pending
+row, is no port register: its arrival, 430.4 ps at FF, is as late, but no port path starts or ends on it). The
+spare flops on ungated leaves of the west tree beside them arrived at the mean (385.7 against 386.1 ps at FF),
+and a third chain end, on a gated flop of the register port's core-held stage, was 32.6 ps late at FF.
+
+T40 ends each chain on its westmost flop of the ungated tree that is no synchronizer's first stage
+(``flow/cyllene_p2pc/place.tcl``); every other flop keeps its place in the chain. The chains now end on
+``u_reg_block.address[8]``, five spare flops, a report flop of slice 0's transport stage and, for chain 8,
+``u_reg_port.settle_count``. The ends of chains 6 and 7, whose bands hold only gated flops west of x = 140 um,
+lie 144 and 9 flops from the former ends, so those chains gain a wire of about 130 um each way on the scan path.
+Placement up to the scan stitch is the same as T39's, and the layout took 4 minutes from placement to the ECO at
+four threads.
+
+==================================  ==============  ==============
+figure                              T39             T40
+==================================  ==============  ==============
+ECO, setup by the flow's timer      +18.6 ps        +14.1 ps
+ECO, hold by the flow's timer       +8.5 ps         +9.1 ps
+ECO hold buffers                    2,908           2,858
+router violations after the ECO     0               0
+port skew on clk, SS / TT / FF      30.0 / 40.3 /   14.3 / 9.5 /
+(sign-off)                          47.0 ps         9.6 ps
+setup, hold (sign-off)              +29.6, +0.6 ps  +7.3, +3.1 ps
+==================================  ==============  ==============
+
+The sign-off figures of T40 come from a run of the slack, clocks and electrical checks alone, which passed all
+three; the clocks check then found nothing under the pending row, which was taken out. The worst setup path of
+T40 is the retire input ``retire4_tag[6]`` into slice 2 at SS. The top's own checks all pass on T40 (SLVT
+14.99%, spares 1.63% with every flop within 20.0 um, scan flush, reset, flat timing at SS and FF in both modes),
+and its A1 ECO takes three NOR2 spares again (setup +15.9 ps, hold +17.2 ps by the flow's timer), with a GDS that
+differs from A0's on metal and via layers only.
