@@ -68,9 +68,9 @@
       "+test=workload",
       "+test=hit_basic,fence_fill_race",
       "+test=miss_fill,cov_fill_wait",
-      "+test=order,a1_incast",
+      "+test=order,a1_incast,cov_counter_carry",
       "+test=fence_drain,core_reset,cov_reservations",
-      "+test=wrap,reg_reset",
+      "+test=wrap,reg_reset,cov_fill_cancel",
       "+test=backpressure,cov_victims,cov_resets,cov_first_place",
       "+test=queue_full,cov_fence_cancel,cov_fence_groups",
       "+test=registers",

@@ -2120,6 +2120,8 @@ module p2pc_tb;
       "cov_fence_groups":  test_cov_fence_groups();
       "cov_fill_wait":     test_cov_fill_wait();
       "cov_first_place":   test_cov_first_place();
+      "cov_fill_cancel":   test_cov_fill_cancel();
+      "cov_counter_carry": test_cov_counter_carry();
       "a1_incast":         test_a1_incast();
       "a1_sticky":         test_a1_sticky();
       default: model.fail($sformatf("unknown test %s", name));

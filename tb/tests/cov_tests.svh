@@ -1102,3 +1102,178 @@
     wait_invalidation(2000);
     wait_quiet();
   endtask
+
+  // ------------------------------------------------------------------
+  // fills and engines at the arrival of a fence
+  // ------------------------------------------------------------------
+
+  // verdicts of one requester, on any port
+  bit         watch_on;
+  logic [7:0] watch_low;
+  verdict_t   watch_log[$];
+
+  always @(posedge clk) begin
+    if (watch_on && rst_n) begin
+      for (int p = 0; p < 8; p++) begin
+        verdict_t seen;
+        seen = verdict_t'(verdict_data[p]);
+        if (verdict_valid[p] && verdict_ready[p] && seen.requester_low == watch_low) begin
+          watch_log.push_back(seen);
+        end
+      end
+    end
+  end
+
+  // Hot requester 1 misses on its ranges A and B, both in set 0 of bank 1, on the two lanes of slice 0, while
+  // hot requester 5 streams hits into that bank. The first fill then waits in the bank's engine for an idle
+  // cycle and the second in its queue entry. An invalidation of all of requester 1's pages reaches the slice at
+  // each offset of a window around them, and the kill scan reads set 0 first, so a fill that the fence fails to
+  // cancel is written after the scan has passed. The misses of the next round must then walk again: a direct
+  // verdict without a walk is a range that the fence left behind.
+  task automatic cancel_rounds(int first_offset, int last_offset);
+    logic [15:0] requester;
+    requester = stim.hot_requester(1);
+    for (int k = 0; k < 4; k++) begin
+      send(k % 2, stim.checked_header(stim.hot_requester(5), stim.hot_page(5, k), 0, 4, 0));
+    end
+    wait_quiet();
+    watch_low = requester[7:0];
+    for (int k = first_offset; k <= last_offset + 1; k++) begin
+      longint earlier;
+      watch_log.delete();
+      watch_on = 1;
+      earlier = accepted_total[1];
+      // lane 1 goes first, since the stream on lane 0 would hold it back at the bank
+      send(1, stim.checked_header(requester, stim.hot_page(1, 12'h901), 0, 4, 0));
+      send(0, stim.checked_header(requester, stim.hot_page(1, 1), 0, 4, 0), 2);
+      for (int n = 0; n < 64; n++) begin
+        send(0, stim.checked_header(stim.hot_requester(5), stim.hot_page(5, n % 4), 0, 4, n % 2));
+      end
+      while (accepted_total[1] == earlier && !abort_run) begin
+        @(posedge clk);
+      end
+      if (k <= last_offset) begin
+        wait_cycles(k);
+        send_invalidation(stim.inv_command(8'h90 + k, requester, 52'd0, 0, 1));
+        wait_invalidation(2000);
+      end
+      wait_quiet();
+      watch_on = 0;
+      foreach (watch_log[i]) begin
+        if (watch_log[i].decision == DEC_DIRECT && !watch_log[i].walked) begin
+          model.fail($sformatf("hot requester 1 hit a range cached before its invalidation at offset %0d", k - 1));
+        end
+      end
+    end
+    send_invalidation(stim.inv_command(8'h9F, requester, 52'd0, 0, 1));
+    wait_invalidation(2000);
+  endtask
+
+  // A quiet queue hands out entry 0 first, so the fill that waits in its entry above sits in entry 1. Here hot
+  // requester 0's miss on a page without a range takes entry 0 and requester 1's miss on range B entry 1, whose
+  // fill then waits in bank 1's engine behind the stream. Once the first miss has resolved, requester 1's miss
+  // on range A, placed in the stream, takes entry 0, and its fill waits there when the invalidation arrives.
+  task automatic entry_rounds(int first_offset, int last_offset, int place);
+    logic [15:0] requester;
+    requester = stim.hot_requester(1);
+    watch_low = requester[7:0];
+    for (int k = first_offset; k <= last_offset + 1; k++) begin
+      longint earlier;
+      watch_log.delete();
+      watch_on = 1;
+      earlier = accepted_total[0];
+      send(1, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h800), 0, 4, 0));
+      send(1, stim.checked_header(requester, stim.hot_page(1, 12'h901), 0, 4, 0));
+      for (int n = 0; n < 96; n++) begin
+        if (n == place) begin
+          send(0, stim.checked_header(requester, stim.hot_page(1, 1), 0, 4, 0));
+        end
+        send(0, stim.checked_header(stim.hot_requester(5), stim.hot_page(5, n % 4), 0, 4, n % 2), n == 0 ? 3 : 0);
+      end
+      while (accepted_total[0] <= earlier + place && !abort_run) begin
+        @(posedge clk);
+      end
+      if (k <= last_offset) begin
+        wait_cycles(k);
+        send_invalidation(stim.inv_command(8'hD0 + k, requester, 52'd0, 0, 1));
+        wait_invalidation(2000);
+      end
+      wait_quiet();
+      watch_on = 0;
+      foreach (watch_log[i]) begin
+        if (watch_log[i].decision == DEC_DIRECT && !watch_log[i].walked) begin
+          model.fail($sformatf("hot requester 1 hit a range cached before its invalidation at offset %0d after entry 0 was taken again",
+                               k - 1));
+        end
+      end
+    end
+    send_invalidation(stim.inv_command(8'hDF, requester, 52'd0, 0, 1));
+    wait_invalidation(2000);
+  endtask
+
+  // After a fill of hot requester 2, bank 2's idle engine still holds that entry number and requester, and a
+  // fence of requester 2 must leave the entry alone, whoever holds it now. Hot requester 4's miss on range B
+  // takes the entry and walks while the fence arrives. Its set 0 in bank 0 holds ranges A and B of hot
+  // requester 0 and range A of requester 4 in its other ways. A second walk of the miss fills its range twice
+  // and evicts one of the three, so each of the four must hit afterwards.
+  task automatic idle_engine_rounds(int first_offset, int last_offset);
+    logic [PAGE_W-1:0] pages[4];
+    int                owners[4];
+    owners = '{0, 0, 4, 4};
+    pages[0] = stim.hot_page(0, 0);
+    pages[1] = stim.hot_page(0, 12'h900);
+    pages[2] = stim.hot_page(4, 4);
+    pages[3] = stim.hot_page(4, 12'h904);
+    send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, 5), 0, 4, 0));
+    wait_quiet();
+    for (int k = first_offset; k <= last_offset; k++) begin
+      longint earlier;
+      for (int j = 0; j < 3; j++) begin
+        send(0, stim.checked_header(stim.hot_requester(owners[j]), pages[j], 0, 4, 0));
+        wait_quiet();
+      end
+      earlier = accepted_total[0];
+      send(0, stim.checked_header(stim.hot_requester(4), pages[3], 0, 4, 0));
+      while (accepted_total[0] == earlier && !abort_run) begin
+        @(posedge clk);
+      end
+      wait_cycles(k);
+      send_invalidation(stim.inv_command(8'hB0 + k, stim.hot_requester(2), 52'd0, 0, 1));
+      wait_invalidation(2000);
+      wait_quiet();
+      for (int j = 0; j < 4; j++) begin
+        verdict_t seen;
+        probe_verdict(1, stim.checked_header(stim.hot_requester(owners[j]), pages[j], 0, 4, 0), seen);
+        if (seen.decision != DEC_DIRECT || seen.walked) begin
+          model.fail($sformatf("way %0d of set 0 in bank 0 missed after an invalidation of hot requester 2 at offset %0d", j, k));
+        end
+      end
+      send_invalidation(stim.inv_command(8'hC0 + k, stim.hot_requester(4), 52'd0, 0, 1));
+      wait_invalidation(2000);
+    end
+  endtask
+
+  task automatic test_cov_fill_cancel();
+    plan_hot_one(0);
+    plan_hot_one(1);
+    plan_hot_one(2);
+    plan_hot_one(4);
+    plan_hot_one(5);
+    program_tables();
+    set_enable(1);
+    retire_min = 1;
+    retire_max = 4;
+    cancel_rounds(8, 17);
+    entry_rounds(8, 16, 22);
+    idle_engine_rounds(0, 7);
+  endtask
+
+  // Bit 14 of a counter's low half first rises at the 16384th event, so port 6 gets 16400 headers that are not
+  // checked, one a cycle, and its counters are read.
+  task automatic test_cov_counter_carry();
+    for (int n = 0; n < 16400; n++) begin
+      send(6, stim.other_header(stim.hot_requester(0), stim.hot_page(0, n % 64)));
+    end
+    wait_quiet(40000);
+    check_counters(8'h40);
+  endtask
