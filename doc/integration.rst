@@ -12,8 +12,8 @@ own abstract, timing views and GDS.
 The behaviour at the ports is specified in the Cyllene-P2PC interface, and the reasons for the floorplan,
 clocking and budgets are in the Cyllene-P2PC design plan. Unless a table says otherwise, geometry in this guide
 is read from the databases that ``make handoff`` reads at the time of writing: the top's final DEF of top layout
-run T39 and the slice's routed DEF of slice layout run L15. Figures may change with the final runs of this
-release. The table of targets and measured results in the project README is the table of record.
+run T40 and the slice's routed DEF of slice layout run L15, the layouts of release 1.0. The table of targets and
+measured results in the project README is the table of record.
 
 
 Outline and placement
@@ -171,7 +171,7 @@ Pins
 Every functional bus is on the south edge, in the order of the switch's header-processing block: slices 0 to 3
 from west to east, and within each slice port 2s and then port 2s+1. The register port, clocks, resets and scan
 pins are on the west edge. The tables give each group with its first and last pin centre, measured along the
-edge (x on the south edge, y on the west edge), from ``scripts/pin_order.py`` run on the T39 and L15 DEFs.
+edge (x on the south edge, y on the west edge), from ``scripts/pin_order.py`` run on the T40 and L15 DEFs.
 Running it on the A0 databases of T32 and L14 as well gives the same order pin for pin, with centres moved by
 at most 0.72 um at the top and 0.27 um in the slice, which follow the small changes of outline.
 
@@ -456,7 +456,8 @@ Every port budget counts from the mean clock arrival at the port registers, not 
 insertion delay does not use up the budget. The budgets therefore assume that the neighbouring blocks'
 registers are clocked at that mean arrival, about 530 ps after the edge at our ``clk`` pin in T20, and the chip's
 clock tree is balanced to it. The port registers must stand within 35.45 ps (5% of the period) of the mean,
-which sign-off checks as port skew. Top sign-off run 19 misses this on two registers (see Status).
+which sign-off checks as port skew. In release 1.0 the top's port registers stand within 14.3 ps of it at SS,
+9.5 ps at TT and 9.6 ps at FF (sign-off run 24).
 
 Resets
 ~~~~~~
@@ -707,13 +708,13 @@ and each level's supply pins are its top straps.
 
 The grid expects a bump array on M9 that the chip provides: 18 columns and 7 rows (126 bumps, 63 ``VDD`` and 63
 ``VSS``) at a 40 um pitch with 16 um pads, ``VDD`` and ``VSS`` alternating in both directions and centred on the
-die, with as many columns and rows as leave at most 35 um between a die edge and the outer bumps. In T39 the
+die, with as many columns and rows as leave at most 35 um between a die edge and the outer bumps. In T40 the
 bump centres run from x = 22.54 to 702.54 um and from y = 25.26 to 265.26 um. Sign-off feeds each bump as
 three points on its M9 strap, at the pad's centre and 6 um above and below it. A different bump pattern changes
 the top's IR drop, which would have to be analysed again.
 
 The first-cut estimate was 257 mW for the die, about 6 mA for each ``VDD`` bump (the Cyllene-P2PC design plan,
-Power grid). Sign-off run 19 measured 357.3 mW on the workload at TT with the slices' own power. At 0.7 V that is
+Power grid). Sign-off run 24 measured 357.3 mW on the workload at TT with the slices' own power. At 0.7 V that is
 about 510 mA, or about 8.1 mA for each of the 63 ``VDD`` bumps on average. No figure for single bumps is
 reported.
 
@@ -732,15 +733,15 @@ from its M6 pins to the rails, and 2% at the top from the bumps to the slices' M
    * - slice
      - 1%
      - 0.37% (2.6 mV)
-     - sign-off run 16 (L15)
+     - sign-off run 23 (L15)
    * - top
      - 2%
      - 1.32% on ``VSS``, 1.17% on ``VDD``
-     - sign-off run 19 (T39)
+     - sign-off run 24 (T40)
    * - sum
      - 3%
      - 1.69% (0.37% + 1.32%)
-     - runs 16 and 19
+     - runs 23 and 24
 
 
 Test
@@ -769,6 +770,9 @@ Test
 
 The design has full scan with the kit's scan flops and clock gates, and ``scan_en`` is also the test enable of
 every clock gate. Chains stay within one clock domain, and no chain ends on the first stage of a synchronizer.
+At the top each chain ends on its westmost flop of the ungated clock tree, because its last flop drives the
+``scan_out`` port and so counts among the port registers whose arrivals must stay within 35.45 ps of the mean;
+a flop behind a clock gate arrives with its gate's branch (top layout run T40).
 
 .. list-table::
    :header-rows: 1
@@ -779,17 +783,17 @@ every clock gate. Chains stay within one clock domain, and no chain ends on the 
      - path and length
    * - top, 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - through slices 0, 1, 2 and 3 in turn, then the top's own ``clk`` flops. 7,992 to 7,997 flops a chain,
+     - through slices 0, 1, 2 and 3 in turn, then the top's own ``clk`` flops. 8,005 to 8,010 flops a chain,
        about 80 us to shift at 10 ns
    * - top, 8
      - ``scan_in[8]``, ``scan_out[8]``
-     - the ``reg_clk`` domain
+     - the ``reg_clk`` domain, 88 flops
    * - slice, 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 1,644 to 1,645 flops a chain
+     - 1,647 to 1,648 flops a chain
 
 The chain lengths come from the project's scan flush check as the README gives them, which shifts a pattern
-through every chain of each level's routed netlist. The RTL ties ``scan_out`` to 0, and the layout flow stitches
+through every chain of each level's routed netlist (L15 and T40). The RTL ties ``scan_out`` to 0, and the layout flow stitches
 the chains after placement, so the RTL and the synthesized netlist have no chains. In ``func`` the scan links
 from one slice to the next are false paths, because ``scan_en`` at 0 keeps every scan input away from its
 register. Equivalence is proved with ``scan_en`` held at 0.
@@ -821,7 +825,7 @@ interface, Stepping A1). Every other rule of the interface holds in both steppin
 Under incast, with both ports of a slice offering a header every cycle to one bank, A0 accepts a header on port
 2s every cycle and none on port 2s+1 for as long as port 2s keeps offering. A1 accepts them in turn, so each
 port has a header accepted every second cycle. The verdicts themselves do not depend on the arbitration. Sign-off
-run 17 measured 1.739 headers a cycle a slice with the round-robin arbiters, against 1.783 in A0 (run 16).
+run 25 measured 1.739 headers a cycle a slice with the round-robin arbiters, against 1.783 in A0 (run 23).
 
 A1 is built from the final A0 database of each level by an ECO script that wires spare cells with new metal. It
 moves or changes no cell, and the clock tree, scan order, pins, pin order and outline stay as they are. At the
@@ -831,11 +835,10 @@ A1 cuts the module's output and drives the flop from spare gates. No spare flop 
 
 - In the slice, 8 gates, an XOR2 and an AND2 for each of the four banks, with 21 nets routed again (slice layout
   run L15).
-- At the top, 3 NOR2 gates for the fenced flag (first built on top layout run T34).
+- At the top, 3 NOR2 gates for the fenced flag, with 10 nets routed again (top layout run T40; first built on T34).
 
-The slice's ECO database is proved equivalent to the patched RTL (L15, and again in sign-off run 17), and the
-XOR of its A0 and A1 GDS shows differences on metal and via layers only (L15). The top's A1 has had no sign-off
-run yet. The pins, their order and the port budgets are the same in both
+Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 25 and 26), and the XOR of
+each level's A0 and A1 GDS shows differences on metal and via layers only (L15 and T40). The pins, their order and the port budgets are the same in both
 steppings, and the same SDC files apply. The A1 top's sign-off configuration times it with the A0 slice's
 abstract and Liberty, because the slice's change moves no pin. The hand-off still writes A1 views of the slice
 of their own.
@@ -846,7 +849,7 @@ Spare cells
 Spare groups of logic gates, scan flops and a tie cell make up about 1.5% of the instances at each level, and
 every flop is within 25 um of a group. Spare flops sit on existing clock leaves and scan chains with their
 inputs tied. The spare-cell map of each level and stepping lists every group and cell with its master, location,
-and whether it is free or used, with what it drives and takes. We ran the map on the L15 and T39 databases and
+and whether it is free or used, with what it drives and takes. We ran the map on the L15 and T40 databases and
 their A1 ECOs.
 
 .. list-table::
@@ -863,17 +866,14 @@ their A1 ECOs.
      - 945
      - 4 ``XOR2x1``, 4 ``AND2x2``
      - 5, 6, 38 and 43
-   * - top (T39)
+   * - top (T40)
      - 99
      - 693
      - 3 ``NOR2x1``
      - 43, 44 and 85
 
-The A0 maps already list one spare flop of the slice (``spare_15_flop_1``) and three of the top
-(``spare_27_flop_0``, ``spare_47_flop_0``, ``spare_93_flop_0``) as used. Each of them is only a link of its scan
-chain, whose output reaches the next scan input through two inverters that repair inserted, and the map follows
-buffers but not inverters on a scan link. No ECO uses them, so 936 cells of the slice and 687 of the top are
-free after A1 by the map's count, and four more flops are free in fact.
+The A0 maps list no spare cell as used, since the map follows buffers and inverter pairs on the scan links that
+run through spare flops. After A1, 937 of the slice's 945 cells and 690 of the top's 693 are free.
 
 
 Hand-off views
@@ -923,7 +923,9 @@ Status
 ------
 
 The README's table of targets against measured results is the table of record. The figures of this guide
-come from the databases that the sign-off runs below judged: the slice's layout L15 and the top's layout T39.
+come from the databases that the release sign-off runs below judged: the slice's layout L15 and the top's layout
+T40, rebuilt from a clean checkout of release 1.0 (commit bb18afa) and judged with the release bars, under which
+an open item fails.
 
 .. list-table::
    :header-rows: 1
@@ -936,24 +938,22 @@ come from the databases that the sign-off runs below judged: the slice's layout 
    * - slice, A0
      - signed off
      - SIGNOFF PASS with 28 checks, setup +17.7 ps and hold +8.1 ps over every mode and corner
-     - sign-off run 16, layout L15
+     - sign-off run 23, layout L15
    * - slice, A1
      - signed off
      - SIGNOFF PASS with 29 checks, among them frozen, setup +17.2 ps and hold +8.1 ps
-     - sign-off run 17, ECO of L15
+     - sign-off run 25, ECO of L15
    * - top, A0
-     - not signed off
-     - 28 checks pass, setup +29.6 ps and hold +0.6 ps over every mode and corner. Clocks is open on port skew,
-       40.3 ps at TT and 47.0 ps at FF against 35.45 ps
-     - sign-off run 19, layout T39 with L15
+     - signed off
+     - SIGNOFF PASS with 29 checks, setup +7.3 ps and hold +3.1 ps over every mode and corner, port skew at most
+       14.3 ps
+     - sign-off run 24, layout T40 with L15
    * - top, A1
-     - not signed off
-     - 29 checks pass, among them frozen and equivalence with the patched RTL, setup +29.6 ps and hold +0.6 ps.
-       Clocks fails on the same two registers as A0, since the ECO leaves the clock tree as it is
-     - sign-off run 20, ECO of T39 with the A1 slice
+     - signed off
+     - SIGNOFF PASS with 30 checks, among them frozen and equivalence with the patched RTL, setup +7.3 ps and
+       hold +3.1 ps
+     - sign-off run 26, ECO of T40 with the A1 slice
 
-The one open miss is the port skew of the top. Two registers of the register block's read data stage,
-``u_reg_block.u_read_data.q[14]`` and ``q[26]``, stand late because one clock gate serves 32 registers that
-spread over 413 um from the register block to the register port. Flat timing of the top with the slices'
-netlists meets setup and hold at SS and FF in both modes (T39 with L15). Release 1.0 is not made, since a
-release allows nothing open.
+Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T40 with L15).
+Nothing is open at sign-off. The project's own open items (the slice's placed timing aim, mutants without a
+catching test) are listed in the README.

@@ -711,7 +711,10 @@ Scan and spares
 Full scan uses the kit's scan flops and clock gates with a test enable. A slice has eight chains of about 1,650
 flops. At the top, chains 0 to 7 run through slices 0, 1, 2 and 3 in turn and then through the top's own ``clk``
 flops, about 8,000 flops a chain, which shift in 80 us at 10 ns. Chain 8 holds the ``reg_clk`` domain. Chains
-stay within one clock domain, and no chain ends on the first stage of a synchronizer. In mode ``shift``,
+stay within one clock domain, and no chain ends on the first stage of a synchronizer. At the top a chain ends
+on its westmost flop of the ungated clock tree: the last flop drives a scan output port, so it is a port register
+whose arrival the port skew counts, and a flop behind a clock gate arrives with its gate's branch (top layout run
+T40). In mode ``shift``,
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables every clock gate.
 
 Spare groups of gates and scan flops make about 1.5% of the instances of the final layout at each level. They

@@ -187,6 +187,54 @@ figures of the last whole sign-off run of each level, written by the sign-off co
      - +0.6
      - 49,558
      - 7,811
+   * - 21
+     - top, layout T40, e8fb452
+     - slack, clocks and electrical, all pass
+     - +7.3
+     -
+     - +3.1
+     - 48,513
+     - 7,754
+   * - 22
+     - top A0 and A1, T40, e8fb452
+     - placement, routing, power, slack, constrained, exceptions, recorded
+     - +7.3
+     -
+     - +3.1
+     - 48,513
+     - 7,754
+   * - 23
+     - slice, L15 rebuilt, bb18afa (release)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +17.7
+     -
+     - +8.1
+     - 70,244
+     - 10,608
+   * - 24
+     - top, T40 rebuilt, bb18afa (release)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +7.3
+     -
+     - +3.1
+     - 48,513
+     - 7,754
+   * - 25
+     - slice A1, ECO of L15, bb18afa (release)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +17.2
+     -
+     - +8.1
+     - 70,244
+     - 10,608
+   * - 26
+     - top A1, ECO of T40, bb18afa (release)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +7.3
+     -
+     - +3.1
+     - 48,513
+     - 7,754
 
 Run 1 and 3: choice of BANKS
 ----------------------------
@@ -417,6 +465,77 @@ the bench alone) and the GDS check. Clocks failed on the same two read data regi
 check reported, which does not cover the A1 configuration, so the verdict is SIGNOFF FAIL; the row now names
 both, and a run of the clocks check alone on the same database then reads it open under the row. The top's A1 GDS differs from A0's on metal and via layers only, every flop stays within 19.9 um of a spare
 group, and the A1 netlist was also proved equal to the patched RTL by the equivalence checker of ``tools/``.
+
+Runs 21 and 22: port skew on T40
+--------------------------------
+
+Run 21 took top layout T40 (``top_layout.rst``: each scan chain ends on a flop of the ungated tree) with the
+slack, clocks and electrical checks alone. All three passed, and clocks found nothing under the pending row::
+
+  pass port_skew/func/SS/clk: 0.014305 ns (at most 0.03545), u_reg_block.address[8]$_DFF_P_/CLK at 0.5517, mean 0.566
+  pass port_skew/func/TT/clk: 0.0094763 ns (at most 0.03545), u_inv_port.done_id_n[1]$_DFFE_PP_/CLK at 0.4363, mean 0.4458
+  pass port_skew/func/FF/clk: 0.0096007 ns (at most 0.03545), u_inv_port.done_id_n[1]$_DFFE_PP_/CLK at 0.3703, mean 0.3799
+  pass setup/func/SS: 0.007298 ns (at least 0), retire4_tag[6] to u_slice2/retire0_tag[6]
+  pass hold/func/FF: 0.00308 ns (at least 0), u_transport.g_slice[3].down[1][0]$_DFF_P_/QN to ...u_fill.q[12]$_DFF_P_/SI
+
+The pending list's clocks row went out with it. A release run compares its figures with ``signoff.csv`` and
+may not write it, and T40's setup slack lies 22 ps from T39's recorded +29.6 ps, more than the 2% of the period
+that the record allows. Run 22 therefore renewed the recorded figures of the top's A0 and A1 (T40 and its A1 ECO)
+with the placement, routing, power, slack, constrained and exceptions checks and ``--record``; all passed.
+
+Runs 23 to 26: release 1.0
+--------------------------
+
+A clean clone of bb18afa ran ``make signoff RELEASE=1`` with an empty HOME: both levels rebuilt from RTL, each
+whole sign-off with the release bars, then the own checks, each level's A1 ECO with its sign-off, the spare-cell
+distance check and the GDS XOR, in 172 minutes (``release_1.0.txt`` holds the verdict lines). The rebuilt final DEFs of the slice and the top are byte for byte those of L15
+and T40 in the working tree. No locked copy of the limits lies beside the clone, so each run's lock check read
+N/A; ``signoff lock`` in the working tree passes.
+
+========  ==========  ======================  ======================================================
+run       level       verdict                 figures
+========  ==========  ======================  ======================================================
+23        slice A0    SIGNOFF PASS, 28        setup +17.7 ps, hold +8.1 ps, IR 0.37%, 73.3 mW, mutants
+                                              29 of 30 and 16 of 20, 31 minutes at -j 8
+24        top A0      SIGNOFF PASS, 29        setup +7.3 ps, hold +3.1 ps, port skew 14.3 ps, IR 1.32%,
+                                              357.3 mW, mutants 29 of 30 and 19 of 20
+25        slice A1    SIGNOFF PASS, 29        frozen, equivalence with the patched RTL, setup +17.2 ps,
+                                              1.739 headers a cycle, mutants 27 of 30 and 15 of 20
+26        top A1      SIGNOFF PASS, 30        frozen, equivalence with the patched RTL (11,426 registers),
+                                              setup +7.3 ps, hold +3.1 ps, mutants 29 of 30 and 19 of 20
+========  ==========  ======================  ======================================================
+
+The own checks after run 24 all passed, as did the spare-cell distance check and the GDS XOR of both levels
+after runs 25 and 26. The sign-off command notes that the bench's twelve runs take 46 s in all, over the 40 s past
+which it calls gate-level simulation and mutants slow. Its figures match ``signoff.csv`` within the record's
+bounds in every run.
+
+Mutants after the release
+-------------------------
+
+The merged bench of bb18afa left the slice's control mutants 90, 95, 98 and 105 and the top's mutant 2 without a
+catching test. Two directed tests followed (ceb8540):
+
+- ``cov_fill_cancel`` lands an invalidation of one requester at each offset of a window while a fill of that
+  requester waits in a bank's engine or in its queue entry (entry 0 among them), and while an idle engine still
+  holds the requester of its last fill. It catches 90 (``hot requester 1 hit a range cached before its
+  invalidation at offset 9 after entry 0 was taken again``) and 95 (a way of a full set lost after the fence).
+- ``cov_counter_carry`` sends 16,400 unchecked headers to port 6 and reads its counters, which catches 2 (``counter
+  of port 6 kind 2 (01c8) read 16, expected 16400 to 16400``).
+
+With them, ``--only bench,mutants,coverage`` runs catch 29 of 30 and 18 of 20 in the slice and 30 of 30 and 19 of
+20 at the top, and ``--only bench`` passes in both A1 configurations. The remaining survivors are taken as
+equivalent at the ports, by reasoning, not by a proof in the project:
+
+- slice 0 (``fence_done`` held a cycle after ``fence_lift``): the fence control reads ``fence_done`` only in its
+  wait state, at least 12 cycles after a ``fence_start``.
+- slice 98 (``engine_cancel`` stuck at 0 in the logic of ``engine_wait`` only): the engine still goes idle on a
+  cancel, and the stale wait flag of that one cycle is read only in the read and write states, before the idle
+  state clears it.
+- slice 105 (``scan_running`` stuck at 1): it changes ``scan_done`` only between a reset and the first fence, and
+  ``scan_done`` is read only while a fence is active, where both versions agree from its second cycle on. A
+  model check of a hand copy of that logic found ``fence_done`` equal; it is not part of the project.
+- top 99 (the pseudo-LRU reset value inverted), shown equivalent before.
 
 Hand-off
 --------

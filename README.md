@@ -10,28 +10,28 @@ two 64x256 SRAMs, 38 SRAMs in all. The design is described in `doc/plan.rst`, it
 
 ![Routed top level](doc/images/cyllene_p2pc_routed.png)
 
-The picture is the top after its ECO (layout run T39, `runs/top_layout.rst`): the four slices on the band of
+The picture is the top after its ECO (layout run T40, `runs/top_layout.rst`): the four slices on the band of
 port buffers along the south edge, the walker column between slices 1 and 2 with the fence control under its
 macros, the north strip with the clock trunk, the rst_n tree and the transport stages, and the pins on the south
 and west edges. The routed slice of layout run L15 is in `doc/images/p2pc_slice_routed.png`. Chip integration
 finds the outline, pins, clocks, budgets, power and the steppings in `doc/integration.rst`.
 
-## Status
+## Release 1.0
 
-Both steppings at four banks. Release 1.0 is **not made**: a release allows nothing open, and one check of the
-top stays open.
+Release 1.0 is commit bb18afa. A clean checkout of that commit ran `make signoff RELEASE=1`, which rebuilt both
+levels and both steppings from RTL and judged each with the sign-off command's release bars, under which an item
+on the pending list fails (sign-off runs 23 to 26, `runs/README.rst`, with their verdict lines in
+`runs/release_1.0.txt`). Each ended SIGNOFF PASS, and the pending list is empty. The rebuilt slice and top layouts are byte for byte the ones of layout runs L15 and T40.
 
-| level, stepping | whole sign-off | verdict |
-|---|---|---|
-| slice A0 (layout L15, commit 9d7d45e) | run 16 | **SIGNOFF PASS**, 28 checks |
-| slice A1 (8-gate ECO of L15) | run 17 | **SIGNOFF PASS**, 29 checks with frozen |
-| top A0 (layout T39, commit 733e5eb) | run 19 | **SIGNOFF OPEN**: 28 checks pass, clocks open (pending) |
-| top A1 (3-gate ECO of T39) | run 20 | 29 checks pass, clocks fails as in A0 (the pending row named A1 only after the run; clocks alone then reads open) |
+| level, stepping | layout | release sign-off | verdict |
+|---|---|---|---|
+| slice A0 | L15 | run 23 | **SIGNOFF PASS**, 28 checks |
+| top A0 | T40 with L15 | run 24 | **SIGNOFF PASS**, 29 checks |
+| slice A1 | 8-gate ECO of L15 | run 25 | **SIGNOFF PASS**, 29 checks with frozen |
+| top A1 | 3-gate ECO of T40 with the A1 slice | run 26 | **SIGNOFF PASS**, 30 checks with frozen |
 
-The open check is the top's port skew: two port registers of the register block's read data stage stand 40.3 ps
-after the mean clock arrival at TT and 47.0 ps at FF, against 35.45 ps. One clock gate serves 32 registers that
-spread over 413 um from the register block to the register port, and its branch reaches the far ones late. Four
-attempts are recorded in `runs/top_layout.rst` and in the row of `signoff/pending`.
+In the clean checkout no locked copy of the limits lies beside the project, so the lock check read N/A in those
+runs; `signoff lock` in the working tree compares the project with the locked limits and passes.
 
 The A0 lane arbiters have the round-robin form with the priority held at lane 0, and the fenced flag of
 `STATUS[9]` has its flop held clear (commit 9d7d45e, from the review row U1 and the A1 trial that missed setup by
@@ -39,39 +39,54 @@ The A0 lane arbiters have the round-robin form with the priority held at lane 0,
 at the top, no spare flop, proved equivalent to the patched RTL, with GDS that differs from A0 on metal and via
 layers only.
 
+The top's port skew, open before this release, passes since layout T40: each top scan chain now ends on a flop of
+the ungated clock tree, where two chains had ended on flops behind the read data stage's clock gate, which serves
+32 flops over 413 um (the chain's last flop drives its scan output port, so it is a port register).
+
 **RTL freeze** is declared at commit c025f2c. A later RTL change needs its reason from a report, a review or a
 failing test, named in its commit message: the invalidation port's change of 149f139, the change to four banks
 (4f337ae) and the A1-ready arbiter and flag (9d7d45e) give theirs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 709 ps | A0 setup +17.7 ps, hold +8.1 ps; A1 +17.2 ps, +8.1 ps, over every mode and corner | sign-off runs 16 and 17 |
-| core clock at SS, top | 709 ps | A0 and A1 setup +29.6 ps, hold +0.6 ps over every mode and corner | sign-off runs 19 and 20 |
-| port skew at the top | within 5% of the period | 40.3 ps at TT, 47.0 ps at FF against 35.45 ps (open) | sign-off run 19 |
-| placed timing at SS | WNS at least -35 ps (5% of the period) | slice -42.2 ps (missed at placement; routed +17.7 ps), top +49.7 ps | layout runs L15 and T39 |
-| outline | slice at most 33,500 um2, die at most 225,000 um2, 2.5:1 | slice 119.23 x 260.28 um (31,034 um2), die 726.68 x 290.52 um (211,114 um2) | sign-off runs 16 and 19 |
-| hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off run 16 |
-| slice throughput | at least 1.7 headers a cycle | A0 1.783, A1 1.739 (`bench_slice_throughput`) | sign-off runs 16 and 17 |
-| slice cells | about 70,000 | 55,589 synthesized, 70,244 routed | sign-off run 16 |
-| top cells of its own | about 25,000 | 28,009 synthesized, 36,222 placed, 49,558 after the tree, repair and ECO | layout run T39 |
+| core clock at SS, slice | 709 ps | A0 setup +17.7 ps, hold +8.1 ps; A1 +17.2 ps, +8.1 ps, over every mode and corner | sign-off runs 23 and 25 |
+| core clock at SS, top | 709 ps | A0 setup +7.3 ps, hold +3.1 ps; A1 +7.3 ps, +3.1 ps, over every mode and corner | sign-off runs 24 and 26 |
+| port skew | within 5% of the period (35.45 ps) of the mean | slice at most 17.2 ps (SS); top 14.3 ps at SS, 9.5 ps at TT, 9.6 ps at FF | sign-off runs 23 and 24 |
+| placed timing at SS | WNS at least -35 ps (5% of the period) | slice -42.2 ps (missed at placement; routed +17.7 ps), top +32.3 ps | layout runs L15 and T40 |
+| outline | slice at most 33,500 um2, die at most 225,000 um2, 2.5:1 | slice 119.23 x 260.28 um (31,034 um2), die 726.68 x 290.52 um (211,114 um2) | sign-off runs 23 and 24 |
+| hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off runs 23 and 24 |
+| slice throughput | at least 1.7 headers a cycle | A0 1.783, A1 1.739 (`bench_slice_throughput`) | sign-off runs 23 and 25 |
+| slice cells | about 70,000 | 55,581 synthesized, 70,244 routed | sign-off run 23 |
+| top cells of its own | about 25,000 | 27,999 synthesized, 36,269 placed, 48,513 after the tree, repair and ECO | sign-off run 24, layout run T40 |
 | utilization in the slice | 62% within 2 points (routed) | 62.69% | own check, layout run L15 |
-| channels between slices | at most 12 um | 11.66 um | own check, layout run T39 |
-| SLVT share | at most 28% of the cells | slice 15.5%, top 13.9% | own check, runs L15 and T39 |
-| spare cells | about 1.5%, every flop within 25 um | slice 1.41%, 18.9 um; top 1.60%, 19.9 um; the same on both A1 databases | own check, runs L15 and T39 |
-| A1 change | at most 30 gates a change from spares, metal only | slice 8 gates, top 3, no flop; GDS XOR passes at both levels | ECOs of L15 and T39 |
-| static IR drop | 1% slice, 2% top, 3% in all | slice 0.37% (2.6 mV); top 1.32% on VSS, 1.17% on VDD | sign-off runs 16 and 19 |
-| power (first cut 53 mW a slice) | | slice 73.3 mW, top 357.3 mW with the slices' own on the workload at TT | sign-off runs 16 and 19 |
-| scan | full scan, chains in one domain | 8 slice chains; top chains 0 to 7 through the slices and the top's clk flops, chain 8 of the reg_clk domain; every bit flushed | own check |
+| channels between slices | at most 12 um | 11.66 um | own check, layout run T40 |
+| SLVT share | at most 28% of the cells | slice 15.5%, top 15.0% | own check, runs L15 and T40 |
+| spare cells | about 1.5%, every flop within 25 um | slice 1.41%, 18.9 um; top 1.63%, 20.0 um; the same on both A1 databases | own check, runs L15 and T40 |
+| A1 change | at most 30 gates a change from spares, metal only | slice 8 gates, top 3, no flop; GDS XOR passes at both levels | ECOs of L15 and T40 |
+| static IR drop | 1% slice, 2% top, 3% in all | slice 0.37% (2.6 mV); top 1.32% on VSS, 1.17% on VDD; 1.69% in all | sign-off runs 23 and 24 |
+| power (first cut 53 mW a slice) | | slice 73.3 mW, top 357.3 mW with the slices' own on the workload at TT | sign-off runs 23 and 24 |
+| scan | full scan, chains in one domain | 8 slice chains of 1,647 to 1,648 flops; top chains 0 to 7 of 8,005 to 8,010 flops through the slices and the top's clk flops, chain 8 of 88 reg_clk flops; every bit flushed | own check, L15 and T40 |
 | four-state reset | no control output unknown after reset | none at either level | own check |
-| flat timing | setup and hold across the slice boundaries | met at SS and FF in both modes | own check, T39 with L15 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 16 and 19 |
-| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 16 of 20, top 29 of 30 and 19 of 20; with the merged bench, which alone counts at a release, slice 29 of 30 and 16 of 20, top 29 of 30 and 19 of 20 | sign-off runs 16 and 19, then mutant runs of the merged bench |
+| flat timing | setup and hold across the slice boundaries | met at SS and FF in both modes | own check, T40 with L15 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 23 and 24 |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 16 of 20, top 29 of 30 and 19 of 20, by the merged bench; with the tests added after the release, slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20 | sign-off runs 23 and 24, then mutant runs of ceb8540 |
 
-CI on commit f7b8114 (a clean clone with an empty HOME) passed 23 steps in 2,158 s and rebuilt both final layouts
-byte for byte equal to those of runs 16 and 19; the commits after it change records only.
-Sign-off runs 16, 17 and 19 ran the benches of their time, with the directed runs as extra benches; the merged
-bench (commit 2efcf54) has one harness and twelve runs that hold every test, and its mutant and coverage runs,
-its bench runs at both steppings, and CI use it. `runs/README.rst` holds the records of every run named here.
+Open in this release, none of them a sign-off item:
+- The slice's placed WNS is -42.2 ps against the -35 ps aim (layout run L15); the routed slice meets with +17.7 ps.
+- Mutants without a catching test, each argued to change no output: slice 0 (an extra cycle of `fence_done` that
+  no output of the top shows), 98 (a cycle of a stale engine wait flag that nothing reads) and 105 (the lookup's
+  scan-running flag stuck at 1, which changes `fence_done` in no cycle; a scratch proof of a hand copy agreed, not
+  part of the project), and the top's 99 (shown equivalent). Both levels pass their bars.
+- After the release, the directed tests `cov_fill_cancel` (slice mutants 90 and 95) and `cov_counter_carry` (the
+  top's mutant 2, bit 14 of a 16-bit statistics counter) joined the bench; runs 23 to 26 judged the bench of
+  bb18afa without them. The twelve runs now take about 50 s in all, which the sign-off command notes as slow for
+  gate-level simulation and mutants (no bar).
+- Review items on the layout scripts, each needing a rebuild and a check that the layouts stay equal: route.tcl's
+  rerouting of violation nets repeats the pattern of the ECO scripts, the ECO adds 20 ps to a literal 8 ps for
+  reg_clk hold instead of reading the constraints, and some buffer and arrival procedures of the clock and reset
+  scripts overlap.
+
+`runs/README.rst` holds the records of every run named here.
 
 ## Building and testing
 
@@ -85,7 +100,9 @@ and slack checks on the routed top. The third lane starts once the slice is buil
 layout checks while the top is built. A failure that `signoff/pending`
 lists passes; any other fails the run. `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 each, the slice first, then the own checks; then it makes each level's A1 ECO on that database, signs it off
-against the patched RTL and runs the spare-cell distance check and the GDS XOR of A0 and A1. `make handoff` writes the hand-off views of both steppings from
+against the patched RTL and runs the spare-cell distance check and the GDS XOR of A0 and A1. `make signoff RELEASE=1`
+runs the same with the sign-off command's release bars, under which an item on the pending list fails and each
+run's figures are compared with `runs/signoff.csv`, which only a run without them writes. `make handoff` writes the hand-off views of both steppings from
 their final databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order, spare
 map) and fails for a stepping that is not built. `make model` runs the two Murphi models (outside CI).
 
