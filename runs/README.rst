@@ -269,7 +269,7 @@ register block and the invalidation port. These need placement regions for the r
 stages; the RTL is frozen, so the next change needs the reason of this run.
 
 Run 7a: SRAM clocks at the top, and the layout CI repeats
---------------------------------------------------------
+---------------------------------------------------------
 
 A whole sign-off run of run 7 found four of the six walker SRAMs clocked behind clock gates: equivalence named
 their clock pins, and every gate-level run of the routed top failed, since a walk then read no range. The top's
@@ -543,6 +543,14 @@ Hand-off
 ``make handoff`` built, in 3 minutes, every view of both steppings from the databases of runs 16, 17, 19 and
 20: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order and the spare
 map, with a manifest, under ``build/handoff``. Nothing of it is committed.
+
+CI on 7860130
+-------------
+
+A clean clone of 7860130 (the release records, after the tests of ceb8540) ran ``.ci/run`` with an empty HOME: 23
+steps passed and 0 failed in 1,889 s. Both levels' final DEFs came out byte for byte equal to L15 and T40, the
+layouts of the release runs. Its mutants check caught 29 of 30 and 18 of 20 in the slice, and 30 of 30 and 19 of
+20 at the top. The commits after it change records only.
 
 CI on f7b8114
 -------------
