@@ -217,6 +217,9 @@ module p2pc_tb;
   longint       verdict_at[8];
   bit           log_verdicts;
   longint       verdict_log[8][$];
+  bit           watch_on;
+  logic [7:0]   watch_low;
+  verdict_t     watch_log[$];
   longint       ready_pulse_at[8];
 
   // verdict and completion monitors
@@ -554,6 +557,9 @@ module p2pc_tb;
             end
             if (log_verdicts) begin
               verdict_log[p].push_back(cycle);
+            end
+            if (watch_on && seen.requester_low == watch_low) begin
+              watch_log.push_back(seen);
             end
             if (seen.decision == DEC_DIRECT) begin
               if (hold_everyone || (hold_on && tag_requester[p][seen.tag] == hold_requester)) begin
@@ -2048,6 +2054,8 @@ module p2pc_tb;
     accept_logging = 0;
     counting = 0;
     log_verdicts = 0;
+    watch_on = 0;
+    watch_log.delete();
     retire_min = 2;
     retire_max = 16;
     hold_on = 0;

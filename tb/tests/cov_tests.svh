@@ -1107,22 +1107,14 @@
   // fills and engines at the arrival of a fence
   // ------------------------------------------------------------------
 
-  // verdicts of one requester, on any port
-  bit         watch_on;
-  logic [7:0] watch_low;
-  verdict_t   watch_log[$];
-
-  always @(posedge clk) begin
-    if (watch_on && rst_n) begin
-      for (int p = 0; p < 8; p++) begin
-        verdict_t seen;
-        seen = verdict_t'(verdict_data[p]);
-        if (verdict_valid[p] && verdict_ready[p] && seen.requester_low == watch_low) begin
-          watch_log.push_back(seen);
-        end
+  // A direct verdict without a walk among the watched requester's verdicts is a range that a fence left behind.
+  task automatic check_watch_walked(string failure);
+    foreach (watch_log[i]) begin
+      if (watch_log[i].decision == DEC_DIRECT && !watch_log[i].walked) begin
+        model.fail(failure);
       end
     end
-  end
+  endtask
 
   // Hot requester 1 misses on its ranges A and B, both in set 0 of bank 1, on the two lanes of slice 0, while
   // hot requester 5 streams hits into that bank. The first fill then waits in the bank's engine for an idle
@@ -1159,11 +1151,7 @@
       end
       wait_quiet();
       watch_on = 0;
-      foreach (watch_log[i]) begin
-        if (watch_log[i].decision == DEC_DIRECT && !watch_log[i].walked) begin
-          model.fail($sformatf("hot requester 1 hit a range cached before its invalidation at offset %0d", k - 1));
-        end
-      end
+      check_watch_walked($sformatf("hot requester 1 hit a range cached before its invalidation at offset %0d", k - 1));
     end
     send_invalidation(stim.inv_command(8'h9F, requester, 52'd0, 0, 1));
     wait_invalidation(2000);
@@ -1200,12 +1188,8 @@
       end
       wait_quiet();
       watch_on = 0;
-      foreach (watch_log[i]) begin
-        if (watch_log[i].decision == DEC_DIRECT && !watch_log[i].walked) begin
-          model.fail($sformatf("hot requester 1 hit a range cached before its invalidation at offset %0d after entry 0 was taken again",
-                               k - 1));
-        end
-      end
+      check_watch_walked($sformatf("hot requester 1 hit a range cached before its invalidation at offset %0d after entry 0 was taken again",
+                                   k - 1));
     end
     send_invalidation(stim.inv_command(8'hDF, requester, 52'd0, 0, 1));
     wait_invalidation(2000);
