@@ -544,13 +544,20 @@ Hand-off
 20: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order and the spare
 map, with a manifest, under ``build/handoff``. Nothing of it is committed.
 
+CI on 4d028cb
+-------------
+
+A clean clone of 4d028cb (the testbench's watch logged by the verdict monitor, after the review) ran ``.ci/run``
+with an empty HOME: 23 steps passed and 0 failed in 1,884 s, with the same final DEFs and mutant figures as on
+7860130 (slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20). The commits after it change records only.
+
 CI on 7860130
 -------------
 
 A clean clone of 7860130 (the release records, after the tests of ceb8540) ran ``.ci/run`` with an empty HOME: 23
 steps passed and 0 failed in 1,889 s. Both levels' final DEFs came out byte for byte equal to L15 and T40, the
 layouts of the release runs. Its mutants check caught 29 of 30 and 18 of 20 in the slice, and 30 of 30 and 19 of
-20 at the top. The commits after it change records only.
+20 at the top.
 
 CI on f7b8114
 -------------

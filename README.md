@@ -86,7 +86,7 @@ Open in this release, none of them a sign-off item:
   reg_clk hold instead of reading the constraints, and some buffer and arrival procedures of the clock and reset
   scripts overlap.
 
-CI on commit 7860130 (a clean clone with an empty HOME) passed 23 steps in 1,889 s and rebuilt both final layouts
+CI on commit 4d028cb (a clean clone with an empty HOME) passed 23 steps in 1,884 s and rebuilt both final layouts
 byte for byte equal to L15 and T40; the commits after it change records only. `runs/README.rst` holds the records
 of every run named here.
 
