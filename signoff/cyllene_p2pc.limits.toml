@@ -100,3 +100,8 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 225000
+
+# SRAM power of the specification, for power and static IR drop
+[power]
+macro_mw.fakeram7_256x256 = 6.0
+macro_mw.fakeram7_2048x39 = 5.0

@@ -97,8 +97,6 @@ reason = "scan flops replace the plain flops and the nine chains are stitched af
 
 [power]
 # The feed points (power.sources) come from the included file named by feed_points.
-macro_mw.fakeram7_256x256 = 6.0
-macro_mw.fakeram7_2048x39 = 5.0
 
 # code that no input reaches
 [[coverage.exclude]]

@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.021]
 [[goal]]
 figure = "die_area_um2"
 max = 33500
+
+# SRAM power of the specification, for power and static IR drop
+[power]
+macro_mw.fakeram7_64x256 = 3.5

@@ -160,7 +160,6 @@ stage = "layout"
 reason = "scan flops replace the plain flops and the eight chains are stitched after placement; scan_out is tied low in the RTL"
 
 [power]
-macro_mw.fakeram7_64x256 = 3.5
 
 # code that no input reaches
 [[coverage.exclude]]
