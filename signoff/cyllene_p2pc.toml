@@ -80,6 +80,9 @@ reason = "scan flops replace the plain flops and the nine chains are stitched af
 
 [power]
 # The feed points (power.sources) come from the included file named by feed_points.
+# the workload's sustained phase, in which every lane is offered a header each cycle
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # code that no input reaches
 [[coverage.exclude]]

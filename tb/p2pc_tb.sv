@@ -756,6 +756,16 @@ module p2pc_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // cycles in which every lane must be offering a header
+  task automatic wait_offered(int count);
+    repeat (count) begin
+      @(posedge clk);
+      if (hdr_valid != '1) begin
+        model.fail($sformatf("sustained traffic: lanes %b offered no header at cycle %0d", ~hdr_valid, cycle));
+      end
+    end
+  endtask
+
   task automatic send(int port, logic [HDR_W-1:0] data, int gap = 0);
     send_queue[port].push_back(item_t'{data, gap});
   endtask
@@ -1916,6 +1926,9 @@ module p2pc_tb;
     longint window_start;
     longint checked_before;
     longint walked_before;
+    longint sustained_start;
+    longint sustained_checked;
+    longint sustained_walked;
     int     window;
     real    lowest;
     start(16, PLAN_LONG, 1);
@@ -1953,7 +1966,14 @@ module p2pc_tb;
         end
       end
     end
-    wait_cycles(500);
+    // The sustained phase, which gives the power figures, holds the throughput window with margin
+    // on both sides, and every lane offers a header in each of its cycles.
+    wait_cycles(100);
+    $display("FIGURE sustained_start_ns %0.3f", $realtime);
+    sustained_checked = model.checked_seen;
+    sustained_walked = model.walked_seen;
+    sustained_start = cycle;
+    wait_offered(400);
     window = 1500;
     for (int p = 0; p < 8; p++) begin
       start_count[p] = accepted_total[p];
@@ -1961,7 +1981,7 @@ module p2pc_tb;
     checked_before = model.checked_seen;
     walked_before = model.walked_seen;
     window_start = cycle;
-    wait_cycles(window);
+    wait_offered(window);
     lowest = 2.0;
     for (int s = 0; s < 4; s++) begin
       real rate;
@@ -1978,6 +1998,11 @@ module p2pc_tb;
     if (lowest < 1.7) begin
       model.fail($sformatf("slice throughput %0.3f headers a cycle, the specification asks at least 1.7", lowest));
     end
+    wait_offered(200);
+    $display("FIGURE sustained_end_ns %0.3f", $realtime);
+    $display("sustained: %0d cycles, %0d checked verdicts, %0.2f%% walked", cycle - sustained_start,
+             model.checked_seen - sustained_checked,
+             100.0 * real'(model.walked_seen - sustained_walked) / real'(model.checked_seen - sustained_checked));
 
     // an invalidation under full traffic
     send_invalidation(stim.inv_command(8'h90, stim.hot_requester(7), 52'd0, 0, 0));
