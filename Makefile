@@ -83,6 +83,22 @@ own-checks-fails: checks-fail
 	  echo "a listed check that passes was let through"; exit 1; fi
 	@echo "the pending list's rule failed both bad cases, as it must"
 
+# current of each supply bump, from the segment currents of the top's whole sign-off run; the
+# bumps' sum must equal the supply current of its power, which the nets' swapped feed points fail
+BUMP_RUN ?= $(BUILD)/signoff/cyllene_p2pc
+FEED_POINTS = $(BUILD)/cyllene_p2pc/route/power_sources.toml
+.PHONY: bump-currents bump-currents-fails
+bump-currents:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/bump_current.py --run $(BUMP_RUN) --sources $(FEED_POINTS) --report $(BUILD)/checks/bump_currents.rpt
+bump-currents-fails:
+	@mkdir -p $(BUILD)/checks
+	sed -e 's/sources[.]VDD/sources.SWAP/; s/sources[.]VSS/sources.VDD/; s/sources[.]SWAP/sources.VSS/' $(FEED_POINTS) \
+	  > $(BUILD)/checks/swapped_sources.toml
+	@if python3 scripts/bump_current.py --run $(BUMP_RUN) --sources $(BUILD)/checks/swapped_sources.toml \
+	  --report $(BUILD)/checks/bump_currents_swapped.rpt; then echo "bump currents passed with swapped feed points"; exit 1; fi
+	@echo "bump currents failed on swapped feed points, as they must"
+
 # mutants and coverage of the RTL, judged over the runs of each level's benches
 SIGNOFF_CORES ?= 8
 .PHONY: mutants mutants-slice mutants-top coverage coverage-slice coverage-top
@@ -167,7 +183,7 @@ signoff-slice:
 signoff-top: signoff-slice
 	$(MAKE) synth-top place-top route-top eco-top gds-eco-top
 	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+	$(MAKE) own-checks bump-currents
 # A1 is the metal-only change of each final A0 database, judged against the patched RTL, then by
 # the spare-cell distance and the XOR of its GDS with A0's.
 signoff-slice-a1: signoff-slice
