@@ -36,3 +36,17 @@ proc adjusted_overflow {log} {
   regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $log -> tracks
   return $tracks
 }
+
+# Route nets again after a change
+# The nets lose their wires, the incremental global route that the caller started before the
+# change is closed, and the detailed route connects them anew. Returns the router's violations.
+proc route_nets_again {nets drc_report args} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report {*}$args
+  return [router_violations $drc_report]
+}

@@ -90,13 +90,7 @@ if {$reset_low} {
 # Route the touched nets again
 # Each touched net loses its wires and is routed anew, tie nets included, whose wires still reach
 # the pins that they no longer drive.
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc [file join $folder drc.rpt] -verbose 1
+route_nets_again [dict values $touched] [file join $folder drc.rpt] -verbose 1
 detailed_route -check_only -output_drc [file join $folder drc.rpt]
 set violations [router_violations [file join $folder drc.rpt]]
 set opens [check_wiring]

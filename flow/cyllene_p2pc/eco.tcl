@@ -121,26 +121,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The wires of every net whose pins changed, moved or were resized go, and those nets are
-# routed again.
+# Every net whose pins changed, moved or were resized is routed again.
+set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set touched [expr {![info exists pins([$net getName])] || $pins([$net getName]) ne [net_pins $net]}]
+  set changed [expr {![info exists pins([$net getName])] || $pins([$net getName]) ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
     if {![info exists unchanged($name)] || $unchanged($name) ne [list [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]} {
-      set touched 1
+      set changed 1
       break
     }
   }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
+    lappend touched $net
   }
 }
-global_route -end_incremental
-detailed_route -output_drc [file join $folder drc.rpt] -verbose 1
+route_nets_again $touched [file join $folder drc.rpt] -verbose 1
 filler_placement $filler_masters
 global_connect
 

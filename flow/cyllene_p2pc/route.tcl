@@ -87,16 +87,12 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   set channel [open [file join $folder drc.rpt]]
   set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $channel]]]
   close $channel
-  global_route -start_incremental
-  foreach name $names {
+  set nets [lmap name $names {
     set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc [file join $folder drc.rpt] -verbose 1
-  set violations [router_violations [file join $folder drc.rpt]]
+    expr {$net ne "NULL" ? $net : [continue]}
+  }]
+  global_route -start_incremental
+  set violations [route_nets_again $nets [file join $folder drc.rpt] -verbose 1]
   puts "route: $violations violations after rerouting [llength $names] nets, round $round"
 }
 set antennas [check_antennas -report_file [file join $folder antenna.rpt]]

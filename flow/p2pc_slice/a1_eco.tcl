@@ -97,16 +97,8 @@ dict for {bank entry} $banks {
 # Route the touched nets again
 # Each touched net loses its wires and is routed anew, tie nets included, whose wires still reach
 # the pins that they no longer drive.
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-set drc_report [file join $folder drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -verbose 1
-set violations [router_violations $drc_report]
+set violations [route_nets_again [dict values $touched] [file join $folder drc.rpt] \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1]
 set opens [check_wiring]
 
 # Outputs

@@ -48,19 +48,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
 
 # Reroute and fill
 set drc_report [file join $folder drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -verbose 1
-set violations [router_violations $drc_report]
+set violations [route_nets_again [dict values $touched] $drc_report -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer -verbose 1]
 filler_placement $fill_cells
 check_placement -verbose
 save_stage $folder $design
