@@ -25,8 +25,18 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # which sign-off picks from its own timing of each corner. The host-held registers stand on
 # leaves up to 19 ps apart at FF, and the ECO's pick left 42 reg_wdata inputs up to 4.2 ps short
 # of hold at sign-off (T38). Hold on reg_clk, whose setup has most of its 4 ns to spare, is
-# therefore repaired with 20 ps more uncertainty.
-set_clock_uncertainty -hold [expr {8 + 20}] [get_clocks reg_clk]
+# therefore repaired with 20 ps more uncertainty than the constraints give. The timer has no
+# query of a clock's uncertainty, so it is read back from the constraints as written out.
+write_sdc [file join $folder loaded.sdc]
+set channel [open [file join $folder loaded.sdc]]
+set found [regexp -line {^set_clock_uncertainty (?:-hold )?([0-9.]+) (?:\[get_clocks \{)?reg_clk\M} \
+  [read $channel] -> reg_clk_hold]
+close $channel
+if {!$found} {
+  error "eco: the constraints give reg_clk no hold uncertainty"
+}
+puts "eco: reg_clk hold uncertainty $reg_clk_hold ps in the constraints, repaired with 20 ps more"
+set_clock_uncertainty -hold [expr {$reg_clk_hold + 20}] [get_clocks reg_clk]
 
 proc read_routed_parasitics {spef} {
   global kit_corners
