@@ -28,50 +28,6 @@ set regions [clock_regions]
 
 if {$step eq "tree"} {
 
-proc add_clock_buffer {master name input_net x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block ${name}_out]
-  $output_net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  $inst setLocation [expr {int($x * 1000 - $width / 2)}] [expr {int($y * 1000 - $height / 2)}]
-  $inst setPlacementStatus PLACED
-  return $output_net
-}
-
-# Buffers in equal pieces of at most step microns along a path of points, the last one at the
-# path's end. The pieces are counted over the whole path, so that no buffer stands at a corner
-# just for the corner. Returns the last buffer's output net.
-proc add_clock_path {master name input_net points step} {
-  set lengths {}
-  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    lappend lengths [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  }
-  set total [tcl::mathop::+ {*}$lengths]
-  set pieces [expr {max(1, int(ceil($total / $step)))}]
-  set net $input_net
-  for {set piece 1} {$piece <= $pieces} {incr piece} {
-    set along [expr {$total * $piece / $pieces}]
-    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] length $lengths {
-      if {$along <= $length + 1e-6 || $to eq [lindex $points end]} {
-        break
-      }
-      set along [expr {$along - $length}]
-    }
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set share [expr {$length > 0 ? min(1.0, $along / $length) : 1.0}]
-    set net [add_clock_buffer $master ${name}_[expr {$piece - 1}] $net \
-      [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-  }
-  return $net
-}
-
 # Delay buffers in front of one input pin, placed beside it
 proc add_clock_delay {pin master count name} {
   set inst [$pin getInst]
@@ -79,7 +35,7 @@ proc add_clock_delay {pin master count name} {
   for {set index 0} {$index < $count} {incr index} {
     set net [$pin getNet]
     $pin disconnect
-    set output [add_clock_buffer $master ${name}_[clock_delay_serial] $net $x $y]
+    set output [add_placed_buffer $master ${name}_[clock_delay_serial] $net $x $y -clock]
     $pin connect $output
   }
 }
@@ -161,10 +117,10 @@ set trunk_y [expr {($strip_bottom + [$core yMax] / 1000.0) / 2.0}]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2000.0}]
 set port_y [expr {[[[lindex [$clock_net getBTerms] 0] getBBox] yMin] / 1000.0}]
 
-set root [add_clock_buffer $clock_trunk_buffer clock_root $clock_net [expr {$core_x + 3.0}] $port_y]
-set centre [add_clock_path $clock_trunk_buffer clock_trunk $root \
+set root [add_placed_buffer $clock_trunk_buffer clock_root $clock_net [expr {$core_x + 3.0}] $port_y -clock]
+set centre [lindex [add_buffer_path $clock_trunk_buffer clock_trunk $root \
   [list [list [expr {$core_x + 3.0}] $port_y] [list [expr {$core_x + 8.0}] $trunk_y] [list $centre_x $trunk_y]] \
-  $clock_trunk_step]
+  $clock_trunk_step -clock] end 2]
 # The centre buffer drives both branches and the walker's tap, about 50 fF.
 [[$centre getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $clock_hub_buffer]
 
@@ -178,14 +134,14 @@ foreach pair {{0 1} {2 3}} side {west east} {
   set first [pin_centre [lindex $slice_clocks [lindex $pair 0]]]
   set second [pin_centre [lindex $slice_clocks [lindex $pair 1]]]
   set split_x [expr {([lindex $first 0] + [lindex $second 0]) / 2.0}]
-  set split [add_clock_path $clock_trunk_buffer clock_${side}_branch $centre \
-    [list [list $centre_x $trunk_y] [list $split_x $trunk_y]] $clock_trunk_step]
+  set split [lindex [add_buffer_path $clock_trunk_buffer clock_${side}_branch $centre \
+    [list [list $centre_x $trunk_y] [list $split_x $trunk_y]] $clock_trunk_step -clock] end 2]
   dict set splits $side [list $split $split_x]
   foreach index $pair {
     set pin [lindex $slice_clocks $index]
     set slice [[$pin getInst] getName]
     lassign [pin_centre $pin] x y
-    $pin connect [add_clock_buffer $clock_trunk_buffer clock_${slice}_driver $split $x [expr {$y + 1.5}]]
+    $pin connect [add_placed_buffer $clock_trunk_buffer clock_${slice}_driver $split $x [expr {$y + 1.5}] -clock]
     dict set slice_drivers $slice [[$block findInst clock_${slice}_driver] findITerm A]
   }
 }
@@ -221,8 +177,8 @@ dict for {region iterms} $region_leaves {
     set start $centre
     set start_x $centre_x
   }
-  set tap [add_clock_path $clock_trunk_buffer clock_${region}_tap $start \
-    [list [list $start_x $trunk_y] [list $x $trunk_y] [list $x $y]] $clock_trunk_step]
+  set tap [lindex [add_buffer_path $clock_trunk_buffer clock_${region}_tap $start \
+    [list [list $start_x $trunk_y] [list $x $trunk_y] [list $x $y]] $clock_trunk_step -clock] end 2]
   foreach iterm $iterms {
     $iterm connect $tap
   }
@@ -304,55 +260,8 @@ foreach pin $sram_clocks {
   }
   lassign $where x y
   set name clock_sram_[regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
-  $pin connect [add_clock_buffer $clock_sram_buffer $name \
-    [[$nearest findITerm CLK] getNet] $x $y]
-}
-
-# Arrivals of the registers below each region's tap, found through the tree's buffers and
-# clock gates, and of each slice's registers as in clock_leaf_arrivals. A clock gate can
-# drive registers across the die, so grouping by place would mix the taps' delay chains.
-proc tap_leaf_arrivals {taps slice_delay} {
-  set block [ord::get_db_block]
-  set owner [dict create]
-  dict for {region net_name} $taps {
-    set queue [list [$block findNet $net_name]]
-    while {[llength $queue] > 0} {
-      set queue [lassign $queue net]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-          dict set owner [$inst getName] $region
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set arrivals [dict create]
-  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    set name [[sta::sta_to_db_inst [$pin instance]] getName]
-    if {[dict exists $owner $name]} {
-      dict lappend arrivals [dict get $owner $name] [pin_clock_arrival $pin]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "p2pc_slice"} {
-      set pin [get_pins [$inst getName]/clk]
-      dict set arrivals [$inst getName] [list [expr {[pin_clock_arrival $pin] + $slice_delay}]]
-    }
-  }
-  return $arrivals
+  $pin connect [add_placed_buffer $clock_sram_buffer $name \
+    [[$nearest findITerm CLK] getNet] $x $y -clock]
 }
 
 # Balance
@@ -367,7 +276,7 @@ proc tap_leaf_arrivals {taps slice_delay} {
 set gains [dict create]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   estimate_parasitics -placement
-  set arrivals [tap_leaf_arrivals $taps $slice_delay]
+  set arrivals [clock_leaf_arrivals $regions $slice_delay $taps]
   set means [dict map {branch values} $arrivals {mean_of $values}]
   if {$round == 0} {
     set target [tcl::mathfunc::max {*}[dict values $means]]

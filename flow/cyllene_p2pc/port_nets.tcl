@@ -1,4 +1,5 @@
-# Nets from a south pin straight into the slice above it
+# Buffers that the flow places itself: on the nets from a south pin into a slice, and along the
+# paths of the clock trunk and the reset tree
 
 # A top pin and its slice pin stand a few microns apart, with only the band of port-buffer rows
 # between them. Each such net gets one buffer in that band as its port buffer, which repair
@@ -102,4 +103,84 @@ proc direct_port_nets {master_name} {
     incr added
   }
   puts "ports: $kept nets from a pin to a slice with a buffer in the band, $added buffers added, $removed other buffers taken off"
+}
+
+# Buffer centred on x, y (um), driving a new net named after it; returns that net. The flags
+# -clock (a clock net) and -dont_touch (kept from repair) apply to the buffer.
+proc add_placed_buffer {master name input_net x y args} {
+  foreach flag $args {
+    if {$flag ni {-clock -dont_touch}} {
+      error "add_placed_buffer: no flag $flag"
+    }
+  }
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
+  if {"-clock" in $args} {
+    $output_net setSigType CLOCK
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  $inst setLocation [expr {int($x * 1000 - [[$inst getMaster] getWidth] / 2)}] \
+    [expr {int($y * 1000 - [[$inst getMaster] getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  if {"-dont_touch" in $args} {
+    $inst setDoNotTouch 1
+  }
+  return $output_net
+}
+
+# Buffers at most step microns apart along a path of points; returns x, y and output net of
+# each. The pieces are counted over the whole path, with the last buffer at its end, so that
+# no buffer stands at a corner just for the corner. With -corners the first buffer stands at
+# the first point and each segment is cut on its own, which puts a buffer at every corner.
+# Other flags go to add_placed_buffer.
+proc add_buffer_path {master name input_net points step args} {
+  set flags [lsearch -all -inline -not -exact $args -corners]
+  set net $input_net
+  set taps {}
+  if {"-corners" in $args} {
+    lassign [lindex $points 0] x y
+    set net [add_placed_buffer $master ${name}_0 $net $x $y {*}$flags]
+    lappend taps [list $x $y $net]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set pieces [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $step))}]
+      for {set piece 1} {$piece <= $pieces} {incr piece} {
+        set share [expr {double($piece) / $pieces}]
+        set x [expr {$x0 + $share * ($x1 - $x0)}]
+        set y [expr {$y0 + $share * ($y1 - $y0)}]
+        set net [add_placed_buffer $master ${name}_[llength $taps] $net $x $y {*}$flags]
+        lappend taps [list $x $y $net]
+      }
+    }
+    return $taps
+  }
+
+  set lengths {}
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    lappend lengths [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set total [tcl::mathop::+ {*}$lengths]
+  set pieces [expr {max(1, int(ceil($total / $step)))}]
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set along [expr {$total * $piece / $pieces}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] length $lengths {
+      if {$along <= $length + 1e-6 || $to eq [lindex $points end]} {
+        break
+      }
+      set along [expr {$along - $length}]
+    }
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set share [expr {$length > 0 ? min(1.0, $along / $length) : 1.0}]
+    set x [expr {$x0 + $share * ($x1 - $x0)}]
+    set y [expr {$y0 + $share * ($y1 - $y0)}]
+    set net [add_placed_buffer $master ${name}_[llength $taps] $net $x $y {*}$flags]
+    lappend taps [list $x $y $net]
+  }
+  return $taps
 }

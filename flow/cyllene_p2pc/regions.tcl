@@ -120,20 +120,58 @@ proc pin_clock_arrival {pin} {
   return [expr {($late + $early) / 2.0}]
 }
 
-# Arrivals of the clk leaves: for each region the flop clock pins, for each slice the
-# arrival at its clock pin plus its insertion delay, so both count to the registers.
-proc clock_leaf_arrivals {regions slice_delay} {
+# Arrivals of the clk leaves: for each region the flop clock pins, for each slice the arrival
+# at its clock pin plus its insertion delay, so both count to the registers. A flop belongs
+# to the region that it stands in, or, where the taps of the regions are given, to the tap
+# that reaches it through the tree's buffers and clock gates. A clock gate can drive
+# registers across the die, so grouping by place would mix the taps' delay chains.
+proc clock_leaf_arrivals {regions slice_delay {taps {}}} {
+  set block [ord::get_db_block]
+  set owner [dict create]
+  dict for {region net_name} $taps {
+    set queue [list [$block findNet $net_name]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          dict set owner [$inst getName] $region
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+
   set arrivals [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set box [$inst getBBox]
-    set region [region_of $regions [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[dict size $taps] > 0} {
+      if {![dict exists $owner [$inst getName]]} {
+        continue
+      }
+      set region [dict get $owner [$inst getName]]
+    } else {
+      set box [$inst getBBox]
+      set region [region_of $regions [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
     dict lappend arrivals $region [pin_clock_arrival $pin]
   }
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "p2pc_slice"} {
       set pin [get_pins [$inst getName]/clk]
       dict set arrivals [$inst getName] [list [expr {[pin_clock_arrival $pin] + $slice_delay}]]

@@ -6,43 +6,6 @@
 # that the constraints give it (top layout run T18). It is built here like the clock trunk:
 # large buffers a step apart from the pin up into the north strip and along it, a path of them
 # from the strip down to each group of sinks, and repair keeps off these nets.
-proc add_signal_buffer {master name input_net x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block ${name}_out]
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  $inst setLocation [expr {int($x * 1000 - [[$inst getMaster] getWidth] / 2)}] \
-    [expr {int($y * 1000 - [[$inst getMaster] getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
-  return $output_net
-}
-
-# Buffers at most step microns apart along a path of points, the first at the first point;
-# returns the list of x, y and output net of each
-proc add_signal_path {master name input_net points step} {
-  set net $input_net
-  set taps {}
-  lassign [lindex $points 0] x y
-  set net [add_signal_buffer $master ${name}_0 $net $x $y]
-  lappend taps [list $x $y $net]
-  set count 1
-  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set pieces [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $step))}]
-    for {set piece 1} {$piece <= $pieces} {incr piece} {
-      set share [expr {double($piece) / $pieces}]
-      set x [expr {$x0 + $share * ($x1 - $x0)}]
-      set y [expr {$y0 + $share * ($y1 - $y0)}]
-      set net [add_signal_buffer $master ${name}_$count $net $x $y]
-      lappend taps [list $x $y $net]
-      incr count
-    }
-  }
-  return $taps
-}
 
 # Pins that a net reaches through plain buffers, which are taken out on the way
 proc sinks_through_buffers {net} {
@@ -105,8 +68,8 @@ proc reset_tree {port master step group_reach} {
   foreach iterm $sinks {
     $iterm disconnect
   }
-  set trunk [add_signal_path $master reset_trunk $port_net \
-    [list [list $pin_x $pin_y] [list $pin_x $trunk_y] [list $east $trunk_y]] $step]
+  set trunk [add_buffer_path $master reset_trunk $port_net \
+    [list [list $pin_x $pin_y] [list $pin_x $trunk_y] [list $east $trunk_y]] $step -corners -dont_touch]
 
   # each group from the trunk buffer nearest above it, down a path of its own
   set index 0
@@ -124,8 +87,8 @@ proc reset_tree {port master step group_reach} {
     }
     lassign $nearest tap_x tap_y net
     if {abs($tap_y - $y) + abs($tap_x - $x) > $step} {
-      set path [add_signal_path $master reset_branch_$index $net \
-        [list [list $x $tap_y] [list $x [expr {$y + 2.0}]]] $step]
+      set path [add_buffer_path $master reset_branch_$index $net \
+        [list [list $x $tap_y] [list $x [expr {$y + 2.0}]]] $step -corners -dont_touch]
       lappend branch_nets {*}[lmap tap $path {lindex $tap 2}]
       set net [lindex $path end 2]
     }
