@@ -6,9 +6,10 @@ proc bump_count {span pitch edge} {
 }
 
 # The array is centred on the die, VDD and VSS alternating in both directions. Each bump
-# feeds its net's M9 strap under its pad at three points along the strap, because a pad
-# contacts the strap over its whole width.
-proc bump_sources {file pitch edge pad} {
+# feeds its net's M9 strap under its pad at three points along the strap, at the centre and
+# feed_share of the pad's width above and below, because a pad contacts the strap over its
+# whole width.
+proc bump_sources {file pitch edge pad feed_share} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set columns [bump_count [expr {[$die dx] / 1000.0}] $pitch $edge]
@@ -50,7 +51,7 @@ proc bump_sources {file pitch edge pad} {
       if {$strap eq ""} {
         error "bump $column, $row ($net_name at $x, $y) has no M9 strap of its net under its pad"
       }
-      foreach offset [list [expr {-$pad * $::bump_feed_share}] 0.0 [expr {$pad * $::bump_feed_share}]] {
+      foreach offset [list [expr {-$pad * $feed_share}] 0.0 [expr {$pad * $feed_share}]] {
         lappend points($net_name) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
       }
     }

@@ -115,7 +115,7 @@ global_connect
 write_db [file join $folder $design.odb]
 write_def [file join $folder $design.def]
 write_verilog -remove_cells $filler_masters [file join $folder $design.v]
-bump_sources [file join $folder power_sources.toml] $bump_pitch $bump_edge $bump_pad
+bump_sources [file join $folder power_sources.toml] $bump_pitch $bump_edge $bump_pad $bump_feed_share
 
 # Timing at SS on extracted parasitics
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
