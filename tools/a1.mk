@@ -9,8 +9,14 @@ A1_SLICE := $(SLICE_DIR)/a1
 A1_TOP := $(TOP_DIR)/a1
 
 # patched RTL
-# A patch that does not apply cleanly stops the build, and no backup or reject files are left.
-$(A1_RTL_DIR)/.patched: $(RTL_FILES) $(A1_PATCHES)
+# The copy follows a content stamp of the RTL files, their list and the patches. make takes the
+# list when it starts, so a file added during a run can be older than the copy; the next run's
+# stamp holds its name and makes the copy again. A patch that does not apply cleanly stops the
+# build, and no backup or reject files are left.
+$(A1_DIR)/rtl.sha: $(RTL_FILES) $(A1_PATCHES) FORCE
+	$(content_stamp)
+
+$(A1_RTL_DIR)/.patched: $(A1_DIR)/rtl.sha
 	rm -rf $(A1_RTL_DIR)
 	mkdir -p $(A1_RTL_DIR)
 	cp $(RTL_FILES) $(A1_RTL_DIR)/
