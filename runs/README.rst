@@ -544,6 +544,54 @@ Hand-off
 20: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order and the spare
 map, with a manifest, under ``build/handoff``. Nothing of it is committed.
 
+Flow script clean-ups on 6983f12
+--------------------------------
+
+Five clean-ups of the layout scripts and the A1 make include, each its own commit, were rebuilt from the released
+build folder (L15, T40 and both A1 databases) on THREADS=4 and TOP_THREADS=4, one layout build at a time, with the
+synthesized netlists kept. Each rebuild ran the stages whose content stamp changed, and its DEFs were compared with
+``cmp`` against the released ones: slice routed, top routed, top ECO, slice A1 and top A1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - stages rebuilt
+     - time (s)
+     - DEFs
+   * - one procedure routes chosen nets again (common routing file, both ECOs, both A1 ECOs, top violation reroute)
+     - slice from the floorplan, top from the floorplan through the ECO, both A1 ECOs
+     - 454
+     - all five equal
+   * - top ECO reads reg_clk's hold uncertainty from the constraints
+     - top ECO, top A1
+     - 62
+     - all five equal
+   * - one buffer-placing pair for the clock trunk and the rst_n tree, one leaf-arrival procedure
+     - top from placement through the ECO, top A1
+     - 204
+     - all five equal
+   * - bump feed share passed as an argument
+     - top floorplan (same database, so placement to clock kept) and route; ECO stamp unchanged
+     - 67
+     - all five equal, power sources file equal
+   * - A1 patched RTL copy on a content stamp
+     - patched RTL copy only
+     - under 1
+     - copy equal to the released one (``diff -r``)
+
+At the last commit every layout stamp was removed and both levels were rebuilt from the floorplan through the ECO,
+with both A1 ECOs, in 392 s. All five DEFs were byte for byte the released ones, as were the stage summaries
+(top ECO: ``wns_ns 0.0141``, ``hold_ns 0.0091``, ``router_violations 0``). The slice, recorded at 6 threads,
+came out the same at 4.
+
+The slice's ECO, which is not part of the release flow, was run on L15 once with the script before the change and
+once after it, and gave the same DEF. The top route's reroute of violation nets did not run, because the
+detailed route of T40 ends with 0 violations, so that branch of the new procedure is exercised only through the
+ECOs. With the old A1 rule an RTL file added with a date older than the copy was left out
+(``Nothing to be done for 'a1-rtl'``). With the stamp the copy was made again with it, and again without it once
+it was removed, while a date-only change of an RTL file and a patch made nothing.
+
 CI on 4d028cb
 -------------
 
