@@ -713,14 +713,62 @@ bump centres run from x = 22.54 to 702.54 um and from y = 25.26 to 265.26 um. Si
 three points on its M9 strap, at the pad's centre and 6 um above and below it. A different bump pattern changes
 the top's IR drop, which would have to be analysed again.
 
-The first-cut estimate was 257 mW for the die, about 6 mA for each ``VDD`` bump (the Cyllene-P2PC design plan,
-Power grid). Sign-off run 24 measured 357.3 mW on the workload at TT with the slices' own power. At 0.7 V that is
-about 510 mA, or about 8.1 mA for each of the 63 ``VDD`` bumps on average. No figure for single bumps is
-reported.
+The figures below are those of sustained traffic: sign-off takes power over the workload's sustained phase, 2,100
+cycles in which every one of the eight lanes is offered a header each cycle, with requesters spread evenly and
+about 95% of the checked headers hitting (4.3% walked). The window contains the 1,500-cycle throughput window.
+Power is at TT with activity from a simulation without cell delays, so glitch power is left out. Every SRAM
+counts twice over, with the energy that its model gives its clock pin at every edge and with the specification's
+figure added on top (3.5 mW per 64x256, 6 mW per 256x256 and 5 mW per 2048x39), so all power and IR figures
+here are estimates that lean high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - power (mW)
+     - slice
+     - top level
+     - note
+   * - clock network
+     - 7.1
+     - 5.4
+     - the top's own, without the slices
+   * - sequential cells
+     - 12.9
+     - 4.3
+     -
+   * - combinational cells
+     - 4.9
+     - 2.3
+     -
+   * - SRAMs
+     - 59.5
+     - 57.6
+     - slice 28.0 and top 34.0 of it from the specification's figures, the rest from the models
+   * - slices
+     -
+     - 337.6
+     - 4 x 84.4
+   * - total
+     - 84.4
+     - 407.1
+     - leakage, 1.2 and 1.0, is counted within the rows above
+   * - total of the whole workload run, release 1.0
+     - 73.3
+     - 357.3
+     - mostly idle: the sustained traffic filled about 3,000 of its 24,096 cycles
+
+The slice's figures are those of sign-off run 27 and the top's of run 28 (layouts L15 and T40). Stepping A1 draws
+84.3 mW a slice and the same at the top within 0.1% (runs 29 and 30). At 0.7 V the die draws 582 mA, 9.2 mA
+for each of the 63 ``VDD`` bumps on average. The bump currents of the top's static IR analysis (``make
+bump-currents``) range from 1.1 to 14.5 mA on ``VDD`` and from 2.2 to 14.1 mA on ``VSS``. The ``VDD`` bumps of the
+column at x = 584 um, over the channel between slices 2 and 3, carry the most (14.0 to 14.5 mA), and those over
+the walker column and at the die's corners the least. The first-cut estimate was 257 mW for the die, about 6 mA a bump (the Cyllene-P2PC design plan, Power
+grid).
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add: 1% in the slice
-from its M6 pins to the rails, and 2% at the top from the bumps to the slices' M6 pins. SRAM power is taken as
-3.5 mW per 64x256, 6 mW per 256x256 and 5 mW per 2048x39.
+from its M6 pins to the rails, and 2% at the top from the bumps to the slices' M6 pins. Both levels stay within
+their shares at the sustained power, so the grid is the one of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -728,20 +776,20 @@ from its M6 pins to the rails, and 2% at the top from the bumps to the slices' M
 
    * - level
      - limit
-     - measured
+     - measured at the sustained power
      - run
    * - slice
      - 1%
-     - 0.37% (2.6 mV)
-     - sign-off run 23 (L15)
+     - 0.39% on ``VDD`` (2.8 mV), 0.35% on ``VSS``; 0.37% in release 1.0
+     - sign-off run 27 (L15)
    * - top
      - 2%
-     - 1.32% on ``VSS``, 1.17% on ``VDD``
-     - sign-off run 24 (T40)
+     - 1.52% on ``VSS`` (10.6 mV), 1.34% on ``VDD``; 1.32% in release 1.0
+     - sign-off run 28 (T40)
    * - sum
      - 3%
-     - 1.69% (0.37% + 1.32%)
-     - runs 23 and 24
+     - 1.91% (0.39% + 1.52%)
+     - runs 27 and 28
 
 
 Test

@@ -592,6 +592,75 @@ ECOs. With the old A1 rule an RTL file added with a date older than the copy was
 (``Nothing to be done for 'a1-rtl'``). With the stamp the copy was made again with it, and again without it once
 it was removed, while a date-only change of an RTL file and a patch made nothing.
 
+Runs 27 to 30: power of sustained traffic
+-----------------------------------------
+
+Release 1.0 took power over the whole workload run, 24,096 cycles, of which the sustained traffic filled only
+about 3,000; the rest was table programming, the warm-up and the quiet tail after the invalidation (``hdr0_valid``
+high 16.7% of the time, each SRAM's ``ce_in`` about 7%). The workload now prints ``FIGURE sustained_start_ns``
+and ``FIGURE sustained_end_ns`` around 2,100 cycles that contain its 1,500-cycle throughput window, and every
+cycle between them is checked to have all eight lanes offering a header (93b11f3). The four configurations take
+power from that window. In a scratch copy that let the lanes withdraw 1% of their offers from the window's start,
+the workload failed with ``sustained traffic: lanes 00001000 offered no header at cycle 18974`` and three more.
+In the RTL run the window holds 13,588 checked verdicts, 4.30% of them walked.
+
+Run 27 is a whole sign-off of the slice on L15 with ``--record``: SIGNOFF PASS, 28 checks, setup +17.7 ps,
+hold +8.1 ps, mutants 29 of 30 and 16 of 20 by the design file's runs. Run 28 is ``--only bench,power,ir
+--record`` on the top's T40, with run 27's slice. Run 29 is a whole sign-off of the A1 slice with ``--record``:
+SIGNOFF PASS, 29 checks, setup +17.2 ps, hold +8.1 ps. Run 30 is ``--only bench,power,ir --record`` on the A1
+top with run 29's slice.
+
+A first ``--only bench,power,ir`` run of the A1 slice gave the same 84.3 mW, but its report lists no GDS, since
+none of its checks reads one, and the A1 top, which finds each block's own run by its GDS, then counted the slices
+with their Liberty alone. That top run was stopped, and the whole run 29 took the slice's place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - power (mW)
+     - clock, sequential, combinational, SRAMs (mW)
+     - IR drop
+     - release 1.0, whole run
+   * - 27
+     - slice A0
+     - 84.39
+     - 7.08, 12.90, 4.87, 59.55
+     - 0.394% VDD (2.76 mV), 0.351% VSS, against 1%
+     - 73.30 mW, 0.368%
+   * - 28
+     - top A0
+     - 407.14
+     - 5.37, 4.34, 2.26, 57.6 and 4 x 84.39 in the slices
+     - 1.521% VSS (10.6 mV at ``u_slice0``), 1.337% VDD, against 2%
+     - 357.28 mW, 1.320%
+   * - 29
+     - slice A1
+     - 84.31
+     - 7.05, 12.84, 4.89, 59.53
+     - 0.393% VDD, 0.351% VSS
+     - 73.32 mW, 0.368%
+   * - 30
+     - top A1
+     - 406.80
+     - 5.36, 4.33, 2.28, 57.6 and 4 x 84.31 in the slices
+     - 1.520% VSS, 1.336% VDD
+     - 357.32 mW, 1.321%
+
+Leakage (1.21 mW in the slice, 0.97 mW in the top's own cells) is counted within the rows. The slice's SRAM
+power is 28.0 mW from the specification's 3.5 mW a macro, which the limits add, and 31.5 mW from the model's
+clock-pin energy; the top's is 34.0 and 23.6 mW. Both levels stay within their IR shares, and the sum of the
+worst drops is 1.91% against 3%, so the grid was not changed. The worst points are where they were in release
+1.0: at the pins of slice 0 (``VSS``, at 80.4, 118.4 um) and slice 2 (``VDD``, at 514.1, 119.0 um) at the top, and
+at two hold buffers at x = 35.5 um, y = 88 um in the slice.
+
+``make bump-currents`` on run 28 gives 581.6 mA on each net, 9.23 mA a bump on average, from 1.14 to 14.53 mA on
+``VDD`` and from 2.20 to 14.09 mA on ``VSS``; the bumps of the column over the channel between slices 2 and 3
+carry the most. The script sums the segment currents that leave each feed node, and the bumps of each net add up
+to the supply current of the run's power. Given the ``VDD`` and ``VSS`` feed points swapped it finds 0 mA and
+fails (``make bump-currents-fails``).
+
 CI on 4d028cb
 -------------
 
