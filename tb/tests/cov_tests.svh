@@ -1261,3 +1261,225 @@
     wait_quiet(40000);
     check_counters(8'h40);
   endtask
+
+  // ------------------------------------------------------------------
+  // lane priority after reset
+  // ------------------------------------------------------------------
+
+  // Both ports of every slice offer a hit of one bank, accepted at the same edge, so that the two lanes ask
+  // for the bank in the same cycle and the winner's verdict leaves a cycle before the loser's. The rounds
+  // run in every bank, with a core reset after the first, so that in A1 the priority that the first round
+  // passed to lane 1 must be back at lane 0.
+  task automatic lane_round(int round, inout bit turn[BANKS]);
+    for (int b = 0; b < BANKS; b++) begin
+      int          i;
+      logic [1:0]  expected;
+      bit          next_turn;
+      int          waited;
+      i = stim.incast_hot(b, 0);
+      expected = lane_grant(model.stepping, turn[b], 2'b11, 1'b0, next_turn);
+      turn[b] = next_turn;
+      for (int p = 0; p < 8; p++) begin
+        send(p, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, 2), 0, 4, p % 2));
+      end
+      waited = 0;
+      while (!senders_empty() || model.inflight_count() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited == 200) begin
+          model.fail($sformatf("lane round %0d bank %0d: verdicts did not come", round, b));
+          return;
+        end
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        int first;
+        first = expected[1] ? 2 * slice + 1 : 2 * slice;
+        if (accepted_at[2 * slice] != accepted_at[2 * slice + 1]) begin
+          model.fail($sformatf("testbench: the hits of slice %0d were accepted at edges %0d and %0d", slice,
+                               accepted_at[2 * slice], accepted_at[2 * slice + 1]));
+        end else if (verdict_at[first] >= verdict_at[first ^ 1]) begin
+          model.fail($sformatf("lane round %0d, bank %0d of slice %0d: verdict of port %0d at %0d, of port %0d at %0d, expected port %0d first",
+                               round, b, slice, first, verdict_at[first], first ^ 1, verdict_at[first ^ 1], first));
+        end
+      end
+      wait_quiet();
+    end
+  endtask
+
+  // Each port warms the pages alone, so that no lane asks together with the other before the rounds.
+  task automatic lane_warm();
+    for (int p = 0; p < 8; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int i;
+        i = stim.incast_hot(b, 0);
+        send(p, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, 2), 0, 4, 0));
+      end
+      wait_quiet();
+    end
+  endtask
+
+  // tables of the given hot requesters alone, which keeps the register-port time of a short test down
+  task automatic start_hot(int indices[$]);
+    foreach (indices[k]) begin
+      plan_hot_one(indices[k]);
+    end
+    program_tables();
+    set_enable(1);
+  endtask
+
+  function automatic void bank_heads(output int indices[$]);
+    indices.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      indices.push_back(stim.incast_hot(b, 0));
+    end
+  endfunction
+
+  task automatic test_cov_lane_reset();
+    bit turn[BANKS];
+    int indices[$];
+    bank_heads(indices);
+    start_hot(indices);
+    turn = '{default: 0};
+    lane_warm();
+    lane_round(0, turn);
+
+    core_reset_pulse(core_reset_min_cycles());
+    wait_cycles(10);
+    set_enable(1);
+    turn = '{default: 0};
+    lane_warm();
+    lane_round(1, turn);
+    lane_round(2, turn);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // fills that wait in their queue entry
+  // ------------------------------------------------------------------
+
+  // Three hot requesters of one bank miss on slice 0's port 0, one header each, and take entries 0, 1 and 2 of
+  // a quiet queue. A stream of hits of a fourth keeps the bank busy, so the first fill holds the engine and the
+  // other two wait in their entries. Each missed page lies in the set of the probe page, page 0 or the last
+  // page, where no requester has a range. A range that an entry did not take from its own fill, such as the
+  // all-zeros or all-ones value of flops that were never written, covers one of the probes.
+  task automatic entry_fill_round(int b, int offset, logic [PAGE_W-1:0] probe_page);
+    int stream;
+    stream = stim.incast_hot(b, 0);
+    for (int j = 1; j < 4; j++) begin
+      int i;
+      i = stim.incast_hot(b, j);
+      send(0, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, offset), 0, 4, 0));
+    end
+    for (int n = 0; n < 150; n++) begin
+      send(0, stim.checked_header(stim.hot_requester(stream), stim.hot_page(stream, n % 4), 0, 4, n % 2));
+    end
+    wait_quiet();
+    for (int j = 1; j < 4; j++) begin
+      int i;
+      i = stim.incast_hot(b, j);
+      send(1, stim.checked_header(stim.hot_requester(i), probe_page, 0, 4, 0));
+      send(1, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, offset), 0, 4, 1));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_cov_fill_entries();
+    int indices[$];
+    int stream;
+    for (int j = 0; j < 4; j++) begin
+      indices.push_back(stim.incast_hot(1, j));
+    end
+    start_hot(indices);
+    retire_min = 1;
+    retire_max = 4;
+    stream = indices[0];
+    for (int k = 0; k < 4; k++) begin
+      send(0, stim.checked_header(stim.hot_requester(stream), stim.hot_page(stream, k), 0, 4, 0));
+    end
+    wait_quiet();
+    entry_fill_round(1, 12'h7F, TOP_PAGE);
+    entry_fill_round(1, 12'h40, '0);
+    check_counters(8'h03);
+  endtask
+
+  // ------------------------------------------------------------------
+  // fills in idle bank cycles
+  // ------------------------------------------------------------------
+
+  // Port 0 streams hits of one requester into a bank with one idle cycle in every period, and port 1 sends a
+  // miss of another requester of that bank just before. The fill then finds idle cycles for its read and its
+  // write, and only the replay of the missed header takes a cycle that lane 0 asks for. Each lost cycle delays
+  // the stream's verdicts by one until the next idle cycle, so the rises of the stream's latency count them.
+  task automatic fill_idle_round(int b, int period);
+    int stream;
+    int miss;
+    int lost;
+    int previous;
+    int smallest;
+    stream = stim.incast_hot(b, 0);
+    miss = stim.incast_hot(b, 1);
+    accept_log[0].delete();
+    verdict_log[0].delete();
+    accept_logging = 1;
+    log_verdicts = 1;
+    send(1, stim.checked_header(stim.hot_requester(miss), stim.fresh_hot_page(miss), 0, 4, 0));
+    for (int n = 0; n < 120; n++) begin
+      int gap;
+      gap = n % (period - 1) == 0 ? 1 : 0;
+      if (n == 0) begin
+        gap = 4;
+      end
+      send(0, stim.checked_header(stim.hot_requester(stream), stim.hot_page(stream, n % 4), 0, 4, n % 2), gap);
+    end
+    wait_quiet();
+    accept_logging = 0;
+    log_verdicts = 0;
+
+    if (accept_log[0].size() != 120 || verdict_log[0].size() != 120) begin
+      model.fail($sformatf("testbench: %0d headers and %0d verdicts logged on port 0", accept_log[0].size(),
+                           verdict_log[0].size()));
+      return;
+    end
+    smallest = int'(verdict_log[0][0] - accept_log[0][0]);
+    foreach (accept_log[0][n]) begin
+      if (int'(verdict_log[0][n] - accept_log[0][n]) < smallest) begin
+        smallest = int'(verdict_log[0][n] - accept_log[0][n]);
+      end
+    end
+    lost = 0;
+    previous = smallest;
+    foreach (accept_log[0][n]) begin
+      int latency;
+      latency = int'(verdict_log[0][n] - accept_log[0][n]);
+      if (latency > previous) begin
+        lost += latency - previous;
+      end
+      previous = latency;
+    end
+    $display("fill in bank %0d beside hits with an idle cycle in %0d: lane 0 lost %0d cycles", b, period, lost);
+    if (lost > 1) begin
+      model.fail($sformatf("fill in bank %0d beside hits with an idle cycle in every %0d: lane 0 lost %0d bank cycles, expected at most the replay's one",
+                           b, period, lost));
+    end
+  endtask
+
+  task automatic test_cov_fill_idle();
+    int indices[$];
+    for (int b = 0; b < BANKS; b++) begin
+      indices.push_back(stim.incast_hot(b, 0));
+      indices.push_back(stim.incast_hot(b, 1));
+    end
+    start_hot(indices);
+    retire_min = 1;
+    retire_max = 4;
+    for (int b = 0; b < BANKS; b++) begin
+      int stream;
+      stream = stim.incast_hot(b, 0);
+      for (int k = 0; k < 4; k++) begin
+        send(0, stim.checked_header(stim.hot_requester(stream), stim.hot_page(stream, k), 0, 4, 0));
+      end
+      wait_quiet();
+      fill_idle_round(b, 8);
+      fill_idle_round(b, 5);
+    end
+  endtask
