@@ -537,6 +537,60 @@ equivalent at the ports, by reasoning, not by a proof in the project:
   model check of a hand copy of that logic found ``fence_done`` equal; it is not part of the project.
 - top 99 (the pseudo-LRU reset value inverted), shown equivalent before.
 
+Mutants of the A1 slice
+-----------------------
+
+The A1 slice draws its mutants from the patched RTL, so its draw is not A0's. ``--only mutants`` of the A1
+configuration on 6983f12 caught 27 of 30 over all modules and 17 of 20 in control logic. Beside the known
+survivors 0, 98 and 105, three had neither a catching test nor an argument:
+
+- 13, the clock pin of the fill gate of miss-queue entry 2 stuck at 1. The entry never latches a granted fill that
+  has to wait for its bank's engine, and the engine later caches the entry's stale payload as a range of the
+  entry's requester.
+- 15, the reset term of the lane priority's next state in bank 2 stuck, so that ``rst_n`` no longer returns the
+  priority to lane 0.
+- 97, ``fill_write_now`` of bank 2 never taken in an idle cycle, so that every fill write waits for the forced one
+  and takes a bank cycle from the lanes.
+
+Three directed tests now catch them, each checked against the interface specification alone:
+
+- ``cov_fill_entries``: three requesters of bank 1 miss on port 0 into entries 0 to 2 of a quiet queue while a
+  stream of hits keeps the bank busy, so two of the fills wait in their entries. Each missed page shares its set
+  with page 0 or the last page, where no requester has a range, and probes of those pages must resolve
+  ``DEC_NO_RANGE``. It catches 13 (``requester 100d pages fffffffffffff-fffffffffffff read: got DIRECT peer 7
+  walked 0, expected NO_RANGE``). The stuck entry keeps its power-up value, all ones in the mutant runs, and the
+  probe of page 0 covers an all-zeros start. A power-up value that covers neither probe page would go unseen.
+- ``cov_lane_reset``: both ports of every slice offer a hit of one bank at the same edge, in every bank, once
+  before a core reset and twice after it, and the verdict of the winning lane leaves first. After the reset lane
+  0 must win, and in A1 lane 1 in the round after. It catches 15 (``lane round 1, bank 2 of slice 0: verdict of
+  port 0 at 29633, of port 1 at 29632, expected port 0 first``).
+- ``cov_fill_idle``: port 0 streams hits into a bank with an idle cycle in every 8, then every 5, while a miss of
+  another requester of that bank is filled. A fill waits for bank cycles that no lane takes (interface
+  specification, Performance), so lane 0 may lose only the cycle of the replay. The lost cycles are counted from
+  the rises of the stream's latency. Without a mutant each round at A1 loses one. It catches 97 (``fill in bank 2
+  beside hits with an idle cycle in every 8: lane 0 lost 3 bank cycles, expected at most the replay's one``).
+
+The three tests add about 4 s to the bench. The mutant figures below come from ``--only bench,mutants,coverage`` on
+commit 71725a5, one run for each configuration, the top's with ``-D feed_points=signoff/no_feed_points.toml``. Bench
+and coverage (100% of lines and branches) passed in each. The bench's runs took 47 s in all at either slice stepping
+and 50 s at the top, and the top's mutant check took 1,548 s at four cores. The figures before are those of the A1
+run above and, for A0 and the top, those of the runs after ceb8540, which were not repeated.
+
+==============  ===========  ===========  ===========  ===========  ====================
+configuration   all before   all after    control      control      survivors after
+                                          before       after
+==============  ===========  ===========  ===========  ===========  ====================
+slice A1        27 of 30     29 of 30     17 of 20     18 of 20     0; control 98, 105
+slice A0        29 of 30     29 of 30     18 of 20     18 of 20     0; control 98, 105
+top A0          30 of 30     30 of 30     19 of 20     19 of 20     control 99
+==============  ===========  ===========  ===========  ===========  ====================
+
+The A0 draw holds the same mutants 13 and 97, which A0's bench caught before these tests: 13 by ``fence_fill_race``
+(``requester 2348 ... got DIRECT peer 0 walked 1, expected DIRECT peer 0 walked 0``) and 97 by the workload (``slice
+throughput 1.689 headers a cycle, the specification asks at least 1.7``). In A1 both runs pass with them, so the A1
+draw needed tests of its own. A0's mutant 15 is another change of its own next-state logic and is caught by
+``a1_incast``. The survivors left in both steppings are the ones argued above.
+
 Hand-off
 --------
 
