@@ -571,7 +571,7 @@ Three directed tests now catch them, each checked against the interface specific
   beside hits with an idle cycle in every 8: lane 0 lost 3 bank cycles, expected at most the replay's one``).
 
 The three tests add about 4 s to the bench. The mutant figures below come from ``--only bench,mutants,coverage`` on
-commit 71725a5, one run for each configuration, the top's with ``-D feed_points=signoff/no_feed_points.toml``. Bench
+the tests of b81de50 (on a tree of 6983f12 with them), one run for each configuration, the top's with ``-D feed_points=signoff/no_feed_points.toml``. Bench
 and coverage (100% of lines and branches) passed in each. The bench's runs took 47 s in all at either slice stepping
 and 50 s at the top, and the top's mutant check took 1,548 s at four cores. The figures before are those of the A1
 run above and, for A0 and the top, those of the runs after ceb8540, which were not repeated.
