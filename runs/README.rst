@@ -634,6 +634,12 @@ synthesized netlists kept. Each rebuild ran the stages whose content stamp chang
      - under 1
      - copy equal to the released one (``diff -r``)
 
+The sign-off configurations of A1 now include the tables that they share with A0 from ``signoff/p2pc_slice.common.toml``
+and ``signoff/cyllene_p2pc.common.toml`` (ff0c9ef). Each of the four configurations, with its includes merged
+and its variables put in, was compared key by key with the same merge before the change, and all four were
+equal; the same comparison reports a difference when one mode's name is changed in a shared file. Runs 27 to 30
+and the release runs read the new files.
+
 At the last commit every layout stamp was removed and both levels were rebuilt from the floorplan through the ECO,
 with both A1 ECOs, in 392 s. All five DEFs were byte for byte the released ones, as were the stage summaries
 (top ECO: ``wns_ns 0.0141``, ``hold_ns 0.0091``, ``router_violations 0``). The slice, recorded at 6 threads,
