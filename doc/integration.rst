@@ -12,7 +12,7 @@ own abstract, timing views and GDS.
 The behaviour at the ports is specified in the Cyllene-P2PC interface, and the reasons for the floorplan,
 clocking and budgets are in the Cyllene-P2PC design plan. Unless a table says otherwise, geometry in this guide
 is read from the databases that ``make handoff`` reads at the time of writing: the top's final DEF of top layout
-run T40 and the slice's routed DEF of slice layout run L15, the layouts of release 1.0. The table of targets and
+run T40 and the slice's routed DEF of slice layout run L15, the layouts of releases 1.0 and 1.1. The table of targets and
 measured results in the project README is the table of record.
 
 
@@ -972,8 +972,9 @@ Status
 
 The README's table of targets against measured results is the table of record. The figures of this guide
 come from the databases that the release sign-off runs below judged: the slice's layout L15 and the top's layout
-T40, rebuilt from a clean checkout of release 1.0 (commit bb18afa) and judged with the release bars, under which
-an open item fails.
+T40, rebuilt from a clean checkout of release 1.1 (commit 532e141) and judged with the release bars, under which
+an open item fails. Release 1.1 has the layouts of release 1.0 and takes power over the workload's sustained
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -985,22 +986,22 @@ an open item fails.
      - run
    * - slice, A0
      - signed off
-     - SIGNOFF PASS with 28 checks, setup +17.7 ps and hold +8.1 ps over every mode and corner
-     - sign-off run 23, layout L15
+     - SIGNOFF PASS with 28 checks, setup +17.7 ps and hold +8.1 ps over every mode and corner, 84.4 mW
+     - sign-off run 31, layout L15
    * - slice, A1
      - signed off
      - SIGNOFF PASS with 29 checks, among them frozen, setup +17.2 ps and hold +8.1 ps
-     - sign-off run 25, ECO of L15
+     - sign-off run 33, ECO of L15
    * - top, A0
      - signed off
-     - SIGNOFF PASS with 29 checks, setup +7.3 ps and hold +3.1 ps over every mode and corner, port skew at most
-       14.3 ps
-     - sign-off run 24, layout T40 with L15
+     - SIGNOFF PASS with 29 checks, setup +7.3 ps and hold +3.1 ps over every mode and corner, port skew at
+       most 14.3 ps, 407.1 mW
+     - sign-off run 32, layout T40 with L15
    * - top, A1
      - signed off
      - SIGNOFF PASS with 30 checks, among them frozen and equivalence with the patched RTL, setup +7.3 ps and
        hold +3.1 ps
-     - sign-off run 26, ECO of T40 with the A1 slice
+     - sign-off run 34, ECO of T40 with the A1 slice
 
 Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T40 with L15).
 Nothing is open at sign-off. The project's own open items (the slice's placed timing aim, mutants without a

@@ -235,6 +235,70 @@ figures of the last whole sign-off run of each level, written by the sign-off co
      - +3.1
      - 48,513
      - 7,754
+   * - 27
+     - slice, L15, 93b11f3 (sustained power window)
+     - whole sign-off, recorded, SIGNOFF PASS
+     - +17.7
+     -
+     - +8.1
+     - 70,244
+     - 10,608
+   * - 28
+     - top, T40 with run 27's slice, 6624598
+     - bench, power and IR, recorded
+     -
+     -
+     -
+     - 48,513
+     - 7,754
+   * - 29
+     - slice A1, ECO of L15, 6624598
+     - whole sign-off, recorded, SIGNOFF PASS
+     - +17.2
+     -
+     - +8.1
+     - 70,244
+     - 10,608
+   * - 30
+     - top A1, ECO of T40 with run 29's slice, 6624598
+     - bench, power and IR, recorded
+     -
+     -
+     -
+     - 48,513
+     - 7,754
+   * - 31
+     - slice, L15 rebuilt, 532e141 (release 1.1)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +17.7
+     -
+     - +8.1
+     - 70,244
+     - 10,608
+   * - 32
+     - top, T40 rebuilt, 532e141 (release 1.1)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +7.3
+     -
+     - +3.1
+     - 48,513
+     - 7,754
+   * - 33
+     - slice A1, ECO of L15, 532e141 (release 1.1)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +17.2
+     -
+     - +8.1
+     - 70,244
+     - 10,608
+   * - 34
+     - top A1, ECO of T40, 532e141 (release 1.1)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +7.3
+     -
+     - +3.1
+     - 48,513
+     - 7,754
 
 Run 1 and 3: choice of BANKS
 ----------------------------
@@ -596,7 +660,9 @@ Hand-off
 
 ``make handoff`` built, in 3 minutes, every view of both steppings from the databases of runs 16, 17, 19 and
 20: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order and the spare
-map, with a manifest, under ``build/handoff``. Nothing of it is committed.
+map, with a manifest, under ``build/handoff``. In the clone of release 1.1, after runs 31 to 34, it built the same
+set from that clone's databases (L15, T40 and their A1 ECOs) in 2 minutes, without an error. Nothing of it is
+committed.
 
 Flow script clean-ups on 6983f12
 --------------------------------
@@ -720,6 +786,47 @@ at two hold buffers at x = 35.5 um, y = 88 um in the slice.
 carry the most. The script sums the segment currents that leave each feed node, and the bumps of each net add up
 to the supply current of the run's power. Given the ``VDD`` and ``VSS`` feed points swapped it finds 0 mA and
 fails (``make bump-currents-fails``).
+
+Runs 31 to 34: release 1.1
+--------------------------
+
+A first clean clone of 532e141 started ``make signoff RELEASE=1`` while the CI run of 9670010 was building and
+checking both levels beside it. Sixteen minutes in, with the slice's sign-off run under way, the machine ran out
+of its 48 GB: the kernel killed the sign-off's routing checker (``error rules: openroad exited with -9``) and then
+the sign-off run itself (``make: *** [Makefile:182: signoff-slice] Killed``). The CI run passed beside it. A
+second clean clone of 532e141 then ran the release alone.
+
+The second clone rebuilt both levels from RTL, judged each with the release bars, ran the own checks and the bump
+currents after the top, then each level's A1 ECO with its sign-off, the spare-cell distance check and the GDS XOR,
+in 163 minutes (``release_1.1.txt`` holds the verdict lines). The rebuilt final DEFs of the slice, the top and
+both A1 databases are byte for byte those of L15, T40 and their A1 ECOs in the working tree. No locked copy of the
+limits lies beside the clone, so each run's lock check read N/A; ``signoff lock`` in the working tree passes.
+
+========  ==========  ======================  ======================================================
+run       level       verdict                 figures
+========  ==========  ======================  ======================================================
+31        slice A0    SIGNOFF PASS, 28        setup +17.7 ps, hold +8.1 ps, IR 0.394%, 84.39 mW,
+                                              mutants 29 of 30 and 18 of 20
+32        top A0      SIGNOFF PASS, 29        setup +7.3 ps, hold +3.1 ps, port skew 14.3 ps, IR 1.521%,
+                                              407.14 mW, mutants 30 of 30 and 19 of 20
+33        slice A1    SIGNOFF PASS, 29        frozen, setup +17.2 ps, hold +8.1 ps, IR 0.393%, 84.31 mW,
+                                              1.739 headers a cycle, mutants 29 of 30 and 18 of 20
+34        top A1      SIGNOFF PASS, 30        frozen, equivalence with the patched RTL (11,426 registers),
+                                              setup +7.3 ps, hold +3.1 ps, IR 1.520%, 406.80 mW, mutants
+                                              30 of 30 and 19 of 20
+========  ==========  ======================  ======================================================
+
+Each run's figures lie within the record's bounds of ``signoff.csv`` (the record check passed in each). The own
+checks after run 32 all passed, and ``make bump-currents`` gave the figures of run 28. The spare-cell distance check
+and the GDS XOR passed at both levels after runs 33 and 34.
+
+CI on 9670010
+-------------
+
+A clean clone of 9670010 (the power window, the script clean-ups and the shared sign-off tables, before the A1
+mutant tests) ran ``.ci/run`` with an empty HOME: 23 steps passed and 0 failed in 2,112 s, beside the release
+build of 532e141 that started four minutes later. Both levels' final DEFs came out byte for byte equal to L15 and
+T40. Its mutants check caught 29 of 30 and 18 of 20 in the slice, and 30 of 30 and 19 of 20 at the top.
 
 CI on 4d028cb
 -------------
