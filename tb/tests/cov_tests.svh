@@ -1238,13 +1238,7 @@
   endtask
 
   task automatic test_cov_fill_cancel();
-    plan_hot_one(0);
-    plan_hot_one(1);
-    plan_hot_one(2);
-    plan_hot_one(4);
-    plan_hot_one(5);
-    program_tables();
-    set_enable(1);
+    start_hot('{0, 1, 2, 4, 5});
     retire_min = 1;
     retire_max = 4;
     cancel_rounds(8, 17);
@@ -1275,21 +1269,15 @@
       int          i;
       logic [1:0]  expected;
       bit          next_turn;
-      int          waited;
       i = stim.incast_hot(b, 0);
       expected = lane_grant(model.stepping, turn[b], 2'b11, 1'b0, next_turn);
       turn[b] = next_turn;
       for (int p = 0; p < 8; p++) begin
         send(p, stim.checked_header(stim.hot_requester(i), stim.hot_page(i, 2), 0, 4, p % 2));
       end
-      waited = 0;
-      while (!senders_empty() || model.inflight_count() > 0) begin
-        @(posedge clk);
-        waited++;
-        if (waited == 200) begin
-          model.fail($sformatf("lane round %0d bank %0d: verdicts did not come", round, b));
-          return;
-        end
+      wait_verdicts(200);
+      if (abort_run) begin
+        return;
       end
       for (int slice = 0; slice < 4; slice++) begin
         int first;
