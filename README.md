@@ -95,6 +95,8 @@ Open in this release, none of them a sign-off item:
   power-up value covers one of the test's two probe pages; a power-up value that covers neither would go unseen.
 - Power and IR drop are estimates: every SRAM counts with its model's clock-pin energy and the specification's
   figure on top, and glitch power is left out.
+- After the release, commit 6e7e908 made two tests call the bench's existing wait and table tasks; the release runs
+  judged the bench before it, and `--only bench,mutants` runs of the slice at A0 and A1 gave the same figures.
 - The bench's twelve runs take about 55 s in all, which the sign-off command notes as slow for gate-level
   simulation and mutants (no bar).
 
