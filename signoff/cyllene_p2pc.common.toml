@@ -66,12 +66,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the nine chains are stitched after placement; scan_out is tied low in the RTL"
 
-[power]
-# The feed points (power.sources) come from the included file named by feed_points.
-# the workload's sustained phase, in which every lane is offered a header each cycle
-from_ns = "sustained_start_ns"
-to_ns = "sustained_end_ns"
-
 # code that no input reaches
 [[coverage.exclude]]
 module = "p2pc_bank"

@@ -101,7 +101,15 @@ max = 8
 figure = "die_area_um2"
 max = 225000
 
-# SRAM power of the specification, for power and static IR drop
+# power of sustained traffic with the four slices, about 14% below release 1.1's 407.1 mW
+[[goal]]
+figure = "power_mw"
+max = 350
+
+# SRAM power of the specification, for power and static IR drop, over the workload's
+# sustained phase, in which every lane is offered a header each cycle
 [power]
 macro_mw.fakeram7_256x256 = 6.0
 macro_mw.fakeram7_2048x39 = 5.0
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"

@@ -28,6 +28,14 @@ uncertainty_ns = [0.008, 0.021]
 figure = "die_area_um2"
 max = 33500
 
-# SRAM power of the specification, for power and static IR drop
+# power of sustained traffic, about 15% below release 1.1's 84.4 mW
+[[goal]]
+figure = "power_mw"
+max = 72
+
+# SRAM power of the specification, for power and static IR drop, over the workload's
+# sustained phase, in which every lane is offered a header each cycle
 [power]
 macro_mw.fakeram7_64x256 = 3.5
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
