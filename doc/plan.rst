@@ -357,6 +357,50 @@ Liberty, which is typical only, so SRAM paths carry a 10% derate (about 240 ps) 
 these views is an estimate. The read data is registered in the next cycle next to the pins. The address and
 write inputs need 50 ps of setup, 55 ps with the derate.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The SRAM model charges its clock pin's energy at every edge, whether ``ce_in`` is high or not, and at the
+sustained traffic of the workload that energy was 31.5 of a slice's 84.4 mW (sign-off run 31), while a bank reads
+its SRAMs in fewer than half the cycles. Each wrapper therefore clocks its macro through the design's clock gate
+(``p2pc_clock_gate``, instance ``u_gate`` beside ``u_macro``), so that the macro's clock pin toggles only in
+cycles with the gate's enable high. The wrapper's ``clock_enable`` must be high in every cycle in which
+``enable`` (``ce_in``) or ``write`` (``we_in``) is, and its test enable is ``scan_en``, as at every other gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - SRAMs
+     - gate enable
+     - why
+   * - index and range SRAMs of the walker
+     - the SRAM's own ``enable``
+     - it comes from registers a few gates deep (probe and list issue, table commands), so it is exact
+   * - the two SRAMs of each bank
+     - the slot's valid, or a replay, fill read or scan read that the registers choose for the cycle, or a fill
+       write to the SRAM of its way
+     - the exact enable waits for the checked flag of the granted header and for the choice between slot and
+       held cycle, which end at the last gates before the SRAM pins
+
+The gate's setup at SS is about 65 ps, against the SRAM's 50 ps, and it is checked at the gate's clock pin, one
+gate's delay ahead of the macro's. In the routed slice of release 1.1 the exact bank enable reached the SRAM pins
+41 ps ahead of their setup, which leaves it about 14 ps short at the gate. The bank's gate enable leaves out the
+checked flag and the held-cycle choice: the slot's valid comes straight from the lane arbiter, and the other
+terms come from registers. It covers every access, because a lookup reads only with the slot's valid high, and
+every other read or write is one of the operations chosen from registers (in a held cycle the arbiter grants
+nothing, and in a free cycle those operations run only without a slot). It opens the gate in a few cycles without
+an access, such as a granted header that needs no check. The assertion ``sram_access_clocked`` in the bank stops
+a simulation at any cycle with ``ce_in`` or ``we_in`` high and the gate closed.
+
+A fill and a lookup never meet in one bank cycle: a fill's read or write takes a held cycle, in which the arbiter
+grants nothing, or a free cycle without a slot. In an invalidation scan each scan read is a chosen operation,
+so both SRAMs are clocked in that cycle. In ``shift`` the gates are open and every macro is clocked each shift
+cycle, as the ungated macros were, reading or writing whatever its inputs give; the SRAMs hold no scan state. In
+capture (``scan_en`` low) the gates follow their functional enables, so a macro is clocked in a capture cycle
+only where the captured state asks for an access. Reset needs no clock at the SRAMs: their contents are not
+reset, and the registers behind their read data are loaded only after a read, which the gate clocks.
+
 
 Timing budget
 -------------
@@ -667,9 +711,13 @@ west pin to a far slice costs about 0.34 ps/um at SS, so the slice pins stand ab
 on extracted wires (top layout run T20), against about 470 ps with the RVT trunk of run T17. The top's own
 leaves, in the walker column, the strip and the side columns, are balanced against the slices' internal
 insertion delay, so every port register sees the same mean arrival. Port registers sit next to their pins on local leaves within 30 ps of that mean. SRAM clock
-pins hang on the register tree, not on a separate macro tree. Each SRAM gets its own copy of the nearest leaf
-buffer of the ungated tree, because a leaf behind a clock gate would stop the macro's clock with the gate and
-one more load on a shared leaf slows its edge.
+pins hang on the register tree, not on a separate macro tree. Each SRAM's clock gate stands at the macro's clock
+pin and drives that pin alone. In the slice the gate takes the place of a leaf buffer: it hangs from the input
+net of the nearest leaf buffer of the ungated tree and is an ICGx5 SLVT, which delays about as a BUFx6f LVT leaf
+(46 against 44 ps at SS), so the macro sees the flops' arrival. At the top the gate hangs on the leaf net of the
+nearest flop of the ungated tree and is an ICGx3 RVT, which delays about as the BUFx4 RVT that each macro had
+there (97 against 93 ps at SS). A leaf behind another clock gate would stop the macro's clock with that gate,
+and the macro's 25 fF clock pin on a shared leaf would slow the leaf's edge.
 
 The depth of the top's tree costs the port paths directly. Port budgets count from the register nearest the mean
 arrival, and the 5% derates apply to the whole of both clock paths of a port path, so every 100 ps of latency

@@ -374,6 +374,7 @@ module p2pc_bank
   logic               sram_read;
   logic [1:0]         sram_enable;
   logic [1:0]         sram_write;
+  logic [1:0]         sram_clock_enable;
   logic [255:0]       sram_write_data;
   logic [255:0]       sram_read_data [2];
 
@@ -383,6 +384,15 @@ module p2pc_bank
     for (int h = 0; h < 2; h++) begin
       sram_write[h] = fill_write_now && engine_way[1] == h[0];
       sram_enable[h] = sram_read || sram_write[h];
+    end
+  end
+
+  // The SRAM clock gates take a superset of the accesses, because the gate's setup comes before the
+  // SRAM's own and the exact enable waits for the checked flag and the choice between slot and held cycle.
+  // The slot's valid covers a lookup, and the operation chosen from registers covers every other access.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      sram_clock_enable[h] = slot.valid || other_read || (other_op == OP_FILL_WRITE && engine_way[1] == h[0]);
     end
   end
 
@@ -402,12 +412,14 @@ module p2pc_bank
 
   for (genvar h = 0; h < 2; h++) begin : g_sram
     p2pc_sram_64x256 u_sram (
-      .clk       (clk),
-      .enable    (sram_enable[h]),
-      .write     (sram_write[h]),
-      .address   (op_set),
-      .write_data(sram_write_data),
-      .read_data (sram_read_data[h])
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .clock_enable(sram_clock_enable[h]),
+      .enable      (sram_enable[h]),
+      .write       (sram_write[h]),
+      .address     (op_set),
+      .write_data  (sram_write_data),
+      .read_data   (sram_read_data[h])
     );
   end
 
@@ -986,6 +998,9 @@ module p2pc_bank
       end_page_in_range: assert (!slot.valid || slot.end_page == slot.start_page + PAGE_W'(slot.end_page[0] ^ slot.start_page[0]));
       fill_apart_from_scan: assert (!(fill_wrote && scan_clear));
       load_when_idle: assert (!load_valid || engine_state == ENGINE_IDLE);
+      for (int h = 0; h < 2; h++) begin
+        sram_access_clocked: assert (!(sram_enable[h] || sram_write[h]) || sram_clock_enable[h] || scan_en);
+      end
     end
   end
 

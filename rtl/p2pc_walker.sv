@@ -233,12 +233,14 @@ module p2pc_walker
     assign index_write[t] = index_command && pending_write && table_select[11] == t[0];
 
     p2pc_sram_2048x39 u_sram (
-      .clk       (clk),
-      .enable    (index_enable[t]),
-      .write     (index_write[t]),
-      .address   (index_address[t]),
-      .write_data(table_write_data[INDEX_W-1:0]),
-      .read_data (index_read[t])
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .clock_enable(index_enable[t]),
+      .enable      (index_enable[t]),
+      .write       (index_write[t]),
+      .address     (index_address[t]),
+      .write_data  (table_write_data[INDEX_W-1:0]),
+      .read_data   (index_read[t])
     );
   end
 
@@ -437,12 +439,14 @@ module p2pc_walker
                                                  : {range_held[m][255:RANGE_W], table_write_data};
 
     p2pc_sram_256x256 u_sram (
-      .clk       (clk),
-      .enable    (range_enable[m]),
-      .write     (range_write[m]),
-      .address   (range_address),
-      .write_data(range_write_data[m]),
-      .read_data (range_read[m])
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .clock_enable(range_enable[m]),
+      .enable      (range_enable[m]),
+      .write       (range_write[m]),
+      .address     (range_address),
+      .write_data  (range_write_data[m]),
+      .read_data   (range_read[m])
     );
 
     p2pc_load_register #(
