@@ -85,21 +85,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SRAM clock pins
-# They come off the clock while the trees are built and go onto the leaf of the nearest flop
-# after it, because the tree builder would give the macros a tree of their own, clocked well
-# ahead of the flops that take their read data.
+# SRAM clock gates
+# They come off the clock while the trees are built and then hang on the leaf net of the nearest
+# flop, so that each macro is clocked one gate's delay after the flops around it.
 set clock_net [port_net clk]
-set sram_clocks {}
+set sram_gates [sram_clock_gates $macro_masters]
+set sram_gate_names [lmap entry $sram_gates {[lindex $entry 0] getName}]
 set slice_clocks {}
 set leaves {}
 foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {[$master getName] in $macro_masters} {
-    lappend sram_clocks $iterm
-  } elseif {[$master getName] eq "p2pc_slice"} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "p2pc_slice"} {
     lappend slice_clocks $iterm
-  } else {
+  } elseif {[$inst getName] ni $sram_gate_names} {
     lappend leaves $iterm
   }
   $iterm disconnect
@@ -212,7 +210,7 @@ puts "clock: [llength $trunk_nets] trunk nets on $clock_trunk_layers"
 # as it is. reg_clk is local to the register port and gets a tree of its own from its pin.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gate_names} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
       lappend gated_nets [$gated getName]
@@ -230,17 +228,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew \
   -max_slew $clock_leaf_slew -clk_nets $tap_nets
 
-# SRAM clock pins onto the leaf net of their nearest flop of the ungated tree
-# A leaf behind a clock gate would stop the macro's clock with the gate, so only flops on nets
-# reached from the clock port through buffers alone are taken. Each macro takes its clock
-# through a buffer of its own, because its 25 fF clock pin on the leaf net made every flop of
-# that leaf up to 100 ps late.
+# SRAM clock gates onto the leaf net of their nearest flop of the ungated tree
+# A leaf behind another clock gate would stop the macro's clock with that gate, so only flops on
+# nets reached from the clock port through buffers alone are taken. Each gate stands at its
+# macro's clock pin and drives that pin alone, because the 25 fF clock pin on the leaf net made
+# every flop of that leaf up to 100 ps late.
 set ungated [dict create]
 foreach net [ungated_clock_nets $clock_net] {
   dict set ungated [$net getName] 1
 }
 set flops [lmap cell [all_registers -edge_triggered -cells] {sta::sta_to_db_inst $cell}]
-foreach pin $sram_clocks {
+foreach entry $sram_gates {
+  lassign $entry gate pin
   set where [pin_centre $pin]
   set nearest ""
   set best 1e9
@@ -258,10 +257,8 @@ foreach pin $sram_clocks {
       set nearest $flop
     }
   }
-  lassign $where x y
-  set name clock_sram_[regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
-  $pin connect [add_placed_buffer $clock_sram_buffer $name \
-    [[$nearest findITerm CLK] getNet] $x $y -clock]
+  [$gate findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  place_sram_clock_gate $gate $pin $sram_clock_gate
 }
 
 # Balance

@@ -30,6 +30,7 @@ source [file join $root flow common pins.tcl]
 source [file join $root flow common scan.tcl]
 source [file join $root flow common spares.tcl]
 source [file join $root flow common stage.tcl]
+source [file join $root flow common clocks.tcl]
 
 # floorplan
 set site asap7sc7p5t
@@ -122,7 +123,9 @@ set clock_trunk_layers M6-M7
 # chain stood up to 45 ps after the mean there (port skew at FF, T32 to T36).
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_sram_buffer BUFx4_ASAP7_75t_R
+# The SRAM clock gates stand where the macros' own clock buffers (BUFx4 RVT) stood. At an SRAM
+# clock pin this gate delays about as that buffer did (97 against 93 ps at SS, 45 against 48 ps at FF).
+set sram_clock_gate ICGx3_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The tree builder keeps 55 ps of its skew limit back for routing; at 30 ps it balanced by
 # depth, and the top's flops stood about 860 ps behind the clock pin. At 65 ps they stood about

@@ -18,19 +18,16 @@ set block [ord::get_db_block]
 
 if {$step eq "tree"} {
 
-# SRAM clock pins
-# They come off the clock while the tree is built and get a buffer of their own after it,
-# because the tree builder would give the macros a tree of their own, clocked well ahead of
-# the flops that take their read data. The buffer is a copy of the nearest leaf buffer of the
-# ungated tree and hangs from the same net, so the macro sees the flops' arrival. A leaf behind
-# a clock gate would stop the macro's clock with the gate.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_clocks $pin
-    $pin disconnect
-  }
+# SRAM clock gates
+# Each macro's clock gate comes off the clock while the tree is built and takes the place of a
+# leaf buffer after it, because the tree builder would balance the gate's clock pin with the
+# flops and so clock the macro a gate's delay after the flops that take its read data. The gate
+# hangs from the input net of the nearest leaf buffer of the ungated tree and stands at the
+# macro's clock pin, so the macro sees the flops' arrival. A leaf behind another clock gate would
+# stop the macro's clock with that gate.
+set sram_gates [sram_clock_gates $macro_masters]
+foreach entry $sram_gates {
+  [[lindex $entry 0] findITerm CLK] disconnect
 }
 
 # Tree
@@ -59,36 +56,24 @@ foreach net [ungated_clock_nets [port_net $scan_clock]] {
   }
 }
 
-set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2000.0}]
-set index 0
-foreach pin $sram_clocks {
+foreach entry $sram_gates {
+  lassign $entry gate pin
   set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set where [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
   set nearest ""
   set best 1e9
   foreach leaf $leaves {
-    set distance [point_distance [inst_centre $leaf] [list $x $y]]
+    set distance [point_distance [inst_centre $leaf] $where]
     if {$distance < $best} {
       set best $distance
       set nearest $leaf
     }
   }
-  set master [$nearest getMaster]
-  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set width [expr {[$master getWidth] / 1000.0}]
-  set side [expr {$x < $core_middle ? 1.0 : -1.0 - $width}]
-  $buffer setLocation [expr {int(($x + $side) * 1000)}] [expr {int(($y - 0.135) * 1000)}]
-  $buffer setPlacementStatus PLACED
-  incr index
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  place_sram_clock_gate $gate $pin $sram_clock_gate
 }
 detailed_placement
-puts "clock: $index SRAM clock buffers beside the nearest of [llength $leaves] ungated leaves"
+puts "clock: [llength $sram_gates] SRAM clock gates on the nearest of [llength $leaves] ungated leaves"
 save_stage $folder tree
 exit
 }

@@ -22,6 +22,7 @@ source [file join $root flow common pins.tcl]
 source [file join $root flow common scan.tcl]
 source [file join $root flow common spares.tcl]
 source [file join $root flow common stage.tcl]
+source [file join $root flow common clocks.tcl]
 source [file join $root flow common routing.tcl]
 
 # floorplan
@@ -87,4 +88,8 @@ set spare_least_gates 4
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
+# The SRAM clock gates stand where the macros' copies of their leaf buffers stood. At an SRAM
+# clock pin this gate delays about as a BUFx6f leaf does (46 against 44 ps at SS, 26 against 24 ps
+# at FF), so the macros keep the flops' arrival.
+set sram_clock_gate ICGx5_ASAP7_75t_SL
 set hold_margin 10
