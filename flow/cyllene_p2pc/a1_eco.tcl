@@ -37,11 +37,10 @@ find_spares
 # Sticky fenced bit
 # The A0 netlist keeps the flag's p2pc_sticky_next as a module, whose cells compute not reset,
 # and the flag, and not clear, and the event, from four nets that enter them. Repair may have
-# left the reset in either sense. The module's output is cut, and three spare gates compute the
-# A1 state from the flop's QN, which is not the flag:
-#   keep = not (QN or clear)              (flag and not clear)
-#   reset high in reset:  next = not (reset or not (event or keep))
-#   reset low in reset:   next = reset_low and (event or keep)
+# left the reset in either sense. The module's output is cut, and four spare gates compute the A1
+# state from the flop's QN, which is not the flag:
+#   reset low in reset:   idle = not (event or not (QN or clear)),  next = reset and not idle
+#   reset high in reset:  idle = not (event or (not QN and not clear)),  next = not (reset or idle)
 set flop [register_inst u_reg_block.fenced_seen]
 set seen_low [[$flop findITerm QN] getNet]
 set cells {}
@@ -78,13 +77,24 @@ lassign [dict get $roles reset] reset reset_low
 set next [dict get $ports next]
 cut_next $next
 
-set keep [spare_gate NOR2 fenced_keep [list $seen_low [dict get $roles clear]]]
+# Every gate is taken nearest the flop, so that all come from the spare group beside it, whose
+# gates are a NAND2, a NOR2, two inverters, an AOI22, an OAI22 and an AND2. Taken near their inputs'
+# drivers, they came from three groups on T41's database, and each x1 NOR2 took about 100 ps into
+# its 15 to 25 um wire, so that setup missed by 24.6 ps. The AOI22 with its A pins joined is the
+# event's first gate.
+set point [centre $flop]
+set event [dict get $roles event]
+set clear [dict get $roles clear]
 if {$reset_low} {
-  set busy [spare_gate OR2 fenced_busy [list [dict get $roles event] $keep]]
-  spare_gate AND2 fenced_next [list $reset $busy] $next
+  set keep [spare_gate NOR2 fenced_keep [list $seen_low $clear] "" $point]
+  set idle [spare_gate AOI22 fenced_idle [list $event $event $keep $keep] "" $point]
+  set busy [spare_gate INV fenced_busy [list $idle] "" $point]
+  spare_gate AND2 fenced_next [list $reset $busy] $next $point
 } else {
-  set idle [spare_gate NOR2 fenced_idle [list [dict get $roles event] $keep]]
-  spare_gate NOR2 fenced_next [list $reset $idle] $next
+  set flag [spare_gate INV fenced_flag [list $seen_low] "" $point]
+  set no_clear [spare_gate INV fenced_no_clear [list $clear] "" $point]
+  set idle [spare_gate AOI22 fenced_idle [list $event $event $flag $no_clear] "" $point]
+  spare_gate NOR2 fenced_next [list $reset $idle] $next $point
 }
 
 # Route the touched nets again

@@ -334,7 +334,9 @@ proc cut_next {net} {
 
 # Every net of the reset tree below a synchronizer, each with whether it is high in reset. The
 # synchronizer's two terms are kept wires, and the tree starts at the gates that join them, also
-# where repair has put buffers behind either term.
+# where repair has put buffers or inverters behind either term. Both terms are low in reset, so
+# the join is an OR2 or NOR2 of two copies in their own sense, or an AND2 or NAND2 of two inverted
+# copies.
 proc reset_tree {synchronizer} {
   global block
   set bypass [$block findNet $synchronizer.bypass_term]
@@ -342,36 +344,44 @@ proc reset_tree {synchronizer} {
   if {$bypass eq "NULL" || $sync eq "NULL"} {
     error "a1: no reset terms of $synchronizer"
   }
+  # each copy of a term is a net with whether it is inverted
   set copies {}
   foreach term [list $bypass $sync] {
-    set nets [list $term]
+    set nets [list [list $term 0]]
     for {set index 0} {$index < [llength $nets]} {incr index} {
-      foreach iterm [[lindex $nets $index] getITerms] {
-        if {[$iterm isInputSignal] && [cell_kind [$iterm getInst]] eq "BUF"} {
-          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      lassign [lindex $nets $index] net inverted
+      foreach iterm [$net getITerms] {
+        set kind [cell_kind [$iterm getInst]]
+        if {[$iterm isInputSignal] && $kind in {BUF INV}} {
+          lappend nets [list [[[$iterm getInst] findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
         }
       }
     }
-    lappend copies $nets
+    lappend copies [dict create {*}[concat {*}$nets]]
   }
   # Synthesis may join the terms in more than one gate, and each starts a tree of its own.
+  set joins {0 {OR2 0 NOR2 1} 1 {AND2 1 NAND2 0}}
   set pending {}
-  foreach net [lindex $copies 0] {
+  dict for {net inverted} [lindex $copies 0] {
+    set kinds [dict get $joins $inverted]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[cell_kind $inst] ni {NOR2 OR2}} {
+      set kind [cell_kind $inst]
+      if {![$iterm isInputSignal] || ![dict exists $kinds $kind]} {
         continue
       }
       foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] in [lindex $copies 1]} {
-          lappend pending [list [[$inst findITerm Y] getNet] [expr {[cell_kind $inst] eq "NOR2"}]]
+        set other [$pin getNet]
+        if {[$pin isInputSignal] && $pin ne $iterm && $other ne "NULL"
+            && [dict exists [lindex $copies 1] $other] && [dict get [lindex $copies 1] $other] == $inverted} {
+          lappend pending [list [[$inst findITerm Y] getNet] [dict get $kinds $kind]]
           break
         }
       }
     }
   }
   if {[llength $pending] == 0} {
-    error "a1: the reset terms of $synchronizer meet in no NOR2 or OR2"
+    error "a1: the reset terms of $synchronizer meet in no OR2, NOR2, AND2 or NAND2"
   }
   set tree {}
   while {[llength $pending] > 0} {
