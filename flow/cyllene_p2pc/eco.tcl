@@ -118,6 +118,31 @@ repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent \
   -warn_on_max_buffer_count
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+
+# Input ports short of hold
+# This timer reads hold from the data inputs up to 7.4 ps better at FF than sign-off does (T41:
+# verdict2_ready into slice 1, +4.3 against -3.1 ps), because each counts the inputs' delays from
+# the register nearest the mean arrival of its own timing, and repair left those endpoints as they
+# were (RSZ-0064). Each endpoint within the margin gets a buffer at its pin, where its setup has
+# room for one.
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+  {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|test_mode|scan_in.*|reg_.*)$}]
+set port_hold_buffers 0
+foreach end [find_timing_paths -path_delay min -from [get_ports $data_inputs] \
+    -slack_max $eco_port_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [$end pin]
+  set name [get_full_name $pin]
+  if {[get_property $pin slack_max] < $eco_port_hold_setup} {
+    puts "eco: $name left short of hold, since its setup has no room for a buffer"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell $port_hold_buffer -load_pins [list $name] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+    -buffer_name port_hold -net_name port_hold
+  incr port_hold_buffers
+}
+puts "eco: $port_hold_buffers buffers in front of input-port endpoints short of hold"
 set locked {}
 foreach name $standing {
   set inst [$block findInst $name]

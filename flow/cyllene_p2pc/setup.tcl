@@ -157,6 +157,13 @@ set eco_hold_buffer_percent 5.0
 # aims 6 ps past.
 set eco_setup_margin 10
 set eco_hold_margin 6
+# Input-port endpoints that the ECO's timer reads within this hold slack at FF get a buffer (ps),
+# where their setup slack at SS is at least the second figure. Sign-off read them up to 7.4 ps
+# worse on T41, and the buffer takes about 20 ps of setup at SS: at a margin of 12 ps it took one
+# endpoint from +29 to +8.7 ps of setup for hold that it did not need.
+set eco_port_hold_margin 10
+set eco_port_hold_setup 30
+set port_hold_buffer BUFx2_ASAP7_75t_L
 # Rows of each threshold voltage take fillers and decaps of their own.
 set filler_masters {}
 foreach vt {R L SL} {
