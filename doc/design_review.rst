@@ -2,9 +2,9 @@ Cyllene-P2PC design review
 ==========================
 
 The plan was reviewed by readers who had no part in it and worked concrete cases through it. Rows R1 to R12
-come from the review before design work, rows S1 to S4 from a second review, and rows U1 to U5 from a review of
+come from the review before design work, rows S1 to S4 from a second review, rows U1 to U5 from a review of
 the changes for four banks (the fence control's place, the rst_n tree, the clock trunk, the slices' south-port
-margin, the M8 straps and stepping A1). Each fix is carried by the
+margin, the M8 straps and stepping A1), and row V1 from the review of the SRAM clock gates of release 1.2. Each fix is carried by the
 Cyllene-P2PC design plan and the Cyllene-P2PC interface document. No requirement was eased. Testbench runs are named by their ``test=`` argument, and the Murphi models
 run with ``make model``.
 
@@ -169,4 +169,43 @@ run with ``make model``.
      - minor
      - Corrected in the plan and the interface.
      - none needed
+   * - V1
+     - On the top rebuilt with the SRAM clock gates (layout T41), synthesis and repair joined the reset
+       synchronizer's two terms in an AND2 of inverted copies, and the A1 ECO's search for the reset tree,
+       which followed buffers to an OR2 or NOR2 alone, stopped with "the reset terms of u_core_reset meet in no
+       NOR2 or OR2". Stepping A1 of the top could not be built.
+     - serious
+     - The search follows buffers and inverters behind each term and takes an OR2 or NOR2 of two copies in their
+       own sense, or an AND2 or NAND2 of two inverted copies. The slice's A1 DEF is unchanged by it.
+     - top and slice A1 ECOs on T41 and L16, their sign-off (``runs/``)
+
+The review of the SRAM clock gates worked these cases through the change and the routed databases and showed no
+fault in them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - what was run or read, and what covers it
+   * - gate enable against the gate's setup at SS
+     - timing of the routed slice (extracted for the review) and of the top, run for the review: bank gates +67.3 ps at worst (from a
+       miss-queue return through the grant), walker gates +93.9 ps; sign-off's slack check times every gate
+   * - a fill and a lookup in one bank cycle, a fill write beside an idle SRAM
+     - RTL reading: a fill takes a held cycle, in which the arbiter grants nothing, or a free cycle without a
+       slot; ``sram_access_clocked`` in every bench run, and a scratch SAT proof of the bank's enable over every
+       state and input (not part of the project), which failed on two planted faults
+   * - an invalidation scan while lookups and fills run
+     - RTL reading: a scan read is a chosen operation, so both gates open; ``test=fence_fill_race``,
+       ``test=fence_drain`` and ``test=cov_fence_groups`` with ``sram_access_clocked``
+   * - scan shift and capture, test_mode
+     - a simulation of the wrapper with the kit's clock-gate model, run for the review; the project's scan flush of every chain
+   * - reset
+     - RTL reading: the gate enables are low once reset has cleared the held cycle, the fill engine, the scan and
+       the ingress windows; the four-state reset check
+   * - clock balance and the gates' places
+     - slice macro pins at 314.9 to 326.3 ps against their flops' 301 to 327 ps; top macro pins about 90 ps after
+       their flops, as with release 1.1's buffers; each gate 2.7 to 3.5 um from its macro's clock pin
+   * - stepping A1 on the new databases
+     - the slice's ECO finds its spares and targets and touches no gate; the top's gave row V1
 

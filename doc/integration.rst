@@ -452,6 +452,12 @@ plan, Clocking). Inside the routed slice of L15 the register clocks arrive 296 t
 (mean 310 ps, skew 38 ps at SS, from the layout flow's report). ``reg_clk`` has a small tree of its own in the
 west column, and no latency figure is recorded for it.
 
+Every SRAM is clocked through a clock gate at its clock pin, which opens only in cycles that read or write it
+(the Cyllene-P2PC design plan, SRAM clock gates). The gates' clock pins hang on the register tree, so a slice's
+macros are clocked with the flops around them and the top's one gate's delay after their nearest flop.
+``scan_en`` opens every gate, so in ``shift`` each macro is clocked every shift cycle. The gates' setup and hold
+are timed like every other gate's, and the sign-off's timing reports them among the register paths.
+
 Every port budget counts from the mean clock arrival at the port registers, not from the pin, so the tree's
 insertion delay does not use up the budget. The budgets therefore assume that the neighbouring blocks'
 registers are clocked at that mean arrival, about 530 ps after the edge at our ``clk`` pin in T20, and the chip's

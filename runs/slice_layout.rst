@@ -145,6 +145,24 @@ an estimate there.
      - 0
      - 0
      - 70,623
+   * - L15
+     - round-robin arbiter form for A1 (priority held at lane 0)
+     - routed, GDS, views
+     - +5.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 70,244
+   * - L16
+     - a clock gate at each SRAM's clock pin (release 1.2)
+     - routed, GDS, views
+     - +11.3
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 69,371
 
 L1 and L2: the starting point
 -----------------------------
@@ -294,6 +312,42 @@ wires, with 203 to 272 ps of setup slack at the four priority flops. The A1 ECO 
 module by an XOR2 and an AND2 from spares (8 gates, no flop; 21 nets routed again), left setup and hold as they
 were, and was proved equivalent to the patched RTL; its GDS differs from A0's on metal and via layers only, and
 every flop stays within 18.9 um of a spare group.
+
+L16: SRAM clock gates
+---------------------
+
+L16 is L15's flow on the RTL of release 1.2, in which each SRAM wrapper clocks its macro through a clock gate
+(the design plan, SRAM clock gates). The clock step takes each gate off the clock while the tree is built, as it
+took the macros' clock pins before, and then hangs it from the input net of the nearest leaf buffer of the
+ungated tree, at the macro's clock pin, as an ICGx5 SLVT where L15 had a copy of that leaf buffer. The flow's
+report after routing::
+
+  sram_clock_latency_min_ps 294.0
+  sram_clock_latency_max_ps 304.8
+  clock_latency_mean_ps 288.5      (flops 274.6 to 317.1)
+
+=================================  ==============  ==============
+figure                             L15             L16
+=================================  ==============  ==============
+synthesized cells                  55,589          55,402
+placed WNS, ideal clocks           -42.2 ps        +19.6 ps
+routed setup, flow's timer         +5.9 ps         +11.3 ps
+routed hold, flow's timer (FF)     +8.8 ps         +9.3 ps
+flop clock arrivals                296 to 334 ps   275 to 317 ps
+SRAM clock pins                    311 to 327 ps   294 to 305 ps
+routed cells                       70,244          69,371
+adjusted overflow tracks           1,970           183
+sign-off setup, hold               +17.7, +8.1 ps  +29.7, +6.4 ps
+power of sustained traffic         84.39 mW        69.62 mW
+=================================  ==============  ==============
+
+The sign-off figures are those of runs 31 and 36 (``README.rst``). The placement settings are L15's; the netlist
+is a new synthesis, and no single cause of the better placed slack was traced. At the worst SRAM gate the enable
+comes from a miss-queue return through a lane arbiter's grant and meets the gate's setup with 67 ps to spare at
+SS on extracted wires, where the exact bank enable would have been about 14 ps short (design plan, SRAM clock
+gates). Utilization is 63.07% and SLVT 16.3% of the cells, and every flop lies within 20.2 um of a spare group
+(own checks). Rebuilt after the gate procedures moved into ``flow/common/clocks.tcl``, the routed DEF came out
+byte for byte the same.
 
 Stage times
 -----------

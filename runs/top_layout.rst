@@ -764,3 +764,33 @@ T40 is the retire input ``retire4_tag[6]`` into slice 2 at SS. The top's own che
 14.99%, spares 1.63% with every flop within 20.0 um, scan flush, reset, flat timing at SS and FF in both modes),
 and its A1 ECO takes three NOR2 spares again (setup +15.9 ps, hold +17.2 ps by the flow's timer), with a GDS that
 differs from A0's on metal and via layers only.
+
+T41: SRAM clock gates
+---------------------
+
+T41 is T40's flow on the RTL of release 1.2, with slice L16. Each of the walker's six SRAMs is clocked through a
+clock gate in its wrapper. The clock step takes the gates off the clock while the trees are built, leaves their
+nets out of the tree builder's, and then hangs each on the leaf net of the nearest flop of the ungated tree, at
+its macro's clock pin, as an ICGx3 RVT where T40 had a BUFx4 RVT, so each macro is still clocked one gate's
+delay (about 90 ps at SS) after the flops around it.
+
+==================================  ==============  ==============
+figure                              T40             T41
+==================================  ==============  ==============
+placed WNS, ideal clocks            +32.3 ps        +10.3 ps
+ECO, setup by the flow's timer      +14.1 ps        +17.0 ps
+ECO, hold by the flow's timer       +9.1 ps         +4.3 ps
+ECO hold buffers                    2,858           2,886
+router violations after the ECO     0               0
+cells after the ECO                 48,513          49,088
+A1 ECO gates, setup, hold           3, +15.9, +17.2 4, +16.9, +14.2
+==================================  ==============  ==============
+
+The first A1 ECO on T41 stopped before it changed anything: synthesis and repair had joined the reset
+synchronizer's terms in an AND2 of inverted copies, which the search for the reset tree did not follow (review
+row V1). With that mended, its three gates came from three spare groups, each x1 NOR2 took about 100 ps into its
+15 to 25 um wire, and setup missed by 24.6 ps at the fenced flag. Taking the last gate first, nearest the flop,
+made it worse (-48.3 ps: the first gate then went 24 um north). The ECO now takes all its gates from the group 7 um
+from the flop, two inverters, an AOI22 and a NOR2, so the event passes two gates on short wires. The top's own
+checks pass on T41 (SLVT 15.35%, spares 1.65% with every flop within 19.8 um, scan flush, reset, flat timing at
+SS and FF in both modes).
