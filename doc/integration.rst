@@ -12,7 +12,7 @@ own abstract, timing views and GDS.
 The behaviour at the ports is specified in the Cyllene-P2PC interface, and the reasons for the floorplan,
 clocking and budgets are in the Cyllene-P2PC design plan. Unless a table says otherwise, geometry in this guide
 is read from the databases that ``make handoff`` reads at the time of writing: the top's final DEF of top layout
-run T40 and the slice's routed DEF of slice layout run L15, the layouts of releases 1.0 and 1.1. The table of targets and
+run T42 and the slice's routed DEF of slice layout run L16, the layouts of release 1.2. The table of targets and
 measured results in the project README is the table of record.
 
 
@@ -171,7 +171,7 @@ Pins
 Every functional bus is on the south edge, in the order of the switch's header-processing block: slices 0 to 3
 from west to east, and within each slice port 2s and then port 2s+1. The register port, clocks, resets and scan
 pins are on the west edge. The tables give each group with its first and last pin centre, measured along the
-edge (x on the south edge, y on the west edge), from ``scripts/pin_order.py`` run on the T40 and L15 DEFs.
+edge (x on the south edge, y on the west edge), from ``scripts/pin_order.py`` run on the T40 and L15 DEFs, whose pin sections T42 and L16 repeat byte for byte.
 Running it on the A0 databases of T32 and L14 as well gives the same order pin for pin, with centres moved by
 at most 0.72 um at the top and 0.27 um in the slice, which follow the small changes of outline.
 
@@ -448,8 +448,8 @@ a trunk of SLVT buffers along the north strip to the die centre, and from there 
 slice clock pins and to the top's own regions. The top's leaves are balanced against the slice's insertion
 delay, which the slice's Liberty view states as its clock tree path. The slice clock pins stand about 260 ps
 behind the top's ``clk`` pin, and the top's registers about 530 ps (top layout run T20, the Cyllene-P2PC design
-plan, Clocking). Inside the routed slice of L15 the register clocks arrive 296 to 334 ps after its clock pin
-(mean 310 ps, skew 38 ps at SS, from the layout flow's report). ``reg_clk`` has a small tree of its own in the
+plan, Clocking). Inside the routed slice of L16 the register clocks arrive 275 to 317 ps after its clock pin
+(mean 289 ps, skew 43 ps at SS, from the layout flow's report), and the SRAM clock pins 294 to 305 ps. ``reg_clk`` has a small tree of its own in the
 west column, and no latency figure is recorded for it.
 
 Every SRAM is clocked through a clock gate at its clock pin, which opens only in cycles that read or write it
@@ -462,8 +462,8 @@ Every port budget counts from the mean clock arrival at the port registers, not 
 insertion delay does not use up the budget. The budgets therefore assume that the neighbouring blocks'
 registers are clocked at that mean arrival, about 530 ps after the edge at our ``clk`` pin in T20, and the chip's
 clock tree is balanced to it. The port registers must stand within 35.45 ps (5% of the period) of the mean,
-which sign-off checks as port skew. In release 1.0 the top's port registers stand within 14.3 ps of it at SS,
-9.5 ps at TT and 9.6 ps at FF (sign-off run 24).
+which sign-off checks as port skew. In release 1.2 the top's port registers stand within 24.5 ps of it at SS,
+17.9 ps at TT and 22.3 ps at FF (sign-off run 37), and the slice's within 13.3 ps (run 36).
 
 Resets
 ~~~~~~
@@ -714,7 +714,7 @@ and each level's supply pins are its top straps.
 
 The grid expects a bump array on M9 that the chip provides: 18 columns and 7 rows (126 bumps, 63 ``VDD`` and 63
 ``VSS``) at a 40 um pitch with 16 um pads, ``VDD`` and ``VSS`` alternating in both directions and centred on the
-die, with as many columns and rows as leave at most 35 um between a die edge and the outer bumps. In T40 the
+die, with as many columns and rows as leave at most 35 um between a die edge and the outer bumps. In T42 the
 bump centres run from x = 22.54 to 702.54 um and from y = 25.26 to 265.26 um. Sign-off feeds each bump as
 three points on its M9 strap, at the pad's centre and 6 um above and below it. A different bump pattern changes
 the top's IR drop, which would have to be analysed again.
@@ -725,7 +725,9 @@ about 95% of the checked headers hitting (4.3% walked). The window contains the 
 Power is at TT with activity from a simulation without cell delays, so glitch power is left out. Every SRAM
 counts twice over, with the energy that its model gives its clock pin at every edge and with the specification's
 figure added on top (3.5 mW per 64x256, 6 mW per 256x256 and 5 mW per 2048x39), so all power and IR figures
-here are estimates that lean high.
+here are estimates that lean high. Each SRAM is clocked only in cycles that its clock gate opens (the Cyllene-P2PC
+design plan, SRAM clock gates), so its model's clock-pin energy counts only in those cycles: a bank's gates open
+in 50.9% of the sustained cycles.
 
 .. list-table::
    :header-rows: 1
@@ -737,40 +739,40 @@ here are estimates that lean high.
      - note
    * - clock network
      - 7.1
-     - 5.4
-     - the top's own, without the slices
+     - 5.3
+     - the top's own, without the slices; the slice's 0.1 mW SRAM gates within it
    * - sequential cells
-     - 12.9
-     - 4.3
+     - 13.1
+     - 4.4
      -
    * - combinational cells
-     - 4.9
-     - 2.3
+     - 4.8
+     - 2.2
      -
    * - SRAMs
-     - 59.5
-     - 57.6
+     - 44.6
+     - 42.2
      - slice 28.0 and top 34.0 of it from the specification's figures, the rest from the models
    * - slices
      -
-     - 337.6
-     - 4 x 84.4
+     - 278.5
+     - 4 x 69.6
    * - total
+     - 69.6
+     - 332.5
+     - leakage, 1.2 and 1.0, is counted within the rows above
+   * - total in release 1.1, without SRAM clock gates
      - 84.4
      - 407.1
-     - leakage, 1.2 and 1.0, is counted within the rows above
-   * - total of the whole workload run, release 1.0
-     - 73.3
-     - 357.3
-     - mostly idle: the sustained traffic filled about 3,000 of its 24,096 cycles
+     - the models' clock-pin energy at every edge (31.5 mW a slice, 23.6 mW in the walker)
 
-The slice's figures are those of sign-off run 27 and the top's of run 28 (layouts L15 and T40). Stepping A1 draws
-84.3 mW a slice and the same at the top within 0.1% (runs 29 and 30). At 0.7 V the die draws 582 mA, 9.2 mA
-for each of the 63 ``VDD`` bumps on average. The bump currents of the top's static IR analysis (``make
-bump-currents``) range from 1.1 to 14.5 mA on ``VDD`` and from 2.2 to 14.1 mA on ``VSS``. The ``VDD`` bumps of the
-column at x = 584 um, over the channel between slices 2 and 3, carry the most (14.0 to 14.5 mA), and those over
-the walker column and at the die's corners the least. The first-cut estimate was 257 mW for the die, about 6 mA a bump (the Cyllene-P2PC design plan, Power
-grid).
+The slice's figures are those of sign-off run 36 and the top's of run 37 (layouts L16 and T41; T42 adds seven
+buffers on input ports). Stepping A1 draws 69.3 mW a slice and 331.4 mW at the top (runs 38 and 39). At 0.7 V
+the die draws 475 mA, 7.5 mA for each of the 63 ``VDD`` bumps on average. The bump currents of the top's static
+IR analysis (``make bump-currents``) range from 0.9 to 12.0 mA on ``VDD`` and from 1.8 to 11.6 mA on ``VSS``. The
+``VDD`` bumps of the column at x = 584 um, over the channel between slices 2 and 3, carry the most, and those over
+the walker column the least. The first-cut estimate was 257 mW for the die, about 6 mA a bump (the Cyllene-P2PC
+design plan, Power grid).
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add: 1% in the slice
 from its M6 pins to the rails, and 2% at the top from the bumps to the slices' M6 pins. Both levels stay within
@@ -786,16 +788,16 @@ their shares at the sustained power, so the grid is the one of release 1.0.
      - run
    * - slice
      - 1%
-     - 0.39% on ``VDD`` (2.8 mV), 0.35% on ``VSS``; 0.37% in release 1.0
-     - sign-off run 27 (L15)
+     - 0.49% on ``VDD`` (3.4 mV), 0.31% on ``VSS``; 0.39% in release 1.1
+     - sign-off run 36 (L16)
    * - top
      - 2%
-     - 1.52% on ``VSS`` (10.6 mV), 1.34% on ``VDD``; 1.32% in release 1.0
-     - sign-off run 28 (T40)
+     - 1.26% on ``VSS`` (8.8 mV), 1.10% on ``VDD``; 1.52% in release 1.1
+     - sign-off run 37 (T41)
    * - sum
      - 3%
-     - 1.91% (0.39% + 1.52%)
-     - runs 27 and 28
+     - 1.74% (0.49% + 1.26%)
+     - runs 36 and 37
 
 
 Test
@@ -837,17 +839,17 @@ a flop behind a clock gate arrives with its gate's branch (top layout run T40).
      - path and length
    * - top, 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - through slices 0, 1, 2 and 3 in turn, then the top's own ``clk`` flops. 8,005 to 8,010 flops a chain,
+     - through slices 0, 1, 2 and 3 in turn, then the top's own ``clk`` flops. 7,996 to 8,001 flops a chain,
        about 80 us to shift at 10 ns
    * - top, 8
      - ``scan_in[8]``, ``scan_out[8]``
      - the ``reg_clk`` domain, 88 flops
    * - slice, 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 1,647 to 1,648 flops a chain
+     - 1,645 to 1,646 flops a chain
 
 The chain lengths come from the project's scan flush check as the README gives them, which shifts a pattern
-through every chain of each level's routed netlist (L15 and T40). The RTL ties ``scan_out`` to 0, and the layout flow stitches
+through every chain of each level's routed netlist (L16 and T42). The RTL ties ``scan_out`` to 0, and the layout flow stitches
 the chains after placement, so the RTL and the synthesized netlist have no chains. In ``func`` the scan links
 from one slice to the next are false paths, because ``scan_en`` at 0 keeps every scan input away from its
 register. Equivalence is proved with ``scan_en`` held at 0.
@@ -887,12 +889,13 @@ top the power mesh above M7 (V7, M8, V8 and M9) stays as well. Both state bits a
 by a next-state module that holds it at 0 (``p2pc_priority_next`` in each bank, ``p2pc_sticky_next`` at the top).
 A1 cuts the module's output and drives the flop from spare gates. No spare flop is used.
 
-- In the slice, 8 gates, an XOR2 and an AND2 for each of the four banks, with 21 nets routed again (slice layout
-  run L15).
-- At the top, 3 NOR2 gates for the fenced flag, with 10 nets routed again (top layout run T40; first built on T34).
+- In the slice, 8 gates, an XOR2 and an AND2 for each of the four banks, with 20 nets routed again (slice layout
+  run L16).
+- At the top, 4 gates for the fenced flag, two inverters, an AOI22 and a NOR2 from the spare group beside its
+  flop, with 9 nets routed again (top layout run T42).
 
-Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 25 and 26), and the XOR of
-each level's A0 and A1 GDS shows differences on metal and via layers only (L15 and T40). The pins, their order and the port budgets are the same in both
+Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 38 and 39), and the XOR of
+each level's A0 and A1 GDS shows differences on metal and via layers only (L16 and T42). The pins, their order and the port budgets are the same in both
 steppings, and the same SDC files apply. The A1 top's sign-off configuration times it with the A0 slice's
 abstract and Liberty, because the slice's change moves no pin. The hand-off still writes A1 views of the slice
 of their own.
@@ -903,7 +906,7 @@ Spare cells
 Spare groups of logic gates, scan flops and a tie cell make up about 1.5% of the instances at each level, and
 every flop is within 25 um of a group. Spare flops sit on existing clock leaves and scan chains with their
 inputs tied. The spare-cell map of each level and stepping lists every group and cell with its master, location,
-and whether it is free or used, with what it drives and takes. We ran the map on the L15 and T40 databases and
+and whether it is free or used, with what it drives and takes. We ran the map on the L16 and T42 databases and
 their A1 ECOs.
 
 .. list-table::
@@ -915,19 +918,22 @@ their A1 ECOs.
      - cells
      - taken by A1
      - groups used
-   * - slice (L15)
-     - 45
-     - 945
+   * - slice (L16)
+     - 39
+     - 975
      - 4 ``XOR2x1``, 4 ``AND2x2``
-     - 5, 6, 38 and 43
-   * - top (T40)
-     - 99
-     - 693
-     - 3 ``NOR2x1``
-     - 43, 44 and 85
+     - 8, 9 and 38
+   * - top (T42)
+     - 90
+     - 720
+     - 2 ``INVx1``, an ``AOI22x1`` and a ``NOR2x1``
+     - 29
 
-The A0 maps list no spare cell as used, since the map follows buffers and inverter pairs on the scan links that
-run through spare flops. After A1, 937 of the slice's 945 cells and 690 of the top's 693 are free.
+The map follows buffers and inverter pairs on the scan links that run through spare flops. The slice's A0 map
+lists no spare cell as used. The top's lists ``spare_24_flop_0`` as used, although its data input is tied and
+its output reaches only the next scan input: repair put a hold buffer between the two inverters of its scan link,
+which the map does not follow. After A1, 967 of the slice's 975 cells and 715 of the top's 720 are free by the
+map, 716 in fact.
 
 
 Hand-off views
@@ -1009,6 +1015,6 @@ phase.
        hold +3.1 ps
      - sign-off run 34, ECO of T40 with the A1 slice
 
-Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T40 with L15).
+Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T42 with L16).
 Nothing is open at sign-off. The project's own open items (the slice's placed timing aim, mutants without a
 catching test) are listed in the README.

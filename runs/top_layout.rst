@@ -774,17 +774,29 @@ nets out of the tree builder's, and then hangs each on the leaf net of the neare
 its macro's clock pin, as an ICGx3 RVT where T40 had a BUFx4 RVT, so each macro is still clocked one gate's
 delay (about 90 ps at SS) after the flops around it.
 
-==================================  ==============  ==============
-figure                              T40             T41
-==================================  ==============  ==============
-placed WNS, ideal clocks            +32.3 ps        +10.3 ps
-ECO, setup by the flow's timer      +14.1 ps        +17.0 ps
-ECO, hold by the flow's timer       +9.1 ps         +4.3 ps
-ECO hold buffers                    2,858           2,886
-router violations after the ECO     0               0
-cells after the ECO                 48,513          49,088
-A1 ECO gates, setup, hold           3, +15.9, +17.2 4, +16.9, +14.2
-==================================  ==============  ==============
+==================================  ================  ================  ================
+figure                              T40               T41               T42
+==================================  ================  ================  ================
+placed WNS, ideal clocks            +32.3 ps          +10.3 ps          +10.3 ps
+ECO, setup by the flow's timer      +14.1 ps          +17.0 ps          +10.4 ps
+ECO, hold by the flow's timer       +9.1 ps           +4.3 ps           +8.8 ps
+ECO hold buffers                    2,858             2,886             2,886 and 7
+router violations after the ECO     0                 0                 0
+cells after the ECO                 48,513            49,088            49,095
+sign-off setup, hold                +7.3, +3.1 ps     +25.2, -3.1 ps    +13.4, +3.1 ps
+A1 ECO gates                        3                 4                 4
+A1 ECO setup, hold (flow's timer)   +15.9, +17.2 ps   +16.9, +14.2 ps   +8.8, +14.2 ps
+==================================  ================  ================  ================
+
+The sign-off figures are those of runs 32, 37 and 40 (``README.rst``). Run 37 read hold at FF 3.1 ps short from
+``verdict2_ready`` into slice 1, and three more input ports up to 1.1 ps short, where the ECO's timer had read
++4.3 to +7.0 ps and its repair had left them (RSZ-0064). The two timers count the inputs' delays from the
+register nearest the mean arrival of their own timing, which the ECO's picks with all three corners loaded and
+sign-off's at each corner alone, and at FF the two differed by up to 7.4 ps on these paths. T42 is T41 with an
+ECO that puts a BUFx2 LVT at the pin of each input-port endpoint that its timer reads within 10 ps of hold, where
+setup at SS has at least 30 ps for it: seven endpoints. A first try at 12 ps buffered fifteen and took
+``u_slice1/verdict1_ready`` from +29 to +8.7 ps of setup for hold that it did not need. Rebuilt from the
+floorplan with the new settings, T41's placed and routed DEFs came out byte for byte the same.
 
 The first A1 ECO on T41 stopped before it changed anything: synthesis and repair had joined the reset
 synchronizer's terms in an AND2 of inverted copies, which the search for the reset tree did not follow (review
