@@ -462,8 +462,8 @@ Every port budget counts from the mean clock arrival at the port registers, not 
 insertion delay does not use up the budget. The budgets therefore assume that the neighbouring blocks'
 registers are clocked at that mean arrival, about 530 ps after the edge at our ``clk`` pin in T20, and the chip's
 clock tree is balanced to it. The port registers must stand within 35.45 ps (5% of the period) of the mean,
-which sign-off checks as port skew. In release 1.2 the top's port registers stand within 24.5 ps of it at SS,
-17.9 ps at TT and 22.3 ps at FF (sign-off run 37), and the slice's within 13.3 ps (run 36).
+which sign-off checks as port skew. In release 1.2 the top's port registers stand within 25.0 ps of it at SS,
+18.4 ps at TT and 22.8 ps at FF (sign-off run 42), and the slice's within 13.3 ps (run 41).
 
 Resets
 ~~~~~~
