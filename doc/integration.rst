@@ -766,8 +766,9 @@ in 50.9% of the sustained cycles.
      - 407.1
      - the models' clock-pin energy at every edge (31.5 mW a slice, 23.6 mW in the walker)
 
-The slice's figures are those of sign-off run 36 and the top's of run 37 (layouts L16 and T41; T42 adds seven
-buffers on input ports). Stepping A1 draws 69.3 mW a slice and 331.4 mW at the top (runs 38 and 39). At 0.7 V
+The slice's figures are those of the release's sign-off run 41 (L16) and the top's of run 42 (T42); the working
+runs 36 and 37 (L16 and T41, before the ECO's seven input-port buffers) read the same. Stepping A1 draws
+69.3 mW a slice and 331.4 mW at the top (runs 43 and 44). At 0.7 V
 the die draws 475 mA, 7.5 mA for each of the 63 ``VDD`` bumps on average. The bump currents of the top's static
 IR analysis (``make bump-currents``) range from 0.9 to 12.0 mA on ``VDD`` and from 1.8 to 11.6 mA on ``VSS``. The
 ``VDD`` bumps of the column at x = 584 um, over the channel between slices 2 and 3, carry the most, and those over
@@ -789,15 +790,15 @@ their shares at the sustained power, so the grid is the one of release 1.0.
    * - slice
      - 1%
      - 0.49% on ``VDD`` (3.4 mV), 0.31% on ``VSS``; 0.39% in release 1.1
-     - sign-off run 36 (L16)
+     - sign-off run 41 (L16)
    * - top
      - 2%
      - 1.26% on ``VSS`` (8.8 mV), 1.10% on ``VDD``; 1.52% in release 1.1
-     - sign-off run 37 (T41)
+     - sign-off run 42 (T42)
    * - sum
      - 3%
      - 1.74% (0.49% + 1.26%)
-     - runs 36 and 37
+     - runs 41 and 42
 
 
 Test
@@ -894,7 +895,7 @@ A1 cuts the module's output and drives the flop from spare gates. No spare flop 
 - At the top, 4 gates for the fenced flag, two inverters, an AOI22 and a NOR2 from the spare group beside its
   flop, with 9 nets routed again (top layout run T42).
 
-Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 38 and 39), and the XOR of
+Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 43 and 44), and the XOR of
 each level's A0 and A1 GDS shows differences on metal and via layers only (L16 and T42). The pins, their order and the port budgets are the same in both
 steppings, and the same SDC files apply. The A1 top's sign-off configuration times it with the A0 slice's
 abstract and Liberty, because the slice's change moves no pin. The hand-off still writes A1 views of the slice
@@ -983,10 +984,10 @@ Status
 ------
 
 The README's table of targets against measured results is the table of record. The figures of this guide
-come from the databases that the release sign-off runs below judged: the slice's layout L15 and the top's layout
-T40, rebuilt from a clean checkout of release 1.1 (commit 532e141) and judged with the release bars, under which
-an open item fails. Release 1.1 has the layouts of release 1.0 and takes power over the workload's sustained
-phase.
+come from the databases that the release sign-off runs below judged: the slice's layout L16 and the top's layout
+T42, rebuilt from a clean checkout of release 1.2 (commit 1cc04b7) and judged with the release bars, under which
+an open item fails. Release 1.2 clocks each SRAM through its own clock gate and takes power over the workload's
+sustained phase against the goals of 72 mW a slice and 350 mW for the die.
 
 .. list-table::
    :header-rows: 1
@@ -998,23 +999,23 @@ phase.
      - run
    * - slice, A0
      - signed off
-     - SIGNOFF PASS with 28 checks, setup +17.7 ps and hold +8.1 ps over every mode and corner, 84.4 mW
-     - sign-off run 31, layout L15
+     - SIGNOFF PASS with 28 checks, setup +29.7 ps and hold +6.4 ps over every mode and corner, 69.62 mW
+     - sign-off run 41, layout L16
    * - slice, A1
      - signed off
-     - SIGNOFF PASS with 29 checks, among them frozen, setup +17.2 ps and hold +8.1 ps
-     - sign-off run 33, ECO of L15
+     - SIGNOFF PASS with 29 checks, among them frozen, setup +27.9 ps and hold +6.4 ps, 69.34 mW
+     - sign-off run 43, ECO of L16
    * - top, A0
      - signed off
-     - SIGNOFF PASS with 29 checks, setup +7.3 ps and hold +3.1 ps over every mode and corner, port skew at
-       most 14.3 ps, 407.1 mW
-     - sign-off run 32, layout T40 with L15
+     - SIGNOFF PASS with 29 checks, setup +13.4 ps and hold +3.1 ps over every mode and corner, port skew at
+       most 25.0 ps, 332.52 mW
+     - sign-off run 42, layout T42 with L16
    * - top, A1
      - signed off
-     - SIGNOFF PASS with 30 checks, among them frozen and equivalence with the patched RTL, setup +7.3 ps and
-       hold +3.1 ps
-     - sign-off run 34, ECO of T40 with the A1 slice
+     - SIGNOFF PASS with 30 checks, among them frozen and equivalence with the patched RTL, setup +13.8 ps and
+       hold +3.9 ps, 331.35 mW
+     - sign-off run 44, ECO of T42 with the A1 slice
 
-Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T42 with L16).
-Nothing is open at sign-off. The project's own open items (the slice's placed timing aim, mutants without a
-catching test) are listed in the README.
+Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T42 with L16,
+the own checks after run 42). Nothing is open at sign-off. The project's own open items (mutants without a
+catching test, the bank gates' superset enable, the estimates) are listed in the README.
