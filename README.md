@@ -101,8 +101,8 @@ Open in this release, none of them a sign-off item:
   figure on top, and glitch power is left out.
 - The top's port skew at SS is 25.0 ps against 14.3 ps in release 1.1, within the 35.45 ps limit, and the top's
   setup margin at its input ports fell to +13.4 ps for the hold buffers of its ECO.
-- The bench's twelve runs take about 55 s in all, which the sign-off command notes as slow for gate-level
-  simulation and mutants (no bar).
+- The bench's twelve runs take 45 to 59 s in all (sign-off runs 41 to 44), which the sign-off command notes as
+  slow for gate-level simulation and mutants (no bar).
 
 CI on a clean clone of 1cc04b7, the release commit, with an empty HOME passed 23 steps, 0 failed, in 2,579 s;
 its final DEFs equal L16 and T42 byte for byte, and its mutant figures are those above. The commits after it
