@@ -768,8 +768,8 @@ in 50.9% of the sustained cycles.
 
 The slice's figures are those of the release's sign-off run 41 (L16) and the top's of run 42 (T42); the working
 runs 36 and 37 (L16 and T41, before the ECO's seven input-port buffers) read the same. Stepping A1 draws
-69.3 mW a slice and 331.4 mW at the top (runs 43 and 44). At 0.7 V
-the die draws 475 mA, 7.5 mA for each of the 63 ``VDD`` bumps on average. The bump currents of the top's static
+69.3 mW a slice and 331.4 mW at the top (runs 43 and 44). At 0.7 V the die draws 475 mA, 7.5 mA for each of the
+63 ``VDD`` bumps on average. The bump currents of the top's static
 IR analysis (``make bump-currents``) range from 0.9 to 12.0 mA on ``VDD`` and from 1.8 to 11.6 mA on ``VSS``. The
 ``VDD`` bumps of the column at x = 584 um, over the channel between slices 2 and 3, carry the most, and those over
 the walker column the least. The first-cut estimate was 257 mW for the die, about 6 mA a bump (the Cyllene-P2PC

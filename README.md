@@ -77,7 +77,7 @@ release 1.2) give theirs.
 | SLVT share | at most 28% of the cells | slice 16.3%, top 15.4% | own check, runs L16 and T42 |
 | spare cells | about 1.5%, every flop within 25 um | slice 1.46%, 20.2 um; top 1.65%, 19.8 um | own check, runs L16 and T42 |
 | A1 change | at most 30 gates a change from spares, metal only | slice 8 gates, top 4, no flop | ECOs of L16 and T42 |
-| scan | full scan, chains in one domain | 8 slice chains of 1,645 to 1,646 flops; top chains 0 to 7 of 7,996 to 8,001 flops through the slices and the top's clk flops, chain 8 of reg_clk flops; every bit flushed | own check, L16 and T42 |
+| scan | full scan, chains in one domain | 8 slice chains of 1,645 to 1,646 flops; top chains 0 to 7 of 7,996 to 8,001 flops through the slices and the top's clk flops, chain 8 of 88 reg_clk flops; every bit flushed | own check, L16 and T42 |
 | four-state reset | no control output unknown after reset | none at either level | own check |
 | flat timing | setup and hold across the slice boundaries | met at SS and FF in both modes | own check, T42 with L16 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 41 and 42 |
