@@ -160,8 +160,9 @@ run with ``make model``.
        for the transport stages of the fence.
      - minor
      - The plan gives the placed distances: 315 um from the invalidation port's synchronizer, 85 um from the core
-       one; the fence control keeps the port's reset so that both leave reset in the same cycle, and the extra
-       stage only delays the west slices' fence.
+       one; the fence control keeps the port's reset and registers it once more, so it takes and leaves reset one
+       edge after the port, which is harmless because a command reaches it two cycles after the port's release
+       at the earliest. The extra stage only delays the west slices' fence.
      - top layout T32 (setup +6.5 ps at sign-off)
    * - U5
      - Figures were wrong or contradictory: 180 um from the die centre to the split point (217 um), LVT clock

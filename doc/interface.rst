@@ -855,7 +855,8 @@ register below is cleared by ``rst_n`` and kept through ``reg_rst_n``.
      - ``STATUS``
      - 7:0
      - w1c
-     - bit N is set by a stray retire on port N
+     - bit N is set by a stray retire on port N, a few cycles after the retire, so a read issued 16 ``clk``
+       cycles or more after it returns 1
    * -
      -
      - 8
@@ -953,7 +954,8 @@ cycles of the assertion). The walk and fill valids inside the top are 0 as well.
      - every register and all traffic. An access in progress is not acknowledged, and may or may not have
        taken effect. The ``clk`` side finishes or drops its half when it sees the request low, and the
        ``reg_clk`` side starts no access until the ``clk`` side's acknowledge is low. The host repeats the
-       access after the release
+       access after the release. A request that the host keeps up through the reset is taken after the
+       release as that repeat
 
 Minimum lengths:
 
@@ -1042,13 +1044,17 @@ The checker relies on these rules. Where one is broken, the verdict is not speci
 Performance
 -----------
 
-A checked header that hits without a bank conflict or pending miss, accepted at edge 0, has
-``verdictN_valid`` = 1 at edge 7. The limit is 8. A miss with an idle walker takes about 30 cycles.
+A checked header that hits without a bank conflict or pending miss, accepted at edge 0, raises
+``verdictN_valid`` at edge 7, so the verdict can be taken at edge 8 at the earliest. The limit is 8. A miss with
+an idle walker takes about 30 cycles.
 
 Each slice accepts at least 1.7 headers a cycle when both its ports offer a header every cycle, every verdict
-ready is 1, requesters are spread uniformly and 95% of checked headers hit. At ``BANKS`` = 2 the figure is about
-1.5. Backpressure on one port's verdicts stops only that port, because a header enters the bank pipelines only
-with an output-queue credit of its port (16 a port) and a reserved miss-queue entry.
+ready is 1, 32 or more requesters a slice are spread evenly over its banks and 95% of checked headers hit. At
+``BANKS`` = 2 the figure is about 1.5. Fewer requesters lower the figure, to about 1.6 with 8, because every
+header that follows a miss of its requester on one port joins its chain and holds a miss-queue reservation, so a
+slice with few requesters stalls behind its misses. Backpressure on one port's verdicts stops only that port,
+because a header enters the bank pipelines only with an output-queue credit of its port (16 a port) and a
+reserved miss-queue entry.
 
 A slice has 12 miss-queue reservations. In a cycle in which the lanes offer more headers than there are free
 reservations, the older header of each lane comes before any younger one, and between the lanes the first place
@@ -1059,9 +1065,9 @@ A header accepted at edge e by a lane that holds no other header asks for its re
 at edge e + 2.
 
 Each set of a bank keeps a pseudo-LRU tree of three bits t. Its value after ``rst_n`` is never used, because the
-fills that make all four ways valid rewrite every bit of it. A fill takes the first invalid
-way; with all four valid it takes way {1, t[2]} if t[0] is 1 and way {0, t[1]} if it is 0. A fill's write and
-every hit touch their way w: t[0] becomes !w[1], and t[2] (if w[1] is 1) or t[1] (if it is 0) becomes !w[0].
+fills that make all four ways valid rewrite every bit of it. A fill takes the first invalid way; with all four
+valid it takes way {1, t[2]} if t[0] is 1 and way {0, t[1]} if it is 0. A fill's write and every hit
+(rule 5 or 6) touch their way w: t[0] becomes !w[1], and t[2] (if w[1] is 1) or t[1] (if it is 0) becomes !w[0].
 For example, after reset a set whose ways were filled in the order 0, 1, 2, 3 with no hit between has all three
 bits at 0 and gives up way 0 next.
 

@@ -285,8 +285,9 @@ from the four slices' transport stages, because it talks to all of them; in the 
 missed by 22 ps (sign-off run 12). The command comes from the port's flops with a whole cycle for the 315 um.
 The port has a reset synchronizer of its own, which the fence control shares. As placed, the fence control's
 reset register stands 315 um from that synchronizer and 85 um from the core one, and the register takes the
-reset within a cycle either way; it keeps the port's, so that the port and the fence control leave reset in
-the same cycle.
+reset within a cycle either way. It keeps the port's reset and registers it once more, so the fence control
+takes and leaves reset one edge after the port. That costs nothing, because a command reaches the fence control
+two cycles after the port's release at the earliest.
 
 The fence control copies the command from the port in the cycle after the command's transfer. It forms the
 fence (``last_page`` with a saturating add, the low 16 bits in one cycle and the carry into the upper 36 bits in
@@ -794,7 +795,10 @@ cycles (fill read, fill write, replay), so the four banks are busy about 49% of 
 the lanes are what limits throughput. Blocked at the head of each lane, with fills served first, a slice would
 reach only 1.62 to 1.68 headers a cycle. The two-header window lets a lane that lost an arbitration issue to
 another bank, and fills use idle bank cycles, so we expect about 1.8 at four banks and about 1.5 at two. The
-workload run measures the figure (``slice_throughput``) against the limit of 1.7.
+workload run measures the figure (``slice_throughput``) against the limit of 1.7. These figures hold with 32 or
+more requesters a slice spread evenly over its banks. Fewer requesters lower the figure, to about 1.6 with 8,
+because every header that follows a miss of its requester on one port joins its chain and holds a miss-queue
+reservation, so a slice with few requesters stalls behind its misses.
 
 A header holds its miss-queue reservation for about four cycles, from I2 to B3, which is about 6.8 entries at
 1.7 headers a cycle. A miss holds its entry for about 23 cycles, about 2 entries more. That leaves a small margin
