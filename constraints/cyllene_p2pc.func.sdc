@@ -90,9 +90,9 @@ set_false_path -through [get_pins {u_slice1/scan_in* u_slice2/scan_in* u_slice3/
 
 # Both resets are asserted asynchronously and released through two-stage synchronizers, one in each
 # slice and one in each clock domain of the top, so the release is timed from the synchronizers. The
-# raw resets only have to reach every synchronizer and every port that they hold low well within
-# their minimum length of four clock cycles. Two clk periods leave the slices one period inside and
-# the top one period to carry rst_n across the die.
+# raw resets only have to reach every synchronizer well within their minimum length of four clock
+# cycles. Two clk periods leave the slices one period inside and the top one period to carry rst_n
+# across the die.
 set_max_delay 1418 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Hold is not checked on the asynchronous resets, since their release is synchronized.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

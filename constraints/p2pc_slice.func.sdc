@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # rst_n is asserted asynchronously and released through the slice's own two-stage synchronizer, so
 # the release is timed from the synchronizer. The raw reset keeps a bound of one clock period to the
-# synchronizer and to the ports that it holds low, the slice's half of the top's bound.
+# synchronizer, the slice's half of the top's bound.
 set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
 # Hold is not checked on the asynchronous reset, since its release is synchronized.
 set_false_path -hold -from [get_ports rst_n]

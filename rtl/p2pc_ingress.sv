@@ -132,7 +132,7 @@ module p2pc_ingress
   logic [1:0]             window_load;
 
   assign accept = hdr_valid && hdr_ready;
-  assign hdr_ready = ready_q && !rst;
+  assign hdr_ready = ready_q;
 
   // decode both skid entries where they stand, then put them in order
   decoded_t [1:0] entry_decoded;

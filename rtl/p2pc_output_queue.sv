@@ -118,7 +118,7 @@ module p2pc_output_queue
     output_q <= entry[head];
   end
 
-  assign verdict_valid = valid_q && !rst;
+  assign verdict_valid = valid_q;
   assign verdict = output_q.verdict;
   assign verdict_epoch = output_q.epoch;
 

@@ -290,7 +290,6 @@ module p2pc_reg_block
       read_step <= 1'b0;
       read_land <= 1'b0;
       command_busy <= 1'b0;
-      access_done <= 1'b0;
     end else begin
       read_step <= access_valid;
       read_land <= read_step;
@@ -299,8 +298,13 @@ module p2pc_reg_block
       end else if (table_done) begin
         command_busy <= 1'b0;
       end
-      access_done <= (read_land && !command_busy) || table_done;
     end
+  end
+
+  // An access done at the edge where the core reset takes effect is still answered, since the table
+  // keeps its write, so the answer takes no reset.
+  always_ff @(posedge clk) begin
+    access_done <= (read_land && !command_busy) || table_done;
   end
 
 endmodule

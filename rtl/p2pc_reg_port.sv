@@ -2,7 +2,9 @@
 // the clk side captures the held address and data, confirms that the level stays up long enough to
 // trust them, runs the access and answers with an acknowledge level synchronized back. reg_ack
 // pulses once, and both levels return low before the next request is taken.
-module p2pc_reg_port (
+module p2pc_reg_port
+  import p2pc_pkg::*;
+(
   input  logic        reg_clk,
   input  logic        reg_rst,
   input  logic        clk,
@@ -124,8 +126,7 @@ module p2pc_reg_port (
   typedef enum logic [1:0] {
     CORE_IDLE,
     CORE_CONFIRM,
-    CORE_BUSY,
-    CORE_ACK
+    CORE_BUSY
   } core_state_t;
 
   core_state_t core_state;
@@ -134,13 +135,20 @@ module p2pc_reg_port (
   logic        request_seen;
   logic        core_capture;
   logic        fields_load;
-  logic        acknowledge_pending;
+  logic        acknowledge_owed;
+  logic        table_write_access;
 
+  // The request's synchronizer takes no core reset, and an owed acknowledge passes the reset when its
+  // level is already up or when the access wrote a table, which keeps the write. Such an access is
+  // acknowledged once and never runs again, during the reset if its level was up and otherwise after
+  // the release. Any other access runs again after the release, against registers that the reset has
+  // cleared. Without a request all of this clears within three cycles, and reg_rst_n clears the
+  // request.
   p2pc_sync #(
     .WIDTH(1)
   ) u_request_sync (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (1'b0),
     .async_in(request_level),
     .sync_out(request_synced)
   );
@@ -149,18 +157,25 @@ module p2pc_reg_port (
   // capture of the held fields and the acknowledge flop stand beside it, and a register on each side
   // carries them the rest of the way.
   always_ff @(posedge clk) begin
+    request_seen <= request_synced;
+    acknowledge_owed <= request_seen && (acknowledge_owed || access_done)
+                        && (!rst || acknowledge_level || table_write_access);
+    acknowledge_level <= acknowledge_owed && (acknowledge_level || !rst);
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      request_seen <= 1'b0;
       fields_load <= 1'b0;
-      acknowledge_level <= 1'b0;
     end else begin
-      request_seen <= request_synced;
       fields_load <= core_capture;
-      acknowledge_level <= acknowledge_pending;
     end
   end
 
-  assign core_capture = core_state == CORE_IDLE && request_seen;
+  assign core_capture = core_state == CORE_IDLE && request_seen && !acknowledge_owed;
+
+  assign table_write_access = access_write
+                              && (access_address == REG_INDEX_COMMAND || access_address == REG_RANGE_COMMAND)
+                              && access_write_data[1:0] == TABLE_COMMAND_WRITE;
 
   // The held fields are captured as soon as the request is seen. A reset of the reg_clk side can
   // change them at that moment, so the access runs only if the request is still seen four cycles
@@ -169,14 +184,13 @@ module p2pc_reg_port (
     if (rst) begin
       core_state <= CORE_IDLE;
       confirm_count <= '0;
-      acknowledge_pending <= 1'b0;
       access_valid <= 1'b0;
     end else begin
       access_valid <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
           confirm_count <= '0;
-          if (request_seen) begin
+          if (core_capture) begin
             core_state <= CORE_CONFIRM;
           end
         end
@@ -191,13 +205,6 @@ module p2pc_reg_port (
         end
         CORE_BUSY: begin
           if (access_done) begin
-            acknowledge_pending <= 1'b1;
-            core_state <= CORE_ACK;
-          end
-        end
-        CORE_ACK: begin
-          if (!request_seen) begin
-            acknowledge_pending <= 1'b0;
             core_state <= CORE_IDLE;
           end
         end

@@ -2,7 +2,8 @@
 // into the probe of both requester index tables. The index entry gives the range list, which is
 // read one row group (eight ranges) a cycle and compared in a stage of its own; the first covering
 // range in list order answers the walk on the fill bus. Register table commands take the SRAM
-// ports ahead of walks, and a walk of the fenced requester answers stale.
+// ports ahead of walks, and a walk of the fenced requester that read the tables before its fence
+// started answers stale.
 module p2pc_walker
   import p2pc_pkg::*;
 (
@@ -644,6 +645,8 @@ module p2pc_walker
   // by the time it answers, or it could fill a range that the invalidation removed. Walks leave in the
   // order of their probes, so at a fence's start the walker counts the walks from probe to answer and
   // marks that many of the next answers. A second fence while marks remain marks them for any requester.
+  // A walk that probes after the start reads tables that the host changed before the command, so it is
+  // answered from them, and a miss of the fenced requester outside the fence gets its fill at once.
   localparam int FLIGHT_W = $clog2(LIST_DEPTH + 4) + 1;
 
   logic                fence_seen;
@@ -725,8 +728,7 @@ module p2pc_walker
 
   // Later row groups of an answered walk are read anyway and dropped here.
   assign respond = select_valid && !answered && (any_cover || select_last);
-  assign stale = (standing && standing_requester == select_origin.request.requester)
-                 || (marked_left != '0 && (marked_all || marked_requester == select_origin.request.requester));
+  assign stale = marked_left != '0 && (marked_all || marked_requester == select_origin.request.requester);
 
   always_comb begin
     response.range = selected;
@@ -786,12 +788,16 @@ module p2pc_walker
     if (rst) begin
       command_wait <= 1'b0;
       range_write_cycle <= 1'b0;
-      table_done <= 1'b0;
     end else begin
       command_wait <= table_pending && !(index_command && pending_write);
       range_write_cycle <= command_wait && pending_range && pending_write;
-      table_done <= (index_command && pending_write) || (command_wait && !pending_write) || range_write_cycle;
     end
+  end
+
+  // A table write at the edge where the core reset takes effect still reaches the SRAM, so its done
+  // takes no reset and its acknowledge goes out. It clears itself a cycle later.
+  always_ff @(posedge clk) begin
+    table_done <= (index_command && pending_write) || (command_wait && !pending_write) || range_write_cycle;
   end
 
   always_comb begin

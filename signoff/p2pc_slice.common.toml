@@ -146,8 +146,3 @@ reason = "scan flops replace the plain flops and the eight chains are stitched a
 module = "p2pc_bank"
 text = ["end else if (engine_wait != 5'h1F) begin"]
 reason = "in ENGINE_WRITE the write is forced once engine_wait reaches FILL_PATIENCE - 1 (15), and nothing goes ahead of a forced write, because a forced scan needs no read-modify-write under way; engine_wait enters the state at 0, so it stays below 17 there and the saturation arm is never taken"
-
-[[coverage.exclude]]
-module = "p2pc_miss_queue"
-text = ["if (fill_fenced) begin"]
-reason = "the walker answers stale for the fenced requester from before fence_start leaves the fence control, and a fill takes no more transport stages to a slice than the fence, so the last granted fill of that requester reaches the slice port at least a cycle before fence_start; the fill reaches the miss queue one cycle after the port and cancel_start comes three cycles after fence_start, so the two never meet"
