@@ -5,7 +5,7 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS := -std=c11 -O2 -mcx16
 THREADS := 2
-TIME_LIMIT := 300
+TIME_LIMIT := 1200
 
 MODELS := messages pipeline
 

@@ -98,7 +98,6 @@ type
     result : FillResult;
     range : RangeId;
     stale : boolean;
-    fence_active : boolean;
   end;
 
   HostState : enum { HOST_IDLE, HOST_WAITING, HOST_DONE };
@@ -267,7 +266,6 @@ begin
   undefine walker.result;
   undefine walker.range;
   undefine walker.stale;
-  walker.fence_active := false;
 end;
 
 startstate "reset"
@@ -544,7 +542,8 @@ ruleset s : SliceId do
     walker.busy := true;
     walker.slice := s;
     walker.entry := request.entry;
-    walker.stale := walker.fence_active;
+    -- A walk that starts while the fence stands reads the changed table.
+    walker.stale := false;
     if request.page = 0 then
       if table_changed then
         walker.result := FILL_NO_RANGE;
@@ -565,7 +564,7 @@ rule "fill response"
   walker.busy
 ==>
 begin
-  if walker.stale | walker.fence_active then
+  if walker.stale then
     Send(slices[walker.slice], MSG_FILL, walker.entry, FILL_STALE, walker.range);
   else
     Send(slices[walker.slice], MSG_FILL, walker.entry, walker.result, walker.range);
@@ -592,8 +591,7 @@ rule "fence start"
 ==>
 begin
   host := HOST_WAITING;
-  walker.fence_active := true;
-  -- Without the sticky mark the walker checks the fence only as it sends.
+  -- Without the mark, a walk held at the start answers from the table that it read before the change.
   if walker.busy & WALKER_STICKY_STALE then
     walker.stale := true;
   end;
@@ -620,7 +618,6 @@ begin
     end;
     Send(slices[s], MSG_FENCE_LIFT, walker.entry, FILL_STALE, RANGE_A);
   end;
-  walker.fence_active := false;
   host := HOST_DONE;
 end;
 

@@ -196,12 +196,14 @@ begin
   scan_pending := false;
 end;
 
-ruleset slot : Slot; requester : Requester; replay : EntryId; fill : 0..ENTRIES; fence : FenceEvent do
+ruleset slot : Slot; requester : Requester; replay : EntryId; fill : 0..ENTRIES; stale_answer : boolean;
+        fence : FenceEvent do
   rule "cycle"
     Legal(slot, requester, replay) &
     (slot = SLOT_HEADER | requester = 0) &
     (slot = SLOT_REPLAY | replay = 0) &
     FillLegal(fill) &
+    (!stale_answer | (fill != ENTRIES & fence_started & entry[fill].requester = 0)) &
     (fence != FENCE_START | !fence_started) &
     (fence != FENCE_LIFT | (fence_held & !scan_pending))
   ==>
@@ -381,12 +383,14 @@ ruleset slot : Slot; requester : Requester; replay : EntryId; fill : 0..ENTRIES;
     end;
     next[B0] := issued;
 
-    -- walk response, stale for the fenced requester while the fence stands
+    -- walk response of the fenced requester after the fence started, stale if the walker held it at the
+    -- start and granted from the changed tables otherwise
     if fill != ENTRIES then
-      if fence_held & entry[fill].requester = 0 then
+      if stale_answer then
         cover "stale walk response" true;
         entry[fill].state := ENTRY_READY;
       else
+        cover "granted walk response while the fence stands" fence_held & entry[fill].requester = 0;
         entry[fill].state := ENTRY_FILLED;
       end;
     end;
