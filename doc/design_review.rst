@@ -1,12 +1,13 @@
 Cyllene-P2PC design review
 ==========================
 
-The plan was reviewed by readers who had no part in it and worked concrete cases through it. Rows R1 to R12
-come from the review before design work, rows S1 to S4 from a second review, rows U1 to U5 from a review of
-the changes for four banks (the fence control's place, the rst_n tree, the clock trunk, the slices' south-port
-margin, the M8 straps and stepping A1), and row V1 from the review of the SRAM clock gates of release 1.2. Each fix is carried by the
-Cyllene-P2PC design plan and the Cyllene-P2PC interface document. No requirement was eased. Testbench runs are named by their ``test=`` argument, and the Murphi models
-run with ``make model``.
+The plan was reviewed by readers who had no part in it and worked concrete cases through it. Rows R1 to R12 come
+from the review before design work, rows S1 to S4 from a second review, rows U1 to U5 from a review of the
+changes for four banks (the fence control's place, the rst_n tree, the clock trunk, the slices' south-port
+margin, the M8 straps and stepping A1), row V1 from the review of the SRAM clock gates of release 1.2, and rows
+W1 to W3 from defects found in release 1.2. Each fix is carried by the Cyllene-P2PC design plan and the
+Cyllene-P2PC interface document. No requirement was eased. Testbench runs are named by their ``test=`` argument,
+and the Murphi models run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +108,8 @@ run with ``make model``.
      - serious
      - Fills and the fence share the transport stages. Waiting fills of the fenced requester are cancelled at
        ``fence_start``, and a read-modify-write that has begun finishes before the bank's scan reads any set.
-       The walker answers stale every walk of the fenced requester that it holds during the fence, even after
-       the lift.
+       The walker answers stale every walk of the fenced requester that has probed when the fence starts, even
+       after the lift.
      - ``test=fence_fill_race``, ``model/messages.m``
    * - S2
      - A request that wraps past the top of the address space passed the range check, because its end page
@@ -179,6 +180,34 @@ run with ``make model``.
      - The search follows buffers and inverters behind each term and takes an OR2 or NOR2 of two copies in their
        own sense, or an AND2 or NAND2 of two inverted copies. The slice's A1 DEF is unchanged by it.
      - top and slice A1 ECOs on T41 and L16, their sign-off (``runs/``)
+   * - W1
+     - A fence of requester r waited for a direct verdict that backpressure held in port 3's output queue. The
+       walker answered every walk of r ``FILL_STALE`` while the fence stood, so each miss of r on any page
+       replayed and walked again until the lift, and r's chains took all 12 reservations of slices 1 and 0.
+       Hits of another requester on ports 2 and 0 got no verdict in 2,000 cycles.
+     - serious
+     - The walker answers ``FILL_STALE`` only to walks that have probed when the fence starts. A walk that probes
+       while the fence stands reads the tables that the host changed before the command, and is answered from
+       them, so a miss of the fenced requester never holds its entry until the lift.
+     - ``test=fence_backpressure``, ``model/messages.m``, ``model/pipeline.m``
+   * - W2
+     - With ``rst_n`` alone asserted between two edges, ``hdrN_ready`` and ``verdictN_valid`` fell at once,
+       because the ingress and the output queue gated their port flops with the synchronized reset, which the
+       synchronizer sets asynchronously. A held verdict was withdrawn without a transfer.
+     - serious
+     - Both outputs come straight from their flops, which the reset clears through D at the edge where it takes
+       effect. The reset pins' maximum delay now bounds only the paths to the synchronizers.
+     - ``test=reset_ports``
+   * - W3
+     - ``rst_n`` asserted just after a table command was done cleared its acknowledge before it left the
+       ``clk`` side. The request stayed up, so after the release the command ran again with the reset
+       ``INDEX_SELECT`` and data, and wrote zeros into row 0 as well.
+     - serious
+     - The walker's and the register block's done and the ``clk`` side's request synchronizer take no
+       ``rst_n``, and the owed acknowledge of a done table write passes the reset. That write is acknowledged
+       once, during the reset if its level was already up and otherwise after the release, and never runs
+       again. Other accesses still run again after the release, against the cleared registers.
+     - ``test=reg_reset_command``
 
 The review of the SRAM clock gates worked these cases through the change and the routed databases and showed no
 fault in them:

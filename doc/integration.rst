@@ -472,7 +472,7 @@ Resets
 synchronizer in their own domain. Each slice and the invalidation port have their own synchronizer for
 ``rst_n``. The flops take the synchronized reset through D, because the kit's scan flops have no reset pin, so
 the domain's clock must run while its reset is asserted. The reset pins are bounded by a maximum delay of
-1,418 ps (two ``clk`` periods) to every synchronizer and every port that they hold low, without clock latency,
+1,418 ps (two ``clk`` periods) to every synchronizer, without clock latency,
 and the slice keeps 709 ps of that from its own pin. Hold is not checked on them, and their release has no
 budget at the pin.
 

@@ -754,16 +754,15 @@ The fence runs as follows.
 2. The fence control sends ``fence_start`` with ``fence_data`` to every slice through the transport stages
    that also carry the fills, so fills and the fence reach each slice in the order in which they entered its
    stages.
-   The walker answers ``FILL_STALE`` to every walk of the fenced requester that it holds when the fence starts
-   or receives while the fence stands, even when the answer leaves after the lift. No granted fill of that
-   requester therefore enters the transport stages in or after the cycle of ``fence_start`` until the last
-   walk held during the fence has been answered. The walker sees the fence up to five cycles before a slice
-   does, so a walk answered in between gets ``FILL_STALE`` while its slice holds no fence yet. Its entry
-   replays and walks again.
+   The walker answers ``FILL_STALE`` to every walk of the fenced requester that has read the tables when the
+   fence starts, even when the answer leaves after the lift, since such a walk may have read them before the
+   host changed them. A walk that reads the tables while the fence stands reads the changed tables and is
+   answered from them. The walker sees the fence up to five cycles before a slice does, so a stale answer can
+   reach a slice that holds no fence yet, and its entry replays and walks again.
 3. At ``fence_start`` a slice flips its epoch and loads the fence for rule 3 in the same cycle. It cancels
    every fill of the fenced requester that waits in the slice, including one that arrives in the same cycle as
    ``fence_start``, and the entry replays as on ``FILL_STALE``. A fill whose read-modify-write has begun
-   finishes its write.
+   finishes its write, and a fill that arrives later is written.
 4. Each bank then runs a kill scan. It reads all 64 sets and clears the valid bit of every way of the fenced
    requester whose [``base_page``, ``limit_page``] overlaps the fence, judged by the scan's own read of the
    set (a way that was not valid then is left alone). A pending scan takes idle bank cycles,
@@ -789,8 +788,9 @@ Seen from the ports, with h the edge of the command's transfer and d the first e
   of h or within 32 cycles of the last retire that it waits for, whichever is later. With every bank idle
   and nothing to wait for, it rises 89 cycles after h (the kill scan's 64 set reads and a fixed path).
 
-A walk of the fenced requester whose pages lie outside the fence still gets ``FILL_STALE`` while the fence
-stands. Its entry replays, misses and walks again until the fence lifts, so its verdict comes after the lift.
+A miss of the fenced requester does not wait for the lift. Its walk is answered from the changed tables, and its
+replay is decided by the rules of Where requests meet, so outside the fence it gets the verdict of the tables. A
+range that such a walk fills can stay cached after completion, and it comes from the changed tables.
 
 
 Events and statistics
@@ -926,8 +926,8 @@ synchronizer in its domain (each slice and the invalidation port have their own 
 through D, so the clock of the domain must run while its reset is asserted. A reset takes effect at the first
 edge of its clock after the assertion reaches the logic. ``rst_n`` crosses the die in up to 1.418 ns, two
 ``clk`` cycles, so at a port far from the ``rst_n`` pin it takes effect at one of the first three edges after
-the assertion at the pin; a bench that asserts it between edges sees the first. A transfer completed at the edge
-where it takes effect is lost with the rest of the state.
+the assertion at the pin; a bench that asserts it between edges sees the first. Until that edge every port keeps
+its values. A transfer completed at the edge where it takes effect is lost with the rest of the state.
 From then on until the release, no port accepts a transfer while the logic behind it is in reset:
 ``hdrN_ready``, ``inv_ready``, ``verdictN_valid`` and ``inv_done_valid`` are 0, retires are ignored, and
 ``reg_ack`` is 0 (for ``rst_n`` alone, except an acknowledge already on its way, within three ``reg_clk``
@@ -948,7 +948,9 @@ cycles of the assertion). The walk and fill valids inside the top are 0 as well.
        them. A command in progress gets no completion, and needs none, because the reset clears every cached
        range and outlasts every direct request issued before it. A register access in progress, or requested
        during the reset, is acknowledged exactly once: by an acknowledge already on its way, or after the
-       release, when the ``clk`` side carries it out against the reset state
+       release. A table write that was done before the reset took effect is not carried out again, and its
+       acknowledge comes after the release unless it was already on its way. Any other access that was not
+       acknowledged is carried out after the release against the reset state
    * - ``reg_rst_n`` alone
      - the ``reg_clk`` side of the register port
      - every register and all traffic. An access in progress is not acknowledged, and may or may not have

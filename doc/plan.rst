@@ -220,11 +220,14 @@ Software places a list of more than eight ranges at a multiple of eight, so a wa
 groups. The walker still walks any placement, more slowly. A register table command takes the SRAM port
 between two walks, ahead of any walk that waits, so a walk sees an entry wholly old or wholly new.
 
-While a fence stands, the walker answers every walk of the fenced requester ``FILL_STALE``. It marks each such
-walk that it holds when the fence starts, or receives while the fence stands, and keeps the mark until it
-answers, even after the lift. A check made only as a response leaves is not enough, because a walk that read
-the old range before the host changed the table could be held while a whole fence starts and lifts. The
-message model found this case.
+When a fence starts, the walker marks every walk of the fenced requester that has probed and not yet
+answered, and answers each marked walk ``FILL_STALE``, even after the lift. A check made only as a response
+leaves is not enough, because a walk that read the old range before the host changed the table could be held
+while a whole fence starts and lifts. The message model found this case. A walk that probes while the fence
+stands reads the tables that the host changed before the command, so the walker answers it from them. A miss
+of the fenced requester therefore never holds its miss-queue entry until the lift. Held entries would take all
+12 reservations of a slice, and the lift can wait for a verdict that another port's backpressure holds, so one
+port's backpressure would stop the others.
 
 Transport
 ~~~~~~~~~
@@ -315,6 +318,15 @@ change them in between. It carries out the access, then raises the acknowledge w
 stable. The ``reg_clk`` side pulses ``reg_ack`` with that data and lowers its request, and the ``clk``
 side lowers the acknowledge. The ``reg_clk`` side starts no new access before it has seen the acknowledge low.
 This four-phase return also puts the crossing back into a known phase after either reset alone.
+
+A reset of the ``clk`` side alone must not run a table write twice, because the tables keep it. The walker's
+done, the register block's done and the ``clk`` side's request synchronizer therefore take no ``rst_n``, and
+they clear themselves within a few cycles once no access is under way (``reg_rst_n`` clears the request). The
+``clk`` side's owed acknowledge passes the reset when its level is already up, or when the access is a table
+write that is done, since a table write at the edge where the reset takes effect still reaches the SRAM.
+Such an access never runs again. Its acknowledge level stays up through the reset if it was up, since a level
+cut to one cycle could be missed by the synchronizer, and otherwise rises after the release. Any other access
+runs again after the release, against registers that the reset has cleared.
 
 Statistics
 ~~~~~~~~~~
@@ -875,5 +887,6 @@ Writing the models settled these rules, which the interface document states:
 
 - A standing fence comes before the mark of a no-range or no-permit fill, and the mark before the cached ways.
 - A header that joined a chain walks only if its replay misses.
-- The walker keeps its stale mark from the fence's start until it answers the walk.
+- The walker keeps its stale mark from the fence's start until it answers the walk, and answers a walk that
+  probes while the fence stands from the changed tables.
 - A kill scan clears a way only if it was valid and matched in the scan's own read.
