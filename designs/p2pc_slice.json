@@ -57,12 +57,12 @@
       "+test=workload",
       "+test=hit_basic,fence_fill_race,cov_fill_entries",
       "+test=miss_fill,cov_fill_wait,cov_fill_idle",
-      "+test=order,a1_incast",
+      "+test=order,a1_incast,fence_backpressure",
       "+test=fence_drain,core_reset,cov_reservations",
-      "+test=wrap,reg_reset,cov_fill_cancel",
+      "+test=wrap,reg_reset,cov_fill_cancel,reset_ports",
       "+test=backpressure,cov_victims,cov_resets,cov_first_place",
       "+test=queue_full,cov_fence_cancel,cov_fence_groups",
-      "+test=registers",
+      "+test=registers,reg_reset_command",
       "+test=cov_registers,cov_fence_edges,cov_scan_load",
       "+test=a1_sticky,cov_backpressure,cov_lane_reset",
       "+test=cov_short_request +core_ns=2.0"

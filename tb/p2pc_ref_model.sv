@@ -683,14 +683,17 @@ package p2pc_ref_model_pkg;
       if (record.may_fill) begin
         set_pending_fills[set_key_of(record.key)]--;
       end
+      // A walk that probes while a fence of its requester stands is answered from the tables and fills, and
+      // its replay can still be fenced, so every walked filler counts as a fill whatever its decision.
       if (record.filler && seen.walked) begin
         note_fill(record.key);
+        key_last_fill[record.key] = cycle;
+        if (seen.decision != DEC_DIRECT && (!key_state.exists(record.key) || key_state[record.key] == KEY_ABSENT)) begin
+          key_state[record.key] = KEY_UNKNOWN;
+        end
       end
       if (record.key >= 0 && ((seen.decision == DEC_DIRECT) || (seen.decision == DEC_NO_PERMIT && !seen.walked))) begin
         note_present(record.key);
-      end
-      if (record.key >= 0 && seen.decision == DEC_DIRECT && seen.walked) begin
-        key_last_fill[record.key] = cycle;
       end
 
       // tag table and events

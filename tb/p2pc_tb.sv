@@ -1305,15 +1305,21 @@ module p2pc_tb;
   task automatic test_fence_fill_race();
     logic [VERDICT_W-1:0] verdict;
     verdict_t             seen;
+    verdict_t             outside;
     int                   latency;
+    int                   kept;
+    longint               outside_before;
     start(4, PLAN_LONG, 1);
     retire_min = 1;
     retire_max = 6;
 
     // a miss, then an invalidation of its page k cycles after it was accepted
+    kept = 0;
     for (int k = 0; k < 44; k++) begin
       logic [PAGE_W-1:0] page;
       longint            earlier;
+      verdict_t          miss;
+      bit                walked_in_fence;
       page = stim.fresh_hot_page(k % 4);
       wait_quiet();
       earlier = accepted_total[2 * (k % 4)];
@@ -1327,24 +1333,39 @@ module p2pc_tb;
       send_invalidation(stim.inv_command(k, stim.hot_requester(k % 4), page, 1, 0));
       wait_invalidation(1000);
       wait_quiet();
-      // after completion the page is not cached
+
+      // After completion the page is not cached, unless the miss walked while the fence stood. Such a walk is
+      // answered from the tables, and its fill can land behind the kill scan.
+      miss = verdict_t'(last_verdict[2 * (k % 4)]);
+      walked_in_fence = miss.walked && verdict_at[2 * (k % 4)] >= inv_accepted_at;
       probe(2 * (k % 4) + 1, stim.checked_header(stim.hot_requester(k % 4), page, 0, 4, 0), verdict, latency);
       seen = verdict_t'(verdict);
-      if (seen.walked != 1'b1) begin
-        model.fail($sformatf("race at %0d cycles: page %h hit after its invalidation completed", k, page));
+      if (seen.walked != 1'b1 && !walked_in_fence) begin
+        model.fail($sformatf("race at %0d cycles: page %h hit after its invalidation completed, with its miss answered at %0d before the command at %0d",
+                             k, page, verdict_at[2 * (k % 4)], inv_accepted_at));
       end
+      kept += (seen.walked != 1'b1);
     end
+    $display("race: %0d of 44 pages still cached after completion", kept);
 
-    // walks of the fenced requester outside the fence wait for the lift
+    // a miss of the fenced requester outside the fence gets the tables' verdict while the fence stands
     hold_on = 1;
     hold_requester = stim.hot_requester(1);
     send(0, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 2), 0, 4, 0));
     wait_verdicts();
     send_invalidation(stim.inv_command(8'h70, stim.hot_requester(1), stim.hot_page(1, 0), 4, 0));
     wait_cycles(10);
+    outside_before = verdicts_total[1];
     send(1, stim.checked_header(stim.hot_requester(1), stim.fresh_hot_page(1), 0, 4, 0));
     send(2, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, 2), 0, 4, 1));
     wait_cycles(700);
+    outside = verdict_t'(last_verdict[1]);
+    if (verdicts_total[1] == outside_before || !inv_in_progress || inv_done_valid) begin
+      model.fail("miss of the fenced requester outside the fence got no verdict while the fence stood");
+    end else if (outside.decision != DEC_DIRECT || int'(outside.peer) != stim.hot_peer(1)) begin
+      model.fail($sformatf("miss of the fenced requester outside the fence: got %h while the fence stood, expected DIRECT peer %0d",
+                           last_verdict[1], stim.hot_peer(1)));
+    end
     release_retires();
     wait_invalidation(200);
     wait_quiet();
@@ -2014,6 +2035,7 @@ module p2pc_tb;
 
   `include "tests/cov_tests.svh"
   `include "tests/a1_tests.svh"
+  `include "tests/port_tests.svh"
 
   // ------------------------------------------------------------------
   // run
@@ -2160,6 +2182,9 @@ module p2pc_tb;
       "cov_fill_idle":     test_cov_fill_idle();
       "a1_incast":         test_a1_incast();
       "a1_sticky":         test_a1_sticky();
+      "fence_backpressure": test_fence_backpressure();
+      "reset_ports":       test_reset_ports();
+      "reg_reset_command": test_reg_reset_command();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1040,47 +1040,62 @@
   // first place between the lanes
   // ------------------------------------------------------------------
 
-  // Eleven walks of a fenced requester hold all but one of slice 0's miss-queue reservations. Ports 0 and 1
-  // then offer a hit each, of different banks, accepted together at edge e, and both ask for a reservation
-  // in the cycle that ends at edge e + 2. Lane 0 has first place there when e is an even number of edges
-  // after the first edge with rst_n high, and the lane that loses waits four cycles for the reservation.
+  // Hot requester 0 on port 0 and hot requester 3 on port 1 each miss on a page without a range, and the
+  // headers that follow on the same port join the chain, so eleven headers hold all but one of slice 0's
+  // miss-queue reservations until the first walk returns. Ports 0 and 1 then offer a hit each, of banks 1 and 2,
+  // accepted together at edge e, and both ask for the last reservation in the cycle that ends at edge e + 2.
+  // Lane 0 has first place there when e is an even number of edges after the first edge with rst_n high, and
+  // the lane that loses waits four cycles for the reservation.
   task automatic test_cov_first_place();
-    int parity_seen[2];
-    start(3, 0, 1);
+    int          parity_seen[2];
+    logic [15:0] hit_requester[2];
+    start(4, 0, 1);
     retire_min = 1;
     retire_max = 4;
+    hit_requester[0] = stim.hot_requester(1);
+    hit_requester[1] = stim.hot_requester(2);
     for (int k = 0; k < 4; k++) begin
-      send(0, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, k), 0, 4, 0));
-      send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, k), 0, 4, 0));
+      send(0, stim.checked_header(hit_requester[0], stim.hot_page(1, k), 0, 4, 0));
+      send(1, stim.checked_header(hit_requester[1], stim.hot_page(2, k), 0, 4, 0));
     end
     wait_quiet();
-
-    hold_everyone = 1;
-    send(2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 1), 0, 4, 0));
-    wait_sent();
-    wait_cycles(40);
-    hold_everyone = 0;
-    send_invalidation(stim.inv_command(8'h74, stim.hot_requester(0), stim.hot_page(0, 12'h400), 16, 0));
-    wait_cycles(10);
-    for (int n = 0; n < MQ_ENTRIES - 1; n++) begin
-      send(n % 2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h800 + n), 0, 4, 0));
-    end
-    wait_sent();
-    wait_cycles(40);
 
     parity_seen = '{0, 0};
     for (int attempt = 0; attempt < 6; attempt++) begin
       longint earlier[2];
       int     waited;
+
+      // six misses on port 0 in bank 0, five on port 1 in bank 3
+      wait_quiet();
+      for (int n = 0; n < MQ_ENTRIES - 1; n++) begin
+        int holder;
+        holder = n % 2 == 0 ? 0 : 3;
+        send(n % 2, stim.checked_header(stim.hot_requester(holder), stim.hot_page(holder, 12'h800 + n), 0, 4, 0));
+      end
+      wait_sent();
+
+      // The hits are accepted about eleven edges after the first miss, in the parity that the attempt number
+      // picks. Both lanes are empty by then, and the first verdict of the misses is still about 17 cycles away.
+      wait_cycles(3);
+      if ((cycle - core_released_at) % 2 != attempt % 2) begin
+        wait_cycles(1);
+      end
       earlier[0] = verdicts_total[0];
       earlier[1] = verdicts_total[1];
-      wait_cycles(attempt % 2 + 3);
-      send(0, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, attempt % 4), 0, 4, 0));
-      send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, attempt % 4), 0, 4, 0));
+      send(0, stim.checked_header(hit_requester[0], stim.hot_page(1, attempt % 4), 0, 4, 0));
+      send(1, stim.checked_header(hit_requester[1], stim.hot_page(2, attempt % 4), 0, 4, 0));
       waited = 0;
       while ((verdicts_total[0] == earlier[0] || verdicts_total[1] == earlier[1]) && waited < 200 && !abort_run) begin
         @(posedge clk);
         waited++;
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        verdict_t seen;
+        seen = verdict_t'(last_verdict[p]);
+        if (verdicts_total[p] != earlier[p] + 1 || seen.requester_low != hit_requester[p][7:0]) begin
+          model.fail($sformatf("testbench: a verdict of the held misses left port %0d before the hits' verdicts", p));
+        end
       end
       if (accepted_at[0] != accepted_at[1]) begin
         model.fail($sformatf("testbench: the two hits were accepted at edges %0d and %0d", accepted_at[0], accepted_at[1]));
@@ -1098,8 +1113,6 @@
     if (parity_seen[0] == 0 || parity_seen[1] == 0) begin
       model.fail("testbench: the pairs of hits did not start in both parities of the cycle");
     end
-    release_retires();
-    wait_invalidation(2000);
     wait_quiet();
   endtask
 
