@@ -110,13 +110,41 @@ dict for {branch mean} $means {
   }
 }
 
+# Data inputs' setup as sign-off reads it
+# Sign-off counts the inputs' delays from the register nearest the mean arrival of each corner
+# alone, which need not be this timer's pick. On T43 it read ten invalidation inputs that hold repair
+# had padded up to 0.4 ps short of setup at SS, where this timer's worst setup slack was +12.4 ps
+# (sign-off run 46). Hold padding on the data inputs therefore sees their maximum delays later by a
+# margin, and the constraints are put back behind it.
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+  {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|test_mode|scan_in.*|reg_.*)$}]
+set channel [open [file join $folder loaded.sdc]]
+set input_max_delays {}
+foreach {line delay rest port} [regexp -all -inline -line \
+    {^set_input_delay ([0-9.]+) (-clock .* -max .*\[get_ports \{([^\}]+)\}\])$} [read $channel]] {
+  if {$port in $data_inputs} {
+    lappend input_max_delays $delay $rest
+  }
+}
+close $channel
+if {[llength $input_max_delays] == 0} {
+  error "eco: no maximum input delay of a data input found in the constraints"
+}
+proc shift_input_delays {margin} {
+  foreach {delay rest} $::input_max_delays {
+    eval set_input_delay [expr {$delay + $margin}] $rest
+  }
+}
+
 # Repair
 # Hold comes after setup, and setup is looked at again behind it. Hold repair is bounded,
 # because unbounded it once added 3,796 buffers, more than an incremental route could clear.
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+shift_input_delays $eco_port_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent \
   -warn_on_max_buffer_count
+shift_input_delays 0
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 
 # Input ports short of hold
@@ -125,8 +153,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 # the register nearest the mean arrival of its own timing, and repair left those endpoints as they
 # were (RSZ-0064). Each endpoint within the margin gets a buffer at its pin, where its setup has
 # room for one.
-set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
-  {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|test_mode|scan_in.*|reg_.*)$}]
+shift_input_delays $eco_port_setup_margin
 set port_hold_buffers 0
 foreach end [find_timing_paths -path_delay min -from [get_ports $data_inputs] \
     -slack_max $eco_port_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -143,6 +170,7 @@ foreach end [find_timing_paths -path_delay min -from [get_ports $data_inputs] \
   incr port_hold_buffers
 }
 puts "eco: $port_hold_buffers buffers in front of input-port endpoints short of hold"
+shift_input_delays 0
 set locked {}
 foreach name $standing {
   set inst [$block findInst $name]

@@ -163,6 +163,10 @@ set eco_hold_margin 6
 # endpoint from +29 to +8.7 ps of setup for hold that it did not need.
 set eco_port_hold_margin 10
 set eco_port_hold_setup 30
+# Setup that hold padding leaves in hand on the data inputs, on top of the constraints, for sign-off's
+# own pick of their reference register: T43's padding left +12.4 ps by this timer and -0.4 ps at
+# sign-off (ps).
+set eco_port_setup_margin 20
 set port_hold_buffer BUFx2_ASAP7_75t_L
 # Rows of each threshold voltage take fillers and decaps of their own.
 set filler_masters {}
