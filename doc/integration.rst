@@ -12,7 +12,7 @@ own abstract, timing views and GDS.
 The behaviour at the ports is specified in the Cyllene-P2PC interface, and the reasons for the floorplan,
 clocking and budgets are in the Cyllene-P2PC design plan. Unless a table says otherwise, geometry in this guide
 is read from the databases that ``make handoff`` reads at the time of writing: the top's final DEF of top layout
-run T42 and the slice's routed DEF of slice layout run L16, the layouts of release 1.2. The table of targets and
+run T43 and the slice's routed DEF of slice layout run L17, the layouts of release 1.3. The table of targets and
 measured results in the project README is the table of record.
 
 
@@ -27,11 +27,11 @@ Outline and placement
      - ``cyllene_p2pc``
      - ``p2pc_slice``
    * - die
-     - 726.678 x 290.520 um (211,114 um2, 2.50:1)
-     - 119.232 x 260.280 um (31,034 um2)
+     - 725.976 x 290.250 um (210,715 um2, 2.50:1)
+     - 119.124 x 260.010 um (30,973 um2)
    * - core
-     - x 1.08 to 725.598 um, y 1.08 to 289.44 um (208,922 um2)
-     - x 0 to 119.232 um, y 1.08 to 259.20 um (30,776 um2)
+     - x 1.08 to 724.896 um, y 1.08 to 289.17 um (208,524 um2)
+     - x 0 to 119.124 um, y 1.08 to 258.93 um (30,716 um2)
    * - area goal
      - die at most 225,000 um2
      - die at most 33,500 um2
@@ -72,35 +72,35 @@ stages between the walker column and the slices.
    * - ``u_slice0``
      - (20.736, 4.320)
      - R0
-     - 20.736 to 139.968
+     - 20.736 to 139.860
    * - channel, wires only
      -
      -
-     - 11.664 wide
+     - 11.772 wide
    * - ``u_slice1``
      - (151.632, 4.320)
      - R0
-     - 151.632 to 270.864
+     - 151.632 to 270.756
    * - walker column: walker, SRAMs, register block, statistics, fence control
      -
      -
-     - 270.864 to 454.464
+     - 270.756 to 454.032
    * - ``u_slice2``
-     - (454.464, 4.320)
+     - (454.032, 4.320)
      - R0
-     - 454.464 to 573.696
+     - 454.032 to 573.156
    * - channel, wires only
      -
      -
-     - 11.664 wide
+     - 11.772 wide
    * - ``u_slice3``
-     - (585.360, 4.320)
+     - (584.928, 4.320)
      - R0
-     - 585.360 to 704.592
+     - 584.928 to 704.052
    * - east column: invalidation pins and the invalidation port
      -
      -
-     - 704.592 to 726.678
+     - 704.052 to 725.976
 
 A slice pin lies at the slice's origin plus its own position, so ``hdr0_valid`` at x = 1.980 um in the slice
 is at x = 22.716 um at the top. Orientations are given as R0 and MY, which DEF writes as N and FN.
@@ -120,22 +120,22 @@ Macros
    * - ``u_walker.g_index[0].u_sram.u_macro``
      - ``fakeram7_2048x39``
      - 20.33 x 166.6
-     - (273.200, 96.000)
+     - (272.984, 95.760)
      - MY
    * - ``u_walker.g_index[1].u_sram.u_macro``
      - ``fakeram7_2048x39``
      - 20.33 x 166.6
-     - (432.460, 96.000)
+     - (431.974, 95.760)
      - R0
    * - ``u_walker.g_range[0]`` and ``[1]``
      - ``fakeram7_256x256``
      - 33.25 x 84.0
-     - (313.530, 178.608) and (313.530, 93.552)
+     - (313.314, 178.368) and (313.314, 93.264)
      - MY
    * - ``u_walker.g_range[2]`` and ``[3]``
      - ``fakeram7_256x256``
      - 33.25 x 84.0
-     - (379.210, 178.608) and (379.210, 93.552)
+     - (378.724, 178.368) and (378.724, 93.264)
      - R0
    * - slice, banks 0 and 1 (two each)
      - ``fakeram7_64x256``
@@ -145,7 +145,7 @@ Macros
    * - slice, banks 2 and 3 (two each)
      - ``fakeram7_64x256``
      - 33.25 x 46.8
-     - x = 85.982, same rows
+     - x = 85.874, same rows
      - R0
 
 The walker's six macros hang from the strip with their pins facing the middle of the column. In the slice the
@@ -171,9 +171,10 @@ Pins
 Every functional bus is on the south edge, in the order of the switch's header-processing block: slices 0 to 3
 from west to east, and within each slice port 2s and then port 2s+1. The register port, clocks, resets and scan
 pins are on the west edge. The tables give each group with its first and last pin centre, measured along the
-edge (x on the south edge, y on the west edge), from ``scripts/pin_order.py`` run on the T40 and L15 DEFs, whose pin sections T42 and L16 repeat byte for byte.
-Running it on the A0 databases of T32 and L14 as well gives the same order pin for pin, with centres moved by
-at most 0.72 um at the top and 0.27 um in the slice, which follow the small changes of outline.
+edge (x on the south edge, y on the west edge), from ``scripts/pin_order.py`` run on the T43 and L17 DEFs.
+Compared with the tables of release 1.2, every group holds the same pins in the same order, with bit 0 first, so
+no pin changed order. The listed centres moved by at most 0.720 um at the top and 0.144 um in the slice,
+following the small change of outline.
 
 .. list-table:: Top level, south edge (west to east), then west edge (south to north)
    :header-rows: 1
@@ -190,121 +191,121 @@ at most 0.72 um at the top and 0.27 um in the slice, which follow the small chan
      - south
      - M5
      - 22.716
-     - 80.172
+     - 80.124
    * - port 1
      - 173
      - south
      - M5
-     - 80.508
-     - 137.964
+     - 80.460
+     - 137.868
    * - port 2
      - 173
      - south
      - M5
      - 153.612
-     - 211.068
+     - 211.020
    * - port 3
      - 173
      - south
      - M5
-     - 211.404
-     - 268.860
+     - 211.356
+     - 268.764
    * - port 4
      - 173
      - south
      - M5
-     - 456.444
-     - 513.900
+     - 456.012
+     - 513.420
    * - port 5
      - 173
      - south
      - M5
-     - 514.236
-     - 571.692
+     - 513.756
+     - 571.164
    * - port 6
      - 173
      - south
      - M5
-     - 587.340
-     - 644.796
+     - 586.908
+     - 644.316
    * - port 7
      - 173
      - south
      - M5
-     - 645.132
-     - 702.588
+     - 644.652
+     - 702.060
    * - ``inv_valid``, ``inv_data[95:0]``
      - 97
      - south
      - M5
-     - 707.580
-     - 721.932
+     - 706.908
+     - 721.260
    * - ``inv_ready``, ``inv_done_valid``, ``inv_done_id[7:0]``, ``inv_done_ready``
      - 11
      - south
      - M5
-     - 722.124
-     - 723.612
+     - 721.404
+     - 722.892
    * - ``reg_req``, ``reg_write``
      - 2
      - west
      - M4
-     - 144.588
-     - 145.932
+     - 144.348
+     - 145.692
    * - ``reg_addr[15:0]``
      - 16
      - west
      - M4
-     - 147.276
-     - 167.532
+     - 147.036
+     - 167.244
    * - ``reg_wdata[31:0]``
      - 32
      - west
      - M4
-     - 168.876
-     - 210.636
+     - 168.588
+     - 210.348
    * - ``reg_ack``
      - 1
      - west
      - M4
-     - 211.980
-     - 211.980
+     - 211.692
+     - 211.692
    * - ``reg_rdata[31:0]``
      - 32
      - west
      - M4
-     - 213.324
-     - 255.084
+     - 213.036
+     - 254.844
    * - ``reg_clk``, ``reg_rst_n``
      - 2
      - west
      - M4
-     - 256.428
-     - 257.772
+     - 256.188
+     - 257.532
    * - ``clk``, ``rst_n``
      - 2
      - west
      - M4
-     - 259.164
-     - 260.508
+     - 258.876
+     - 260.220
    * - ``test_mode``, ``scan_en``
      - 2
      - west
      - M4
-     - 261.852
-     - 263.196
+     - 261.564
+     - 262.908
    * - ``scan_in[8:0]``
      - 9
      - west
      - M4
-     - 264.540
-     - 275.292
+     - 264.252
+     - 275.052
    * - ``scan_out[8:0]``
      - 9
      - west
      - M4
-     - 276.684
-     - 287.436
+     - 276.396
+     - 287.148
 
 Within a port the pins follow the same order at every level, with bit 0 first in every bus. Port 0 of the top
 and of the slice shows it. The south pins stand 0.336 um apart (seven M5 tracks), the invalidation pins about
@@ -324,38 +325,38 @@ and of the slice shows it. The south pins stand 0.336 um apart (seven M5 tracks)
      - 1.980
    * - ``hdr0_data[127:0]``
      - 128
-     - 23.052 to 65.484
-     - 2.316 to 44.748
+     - 23.052 to 65.436
+     - 2.316 to 44.700
    * - ``hdr0_tag[7:0]``
      - 8
-     - 65.820 to 68.172
-     - 45.084 to 47.436
+     - 65.772 to 68.124
+     - 45.036 to 47.388
    * - ``hdr0_ready``
      - 1
-     - 68.508
-     - 47.772
+     - 68.460
+     - 47.724
    * - ``retire0_valid``
      - 1
-     - 68.844
-     - 48.108
+     - 68.796
+     - 48.060
    * - ``retire0_tag[7:0]``
      - 8
-     - 69.180 to 71.484
-     - 48.444 to 50.748
+     - 69.132 to 71.436
+     - 48.396 to 50.700
    * - ``verdict0_valid``
      - 1
-     - 71.820
-     - 51.084
+     - 71.772
+     - 51.036
    * - ``verdict0_data[23:0]``
      - 24
-     - 72.156 to 79.836
-     - 51.420 to 59.100
+     - 72.108 to 79.788
+     - 51.372 to 59.052
    * - ``verdict0_ready``
      - 1
-     - 80.172
-     - 59.436
+     - 80.124
+     - 59.388
 
-The slice has ports 0 and 1 on its south edge (173 pins each, x 1.980 to 59.436 um and 59.772 to 117.228 um)
+The slice has ports 0 and 1 on its south edge (173 pins each, x 1.980 to 59.388 um and 59.724 to 117.132 um)
 and every pin that faces the top's logic on its north edge, under the strip.
 
 .. list-table:: Slice, north edge (west to east)
@@ -372,48 +373,48 @@ and every pin that faces the top's logic on its north edge, under the strip.
      - 29.196
    * - ``fill_valid``, ``fill_data[133:0]``
      - 135
-     - 29.436
-     - 58.620
+     - 29.388
+     - 58.572
    * - ``clk``
      - 1
-     - 59.628
-     - 59.628
+     - 59.580
+     - 59.580
    * - ``fence_start``, ``fence_lift``, ``fence_data[119:0]``
      - 122
-     - 60.636
-     - 105.084
+     - 60.540
+     - 104.988
    * - ``fence_done``
      - 1
-     - 105.468
-     - 105.468
+     - 105.372
+     - 105.372
    * - ``events0[4:0]``, ``events1[4:0]``
      - 10
-     - 105.852
-     - 109.164
+     - 105.756
+     - 109.068
    * - ``stray_retire0``, ``stray_retire1``
      - 2
-     - 109.500
-     - 109.884
+     - 109.404
+     - 109.788
    * - ``check_enable``
      - 1
-     - 110.268
-     - 110.268
+     - 110.124
+     - 110.124
    * - ``rst_n``
      - 1
-     - 110.604
-     - 110.604
+     - 110.508
+     - 110.508
    * - ``scan_en``, ``test_mode``
      - 2
-     - 110.988
-     - 111.372
+     - 110.892
+     - 111.228
    * - ``scan_in[7:0]``
      - 8
-     - 111.708
-     - 114.300
+     - 111.612
+     - 114.204
    * - ``scan_out[7:0]``
      - 8
-     - 114.636
-     - 117.228
+     - 114.540
+     - 117.132
 
 The full list, pin by pin with direction, edge, layer and centre, is the pin-order view that ``make handoff``
 writes for each level and stepping (see Hand-off views). It is not repeated here. Pins and pin order are frozen
@@ -433,12 +434,12 @@ Clocks, resets and synchronizers
      - in ``shift``
      - use
    * - ``clk``
-     - top west edge, M4, y = 259.164 um. Slice north edge, x = 59.628 um
+     - top west edge, M4, y = 258.876 um. Slice north edge, x = 59.580 um
      - 709 ps
      - 10 ns
      - every functional port except the register port, at both levels
    * - ``reg_clk``
-     - top west edge, M4, y = 256.428 um
+     - top west edge, M4, y = 256.188 um
      - 4.0 ns
      - 10 ns
      - register port and scan chain 8, asynchronous to ``clk``
@@ -448,8 +449,8 @@ a trunk of SLVT buffers along the north strip to the die centre, and from there 
 slice clock pins and to the top's own regions. The top's leaves are balanced against the slice's insertion
 delay, which the slice's Liberty view states as its clock tree path. The slice clock pins stand about 260 ps
 behind the top's ``clk`` pin, and the top's registers about 530 ps (top layout run T20, the Cyllene-P2PC design
-plan, Clocking). Inside the routed slice of L16 the register clocks arrive 275 to 317 ps after its clock pin
-(mean 289 ps, skew 43 ps at SS, from the layout flow's report), and the SRAM clock pins 294 to 305 ps. ``reg_clk`` has a small tree of its own in the
+plan, Clocking). Inside the routed slice of L17 the register clocks arrive 255.5 to 291.3 ps after its clock pin
+(mean 270.5 ps, skew 35.9 ps at SS, from the layout flow's report), and the SRAM clock pins 283.3 to 292.2 ps. ``reg_clk`` has a small tree of its own in the
 west column, and no latency figure is recorded for it.
 
 Every SRAM is clocked through a clock gate at its clock pin, which opens only in cycles that read or write it
@@ -714,8 +715,8 @@ and each level's supply pins are its top straps.
 
 The grid expects a bump array on M9 that the chip provides: 18 columns and 7 rows (126 bumps, 63 ``VDD`` and 63
 ``VSS``) at a 40 um pitch with 16 um pads, ``VDD`` and ``VSS`` alternating in both directions and centred on the
-die, with as many columns and rows as leave at most 35 um between a die edge and the outer bumps. In T42 the
-bump centres run from x = 22.54 to 702.54 um and from y = 25.26 to 265.26 um. Sign-off feeds each bump as
+die, with as many columns and rows as leave at most 35 um between a die edge and the outer bumps. In T43 the
+bump centres run from x = 22.988 to 702.988 um and from y = 25.125 to 265.125 um. Sign-off feeds each bump as
 three points on its M9 strap, at the pad's centre and 6 um above and below it. A different bump pattern changes
 the top's IR drop, which would have to be analysed again.
 

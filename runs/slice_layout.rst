@@ -163,6 +163,15 @@ an estimate there.
      - 0
      - 0
      - 69,371
+   * - L17
+     - ports straight from their flops (review row W2, release 1.3)
+     - routed, GDS, views
+     - +5.4
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 69,003
 
 L1 and L2: the starting point
 -----------------------------
@@ -348,6 +357,37 @@ SS on extracted wires, where the exact bank enable would have been about 14 ps s
 gates). Utilization is 63.07% and SLVT 16.3% of the cells, and every flop lies within 20.2 um of a spare group
 (own checks). Rebuilt after the gate procedures moved into ``flow/common/clocks.tcl``, the routed DEF came out
 byte for byte the same.
+
+L17: the mended RTL of release 1.3
+----------------------------------
+
+L17 is L16's flow, unchanged, on the RTL of release 1.3, in which ``hdrN_ready`` and ``verdictN_valid`` come
+straight from their flops (design review, row W2). Synthesis gave 54,237 cells, 1,165 fewer than L16's, where
+the RTL lost two gates; no cause was traced beyond synthesis taking other choices on a changed netlist. The
+floorplan sizes the outline from the synthesized area, so the slice is now 119.124 x 260.010 um (30,973 um2)
+against L16's 119.232 x 260.280 um. The flow's report after routing::
+
+  wns_ss_ns 0.0054     hold_ff_ns 0.0086
+  clock_latency_min_ps 255.5   clock_latency_max_ps 291.3   clock_latency_mean_ps 270.5
+  sram_clock_latency_min_ps 283.3   sram_clock_latency_max_ps 292.2
+  adjusted_overflow_tracks 389     router_violations 0
+
+=================================  ==============  ==============
+figure                             L16             L17
+=================================  ==============  ==============
+synthesized cells                  55,402          54,237
+placed WNS, ideal clocks           +19.6 ps        +13.3 ps
+routed setup, flow's timer         +11.3 ps        +5.4 ps
+routed hold, flow's timer (FF)     +9.3 ps         +8.6 ps
+flop clock arrivals                275 to 317 ps   256 to 291 ps
+routed cells                       69,371          69,003
+wire length, sign-off              728,128 um      692,055 um
+sign-off setup, hold               +29.7, +6.4 ps  +26.0, +7.1 ps
+power of sustained traffic         69.62 mW        69.34 mW
+=================================  ==============  ==============
+
+The sign-off figures of L17 are those of the record runs 45 and 47 (``README.rst``). The A1 ECO of L17 takes its
+eight gates as on L16, with the flow's timer at +5.4 ps of setup and +8.7 ps of hold.
 
 Stage times
 -----------

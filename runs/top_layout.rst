@@ -806,3 +806,40 @@ made it worse (-48.3 ps: the first gate then went 24 um north). The ECO now take
 from the flop, two inverters, an AOI22 and a NOR2, so the event passes two gates on short wires. The top's own
 checks pass on T41 (SLVT 15.35%, spares 1.65% with every flop within 19.8 um, scan flush, reset, flat timing at
 SS and FF in both modes).
+
+T43: the mended RTL of release 1.3
+----------------------------------
+
+T43 is T42's flow on the RTL of release 1.3 (design review, rows W1 to W3) with slice L17, whose outline is
+0.108 um narrower and 0.270 um lower, so the die is 725.976 x 290.250 um and the channels between slices
+11.772 um. Synthesis gave 27,954 cells (T42: 28,086). Its first ECO, T43a, was T42's: the flow's timer read
+setup +12.4 ps and hold +8.9 ps, but sign-off (run 46) read ten invalidation inputs into ``u_inv_port`` from 0.4
+ps short to 1.5 ps over, and ``retire6_tag[2]`` into slice 3 at +1.1 ps::
+
+  fail setup/func/SS: -0.000423 ns (at least 0), inv_data[9] to u_inv_port.u_command.q[1]$_DFF_P_/D;
+       1 of 26068 endpoints miss, by 0.000423 ns in all
+
+The path is the port buffer and seven hold buffers of the ECO's hold repair, 176 ps in all, which had padded it
+to the limit of setup that its own timer saw. Sign-off counts the inputs' delays from the register nearest the
+mean arrival at SS alone (a walker range register at 584 ps), the ECO's timer from the register that is nearest
+at all three corners together (a walker queue register), and on these endpoints the two read setup at least
+12.8 ps apart. T43's ECO therefore pads the data inputs with their maximum delays 20 ps later than the constraints,
+and puts the constraints back behind it. It left 21 input endpoints within its 10 ps margin of hold without a
+buffer, since their setup had no room for one, and sign-off read them all met (run 49).
+
+==================================  ================  ================  ================
+figure                              T42               T43a              T43
+==================================  ================  ================  ================
+placed WNS, ideal clocks            +10.3 ps          +39.6 ps          +39.6 ps
+ECO, setup by the flow's timer      +10.4 ps          +12.4 ps          +7.4 ps
+ECO, hold by the flow's timer       +8.8 ps           +8.9 ps           +1.9 ps
+ECO hold buffers                    2,886 and 7       2,887 and 7       2,887 and 23
+router violations after the ECO     0                 0                 0
+cells after the ECO (no fillers)    49,095            49,147            49,163
+sign-off setup, hold                +13.4, +3.1 ps    -0.4 ps, not run  +15.0, +4.6 ps
+A1 ECO gates                        4                 4                 4
+A1 ECO setup, hold (flow's timer)   +8.8, +14.2 ps    -0.6, +15.5 ps    +12.4, +15.2 ps
+==================================  ================  ================  ================
+
+The sign-off figures of T43 are those of the record runs 49 and 50 (``README.rst``), which read setup +15.0 ps
+and hold +4.6 ps at A0 and A1. The cell counts of T43a and T43 leave out fillers, decaps and taps.
