@@ -72,7 +72,7 @@
       "+test=fence_drain,core_reset,cov_reservations",
       "+test=wrap,reg_reset,cov_fill_cancel,reset_ports",
       "+test=backpressure,cov_victims,cov_resets,cov_first_place",
-      "+test=queue_full,cov_fence_cancel,cov_fence_groups",
+      "+test=queue_full,cov_fence_cancel,cov_fence_groups,cov_stale_entries",
       "+test=registers,reg_reset_command",
       "+test=cov_registers,cov_fence_edges,cov_scan_load",
       "+test=a1_sticky,cov_backpressure,cov_lane_reset",

@@ -2180,6 +2180,7 @@ module p2pc_tb;
       "cov_lane_reset":    test_cov_lane_reset();
       "cov_fill_entries":  test_cov_fill_entries();
       "cov_fill_idle":     test_cov_fill_idle();
+      "cov_stale_entries": test_cov_stale_entries();
       "a1_incast":         test_a1_incast();
       "a1_sticky":         test_a1_sticky();
       "fence_backpressure": test_fence_backpressure();

@@ -1484,3 +1484,62 @@
       fill_idle_round(b, 5);
     end
   endtask
+
+  // ------------------------------------------------------------------
+  // stale answers on every miss-queue entry
+  // ------------------------------------------------------------------
+
+  // Hot requester 0 misses on a page without a range, and the hits that follow it on the same port join its
+  // chain, so a quiet queue hands entries 0 to entry - 1 to them. A miss of hot requester 1 behind them takes
+  // the next entry, and an invalidation of its page follows the miss by offset cycles. Over the offsets of a
+  // sweep the fence starts at the walker while that walk is between its probe and its answer, so the walk is
+  // answered FILL_STALE. The entry must then replay, so every header of the round gets its verdict.
+  task automatic stale_round(int port, int entry, int offset);
+    logic [PAGE_W-1:0] page;
+    longint            earlier;
+    int                waited;
+    page = stim.fresh_hot_page(1);
+    earlier = accepted_total[port];
+    if (entry > 0) begin
+      send(port, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h800 + offset), 0, 4, 0));
+    end
+    for (int n = 1; n < entry; n++) begin
+      send(port, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, n % 4), 0, 4, n % 2));
+    end
+    send(port, stim.checked_header(stim.hot_requester(1), page, 0, 4, 0));
+    while (accepted_total[port] < earlier + entry + 1 && !abort_run) begin
+      @(posedge clk);
+    end
+    wait_cycles(offset);
+    send_invalidation(stim.inv_command(8'h40 + offset, stim.hot_requester(1), page, 1, 0));
+
+    waited = 0;
+    while (model.inflight_count() > 0 && waited < 600 && !abort_run) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.inflight_count() > 0) begin
+      model.fail($sformatf("miss on entry %0d of port %0d's slice, invalidation %0d cycles after it: %0d headers without a verdict 600 cycles later",
+                           entry, port, offset, model.inflight_count()));
+      abort_run = 1;
+      return;
+    end
+    wait_invalidation(1000);
+    wait_quiet();
+  endtask
+
+  // An offset of 3 to 6 cycles puts the fence inside the walk, so ten offsets leave a margin on both sides.
+  task automatic test_cov_stale_entries();
+    start_hot('{0, 1});
+    retire_min = 1;
+    retire_max = 4;
+    for (int k = 0; k < 4; k++) begin
+      send(0, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, k), 0, 4, 0));
+    end
+    wait_quiet();
+    for (int entry = 0; entry < MQ_ENTRIES; entry++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        stale_round(0, entry, offset);
+      end
+    end
+  endtask
