@@ -463,8 +463,9 @@ Every port budget counts from the mean clock arrival at the port registers, not 
 insertion delay does not use up the budget. The budgets therefore assume that the neighbouring blocks'
 registers are clocked at that mean arrival, about 530 ps after the edge at our ``clk`` pin in T20, and the chip's
 clock tree is balanced to it. The port registers must stand within 35.45 ps (5% of the period) of the mean,
-which sign-off checks as port skew. In release 1.2 the top's port registers stand within 25.0 ps of it at SS,
-18.4 ps at TT and 22.8 ps at FF (sign-off run 42), and the slice's within 13.3 ps (run 41).
+which sign-off checks as port skew. In release 1.3 the slice's port registers stand within 14.0 ps of it (sign-off
+run 51). The top's figure of release 1.3 was not yet read when this was written; in release 1.2 its port
+registers stood within 25.0 ps at SS, 18.4 ps at TT and 22.8 ps at FF (sign-off run 42).
 
 Resets
 ~~~~~~
@@ -767,7 +768,10 @@ in 50.9% of the sustained cycles.
      - 407.1
      - the models' clock-pin energy at every edge (31.5 mW a slice, 23.6 mW in the walker)
 
-The slice's figures are those of the release's sign-off run 41 (L16) and the top's of run 42 (T42); the working
+In release 1.3 the slice draws 69.34 mW, with 7.3 mW in its clock network, 12.9 mW in sequential and 4.6 mW in
+combinational cells and 44.6 mW in its SRAMs, and its worst static drop is 0.54% on ``VDD`` (3.75 mV, sign-off
+run 51, L17); the top's figures of release 1.3 were not yet reported when this was written. The table's figures
+are those of release 1.2's sign-off run 41 (L16) and the top's of run 42 (T42); the working
 runs 36 and 37 (L16 and T41, before the ECO's seven input-port buffers) read the same. Stepping A1 draws
 69.3 mW a slice and 331.4 mW at the top (runs 43 and 44). At 0.7 V the die draws 475 mA, 7.5 mA for each of the
 63 ``VDD`` bumps on average. The bump currents of the top's static
@@ -851,7 +855,7 @@ a flop behind a clock gate arrives with its gate's branch (top layout run T40).
      - 1,645 to 1,646 flops a chain
 
 The chain lengths come from the project's scan flush check as the README gives them, which shifts a pattern
-through every chain of each level's routed netlist (L16 and T42). The RTL ties ``scan_out`` to 0, and the layout flow stitches
+through every chain of each level's routed netlist (L17 and T43). The RTL ties ``scan_out`` to 0, and the layout flow stitches
 the chains after placement, so the RTL and the synthesized netlist have no chains. In ``func`` the scan links
 from one slice to the next are false paths, because ``scan_en`` at 0 keeps every scan input away from its
 register. Equivalence is proved with ``scan_en`` held at 0.
@@ -891,13 +895,13 @@ top the power mesh above M7 (V7, M8, V8 and M9) stays as well. Both state bits a
 by a next-state module that holds it at 0 (``p2pc_priority_next`` in each bank, ``p2pc_sticky_next`` at the top).
 A1 cuts the module's output and drives the flop from spare gates. No spare flop is used.
 
-- In the slice, 8 gates, an XOR2 and an AND2 for each of the four banks, with 20 nets routed again (slice layout
-  run L16).
+- In the slice, 8 gates, an XOR2 and an AND2 for each of the four banks, with 19 nets routed again (slice layout
+  run L17).
 - At the top, 4 gates for the fenced flag, two inverters, an AOI22 and a NOR2 from the spare group beside its
-  flop, with 9 nets routed again (top layout run T42).
+  flop, with 9 nets routed again (top layout run T43).
 
-Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 43 and 44), and the XOR of
-each level's A0 and A1 GDS shows differences on metal and via layers only (L16 and T42). The pins, their order and the port budgets are the same in both
+Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 53 and 54), and the XOR of
+each level's A0 and A1 GDS shows differences on metal and via layers only (L17 and T43). The pins, their order and the port budgets are the same in both
 steppings, and the same SDC files apply. The A1 top's sign-off configuration times it with the A0 slice's
 abstract and Liberty, because the slice's change moves no pin. The hand-off still writes A1 views of the slice
 of their own.
@@ -908,8 +912,9 @@ Spare cells
 Spare groups of logic gates, scan flops and a tie cell make up about 1.5% of the instances at each level, and
 every flop is within 25 um of a group. Spare flops sit on existing clock leaves and scan chains with their
 inputs tied. The spare-cell map of each level and stepping lists every group and cell with its master, location,
-and whether it is free or used, with what it drives and takes. We ran the map on the L16 and T42 databases and
-their A1 ECOs.
+and whether it is free or used, with what it drives and takes. We ran the map on the L16 and T42 databases of
+release 1.2 and their A1 ECOs; it was not run again on L17 and T43, where the own spare check counts 1,014
+spare cells in the slice's 39 groups (1.47%) with every flop within 19.7 um of one.
 
 .. list-table::
    :header-rows: 1
@@ -984,11 +989,13 @@ The XOR of each level's A0 and A1 GDS is written to ``build/handoff/xor/``.
 Status
 ------
 
-The README's table of targets against measured results is the table of record. The figures of this guide
-come from the databases that the release sign-off runs below judged: the slice's layout L16 and the top's layout
-T42, rebuilt from a clean checkout of release 1.2 (commit 1cc04b7) and judged with the release bars, under which
-an open item fails. Release 1.2 clocks each SRAM through its own clock gate and takes power over the workload's
-sustained phase against the goals of 72 mW a slice and 350 mW for the die.
+The README's table of targets against measured results is the table of record. Release 1.3 (commit 488a2d0)
+mends three defects of release 1.2 (the Cyllene-P2PC design review, rows W1 to W3). A clean checkout of it
+rebuilt L17 and T43 byte for byte, and its slice A0 passed with the release bars (sign-off run 51: SIGNOFF PASS
+with 28 checks, setup +26.0 ps, hold +7.1 ps, 69.34 mW). Its top A0 and both A1 runs (52 to 54) had not ended
+when this was written, with no check failed. The table below is that of release 1.2, the last release signed
+off in full: the slice's layout L16 and the top's layout T42, rebuilt from a clean checkout of commit 1cc04b7
+and judged with the release bars, under which an open item fails.
 
 .. list-table::
    :header-rows: 1

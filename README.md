@@ -10,103 +10,130 @@ two 64x256 SRAMs, 38 SRAMs in all. The design is described in `doc/plan.rst`, it
 
 ![Routed top level](doc/images/cyllene_p2pc_routed.png)
 
-The picture is the top after its ECO (layout run T42, `runs/top_layout.rst`): the four slices on the band of
+The picture is the top after its ECO (layout run T43, `runs/top_layout.rst`): the four slices on the band of
 port buffers along the south edge, the walker column between slices 1 and 2 with the fence control under its
 macros, the north strip with the clock trunk, the rst_n tree and the transport stages, and the pins on the south
-and west edges. The routed slice of layout run L16 is in `doc/images/p2pc_slice_routed.png`. Chip integration
+and west edges. The routed slice of layout run L17 is in `doc/images/p2pc_slice_routed.png`. Chip integration
 finds the outline, pins, clocks, budgets, power and the steppings in `doc/integration.rst`.
 
-## Release 1.2
+## Release 1.3 (sign-off in progress)
 
-Release 1.2 is commit 1cc04b7. It cuts the power of sustained traffic from 84.4 to 69.6 mW a slice and from
-407.1 to 332.5 mW for the die, against the goals of 72 and 350 mW, by clocking each of the 38 SRAMs through a
-clock gate that opens only in cycles that read or write it (the design plan, SRAM clock gates). The SRAM model
-charges its clock pin's energy at every edge, and a bank reads its SRAMs in under half the cycles. The walker's
-SRAMs take their own enables. A bank's SRAMs take a superset that meets the gate's earlier setup, and the bank's
-assertion `sram_access_clocked` stops any simulation in which an access finds its gate closed. Function,
-throughput, latency, the timing targets, the outline and the grid are those of release 1.1. The testbench is the
-one of release 1.1, unchanged.
+Release 1.3 is to be commit 488a2d0. It mends three defects of release 1.2 (the design review, rows W1 to W3) and
+adds a testbench run for each, which fails on release 1.2's RTL and passes on the mended one. The interface
+document, the design plan and the message model state the mended behaviour.
 
-Both levels were laid out again from the new RTL (L16 and T42). The top's ECO now buffers input-port endpoints
-that its timer reads within 10 ps of hold, because sign-off read four of them short on T41 (sign-off run 37), and
-the top's A1 ECO takes its four gates from the spare group beside the fenced flag. A clean checkout of
-1cc04b7 ran `make signoff RELEASE=1`, which rebuilt both levels and both steppings from RTL and judged each with
-the sign-off command's release bars (sign-off runs 41 to 44, `runs/README.rst`, with their verdict lines in
-`runs/release_1.2.txt`). It took 195 minutes, and its final DEFs are byte for byte those of L16, T42 and their
-A1 ECOs. The own checks, the bump currents, the spare-cell distance check and the GDS XOR passed at both levels,
-and `make handoff` rebuilt the views. A first clean clone of 12062ec, with the same design and flow, was stopped
-by the machine's restart after its A0 runs had passed.
+| defect of release 1.2 | rule (Cyllene-P2PC interface) | mend | test |
+|---|---|---|---|
+| A fence that waits for a verdict held by one port's backpressure stopped the hits of other ports: the walker answered every walk of the fenced requester `FILL_STALE` until the lift, so its misses kept their entries and took a slice's 12 reservations | Performance; Invalidation, fence and drain | the walker answers `FILL_STALE` only to walks that had probed when the fence started; a walk during the fence is answered from the tables that the host changed before the command | `fence_backpressure` |
+| `rst_n` alone dropped `hdrN_ready` and `verdictN_valid` between clock edges | Clocks and transfers; Resets | both come straight from their flops, which the reset clears at the edge where it takes effect | `reset_ports` |
+| A table command cut by `rst_n` ran again after the release with the reset select and data | Resets, `rst_n` alone | the done of a table write and its owed acknowledge pass `rst_n`, so the write takes effect and is acknowledged once | `reg_reset_command` |
+
+Since walks during a fence now fill, the reference model counts a walked filler as a possible fill whatever its
+decision, `fence_fill_race` lets a page stay cached after completion only when its miss walked during the fence
+and checks that the fenced requester's miss outside the fence gets the tables' verdict while the fence stands,
+and `cov_first_place` holds its 11 reservations with chains of misses. Both Murphi models run again with the
+walker's new answer (`make model`: 7.8 million and 84 thousand states, every counterexample still found).
+
+Both levels were laid out once from the mended RTL (L17 and T43, `runs/slice_layout.rst` and
+`runs/top_layout.rst`). The slice's outline, which the floorplan sizes from the synthesized area, is now
+119.124 x 260.010 um. The top's ECO pads the data inputs for hold with their maximum delays 20 ps later than the
+constraints, because sign-off read ten invalidation inputs of the first ECO 0.4 ps short of setup (run 46).
+The record of sign-off figures was renewed on L17 and T43 (runs 45 and 47 to 50). A clean checkout of 488a2d0
+started `make signoff RELEASE=1`, which rebuilt both levels from RTL, byte for byte the DEFs of L17 and T43, and
+judges each level and stepping with the release bars (sign-off runs 51 to 54, `runs/README.rst`, verdict lines
+so far in `runs/release_1.3.txt`). To land within the session, the A1 levels' sign-off commands were started by
+hand in the same clone beside the top's A0 run, with the same commands as the make rule; a guard stopped the
+top's A1 run twice when free memory fell to 2 GB. The session ended before the A1 runs and the top's A0
+run had finished, so release 1.3 is not yet signed off in full.
 
 | level, stepping | layout | release sign-off | verdict |
 |---|---|---|---|
-| slice A0 | L16 | run 41 | **SIGNOFF PASS**, 28 checks |
-| top A0 | T42 with L16 | run 42 | **SIGNOFF PASS**, 29 checks |
-| slice A1 | 8-gate ECO of L16 | run 43 | **SIGNOFF PASS**, 29 checks |
-| top A1 | 4-gate ECO of T42 with the A1 slice | run 44 | **SIGNOFF PASS**, 30 checks |
+| slice A0 | L17 | run 51 | **SIGNOFF PASS**, 28 checks |
+| top A0 | T43 with L17 | run 52 | running at the session's end: 28 checks passed, none failed; DRC and mutants not finished |
+| slice A1 | 8-gate ECO of L17 | run 53 | running at the session's end: 24 checks passed, none failed |
+| top A1 | 4-gate ECO of T43 with the A1 slice | run 54 | not finished: stopped twice by a memory guard, the second time with crossings, equivalence, frozen and LVS passed |
 
-Release 1.1 is commit 532e141 and release 1.0 commit bb18afa; each rebuilds from its own commit, as their release
-runs 31 to 34 and 23 to 26 did. In a clean checkout no locked copy of the limits lies beside the project, so the
-lock check reads N/A there; `signoff lock` in the working tree compares the project with the locked limits and
-passes.
+Release 1.2 is commit 1cc04b7 (SRAM clock gates for the power goals), release 1.1 commit 532e141 and release 1.0
+commit bb18afa; each rebuilds from its own commit, as their release runs 41 to 44, 31 to 34 and 23 to 26 did.
 
 The A0 lane arbiters have the round-robin form with the priority held at lane 0, and the fenced flag of
 `STATUS[9]` has its flop held clear (commit 9d7d45e). A1 replaces two next-state modules' gates with spare gates:
 8 in the slice and 4 at the top, no spare flop, proved equivalent to the patched RTL, with GDS that differs from
-A0 on metal and via layers only.
+A0 on metal and via layers only. In a clean checkout no locked copy of the limits lies beside the project, so the
+lock check reads N/A there; `signoff lock` in the working tree compares the project with the locked limits and
+passes.
 
 **RTL freeze** is declared at commit c025f2c. A later RTL change needs its reason from a report, a review or a
 failing test, named in its commit message: the invalidation port's change of 149f139, the change to four banks
-(4f337ae), the A1-ready arbiter and flag (9d7d45e) and the SRAM clock gates (831ce48, the power goals of
-release 1.2) give theirs.
+(4f337ae), the A1-ready arbiter and flag (9d7d45e), the SRAM clock gates (831ce48, the power goals of release
+1.2) and the three mends of release 1.3 (be19073, review rows W1 to W3) give theirs.
+
+The own checks ran in the working tree on L17 and T43, whose DEFs are byte for byte those of the release clone,
+because the release's own checks had not run when the session ended.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 709 ps | A0 setup +29.7 ps, hold +6.4 ps; A1 +27.9 ps, +6.4 ps, over every mode and corner | sign-off runs 41 and 43 |
-| core clock at SS, top | 709 ps | A0 setup +13.4 ps, hold +3.1 ps; A1 +13.8 ps, +3.9 ps, over every mode and corner | sign-off runs 42 and 44 |
-| port skew | within 5% of the period (35.45 ps) of the mean | slice at most 13.3 ps (FF); top 25.0 ps at SS, 18.4 ps at TT, 22.8 ps at FF | sign-off runs 41 and 42 |
-| placed timing at SS | WNS at least -35 ps (5% of the period) | slice +19.6 ps, top +10.3 ps | layout runs L16 and T41 |
-| outline | slice at most 33,500 um2, die at most 225,000 um2, 2.5:1 | slice 119.23 x 260.28 um (31,034 um2), die 726.68 x 290.52 um (211,114 um2) | sign-off runs 41 and 42 |
-| hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off runs 41 and 42 |
-| slice throughput | at least 1.7 headers a cycle | A0 1.783, A1 1.739 (`bench_slice_throughput`) | sign-off runs 41 and 43 |
-| power of sustained traffic, an estimate | slice at most 72 mW, die at most 350 mW | slice 69.62 mW (A1 69.34 mW), die 332.52 mW with the slices' own, at TT; 475 mA, 7.5 mA a bump on average and at most 12.0 mA (release 1.1: 84.39 and 407.14 mW) | sign-off runs 41, 43 and 42, `make bump-currents` |
-| static IR drop at the sustained power | 1% slice, 2% top, 3% in all | slice 0.49% (3.4 mV); top 1.26% on VSS (8.8 mV), 1.10% on VDD; 1.74% in all | sign-off runs 41 and 42 |
-| slice cells | about 70,000 | 55,394 synthesized, 69,371 routed | sign-off run 41 |
-| top cells of its own | about 25,000 | 28,086 synthesized, 36,779 placed, 49,095 after the tree, repair and ECO | sign-off run 42, layout run T42 |
-| utilization in the slice | 62% within 2 points (routed) | 63.07% | own check, layout run L16 |
-| channels between slices | at most 12 um | 11.66 um (floorplan of release 1.1) | own check, layout run T42 |
-| SLVT share | at most 28% of the cells | slice 16.3%, top 15.4% | own check, runs L16 and T42 |
-| spare cells | about 1.5%, every flop within 25 um | slice 1.46%, 20.2 um; top 1.65%, 19.8 um | own check, runs L16 and T42 |
-| A1 change | at most 30 gates a change from spares, metal only | slice 8 gates, top 4, no flop | ECOs of L16 and T42 |
-| scan | full scan, chains in one domain | 8 slice chains of 1,645 to 1,646 flops; top chains 0 to 7 of 7,996 to 8,001 flops through the slices and the top's clk flops, chain 8 of 88 reg_clk flops; every bit flushed | own check, L16 and T42 |
+| core clock at SS, slice | 709 ps | A0 setup +26.0 ps, hold +7.1 ps; A1 +26.0 ps, +7.8 ps, over every mode and corner | sign-off run 51, run 53's timing read before the run ended |
+| core clock at SS, top | 709 ps | A0 setup +15.0 ps, hold +4.6 ps; A1 +15.0 ps, +4.6 ps, over every mode and corner | record runs 49 and 50, release run 52's timing |
+| port skew | within 5% of the period (35.45 ps) of the mean | slice at most 14.0 ps (SS); top not read yet (release 1.2: 25.0 ps at SS) | sign-off runs 51 and 52 |
+| placed timing at SS | WNS at least -35 ps (5% of the period) | slice +13.3 ps, top +39.6 ps | layout runs L17 and T43 |
+| outline | slice at most 33,500 um2, die at most 225,000 um2, 2.5:1 | slice 119.12 x 260.01 um (30,973 um2), die 725.98 x 290.25 um (210,715 um2) | sign-off runs 51 and 52 |
+| hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off runs 51 and 52 |
+| slice throughput | at least 1.7 headers a cycle | A0 1.783, A1 not read yet (release 1.2: 1.739) (`bench_slice_throughput`) | sign-off runs 51 and 53 |
+| power of sustained traffic, an estimate | slice at most 72 mW, die at most 350 mW | slice 69.34 mW (A1 not read yet), die about 331 mW, read from run 52's power files before the run ended with the slices' own, at TT; the bump currents not run again (release 1.2: 475 mA, at most 12.0 mA a bump) | sign-off runs 51, 53 and 52, `make bump-currents` |
+| static IR drop at the sustained power | 1% slice, 2% top, 3% in all | slice 0.54% (3.75 mV); top passed its check in run 52, figure not read yet (release 1.2: 1.26%) | sign-off runs 51 and 52 |
+| slice cells | about 70,000 | 54,229 synthesized, 69,003 routed | sign-off run 51, layout run L17 |
+| top cells of its own | about 25,000 | 27,944 synthesized, 49,163 after the tree, repair and ECO | sign-off run 52, layout run T43 |
+| utilization in the slice | 62% within 2 points (routed) | 62.95% | own check on L17, in the working tree |
+| channels between slices | at most 12 um | 11.77 um | own check on T43 |
+| SLVT share | at most 28% of the cells | slice 13.5%, top 15.9% | own check, runs L17 and T43 |
+| spare cells | about 1.5%, every flop within 25 um | slice 1.47%, 19.7 um; top 1.61% in 88 groups, 19.9 um | own check, runs L17 and T43 |
+| A1 change | at most 30 gates a change from spares, metal only | slice 8 gates, top 4, no flop | ECOs of L17 and T43 |
+| scan | full scan, chains in one domain | 8 slice chains of 1,645 to 1,646 flops; top chains 0 to 7 of 7,996 to 8,000 flops through the slices and the top's clk flops, chain 8 of 88 reg_clk flops; every bit flushed | own check, L17 and T43 |
 | four-state reset | no control output unknown after reset | none at either level | own check |
-| flat timing | setup and hold across the slice boundaries | met at SS and FF in both modes | own check, T42 with L16 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 41 and 42 |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20 (drawn from the new RTL) | sign-off runs 41 and 42 |
+| flat timing | setup and hold across the slice boundaries | met at SS and FF in both modes (setup +12.4 ps at SS in func, hold +8.6 ps at FF in func) | own check, T43 with L17 |
+| coverage | 90% of lines and branches | slice 99.8% and 99.7% (the miss queue's fill in the fence's cancel cycle is not reached); top passed in run 52 (figure not read yet) | sign-off runs 51 and 52 |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 17 of 20 (one set aside by the sign-off command's rule), top 30 of 30 and 19 of 20 in a mutants run of the same RTL beside the record runs (run 52's had not finished) | sign-off runs 51 and 52 |
 
 Open in this release, none of them a sign-off item:
 - Mutants without a catching test, each argued to change no output: slice 0 (an extra cycle of `fence_done` that
   no output of the top shows), 98 (a cycle of a stale engine wait flag that nothing reads) and 105 (the lookup's
   scan-running flag stuck at 1, which changes `fence_done` in no cycle), and the top's 100 (the reset value of a
-  bank's pseudo-LRU tree, every bit of which a fill writes before the tree is read). The bench is locked for this
-  release, so none got a test.
-- Mutant 13, the clock of the fill gate of miss-queue entry 2 stuck, is drawn again from the new RTL and caught
-  at both steppings in the bench run of `hit_basic`, `fence_fill_race` and `cov_fill_entries` (sign-off runs 41
-  and 43). In release 1.1 `cov_fill_entries` caught it only because the stuck entry's power-up value covers one
-  of its two probe pages; that weakness of the test stands, and which of the three tests catches it now was not
-  probed.
-- A bank's SRAM gates open on the slot's valid, also for a header that needs no check, so they open in 50.9% of
-  the cycles where the SRAMs are accessed in 46.4% (sign-off run 36); an exact enable would have been about 14 ps
-  short of the gate's setup.
+  bank's pseudo-LRU tree, every bit of which a fill writes before the tree is read).
+- Slice mutant 101 (entry 8 of the miss queue loses a stale walk answer) survived the release's runs (sign-off
+  run 51), because stale answers became rare with the walker's mend. The test `cov_stale_entries`, added after
+  the release commit (5d573b9), puts a stale answer on each entry and fails on a copy of the RTL with that
+  mutant; it was not part of the release's runs.
+- The miss queue's branch for a granted fill of the fenced requester that arrives with `fence_start` is reached
+  by no test (slice coverage 99.8% of lines). Reading the walker's marks and the transport stages, no input
+  reaches it; that was reasoned, not proven, and the branch has no coverage exclusion.
+- Weaknesses of the bench: with the tables unchanged, `fence_fill_race` cannot tell the walker's stale marks or
+  the slice's fill cancellation at `fence_start` missing from the mended design (it could not in release 1.2
+  either); `reg_reset_command` reads back one word of each row and sets the reference model's table flags
+  itself; the 200-cycle bound of `fence_backpressure` fits its own set-up only; `cov_first_place` and
+  `cov_stale_entries` rest on the timing of the miss path and the fence pipeline and would pass without reaching
+  their state if it moved by three or four cycles.
+- A table write that was done before `rst_n` took effect, and whose acknowledge was not yet on its way, is
+  acknowledged after the release without running again (the interface, Resets), so the host then finds the new
+  row rather than a write against the reset state.
+- A bank's SRAM gates open on the slot's valid, also for a header that needs no check (50.9% of the cycles
+  against 46.4% accessed, sign-off run 36 of release 1.2); an exact enable would be about 14 ps short of the
+  gate's setup.
 - Power and IR drop are estimates: every SRAM counts with its model's clock-pin energy and the specification's
   figure on top, and glitch power is left out.
-- The top's port skew at SS is 25.0 ps against 14.3 ps in release 1.1, within the 35.45 ps limit, and the top's
-  setup margin at its input ports fell to +13.4 ps for the hold buffers of its ECO.
-- The bench's twelve runs take 45 to 59 s in all (sign-off runs 41 to 44), which the sign-off command notes as
-  slow for gate-level simulation and mutants (no bar).
+- The top's port skew, power, IR drop and throughput at A1 of release 1.3 were not yet read when the session ended; the table gives release 1.2's where the new run had not reported.
+- The bench's runs take 111 to 121 s in all (sign-off runs 51 to 54), which the sign-off command notes as slow
+  for gate-level simulation and mutants (no bar).
+- The release's A1 runs were started by hand in the release clone, with the commands of the make rule, beside the top's A0 run; the top A1 run was stopped twice when the machine's free memory fell to 2 GB. None of the A1 runs, nor the top's A0 run, had ended when the session ended, so issue 24's release sign-off stays open.
+- `tools/a1.mk` follows the patched RTL by a content stamp, but make takes the RTL file list when it starts, and
+  the A1 ECO rules follow file dates; clean builds are not affected. Started by hand with an environment
+  without `FLOW_HOME`, the A1 GDS step reads the kit's cells from a wrong path, since a list of them is expanded
+  before the make files set it.
+- The top's spare map of release 1.2 listed `spare_24_flop_0` as used although it was free; the map was not
+  checked again on T43.
 
-CI on a clean clone of 1cc04b7, the release commit, with an empty HOME passed 23 steps, 0 failed, in 2,579 s;
-its final DEFs equal L16 and T42 byte for byte, and its mutant figures are those above. The commits after it
-change records and documents only. `runs/README.rst` holds the records of every run named here.
+`runs/README.rst` holds the records of every run named here. CI on these commits was not run before the
+session's end; the previous CI, on 1cc04b7, passed 23 steps in 2,579 s.
 
 ## Building and testing
 
