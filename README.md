@@ -124,7 +124,7 @@ Open in this release, none of them a sign-off item:
 - The top's port skew, power, IR drop and throughput at A1 of release 1.3 were not yet read when the session ended; the table gives release 1.2's where the new run had not reported.
 - The bench's runs take 111 to 121 s in all (sign-off runs 51 to 54), which the sign-off command notes as slow
   for gate-level simulation and mutants (no bar).
-- The release's A1 runs were started by hand in the release clone, with the commands of the make rule, beside the top's A0 run; the top A1 run was stopped twice when the machine's free memory fell to 2 GB. None of the A1 runs, nor the top's A0 run, had ended when the session ended, so issue 24's release sign-off stays open.
+- The release's A1 runs were started by hand in the release clone, with the commands of the make rule, beside the top's A0 run; the top A1 run was stopped twice when the machine's free memory fell to 2 GB. None of the A1 runs, nor the top's A0 run, had ended when the session ended, so the sign-off of release 1.3 stays open.
 - `tools/a1.mk` follows the patched RTL by a content stamp, but make takes the RTL file list when it starts, and
   the A1 ECO rules follow file dates; clean builds are not affected. Started by hand with an environment
   without `FLOW_HOME`, the A1 GDS step reads the kit's cells from a wrong path, since a list of them is expanded
