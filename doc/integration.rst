@@ -464,8 +464,7 @@ insertion delay does not use up the budget. The budgets therefore assume that th
 registers are clocked at that mean arrival, about 530 ps after the edge at our ``clk`` pin in T20, and the chip's
 clock tree is balanced to it. The port registers must stand within 35.45 ps (5% of the period) of the mean,
 which sign-off checks as port skew. In release 1.3 the slice's port registers stand within 14.0 ps of it (sign-off
-run 51). The top's figure of release 1.3 was not yet read when this was written; in release 1.2 its port
-registers stood within 25.0 ps at SS, 18.4 ps at TT and 22.8 ps at FF (sign-off run 42).
+run 51), and the top's within 30.2 ps at SS, 20.8 ps at TT and 23.4 ps at FF (run 52).
 
 Resets
 ~~~~~~
@@ -770,7 +769,8 @@ in 50.9% of the sustained cycles.
 
 In release 1.3 the slice draws 69.34 mW, with 7.3 mW in its clock network, 12.9 mW in sequential and 4.6 mW in
 combinational cells and 44.6 mW in its SRAMs, and its worst static drop is 0.54% on ``VDD`` (3.75 mV, sign-off
-run 51, L17); the top's figures of release 1.3 were not yet reported when this was written. The table's figures
+run 51, L17); the die draws 331.32 mW and the top's worst drop is 1.39% on ``VDD`` (9.75 mV, run 52, T43), 1.93% in
+all. The table's figures
 are those of release 1.2's sign-off run 41 (L16) and the top's of run 42 (T42); the working
 runs 36 and 37 (L16 and T41, before the ECO's seven input-port buffers) read the same. Stepping A1 draws
 69.3 mW a slice and 331.4 mW at the top (runs 43 and 44). At 0.7 V the die draws 475 mA, 7.5 mA for each of the
@@ -992,8 +992,9 @@ Status
 The README's table of targets against measured results is the table of record. Release 1.3 (commit 488a2d0)
 mends three defects of release 1.2 (the Cyllene-P2PC design review, rows W1 to W3). A clean checkout of it
 rebuilt L17 and T43 byte for byte, and its slice A0 passed with the release bars (sign-off run 51: SIGNOFF PASS
-with 28 checks, setup +26.0 ps, hold +7.1 ps, 69.34 mW). Its top A0 and both A1 runs (52 to 54) had not ended
-when this was written, with no check failed. The table below is that of release 1.2, the last release signed
+with 28 checks, setup +26.0 ps, hold +7.1 ps, 69.34 mW), and so did its top A0 (run 52: SIGNOFF PASS with 29
+checks, setup +15.0 ps, hold +4.6 ps, port skew 30.2 ps at SS, IR 1.39%, 331.32 mW). Its A1 runs (53 and 54) had
+not ended when this was written, with no check failed. The table below is that of release 1.2, the last release signed
 off in full: the slice's layout L16 and the top's layout T42, rebuilt from a clean checkout of commit 1cc04b7
 and judged with the release bars, under which an open item fails.
 
