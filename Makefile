@@ -168,7 +168,8 @@ ci-lane:
 	echo "== $(LANE) lane: $$passed steps passed, $$failed failed ($$(date -u +%H:%M:%S))"; \
 	echo $$passed > $(CI_DIR)/$(LANE).passed; echo $$failed > $(CI_DIR)/$(LANE).failed
 
-# whole sign-off of both levels and both steppings, the slice first, and A1 after A0
+# whole sign-off of both levels and both steppings, the slice first, and A1 after A0; with make -j2
+# the top's A0 and the slice's A1 run side by side once the slice's A0 has passed
 .PHONY: signoff signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # make signoff records each run's figures in runs/signoff.csv. make signoff RELEASE=1 applies the
 # release bars instead, under which an item on the pending list fails and the figures are compared

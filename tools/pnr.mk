@@ -41,11 +41,13 @@ TOP_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/
 
 # Each stage depends on a stamp of its inputs' content. The stamp is rewritten only when a hash
 # changes, and make looks at its date again after the recipe, so a stage runs again when what
-# it reads has changed, not when a file was only written anew with the same content.
+# it reads has changed, not when a file was only written anew with the same content. The new hash
+# goes to a file of the shell's own, so two makes side by side (make -j2 signoff) that look at the
+# same stamp do not remove each other's.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $(@D)): inputs changed"; fi
 endef
 
 .PHONY: FORCE
