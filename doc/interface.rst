@@ -998,9 +998,10 @@ Where requests meet
      - one read-modify-write a bank at a time, so the second reads the row after the first has written it. It
        takes the first invalid way, else the pseudo-LRU victim
    * - an invalidation and a walk
-     - a walk of the fenced requester that the walker holds at any time while the fence stands is answered
-       ``FILL_STALE``, even after the lift, because it may have read the table before the host changed it.
-       Walks of other requesters are not affected
+     - a walk of the fenced requester that had probed and not yet answered when the fence started is answered
+       ``FILL_STALE``, even after the lift, because it may have read the table before the host changed it. A
+       walk that probes later, while the fence stands, is answered from the changed tables. Walks of other
+       requesters are not affected
    * - an invalidation and a fill
      - a fill of the fenced requester that reaches the slice before or with ``fence_start`` is cancelled
        unless its read-modify-write has begun, in which case the write finishes before the bank's scan reads

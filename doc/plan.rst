@@ -298,7 +298,7 @@ the next) and raises ``fence_active`` for the walker, which takes it through a r
 later it sends ``fence_start`` with the fence to all slices, so the walker has started its stale marking before
 the fence enters any transport stage. It ignores ``fence_done`` for 12 cycles after ``fence_start``, longer than
 the round trip to slice 0 and back (about 9 cycles), so a level left over from the previous fence cannot end the
-new one. When all four slices report done it sends ``fence_lift``, ends the stale marking and tells the port,
+new one. When all four slices report done it sends ``fence_lift`` and tells the port,
 which raises ``inv_done_valid`` in the next cycle. Only after the completion's transfer does the port raise
 ``inv_ready`` again. The fence control's reset takes a register inside it, so that the reset reaches its flops
 within a cycle wherever they are placed.
