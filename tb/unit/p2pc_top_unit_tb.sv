@@ -300,7 +300,22 @@ module p2pc_top_unit_tb;
     end
   end
 
-  function automatic fill_result_t predict(input walk_request_t walk, output range_entry_t covering);
+  // One index row may be changed under walks. A walk that probed before the change read the old entry.
+  longint       index_changed = 64'h7FFF_FFFF_FFFF_FFFF;
+  int           changed_table = 0;
+  logic [10:0]  changed_row = '0;
+  index_entry_t index_before = '0;
+
+  function automatic index_entry_t index_as_probed(input int table_number, input logic [10:0] row,
+                                                   input longint probed);
+    if (probed < index_changed && table_number == changed_table && row == changed_row) begin
+      return index_before;
+    end
+    return shadow_index[table_number][row];
+  endfunction
+
+  function automatic fill_result_t predict(input walk_request_t walk, input longint probed,
+                                           output range_entry_t covering);
     index_entry_t entry;
     range_entry_t candidate;
     logic [10:0]  row [2];
@@ -308,7 +323,7 @@ module p2pc_top_unit_tb;
     row[0] = index_hash0(walk.requester);
     row[1] = index_hash1(walk.requester);
     for (int t = 0; t < 2; t++) begin
-      entry = shadow_index[t][row[t]];
+      entry = index_as_probed(t, row[t], probed);
       if (entry.valid && entry.requester == walk.requester) begin
         for (int i = 0; i <= int'(entry.count_minus_one); i++) begin
           candidate = shadow_range[(int'(entry.first_range) + i) % 2048];
@@ -332,6 +347,9 @@ module p2pc_top_unit_tb;
     bit            pending;
     walk_request_t walk;
     longint        sent;
+    longint        arrived;
+    longint        probed;
+    longint        answered;
   } expect_t;
 
   expect_t       expected [SLICES][MQ_ENTRIES];
@@ -392,6 +410,9 @@ module p2pc_top_unit_tb;
         expected[s][request.entry].pending = 1'b1;
         expected[s][request.entry].walk = request;
         expected[s][request.entry].sent = cycle;
+        expected[s][request.entry].arrived = -1;
+        expected[s][request.entry].probed = -1;
+        expected[s][request.entry].answered = -1;
         slice_walk_valid[s] <= 1'b1;
         slice_walk[s] <= request;
       end else begin
@@ -400,46 +421,155 @@ module p2pc_top_unit_tb;
     end
   end
 
-  // A fill of the fenced requester that reaches a slice while it holds the fence, or with fence_start or
-  // fence_lift, must be stale. Otherwise it gives the table's outcome, except that the walker sees a
-  // fence before it reaches the far slices, so a fill may be stale there a few cycles early.
-  logic [SLICES-1:0] fence_coming = '0;
-
+  // walker's view of each walk: arrival at its queue, probe of the index tables, answer on the fill bus
   always @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (core_rst || slice_fence_start[s]) begin
-        fence_coming[s] <= 1'b0;
-      end else if (u_fence_control.fence_active && !fence_held[s]) begin
-        fence_coming[s] <= 1'b1;
+    if (!core_rst) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (walker_walk_valid[s] && expected[s][walker_walk[s].entry].pending) begin
+          expected[s][walker_walk[s].entry].arrived = cycle;
+        end
+        if (walker_fill_valid[s] && expected[s][walker_fill.entry].pending) begin
+          expected[s][walker_fill.entry].answered = cycle;
+        end
+      end
+      if (u_walker.probe_issue && expected[u_walker.probe.slice][u_walker.probe.request.entry].pending) begin
+        expected[u_walker.probe.slice][u_walker.probe.request.entry].probed = cycle;
       end
     end
   end
+
+  // The walker sees the fence a register behind the fence control. Walks that have probed by the cycle in
+  // which it sees the fence rise are held, and a held walk of the fenced requester whose answer forms after
+  // that cycle answers FILL_STALE. A walk that probes later is answered from the tables that it reads.
+  typedef struct {
+    longint           cycle;
+    logic [RID_W-1:0] requester;
+  } rise_t;
+
+  logic             walker_fence = 1'b0;
+  logic             walker_fence_before = 1'b0;
+  logic [RID_W-1:0] walker_requester = '0;
+  rise_t            rises [$];
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      walker_fence <= 1'b0;
+      walker_fence_before <= 1'b0;
+      rises.delete();
+    end else begin
+      walker_fence <= fence_active;
+      walker_fence_before <= walker_fence;
+      walker_requester <= fence.requester;
+      if (walker_fence && !walker_fence_before) begin
+        // A rise while walks of the last rise are still held marks them for any requester, which this bench
+        // does not model.
+        if (rises.size() > 0) begin
+          for (int s = 0; s < SLICES; s++) begin
+            for (int e = 0; e < MQ_ENTRIES; e++) begin
+              if (expected[s][e].pending && expected[s][e].probed >= 0
+                  && expected[s][e].probed <= rises[$].cycle && expected[s][e].answered < 0) begin
+                fail($sformatf("fence rose at cycle %0d while slice %0d entry %0d is held since the rise at %0d",
+                               cycle, s, e, rises[$].cycle));
+              end
+            end
+          end
+        end
+        rises.push_back('{cycle: cycle, requester: walker_requester});
+      end
+    end
+  end
+
+  // the rise that holds a walk, or -1
+  function automatic longint held_at(input expect_t record);
+    foreach (rises[i]) begin
+      if (record.probed >= 0 && record.probed <= rises[i].cycle && record.answered >= rises[i].cycle + 2
+          && record.walk.requester == rises[i].requester) begin
+        return rises[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the rise of its requester's fence at which a walk was waiting in its queue, or -1
+  function automatic longint queued_at(input expect_t record);
+    foreach (rises[i]) begin
+      if (record.arrived >= 0 && record.arrived < rises[i].cycle && record.probed > rises[i].cycle
+          && record.walk.requester == rises[i].requester) begin
+        return rises[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string result_name(input fill_result_t result);
+    case (result)
+      FILL_STALE: return "FILL_STALE";
+      FILL_GRANTED: return "FILL_GRANTED";
+      FILL_NO_RANGE: return "FILL_NO_RANGE";
+      FILL_NO_PERMIT: return "FILL_NO_PERMIT";
+      default: return $sformatf("%b", result);
+    endcase
+  endfunction
+
+  int held_fills = 0;
+  int held_old_fills = 0;
+  int queued_fills = 0;
+  int fenced_answers = 0;
+  int rise_probes = 0;
+  int rise_answers = 0;
+  int other_held = 0;
 
   always @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (started && slice_fill_valid[s]) begin
         fill_t         fill;
+        expect_t       record;
         walk_request_t request;
         fill_result_t  want;
         range_entry_t  covering;
-        bit            fenced;
+        longint        rise;
+        string         walk_name;
         fill = slice_fill[s];
         if (!expected[s][fill.entry].pending) begin
           fail($sformatf("slice %0d: fill for entry %0d without a walk", s, fill.entry));
         end else begin
-          request = expected[s][fill.entry].walk;
-          fenced = (fence_held[s] || slice_fence_start[s])
-                   && (slice_fence_start[s] ? slice_fence[s].requester : fence_seen[s].requester) == request.requester;
-          want = fenced ? FILL_STALE : predict(request, covering);
-          if (fill.result == FILL_STALE && fence_coming[s] && u_fence_control.fence.requester == request.requester) begin
-            want = FILL_STALE;
+          record = expected[s][fill.entry];
+          request = record.walk;
+          walk_name = $sformatf("slice %0d entry %0d requester %h page %h%s write %0d", s, fill.entry,
+                                request.requester, request.start_page,
+                                request.end_page != request.start_page ? "+1" : "", request.write);
+          if (record.probed < 0 || record.answered < 0) begin
+            fail($sformatf("%s: answered without a probe", walk_name));
           end
-          if (fill.result != want) begin
-            fail($sformatf("slice %0d entry %0d requester %h page %h%s write %0d: result %0d, expected %0d",
-                           s, fill.entry, request.requester, request.start_page,
-                           request.end_page != request.start_page ? "+1" : "", request.write, fill.result, want));
+          rise = held_at(record);
+          want = rise >= 0 ? FILL_STALE : predict(request, record.probed, covering);
+          if (fill.result != want && rise >= 0) begin
+            fail($sformatf("%s: probed at cycle %0d, held at the fence rise at %0d: %s, expected FILL_STALE",
+                           walk_name, record.probed, rise, result_name(fill.result)));
+          end else if (fill.result != want) begin
+            fail($sformatf("%s: probed at cycle %0d, not held by a fence: %s, expected %s from the tables",
+                           walk_name, record.probed, result_name(fill.result), result_name(want)));
           end else if (want == FILL_GRANTED && fill.range != covering) begin
             fail($sformatf("slice %0d entry %0d: granted range differs", s, fill.entry));
+          end
+          if (rise >= 0) begin
+            held_fills++;
+            if (record.probed < index_changed) begin
+              held_old_fills++;
+            end
+          end else if (queued_at(record) >= 0) begin
+            queued_fills++;
+          end
+          if (rise < 0 && fence_held[s] && fence_seen[s].requester == request.requester) begin
+            fenced_answers++;
+          end
+          foreach (rises[r]) begin
+            if (request.requester == rises[r].requester) begin
+              rise_probes += int'(record.probed == rises[r].cycle);
+              rise_answers += int'(record.answered == rises[r].cycle + 1);
+            end else if (record.probed <= rises[r].cycle && record.answered >= rises[r].cycle + 2) begin
+              other_held++;
+            end
           end
           if (cycle - expected[s][fill.entry].sent - 1 < latency_min) begin
             latency_min = cycle - expected[s][fill.entry].sent - 1;
@@ -996,6 +1126,7 @@ module p2pc_top_unit_tb;
 
   task automatic test_fence();
     logic [31:0] status;
+    int          answers_seen;
     $display("fence");
     // fence_done ready at once: the quiet period still holds the lift back
     done_permit = '1;
@@ -1021,9 +1152,10 @@ module p2pc_top_unit_tb;
     complete(8'h15, 0);
     check_fence(REQ_C, 'hF_FFFF_FFFF_FFE0, 'hF_FFFF_FFFF_FFEF);
 
-    // walks under a standing fence: the fenced requester's are stale, others are not
+    // walks under a standing fence: every one probes after the rise, so the tables answer them all
     done_permit = '0;
     stale_seen = result_count[FILL_STALE];
+    answers_seen = fenced_answers;
     invalidate(8'h21, INV_OP_PAGES, REQ_A, 'h100, 16'h1);
     step(3);
     reg_expect(REG_STATUS, 32'h0000_0100);
@@ -1033,8 +1165,11 @@ module p2pc_top_unit_tb;
       walk($urandom_range(SLICES - 1), requester, pick_page(requester), 1'b0, $urandom_range(1));
     end
     wait_walks();
-    if (result_count[FILL_STALE] == stale_seen) begin
-      fail("no stale fill under the fence");
+    if (result_count[FILL_STALE] != stale_seen) begin
+      fail("stale fill under the standing fence");
+    end
+    if (fenced_answers == answers_seen) begin
+      fail("no walk of the fenced requester answered under the fence");
     end
     if (inv_done_valid) begin
       fail("completion without fence_done");
@@ -1071,6 +1206,120 @@ module p2pc_top_unit_tb;
       wait_walks();
     end
     $display("  stale fills so far: %0d", result_count[FILL_STALE]);
+  endtask
+
+  // Walks of REQ_G, three row groups each, fill every entry of every slice, so the walker's queues stay full
+  // and a few walks are between probe and answer. The host then moves REQ_G to its other list, one with and
+  // one without permits, and fences it as soon as the index write is done, ahead of the acknowledge, so that
+  // walks which read the old entry are still in the walker when it sees the fence rise. A third of the walks
+  // in these three rounds are REQ_D's, which the fence must not touch. In three more rounds of REQ_G alone the
+  // command leaves 0 to 2 cycles after a probe, once the probes are three cycles apart again, so the rise
+  // meets each phase of the walker's walks. Every page is covered in the first row group, which fixes the
+  // answer's cycle.
+  localparam logic [RID_W-1:0] REQ_G = 16'h3C3C;
+
+  task automatic test_marks();
+    index_entry_t entry;
+    logic [10:0]  row;
+    int           held_before;
+    int           old_before;
+    int           queued_before;
+    int           probes_before;
+    int           answers_before;
+    int           other_before;
+    $display("stale marks");
+    for (int i = 0; i < 16; i++) begin
+      range_write(401 + i, make_range(REQ_G, 'h9000 + 'h100 * i, 'h9000 + 'h100 * i + 'hFF, 1, 1, 3'(i)));
+      range_write(433 + i, make_range(REQ_G, 'h9000 + 'h100 * i, 'h9000 + 'h100 * i + 'hFF, 0, 0, 3'(i)));
+    end
+    index_write(1, index_hash1(REQ_G), '0);
+    list_write(0, REQ_G, 401, 16);
+    row = index_hash0(REQ_G);
+    entry = shadow_index[0][row];
+    held_before = held_fills;
+    old_before = held_old_fills;
+    queued_before = queued_fills;
+    probes_before = rise_probes;
+    answers_before = rise_answers;
+    other_before = other_held;
+    for (int round = 0; round < 6; round++) begin
+      bit running = 1'b1;
+      entry.first_range = round % 2 == 0 ? 11'd433 : 11'd401;
+      done_permit = '0;
+      fork
+        begin
+          while (running) begin
+            for (int s = 0; s < SLICES; s++) begin
+              if (free_entries[s].size() > 0) begin
+                if (round < 3 && $urandom_range(2) == 0) begin
+                  walk(s, REQ_D, 'h500000 + PAGE_W'('h100 * $urandom_range(4) + $urandom_range('h7E)), 1'b0,
+                       $urandom_range(1));
+                end else begin
+                  walk(s, REQ_G, 'h9000 + PAGE_W'('h100 * $urandom_range(6) + $urandom_range('hFE)),
+                       $urandom_range(1), $urandom_range(1));
+                end
+              end
+            end
+            step();
+          end
+        end
+        begin
+          step(200);
+          reg_write_word(REG_INDEX_SELECT, {20'd0, 1'b0, row});
+          reg_write_word(REG_INDEX_DATA0, entry[31:0]);
+          reg_write_word(REG_INDEX_DATA1, {25'd0, entry[INDEX_W-1:32]});
+          fork
+            reg_write_word(REG_INDEX_COMMAND, 32'(TABLE_COMMAND_WRITE));
+            begin
+              while (!(table_done && table_write && !table_range)) begin
+                step();
+              end
+              // the SRAM was written in the cycle before table_done
+              index_before = shadow_index[0][row];
+              changed_table = 0;
+              changed_row = row;
+              index_changed = cycle - 1;
+              shadow_index[0][row] = entry;
+              if (round >= 3) begin
+                for (int probes = 0; probes < 3; probes++) begin
+                  step();
+                  while (!u_walker.probe_issue) begin
+                    step();
+                  end
+                end
+                step(round - 3);
+              end
+              invalidate(8'h31 + 8'(round), INV_OP_PAGES, REQ_G, 'h9000, 16'h1000);
+            end
+          join
+          step(60);
+          done_permit = '1;
+          complete(8'h31 + 8'(round), 0);
+          step(20);
+          running = 1'b0;
+        end
+      join
+      wait_walks();
+      $display("  round %0d: index entry changed at cycle %0d, fence seen by the walker at cycle %0d", round,
+               index_changed, rises.size() > 0 ? rises[$].cycle : -1);
+    end
+    $display("  walks held at the rise %0d (%0d probed the old entry), queued at the rise %0d, of REQ_D held %0d",
+             held_fills - held_before, held_old_fills - old_before, queued_fills - queued_before,
+             other_held - other_before);
+    $display("  in the rise cycle: %0d probes, %0d answers formed", rise_probes - probes_before,
+             rise_answers - answers_before);
+    if (held_old_fills == old_before) begin
+      fail("no walk that probed the old entry was held at the rise");
+    end
+    if (queued_fills == queued_before) begin
+      fail("no walk of the fenced requester waited in a queue at the rise");
+    end
+    if (other_held == other_before) begin
+      fail("no walk of another requester held at the rise");
+    end
+    if (rise_probes == probes_before || rise_answers == answers_before) begin
+      fail("no probe or no answer of the fenced requester in the cycle in which the walker saw the rise");
+    end
   endtask
 
   // Pulse stray strobes so that they reach the register block in the cycle of the next access.
@@ -1299,6 +1548,7 @@ module p2pc_top_unit_tb;
     test_walk_rate();
     test_serialization();
     test_fence();
+    test_marks();
     test_counters();
     test_core_reset();
     test_register_reset();
