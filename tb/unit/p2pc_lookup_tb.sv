@@ -520,7 +520,7 @@ module p2pc_lookup_tb;
     end
   end
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       cancels += $countones(dut.u_miss_queue.fill_cancel_now) + int'(dut.u_miss_queue.fill_fenced && fill_valid)
                  + $countones(dut.fill_cancel);
