@@ -15,6 +15,8 @@ include tools/synth.mk
 # stepping A1 (patched RTL, ECOs, equivalence), then the hand-off views of both steppings
 -include tools/a1.mk
 -include tools/handoff.mk
+# unit testbenches
+-include tools/unit.mk
 
 # layout
 # tools/pnr.mk gives the placement recipes and names each level's placed DEF and netlist.
@@ -130,7 +132,7 @@ layout-checks-top: $(FINAL_DEF_cyllene_p2pc)
 # checks, which start once the layout lane has built the slice and run while it builds the top. Each
 # step runs in a make of its own, so that files made by an earlier step are seen by the next, and a
 # failed step does not stop the later ones from reporting.
-CI_FUNCTION := bench mutants coverage
+CI_FUNCTION := unit bench mutants coverage
 CI_SLICE := synth-slice place-slice route-slice views-slice-final gds-slice
 CI_SLICE_CHECKS := early-slice layout-checks-slice
 CI_LAYOUT := synth-top place-top route-top eco-top gds-eco-top \
