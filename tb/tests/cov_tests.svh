@@ -834,14 +834,30 @@
   // miss-queue reservations
   // ------------------------------------------------------------------
 
-  // Ten headers of a fenced requester walk again and again while the fence stands, so slice 0 has two
-  // miss-queue reservations left. Port 0 streams hits of bank 1 from a few cycles before port 1 streams hits
-  // of bank 2, so port 0 takes both reservations in consecutive cycles, and a hit returns its reservation
-  // four cycles after it took it. The lane that comes first alternates every cycle, so from then on each
-  // lane takes one of the two, although port 0 offers a header in every cycle.
+  // Ten misses of hot requester 0 on port 0, on pages without a range, form one chain and take ten of slice 0's
+  // twelve miss-queue reservations. Misses of two requesters on ports 2 to 7, whose walks read three row groups
+  // each, keep the walker busy, so each walk of slice 0 waits behind theirs. An invalidation of hot requester 0
+  // starts while the first walk of the chain is between its probe and its answer, so that walk is answered stale
+  // and walks again, and the chain keeps all ten reservations until the second answer. Port 0 streams hits of
+  // bank 1 behind the chain from a few cycles before port 1 streams hits of bank 2, so port 0 takes both
+  // reservations in consecutive cycles, and a hit returns its reservation four cycles after it took it. The lane
+  // that comes first alternates every cycle, so from then on each lane takes one of the two, although port 0 offers
+  // a header in every cycle.
   task automatic test_cov_reservations();
+    localparam logic [15:0] LOAD_REQUESTER = 16'h3000;
+    localparam int          LOAD_LIST = 583;
+    localparam int          SHARED_CYCLES = 32;
     longint earlier[2];
     int     waited;
+    int     shared_verdicts;
+
+    // lists of ten empty ranges from the last place of a row group
+    for (int k = 0; k < 2; k++) begin
+      stim.plan_requester(LOAD_REQUESTER + 16'(k), k, LOAD_LIST, 10);
+    end
+    for (int j = 0; j < 10; j++) begin
+      stim.plan_range_entry(LOAD_LIST + j, '0);
+    end
     start(3, 0, 1);
     retire_min = 1;
     retire_max = 4;
@@ -857,30 +873,60 @@
     wait_sent();
     wait_cycles(40);
     hold_everyone = 0;
-    send_invalidation(stim.inv_command(8'h70, stim.hot_requester(0), stim.hot_page(0, 12'h400), 16, 0));
-    wait_cycles(10);
 
-    // pages without a range, outside the fence: their walks are answered stale until the lift
-    for (int n = 0; n < MQ_ENTRIES - 2; n++) begin
-      send(n % 2, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h800 + n), 0, 4, 0));
+    // walker load
+    for (int m = 0; m < 3; m++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int p = 2; p < 8; p++) begin
+          send(p, stim.checked_header(LOAD_REQUESTER + 16'(k), 52'h9_0000 + PAGE_W'(16 * m + p), 0, 4, 0));
+        end
+      end
     end
-    wait_sent();
-    wait_cycles(40);
+    wait_cycles(12);
 
+    // chain, then both streams
+    for (int n = 0; n < MQ_ENTRIES - 2; n++) begin
+      send(0, stim.checked_header(stim.hot_requester(0), stim.hot_page(0, 12'h800 + n), 0, 4, 0));
+    end
     earlier[0] = verdicts_total[0];
     earlier[1] = verdicts_total[1];
+    verdict_log[0].delete();
+    verdict_log[1].delete();
+    log_verdicts = 1;
     for (int n = 0; n < 40; n++) begin
       send(0, stim.checked_header(stim.hot_requester(1), stim.hot_page(1, n % 4), 0, 4, n % 2));
-      send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, n % 4), 0, 4, n % 2), n == 0 ? 6 : 0);
+      send(1, stim.checked_header(stim.hot_requester(2), stim.hot_page(2, n % 4), 0, 4, n % 2), n == 0 ? 16 : 0);
     end
+
+    // An invalidation 11 to 21 cycles after the streams are queued starts at the walker while the chain's
+    // first walk is in flight, so 16 leaves five cycles on either side.
+    wait_cycles(16);
+    send_invalidation(stim.inv_command(8'h70, stim.hot_requester(0), stim.hot_page(0, 12'h400), 16, 0));
+
     waited = 0;
     while (verdicts_total[0] - earlier[0] < 20 && waited < 2000 && !abort_run) begin
       @(posedge clk);
       waited++;
     end
+    log_verdicts = 0;
     if (verdicts_total[0] - earlier[0] < 20 || verdicts_total[1] - earlier[1] < 10) begin
       model.fail($sformatf("two reservations left: %0d verdicts on port 0 and %0d on port 1 in %0d cycles",
                            verdicts_total[0] - earlier[0], verdicts_total[1] - earlier[1], waited));
+    end
+
+    // Two reservations carry two hits in every four cycles, so in the 32 cycles from port 1's first verdict the
+    // ports get 16 verdicts between them, give or take one at the ends, only while the chain holds the other ten.
+    shared_verdicts = 0;
+    for (int p = 0; p < 2 && verdict_log[1].size() > 0; p++) begin
+      foreach (verdict_log[p][i]) begin
+        if (verdict_log[p][i] >= verdict_log[1][0] && verdict_log[p][i] < verdict_log[1][0] + SHARED_CYCLES) begin
+          shared_verdicts++;
+        end
+      end
+    end
+    if (shared_verdicts < SHARED_CYCLES / 2 - 1 || shared_verdicts > SHARED_CYCLES / 2 + 1) begin
+      model.fail($sformatf("testbench: %0d verdicts on ports 0 and 1 in the %0d cycles from port 1's first, expected %0d with ten of slice 0's reservations held",
+                           shared_verdicts, SHARED_CYCLES, SHARED_CYCLES / 2));
     end
     release_retires();
     wait_invalidation(2000);
