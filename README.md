@@ -137,8 +137,9 @@ session's end; the previous CI, on 1cc04b7, passed 23 steps in 2,579 s.
 
 ## Building and testing
 
-The test command, which CI runs, is `make ci`. It runs three lanes side by side. The function lane runs the
-sign-off command's bench, mutant and coverage checks at both levels. The layout lane builds both levels from RTL
+The test command, which CI runs, is `make ci`. It runs three lanes side by side. The function lane runs the unit
+testbenches of the lookup, the slice's front end and the top's own logic (`make unit`), then the sign-off command's
+bench, mutant and coverage checks at both levels. The layout lane builds both levels from RTL
 through the clock trees, detailed routing, the top's ECO and GDS at full size, runs the early sign-off on the
 top's placed DEF, the floorplan and scan check, the project's own checks (`make own-checks`, each shown failing on
 its bad case by `make own-checks-fails`, and the GDS XOR of two steppings by `make check-gds-xor-fails`), the
