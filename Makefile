@@ -171,7 +171,9 @@ ci-lane:
 	echo $$passed > $(CI_DIR)/$(LANE).passed; echo $$failed > $(CI_DIR)/$(LANE).failed
 
 # whole sign-off of both levels and both steppings, the slice first, and A1 after A0; with make -j2
-# the top's A0 and the slice's A1 run side by side once the slice's A0 has passed
+# the top's A0 and the slice's A1 run side by side once the slice's A0 has passed. Each recipe's own
+# make runs its goals in order (-j1), because the A1 GDS, spare and XOR goals check for their inputs
+# rather than build them.
 .PHONY: signoff signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # make signoff records each run's figures in runs/signoff.csv. make signoff RELEASE=1 applies the
 # release bars instead, under which an item on the pending list fails and the figures are compared
@@ -181,19 +183,19 @@ signoff: signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # Each level is rebuilt to its GDS and views, judged whole by the sign-off command, then by the
 # project's own checks of what the command does not measure.
 signoff-slice:
-	$(MAKE) route-slice views-slice-final gds-slice
+	$(MAKE) -j1 route-slice views-slice-final gds-slice
 	$(SIGNOFF) run signoff/p2pc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-top: signoff-slice
-	$(MAKE) synth-top place-top route-top eco-top gds-eco-top
+	$(MAKE) -j1 synth-top place-top route-top eco-top gds-eco-top
 	$(SIGNOFF) run signoff/cyllene_p2pc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks bump-currents
+	$(MAKE) -j1 own-checks bump-currents
 # A1 is the metal-only change of each final A0 database, judged against the patched RTL, then by
 # the spare-cell distance and the XOR of its GDS with A0's.
 signoff-slice-a1: signoff-slice
-	$(MAKE) a1-design a1-synth a1-eco-slice gds-a1-slice
+	$(MAKE) -j1 a1-design a1-synth a1-eco-slice gds-a1-slice
 	$(SIGNOFF) run signoff/p2pc_slice_a1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) check-spares-a1-p2pc_slice gds-xor-slice
+	$(MAKE) -j1 check-spares-a1-p2pc_slice gds-xor-slice
 signoff-top-a1: signoff-top signoff-slice-a1
-	$(MAKE) a1-eco-top gds-a1-top
+	$(MAKE) -j1 a1-eco-top gds-a1-top
 	$(SIGNOFF) run signoff/cyllene_p2pc_a1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) check-spares-a1-cyllene_p2pc gds-xor-top
+	$(MAKE) -j1 check-spares-a1-cyllene_p2pc gds-xor-top
