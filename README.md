@@ -16,11 +16,11 @@ macros, the north strip with the clock trunk, the rst_n tree and the transport s
 and west edges. The routed slice of layout run L17 is in `doc/images/p2pc_slice_routed.png`. Chip integration
 finds the outline, pins, clocks, budgets, power and the steppings in `doc/integration.rst`.
 
-## Release 1.3 (sign-off in progress)
+## Release 1.3 (the top's A1 sign-off not finished)
 
-Release 1.3 is to be commit 488a2d0. It mends three defects of release 1.2 (the design review, rows W1 to W3) and
-adds a testbench run for each, which fails on release 1.2's RTL and passes on the mended one. The interface
-document, the design plan and the message model state the mended behaviour.
+Release 1.3 is commit dd252f5. It mends three defects of release 1.2 (the design review, rows W1 to W3) and adds a
+testbench run for each, which fails on release 1.2's RTL and passes on the mended one. The interface document, the
+design plan and the message model state the mended behaviour.
 
 | defect of release 1.2 | rule (Cyllene-P2PC interface) | mend | test |
 |---|---|---|---|
@@ -31,30 +31,37 @@ document, the design plan and the message model state the mended behaviour.
 Since walks during a fence now fill, the reference model counts a walked filler as a possible fill whatever its
 decision, `fence_fill_race` lets a page stay cached after completion only when its miss walked during the fence
 and checks that the fenced requester's miss outside the fence gets the tables' verdict while the fence stands,
-and `cov_first_place` holds its 11 reservations with chains of misses. Both Murphi models run again with the
-walker's new answer (`make model`: 7.8 million and 84 thousand states, every counterexample still found).
+`cov_first_place` holds its 11 reservations with chains of misses, and `cov_stale_entries` puts a stale walk
+answer on each of slice 0's miss-queue entries. Both Murphi models run again with the walker's new answer
+(`make model`: 7.8 million and 84 thousand states, every counterexample still found).
 
 Both levels were laid out once from the mended RTL (L17 and T43, `runs/slice_layout.rst` and
 `runs/top_layout.rst`). The slice's outline, which the floorplan sizes from the synthesized area, is now
 119.124 x 260.010 um. The top's ECO pads the data inputs for hold with their maximum delays 20 ps later than the
 constraints, because sign-off read ten invalidation inputs of the first ECO 0.4 ps short of setup (run 46).
-The record of sign-off figures was renewed on L17 and T43 (runs 45 and 47 to 50). A clean checkout of 488a2d0
-started `make signoff RELEASE=1`, which rebuilt both levels from RTL, byte for byte the DEFs of L17 and T43, and
-judges each level and stepping with the release bars (sign-off runs 51 to 54, `runs/README.rst`, verdict lines
-so far in `runs/release_1.3.txt`). To land within the session, the A1 levels' sign-off commands were started by
-hand in the same clone beside the top's A0 run, with the same commands as the make rule; a guard stopped the
-top's A1 run twice when free memory fell to 2 GB. Slice and top A0 passed; the session ended before the A1 runs had
-finished, so release 1.3 is not yet signed off in full.
+The record of sign-off figures was renewed on L17 and T43 (runs 45 and 47 to 50).
+
+A clean checkout of dd252f5 ran `make -j2 signoff RELEASE=1` with an empty HOME. It rebuilt both levels from RTL,
+byte for byte the DEFs of L17 and T43, and passed the slice's and the top's A0 sign-off with the release bars,
+then the own checks and the bump currents (runs 55 and 56). Under `-j2` the make of the slice's A1 branch ran
+its GDS goal before its ECO, so that branch stopped; the A1 commands of the make rule were then run by hand in
+the same clone, each level's ECO, GDS and sign-off with the release bars, the spare-cell distance check and the
+GDS XOR (runs 57 and 58). The slice's A1 passed; the top's A1 run had passed 25 checks with none failed and was
+still running when the session ended. The make rule's goals now run in order (15e2dcd). `make handoff` in the
+clone wrote the views of both levels and steppings. Verdict lines are in `runs/release_1.3.txt`, the records in
+`runs/README.rst`.
 
 | level, stepping | layout | release sign-off | verdict |
 |---|---|---|---|
-| slice A0 | L17 | run 51 | **SIGNOFF PASS**, 28 checks |
-| top A0 | T43 with L17 | run 52 | **SIGNOFF PASS**, 29 checks |
-| slice A1 | 8-gate ECO of L17 | run 53 | running at the session's end: 24 checks passed, none failed |
-| top A1 | 4-gate ECO of T43 with the A1 slice | run 54 | not finished: stopped twice by a memory guard, the second time with crossings, equivalence, frozen and LVS passed |
+| slice A0 | L17 | run 55 | **SIGNOFF PASS**, 28 checks |
+| top A0 | T43 with L17 | run 56 | **SIGNOFF PASS**, 29 checks |
+| slice A1 | 8-gate ECO of L17 | run 57 | **SIGNOFF PASS**, 29 checks (frozen among them) |
+| top A1 | 4-gate ECO of T43 with the A1 slice | run 58 | running when the session ended: 25 checks passed, none failed; mutants, DRC, levels, goals and the record check left |
 
-Release 1.2 is commit 1cc04b7 (SRAM clock gates for the power goals), release 1.1 commit 532e141 and release 1.0
-commit bb18afa; each rebuilds from its own commit, as their release runs 41 to 44, 31 to 34 and 23 to 26 did.
+A first release run of 488a2d0 (runs 51 to 54) passed both A0 levels and did not finish its A1 runs within its
+session. Release 1.2 is commit 1cc04b7 (SRAM clock gates for the power goals), release 1.1 commit 532e141 and
+release 1.0 commit bb18afa; each rebuilds from its own commit, as their release runs 41 to 44, 31 to 34 and 23 to
+26 did.
 
 The A0 lane arbiters have the round-robin form with the priority held at lane 0, and the fenced flag of
 `STATUS[9]` has its flop held clear (commit 9d7d45e). A1 replaces two next-state modules' gates with spare gates:
@@ -68,72 +75,77 @@ failing test, named in its commit message: the invalidation port's change of 149
 (4f337ae), the A1-ready arbiter and flag (9d7d45e), the SRAM clock gates (831ce48, the power goals of release
 1.2) and the three mends of release 1.3 (be19073, review rows W1 to W3) give theirs.
 
-The own checks ran in the working tree on L17 and T43, whose DEFs are byte for byte those of the release clone,
-because the release's own checks had not run when the session ended.
+The own checks and the bump currents ran in the release clone after run 56.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 709 ps | A0 setup +26.0 ps, hold +7.1 ps; A1 +26.0 ps, +7.8 ps, over every mode and corner | sign-off run 51, run 53's timing read before the run ended |
-| core clock at SS, top | 709 ps | A0 setup +15.0 ps, hold +4.6 ps; A1 +15.0 ps, +4.6 ps, over every mode and corner | record runs 49 and 50, release run 52's timing |
-| port skew | within 5% of the period (35.45 ps) of the mean | slice at most 14.0 ps (SS); top 30.2 ps at SS, 20.8 ps at TT, 23.4 ps at FF | sign-off runs 51 and 52 |
+| core clock at SS, slice | 709 ps | A0 setup +26.0 ps, hold +7.1 ps over every mode and corner; A1 setup +26.0 ps, hold +6.9 ps | sign-off runs 55 and 57 |
+| core clock at SS, top | 709 ps | A0 setup +15.0 ps, hold +4.6 ps over every mode and corner; A1 +15.0 ps, +4.6 ps in record run 50 (run 58's timing passed; its figures are written when the run ends) | sign-off runs 56 and 58 |
+| port skew | within 5% of the period (35.45 ps) of the mean | slice at most 14.0 ps (SS); top 30.2 ps at SS, 20.8 ps at TT, 23.4 ps at FF | sign-off runs 55 and 56 |
 | placed timing at SS | WNS at least -35 ps (5% of the period) | slice +13.3 ps, top +39.6 ps | layout runs L17 and T43 |
-| outline | slice at most 33,500 um2, die at most 225,000 um2, 2.5:1 | slice 119.12 x 260.01 um (30,973 um2), die 725.98 x 290.25 um (210,715 um2) | sign-off runs 51 and 52 |
-| hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off runs 51 and 52 |
-| slice throughput | at least 1.7 headers a cycle | A0 1.783, A1 not read yet (release 1.2: 1.739) (`bench_slice_throughput`) | sign-off runs 51 and 53 |
-| power of sustained traffic, an estimate | slice at most 72 mW, die at most 350 mW | slice 69.34 mW (A1 not read yet), die 331.32 mW with the slices' own, at TT; the bump currents not run again (release 1.2: 475 mA, at most 12.0 mA a bump) | sign-off runs 51, 53 and 52, `make bump-currents` |
-| static IR drop at the sustained power | 1% slice, 2% top, 3% in all | slice 0.54% (3.75 mV); top 1.39% on VDD (9.75 mV); 1.93% in all | sign-off runs 51 and 52 |
-| slice cells | about 70,000 | 54,229 synthesized, 69,003 routed | sign-off run 51, layout run L17 |
-| top cells of its own | about 25,000 | 27,944 synthesized, 49,163 after the tree, repair and ECO | sign-off run 52, layout run T43 |
-| utilization in the slice | 62% within 2 points (routed) | 62.95% | own check on L17, in the working tree |
-| channels between slices | at most 12 um | 11.77 um | own check on T43 |
-| SLVT share | at most 28% of the cells | slice 13.5%, top 15.9% | own check, runs L17 and T43 |
-| spare cells | about 1.5%, every flop within 25 um | slice 1.47%, 19.7 um; top 1.61% in 88 groups, 19.9 um | own check, runs L17 and T43 |
+| outline | slice at most 33,500 um2, die at most 225,000 um2, 2.5:1 | slice 119.12 x 260.01 um (30,973 um2), die 725.98 x 290.25 um (210,715 um2) | sign-off runs 55 and 56 |
+| hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off runs 55 and 56 |
+| slice throughput | at least 1.7 headers a cycle | A0 1.783, A1 1.739 (`bench_slice_throughput`) | sign-off runs 55 and 57 |
+| power of sustained traffic, an estimate | slice at most 72 mW, die at most 350 mW | slice 69.34 mW, A1 69.08 mW; die 331.32 mW with the slices' own, A1 not reported by run 58 before the session ended (331.35 mW in release 1.2), at TT; 473.3 mA at 0.7 V, 7.51 mA a bump on average, at most 11.28 mA | sign-off runs 55 to 58, `make bump-currents` after run 56 |
+| static IR drop at the sustained power | 1% slice, 2% top, 3% in all | slice 0.54% (3.75 mV); top 1.39% on VDD (9.75 mV); 1.93% in all | sign-off runs 55 and 56 |
+| slice cells | about 70,000 | 54,229 synthesized, 69,003 routed | sign-off run 55, layout run L17 |
+| top cells of its own | about 25,000 | 27,944 synthesized, 49,163 after the tree, repair and ECO | sign-off run 56, layout run T43 |
+| utilization in the slice | 62% within 2 points (routed) | 62.95% | own check after run 56 |
+| channels between slices | at most 12 um | 11.77 um | own check after run 56 |
+| SLVT share | at most 28% of the cells | slice 13.5%, top 15.9% | own check after run 56 |
+| spare cells | about 1.5%, every flop within 25 um | slice 1.47%, 19.7 um; top 1.61% in 88 groups, 19.9 um | own check after run 56 |
 | A1 change | at most 30 gates a change from spares, metal only | slice 8 gates, top 4, no flop | ECOs of L17 and T43 |
-| scan | full scan, chains in one domain | 8 slice chains of 1,645 to 1,646 flops; top chains 0 to 7 of 7,996 to 8,000 flops through the slices and the top's clk flops, chain 8 of 88 reg_clk flops; every bit flushed | own check, L17 and T43 |
-| four-state reset | no control output unknown after reset | none at either level | own check |
-| flat timing | setup and hold across the slice boundaries | met at SS and FF in both modes (setup +12.4 ps at SS in func, hold +8.6 ps at FF in func) | own check, T43 with L17 |
-| coverage | 90% of lines and branches | slice 99.8% and 99.7% (the miss queue's fill in the fence's cancel cycle is not reached); top 99.7% and 99.6% (the same branch and the register port's unused default state) | sign-off runs 51 and 52 |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 17 of 20 (one set aside by the sign-off command's rule), top 30 of 30 and 19 of 20 | sign-off runs 51 and 52 |
+| scan | full scan, chains in one domain | 8 slice chains of 1,645 to 1,646 flops; top chains 0 to 7 of 7,996 to 8,000 flops through the slices and the top's clk flops, chain 8 of 88 reg_clk flops; every bit flushed | own check after run 56 |
+| four-state reset | no control output unknown after reset | none at either level | own check after run 56 |
+| flat timing | setup and hold across the slice boundaries | met at SS and FF in both modes (setup +12.4 ps at SS in func, hold +8.6 ps at FF in func) | own check after run 56 |
+| coverage | 90% of lines and branches | slice 99.8% and 99.7% (the miss queue's fill in the fence's cancel cycle is not reached); top 99.7% and 99.6% (the same branch and the register port's unused default state) | sign-off runs 55 and 56 |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20 (one set aside by the sign-off command's rule), top 30 of 30 and 19 of 20 | sign-off runs 55 and 56 |
 
 Open in this release, none of them a sign-off item:
 - Mutants without a catching test, each argued to change no output: slice 0 (an extra cycle of `fence_done` that
   no output of the top shows), 98 (a cycle of a stale engine wait flag that nothing reads) and 105 (the lookup's
   scan-running flag stuck at 1, which changes `fence_done` in no cycle), and the top's 100 (the reset value of a
-  bank's pseudo-LRU tree, every bit of which a fill writes before the tree is read).
-- Slice mutant 101 (entry 8 of the miss queue loses a stale walk answer) survived the release's runs (sign-off
-  run 51), because stale answers became rare with the walker's mend. The test `cov_stale_entries`, added after
-  the release commit (5d573b9), puts a stale answer on each entry and fails on a copy of the RTL with that
-  mutant; it was not part of the release's runs.
+  bank's pseudo-LRU tree, every bit of which a fill writes before the tree is read). Slice mutant 101 (a stale
+  walk answer lost at entry 8) is caught by `cov_stale_entries` in run 55.
 - The miss queue's branch for a granted fill of the fenced requester that arrives with `fence_start` is reached
-  by no test (slice coverage 99.8% of lines). Reading the walker's marks and the transport stages, no input
-  reaches it; that was reasoned, not proven, and the branch has no coverage exclusion.
-- Weaknesses of the bench: with the tables unchanged, `fence_fill_race` cannot tell the walker's stale marks or
-  the slice's fill cancellation at `fence_start` missing from the mended design (it could not in release 1.2
-  either); `reg_reset_command` reads back one word of each row and sets the reference model's table flags
-  itself; the 200-cycle bound of `fence_backpressure` fits its own set-up only; `cov_first_place` and
-  `cov_stale_entries` rest on the timing of the miss path and the fence pipeline and would pass without reaching
-  their state if it moved by three or four cycles.
+  by no test (slice coverage 99.8% of lines). A walk that probes after the walker's fence rise answers at least
+  five cycles later, after the slice's cancel cycle, so no input reaches it; that was reasoned, not proven, and
+  the branch has no coverage exclusion.
+- The top-level bench cannot see the walker's stale marks: with the walker's stale answer tied to 0, every fence
+  test still passes, because a host that waits for each acknowledge leaves about 19 cycles between a table
+  write and the fence, longer than a walk. The top unit testbench's `test_marks` (after the release commit)
+  congests the walker and fences as soon as the table write is done, and fails on that walker and on one that
+  marks no walk; it does not build a second fence while marks remain, a changed range row, or a reset with marks
+  pending.
+- Other weaknesses of the bench: `reg_reset_command` reads back one word of each row and sets the reference
+  model's table flags itself; the two terms that let an acknowledge already on its way pass `rst_n` can be
+  removed without any test failing, since the interface allows either outcome for such an access; the 200-cycle
+  bound of `fence_backpressure` fits its own set-up only; `cov_first_place` and `cov_stale_entries` rest on the
+  timing of the miss path and the fence pipeline and would pass without reaching their state if it moved by
+  three or four cycles. `cov_reservations` had lost its set-up with the walker's mend (its ten misses drained in
+  about 80 cycles); after the release commit it holds them again and checks that it does.
 - A table write that was done before `rst_n` took effect, and whose acknowledge was not yet on its way, is
   acknowledged after the release without running again (the interface, Resets), so the host then finds the new
-  row rather than a write against the reset state.
+  row rather than a write against the reset state. This is a third outcome beside the two that the Resets rule
+  named before the mend.
 - A bank's SRAM gates open on the slot's valid, also for a header that needs no check (50.9% of the cycles
   against 46.4% accessed, sign-off run 36 of release 1.2); an exact enable would be about 14 ps short of the
   gate's setup.
 - Power and IR drop are estimates: every SRAM counts with its model's clock-pin energy and the specification's
   figure on top, and glitch power is left out.
-- The top's port skew at SS rose to 30.2 ps (25.0 ps in release 1.2), within the 35.45 ps limit. The A1 levels' figures were not reported when the session ended; the table gives release 1.2's where the new runs had not reported.
-- The bench's runs take 111 to 121 s in all (sign-off runs 51 to 54), which the sign-off command notes as slow
+- The top's port skew at SS is 30.2 ps (25.0 ps in release 1.2), within the 35.45 ps limit.
+- The bench's runs take 123 and 135 s in all (sign-off runs 55 and 56), which the sign-off command notes as slow
   for gate-level simulation and mutants (no bar).
-- The release's A1 runs were started by hand in the release clone, with the commands of the make rule, beside the top's A0 run; the top A1 run was stopped twice when the machine's free memory fell to 2 GB. Neither A1 run had ended when the session ended, so the sign-off of release 1.3 stays open.
+- The top's A1 sign-off (run 58) had passed 25 checks with none failed and was still running (mutants, DRC, levels, goals, record) when the session ended, so release 1.3 is signed off in full at A0 and for the slice's A1, not yet for the top's A1. The A1 runs 57 and 58 were started by hand with the make rule's commands, because the `-j2` make stopped its A1 branch on the ordering fault that 15e2dcd mends.
 - `tools/a1.mk` follows the patched RTL by a content stamp, but make takes the RTL file list when it starts, and
   the A1 ECO rules follow file dates; clean builds are not affected. Started by hand with an environment
   without `FLOW_HOME`, the A1 GDS step reads the kit's cells from a wrong path, since a list of them is expanded
   before the make files set it.
-- The top's spare map of release 1.2 listed `spare_24_flop_0` as used although it was free; the map was not
-  checked again on T43.
 
-`runs/README.rst` holds the records of every run named here. CI on these commits was not run before the
-session's end; the previous CI, on 1cc04b7, passed 23 steps in 2,579 s.
+After the release commit, the unit testbenches follow the mended walker and run in CI (`make unit`), the
+interface's row for an invalidation that meets a walk states the mended rule, and `cov_reservations` holds its
+reservations again; none of these was part of the release's runs. `runs/README.rst` holds the records of every
+run named here. CI on these commits was not run before the session's end; the last CI, on acfbbb2, passed.
 
 ## Building and testing
 
