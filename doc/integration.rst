@@ -464,7 +464,7 @@ insertion delay does not use up the budget. The budgets therefore assume that th
 registers are clocked at that mean arrival, about 530 ps after the edge at our ``clk`` pin in T20, and the chip's
 clock tree is balanced to it. The port registers must stand within 35.45 ps (5% of the period) of the mean,
 which sign-off checks as port skew. In release 1.3 the slice's port registers stand within 14.0 ps of it (sign-off
-run 51), and the top's within 30.2 ps at SS, 20.8 ps at TT and 23.4 ps at FF (run 52).
+run 55), and the top's within 30.2 ps at SS, 20.8 ps at TT and 23.4 ps at FF (run 56).
 
 Resets
 ~~~~~~
@@ -769,16 +769,13 @@ in 50.9% of the sustained cycles.
 
 In release 1.3 the slice draws 69.34 mW, with 7.3 mW in its clock network, 12.9 mW in sequential and 4.6 mW in
 combinational cells and 44.6 mW in its SRAMs, and its worst static drop is 0.54% on ``VDD`` (3.75 mV, sign-off
-run 51, L17); the die draws 331.32 mW and the top's worst drop is 1.39% on ``VDD`` (9.75 mV, run 52, T43), 1.93% in
-all. The table's figures
-are those of release 1.2's sign-off run 41 (L16) and the top's of run 42 (T42); the working
-runs 36 and 37 (L16 and T41, before the ECO's seven input-port buffers) read the same. Stepping A1 draws
-69.3 mW a slice and 331.4 mW at the top (runs 43 and 44). At 0.7 V the die draws 475 mA, 7.5 mA for each of the
-63 ``VDD`` bumps on average. The bump currents of the top's static
-IR analysis (``make bump-currents``) range from 0.9 to 12.0 mA on ``VDD`` and from 1.8 to 11.6 mA on ``VSS``. The
-``VDD`` bumps of the column at x = 584 um, over the channel between slices 2 and 3, carry the most, and those over
-the walker column the least. The first-cut estimate was 257 mW for the die, about 6 mA a bump (the Cyllene-P2PC
-design plan, Power grid).
+run 55, L17); the die draws 331.32 mW and the top's worst drop is 1.39% on ``VDD`` (9.75 mV, run 56, T43), 1.93%
+in all. The table's figures are those of release 1.2's sign-off run 41 (L16) and the top's of run 42 (T42).
+Stepping A1 draws 69.08 mW a slice (run 57); the top's A1 power check passed in run 58, whose figure was not reported before the session ended. At 0.7 V the die draws 473.3 mA, 7.51 mA for each of the 63 ``VDD`` bumps on
+average. The bump currents of the top's static IR analysis (``make bump-currents`` after run 56) range from 0.91
+to 11.28 mA on ``VDD`` and from 1.72 to 11.16 mA on ``VSS``. The ``VDD`` bumps of the column at x = 584 um, over
+the channel between slices 2 and 3, carry the most, and those over the walker column the least. The first-cut
+estimate was 257 mW for the die, about 6 mA a bump (the Cyllene-P2PC design plan, Power grid).
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add: 1% in the slice
 from its M6 pins to the rails, and 2% at the top from the bumps to the slices' M6 pins. Both levels stay within
@@ -794,16 +791,16 @@ their shares at the sustained power, so the grid is the one of release 1.0.
      - run
    * - slice
      - 1%
-     - 0.49% on ``VDD`` (3.4 mV), 0.31% on ``VSS``; 0.39% in release 1.1
-     - sign-off run 41 (L16)
+     - 0.54% on ``VDD`` (3.75 mV), 0.52% on ``VSS``; 0.49% in release 1.2
+     - sign-off run 55 (L17)
    * - top
      - 2%
-     - 1.26% on ``VSS`` (8.8 mV), 1.10% on ``VDD``; 1.52% in release 1.1
-     - sign-off run 42 (T42)
+     - 1.39% on ``VDD`` (9.75 mV), 1.36% on ``VSS``; 1.26% in release 1.2
+     - sign-off run 56 (T43)
    * - sum
      - 3%
-     - 1.74% (0.49% + 1.26%)
-     - runs 41 and 42
+     - 1.93% (0.54% + 1.39%)
+     - runs 55 and 56
 
 
 Test
@@ -900,7 +897,7 @@ A1 cuts the module's output and drives the flop from spare gates. No spare flop 
 - At the top, 4 gates for the fenced flag, two inverters, an AOI22 and a NOR2 from the spare group beside its
   flop, with 9 nets routed again (top layout run T43).
 
-Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 53 and 54), and the XOR of
+Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 57 and 58), and the XOR of
 each level's A0 and A1 GDS shows differences on metal and via layers only (L17 and T43). The pins, their order and the port budgets are the same in both
 steppings, and the same SDC files apply. The A1 top's sign-off configuration times it with the A0 slice's
 abstract and Liberty, because the slice's change moves no pin. The hand-off still writes A1 views of the slice
@@ -912,9 +909,8 @@ Spare cells
 Spare groups of logic gates, scan flops and a tie cell make up about 1.5% of the instances at each level, and
 every flop is within 25 um of a group. Spare flops sit on existing clock leaves and scan chains with their
 inputs tied. The spare-cell map of each level and stepping lists every group and cell with its master, location,
-and whether it is free or used, with what it drives and takes. We ran the map on the L16 and T42 databases of
-release 1.2 and their A1 ECOs; it was not run again on L17 and T43, where the own spare check counts 1,014
-spare cells in the slice's 39 groups (1.47%) with every flop within 19.7 um of one.
+and whether it is free or used, with what it drives and takes. The figures below are those of the maps that
+``make handoff`` wrote from the L17 and T43 databases of release 1.3 and their A1 ECOs, in the release clone.
 
 .. list-table::
    :header-rows: 1
@@ -925,22 +921,21 @@ spare cells in the slice's 39 groups (1.47%) with every flop within 19.7 um of o
      - cells
      - taken by A1
      - groups used
-   * - slice (L16)
+   * - slice (L17)
      - 39
      - 975
      - 4 ``XOR2x1``, 4 ``AND2x2``
-     - 8, 9 and 38
-   * - top (T42)
-     - 90
-     - 720
+     - 15 and 32
+   * - top (T43)
+     - 88
+     - 704
      - 2 ``INVx1``, an ``AOI22x1`` and a ``NOR2x1``
-     - 29
+     - 36
 
-The map follows buffers and inverter pairs on the scan links that run through spare flops. The slice's A0 map
-lists no spare cell as used. The top's lists ``spare_24_flop_0`` as used, although its data input is tied and
-its output reaches only the next scan input: repair put a hold buffer between the two inverters of its scan link,
-which the map does not follow. After A1, 967 of the slice's 975 cells and 715 of the top's 720 are free by the
-map, 716 in fact.
+The map follows buffers and inverter pairs on the scan links that run through spare flops. Neither level's A0
+map lists a spare cell as used. After A1, 967 of the slice's 975 cells and 700 of the top's 704 are free. The
+own spare check counts one cell more a group (1,014 in the slice, 792 at the top), since it also counts each
+group's tie cell.
 
 
 Hand-off views
@@ -989,14 +984,10 @@ The XOR of each level's A0 and A1 GDS is written to ``build/handoff/xor/``.
 Status
 ------
 
-The README's table of targets against measured results is the table of record. Release 1.3 (commit 488a2d0)
+The README's table of targets against measured results is the table of record. Release 1.3 (commit dd252f5)
 mends three defects of release 1.2 (the Cyllene-P2PC design review, rows W1 to W3). A clean checkout of it
-rebuilt L17 and T43 byte for byte, and its slice A0 passed with the release bars (sign-off run 51: SIGNOFF PASS
-with 28 checks, setup +26.0 ps, hold +7.1 ps, 69.34 mW), and so did its top A0 (run 52: SIGNOFF PASS with 29
-checks, setup +15.0 ps, hold +4.6 ps, port skew 30.2 ps at SS, IR 1.39%, 331.32 mW). Its A1 runs (53 and 54) had
-not ended when this was written, with no check failed. The table below is that of release 1.2, the last release signed
-off in full: the slice's layout L16 and the top's layout T42, rebuilt from a clean checkout of commit 1cc04b7
-and judged with the release bars, under which an open item fails.
+rebuilt L17 and T43 byte for byte and judged each level and stepping with the release bars, under which an open
+item fails.
 
 .. list-table::
    :header-rows: 1
@@ -1008,23 +999,22 @@ and judged with the release bars, under which an open item fails.
      - run
    * - slice, A0
      - signed off
-     - SIGNOFF PASS with 28 checks, setup +29.7 ps and hold +6.4 ps over every mode and corner, 69.62 mW
-     - sign-off run 41, layout L16
+     - SIGNOFF PASS with 28 checks, setup +26.0 ps and hold +7.1 ps over every mode and corner, 69.34 mW
+     - sign-off run 55, layout L17
    * - slice, A1
      - signed off
-     - SIGNOFF PASS with 29 checks, among them frozen, setup +27.9 ps and hold +6.4 ps, 69.34 mW
-     - sign-off run 43, ECO of L16
+     - SIGNOFF PASS with 29 checks, among them frozen, setup +26.0 ps and hold +6.9 ps, 69.08 mW
+     - sign-off run 57, ECO of L17
    * - top, A0
      - signed off
-     - SIGNOFF PASS with 29 checks, setup +13.4 ps and hold +3.1 ps over every mode and corner, port skew at
-       most 25.0 ps, 332.52 mW
-     - sign-off run 42, layout T42 with L16
+     - SIGNOFF PASS with 29 checks, setup +15.0 ps and hold +4.6 ps over every mode and corner, port skew at
+       most 30.2 ps, 331.32 mW
+     - sign-off run 56, layout T43 with L17
    * - top, A1
-     - signed off
-     - SIGNOFF PASS with 30 checks, among them frozen and equivalence with the patched RTL, setup +13.8 ps and
-       hold +3.9 ps, 331.35 mW
-     - sign-off run 44, ECO of T42 with the A1 slice
+     - not finished
+     - 25 checks passed, among them frozen, equivalence with the patched RTL, slack and power, none failed; the run was still going when this was written
+     - sign-off run 58, ECO of T43 with the A1 slice
 
-Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T42 with L16,
-the own checks after run 42). Nothing is open at sign-off. The project's own open items (mutants without a
+Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T43 with L17,
+the own checks after run 56). Nothing that has reported is open at sign-off; the top's A1 run has not ended. The project's own open items (mutants without a
 catching test, the bank gates' superset enable, the estimates) are listed in the README.
