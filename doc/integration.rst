@@ -1017,6 +1017,6 @@ item fails.
        levels and the record of power failed, because the run started before the slice's A1 run had ended
      - sign-off run 58, ECO of T43 with the A1 slice
 
-Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T43 with L17,
-the own checks after run 56). The top's A1 sign-off must run again after the slice's A1 run. The project's own open items (mutants without a
-catching test, the bank gates' superset enable, the estimates) are listed in the README.
+Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T43 with L17, the
+own checks after run 56). The top's A1 sign-off must run again after the slice's A1 run. The project's own open
+items (mutants without a catching test, the bank gates' superset enable, the estimates) are listed in the README.

@@ -42,15 +42,15 @@ constraints, because sign-off read ten invalidation inputs of the first ECO 0.4 
 The record of sign-off figures was renewed on L17 and T43 (runs 45 and 47 to 50).
 
 A clean checkout of dd252f5 ran `make -j2 signoff RELEASE=1` with an empty HOME. It rebuilt both levels from RTL,
-byte for byte the DEFs of L17 and T43, and passed the slice's and the top's A0 sign-off with the release bars,
-then the own checks and the bump currents (runs 55 and 56). Under `-j2` the make of the slice's A1 branch ran
-its GDS goal before its ECO, so that branch stopped; the A1 commands of the make rule were then run by hand in
-the same clone, each level's ECO, GDS and sign-off with the release bars, the spare-cell distance check and the
-GDS XOR (runs 57 and 58). The slice's A1 passed. The top's A1 run was started before the slice's A1 run had ended, so it found no
-judged A1 slice: it passed 28 checks and failed levels and the record of power, with the slices counted at no
-power (53.90 mW). It must run again after the slice's A1, as the make rule orders it. The make rule's goals now run in order (15e2dcd). `make handoff` in the
-clone wrote the views of both levels and steppings. Verdict lines are in `runs/release_1.3.txt`, the records in
-`runs/README.rst`.
+byte for byte the DEFs of L17 and T43, and passed the slice's and the top's A0 sign-off with the release bars, then
+the own checks and the bump currents (runs 55 and 56). Under `-j2` the make of the slice's A1 branch ran its GDS
+goal before its ECO, so that branch stopped; the A1 commands of the make rule were then run by hand in the same
+clone, each level's ECO, GDS and sign-off with the release bars, the spare-cell distance check and the GDS XOR
+(runs 57 and 58). The slice's A1 passed. The top's A1 run was started before the slice's A1 run had ended, so it
+found no judged A1 slice: it passed 28 checks and failed levels and the record of power, with the slices counted at
+no power (53.90 mW). It must run again after the slice's A1, as the make rule orders it. The make rule's goals now
+run in order (15e2dcd). `make handoff` in the clone wrote the views of both levels and steppings. Verdict lines are
+in `runs/release_1.3.txt`, the records in `runs/README.rst`.
 
 | level, stepping | layout | release sign-off | verdict |
 |---|---|---|---|
@@ -137,7 +137,12 @@ Open in this release, none of them a sign-off item:
 - The top's port skew at SS is 30.2 ps (25.0 ps in release 1.2), within the 35.45 ps limit.
 - The bench's runs take 123 and 135 s in all (sign-off runs 55 and 56), which the sign-off command notes as slow
   for gate-level simulation and mutants (no bar).
-- The top's A1 sign-off (run 58) failed on its run order, not on the design: it started when the top's A0 run ended, while the slice's A1 run was still going, so levels found no run that had judged the A1 slice's GDS and power counted the slices at no power (53.90 mW against the record's 331.35 mW). Its other 28 checks passed, frozen, equivalence, slack, IR and mutants among them. Release 1.3 is signed off at A0 and for the slice's A1; the top's A1 must run again after run 57. The A1 runs 57 and 58 were started by hand with the make rule's commands, because the `-j2` make stopped its A1 branch on the ordering fault that 15e2dcd mends.
+- The top's A1 sign-off (run 58) failed on its run order, not on the design: it started when the top's A0 run
+  ended, while the slice's A1 run was still going, so levels found no run that had judged the A1 slice's GDS and
+  power counted the slices at no power (53.90 mW against the record's 331.35 mW). Its other 28 checks passed,
+  frozen, equivalence, slack, IR and mutants among them. Release 1.3 is signed off at A0 and for the slice's A1;
+  the top's A1 must run again after run 57. The A1 runs 57 and 58 were started by hand with the make rule's
+  commands, because the `-j2` make stopped its A1 branch on the ordering fault that 15e2dcd mends.
 - `tools/a1.mk` follows the patched RTL by a content stamp, but make takes the RTL file list when it starts, and
   the A1 ECO rules follow file dates; clean builds are not affected. Started by hand with an environment
   without `FLOW_HOME`, the A1 GDS step reads the kit's cells from a wrong path, since a list of them is expanded
