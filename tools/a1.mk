@@ -25,13 +25,20 @@ $(A1_RTL_DIR)/.patched: $(A1_DIR)/rtl.sha
 	touch $@
 
 # ECOs on the final A0 databases: the slice's routed one and the top's ECO one
-$(addprefix $(A1_SLICE)/p2pc_slice,.odb .def .v) &: $(SLICE_DIR)/route/p2pc_slice.odb $(SLICE_SDC) \
-  flow/p2pc_slice/a1_eco.tcl flow/eco/spares.tcl flow/p2pc_slice/setup.tcl $(FLOW_COMMON)
+# Each follows a content stamp of its inputs, as the layout steps do.
+$(A1_SLICE)/inputs.sha: $(SLICE_DIR)/route/p2pc_slice.odb $(SLICE_SDC) flow/p2pc_slice/a1_eco.tcl \
+  flow/eco/spares.tcl flow/p2pc_slice/setup.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+$(addprefix $(A1_SLICE)/p2pc_slice,.odb .def .v) &: $(A1_SLICE)/inputs.sha
 	$(call pnr_step,flow/p2pc_slice/a1_eco.tcl,$(A1_SLICE)/a1_eco.log,$(SLICE_NETLIST),$(SLICE_SDC))
 	@cat $(A1_SLICE)/p2pc_slice.summary
 
-$(addprefix $(A1_TOP)/cyllene_p2pc,.odb .def .v .spef) &: $(TOP_DIR)/eco/cyllene_p2pc.odb $(TOP_SDC) \
-  flow/cyllene_p2pc/a1_eco.tcl flow/eco/spares.tcl flow/cyllene_p2pc/setup.tcl $(FLOW_COMMON)
+$(A1_TOP)/inputs.sha: $(TOP_DIR)/eco/cyllene_p2pc.odb $(TOP_SDC) flow/cyllene_p2pc/a1_eco.tcl \
+  flow/eco/spares.tcl flow/cyllene_p2pc/setup.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+$(addprefix $(A1_TOP)/cyllene_p2pc,.odb .def .v .spef) &: $(A1_TOP)/inputs.sha
 	$(call pnr_step,flow/cyllene_p2pc/a1_eco.tcl,$(A1_TOP)/a1_eco.log,$(TOP_NETLIST),$(TOP_SDC))
 	@cat $(A1_TOP)/cyllene_p2pc.summary
 
@@ -89,9 +96,15 @@ $(A1_SYNTH_SCRIPT): tools/synth.tcl
 	mkdir -p $(@D)
 	sed 's/^set_thread_count .*/set_thread_count $(A1_THREADS)/' $< > $@
 
+# The patched files come with the copy, and each synthesis follows a content stamp of its inputs.
+$(A1_RTL_FILES): $(A1_RTL_DIR)/.patched ;
+
 # $(1) level, $(2) the slice's timing view or none
 define a1_synth
-$(A1_DIR)/$(1)/synth/$(1).v: $(A1_SYNTH_SCRIPT) constraints/$(1).func.sdc $(A1_RTL_DIR)/.patched $(filter-out none,$(2))
+$(A1_DIR)/$(1)/synth.sha: $(A1_SYNTH_SCRIPT) constraints/$(1).func.sdc $(A1_RTL_FILES) $(filter-out none,$(2)) FORCE
+	$$(content_stamp)
+
+$(A1_DIR)/$(1)/synth/$(1).v: $(A1_DIR)/$(1)/synth.sha
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	$(GATESYN) $(A1_SYNTH_SCRIPT) $(1) $$(@D) constraints/$(1).func.sdc $(2) $(A1_RTL_FILES) \

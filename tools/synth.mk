@@ -25,14 +25,21 @@ TOP_SYNTH := $(BUILD)/cyllene_p2pc/synth
 synth-slice: $(SLICE_SYNTH)/p2pc_slice.v
 synth-top: $(TOP_SYNTH)/cyllene_p2pc.v
 
-$(SLICE_SYNTH)/p2pc_slice.v: tools/synth.tcl constraints/p2pc_slice.func.sdc $(RTL_FILES)
+# Each synthesis follows a content stamp of its inputs, kept beside its folder.
+$(SLICE_SYNTH).sha: tools/synth.tcl constraints/p2pc_slice.func.sdc $(RTL_FILES) FORCE
+	$(content_stamp)
+
+$(SLICE_SYNTH)/p2pc_slice.v: $(SLICE_SYNTH).sha
 	rm -rf $(SLICE_SYNTH)
 	mkdir -p $(SLICE_SYNTH)
 	$(GATESYN) tools/synth.tcl p2pc_slice $(SLICE_SYNTH) constraints/p2pc_slice.func.sdc none $(RTL_FILES) \
 	    > $(SLICE_SYNTH)/synth.log 2>&1 || (tail -20 $(SLICE_SYNTH)/synth.log; exit 1)
 	@grep -h "FLOW-040\|threshold mix" $(SLICE_SYNTH)/synth.log
 
-$(TOP_SYNTH)/cyllene_p2pc.v: tools/synth.tcl constraints/cyllene_p2pc.func.sdc $(RTL_FILES) $(filter-out none,$(SLICE_VIEW))
+$(TOP_SYNTH).sha: tools/synth.tcl constraints/cyllene_p2pc.func.sdc $(RTL_FILES) $(filter-out none,$(SLICE_VIEW)) FORCE
+	$(content_stamp)
+
+$(TOP_SYNTH)/cyllene_p2pc.v: $(TOP_SYNTH).sha
 	rm -rf $(TOP_SYNTH)
 	mkdir -p $(TOP_SYNTH)
 	$(GATESYN) tools/synth.tcl cyllene_p2pc $(TOP_SYNTH) constraints/cyllene_p2pc.func.sdc $(SLICE_VIEW) $(RTL_FILES) \
