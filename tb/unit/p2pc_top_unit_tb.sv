@@ -314,8 +314,21 @@ module p2pc_top_unit_tb;
     return shadow_index[table_number][row];
   endfunction
 
+  // One range may be changed under walks as well. A walk whose read of that range's row came before the
+  // write read the old range.
+  longint       range_changed = 64'h7FFF_FFFF_FFFF_FFFF;
+  int           changed_range = -1;
+  range_entry_t range_before = '0;
+
+  function automatic range_entry_t range_as_read(input int number, input longint read);
+    if (number == changed_range && read >= 0 && read < range_changed) begin
+      return range_before;
+    end
+    return shadow_range[number];
+  endfunction
+
   function automatic fill_result_t predict(input walk_request_t walk, input longint probed,
-                                           output range_entry_t covering);
+                                           input longint range_read, output range_entry_t covering);
     index_entry_t entry;
     range_entry_t candidate;
     logic [10:0]  row [2];
@@ -326,7 +339,7 @@ module p2pc_top_unit_tb;
       entry = index_as_probed(t, row[t], probed);
       if (entry.valid && entry.requester == walk.requester) begin
         for (int i = 0; i <= int'(entry.count_minus_one); i++) begin
-          candidate = shadow_range[(int'(entry.first_range) + i) % 2048];
+          candidate = range_as_read((int'(entry.first_range) + i) % 2048, range_read);
           if (candidate.valid && candidate.requester == walk.requester
               && walk.start_page >= candidate.base_page && walk.end_page <= candidate.limit_page) begin
             covering = candidate;
@@ -438,6 +451,21 @@ module p2pc_top_unit_tb;
     end
   end
 
+  // cycle in which each walk read the row of the changed range
+  longint row_read [SLICES][MQ_ENTRIES];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (walker_walk_valid[s]) begin
+        row_read[s][walker_walk[s].entry] = -1;
+      end
+    end
+    if (!core_rst && changed_range >= 0 && u_walker.range_issue && u_walker.issue.found
+        && u_walker.range_row == 8'(changed_range / 8)) begin
+      row_read[u_walker.issue.origin.slice][u_walker.issue.origin.request.entry] = cycle;
+    end
+  end
+
   // The walker sees the fence a register behind the fence control. Walks that have probed by the cycle in
   // which it sees the fence rise are held, and a held walk of the fenced requester whose answer forms after
   // that cycle answers FILL_STALE. A walk that probes later is answered from the tables that it reads.
@@ -450,29 +478,41 @@ module p2pc_top_unit_tb;
   logic             walker_fence_before = 1'b0;
   logic [RID_W-1:0] walker_requester = '0;
   rise_t            rises [$];
+  rise_t            kept_rises [$];
+  bit               marks_kept = 1'b0;
 
   always @(posedge clk) begin
     if (core_rst) begin
       walker_fence <= 1'b0;
       walker_fence_before <= 1'b0;
       rises.delete();
+      kept_rises.delete();
     end else begin
       walker_fence <= fence_active;
       walker_fence_before <= walker_fence;
       walker_requester <= fence.requester;
       if (walker_fence && !walker_fence_before) begin
-        // A rise while walks of the last rise are still held marks them for any requester, which this bench
-        // does not model.
+        int kept;
+        // A rise while walks of the last rise are still held marks the walks then in flight for any
+        // requester. Only test_second_fence expects it, and lets those walks answer stale.
+        kept = 0;
         if (rises.size() > 0) begin
           for (int s = 0; s < SLICES; s++) begin
             for (int e = 0; e < MQ_ENTRIES; e++) begin
               if (expected[s][e].pending && expected[s][e].probed >= 0
                   && expected[s][e].probed <= rises[$].cycle && expected[s][e].answered < 0) begin
-                fail($sformatf("fence rose at cycle %0d while slice %0d entry %0d is held since the rise at %0d",
-                               cycle, s, e, rises[$].cycle));
+                if (marks_kept) begin
+                  kept++;
+                end else begin
+                  fail($sformatf("fence rose at cycle %0d while slice %0d entry %0d is held since the rise at %0d",
+                                 cycle, s, e, rises[$].cycle));
+                end
               end
             end
           end
+        end
+        if (kept > 0) begin
+          kept_rises.push_back('{cycle: cycle, requester: walker_requester});
         end
         rises.push_back('{cycle: cycle, requester: walker_requester});
       end
@@ -501,6 +541,27 @@ module p2pc_top_unit_tb;
     return -1;
   endfunction
 
+  // a rise that found marks of the last rise left, while the walk was in flight, or -1
+  function automatic longint loose_at(input expect_t record);
+    foreach (kept_rises[i]) begin
+      if (record.probed >= 0 && record.probed <= kept_rises[i].cycle
+          && record.answered >= kept_rises[i].cycle + 2) begin
+        return kept_rises[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit held_by(input expect_t record, input longint rise);
+    return record.probed >= 0 && record.probed <= rise && record.answered >= rise + 2;
+  endfunction
+
+  function automatic string walk_label(input int s, input expect_t record);
+    return $sformatf("slice %0d entry %0d requester %h page %h%s write %0d", s, record.walk.entry,
+                     record.walk.requester, record.walk.start_page,
+                     record.walk.end_page != record.walk.start_page ? "+1" : "", record.walk.write);
+  endfunction
+
   function automatic string result_name(input fill_result_t result);
     case (result)
       FILL_STALE: return "FILL_STALE";
@@ -518,6 +579,18 @@ module p2pc_top_unit_tb;
   int rise_probes = 0;
   int rise_answers = 0;
   int other_held = 0;
+  int loose_stale = 0;
+
+  // answers kept for the tests' own rules
+  typedef struct {
+    int           slice;
+    expect_t      record;
+    fill_result_t result;
+    longint       range_read;
+  } answer_t;
+
+  answer_t answer_log [$];
+  bit      keep_answers = 1'b0;
 
   always @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
@@ -542,7 +615,11 @@ module p2pc_top_unit_tb;
             fail($sformatf("%s: answered without a probe", walk_name));
           end
           rise = held_at(record);
-          want = rise >= 0 ? FILL_STALE : predict(request, record.probed, covering);
+          want = rise >= 0 ? FILL_STALE : predict(request, record.probed, row_read[s][fill.entry], covering);
+          if (rise < 0 && fill.result == FILL_STALE && loose_at(record) >= 0) begin
+            want = FILL_STALE;
+            loose_stale++;
+          end
           if (fill.result != want && rise >= 0) begin
             fail($sformatf("%s: probed at cycle %0d, held at the fence rise at %0d: %s, expected FILL_STALE",
                            walk_name, record.probed, rise, result_name(fill.result)));
@@ -581,6 +658,10 @@ module p2pc_top_unit_tb;
           free_entries[s].push_back(int'(fill.entry));
           fills_seen++;
           result_count[fill.result]++;
+          if (keep_answers) begin
+            answer_log.push_back('{slice: s, record: record, result: fill.result,
+                                   range_read: row_read[s][fill.entry]});
+          end
         end
       end
     end
@@ -1322,6 +1403,420 @@ module p2pc_top_unit_tb;
     end
   endtask
 
+  // walks that keep the walker's queues full, of REQ_G and in a share of REQ_D
+  bit crowding = 1'b0;
+  int other_share = 0;
+  bit near_402 = 1'b0;
+
+  task automatic crowd();
+    while (crowding) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (free_entries[s].size() > 0) begin
+          if ($urandom_range(99) < other_share) begin
+            walk(s, REQ_D, 'h500000 + PAGE_W'('h100 * $urandom_range(4) + $urandom_range('h7E)), 1'b0,
+                 $urandom_range(1));
+          end else if (near_402 && $urandom_range(3) != 0) begin
+            walk(s, REQ_G, 'h9100 + PAGE_W'($urandom_range('hFF)), $urandom_range(1), $urandom_range(1));
+          end else begin
+            walk(s, REQ_G, 'h9000 + PAGE_W'('h100 * $urandom_range(6) + $urandom_range('hFE)),
+                 $urandom_range(1), $urandom_range(1));
+          end
+        end
+      end
+      step();
+    end
+  endtask
+
+  // return after the third probe from now, and then a further 0 to 2 cycles
+  task automatic probe_phase(input int delay);
+    for (int probes = 0; probes < 3; probes++) begin
+      step();
+      while (!u_walker.probe_issue) begin
+        step();
+      end
+    end
+    step(delay);
+  endtask
+
+  // A second fence, of REQ_D, rises at the walker while REQ_G's walks from the first rise are unanswered,
+  // and they must still answer stale. Through the fence control the second rise comes 21 cycles after the
+  // first at the earliest, by which time the first rise's marks are used up, so the first part only shows
+  // that margin. The second part forces the fence at the walker's input to rise twice, 2 to 5 cycles apart.
+  task automatic test_second_fence();
+    int     rises_before;
+    longint first_rise;
+    longint second_rise;
+    longint last_held;
+    int     held_first = 0;
+    int     held_second = 0;
+    int     still_held = 0;
+    int     loose_before;
+    $display("second fence");
+    marks_kept = 1'b1;
+    done_permit = '1;
+    other_share = 50;
+
+    // back to back through the invalidation port
+    for (int round = 0; round < 4; round++) begin
+      logic [7:0] first_id;
+      int         waited;
+      first_id = 8'h71 + 8'(2 * round);
+      rises_before = rises.size();
+      answer_log.delete();
+      keep_answers = 1'b1;
+      crowding = 1'b1;
+      fork
+        crowd();
+        begin
+          step(200 + round);
+          inv_done_ready <= 1'b1;
+          invalidate(first_id, INV_OP_PAGES, REQ_G, 'h9000, 16'h1000);
+          inv_data.id <= first_id + 8'd1;
+          inv_data.requester <= REQ_D;
+          inv_data.first_page <= 'h500000;
+          inv_valid <= 1'b1;
+          waited = 0;
+          while (!inv_ready && waited < 200) begin
+            if (inv_done_valid && inv_done_id != first_id) begin
+              fail($sformatf("inv_done_id %h, expected %h", inv_done_id, first_id));
+            end
+            step();
+            waited++;
+          end
+          step();
+          inv_valid <= 1'b0;
+          waited = 0;
+          while (!inv_done_valid && waited < 200) begin
+            step();
+            waited++;
+          end
+          if (!inv_done_valid || inv_done_id != first_id + 8'd1) begin
+            fail($sformatf("second command: inv_done_valid %b, inv_done_id %h, expected %h", inv_done_valid,
+                           inv_done_id, first_id + 8'd1));
+          end
+          step();
+          inv_done_ready <= 1'b0;
+          step(20);
+          crowding = 1'b0;
+        end
+      join
+      wait_walks();
+      keep_answers = 1'b0;
+      if (rises.size() != rises_before + 2) begin
+        fail($sformatf("%0d fence rises at the walker, expected 2", rises.size() - rises_before));
+        continue;
+      end
+      first_rise = rises[rises_before].cycle;
+      second_rise = rises[rises_before + 1].cycle;
+      last_held = -1;
+      foreach (answer_log[i]) begin
+        if (held_by(answer_log[i].record, first_rise)) begin
+          last_held = answer_log[i].record.answered > last_held ? answer_log[i].record.answered : last_held;
+          if (answer_log[i].record.walk.requester == REQ_G) begin
+            held_first++;
+          end
+        end
+        if (held_by(answer_log[i].record, second_rise) && answer_log[i].record.walk.requester == REQ_D) begin
+          held_second++;
+        end
+      end
+      $display("  port round %0d: rises at cycles %0d and %0d, last walk held at the first rise answered at %0d",
+               round, first_rise, second_rise, last_held);
+    end
+
+    // forced at the walker
+    loose_before = loose_stale;
+    for (int round = 0; round < 6; round++) begin
+      int gap;
+      gap = 1 + round % 4;
+      rises_before = rises.size();
+      answer_log.delete();
+      keep_answers = 1'b1;
+      crowding = 1'b1;
+      fork
+        crowd();
+        begin
+          step(200);
+          if (round >= 3) begin
+            probe_phase(round - 3);
+          end
+          force fence = '{requester: REQ_G, first_page: 'h9000, last_page: 'h9FFF};
+          force fence_active = 1'b1;
+          step(gap);
+          force fence_active = 1'b0;
+          step();
+          force fence = '{requester: REQ_D, first_page: 'h500000, last_page: 'h500FFF};
+          force fence_active = 1'b1;
+          step(12);
+          force fence_active = 1'b0;
+          step(2);
+          release fence_active;
+          release fence;
+          step(40);
+          crowding = 1'b0;
+        end
+      join
+      wait_walks();
+      keep_answers = 1'b0;
+      if (rises.size() != rises_before + 2) begin
+        fail($sformatf("%0d forced rises at the walker, expected 2", rises.size() - rises_before));
+        continue;
+      end
+      first_rise = rises[rises_before].cycle;
+      second_rise = rises[rises_before + 1].cycle;
+      foreach (answer_log[i]) begin
+        expect_t record;
+        record = answer_log[i].record;
+        if (record.walk.requester == REQ_G && held_by(record, first_rise) && held_by(record, second_rise)) begin
+          still_held++;
+          if (answer_log[i].result != FILL_STALE) begin
+            fail($sformatf("second fence: %s, held at REQ_G's rise %0d, unanswered at REQ_D's %0d: %s, expected %s",
+                           walk_label(answer_log[i].slice, record), first_rise, second_rise,
+                           result_name(answer_log[i].result), result_name(FILL_STALE)));
+          end
+        end
+      end
+      $display("  forced round %0d: rises at cycles %0d and %0d", round, first_rise, second_rise);
+    end
+    marks_kept = 1'b0;
+    other_share = 0;
+    $display("  REQ_G held at the first rise %0d, REQ_D at the second %0d, REQ_G held across both forced rises %0d",
+             held_first, held_second, still_held);
+    $display("  other walks in flight at a second rise that answered stale: %0d", loose_stale - loose_before);
+    if (held_first == 0 || held_second == 0) begin
+      fail("no walk of the fenced requester held at a rise through the invalidation port");
+    end
+    if (still_held == 0) begin
+      fail("no walk of REQ_G held at the first rise was still unanswered at the second");
+    end
+  endtask
+
+  // Range 402 of REQ_G's list changes just before each fence of REQ_G, between three versions, and most walks
+  // of REQ_G fall on its pages. Walks of REQ_G held at the rise answer stale, and those that probe later get
+  // the changed range's answer. A walk reads its first row group at most six cycles before its answer, and the
+  // walker sees the fence at least six cycles after the write, so a held walk has always read the new range.
+  task automatic test_changed_range();
+    range_entry_t versions [3];
+    int           rises_before;
+    longint       rise;
+    int           held = 0;
+    int           held_before_write = 0;
+    int           held_old = 0;
+    int           later = 0;
+    int           later_changed = 0;
+    int           old_answers = 0;
+    $display("stale marks on a changed range");
+    versions[0] = make_range(REQ_G, 'h9100, 'h91FF, 0, 0, 1);
+    versions[1] = make_range(REQ_G, 'h9100, 'h917F, 1, 0, 2);
+    versions[2] = make_range(REQ_G, 'h9100, 'h91FF, 1, 1, 1);
+    list_write(0, REQ_G, 401, 16);
+    changed_range = 402;
+    range_before = shadow_range[402];
+    near_402 = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      rises_before = rises.size();
+      other_share = round < 3 ? 33 : 0;
+      done_permit = '0;
+      answer_log.delete();
+      keep_answers = 1'b1;
+      crowding = 1'b1;
+      fork
+        crowd();
+        begin
+          step(200);
+          reg_write_word(REG_RANGE_SELECT, 32'd402);
+          for (int w = 0; w < 4; w++) begin
+            reg_write_word(REG_RANGE_DATA0 + 16'(4 * w), versions[round % 3][32 * w +: 32]);
+          end
+          fork
+            reg_write_word(REG_RANGE_COMMAND, 32'(TABLE_COMMAND_WRITE));
+            begin
+              while (!(table_done && table_write && table_range)) begin
+                step();
+              end
+              // the row was written in the cycle before table_done
+              range_before = shadow_range[402];
+              range_changed = cycle - 1;
+              shadow_range[402] = versions[round % 3];
+              if (round >= 3) begin
+                probe_phase(round - 3);
+              end
+              invalidate(8'h81 + 8'(round), INV_OP_PAGES, REQ_G, 'h9000, 16'h1000);
+            end
+          join
+          step(60);
+          done_permit = '1;
+          complete(8'h81 + 8'(round), 0);
+          step(20);
+          crowding = 1'b0;
+        end
+      join
+      wait_walks();
+      keep_answers = 1'b0;
+      if (rises.size() != rises_before + 1) begin
+        fail($sformatf("%0d fence rises at the walker, expected 1", rises.size() - rises_before));
+        continue;
+      end
+      rise = rises[$].cycle;
+      foreach (answer_log[i]) begin
+        expect_t      record;
+        fill_result_t want_new;
+        fill_result_t want_old;
+        range_entry_t covering;
+        record = answer_log[i].record;
+        if (record.walk.requester != REQ_G) begin
+          continue;
+        end
+        if (answer_log[i].range_read >= 0 && answer_log[i].range_read < range_changed) begin
+          old_answers++;
+        end
+        if (held_by(record, rise)) begin
+          held++;
+          held_before_write += int'(record.probed < range_changed);
+          held_old += int'(answer_log[i].range_read >= 0 && answer_log[i].range_read < range_changed);
+          if (answer_log[i].result != FILL_STALE) begin
+            fail($sformatf("changed range: %s, probed at %0d, held at the rise at %0d: %s, expected FILL_STALE",
+                           walk_label(answer_log[i].slice, record), record.probed, rise,
+                           result_name(answer_log[i].result)));
+          end
+        end else if (record.probed > rise) begin
+          later++;
+          want_new = predict(record.walk, record.probed, range_changed, covering);
+          want_old = predict(record.walk, record.probed, 0, covering);
+          later_changed += int'(want_new != want_old);
+          if (answer_log[i].result != want_new) begin
+            fail($sformatf("changed range: %s, probed at %0d after the rise at %0d: %s, expected %s from the new range",
+                           walk_label(answer_log[i].slice, record), record.probed, rise,
+                           result_name(answer_log[i].result), result_name(want_new)));
+          end
+        end
+      end
+      $display("  round %0d: range 402 written at cycle %0d, fence seen by the walker at cycle %0d", round,
+               range_changed, rise);
+    end
+    near_402 = 1'b0;
+    changed_range = -1;
+    $display("  REQ_G held at the rise %0d (%0d probed before the write, %0d read the old range)", held,
+             held_before_write, held_old);
+    $display("  REQ_G probed after the rise %0d (%0d where the change alters the answer), read the old range %0d",
+             later, later_changed, old_answers);
+    if (held == 0) begin
+      fail("no walk of REQ_G held at a rise after the range change");
+    end
+    if (later_changed == 0) begin
+      fail("no walk of REQ_G probed after a rise where the changed range alters the answer");
+    end
+  endtask
+
+  // rst_n comes a few cycles after the walker sees a fence of REQ_G, while walks of REQ_G that it holds are
+  // unanswered. Cyllene-P2PC interface, Resets: rst_n clears the walker and the fence control and keeps
+  // the tables, so nothing answers a walk from before the reset, the command gets no completion, and a walk
+  // sent after the release is answered from the tables.
+  task automatic test_reset_marks();
+    int     rises_before;
+    longint rise;
+    int     pending_marked = 0;
+    int     later = 0;
+    int     waited;
+    $display("rst_n with stale marks pending");
+    for (int round = 0; round < 4; round++) begin
+      rises_before = rises.size();
+      done_permit = '0;
+      crowding = 1'b1;
+      fork
+        crowd();
+        begin
+          step(150);
+          if (round >= 2) begin
+            probe_phase(round - 2);
+          end
+          invalidate(8'h91 + 8'(round), INV_OP_PAGES, REQ_G, 'h9000, 16'h1000);
+          waited = 0;
+          while (rises.size() == rises_before && waited < 20) begin
+            step();
+            waited++;
+          end
+          step(round);
+          crowding = 1'b0;
+        end
+      join
+      // A fill at the edge where the reset takes effect is lost, but the slice models would still check it,
+      // so the reset waits for a cycle without one.
+      while (slice_fill_valid != '0) begin
+        step();
+      end
+      if (rises.size() != rises_before + 1) begin
+        fail($sformatf("%0d fence rises at the walker before rst_n, expected 1", rises.size() - rises_before));
+      end else begin
+        rise = rises[$].cycle;
+        for (int s = 0; s < SLICES; s++) begin
+          for (int e = 0; e < MQ_ENTRIES; e++) begin
+            pending_marked += int'(expected[s][e].pending && expected[s][e].walk.requester == REQ_G
+                                   && expected[s][e].probed >= 0 && expected[s][e].probed <= rise
+                                   && expected[s][e].answered < 0
+                                   && !(walker_fill_valid[s] && walker_fill.entry == MQ_W'(e)));
+          end
+        end
+      end
+      $display("  round %0d: fence seen by the walker at cycle %0d, rst_n at cycle %0d with %0d marks left", round,
+               rise, cycle, u_walker.marked_left);
+      rst_n <= 1'b0;
+      step(2);
+      clear_walks();
+      step(30);
+      answer_log.delete();
+      keep_answers = 1'b1;
+      // odd rounds: walks wait at the release and leave in its first cycle
+      if (round % 2 == 1) begin
+        for (int n = 0; n < 24; n++) begin
+          walk(n % SLICES, REQ_G, 'h9000 + PAGE_W'('h100 * $urandom_range(6) + $urandom_range('hFE)),
+               $urandom_range(1), $urandom_range(1));
+        end
+      end
+      rst_n <= 1'b1;
+      for (int n = 0; n < 24; n++) begin
+        step();
+        if (inv_done_valid) begin
+          fail("completion after rst_n for the command in progress at the reset");
+        end
+        if (round % 2 == 0 && slice_fill_valid != '0) begin
+          fail($sformatf("fill on slices %b after rst_n, before any walk", slice_fill_valid));
+        end
+        if (n == 7 && !inv_ready) begin
+          fail("inv_ready low 8 cycles after the release of rst_n");
+        end
+      end
+      if (round % 2 == 0) begin
+        for (int n = 0; n < 24; n++) begin
+          walk(n % SLICES, REQ_G, 'h9000 + PAGE_W'('h100 * $urandom_range(6) + $urandom_range('hFE)),
+               $urandom_range(1), $urandom_range(1));
+        end
+      end
+      wait_walks();
+      keep_answers = 1'b0;
+      foreach (answer_log[i]) begin
+        range_entry_t covering;
+        fill_result_t want;
+        want = predict(answer_log[i].record.walk, answer_log[i].record.probed, answer_log[i].range_read,
+                       covering);
+        later++;
+        if (answer_log[i].result != want) begin
+          fail($sformatf("after rst_n: %s, probed at %0d: %s, expected %s from the tables",
+                         walk_label(answer_log[i].slice, answer_log[i].record), answer_log[i].record.probed,
+                         result_name(answer_log[i].result), result_name(want)));
+        end
+      end
+    end
+    done_permit = '1;
+    $display("  walks of REQ_G held and unanswered at rst_n %0d, answered after it %0d", pending_marked, later);
+    if (pending_marked == 0) begin
+      fail("no walk of REQ_G held at the rise was unanswered when rst_n came");
+    end
+    if (later == 0) begin
+      fail("no walk answered after rst_n");
+    end
+  endtask
+
   // Pulse stray strobes so that they reach the register block in the cycle of the next access.
   logic [PORTS-1:0] stray_with_access = '0;
 
@@ -1549,6 +2044,9 @@ module p2pc_top_unit_tb;
     test_serialization();
     test_fence();
     test_marks();
+    test_second_fence();
+    test_changed_range();
+    test_reset_marks();
     test_counters();
     test_core_reset();
     test_register_reset();
