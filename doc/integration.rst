@@ -771,12 +771,12 @@ In release 1.3 the slice draws 69.34 mW, with 7.3 mW in its clock network, 12.9 
 combinational cells and 44.6 mW in its SRAMs, and its worst static drop is 0.54% on ``VDD`` (3.75 mV, sign-off run
 55, L17); the die draws 331.32 mW and the top's worst drop is 1.39% on ``VDD`` (9.75 mV, run 56, T43), 1.93% in
 all. The table's figures are those of release 1.2's sign-off run 41 (L16) and the top's of run 42 (T42). Stepping
-A1 draws 69.08 mW a slice (run 57); the top's A1 run 58 counted the slices at no power, so its figure is not a
-measurement. At 0.7 V the die draws 473.3 mA, 7.51 mA for each of the 63 ``VDD`` bumps on average. The bump
-currents of the top's static IR analysis (``make bump-currents`` after run 56) range from 0.91 to 11.28 mA on
-``VDD`` and from 1.72 to 11.16 mA on ``VSS``. The ``VDD`` bumps of the column at x = 584 um, over the channel
-between slices 2 and 3, carry the most, and those over the walker column the least. The first-cut estimate was 257
-mW for the die, about 6 mA a bump (the Cyllene-P2PC design plan, Power grid).
+A1 draws 69.08 mW a slice (run 57) and 330.20 mW for the die (run 59, with a worst drop of 1.39%). At 0.7 V the die
+draws 473.3 mA, 7.51 mA for each of the 63 ``VDD`` bumps on average. The bump currents of the top's static IR
+analysis (``make bump-currents`` after run 56) range from 0.91 to 11.28 mA on ``VDD`` and from 1.72 to 11.16 mA on
+``VSS``. The ``VDD`` bumps of the column at x = 584 um, over the channel between slices 2 and 3, carry the most,
+and those over the walker column the least. The first-cut estimate was 257 mW for the die, about 6 mA a bump (the
+Cyllene-P2PC design plan, Power grid).
 
 The static IR-drop limit of 3% a rail is shared between the levels, because their drops add: 1% in the slice
 from its M6 pins to the rails, and 2% at the top from the bumps to the slices' M6 pins. Both levels stay within
@@ -898,7 +898,7 @@ A1 cuts the module's output and drives the flop from spare gates. No spare flop 
 - At the top, 4 gates for the fenced flag, two inverters, an AOI22 and a NOR2 from the spare group beside its
   flop, with 9 nets routed again (top layout run T43).
 
-Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 57 and 58), and the XOR of
+Each level's ECO database is proved equivalent to the patched RTL (sign-off runs 57 and 59), and the XOR of
 each level's A0 and A1 GDS shows differences on metal and via layers only (L17 and T43). The pins, their order and the port budgets are the same in both
 steppings, and the same SDC files apply. The A1 top's sign-off configuration times it with the A0 slice's
 abstract and Liberty, because the slice's change moves no pin. The hand-off still writes A1 views of the slice
@@ -1012,11 +1012,12 @@ item fails.
        most 30.2 ps, 331.32 mW
      - sign-off run 56, layout T43 with L17
    * - top, A1
-     - to run again
-     - SIGNOFF FAIL with 28 checks passed, among them frozen, equivalence with the patched RTL and slack;
-       levels and the record of power failed, because the run started before the slice's A1 run had ended
-     - sign-off run 58, ECO of T43 with the A1 slice
+     - signed off
+     - SIGNOFF PASS with 30 checks, among them frozen, levels and equivalence with the patched RTL, setup
+       +15.0 ps and hold +4.6 ps, port skew at most 30.2 ps, 330.20 mW
+     - sign-off run 59, ECO of T43 with the A1 slice
 
 Flat timing of the top with the slices' netlists meets setup and hold at SS and FF in both modes (T43 with L17, the
-own checks after run 56). The top's A1 sign-off must run again after the slice's A1 run. The project's own open
-items (mutants without a catching test, the bank gates' superset enable, the estimates) are listed in the README.
+own checks after run 56). An earlier A1 run of the top (58) started before the slice's A1 run had ended and failed
+levels and the record of power on that order alone. The project's own open items (mutants without a catching test,
+the bank gates' superset enable, the estimates) are listed in the README.

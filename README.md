@@ -16,7 +16,7 @@ macros, the north strip with the clock trunk, the rst_n tree and the transport s
 and west edges. The routed slice of layout run L17 is in `doc/images/p2pc_slice_routed.png`. Chip integration
 finds the outline, pins, clocks, budgets, power and the steppings in `doc/integration.rst`.
 
-## Release 1.3 (the top's A1 sign-off to run again)
+## Release 1.3
 
 Release 1.3 is commit dd252f5. It mends three defects of release 1.2 (the design review, rows W1 to W3) and adds a
 testbench run for each, which fails on release 1.2's RTL and passes on the mended one. The interface document, the
@@ -46,18 +46,18 @@ byte for byte the DEFs of L17 and T43, and passed the slice's and the top's A0 s
 the own checks and the bump currents (runs 55 and 56). Under `-j2` the make of the slice's A1 branch ran its GDS
 goal before its ECO, so that branch stopped; the A1 commands of the make rule were then run by hand in the same
 clone, each level's ECO, GDS and sign-off with the release bars, the spare-cell distance check and the GDS XOR
-(runs 57 and 58). The slice's A1 passed. The top's A1 run was started before the slice's A1 run had ended, so it
+(runs 57 and 58). The slice's A1 passed. The top's A1 run 58 was started before the slice's A1 run had ended, so it
 found no judged A1 slice: it passed 28 checks and failed levels and the record of power, with the slices counted at
-no power (53.90 mW). It must run again after the slice's A1, as the make rule orders it. The make rule's goals now
-run in order (15e2dcd). `make handoff` in the clone wrote the views of both levels and steppings. Verdict lines are
-in `runs/release_1.3.txt`, the records in `runs/README.rst`.
+no power (53.90 mW). Run 59, the same command after the slice's A1 had passed, gave SIGNOFF PASS. The make rule's
+goals now run in order (15e2dcd). `make handoff` in the clone wrote the views of both levels and steppings. Verdict
+lines are in `runs/release_1.3.txt`, the records in `runs/README.rst`.
 
 | level, stepping | layout | release sign-off | verdict |
 |---|---|---|---|
 | slice A0 | L17 | run 55 | **SIGNOFF PASS**, 28 checks |
 | top A0 | T43 with L17 | run 56 | **SIGNOFF PASS**, 29 checks |
 | slice A1 | 8-gate ECO of L17 | run 57 | **SIGNOFF PASS**, 29 checks (frozen among them) |
-| top A1 | 4-gate ECO of T43 with the A1 slice | run 58 | SIGNOFF FAIL, 28 checks passed; failed levels (no judged run of the A1 slice when it started) and the record of power (53.90 mW without the slices); to run again after run 57 |
+| top A1 | 4-gate ECO of T43 with the A1 slice | run 59 | **SIGNOFF PASS**, 30 checks (frozen and levels among them); run 58 before it failed levels and the record of power on its start before run 57 had ended |
 
 A first release run of 488a2d0 (runs 51 to 54) passed both A0 levels and did not finish its A1 runs within its
 session. Release 1.2 is commit 1cc04b7 (SRAM clock gates for the power goals), release 1.1 commit 532e141 and
@@ -81,13 +81,13 @@ The own checks and the bump currents ran in the release clone after run 56.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 709 ps | A0 setup +26.0 ps, hold +7.1 ps over every mode and corner; A1 setup +26.0 ps, hold +6.9 ps | sign-off runs 55 and 57 |
-| core clock at SS, top | 709 ps | A0 setup +15.0 ps, hold +4.6 ps over every mode and corner; A1 +15.0 ps, +4.6 ps in record run 50 (run 58's slack check passed) | sign-off runs 56 and 58 |
-| port skew | within 5% of the period (35.45 ps) of the mean | slice at most 14.0 ps (SS); top 30.2 ps at SS, 20.8 ps at TT, 23.4 ps at FF | sign-off runs 55 and 56 |
+| core clock at SS, top | 709 ps | A0 setup +15.0 ps, hold +4.6 ps over every mode and corner; A1 setup +15.0 ps, hold +4.6 ps | sign-off runs 56 and 59 |
+| port skew | within 5% of the period (35.45 ps) of the mean | slice at most 14.0 ps (SS); top 30.2 ps at SS, 20.8 ps at TT, 23.4 ps at FF, the same at A1 | sign-off runs 55, 56 and 59 |
 | placed timing at SS | WNS at least -35 ps (5% of the period) | slice +13.3 ps, top +39.6 ps | layout runs L17 and T43 |
 | outline | slice at most 33,500 um2, die at most 225,000 um2, 2.5:1 | slice 119.12 x 260.01 um (30,973 um2), die 725.98 x 290.25 um (210,715 um2) | sign-off runs 55 and 56 |
 | hit latency | at most 8 cycles | 7 (`bench_hit_latency_cycles`) | sign-off runs 55 and 56 |
 | slice throughput | at least 1.7 headers a cycle | A0 1.783, A1 1.739 (`bench_slice_throughput`) | sign-off runs 55 and 57 |
-| power of sustained traffic, an estimate | slice at most 72 mW, die at most 350 mW | slice 69.34 mW, A1 69.08 mW; die 331.32 mW with the slices' own, A1 not measured (run 58 counted the slices at no power; 331.35 mW in release 1.2), at TT; 473.3 mA at 0.7 V, 7.51 mA a bump on average, at most 11.28 mA | sign-off runs 55 to 58, `make bump-currents` after run 56 |
+| power of sustained traffic, an estimate | slice at most 72 mW, die at most 350 mW | slice 69.34 mW, A1 69.08 mW; die 331.32 mW with the slices' own, A1 330.20 mW, at TT; 473.3 mA at 0.7 V, 7.51 mA a bump on average, at most 11.28 mA | sign-off runs 55, 56, 57 and 59, `make bump-currents` after run 56 |
 | static IR drop at the sustained power | 1% slice, 2% top, 3% in all | slice 0.54% (3.75 mV); top 1.39% on VDD (9.75 mV); 1.93% in all | sign-off runs 55 and 56 |
 | slice cells | about 70,000 | 54,229 synthesized, 69,003 routed | sign-off run 55, layout run L17 |
 | top cells of its own | about 25,000 | 27,944 synthesized, 49,163 after the tree, repair and ECO | sign-off run 56, layout run T43 |
@@ -114,10 +114,14 @@ Open in this release, none of them a sign-off item:
   the branch has no coverage exclusion.
 - The top-level bench cannot see the walker's stale marks: with the walker's stale answer tied to 0, every fence
   test still passes, because a host that waits for each acknowledge leaves about 19 cycles between a table
-  write and the fence, longer than a walk. The top unit testbench's `test_marks` (after the release commit)
-  congests the walker and fences as soon as the table write is done, and fails on that walker and on one that
-  marks no walk; it does not build a second fence while marks remain, a changed range row, or a reset with marks
-  pending.
+  write and the fence, longer than a walk. The top unit testbench (after the release commit) congests the walker
+  and fences as soon as a table write is done: `test_marks` (an index row), `test_changed_range` (a range row),
+  `test_reset_marks` (`rst_n` with marks pending) and `test_second_fence` each fail on a mutant of the walker.
+  Through the fence control a second fence reaches the walker 21 cycles after the first, when the first one's
+  marks are used up (10 to 12 cycles), so the walker's rule for a second fence while marks remain is reached only
+  by forcing its fence input; in that state it also answers other requesters' walks in flight stale. A held walk
+  that read a range row before its change cannot be built: the walker sees the fence at least six cycles after
+  the write, and a walk reads its first row group at most six cycles before its answer.
 - Other weaknesses of the bench: `reg_reset_command` reads back one word of each row and sets the reference
   model's table flags itself; the two terms that let an acknowledge already on its way pass `rst_n` can be
   removed without any test failing, since the interface allows either outcome for such an access; the 200-cycle
@@ -137,21 +141,17 @@ Open in this release, none of them a sign-off item:
 - The top's port skew at SS is 30.2 ps (25.0 ps in release 1.2), within the 35.45 ps limit.
 - The bench's runs take 123 and 135 s in all (sign-off runs 55 and 56), which the sign-off command notes as slow
   for gate-level simulation and mutants (no bar).
-- The top's A1 sign-off (run 58) failed on its run order, not on the design: it started when the top's A0 run
-  ended, while the slice's A1 run was still going, so levels found no run that had judged the A1 slice's GDS and
-  power counted the slices at no power (53.90 mW against the record's 331.35 mW). Its other 28 checks passed,
-  frozen, equivalence, slack, IR and mutants among them. Release 1.3 is signed off at A0 and for the slice's A1;
-  the top's A1 must run again after run 57. The A1 runs 57 and 58 were started by hand with the make rule's
-  commands, because the `-j2` make stopped its A1 branch on the ordering fault that 15e2dcd mends.
-- `tools/a1.mk` follows the patched RTL by a content stamp, but make takes the RTL file list when it starts, and
-  the A1 ECO rules follow file dates; clean builds are not affected. Started by hand with an environment
-  without `FLOW_HOME`, the A1 GDS step reads the kit's cells from a wrong path, since a list of them is expanded
-  before the make files set it.
+- The A1 runs 57 to 59 were started by hand with the make rule's commands, because the `-j2` make stopped its A1
+  branch on the ordering fault that 15e2dcd mends; the make rule has not run whole since that change. Run 58,
+  started while run 57 was still going, failed levels and the record of power on that order alone.
+- Make takes the RTL file list when it starts, so a file added during a run is taken at the next. Started by hand
+  with an environment without `FLOW_HOME`, the A1 GDS step reads the kit's cells from a wrong path, since a list
+  of them is expanded before the make files set it.
 
 After the release commit, the unit testbenches follow the mended walker and run in CI (`make unit`), the
-interface's row for an invalidation that meets a walk states the mended rule, and `cov_reservations` holds its
-reservations again; none of these was part of the release's runs. `runs/README.rst` holds the records of every
-run named here. CI on these commits was not run before the session's end; the last CI, on acfbbb2, passed.
+interface's row for an invalidation that meets a walk states the mended rule, `cov_reservations` holds its
+reservations again, and synthesis and the A1 steps follow content stamps of their inputs as the layout steps do;
+none of these was part of the release's runs. `runs/README.rst` holds the records of every run named here.
 
 ## Building and testing
 
