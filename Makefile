@@ -170,16 +170,17 @@ ci-lane:
 	echo "== $(LANE) lane: $$passed steps passed, $$failed failed ($$(date -u +%H:%M:%S))"; \
 	echo $$passed > $(CI_DIR)/$(LANE).passed; echo $$failed > $(CI_DIR)/$(LANE).failed
 
-# whole sign-off of both levels and both steppings, the slice first, and A1 after A0; with make -j2
-# the top's A0 and the slice's A1 run side by side once the slice's A0 has passed. Each recipe's own
-# make runs its goals in order (-j1), because the A1 GDS, spare and XOR goals check for their inputs
-# rather than build them.
+# whole sign-off of both levels and both steppings, the slice first, and A1 after A0, one run at a
+# time whatever make's -j: two runs side by side came near the machine's memory, and a top's run
+# needs the finished run of its slice. Each recipe's own make runs its goals in order (-j1), because
+# the A1 GDS, spare and XOR goals check for their inputs rather than build them.
 .PHONY: signoff signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # make signoff records each run's figures in runs/signoff.csv. make signoff RELEASE=1 applies the
 # release bars instead, under which an item on the pending list fails and the figures are compared
 # with the record, which a release run may not write.
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
-signoff: signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
+signoff:
+	$(MAKE) -j1 signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # Each level is rebuilt to its GDS and views, judged whole by the sign-off command, then by the
 # project's own checks of what the command does not measure.
 signoff-slice:

@@ -165,7 +165,7 @@ equivalence of each routed netlist with its RTL, and the sign-off command's cons
 and slack checks on the routed top. The third lane starts once the slice is built and runs the slice's early and
 layout checks while the top is built. A failure that `signoff/pending`
 lists passes; any other fails the run. `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
-each, the slice first, then the own checks; then it makes each level's A1 ECO on that database, signs it off
+each, one run at a time whatever make's `-j`, the slice first, then the own checks; then it makes each level's A1 ECO on that database, signs it off
 against the patched RTL and runs the spare-cell distance check and the GDS XOR of A0 and A1. `make signoff RELEASE=1`
 runs the same with the sign-off command's release bars, under which an item on the pending list fails and each
 run's figures are compared with `runs/signoff.csv`, which only a run without them writes. `make handoff` writes the hand-off views of both steppings from
