@@ -151,7 +151,9 @@ Open in this release, none of them a sign-off item:
 After the release commit, the unit testbenches follow the mended walker and run in CI (`make unit`), the
 interface's row for an invalidation that meets a walk states the mended rule, `cov_reservations` holds its
 reservations again, and synthesis and the A1 steps follow content stamps of their inputs as the layout steps do;
-none of these was part of the release's runs. `runs/README.rst` holds the records of every run named here.
+none of these was part of the release's runs. CI on a clean clone of 3e88cce, which holds all of them but the
+one-at-a-time sign-off rule, passed its 24 steps in 3,084 s with the final DEFs byte for byte those of L17 and T43
+and the mutant and coverage figures of runs 55 and 56. `runs/README.rst` holds the records of every run named here.
 
 ## Building and testing
 
