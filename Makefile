@@ -179,8 +179,11 @@ ci-lane:
 # release bars instead, under which an item on the pending list fails and the figures are compared
 # with the record, which a release run may not write.
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
+# A run alone takes 14 of the 15 cores: at 14 each of the four runs took 36 to 42 minutes (runs 60 to
+# 63), at 8 alone 64 (run 59).
+SIGNOFF_WHOLE_CORES ?= 14
 signoff:
-	$(MAKE) -j1 signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
+	$(MAKE) -j1 SIGNOFF_CORES=$(SIGNOFF_WHOLE_CORES) signoff-slice signoff-top signoff-slice-a1 signoff-top-a1
 # Each level is rebuilt to its GDS and views, judged whole by the sign-off command, then by the
 # project's own checks of what the command does not measure.
 signoff-slice:
