@@ -142,8 +142,11 @@ Open in this release, none of them a sign-off item:
 - The bench's runs take 123 and 135 s in all (sign-off runs 55 and 56), which the sign-off command notes as slow
   for gate-level simulation and mutants (no bar).
 - The A1 runs 57 to 59 were started by hand with the make rule's commands, because the `-j2` make stopped its A1
-  branch on the ordering fault that 15e2dcd mends; the make rule has not run whole since that change. Run 58,
-  started while run 57 was still going, failed levels and the record of power on that order alone.
+  branch on the ordering fault that 15e2dcd mends. Run 58, started while run 57 was still going, failed levels
+  and the record of power on that order alone. After the release, a clean clone of 7ff4b10 signed off all four
+  again with the release bars at 14 cores, one run at a time and with the same figures (runs 60 to 63, 36 to 42
+  minutes each): the slice's A0 by the sign-off command, the other three by the make rule's recipes. `make
+  signoff` has not run whole from a clean checkout since it runs its sign-offs in order.
 - Make takes the RTL file list when it starts, so a file added during a run is taken at the next. Started by hand
   with an environment without `FLOW_HOME`, the A1 GDS step reads the kit's cells from a wrong path, since a list
   of them is expanded before the make files set it.
@@ -167,7 +170,7 @@ equivalence of each routed netlist with its RTL, and the sign-off command's cons
 and slack checks on the routed top. The third lane starts once the slice is built and runs the slice's early and
 layout checks while the top is built. A failure that `signoff/pending`
 lists passes; any other fails the run. `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
-each, one run at a time whatever make's `-j`, the slice first, then the own checks; then it makes each level's A1 ECO on that database, signs it off
+each, one run at a time at 14 cores whatever make's `-j`, the slice first, then the own checks; then it makes each level's A1 ECO on that database, signs it off
 against the patched RTL and runs the spare-cell distance check and the GDS XOR of A0 and A1. `make signoff RELEASE=1`
 runs the same with the sign-off command's release bars, under which an item on the pending list fails and each
 run's figures are compared with `runs/signoff.csv`, which only a run without them writes. `make handoff` writes the hand-off views of both steppings from
