@@ -162,20 +162,20 @@ and the mutant and coverage figures of runs 55 and 56. `runs/README.rst` holds t
 
 The test command, which CI runs, is `make ci`. It runs three lanes side by side. The function lane runs the unit
 testbenches of the lookup, the slice's front end and the top's own logic (`make unit`), then the sign-off command's
-bench, mutant and coverage checks at both levels. The layout lane builds both levels from RTL
-through the clock trees, detailed routing, the top's ECO and GDS at full size, runs the early sign-off on the
-top's placed DEF, the floorplan and scan check, the project's own checks (`make own-checks`, each shown failing on
-its bad case by `make own-checks-fails`, and the GDS XOR of two steppings by `make check-gds-xor-fails`), the
-equivalence of each routed netlist with its RTL, and the sign-off command's constraint, macro, supply, routing
-and slack checks on the routed top. The third lane starts once the slice is built and runs the slice's early and
-layout checks while the top is built. A failure that `signoff/pending`
-lists passes; any other fails the run. `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
-each, one run at a time at 14 cores whatever make's `-j`, the slice first, then the own checks; then it makes each level's A1 ECO on that database, signs it off
-against the patched RTL and runs the spare-cell distance check and the GDS XOR of A0 and A1. `make signoff RELEASE=1`
-runs the same with the sign-off command's release bars, under which an item on the pending list fails and each
-run's figures are compared with `runs/signoff.csv`, which only a run without them writes. `make handoff` writes the hand-off views of both steppings from
-their final databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order, spare
-map) and fails for a stepping that is not built. `make model` runs the two Murphi models (outside CI).
+bench, mutant and coverage checks at both levels. The layout lane builds both levels from RTL through the clock
+trees, detailed routing, the top's ECO and GDS at full size, runs the early sign-off on the top's placed DEF, the
+floorplan and scan check, the project's own checks (`make own-checks`, each shown failing on its bad case by `make
+own-checks-fails`, and the GDS XOR of two steppings by `make check-gds-xor-fails`), the equivalence of each routed
+netlist with its RTL, and the sign-off command's constraint, macro, supply, routing and slack checks on the routed
+top. The third lane starts once the slice is built and runs the slice's early and layout checks while the top is
+built. A failure that `signoff/pending` lists passes; any other fails the run. `make signoff` rebuilds both levels
+to GDS and runs the whole sign-off of each, one run at a time at 14 cores whatever make's `-j`, the slice first,
+then the own checks; then it makes each level's A1 ECO on that database, signs it off against the patched RTL and
+runs the spare-cell distance check and the GDS XOR of A0 and A1. `make signoff RELEASE=1` runs the same with the
+sign-off command's release bars, under which an item on the pending list fails and each run's figures are compared
+with `runs/signoff.csv`, which only a run without them writes. `make handoff` writes the hand-off views of both
+steppings from their final databases (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin
+order, spare map) and fails for a stepping that is not built. `make model` runs the two Murphi models (outside CI).
 
 The project's own checks cover what the sign-off command does not measure: utilization and channels, SLVT share,
 spare cells, a scan flush of every chain on each level's routed netlist, a four-state reset check of the RTL, and
